@@ -1,0 +1,232 @@
+Subband channel equalizer specification
+=======================================
+
+The equalizer matches the responses of four digitized channels of a
+phased-array tile to one reference channel. Each channel is split into 16
+subbands by a 2x-oversampled polyphase DFT filter bank, the three adapted
+channels are filtered in every subband by two complex taps that a
+recursive-least-squares (RLS) engine adapts, and a matching synthesis bank
+rebuilds the four streams. The reference channel takes the same path with the
+taps fixed at (1, 0), so all four outputs have the same latency.
+
+The block is ``subband_equalizer`` on sky130hd with eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. ``clk_core`` runs at 75 MHz and
+``clk_fe`` at 37.5 MHz. The port list and the packet formats are in the
+interface specification (doc/interface.rst). This document gives the number
+formats, the schedule, the memories, the resets and the physical plan.
+
+Parameters
+----------
+
+=================  =========  =============================================
+name               value      meaning
+=================  =========  =============================================
+``LANES``          4          real multiply-accumulate lanes per filter bank
+``FRAME``          32         core cycles per frame, 128 / ``LANES``
+``BLOCK``          256        core cycles per block, 8 frames
+``M``              16         subbands
+``D``              8          decimation, samples per block
+``TAPS``           128        prototype length
+``P_INIT``         2^30       initial diagonal of P, 4.0 in Q4.28
+``ENERGY_FLOOR``   2^10       regressor-energy floor, Q4.30 units
+=================  =========  =============================================
+
+``LANES`` = 2 is accepted by the plan (``FRAME`` 64, ``BLOCK`` 512) but only
+``LANES`` = 4 is built and verified.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. Two operations are used everywhere:
+
+* ``rnd(v, s)`` is ``(v + 2^(s-1)) >> s`` with an arithmetic shift, which
+  rounds half up.
+* ``satN(v)`` clamps ``v`` to the signed N-bit range.
+
+A complex value is stored as a 32-bit word with the real part in bits 15:0
+and the imaginary part in bits 31:16. Complex products are formed from four
+exact integer products and rounded once.
+
+==========================  ==========  ======================================
+quantity                    format      bits
+==========================  ==========  ======================================
+input and output samples    Q1.15       16 + 16
+prototype coefficients h    Q1.15       16
+branch outputs v, FFT data  Q1.15       16 + 16
+equalizer weights w0, w1    Q2.14       16 + 16
+forgetting factor lambda    UQ0.16      16
+delta = 1/lambda - 1        UQ0.20      18
+covariance P11, P22, P12    Q4.28       32 per part
+P as a multiplier operand   Q4.14       18, ``P >> 14``
+gain vector pi, k           Q5.13       18 + 18
+alpha                       Q?.28       40
+reciprocal r                Q2.16       18, unsigned, at most 2^17 - 1
+==========================  ==========  ======================================
+
+Frames and blocks
+-----------------
+
+Global frame ``n`` consumes input sample set ``n`` (one sample of each
+channel, ``x_c[n]``) and produces output sample set ``n``. Frame ``n`` belongs
+to block ``T = n div 8`` at position ``j = n mod 8``. The core clock runs the
+datapath only during frames. Between frames the frame-hold clock gates stop
+every datapath register and all eight SRAM clocks, so the datapath sees a
+block as exactly ``BLOCK`` consecutive cycles and every unit keeps its own
+cycle counter in step.
+
+Data block ``m`` passes through the pipeline one stage per block:
+
+=============  ==========================================================
+time block     work on data block m
+=============  ==========================================================
+m              analysis lanes compute the branch outputs v(m)
+m + 1          analysis FFT transforms v(m) into X(m)
+m + 2          equalizer forms Y(m); RLS updates from block m start
+m + 3          synthesis IFFT transforms Y(m) into u(m); RLS updates end
+m + 4          synthesis lanes overlap-add u(m) and emit final samples
+=============  ==========================================================
+
+The analysis FFT buffer and the synthesis FFT buffer each hold three data
+blocks (regions ``m mod 3``), so the writer, the transform and the reader of
+each buffer always work in different regions.
+
+Analysis bank
+-------------
+
+Branch ``p`` (0 to 15) of data block ``m`` for channel ``c`` is::
+
+    acc = sum over l = 0..7 of h[p + 16 l] * x_c[8m - 1 - p - 16 l]
+    v_p(m) = sat16(rnd(acc, SHIFT_ANALYSIS))
+
+computed separately for the real and imaginary parts, with exact 32-bit
+products and an exact 40-bit sum. Frame ``j`` of block ``m`` computes branches
+``15 - 2j`` and ``14 - 2j`` of all four channels, oldest taps (l = 7) first.
+At the end of frame ``j`` the new sample ``x_c[8m + j]`` is written into the
+delay line over ``x_c[8m + j - 128]``, which only branch ``15 - j`` still
+needed, and that branch was finished in frame ``j div 2``.
+
+The delay line of channel ``c`` holds 128 samples. Sample index ``s`` lies in
+bank ``s[4]`` (``u_mem_analysis_0`` or ``_1``) at address
+``{c[1:0], s[6:5], s[3:0]}``. Even and odd ``l`` differ in bit 4, so lane pair
+A (even l) and lane pair B (odd l) read different banks in every cycle.
+
+Analysis FFT
+------------
+
+Each 16-point transform is a radix-4 decimation in frequency in two stages,
+with index ``n = 4 n1 + n2`` and ``k = k1 + 4 k2``. ``W`` is the twiddle table
+``W[e] = (min(32767, round(32768 cos(2 pi e / 16))), min(32767, round(-32768
+sin(2 pi e / 16))))`` for ``e`` = 0 to 15.
+
+Stage 1, for each ``n2`` and ``k1``::
+
+    b = sat16(rnd(sum over n1 of v[4 n1 + n2] * (-j)^(n1 k1), 2))
+    t[n2][k1] = sat16(rnd(b * W[n2 k1], 15))      # every e, including 0
+
+Stage 2, for each ``k1`` and ``k2``::
+
+    X[k1 + 4 k2] = sat16(rnd(sum over n2 of t[n2][k1] * (-j)^(n2 k2), 2))
+
+Multiplication by a power of ``-j`` is exact (swap and negate). The complex
+twiddle product rounds the real part ``ar br - ai bi`` and the imaginary part
+``ar bi + ai br`` separately. The output is then modulated:
+``X_k(m) = sat16(-X_k)`` where ``k m`` is odd, else unchanged.
+
+The synthesis IFFT uses the same structure with ``(+j)`` in place of ``(-j)``
+and the conjugate twiddle ``(W_re, -W_im)``, and no modulation. Both
+transforms scale by 1/16 in total.
+
+Equalizer
+---------
+
+For the reference channel ``Y_ref,k(m) = X_ref,k(m)`` exactly. For each
+adapted channel ``c`` and subband ``k``, with ``x(m) = X_c,k(m)``::
+
+    y = conj(w0) x(m) + conj(w1) x(m - 1)
+    Y_c,k(m) = sat16(rnd(y, 14))            # real and imaginary parts alike
+    e = sat16(X_ref,k(m) - Y_c,k(m))
+
+with the four exact products of each part summed before rounding. The weights
+``w0``, ``w1`` and the history ``x(m - 1)`` are those in force for data block
+``m``. ``x(m)`` is then stored as the new history.
+
+The adapted channels occupy slots 0 to 2 of the weights and covariance
+memories. Slot ``s`` holds channel ``(ref + 1 + s) mod 4``, where ``ref`` is
+the reference channel of the data block.
+
+RLS update
+----------
+
+Subband ``k`` of every adapted channel is updated from data block ``m`` when
+``k mod 4 = m mod 4``, adaptation is not held for block ``m``, and the
+regressor energy reaches the floor. With ``u1 = x(m)``, ``u2 = x(m - 1)``
+(Q1.15), ``e`` from the equalizer and ``P`` in Q4.28::
+
+    E      = |u1|^2 + |u2|^2                          # Q4.30, exact
+    skip if E < ENERGY_FLOOR
+
+    Pop    = P >> 14 for P11, P22, Re P12, Im P12     # Q4.14 operands
+    pi1    = sat18(rnd(P11op u1 + P12op u2, 16))      # Q5.13
+    pi2    = sat18(rnd(conj(P12op) u1 + P22op u2, 16))
+    alpha  = (lambda << 12) + Re(conj(u1) pi1 + conj(u2) pi2)   # Q.28
+    alphac = max(alpha, 2^27 + 1)
+    r      = floor(2^44 / alphac)                     # Q2.16, < 2^17
+    k1     = sat18(rnd(pi1 r, 16))                    # Q5.13
+    k2     = sat18(rnd(pi2 r, 16))
+    w0     = sat16(w0 + rnd(k1 conj(e), 14))          # Q2.14
+    w1     = sat16(w1 + rnd(k2 conj(e), 14))
+    Q11    = P11 - (Re(k1 conj(pi1)) << 2)            # Q4.28, 32-bit sat
+    Q22    = P22 - (Re(k2 conj(pi2)) << 2)
+    Q12    = P12 - ((k1 conj(pi2)) << 2)
+    N      = Q + rnd((Q >> 14) delta, 6)              # each of the 4 parts
+    P      = Q  if N11 > P_INIT or N22 > P_INIT, else N
+
+Every product above is exact before its rounding, and complex parts are
+rounded separately. The last line keeps ``P`` bounded and positive
+semidefinite: when the growth by ``1/lambda`` would take a diagonal past its
+initial value, the whole matrix keeps ``P - k pi^H`` instead of clamping one
+element. ``alphac`` keeps the reciprocal finite if rounding has made ``alpha``
+small.
+
+An update from data block ``m`` is first used by the equalizer for data block
+``m + 1``. The engine has one complex multiplier (four 18 x 18 real
+multipliers) and one reciprocal unit. It starts the 12 updates of a block at
+fixed offsets 21 cycles apart, and each update takes at most 36 cycles from
+its covariance read to its last write. The engine's reservation table is free
+of conflicts at the separations 21 and 25, and the RTL asserts it.
+
+Synthesis bank
+--------------
+
+In time block ``m + 4``, frame ``j`` works on positions ``q = j`` and
+``q = j + 8`` of data block ``m`` for every channel::
+
+    acc[8m + q + 16 l] = sat16(acc[8m + q + 16 l] + rnd(h[q + 16 l] u_m[s(q)], SHIFT_SYNTHESIS))
+
+for ``l`` = 0 to 7, with ``s(q) = (-q) mod 16`` for even ``m`` and
+``(8 - q) mod 16`` for odd ``m``. The accumulator index is taken modulo 128.
+Position ``8m + j`` receives its last term in frame ``j``. Its value is the
+output sample of frame ``8(m + 4) + j`` and it is written back as zero. Bank
+and address follow the delay-line rule (bit 4 selects the bank).
+
+The prototype serves both banks. ``SHIFT_ANALYSIS``, ``SHIFT_SYNTHESIS`` and
+the default prototype are chosen in the reference model so that the reference
+path returns the input delayed by ``LATENCY`` samples with unity gain.
+
+Configuration timing
+--------------------
+
+Control beats are decoded only between frames. A coefficient written between
+frames ``n - 1`` and ``n`` is used from frame ``n`` on, by both banks. The
+reference select, adaptation hold, forgetting factor and restart are sampled
+at the first frame of each block ``T`` and travel with data block ``T``
+through the pipeline. A change of reference, or a restart, applies to data
+block ``T`` and all later blocks: their pairs start again from ``w0 = (1, 0)``,
+``w1 = 0``, ``x(m - 1) = 0`` and ``P = P_INIT I``, and updates from earlier
+blocks are dropped.
+
+The initialization sweep after a core reset writes every SRAM word: zero
+delay lines, FFT buffers and accumulators, ``w0 = (1, 0)``, ``w1 = 0``,
+``x(m - 1) = 0`` and ``P = P_INIT I``. It also writes zero into every
+coefficient. The forgetting factor starts at lambda = 64881 (0.99) with delta
+= 10592, the reference at channel 0, and adaptation is not held.

@@ -1,0 +1,23 @@
+// Two-flop synchronizer
+module synchronizer #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clock,
+    input  logic             reset_n,
+    input  logic [WIDTH-1:0] data_in,
+    output logic [WIDTH-1:0] data_out
+);
+
+    logic [WIDTH-1:0] stage1;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage1   <= '0;
+            data_out <= '0;
+        end else begin
+            stage1   <= data_in;
+            data_out <= stage1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,20 @@
+// Simulation model of the scan clock-gate cell
+module sky130_fd_sc_hd__sdlclkp_4 (
+    input  wire CLK,
+    input  wire GATE,
+    input  wire SCE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    // transparent while the clock is low
+    always @(CLK or GATE or SCE) begin
+        if (!CLK) begin
+            enable_latch = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule

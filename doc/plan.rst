@@ -18,18 +18,21 @@ formats, the schedule, the memories, the resets and the physical plan.
 Parameters
 ----------
 
-=================  =========  =============================================
-name               value      meaning
-=================  =========  =============================================
-``LANES``          4          real multiply-accumulate lanes per filter bank
-``FRAME``          32         core cycles per frame, 128 / ``LANES``
-``BLOCK``          256        core cycles per block, 8 frames
-``M``              16         subbands
-``D``              8          decimation, samples per block
-``TAPS``           128        prototype length
-``P_INIT``         2^30       initial diagonal of P, 4.0 in Q4.28
-``ENERGY_FLOOR``   2^10       regressor-energy floor, Q4.30 units
-=================  =========  =============================================
+===================  =====  ==============================================
+name                 value  meaning
+===================  =====  ==============================================
+``LANES``            4      real multiply-accumulate lanes per filter bank
+``FRAME``            32     core cycles per frame, 128 / ``LANES``
+``BLOCK``            256    core cycles per block, 8 frames
+``M``                16     subbands
+``D``                8      decimation, samples per block
+``TAPS``             128    prototype length
+``P_INIT``           2^30   initial diagonal of P, 4.0 in Q4.28
+``ENERGY_FLOOR``     2^10   regressor-energy floor, Q4.30 units
+``SHIFT_ANALYSIS``   15     rounding shift of the analysis branches
+``SHIFT_SYNTHESIS``  11     rounding shift of the synthesis terms
+``LATENCY``          161    reference-path delay, input set to output set
+===================  =====  ==============================================
 
 ``LANES`` = 2 is accepted by the plan (``FRAME`` 64, ``BLOCK`` 512) but only
 ``LANES`` = 4 is built and verified.
@@ -134,7 +137,10 @@ twiddle product rounds the real part ``ar br - ai bi`` and the imaginary part
 
 The synthesis IFFT uses the same structure with ``(+j)`` in place of ``(-j)``
 and the conjugate twiddle ``(W_re, -W_im)``, and no modulation. Both
-transforms scale by 1/16 in total.
+transforms scale by 1/16 in total. The conjugate of ``W[4]`` has the
+imaginary part +32768, which a 16-bit operand cannot hold. The product uses
+that value exactly, so the hardware flips the signs with which the two
+products of ``W_im`` are summed instead of negating the operand.
 
 Equalizer
 ---------
@@ -178,15 +184,17 @@ regressor energy reaches the floor. With ``u1 = x(m)``, ``u2 = x(m - 1)``
     Q11    = P11 - (Re(k1 conj(pi1)) << 2)            # Q4.28, 32-bit sat
     Q22    = P22 - (Re(k2 conj(pi2)) << 2)
     Q12    = P12 - ((k1 conj(pi2)) << 2)
-    N      = Q + rnd((Q >> 14) delta, 6)              # each of the 4 parts
+    N      = sat32(Q + rnd((Q >> 14) delta, 6))       # each of the 4 parts
     P      = Q  if N11 > P_INIT or N22 > P_INIT, else N
 
 Every product above is exact before its rounding, and complex parts are
-rounded separately. The last line keeps ``P`` bounded and positive
-semidefinite: when the growth by ``1/lambda`` would take a diagonal past its
-initial value, the whole matrix keeps ``P - k pi^H`` instead of clamping one
-element. ``alphac`` keeps the reciprocal finite if rounding has made ``alpha``
-small.
+rounded separately. ``N`` is saturated to 32 bits like ``Q``, because
+``Re P12`` and ``Im P12`` can grow past the range by the factor ``1 + delta``,
+and the comparison with ``P_INIT`` uses the saturated diagonals. The last line
+keeps ``P`` bounded and positive semidefinite: when the growth by
+``1/lambda`` would take a diagonal past its initial value, the whole matrix
+keeps ``P - k pi^H`` instead of clamping one element. ``alphac`` keeps the
+reciprocal finite if rounding has made ``alpha`` small.
 
 An update from data block ``m`` is first used by the equalizer for data block
 ``m + 1``. The engine has one complex multiplier (four 18 x 18 real
@@ -209,9 +217,10 @@ Position ``8m + j`` receives its last term in frame ``j``. Its value is the
 output sample of frame ``8(m + 4) + j`` and it is written back as zero. Bank
 and address follow the delay-line rule (bit 4 selects the bank).
 
-The prototype serves both banks. ``SHIFT_ANALYSIS``, ``SHIFT_SYNTHESIS`` and
-the default prototype are chosen in the reference model so that the reference
-path returns the input delayed by ``LATENCY`` samples with unity gain.
+The prototype serves both banks. With ``SHIFT_ANALYSIS`` = 15,
+``SHIFT_SYNTHESIS`` = 11 and the default prototype of the reference model, the
+reference path returns the input delayed by ``LATENCY`` = 161 samples with
+unity gain.
 
 Configuration timing
 --------------------
@@ -230,3 +239,112 @@ delay lines, FFT buffers and accumulators, ``w0 = (1, 0)``, ``w1 = 0``,
 ``x(m - 1) = 0`` and ``P = P_INIT I``. It also writes zero into every
 coefficient. The forgetting factor starts at lambda = 64881 (0.99) with delta
 = 10592, the reference at channel 0, and adaptation is not held.
+
+Reference model
+---------------
+
+The Python package ``model`` is the bit-exact reference for this
+specification. ``model.core.EqualizerCore`` takes the input beats in stream
+order and collects the output sample beats and readback packets. It runs one
+frame for every complete sample set, so its results do not depend on pacing or
+backpressure, and it assumes that the readback buffer is empty whenever a
+request is first eligible. The functions in ``model.datapath`` (``fft16``,
+``analysis_branch``, ``equalize``, ``rls_update``, ``synthesis_term``) give
+single steps of the arithmetic for unit tests of the RTL.
+
+Run ``python3 -m pytest -q`` from the repository root for the model tests, and
+``python3 model/generate_vectors.py`` to write the testbench vectors into
+tests/cases/. The seeds are fixed, so the vectors change only when the model
+does.
+
+The model decodes packets and sample sets as the interface specification
+describes. Where that leaves a choice, the model takes the one that needs the
+least logic:
+
+* Control beats and sample beats are decoded separately. Sample beats that
+  arrive while a control packet is open go to the sample set, and the packet
+  goes on with the next control beat.
+* A restart request is cleared when the first frame of a block samples it, so
+  it restarts exactly one data block.
+* A readback request is sampled with the other settings at the first frame of
+  block T. It stays pending, and later requests are ignored, until the first
+  frame of time block T + 2, where the equalization of data block T starts.
+
+Default prototype
+~~~~~~~~~~~~~~~~~
+
+With the taps at (1, 0) the two transforms cancel. Input sample ``x[i]`` then
+reaches accumulator position ``n`` through the products ``h[a] h[b]`` with
+``a`` congruent to ``n`` modulo 8, ``a + b`` a multiple of 16 and
+``n - i = a + b + 1``, divided by 2^(``SHIFT_ANALYSIS`` + ``SHIFT_SYNTHESIS``
++ 4). The reference path is therefore a pure delay of 129 samples to the
+accumulator when, for every residue r = 0 to 7::
+
+    sum over a = r (mod 8) of h[a] h[128 - a]  = 2^(SHIFT_ANALYSIS + SHIFT_SYNTHESIS + 4)
+    sum over a = r (mod 8) of h[a] h[16 s - a] = 0       for s = 0 to 15 except 8
+
+The output of frame ``n`` is accumulator position ``n - 32``, which gives
+``LATENCY`` = 129 + 32 = 161. A linear-phase prototype meets these conditions
+only when it is centred on a multiple of 8, so the default prototype is
+centred on tap 64 (``h[64 + i] = h[64 - i]``, with ``h[0]`` unpaired) and not
+on 63.5.
+
+The design starts from the frequency-sampled amplitude ``cos(8 pi f)`` for
+``|f| < 1/16``, zero above, centred on tap 64 and windowed by a Kaiser window
+with beta 4. A Gauss-Newton least-squares fit of the 128 sums above then refines it,
+with the energy of the response above f = 5/64 added to the cost at equal
+weight, and keeps it symmetric. The result is scaled so that the first sum is
+2^30 and rounded to Q1.15. ``model/prototype.py`` holds the design and the
+table, whose largest coefficient is ``h[64]`` = 27151.
+
+======================================  =========
+prototype figure                        value
+======================================  =========
+reconstruction error, Kaiser start      -54.7 dB
+reconstruction error, refined design    -119.0 dB
+reconstruction error, Q1.15 table       -88.8 dB
+stopband above f = 5/64, Q1.15 table    -93.1 dB
+======================================  =========
+
+The reconstruction error is the power of the difference between the reference
+path and a pure delay, relative to the power of a white input.
+
+``SHIFT_ANALYSIS`` + ``SHIFT_SYNTHESIS`` = 26 follows from the largest
+coefficient, because a prototype scaled by the next power of two would exceed
+Q1.15. The split 15 + 11 makes the branch output ``v`` the plain sum of
+``h x`` in Q1.15. A split of 14 + 12 saturates the branch outputs from about
+-3 dBFS, and 16 + 10 adds 6 dB of rounding noise.
+
+Reference path
+~~~~~~~~~~~~~~
+
+The bit-exact reference path (every channel at taps (1, 0), adaptation held)
+gives these errors against the input delayed by ``LATENCY``, measured after
+200 sets:
+
+=========================================  ========
+input                                      error
+=========================================  ========
+four complex tones, 0 dBFS                 -34.1 dB
+four complex tones, -1 dBFS                -70.1 dB
+four complex tones, -20 dBFS               -51.3 dB
+uniform noise in I and Q, 0 dBFS           -48.8 dB
+uniform noise in I and Q, -6 dBFS          -62.7 dB
+uniform noise in I and Q, -20 dBFS         -48.7 dB
+=========================================  ========
+
+The floor of about -71 dBFS comes from the 1/16 scaling of each transform,
+well above the prototype's own -88.8 dB. At 0 dBFS the overlap-add partial
+sums pass the 16-bit range before the negative side lobes of the prototype
+bring them back, so ``sat16`` clips them. Inputs up to -1 dBFS do not clip.
+
+Adaptation speed
+~~~~~~~~~~~~~~~~
+
+The P rule caps the diagonals at ``P_INIT`` = 4.0. P can only settle below the
+cap when the power of a subband sample exceeds about (1 - lambda) / ``P_INIT``,
+which is 0.0025 at lambda = 0.99. Below that each update acts like a
+normalized LMS step of about ``P_INIT |u|^2``. Broadband noise at -9 dBFS gives
+a subband power of about 0.0012, and in the adaptation test vectors the output
+error of the adapted channels against the reference falls by 8 to 14 dB over
+6,000 sets.

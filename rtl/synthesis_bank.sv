@@ -1,0 +1,281 @@
+// Synthesis polyphase filter bank
+module synthesis_bank #(
+    parameter int LANES           = 4,
+    parameter int SHIFT_SYNTHESIS = 11
+) (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        scan_en,
+    input  logic        frame_run,
+    input  logic        sweep,
+    output logic [6:0]  coef_address [2],
+    input  logic [15:0] coef_data    [2],
+    output logic        u_read,
+    output logic [1:0]  u_read_region,
+    output logic [1:0]  u_read_channel,
+    output logic [3:0]  u_read_index,
+    input  logic [31:0] u_read_data,
+    output logic        sample_valid,
+    output logic [1:0]  sample_channel,
+    output logic [31:0] sample_data
+);
+
+    // Only product bits from SHIFT_SYNTHESIS - 1 upward reach the rounded term.
+    localparam int KEPT_WIDTH = 33 - SHIFT_SYNTHESIS;
+    localparam int SUM_WIDTH  = KEPT_WIDTH + 1;
+
+    // gate the clock with the frame hold
+    logic bank_clock;
+
+    clock_gate u_clock_gate (
+        .clock_in   (clock),
+        .enable     (frame_run),
+        .test_enable(scan_en),
+        .clock_out  (bank_clock)
+    );
+
+    // Count data blocks, m = T - 4, so the first block after the sweep is
+    // m = -4 (12 modulo 16, region 2).
+    logic [7:0] cycle;
+    logic [3:0] block;
+    logic [1:0] region;
+
+    always_ff @(posedge bank_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            cycle  <= '0;
+            block  <= 4'd12;
+            region <= 2'd2;
+        end else begin
+            cycle <= cycle + 8'd1;
+            if (cycle == 8'd255 && !sweep) begin
+                block  <= block + 4'd1;
+                region <= (region == 2'd2) ? 2'd0 : region + 2'd1;
+            end
+        end
+    end
+
+    // decode the slot of this cycle, position q = {upper, frame}
+    logic [2:0] frame;
+    logic       upper;
+    logic [1:0] channel;
+    logic [1:0] pair;
+    logic [3:0] shifted_block;
+    logic       even_bank;
+
+    assign frame         = cycle[7:5];
+    assign upper         = cycle[4];
+    assign channel       = cycle[3:2];
+    assign pair          = cycle[1:0];
+    assign shifted_block = block + {3'b000, upper};
+    assign even_bank     = shifted_block[1];
+
+    // read even taps on port 0 and odd taps on port 1
+    assign coef_address[0] = {pair, 1'b0, upper, frame};
+    assign coef_address[1] = {pair, 1'b1, upper, frame};
+
+    // address the accumulators, 8m + q + 16 l with l = {pair, parity}
+    logic [2:0] tap       [2];
+    logic [2:0] index_high[2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_index
+        assign tap[k]        = {pair, 1'(k) ^ even_bank};
+        assign index_high[k] = shifted_block[3:1] + tap[k];
+    end
+
+    // read the IFFT output mirrored, and rotated by eight in odd blocks
+    logic [3:0] mirrored;
+
+    assign mirrored = 4'd0 - {1'b0, frame};
+
+    always_ff @(posedge bank_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            u_read <= 1'b0;
+        end else begin
+            u_read <= !sweep && pair == 2'd0;
+        end
+    end
+
+    always_ff @(posedge bank_clock) begin
+        u_read_region  <= region;
+        u_read_channel <= channel;
+        u_read_index   <= mirrored ^ {block[0] ^ upper, 3'b000};
+    end
+
+    // Carry each slot down the pipeline, stage n holding the slot of n cycles
+    // ago. Both banks share the row (channel and index bits 3:0).
+    logic       slot_valid    [1:5];
+    logic       slot_final    [1:5];
+    logic       slot_even_bank[1:5];
+    logic [5:0] slot_row      [1:5];
+    logic [1:0] slot_high     [1:5][2];
+
+    always_ff @(posedge bank_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int n = 1; n <= 5; n++) begin
+                slot_valid[n] <= 1'b0;
+            end
+        end else begin
+            slot_valid[1] <= !sweep;
+            for (int n = 2; n <= 5; n++) begin
+                slot_valid[n] <= slot_valid[n-1];
+            end
+        end
+    end
+
+    always_ff @(posedge bank_clock) begin
+        slot_final[1]     <= pair == 2'd0 && !upper;
+        slot_even_bank[1] <= even_bank;
+        slot_row[1]       <= {channel, shifted_block[0], frame};
+        slot_high[1][0]   <= index_high[0][2:1];
+        slot_high[1][1]   <= index_high[1][2:1];
+        for (int n = 2; n <= 5; n++) begin
+            slot_final[n]     <= slot_final[n-1];
+            slot_even_bank[n] <= slot_even_bank[n-1];
+            slot_row[n]       <= slot_row[n-1];
+            slot_high[n]      <= slot_high[n-1];
+        end
+    end
+
+    // Read each coefficient in its slot's own cycle, so that a write between
+    // frames never reaches the last slots of the frame before. The first
+    // stages span the distance from the store, and the operand waits for the
+    // IFFT sample.
+    logic signed [15:0] coefficient_stage[0:3][2];
+
+    always_ff @(posedge bank_clock) begin
+        for (int k = 0; k < 2; k++) begin
+            coefficient_stage[0][k] <= coef_data[k];
+            coefficient_stage[1][k] <= coefficient_stage[0][1'(k) ^ slot_even_bank[1]];
+            coefficient_stage[2][k] <= coefficient_stage[1][k];
+            coefficient_stage[3][k] <= coefficient_stage[2][k];
+        end
+    end
+
+    // Hold the IFFT sample for the four cycles of its group. It arrives two
+    // cycles after the read, from the capture register beside the buffer.
+    logic [31:0] u_value;
+
+    always_ff @(posedge bank_clock) begin
+        if (cycle[1:0] == 2'd3) begin
+            u_value <= u_read_data;
+        end
+    end
+
+    // instantiate the accumulator banks
+    logic        write_valid;
+    logic [7:0]  read_address [2];
+    logic [31:0] read_data    [2];
+    logic [5:0]  write_row;
+    logic [1:0]  write_high   [2];
+    logic [31:0] write_word   [2];
+    logic        write_enable [2];
+    logic [7:0]  write_address[2];
+    logic [31:0] write_data   [2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_port
+        assign read_address[k]  = {slot_row[3][5:4], slot_high[3][k], slot_row[3][3:0]};
+        assign write_enable[k]  = sweep || write_valid;
+        assign write_address[k] = sweep ? cycle : {write_row[5:4], write_high[k], write_row[3:0]};
+        assign write_data[k]    = sweep ? '0 : write_word[k];
+    end
+
+    sram_256x32 u_mem_synthesis_0 (
+        .clock        (bank_clock),
+        .write_enable (write_enable[0]),
+        .write_address(write_address[0]),
+        .write_data   (write_data[0]),
+        .read_enable  (slot_valid[3]),
+        .read_address (read_address[0]),
+        .read_data    (read_data[0])
+    );
+
+    sram_256x32 u_mem_synthesis_1 (
+        .clock        (bank_clock),
+        .write_enable (write_enable[1]),
+        .write_address(write_address[1]),
+        .write_data   (write_data[1]),
+        .read_enable  (slot_valid[3]),
+        .read_address (read_address[1]),
+        .read_data    (read_data[1])
+    );
+
+    // multiply, one multiplier pair behind each bank
+    logic [31:0]                  word_capture[2];
+    logic signed [31:0]           full_real   [2];
+    logic signed [31:0]           full_imag   [2];
+    logic signed [KEPT_WIDTH-1:0] product_real[2];
+    logic signed [KEPT_WIDTH-1:0] product_imag[2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_product
+        assign full_real[k] = $signed(u_value[15:0]) * coefficient_stage[3][k];
+        assign full_imag[k] = $signed(u_value[31:16]) * coefficient_stage[3][k];
+    end
+
+    always_ff @(posedge bank_clock) begin
+        for (int k = 0; k < 2; k++) begin
+            word_capture[k] <= read_data[k];
+            product_real[k] <= full_real[k][31:SHIFT_SYNTHESIS-1];
+            product_imag[k] <= full_imag[k][31:SHIFT_SYNTHESIS-1];
+        end
+    end
+
+    // add the rounded term and saturate
+    logic [15:0] sum_real[2];
+    logic [15:0] sum_imag[2];
+    logic [31:0] sum_word[2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_sum
+        assign sum_real[k] = accumulate(word_capture[k][15:0], product_real[k]);
+        assign sum_imag[k] = accumulate(word_capture[k][31:16], product_imag[k]);
+        assign sum_word[k] = {sum_imag[k], sum_real[k]};
+    end
+
+    function automatic logic [15:0] accumulate(input logic [15:0] word, input logic [KEPT_WIDTH-1:0] product);
+        logic signed [SUM_WIDTH-1:0] total;
+        total = SUM_WIDTH'($signed(word)) + SUM_WIDTH'($signed(product[KEPT_WIDTH-1:1])) + SUM_WIDTH'(product[0]);
+        if (total > SUM_WIDTH'(32767)) begin
+            return 16'h7fff;
+        end
+        if (total < -SUM_WIDTH'(32768)) begin
+            return 16'h8000;
+        end
+        return total[15:0];
+    endfunction
+
+    // Write back, and clear the word that took its last term. That word is
+    // the channel's output sample, always on the even-tap bank.
+    logic final_word[2];
+
+    for (genvar k = 0; k < 2; k++) begin : g_final
+        assign final_word[k] = slot_final[5] && slot_even_bank[5] == 1'(k);
+    end
+
+    always_ff @(posedge bank_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            write_valid  <= 1'b0;
+            sample_valid <= 1'b0;
+        end else begin
+            write_valid  <= slot_valid[5];
+            sample_valid <= slot_valid[5] && slot_final[5];
+        end
+    end
+
+    always_ff @(posedge bank_clock) begin
+        write_row <= slot_row[5];
+        for (int k = 0; k < 2; k++) begin
+            write_high[k] <= slot_high[5][k];
+            write_word[k] <= final_word[k] ? '0 : sum_word[k];
+        end
+        sample_channel <= slot_row[5][5:4];
+        sample_data    <= slot_even_bank[5] ? sum_word[1] : sum_word[0];
+    end
+
+    // check the alignment of the IFFT reads
+    always_ff @(posedge bank_clock) begin
+        assert (!u_read || cycle[1:0] == 2'd1)
+            else $error("synthesis_bank: IFFT read in cycle %0d", cycle);
+        assert (LANES == 4)
+            else $error("synthesis_bank: only four lanes are built");
+    end
+
+endmodule

@@ -1,0 +1,3 @@
+`verilator_config
+// the cell model's enable latch is intended
+lint_off -rule LATCH -file "*sky130_fd_sc_hd__sdlclkp_4.v"

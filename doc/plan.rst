@@ -203,6 +203,41 @@ fixed offsets 21 cycles apart, and each update takes at most 36 cycles from
 its covariance read to its last write. The engine's reservation table is free
 of conflicts at the separations 21 and 25, and the RTL asserts it.
 
+Update ``i`` of a block (``i`` = 0 to 11) serves slot ``i mod 3`` and subband
+``4 (i div 3) + (m mod 4)``. It reads ``P11`` of its pair in block cycle
+``9 + 21 i`` and takes its inputs from the engine's input queue, which holds
+one entry per slot. The equalizer takes subband ``(p + m) mod 16`` at position
+``p`` and starts the pair of slot ``s`` in cycle ``16 p + 3 + 4 s``, so the
+group updated from block ``m`` is equalized at positions 0, 4, 8 and 12, just
+ahead of its updates. The group of block ``m - 1``, whose last update ends in
+cycle 14, comes at positions 3, 7, 11 and 15.
+
+The table gives each resource's use in cycles after the update's read of
+``P11``. No two offsets of one resource differ by 21 or 25, so two updates in
+flight never meet on it. An update takes 31 cycles from its covariance read to
+its last write-back (offsets 0 to 30).
+
+=======================  ========================================================
+resource                 offsets
+=======================  ========================================================
+covariance read port     0 to 3 (``P11``, ``P22``, ``Re P12``, ``Im P12``)
+input queue              3 to 8 (``u1``, ``u2``), 22 and 27 (``e``), 24 (``w0``),
+                         29 (``w1``)
+multiplier               4 to 6 (``pi``), 8 (``alpha``), 9 (energy), 19 (``k``),
+                         21 and 22 (``k pi^H``), 23 (``w0``), 24 (growth), 28
+                         (``w1``)
+sum stage                5 to 7, 9, 10, 20, 22 to 25, 29, a cycle after each product
+reciprocal unit          9 (divisor), 10 (first quotient bit), 11 to 18 (two bits a
+                         cycle)
+weights write port       25 (``w0``), 30 (``w1``)
+covariance write port    27 to 30 (``P11``, ``P22``, ``Re P12``, ``Im P12``)
+=======================  ========================================================
+
+A restart clears a valid bit of each of the 48 pairs in the first cycle of its
+block and drops the write-backs of the update still in flight. Until its next
+update is written, a pair reads as ``w0`` = (1, 0), ``w1`` = 0 and
+``P = P_INIT I`` in both the equalizer and the engine.
+
 Synthesis bank
 --------------
 

@@ -1,0 +1,172 @@
+#!/usr/bin/env bash
+# Equalizer and RLS engine unit tests
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
+BUILD=${BUILD:-$ROOT/build/equalizer}
+HERE=$ROOT/tb/unit/equalizer
+mkdir -p "$BUILD"
+cd "$BUILD"
+
+UNIT="$ROOT/rtl/equalizer.sv $ROOT/rtl/rls_engine.sv $ROOT/rtl/rls_queue.sv $ROOT/rtl/rls_multiplier.sv
+      $ROOT/rtl/reciprocal.sv"
+WRAPPERS="$ROOT/rtl/sram_256x32.sv $ROOT/rtl/clock_gate.sv"
+MODELS="$ROOT/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $ROOT/tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
+BUILD_FLAGS="--binary --timing --assert -j 4 --x-assign unique --x-initial unique"
+
+passed=0
+failed=0
+
+count() {
+    if [ "$1" = ok ]; then
+        passed=$((passed + 1))
+        echo "equalizer: $2 ok"
+    else
+        failed=$((failed + 1))
+        echo "equalizer: $2 FAILED"
+    fi
+}
+
+# lint
+echo "equalizer: lint"
+if verilator --lint-only -Wall --top-module equalizer "$HERE/lint.vlt" $UNIT $WRAPPERS $MODELS > lint.log 2>&1; then
+    count ok "verilator lint"
+else
+    count bad "verilator lint, see $BUILD/lint.log"
+fi
+cat > stubs.sv <<'EOF'
+(* blackbox *)
+module sky130_sram_1kbyte_1rw1r_32x256_8 (input clk0, input csb0, input web0, input [3:0] wmask0,
+    input [7:0] addr0, input [31:0] din0, output [31:0] dout0, input clk1, input csb1,
+    input [7:0] addr1, output [31:0] dout1);
+endmodule
+(* blackbox *)
+module sky130_fd_sc_hd__sdlclkp_4 (input CLK, input GATE, input SCE, output GCLK);
+endmodule
+EOF
+SOURCES=$(echo $UNIT $WRAPPERS stubs.sv)
+if yosys -q -l yosys_check.log -p "read_slang --top equalizer $SOURCES; hierarchy -check -top equalizer; proc; check -assert" > /dev/null 2>&1; then
+    count ok "yosys read_slang check"
+else
+    count bad "yosys read_slang check, see $BUILD/yosys_check.log"
+fi
+
+# cases from the reference model
+echo "equalizer: generating cases"
+for seed in 1 2 3; do
+    python3 "$HERE/golden.py" rls "cases/rls_$seed" --blocks 400 --seed "$seed"
+done
+for seed in 11 12 13; do
+    python3 "$HERE/golden.py" equalizer "cases/eq_$seed" --blocks 1000 --seed "$seed"
+done
+python3 "$HERE/golden.py" equalizer cases/tone --blocks 600 --seed 21 --mode tone
+python3 "$HERE/golden.py" equalizer cases/zeros --blocks 200 --seed 22 --mode zeros
+python3 "$HERE/golden.py" equalizer cases/eq_short --blocks 60 --seed 23
+
+# copies with one wrong word, which the benches must reject
+for name in rls_wrong eq_wrong_y eq_wrong_readback eq_wrong_state; do
+    rm -rf "cases/$name"
+done
+cp -r cases/rls_1 cases/rls_wrong
+cp -r cases/eq_short cases/eq_wrong_y
+cp -r cases/eq_short cases/eq_wrong_readback
+cp -r cases/eq_short cases/eq_wrong_state
+python3 - <<'EOF'
+def flip(path, pick):
+    lines = open(path).read().rstrip("\n").split("\n")
+    index = pick(lines)
+    words = lines[index].split()
+    column = len(words) - 1
+    words[column] = f"{int(words[column], 16) ^ 1:0{len(words[column])}x}"
+    lines[index] = " ".join(words)
+    open(path, "w").write("\n".join(lines) + "\n")
+
+flip("cases/rls_wrong/updates.hex", lambda lines: next(i for i, l in enumerate(lines) if i > 500 and l.split()[10] == "1"))
+flip("cases/eq_wrong_y/y.hex", lambda lines: 150)
+flip("cases/eq_wrong_readback/readback.hex", lambda lines: next(i for i, l in enumerate(lines) if i > 10 and l.split()[0] != "00000000"))
+flip("cases/eq_wrong_state/state.hex", lambda lines: 20)
+EOF
+
+# benches
+echo "equalizer: building testbenches"
+verilator $BUILD_FLAGS -Mdir obj_reciprocal --top-module reciprocal_tb -o reciprocal_tb \
+    "$HERE/reciprocal_tb.sv" "$ROOT/rtl/reciprocal.sv" > build_reciprocal.log 2>&1
+verilator $BUILD_FLAGS -Mdir obj_rls --top-module rls_engine_tb -o rls_engine_tb "$HERE/lint.vlt" \
+    "$HERE/rls_engine_tb.sv" $UNIT $WRAPPERS $MODELS > build_rls.log 2>&1
+verilator $BUILD_FLAGS -Mdir obj_equalizer --top-module equalizer_tb -o equalizer_tb "$HERE/lint.vlt" \
+    "$HERE/equalizer_tb.sv" $UNIT $WRAPPERS $MODELS > build_equalizer.log 2>&1
+
+# Mutants of the reservation table: a multiplier conflict at separation 21,
+# a latency limit below the table's 31 cycles, and two RLS write-backs in a row.
+mutant() {
+    local name=$1 pattern=$2 replacement=$3 bench=$4
+    mkdir -p "mutants/$name"
+    sed "s/$pattern/$replacement/" "$ROOT/rtl/rls_engine.sv" > "mutants/$name/rls_engine.sv"
+    if cmp -s "$ROOT/rtl/rls_engine.sv" "mutants/$name/rls_engine.sv"; then
+        echo "equalizer: mutant $name changed nothing"
+        exit 1
+    fi
+    local unit=${UNIT/$ROOT\/rtl\/rls_engine.sv/mutants\/$name\/rls_engine.sv}
+    verilator $BUILD_FLAGS -Mdir "obj_$name" --top-module "${bench}_tb" -o "${bench}_tb" "$HERE/lint.vlt" \
+        "$HERE/${bench}_tb.sv" $unit $WRAPPERS $MODELS > "build_$name.log" 2>&1
+}
+mutant multiplier_conflict "MUL_W1        = 28" "MUL_W1        = 27" rls_engine
+mutant latency_limit "UPDATE_CYCLES = 36" "UPDATE_CYCLES = 30" rls_engine
+mutant write_back_pair "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer
+
+# run one bench; want PASS, FAIL, or a message that must appear
+check() {
+    local name=$1 want=$2
+    shift 2
+    local log="$name.log"
+    "$@" +verilator+rand+reset+2 > "$log" 2>&1 || true
+    local line
+    line=$(grep -E "^(PASS|FAIL)" "$log" | tail -1 || true)
+    case "$want" in
+        PASS)
+            if [ "${line%% *}" = PASS ] && ! grep -q "Assertion failed" "$log"; then
+                count ok "$name ($line)"
+            else
+                count bad "$name, see $BUILD/$log"
+                grep -E "ERROR|Error|FAIL" "$log" | head -5 || true
+            fi ;;
+        FAIL)
+            if [ "${line%% *}" = FAIL ]; then
+                count ok "$name rejected ($line)"
+            else
+                count bad "$name was not rejected, see $BUILD/$log"
+            fi ;;
+        *)
+            if grep -q "$want" "$log"; then
+                count ok "$name rejected ($(grep -m1 "$want" "$log" | sed 's/.*Assertion failed[^:]*: //'))"
+            else
+                count bad "$name did not report '$want', see $BUILD/$log"
+            fi ;;
+    esac
+}
+
+echo "equalizer: running"
+check reciprocal PASS ./obj_reciprocal/reciprocal_tb +count=50000
+check reciprocal_wrong FAIL ./obj_reciprocal/reciprocal_tb +count=100 +wrong=268435456
+for seed in 1 2 3; do
+    check "rls_$seed" PASS ./obj_rls/rls_engine_tb +case="cases/rls_$seed"
+done
+check rls_wrong FAIL ./obj_rls/rls_engine_tb +case=cases/rls_wrong
+for seed in 11 12 13; do
+    check "equalizer_$seed" PASS ./obj_equalizer/equalizer_tb +case="cases/eq_$seed" +holds=50
+done
+check equalizer_no_holds PASS ./obj_equalizer/equalizer_tb +case=cases/eq_11 +holds=0
+check equalizer_tone PASS ./obj_equalizer/equalizer_tb +case=cases/tone +holds=30
+check equalizer_zeros PASS ./obj_equalizer/equalizer_tb +case=cases/zeros +holds=30
+check equalizer_wrong_y FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_y
+check equalizer_wrong_readback FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_readback
+check equalizer_wrong_state FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_state
+check mutant_multiplier_conflict "two updates on the multiplier" \
+    ./obj_multiplier_conflict/rls_engine_tb +case=cases/rls_1
+check mutant_latency_limit "write-back 31 cycles after the covariance read" \
+    ./obj_latency_limit/rls_engine_tb +case=cases/rls_1
+check mutant_write_back_pair "late history write meets an RLS write-back" \
+    ./obj_write_back_pair/equalizer_tb +case=cases/eq_short
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

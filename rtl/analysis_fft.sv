@@ -28,9 +28,14 @@ module analysis_fft #(
     // frame hold
     logic frame_clock;
 
+    // run the clock in reset, so that a reset held from power-up reaches the counters
+    logic gate_enable;
+    assign gate_enable = frame_run | ~reset_n;
+
+
     clock_gate u_frame_gate (
         .clock_in    (clock),
-        .enable      (frame_run),
+        .enable      (gate_enable),
         .test_enable (scan_en),
         .clock_out   (frame_clock)
     );

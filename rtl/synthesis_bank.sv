@@ -27,9 +27,14 @@ module synthesis_bank #(
     // gate the clock with the frame hold
     logic bank_clock;
 
+    // run the clock in reset, so that a reset held from power-up reaches the counters
+    logic gate_enable;
+    assign gate_enable = frame_run | ~reset_n;
+
+
     clock_gate u_clock_gate (
         .clock_in   (clock),
-        .enable     (frame_run),
+        .enable     (gate_enable),
         .test_enable(scan_en),
         .clock_out  (bank_clock)
     );

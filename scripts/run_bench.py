@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Build the testbench with Verilator and run every run of design.json"""
+
+import argparse
+import json
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", default="build/bench")
+parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs contain these words")
+args = parser.parse_args()
+
+design = json.loads((ROOT / "design.json").read_text())
+bench = design["bench"]
+period = design["clocks"][0]["period_ns"]
+build = ROOT / args.build
+build.mkdir(parents=True, exist_ok=True)
+
+# build once
+files = design["files"] + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+                                            "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
+command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", bench["top"],
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "--Mdir", str(build / "obj"),
+           "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
+print("building:", " ".join(command[:6]), "...", flush=True)
+started = time.time()
+result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+if result.returncode != 0:
+    print(result.stdout[-4000:], result.stderr[-4000:])
+    sys.exit("build failed")
+print(f"built in {time.time() - started:.0f} s", flush=True)
+
+# run each entry
+failed = 0
+passed = 0
+for plusargs in bench["plusargs"]:
+    if args.only and not any(word in plusargs for word in args.only):
+        continue
+    started = time.time()
+    run = subprocess.run([str(build / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"],
+                         cwd=ROOT, capture_output=True, text=True)
+    lines = (run.stdout + run.stderr).strip().splitlines()
+    # the simulator's own closing report follows the bench's last line
+    own = [line for line in lines if not line.startswith("- ")]
+    last = own[-1] if own else ""
+    ok = run.returncode == 0 and last.strip() == "BENCH PASS" and not any("BENCH FAIL" in l for l in lines)
+    (build / (plusargs.replace("+", "").replace(" ", "_").replace("=", "-") + ".log")).write_text(run.stdout + run.stderr)
+    figures = [l for l in lines if l.startswith("FIGURE")]
+    print(f"{'pass' if ok else 'FAIL'} {plusargs} ({time.time() - started:.1f} s) {' '.join(figures)}", flush=True)
+    if not ok:
+        print("   ", "\n    ".join(lines[-6:]))
+    passed += ok
+    failed += not ok
+
+print(f"{passed} passed, {failed} failed")
+sys.exit(1 if failed else 0)

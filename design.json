@@ -61,19 +61,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=paced",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=adaptation",
       "+test=tone",
-      "+test=first_outputs",
+      "+test=latency",
+      "+test=first_outputs +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=zeros",
-      "+test=config",
-      "+test=latency"
-    ]
+      "+test=config"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/core.py",

@@ -25,7 +25,7 @@ build.mkdir(parents=True, exist_ok=True)
 # build once
 files = design["files"] + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
                                             "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
-command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", bench["top"],
+command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "--Mdir", str(build / "obj"),
            "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
 print("building:", " ".join(command[:6]), "...", flush=True)

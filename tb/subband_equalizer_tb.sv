@@ -1,0 +1,1286 @@
+// Subband equalizer testbench
+module subband_equalizer_tb;
+
+    // beat as {tuser, tlast, tdata}
+    typedef logic [35:0] beat_t;
+
+    localparam int LANES_BUILT = 4;
+    localparam int SWEEP_CYCLES = 256;
+    localparam int FRAME_CYCLES = 32;
+    localparam int READBACK_BEATS = 33;
+    localparam int WATCHDOG_CYCLES = 30000;
+    localparam int PROGRESS_SETS = 2048;
+
+    localparam int PACE_FAST = 0;
+    localparam int PACE_FRAME = 1;
+    localparam int PACE_RANDOM = 2;
+
+    localparam int READY_ALWAYS = 0;
+    localparam int READY_PATTERN = 1;
+
+    localparam int RESET_FE = 0;
+    localparam int RESET_CORE = 1;
+    localparam int RESET_BOTH = 2;
+
+    // ports
+    logic        clk_core = 1'b0;
+    logic        clk_fe = 1'b0;
+    logic        rst_core_n = 1'b1;
+    logic        rst_fe_n = 1'b1;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [7:0]  scan_in = 8'h00;
+    logic [31:0] s_axis_tdata = 32'h0;
+    logic [2:0]  s_axis_tuser = 3'h0;
+    logic        s_axis_tlast = 1'b0;
+    logic        s_axis_tvalid = 1'b0;
+    logic        s_axis_tready;
+    logic [31:0] m_axis_tdata;
+    logic [2:0]  m_axis_tuser;
+    logic        m_axis_tlast;
+    logic        m_axis_tvalid;
+    logic        m_axis_tready = 1'b1;
+
+    subband_equalizer dut (
+        .clk_core      (clk_core),
+        .clk_fe        (clk_fe),
+        .rst_core_n    (rst_core_n),
+        .rst_fe_n      (rst_fe_n),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tuser  (s_axis_tuser),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tuser  (m_axis_tuser),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready)
+    );
+
+    // run settings
+    string test_name = "workload";
+    string case_name = "";
+    int    pacing = PACE_FAST;
+    int    ready_mode = READY_ALWAYS;
+    bit    stretch_fe = 1'b0;
+    int    seed = 1;
+
+    // clocks
+    real     core_period_ns = 13.333;
+    int      core_high_ps = 6666;
+    int      core_low_ps = 6667;
+    int      fe_high_ps = 13333;
+    int      fe_low_ps = 13334;
+    int      fe_phase_ps = 3100;
+    int      fe_stretch_ps = 0;
+    realtime core_next_edge = 0.0;
+    realtime fe_next_edge = 0.0;
+
+    task automatic run_core_clock();
+        forever begin
+            core_next_edge = $realtime + core_low_ps / 1000.0;
+            #(core_low_ps / 1000.0);
+            clk_core = 1'b1;
+            core_next_edge = $realtime + core_high_ps / 1000.0;
+            #(core_high_ps / 1000.0);
+            clk_core = 1'b0;
+        end
+    endtask
+
+    // A stretch lengthens one low phase of clk_fe, which moves its phase
+    // against clk_core for the rest of the run.
+    task automatic run_fe_clock();
+        int low_ps;
+        fe_next_edge = $realtime + fe_phase_ps / 1000.0;
+        #(fe_phase_ps / 1000.0);
+        forever begin
+            clk_fe = 1'b1;
+            fe_next_edge = $realtime + fe_high_ps / 1000.0;
+            #(fe_high_ps / 1000.0);
+            clk_fe = 1'b0;
+            low_ps = fe_low_ps + fe_stretch_ps;
+            fe_stretch_ps = 0;
+            fe_next_edge = $realtime + low_ps / 1000.0;
+            #(low_ps / 1000.0);
+        end
+    endtask
+
+    // Move an asynchronous pin change off both clock edges, so that the
+    // bench itself never races the design.
+    task automatic clear_of_edges();
+        while (core_next_edge - $realtime < 0.2 || fe_next_edge - $realtime < 0.2) begin
+            #0.3;
+        end
+    endtask
+
+    // pseudo-random numbers independent of the simulator's seed
+    int unsigned driver_random = 32'h2545_f491;
+    int unsigned ready_random = 32'h9e37_79b9;
+
+    function automatic int unsigned next_random(inout int unsigned state);
+        state = state ^ (state << 13);
+        state = state ^ (state >> 17);
+        state = state ^ (state << 5);
+        return state;
+    endfunction
+
+    // case files
+    beat_t case_input[$];
+    beat_t case_output[$];
+    beat_t case_readback[$];
+    beat_t case_input_after[$];
+    beat_t case_output_after[$];
+    beat_t case_readback_after[$];
+    string case_values[string];
+    string case_folder = "";
+
+    function automatic string trim(string text);
+        int first = 0;
+        int last = text.len() - 1;
+        while (first <= last && (text.getc(first) == " " || text.getc(first) == "\t")) begin
+            first++;
+        end
+        while (last >= first && (text.getc(last) == " " || text.getc(last) == "\t" ||
+                                 text.getc(last) == "\n" || text.getc(last) == "\r")) begin
+            last--;
+        end
+        return (last < first) ? "" : text.substr(first, last);
+    endfunction
+
+    function automatic bit is_comment(string text);
+        string line = trim(text);
+        if (line.len() == 0) begin
+            return 1'b1;
+        end
+        if (line.getc(0) == "#") begin
+            return 1'b1;
+        end
+        return line.len() >= 2 && line.substr(0, 1) == "//";
+    endfunction
+
+    function automatic int read_beats(string path, ref beat_t beats[$]);
+        int          fd;
+        int          fields;
+        string       line;
+        logic [31:0] data;
+        logic [3:0]  user;
+        logic [3:0]  last;
+        beats.delete();
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            return -1;
+        end
+        while ($fgets(line, fd) != 0) begin
+            if (is_comment(line)) begin
+                continue;
+            end
+            fields = $sscanf(line, "%h %h %h", data, user, last);
+            if (fields != 3 || user > 7 || last > 1) begin
+                finish_fail($sformatf("%s: unreadable line '%s'", path, trim(line)));
+                break;
+            end
+            beats.push_back({user[2:0], last[0], data});
+        end
+        $fclose(fd);
+        return beats.size();
+    endfunction
+
+    function automatic void read_case_values(string path);
+        int    fd;
+        int    split;
+        string line;
+        case_values.delete();
+        fd = $fopen(path, "r");
+        if (fd == 0) begin
+            return;
+        end
+        while ($fgets(line, fd) != 0) begin
+            if (is_comment(line)) begin
+                continue;
+            end
+            split = -1;
+            for (int i = 0; i < line.len(); i++) begin
+                if (split < 0 && line.getc(i) == "=") begin
+                    split = i;
+                end
+            end
+            if (split > 0) begin
+                case_values[trim(line.substr(0, split - 1))] = trim(line.substr(split + 1, line.len() - 1));
+            end
+        end
+        $fclose(fd);
+    endfunction
+
+    function automatic int case_int(string key, int fallback);
+        return case_values.exists(key) ? case_values[key].atoi() : fallback;
+    endfunction
+
+    function automatic real case_real(string key, real fallback);
+        return case_values.exists(key) ? case_values[key].atoreal() : fallback;
+    endfunction
+
+    function automatic void require_beats(string file, ref beat_t beats[$]);
+        if (read_beats({case_folder, "/", file}, beats) < 0) begin
+            finish_fail($sformatf("%s/%s cannot be read", case_folder, file));
+        end
+    endfunction
+
+    task automatic load_case(string name);
+        case_folder = {"tests/cases/", name};
+        require_beats("input.hex", case_input);
+        require_beats("output.hex", case_output);
+        if (read_beats({case_folder, "/readback.hex"}, case_readback) < 0) begin
+            case_readback.delete();
+        end
+        if (read_beats({case_folder, "/input_after.hex"}, case_input_after) < 0) begin
+            case_input_after.delete();
+        end
+        if (read_beats({case_folder, "/output_after.hex"}, case_output_after) < 0) begin
+            case_output_after.delete();
+        end
+        if (read_beats({case_folder, "/readback_after.hex"}, case_readback_after) < 0) begin
+            case_readback_after.delete();
+        end
+        read_case_values({case_folder, "/case.txt"});
+        $display("case %s: %0d input beats, %0d output beats, %0d readback beats",
+                 name, case_input.size(), case_output.size(), case_readback.size());
+    endtask
+
+    // index of one sample beat of one set in a beat list, or -1
+    function automatic int sample_beat_index(ref beat_t beats[$], input int set, input int channel);
+        int samples = 0;
+        for (int i = 0; i < beats.size(); i++) begin
+            if (!beats[i][35]) begin
+                if (samples == 4 * set + channel) begin
+                    return i;
+                end
+                samples++;
+            end
+        end
+        return -1;
+    endfunction
+
+    // keep the beats up to the last sample beat of set count - 1
+    function automatic void keep_sets(ref beat_t beats[$], input int count);
+        int last;
+        if (count < 0) begin
+            return;
+        end
+        last = sample_beat_index(beats, count - 1, 3);
+        if (last >= 0) begin
+            beats = beats[0:last];
+        end
+    endfunction
+
+    function automatic string describe(beat_t beat);
+        return $sformatf("%08h user %0d last %0d", beat[31:0], beat[35:33], beat[32]);
+    endfunction
+
+    // failure reporting
+    int errors = 0;
+    int error_limit = 8;
+    int error_tail = 64;
+    int checked_at_first_error = 0;
+    bit stopped = 1'b0;
+
+    // The simulation ends only after the time step of $finish, so nothing may print
+    // a verdict after the first one.
+    function automatic void finish_fail(string reason);
+        if (!stopped) begin
+            stopped = 1'b1;
+            $display("%s", reason);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endfunction
+
+    function automatic void bench_error(string message);
+        errors++;
+        if (errors <= error_limit) begin
+            $display("ERROR at %0.3f ns: %s", $realtime, message);
+        end
+    endfunction
+
+    // input driver
+    beat_t   source[$];
+    beat_t   offered = '0;
+    bit      offering = 1'b0;
+    bit      driver_hold = 1'b1;
+    bit      checks_on = 1'b0;
+    int      stream_accepted = 0;
+    int      stream_sets = 0;
+    int      total_accepted = 0;
+    int      trigger_index = -1;
+    int      fe_since_set = 0;
+    int      set_period = 16;
+    int      gap_left = 0;
+    realtime core_release_time = -1.0e9;
+    event    trigger_accepted;
+
+    // Sets come one frame apart, or one or two clk_fe cycles later. In the
+    // paced run a stretch of clk_fe by half or a whole clk_core cycle makes
+    // the holds of odd length too.
+    function automatic int next_set_period();
+        int unsigned draw = next_random(driver_random) % 10;
+        if (stretch_fe) begin
+            fe_stretch_ps = int'(next_random(driver_random) % 3) * (core_high_ps + core_low_ps) / 2;
+        end
+        if (draw < 1) begin
+            return 16;
+        end
+        if (draw < 8) begin
+            return 17;
+        end
+        return 18;
+    endfunction
+
+    function automatic bit may_offer(logic [2:0] user);
+        bit set_start = user == 3'd0;
+        case (pacing)
+            PACE_FRAME: begin
+                return !set_start || fe_since_set >= set_period;
+            end
+            PACE_RANDOM: begin
+                if (gap_left > 0) begin
+                    gap_left--;
+                    return 1'b0;
+                end
+                return 1'b1;
+            end
+            default: begin
+                return 1'b1;
+            end
+        endcase
+    endfunction
+
+    function automatic void start_offer(beat_t beat);
+        offered = beat;
+        offering = 1'b1;
+        if (!beat[35] && beat[34:33] == 2'd0) begin
+            fe_since_set = 0;
+            set_period = next_set_period();
+        end
+        if (pacing == PACE_RANDOM) begin
+            gap_left = (next_random(driver_random) % 4 == 0) ? int'(next_random(driver_random) % 7) : 0;
+        end
+    endfunction
+
+    // Inputs change at the falling edge, half a cycle clear of the edge
+    // that samples them.
+    initial forever begin
+        @(posedge clk_fe);
+        fe_since_set++;
+
+        // ready rules around resets and the sweep
+        if (checks_on) begin
+            if ((rst_fe_n !== 1'b1 || rst_core_n !== 1'b1) && s_axis_tready !== 1'b0) begin
+                bench_error("s_axis_tready is not low during a reset");
+            end else if ($isunknown(s_axis_tready)) begin
+                bench_error("s_axis_tready is unknown after reset");
+            end else if (s_axis_tready && $realtime < core_release_time + SWEEP_CYCLES * core_period_ns) begin
+                bench_error("s_axis_tready is high before the initialization sweep can have ended");
+            end
+        end
+
+        // handshake
+        if (offering && s_axis_tvalid && s_axis_tready === 1'b1) begin
+            if (rst_fe_n !== 1'b1 || rst_core_n !== 1'b1) begin
+                bench_error("input beat accepted during a reset");
+            end
+            if (stream_accepted == trigger_index) begin
+                -> trigger_accepted;
+            end
+            stream_accepted++;
+            total_accepted++;
+            if (!offered[35] && offered[34:33] == 2'd3) begin
+                stream_sets++;
+            end
+            offering = 1'b0;
+        end
+
+        // next beat
+        @(negedge clk_fe);
+        if (!offering) begin
+            s_axis_tvalid = 1'b0;
+            if (!driver_hold && source.size() > 0 && may_offer(source[0][35:33])) begin
+                offer_now();
+            end
+        end
+    end
+
+    // offer the next beat
+    task automatic offer_now();
+        if (source.size() > 0) begin
+            start_offer(source.pop_front());
+            s_axis_tdata = offered[31:0];
+            s_axis_tuser = offered[35:33];
+            s_axis_tlast = offered[32];
+            s_axis_tvalid = 1'b1;
+        end
+    endtask
+
+    task automatic withdraw_offer();
+        offering = 1'b0;
+        s_axis_tvalid = 1'b0;
+    endtask
+
+    task automatic start_stream(ref beat_t beats[$]);
+        source = beats;
+        stream_accepted = 0;
+        stream_sets = 0;
+        trigger_index = -1;
+        driver_hold = 1'b0;
+    endtask
+
+    // output ready patterns
+    int ready_low_left = 0;
+    int ready_period_count = 0;
+    int ready_drops = 0;
+
+    initial forever begin
+        @(negedge clk_core);
+        if (ready_mode == READY_ALWAYS) begin
+            m_axis_tready = 1'b1;
+        end else if (ready_low_left > 0) begin
+            ready_low_left--;
+            m_axis_tready = 1'b0;
+        end else if (ready_period_count == 32) begin
+            // Drops of 1 to 9 cycles after every 32 cycles high fall on every
+            // offset of a 32-cycle frame over the run.
+            ready_period_count = 0;
+            ready_drops++;
+            if (ready_drops % 40 == 0) begin
+                ready_low_left = 300 + int'(next_random(ready_random) % 1500);
+            end else begin
+                ready_low_left = int'(next_random(ready_random) % 9);
+            end
+            m_axis_tready = 1'b0;
+        end else begin
+            ready_period_count++;
+            m_axis_tready = 1'b1;
+        end
+    end
+
+    // expected output
+    beat_t       expect_samples[$];
+    beat_t       expect_readbacks[$];
+    string       expect_name = "output.hex";
+    string       readback_name = "readback.hex";
+    int          expect_index = 0;
+    int          readback_index = 0;
+    bit          recording = 1'b0;
+    beat_t       recorded[$];
+    beat_t       recorded_readbacks[$];
+    logic [31:0] received[$];
+    longint      set_cycle[$];
+    realtime     set_time[$];
+    int          samples_required = 0;
+    int          samples_verified = 0;
+    int          readbacks_required = 0;
+    int          readback_packets = 0;
+
+    task automatic expect_stream(ref beat_t samples[$], ref beat_t readbacks[$], input string name,
+                                 input string readbacks_name);
+        expect_samples = samples;
+        expect_readbacks = readbacks;
+        expect_name = name;
+        readback_name = readbacks_name;
+        expect_index = 0;
+        readback_index = 0;
+        received.delete();
+        set_cycle.delete();
+        set_time.delete();
+        samples_required += samples.size();
+        readbacks_required += readbacks.size();
+    endtask
+
+    // output monitor
+    longint core_cycle = 0;
+    longint last_activity = 0;
+    int     sample_position = 0;
+    int     readback_position = 0;
+    bit     output_stalled = 1'b0;
+    beat_t  stalled_beat = '0;
+    beat_t  output_beat;
+
+    task automatic take_sample(beat_t beat);
+        beat_t expected;
+        if (readback_position != 0) begin
+            bench_error($sformatf("sample beat %s inside a readback packet", describe(beat)));
+        end
+        sample_position = (sample_position + 1) % 4;
+        received.push_back(beat[31:0]);
+        if (beat[34:33] == 2'd0) begin
+            set_cycle.push_back(core_cycle);
+            set_time.push_back($realtime);
+        end
+        if (recording) begin
+            recorded.push_back(beat);
+            return;
+        end
+        if (expect_samples.size() == 0) begin
+            bench_error($sformatf("unexpected sample beat %s after the %0d beats of %s",
+                                  describe(beat), expect_index, expect_name));
+            return;
+        end
+        expected = expect_samples.pop_front();
+        if (beat !== expected) begin
+            if (errors == 0) begin
+                checked_at_first_error = samples_verified;
+            end
+            bench_error($sformatf("%s beat %0d (set %0d, channel %0d): expected %s, got %s",
+                                  expect_name, expect_index, expect_index / 4, expect_index % 4,
+                                  describe(expected), describe(beat)));
+        end
+        expect_index++;
+        samples_verified++;
+        if (samples_verified % (4 * PROGRESS_SETS) == 0) begin
+            $display("%0.0f ns: %0d input beats sent, %0d output sample beats checked, %0d readback packets",
+                     $realtime, total_accepted, samples_verified, readback_packets);
+        end
+    endtask
+
+    logic [31:0] readback_header = '0;
+
+    task automatic take_readback(beat_t beat);
+        beat_t expected;
+        if (readback_position == 0) begin
+            readback_header = beat[31:0];
+            if (sample_position != 0) begin
+                bench_error($sformatf("readback beat %s inside a sample set", describe(beat)));
+            end
+        end
+        if (recording) begin
+            recorded_readbacks.push_back(beat);
+        end else if (expect_readbacks.size() == 0) begin
+            bench_error($sformatf("unexpected readback beat %s", describe(beat)));
+        end else begin
+            expected = expect_readbacks.pop_front();
+            if (beat !== expected) begin
+                if (errors == 0) begin
+                    checked_at_first_error = samples_verified;
+                end
+                bench_error($sformatf("%s beat %0d (packet %0d, beat %0d): expected %s, got %s",
+                                      readback_name, readback_index, readback_index / READBACK_BEATS,
+                                      readback_index % READBACK_BEATS, describe(expected), describe(beat)));
+            end
+            readback_index++;
+        end
+        readback_position++;
+        if (beat[32]) begin
+            if (readback_position != READBACK_BEATS) begin
+                bench_error($sformatf("readback packet of %0d beats", readback_position));
+            end
+            readback_position = 0;
+            readback_packets++;
+            $display("%0.0f ns: readback packet %0d, header %08h", $realtime, readback_packets,
+                     readback_header);
+        end else if (readback_position >= READBACK_BEATS) begin
+            bench_error("readback packet without tlast on beat 32");
+            readback_position = 0;
+        end
+    endtask
+
+    initial forever begin
+        @(posedge clk_core);
+        core_cycle++;
+        output_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+        if (!checks_on) begin
+            output_stalled = 1'b0;
+        end else if (rst_core_n !== 1'b1) begin
+            if (m_axis_tvalid !== 1'b0) begin
+                bench_error("m_axis_tvalid is not low during the core reset");
+            end
+            output_stalled = 1'b0;
+            sample_position = 0;
+            readback_position = 0;
+        end else begin
+            if ($isunknown(m_axis_tvalid)) begin
+                bench_error("m_axis_tvalid is unknown after reset");
+            end
+            if (output_stalled) begin
+                if (m_axis_tvalid !== 1'b1) begin
+                    bench_error($sformatf("m_axis_tvalid dropped without a handshake, beat %s", describe(stalled_beat)));
+                end else if (output_beat !== stalled_beat) begin
+                    bench_error($sformatf("output beat changed while stalled, from %s to %s",
+                                          describe(stalled_beat), describe(output_beat)));
+                end
+            end
+            if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+                last_activity = core_cycle;
+                if ($isunknown(output_beat)) begin
+                    bench_error($sformatf("output beat with unknown bits, %s", describe(output_beat)));
+                end else if (output_beat[35]) begin
+                    take_readback(output_beat);
+                end else begin
+                    take_sample(output_beat);
+                end
+            end
+            output_stalled = m_axis_tvalid === 1'b1 && !m_axis_tready;
+            stalled_beat = output_beat;
+        end
+
+        // stop soon after the first mismatch
+        if (errors >= error_limit || (errors > 0 && samples_verified >= checked_at_first_error + error_tail)) begin
+            finish_fail($sformatf("%0d errors", errors));
+        end
+    end
+
+    // watchdog
+    int watched_accepted = 0;
+
+    initial forever begin
+        @(posedge clk_core);
+        if (total_accepted != watched_accepted) begin
+            watched_accepted = total_accepted;
+            last_activity = core_cycle;
+        end
+        if (checks_on && core_cycle - last_activity > longint'(WATCHDOG_CYCLES)) begin
+            finish_fail($sformatf("watchdog: no beat in or out for %0d clk_core cycles; %0d beats still to send, %0d sample beats of %s and %0d readback beats outstanding",
+                                  WATCHDOG_CYCLES, source.size() + int'(offering), expect_samples.size(),
+                                  expect_name, expect_readbacks.size()));
+        end
+    end
+
+    // resets
+    real core_reset_ns = 0.0;
+    real fe_reset_ns = 0.0;
+    real both_reset_ns = 0.0;
+
+    function automatic real reset_length(int kind);
+        case (kind)
+            RESET_FE: return fe_reset_ns;
+            RESET_CORE: return core_reset_ns;
+            default: return both_reset_ns;
+        endcase
+    endfunction
+
+    function automatic string reset_label(int kind);
+        case (kind)
+            RESET_FE: return "clk_fe reset";
+            RESET_CORE: return "core reset";
+            default: return "both resets";
+        endcase
+    endfunction
+
+    task automatic assert_reset(int kind);
+        clear_of_edges();
+        if (kind != RESET_FE) begin
+            rst_core_n = 1'b0;
+        end
+        if (kind != RESET_CORE) begin
+            rst_fe_n = 1'b0;
+        end
+    endtask
+
+    task automatic release_reset(int kind);
+        clear_of_edges();
+        if (kind != RESET_FE) begin
+            rst_core_n = 1'b1;
+            core_release_time = $realtime;
+        end
+        if (kind != RESET_CORE) begin
+            rst_fe_n = 1'b1;
+        end
+    endtask
+
+    // Reset both domains with no traffic, then wait out the sweep. The
+    // port checks start once the reset has been held, because a register
+    // that starts at a random value is cleared only at its first clock edge
+    // when its reset input never rose.
+    task automatic quiet_reset();
+        driver_hold = 1'b1;
+        withdraw_offer();
+        source.delete();
+        assert_reset(RESET_BOTH);
+        #(both_reset_ns);
+        checks_on = 1'b1;
+        release_reset(RESET_BOTH);
+        repeat (SWEEP_CYCLES + 8) @(posedge clk_core);
+    endtask
+
+    // waiting for the end of a stream
+    task automatic wait_input_sent();
+        while (source.size() > 0 || offering) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    task automatic wait_output_done();
+        wait_input_sent();
+        while (expect_samples.size() > 0 || expect_readbacks.size() > 0) begin
+            @(posedge clk_core);
+        end
+        // catch surplus beats
+        repeat (200) @(posedge clk_core);
+    endtask
+
+    task automatic wait_output_idle(int cycles);
+        wait_input_sent();
+        last_activity = core_cycle;
+        while (core_cycle - last_activity < longint'(cycles)) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    // One reset in mid-traffic. The stream of the case runs from the zero
+    // state until the trigger beat is accepted, the reset is asserted a set
+    // time later, and the stream after the reset is offered in the first
+    // cycle after the release.
+    beat_t after_input[$];
+    beat_t after_output[$];
+    beat_t after_readbacks[$];
+    beat_t held_readbacks[$];
+    beat_t candidate[$];
+    beat_t candidate_readbacks[$];
+
+    // Build the expected output after a clk_fe reset for K sets received,
+    // and return how many recorded sample beats agree with it.
+    function automatic int agreement(int k, int base);
+        int agree = 0;
+        if (read_beats($sformatf("%s/output_after_K%0d.hex", case_folder, k), after_output) < 0) begin
+            return -1;
+        end
+        if (read_beats($sformatf("%s/readback_after_K%0d.hex", case_folder, k), after_readbacks) < 0) begin
+            after_readbacks.delete();
+        end
+        candidate.delete();
+        for (int i = 0; i < 4 * k && i < case_output.size(); i++) begin
+            candidate.push_back(case_output[i]);
+        end
+        foreach (after_output[i]) begin
+            candidate.push_back(after_output[i]);
+        end
+        candidate_readbacks = {held_readbacks, after_readbacks};
+        while (base + agree < candidate.size() && agree < recorded.size() &&
+               recorded[agree] === candidate[base + agree]) begin
+            agree++;
+        end
+        return agree;
+    endfunction
+
+    task automatic reset_in_traffic(int kind, int trigger_set, int trigger_channel, real offset_ns);
+        int    sets_at_assert;
+        int    base;
+        int    lowest;
+        int    highest;
+        int    matched;
+        int    best;
+        int    best_length;
+        int    agree;
+        string agreeing;
+
+        start_stream(case_input);
+        expect_stream(case_output, case_readback, "output.hex", "readback.hex");
+        trigger_index = sample_beat_index(case_input, trigger_set, trigger_channel);
+        if (trigger_index < 0) begin
+            finish_fail($sformatf("set %0d is beyond the input of the case", trigger_set));
+        end
+        @(trigger_accepted);
+        #(offset_ns);
+        assert_reset(kind);
+        sets_at_assert = stream_sets;
+        $display("%0.3f ns: %s %0.3f ns after set %0d channel %0d was accepted, %0d whole sets accepted",
+                 $realtime, reset_label(kind), offset_ns, trigger_set, trigger_channel, sets_at_assert);
+
+        after_input = case_input_after;
+        samples_required -= expect_samples.size();
+        readbacks_required -= expect_readbacks.size();
+        if (kind == RESET_FE) begin
+            // the core keeps its state, so the output continues from a set count K
+            base = expect_index;
+            held_readbacks = expect_readbacks;
+            expect_samples.delete();
+            expect_readbacks.delete();
+            recorded.delete();
+            recorded_readbacks.delete();
+            recording = 1'b1;
+            driver_hold = 1'b1;
+            withdraw_offer();
+            source = after_input;
+        end else begin
+            // the core starts again from the zero state
+            expect_stream(case_output_after, case_readback_after, "output_after.hex", "readback_after.hex");
+            source = after_input;
+            if (kind == RESET_CORE) begin
+                // the clk_fe side keeps offering through the core reset
+                offer_now();
+                driver_hold = 1'b0;
+            end else begin
+                driver_hold = 1'b1;
+                withdraw_offer();
+            end
+        end
+
+        #(reset_length(kind));
+        release_reset(kind);
+        if (kind != RESET_CORE) begin
+            offer_now();
+            driver_hold = 1'b0;
+        end
+
+        if (kind != RESET_FE) begin
+            wait_output_done();
+            return;
+        end
+
+        // The sets that reached the core before the reset are a prefix of
+        // length K. Only the beat accepted in the last clk_fe cycle before
+        // the reset may be lost, and with it the last whole set.
+        wait_output_idle(2000);
+        recording = 1'b0;
+        lowest = sets_at_assert - 1;
+        highest = sets_at_assert;
+        if (case_values.exists("k_min") && lowest < case_int("k_min", 0)) begin
+            lowest = case_int("k_min", 0);
+        end
+        if (case_values.exists("k_max") && highest > case_int("k_max", 0)) begin
+            highest = case_int("k_max", 0);
+        end
+        matched = -1;
+        best = -1;
+        best_length = -1;
+        agreeing = "";
+        for (int k = lowest; k <= highest; k++) begin
+            agree = agreement(k, base);
+            if (agree == recorded.size() && base + agree == candidate.size() &&
+                recorded_readbacks == candidate_readbacks) begin
+                if (matched < 0) begin
+                    matched = k;
+                end
+                agreeing = {agreeing, $sformatf(" %0d", k)};
+            end
+            if (agree > best_length) begin
+                best_length = agree;
+                best = k;
+            end
+        end
+        if (matched >= 0) begin
+            void'(agreement(matched, base));
+            $display("%0.3f ns: %0d sample beats and %0d readback beats after the clk_fe reset match K =%s, %0d sets lost",
+                     $realtime, recorded.size(), recorded_readbacks.size(), agreeing, sets_at_assert - matched);
+            samples_verified += recorded.size();
+            samples_required += recorded.size();
+            readbacks_required += candidate_readbacks.size();
+            return;
+        end
+        if (best < 0) begin
+            bench_error($sformatf("no output_after_K file for K = %0d to %0d", lowest, highest));
+            return;
+        end
+
+        // report the first difference from the closest K
+        agree = agreement(best, base);
+        if (agree < recorded.size() && base + agree < candidate.size()) begin
+            bench_error($sformatf("after the clk_fe reset, closest K = %0d: output_after_K%0d.hex beat %0d (output set %0d, channel %0d): expected %s, got %s",
+                                  best, best, base + agree - 4 * best, (base + agree) / 4, (base + agree) % 4,
+                                  describe(candidate[base + agree]), describe(recorded[agree])));
+        end else if (base + recorded.size() != candidate.size()) begin
+            bench_error($sformatf("after the clk_fe reset, closest K = %0d: %0d output sample beats, expected %0d",
+                                  best, base + recorded.size(), candidate.size()));
+        end else begin
+            for (int i = 0; i < recorded_readbacks.size() || i < candidate_readbacks.size(); i++) begin
+                if (i >= recorded_readbacks.size() || i >= candidate_readbacks.size() ||
+                    recorded_readbacks[i] !== candidate_readbacks[i]) begin
+                    bench_error($sformatf("after the clk_fe reset, K = %0d: readback beat %0d: expected %s, got %s", best, i,
+                                          i < candidate_readbacks.size() ? describe(candidate_readbacks[i]) : "none",
+                                          i < recorded_readbacks.size() ? describe(recorded_readbacks[i]) : "none"));
+                    break;
+                end
+            end
+        end
+    endtask
+
+    // analyses
+    // real value of one signed 16-bit part of a sample
+    function automatic real part(logic signed [15:0] half);
+        return real'(half);
+    endfunction
+
+    task automatic measure_throughput();
+        int     first;
+        int     last;
+        longint shortest;
+        longint longest;
+        real    average;
+        if (set_cycle.size() < 64) begin
+            bench_error("too few output sets to measure the throughput");
+            return;
+        end
+        first = set_cycle.size() / 4;
+        last = set_cycle.size() - 4;
+        shortest = set_cycle[first + 1] - set_cycle[first];
+        longest = shortest;
+        for (int i = first + 1; i <= last; i++) begin
+            longint step = set_cycle[i] - set_cycle[i - 1];
+            if (step < shortest) begin
+                shortest = step;
+            end
+            if (step > longest) begin
+                longest = step;
+            end
+        end
+        average = real'(set_cycle[last] - set_cycle[first]) / real'(last - first);
+        $display("steady state over output sets %0d to %0d: %0.2f clk_core cycles per sample, %0d to %0d",
+                 first, last, average, shortest, longest);
+        $display("FIGURE sample_cycles %0d", $rtoi(average + 0.5));
+        $display("FIGURE lanes %0d", LANES_BUILT);
+        $display("FIGURE steady_from_ns %0.0f", set_time[first]);
+        $display("FIGURE steady_to_ns %0.0f", set_time[last]);
+    endtask
+
+    // Count the frame boundaries at which the output shows a hold, as a
+    // check that the paced input keeps the core waiting.
+    task automatic count_holds();
+        int    held = 0;
+        int    steps = 0;
+        int    spacing[int];
+        string histogram = "";
+        for (int i = 1; i < set_cycle.size(); i++) begin
+            int step = int'(set_cycle[i] - set_cycle[i - 1]);
+            if (step > FRAME_CYCLES) begin
+                held++;
+            end
+            spacing[step] = spacing.exists(step) ? spacing[step] + 1 : 1;
+            steps++;
+        end
+        foreach (spacing[step]) begin
+            histogram = {histogram, $sformatf(" %0d:%0d", step, spacing[step])};
+        end
+        $display("output set spacing in clk_core cycles, with counts:%s", histogram);
+        $display("output sets further apart than one frame: %0d of %0d", held, steps);
+        if (held * 4 < steps * 3) begin
+            bench_error("the paced input let too many frames run back to back");
+        end
+    endtask
+
+    // sample c of input set n, from the sample beats of the case input
+    logic [31:0] input_sets[$];
+
+    task automatic collect_input_sets(ref beat_t beats[$]);
+        input_sets.delete();
+        foreach (beats[i]) begin
+            if (!beats[i][35]) begin
+                input_sets.push_back(beats[i][31:0]);
+            end
+        end
+    endtask
+
+    // Every output of the tone case must be its input delayed by the
+    // latency, with the small error that the prototype leaves.
+    task automatic check_tone();
+        int  latency = case_int("latency", -1);
+        real limit_db = case_real("max_error_db", -55.0);
+        int  sets = received.size() / 4;
+        int  first;
+        collect_input_sets(case_input);
+        if (latency < 0) begin
+            bench_error("case.txt gives no latency");
+            return;
+        end
+        first = latency + 16;
+        if (sets < first + 64) begin
+            bench_error($sformatf("only %0d output sets for the tone check", sets));
+            return;
+        end
+        for (int c = 0; c < 4; c++) begin
+            real frequency = case_real($sformatf("tone_frequency_%0d", c), 1.0e9);
+            real signal = 0.0;
+            real noise = 0.0;
+            real rotation_re = 0.0;
+            real rotation_im = 0.0;
+            real measured;
+            real error_db;
+            for (int n = first; n < sets; n++) begin
+                logic [31:0] got = received[4 * n + c];
+                logic [31:0] sent = input_sets[4 * (n - latency) + c];
+                logic [31:0] previous = received[4 * (n - 1) + c];
+                real         delta_re = part(got[15:0]) - part(sent[15:0]);
+                real         delta_im = part(got[31:16]) - part(sent[31:16]);
+                signal += part(sent[15:0]) * part(sent[15:0]) + part(sent[31:16]) * part(sent[31:16]);
+                noise += delta_re * delta_re + delta_im * delta_im;
+                rotation_re += part(got[15:0]) * part(previous[15:0]) + part(got[31:16]) * part(previous[31:16]);
+                rotation_im += part(got[31:16]) * part(previous[15:0]) - part(got[15:0]) * part(previous[31:16]);
+            end
+            error_db = 10.0 * $log10((noise + 1.0e-9) / (signal + 1.0e-9));
+            measured = $atan2(rotation_im, rotation_re) / (2.0 * 3.14159265358979);
+            $display("tone on channel %0d: %0.5f cycles per sample (%0.5f sent), output against input delayed by %0d samples %0.1f dB",
+                     c, measured, frequency, latency, error_db);
+            if (error_db > limit_db) begin
+                bench_error($sformatf("channel %0d: output against the delayed input %0.1f dB, limit %0.1f dB",
+                                      c, error_db, limit_db));
+            end
+            if (measured - frequency > 1.0e-4 || frequency - measured > 1.0e-4) begin
+                bench_error($sformatf("channel %0d: tone at %0.5f cycles per sample, sent at %0.5f", c, measured, frequency));
+            end
+        end
+    endtask
+
+    // Pulses at every position within a block, the same on all four
+    // channels. Adaptation is held, so the four outputs must be equal beat
+    // for beat and each pulse must come out LATENCY sets later at unity gain.
+    localparam int PULSE_FIRST = 16;
+    localparam int PULSE_SPACING = 41;
+    localparam int PULSE_COUNT = 8;
+    localparam logic [31:0] PULSE_VALUE = {16'(-12000), 16'(20000)};
+
+    beat_t pulse_input[$];
+
+    task automatic check_pulses();
+        int latency = case_int("latency", -1);
+        int sets = PULSE_FIRST + PULSE_SPACING * PULSE_COUNT + latency + 16;
+        int unequal = 0;
+        int measured = -1;
+        if (latency < 0) begin
+            bench_error("case.txt gives no latency");
+            return;
+        end
+
+        // keep the control packets of the case, then the pulse sets
+        pulse_input.delete();
+        foreach (case_input[i]) begin
+            if (!case_input[i][35]) begin
+                break;
+            end
+            pulse_input.push_back(case_input[i]);
+        end
+        for (int n = 0; n < sets; n++) begin
+            bit pulse = n >= PULSE_FIRST && (n - PULSE_FIRST) % PULSE_SPACING == 0 &&
+                        (n - PULSE_FIRST) / PULSE_SPACING < PULSE_COUNT;
+            for (int c = 0; c < 4; c++) begin
+                pulse_input.push_back({1'b0, 2'(c), c == 3, pulse ? PULSE_VALUE : 32'h0});
+            end
+        end
+        $display("pulse stream: %0d control beats of case %s, %0d sets, pulses at sets %0d + %0d i",
+                 pulse_input.size() - 4 * sets, case_name, sets, PULSE_FIRST, PULSE_SPACING);
+
+        quiet_reset();
+        recorded.delete();
+        received.delete();
+        recording = 1'b1;
+        start_stream(pulse_input);
+        wait_output_idle(2000);
+        recording = 1'b0;
+
+        if (received.size() != 4 * sets) begin
+            bench_error($sformatf("%0d output sample beats for %0d sets", received.size(), sets));
+            return;
+        end
+        for (int n = 0; n < sets; n++) begin
+            for (int c = 1; c < 4; c++) begin
+                if (received[4 * n + c] !== received[4 * n]) begin
+                    if (unequal == 0) begin
+                        bench_error($sformatf("output set %0d: channel %0d is %08h, channel 0 is %08h",
+                                              n, c, received[4 * n + c], received[4 * n]));
+                    end
+                    unequal++;
+                end
+            end
+        end
+        // a peak output exactly LATENCY sets after each pulse and nowhere else
+        for (int n = 0; n < sets; n++) begin
+            int  at = n - latency;
+            bit  expected = at >= PULSE_FIRST && (at - PULSE_FIRST) % PULSE_SPACING == 0 &&
+                            (at - PULSE_FIRST) / PULSE_SPACING < PULSE_COUNT;
+            real size = part(received[4 * n][15:0]) ** 2 + part(received[4 * n][31:16]) ** 2;
+            bit  peak = size > 0.0625 * (20000.0 ** 2 + 12000.0 ** 2);
+            if (peak && !expected) begin
+                bench_error($sformatf("output set %0d is %08h, but no pulse was sent %0d sets earlier",
+                                      n, received[4 * n], latency));
+            end else if (expected && !peak) begin
+                bench_error($sformatf("pulse at set %0d: output set %0d is %08h", at, n, received[4 * n]));
+            end else if (expected) begin
+                $display("pulse at input set %0d (position %0d in its block) is output set %0d, %08h",
+                         at, at % 8, n, received[4 * n]);
+                if (part(received[4 * n][15:0]) - 20000.0 > 20.0 || 20000.0 - part(received[4 * n][15:0]) > 20.0 ||
+                    part(received[4 * n][31:16]) + 12000.0 > 20.0 || -12000.0 - part(received[4 * n][31:16]) > 20.0) begin
+                    bench_error($sformatf("pulse at set %0d comes out as %08h, sent %08h", at, received[4 * n], PULSE_VALUE));
+                end
+            end
+            if (peak && measured < 0) begin
+                measured = n - PULSE_FIRST;
+            end
+        end
+        samples_verified += received.size();
+        samples_required += 4 * sets;
+        $display("FIGURE latency_samples %0d", measured);
+    endtask
+
+    // run programs
+    task automatic play_case(string name);
+        load_case(name);
+        quiet_reset();
+        start_stream(case_input);
+        expect_stream(case_output, case_readback, "output.hex", "readback.hex");
+        wait_output_done();
+    endtask
+
+    // Each reset alone and both together, at steps of half a clk_core cycle
+    // after the acceptance of a beat, so that over the repetitions the reset
+    // meets the beat at every stage of its crossing. The phase of clk_fe
+    // moves between repetitions.
+    task automatic run_resets();
+        int repetitions;
+        if (!$value$plusargs("repetitions=%d", repetitions)) begin
+            repetitions = 60;
+        end
+        for (int r = 0; r < repetitions; r++) begin
+            int  kind = r % 3;
+            int  step = (r / 3) % 20;
+            real offset = (0.15 + 0.5 * step) * core_period_ns;
+            int  trigger_set;
+            int  trigger_channel = (r / 3 + r / 15) % 4;
+            if (kind == RESET_FE) begin
+                load_case("reset_fe");
+                trigger_set = case_int("k_max", 0) - 1 - step % 8;
+            end else begin
+                load_case("reset_core");
+                trigger_set = 40 + (r * 37) % 120;
+            end
+            fe_stretch_ps = (r * 4127) % (fe_high_ps + fe_low_ps);
+            quiet_reset();
+            reset_in_traffic(kind, trigger_set, trigger_channel, offset);
+            $display("%0.0f ns: repetition %0d of %0d done, %0d sample beats checked", $realtime, r + 1,
+                     repetitions, samples_verified);
+        end
+    endtask
+
+    // The first output beats after power-on and after core resets that meet
+    // a full datapath, each compared with the output from the zero state.
+    localparam int FIRST_SETS = 200;
+
+    task automatic run_first_outputs(string name);
+        load_case(name);
+        keep_sets(case_input, FIRST_SETS);
+        case_output = case_output[0:4 * FIRST_SETS - 1];
+        case_input_after = case_input;
+        case_output_after = case_output;
+        case_readback.delete();
+        case_readback_after.delete();
+        quiet_reset();
+        start_stream(case_input);
+        expect_stream(case_output, case_readback, "output.hex", "readback.hex");
+        wait_output_done();
+        $display("%0.0f ns: first %0d output sets after power-on checked", $realtime, FIRST_SETS);
+        for (int r = 0; r < 3; r++) begin
+            quiet_reset();
+            reset_in_traffic(r == 1 ? RESET_BOTH : RESET_CORE, 60 + 37 * r, r + 1, (0.4 + 3.5 * r) * core_period_ns);
+            $display("%0.0f ns: first %0d output sets after %s checked", $realtime, FIRST_SETS, reset_label(r == 1 ? RESET_BOTH : RESET_CORE));
+        end
+    endtask
+
+    // main
+    initial begin : main
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            period = 13.333;
+        end
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("case=%s", case_name));
+        void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("errors=%d", error_limit)) begin
+            error_tail = 4 * error_limit;
+        end
+        driver_random ^= seed * 32'h0101_0101;
+        ready_random ^= seed * 32'h1000_0193;
+
+        // clk_fe runs at twice the period plus 1 ps, so its phase drifts slowly
+        core_period_ns = period;
+        core_high_ps = $rtoi(period * 1000.0 + 0.5) / 2;
+        core_low_ps = $rtoi(period * 1000.0 + 0.5) - core_high_ps;
+        fe_high_ps = core_high_ps + core_low_ps;
+        fe_low_ps = core_high_ps + core_low_ps + 1;
+
+        // minimum reset lengths
+        fe_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
+        core_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
+        both_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
+
+        fork
+            run_core_clock();
+            run_fe_clock();
+        join_none
+
+        case (test_name)
+            "paced", "resets": pacing = PACE_FRAME;
+            "config": pacing = PACE_RANDOM;
+            default: pacing = PACE_FAST;
+        endcase
+        ready_mode = (test_name == "backpressure" || test_name == "first_outputs") ? READY_PATTERN : READY_ALWAYS;
+        stretch_fe = test_name == "paced";
+        if (case_name == "") begin
+            case (test_name)
+                "backpressure", "first_outputs": case_name = "workload";
+                "latency": case_name = "tone";
+                "resets": case_name = "reset_fe, reset_core";
+                default: case_name = test_name;
+            endcase
+        end
+        $display("run %s: case %s, clk_core %0.3f ns, clk_fe %0.3f ns", test_name, case_name,
+                 (core_high_ps + core_low_ps) / 1000.0, (fe_high_ps + fe_low_ps) / 1000.0);
+
+        case (test_name)
+            "resets": begin
+                run_resets();
+            end
+            "zeros": begin
+                play_case(case_name);
+
+                // then a clk_fe reset in mid-adaptation with the FIFO full
+                load_case("reset_fe");
+                quiet_reset();
+                reset_in_traffic(RESET_FE, case_int("k_max", 0) - 4, 3, 0.4 * core_period_ns);
+            end
+            "latency": begin
+                load_case(case_name);
+                check_pulses();
+            end
+            "first_outputs": begin
+                run_first_outputs(case_name);
+            end
+            default: begin
+                play_case(case_name);
+            end
+        endcase
+
+        case (test_name)
+            "workload": measure_throughput();
+            "paced": count_holds();
+            "tone": check_tone();
+            default: ;
+        endcase
+
+        $display("%s: %0d input beats accepted, %0d output sample beats checked of %0d required, %0d readback packets",
+                 test_name, total_accepted, samples_verified, samples_required, readback_packets);
+        if (samples_verified < samples_required || samples_verified == 0) begin
+            bench_error($sformatf("%0d output sample beats checked, %0d required", samples_verified, samples_required));
+        end
+        if (readback_packets * READBACK_BEATS < readbacks_required) begin
+            bench_error($sformatf("%0d readback packets, %0d expected", readback_packets, readbacks_required / READBACK_BEATS));
+        end
+        if (errors > 0) begin
+            finish_fail($sformatf("%0d errors", errors));
+        end
+        if (!stopped) begin
+            stopped = 1'b1;
+            $display("BENCH PASS");
+        end
+        $finish;
+    end
+
+    // overall time limit
+    initial begin : time_limit
+        real limit_ms;
+        if (!$value$plusargs("limit_ms=%f", limit_ms)) begin
+            limit_ms = 40.0;
+        end
+        #(limit_ms * 1.0e6);
+        finish_fail($sformatf("time limit of %0.1f ms simulated reached", limit_ms));
+    end
+
+endmodule

@@ -233,10 +233,12 @@ module analysis_bank #(
 
     // check the frame alignment
     always_ff @(posedge bank_clock) begin
-        assert (!frame_start || cycle[4:0] == 5'd0)
-            else $error("analysis_bank: frame start at cycle %0d", cycle);
-        assert (LANES == 4)
-            else $error("analysis_bank: only four lanes are built");
+        if (reset_n) begin
+            assert (!frame_start || cycle[4:0] == 5'd0)
+                else $error("analysis_bank: frame start at cycle %0d", cycle);
+            assert (LANES == 4)
+                else $error("analysis_bank: only four lanes are built");
+        end
     end
 
 endmodule

@@ -149,16 +149,20 @@ module analysis_fft #(
 
     // analysis lanes and equalizer use odd cycles only
     always_ff @(posedge frame_clock) begin
-        assert (!((branch_write || x_read) && (sweep || !cycle[0])))
-            else $error("analysis_fft: access from outside in cycle %0d (sweep %0d)", cycle, sweep);
+        if (reset_n) begin
+            assert (!((branch_write || x_read) && (sweep || !cycle[0])))
+                else $error("analysis_fft: access from outside in cycle %0d (sweep %0d)", cycle, sweep);
+        end
     end
 
     // the region under transform takes no late branch write and no read
     always_ff @(posedge frame_clock) begin
-        assert (sweep || !(branch_write && branch_region == data_region && cycle >= 8'd12))
-            else $error("analysis_fft: branch write into region %0d in cycle %0d", branch_region, cycle);
-        assert (sweep || !(x_read && x_read_region == data_region))
-            else $error("analysis_fft: read of region %0d under transform", x_read_region);
+        if (reset_n) begin
+            assert (sweep || !(branch_write && branch_region == data_region && cycle >= 8'd12))
+                else $error("analysis_fft: branch write into region %0d in cycle %0d", branch_region, cycle);
+            assert (sweep || !(x_read && x_read_region == data_region))
+                else $error("analysis_fft: read of region %0d under transform", x_read_region);
+        end
     end
 
 endmodule

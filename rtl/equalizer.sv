@@ -487,12 +487,14 @@ module equalizer #(
 
     // check the schedule
     always_ff @(posedge frame_clock) begin
-        assert (!(x_read && !cycle[0]))
-            else $error("equalizer: X read in even cycle %0d", cycle);
-        assert (!(y_write && !cycle[0]))
-            else $error("equalizer: Y write in even cycle %0d", cycle);
-        assert (!(history_late && rls_write))
-            else $error("equalizer: late history write meets an RLS write-back in cycle %0d", cycle);
+        if (reset_n) begin
+            assert (!(x_read && !cycle[0]))
+                else $error("equalizer: X read in even cycle %0d", cycle);
+            assert (!(y_write && !cycle[0]))
+                else $error("equalizer: Y write in even cycle %0d", cycle);
+            assert (!(history_late && rls_write))
+                else $error("equalizer: late history write meets an RLS write-back in cycle %0d", cycle);
+        end
     end
 
 endmodule

@@ -620,25 +620,29 @@ module rls_engine (
     assign both_active = active[0] && active[1];
 
     always_ff @(posedge clock) begin
-        if (both_active) begin
-            assert (!(uses_multiplier(count[0]) && uses_multiplier(count[1])))
-                else $error("rls_engine: two updates on the multiplier at offsets %0d and %0d", count[0], count[1]);
-            assert (!(uses_reciprocal(count[0]) && uses_reciprocal(count[1])))
-                else $error("rls_engine: two updates on the reciprocal unit at offsets %0d and %0d", count[0], count[1]);
-            assert (!(uses_covariance_read(count[0]) && uses_covariance_read(count[1])))
-                else $error("rls_engine: two updates on the covariance read port");
-            assert (!(uses_covariance_write(count[0]) && uses_covariance_write(count[1])))
-                else $error("rls_engine: two updates on the covariance write port");
-            assert (!(uses_weight_write(count[0]) && uses_weight_write(count[1])))
-                else $error("rls_engine: two updates on the weights write port");
+        if (reset_n) begin
+            if (both_active) begin
+                assert (!(uses_multiplier(count[0]) && uses_multiplier(count[1])))
+                    else $error("rls_engine: two updates on the multiplier at offsets %0d and %0d", count[0], count[1]);
+                assert (!(uses_reciprocal(count[0]) && uses_reciprocal(count[1])))
+                    else $error("rls_engine: two updates on the reciprocal unit at offsets %0d and %0d", count[0], count[1]);
+                assert (!(uses_covariance_read(count[0]) && uses_covariance_read(count[1])))
+                    else $error("rls_engine: two updates on the covariance read port");
+                assert (!(uses_covariance_write(count[0]) && uses_covariance_write(count[1])))
+                    else $error("rls_engine: two updates on the covariance write port");
+                assert (!(uses_weight_write(count[0]) && uses_weight_write(count[1])))
+                    else $error("rls_engine: two updates on the weights write port");
+            end
         end
     end
 
     // start only into an idle context
     always_ff @(posedge clock) begin
-        if (start) begin
-            assert (!active[start_context])
-                else $error("rls_engine: start into a busy context");
+        if (reset_n) begin
+            if (start) begin
+                assert (!active[start_context])
+                    else $error("rls_engine: start into a busy context");
+            end
         end
     end
 

@@ -277,10 +277,12 @@ module synthesis_bank #(
 
     // check the alignment of the IFFT reads
     always_ff @(posedge bank_clock) begin
-        assert (!u_read || cycle[1:0] == 2'd1)
-            else $error("synthesis_bank: IFFT read in cycle %0d", cycle);
-        assert (LANES == 4)
-            else $error("synthesis_bank: only four lanes are built");
+        if (reset_n) begin
+            assert (!u_read || cycle[1:0] == 2'd1)
+                else $error("synthesis_bank: IFFT read in cycle %0d", cycle);
+            assert (LANES == 4)
+                else $error("synthesis_bank: only four lanes are built");
+        end
     end
 
 endmodule

@@ -1,0 +1,51 @@
+# Synthesis of the subband equalizer
+
+set top      $::env(SYNTH_TOP)
+set out      $::env(SYNTH_OUT)
+set threads  $::env(THREADS)
+
+set_thread_count $threads
+
+# Read the slow corner, macros last
+foreach lib $::env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(MACRO_LEF)
+
+# Keep scan, enable and low-power cells out of the netlist. Enable flops are barred so that
+# every register maps to a flop with a five-pin scan twin.
+set_dont_use {
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp*
+}
+
+# Keep every register of the source under its own name and polarity, so that the
+# register-by-register proofs against the RTL hold.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the sources
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+link_design $top
+
+# Keep the clock gates that the RTL places
+set gates [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+puts "synthesis: [llength $gates] clock gates kept"
+set_dont_touch $gates
+
+# Functional constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Build
+synthesize -stages $out/stages
+
+# Reports
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_design_area
+
+write_verilog -noattr $out/$top.v

@@ -1,0 +1,29 @@
+# Setup settings
+
+# Design
+set top subband_equalizer
+set netlist build/flow/synth/subband_equalizer.v
+set sdc_func constraints/func.sdc
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+
+# SRAM run-time views
+set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lef build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+set macro_lib build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# Routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Cells kept out of repair and placement
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp*}
+
+# Supplies
+set power_net VDD
+set ground_net VSS

@@ -1,0 +1,58 @@
+# Subband equalizer build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+ROOT  := $(abspath .)
+BUILD := build
+JOBS  ?= 4
+
+RTL   = $(shell python3 scripts/design_files.py rtl)
+
+export ROOT BUILD JOBS
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: help model-test vectors bench lint ci early check-floorplan signoff-function print-placed-def clean
+
+help:
+	@echo "make ci               the checks that CI runs"
+	@echo "make model-test       reference model tests"
+	@echo "make vectors          regenerate tests/cases from the model"
+	@echo "make bench            build and run every testbench run"
+	@echo "make place            synthesis, floorplan and placement"
+	@echo "make early            sign-off constraint checks on the placed design"
+
+# reference model
+model-test:
+	python3 -m pytest -q model tests/model
+
+vectors:
+	python3 model/generate_vectors.py
+
+# testbench runs
+bench:
+	python3 scripts/run_bench.py --build $(BUILD)/bench --jobs $(JOBS)
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer $(RTL) tb/models/*.v
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/subband_equalizer.toml --only lock,design,bench
+
+early: $(PLACED_DEF)
+	signoff run signoff/subband_equalizer.toml --early $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+
+ci:
+	bash scripts/ci.sh
+
+print-placed-def:
+	@echo $(PLACED_DEF)
+
+clean:
+	rm -rf $(BUILD)/*

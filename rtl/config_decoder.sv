@@ -100,9 +100,14 @@ module config_decoder (
 
     assign sample_store = sample_pop & (channel == 2'd0 | (set_open & channel == set_next));
 
+    // Write each channel through a constant slice. A part-select at a variable
+    // base reaches the netlist as a select at a negative base, which the
+    // simulator evaluates at base 0.
     always_ff @(posedge clock) begin
-        if (sample_store) begin
-            set_samples[32 * channel +: 32] <= data;
+        for (int c = 0; c < 4; c++) begin
+            if (sample_store && channel == 2'(c)) begin
+                set_samples[32 * c +: 32] <= data;
+            end
         end
     end
 
@@ -207,7 +212,7 @@ module config_decoder (
         end
     end
 
-    // check the handshake with the sequencer
+    // check the handshake outside reset
     always_ff @(posedge clock) begin
         if (reset_n) begin
             assert (!(coefficient_write && frame_active))

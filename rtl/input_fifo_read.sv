@@ -64,7 +64,7 @@ module input_fifo_read (
         end
     end
 
-    // check pops
+    // check pops outside reset
     always_ff @(posedge clock) begin
         if (reset_n) begin
             assert (!read_pop || read_valid)

@@ -107,8 +107,16 @@ module output_queue #(
         end
     end
 
-    // credit for a frame: free slots less the beats still to come
-    assign frame_credit = (in_flight + queue_count) <= 5'(DEPTH - 4);
+    // Register the credit for a frame: free slots less the beats still to come.
+    // It counts a frame starting now at once, and beats leaving now one cycle
+    // late, so it never runs ahead of the queue.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            frame_credit <= 1'b1;
+        end else begin
+            frame_credit <= (in_flight + queue_count + (frame_start ? 5'd4 : 5'd0)) <= 5'(DEPTH - 4);
+        end
+    end
 
     // readback buffer
     logic [WORDS-1:0][31:0] readback_buffer;
@@ -176,13 +184,13 @@ module output_queue #(
 
     always_ff @(posedge clock) begin
         if (send_readback) begin
-            m_axis_tdata <= readback_buffer[send_index];
+            m_axis_tdata <= send_last ? readback_buffer[WORDS - 1] : readback_buffer[send_index[4:0]];
         end else if (send_sample) begin
             m_axis_tdata <= queue[queue_head][31:0];
         end
     end
 
-    // check capacity and the readback handshake
+    // check capacity and readback outside reset
     always_ff @(posedge clock) begin
         if (reset_n) begin
             assert (!(sample_take && !send_sample && queue_count == 5'(DEPTH)))

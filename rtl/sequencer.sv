@@ -43,6 +43,7 @@ module sequencer #(
     logic                  frame_last;
     logic                  sweep_last;
     logic                  start_ok;
+    logic                  deciding;
     logic                  decide;
     logic                  chain;
     logic                  next_start;
@@ -53,8 +54,10 @@ module sequencer #(
     assign sweep_last = sweep & (cycle == CYCLE_BITS'(BLOCK - 1));
 
     // A frame starts one cycle after the decision, or straight after the last
-    // active cycle of the previous frame.
-    assign decide      = frame_active & ~frame_run & core_ready;
+    // active cycle of the previous frame. The decision cycle checks the start
+    // condition again and drops frame_active if it no longer holds.
+    assign deciding    = frame_active & ~frame_run & core_ready;
+    assign decide      = deciding & start_ok;
     assign chain       = frame_last & start_ok;
     assign next_start  = decide | chain;
     assign block_start = (decide & (cycle == '0)) | (chain & (cycle == CYCLE_BITS'(BLOCK - 1)));
@@ -84,6 +87,8 @@ module sequencer #(
                 frame_run <= 1'b1;
             end else if (decide) begin
                 frame_run <= 1'b1;
+            end else if (deciding) begin
+                frame_active <= 1'b0;
             end else if (frame_last && !start_ok) begin
                 frame_run    <= 1'b0;
                 frame_active <= 1'b0;
@@ -123,9 +128,10 @@ module sequencer #(
     assign readback_due     = readback_waiting | previous_readback;
     assign readback_channel = readback_waiting ? waiting_channel : previous_readback_channel;
 
-    // Skip the block after a served one, whose words may not have reached
-    // the readback buffer when this block starts.
-    assign readback_serve = readback_due & readback_room & ~eq_readback;
+    // A request taken at block T is due at T + 2 at the earliest, and the one
+    // before it was served no later than T, so a block never follows a served
+    // block straight away and readback_room has seen its words.
+    assign readback_serve = readback_due & readback_room;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -152,6 +158,7 @@ module sequencer #(
             eq_delta                  <= DELTA_DEFAULT;
             eq_readback               <= 1'b0;
             eq_readback_channel       <= 2'd0;
+            // the first block start moves it to T - 2 for T = 0
             eq_block                  <= 16'hfffd;
             config_taken              <= 1'b0;
         end else begin
@@ -192,7 +199,7 @@ module sequencer #(
         end
     end
 
-    // check the schedule
+    // check the schedule outside reset
     always_ff @(posedge clock) begin
         if (reset_n) begin
             assert (!(frame_start && !frame_run))

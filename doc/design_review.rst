@@ -1,0 +1,210 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work by
+working concrete cases through it, and every later change to the architecture
+was reviewed the same way. Each fault below was shown with a failing case, and
+each row gives its fix or the reason for none. The last column names the run
+of the top-level testbench (Testbench test plan, section Runs), the RTL
+assertion, the model test or the check that covers the case.
+
+Architecture
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A frame hold loses the SRAM read in flight. Port 1 reads in every
+       cycle, so when the next frame cannot start, the read issued in the
+       last cycle of a frame is overwritten before its capture register takes
+       it. One analysis tap or accumulator word is wrong for up to 16 blocks.
+     - high
+     - The frame-hold clock gates also gate ``clk0`` and ``clk1`` of every
+       SRAM.
+     - ``paced`` run
+   * - 2
+     - A reset of one domain races the FIFO pointers. A ``rst_fe_n`` alone
+       moves the write pointer from Gray 01111 to 00000, and if the
+       synchronizer resolves first, the core reads a fill of 22 and starts a
+       frame on stale words. A ``rst_core_n`` alone reaches ``s_axis_tready``
+       two ``clk_fe`` edges late, so a beat enters a FIFO that is being
+       cleared.
+     - high
+     - Either reset drops ``s_axis_tready`` at once and empties or closes
+       the FIFO. The adapted state is cleared by ``rst_core_n`` only. Change 1
+       below replaces the planned asynchronous clear of the ``clk_core``
+       side.
+     - ``resets`` run, input FIFO unit testbench
+   * - 3
+     - The RLS reservation table was checked only modulo the start interval.
+       Starts are 21 cycles apart, but 25 from the last start of a block to
+       the first of the next, so a multiplier use at offsets 2 and 27 collides
+       at 231 + 27 = 256 + 2.
+     - high
+     - Starts are locked to the block, and the table is free of conflicts at
+       both separations, 21 and 25.
+     - RLS conflict assertions in every run, ``adaptation`` run, the
+       project's RLS update latency check
+   * - 4
+     - The synthesis bank does not invert the analysis bank. The analysis
+       index runs backward in time and the synthesis index forward, and the
+       (-1)^(km) modulation is applied on one side only. A tone at 3.3 fs/16
+       comes out at -2.7 fs/16.
+     - high
+     - The synthesis reads u_m[(-q) mod 16] in even data blocks and
+       u_m[(8 - q) mod 16] in odd ones.
+     - model tests of the reference path, ``tone`` and ``latency`` runs
+   * - 5
+     - The initialization sweep leaves the FFT buffers unwritten. Block 0
+       transforms an unwritten region, stores it as x(m - 1) of all 48 pairs
+       and feeds it to the first RLS group, so w and P become unknown in
+       simulation for good.
+     - high
+     - The sweep writes every word of all eight SRAMs.
+     - ``first_outputs`` run, sign-off gate simulation from random starts,
+       the project's four-state simulation
+   * - 6
+     - The output check ignores samples in flight. A final sample read late
+       in frame j reaches the queue after frame j + 1 has started, so with
+       ``m_axis_tready`` low the queue needs one place more than it has. A beat is lost
+       and that channel slips one sample.
+     - medium
+     - A frame starts only when the output queue has room for four beats
+       beyond every beat still in flight.
+     - ``backpressure`` run
+   * - 7
+     - P grows without bound under zero input. With u = 0 every update sets P
+       to P / lambda, which doubles it every 69 updates at lambda = 0.99 until
+       it saturates, loses positive definiteness and overflows the reciprocal.
+       Empty frames also ran during a ``clk_fe`` reset.
+     - medium
+     - No frame starts without input, and an update is skipped when the
+       regressor energy is below the floor. P is bounded by the whole-matrix
+       rule of change 3 in place of the planned clamp on P11 and P22.
+     - ``zeros`` and ``adaptation`` runs, model test of zero input
+   * - 8
+     - Reserved met4 tracks cross SRAM pins at every macro position. The
+       macro's long-edge pins are met4 stubs at irregular x, so three to six
+       pins per macro lie on a reserved track, and a via3 on such a pin misses
+       the met3 obstruction spacing by 5 nm.
+     - high
+     - Macro origins at x = 0.29 um modulo 2.76 um. Pin access within 2 um
+       of an SRAM edge, at x 7 to 473 um of the macro, is exempt, because the
+       macro's own met4 obstruction blocks that track over its full height.
+     - the project's rule check on the routed database
+   * - 9
+     - The SRAM address and mask pins carry a 0.04 ns slew limit that no cell
+       meets, and ``addr1[7:4]`` lie about 460 um from the datapath.
+     - medium
+     - A ``clkinv_8`` or larger pair beside each of the 160 pins, a max
+       transition on them in the SDC, and a macro-pin entry with that reason.
+       Capture registers within 100 um of ``dout1``.
+     - sign-off electrical check at every corner
+   * - 10
+     - The FIFO words are an unlisted crossing. The 16 x 36 storage flops on
+       ``clk_fe`` are read through a mux into ``clk_core`` registers.
+     - medium
+     - A qualified crossing under the synchronized write pointer, bounded by
+       ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``.
+     - sign-off crossings and constrained checks
+   * - 11
+     - ``scan_en`` is held constant in both modes, so sign-off rejects it and
+       its tree is never timed.
+     - medium
+     - In shift mode only ``test_mode`` is held by case analysis, and
+       ``scan_en`` is timed with the 10 ns budget.
+     - sign-off sdc and constrained checks in shift mode
+   * - 12
+     - Utilization leaves out the tap cells (about 0.043 mm2), which moves
+       the planned outline from 47.7% to 48.8%.
+     - medium
+     - Utilization counts cells, taps and macros over the core area after
+       the scan swap. The outline becomes 2,565 x 1,600 um.
+     - the project's utilization check, against the sign-off placement figure
+   * - 13
+     - The locked ceiling of 72,000 cells lets a synthesized netlist of
+       108,000 cells pass the size check.
+     - medium
+     - No change. The ceiling is twice the planned 36,000 because synthesis
+       settings alone move the count by half. The planned size is held by the
+       project's own count and by the utilization check.
+     - cell count against 36,000 at each synthesis, in the run table
+
+Changes after the architecture
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A ``clk_fe`` reset asynchronously clears ``clk_core`` flops of the FIFO
+       that feed the running core, at any point of a ``clk_core`` cycle.
+     - high
+     - A ``clk_fe`` reset never reaches a ``clk_core`` flop. The write side
+       keeps the pointer that the core has seen and, after the release,
+       writes a reset marker into the FIFO, which closes any partial set and
+       open packet in the core. A core reset empties the FIFO with a clear
+       request synchronized into ``clk_fe`` and its acknowledge.
+     - ``resets`` run, input FIFO unit testbench, sign-off crossings check
+   * - 2
+     - Saturating only P11 and P22 makes P indefinite on a steady tone. The
+       diagonal stops at its limit while P12 keeps growing by 1 / lambda, so
+       \|P12\|^2 exceeds P11 P22 and alpha can fall to zero or below.
+     - high
+     - When the growth by 1 / lambda would take P11 or P22 past P_INIT, the
+       whole matrix keeps P - k pi^H for that update.
+     - model test of the P rule on a steady tone, ``tone`` and
+       ``adaptation`` runs
+   * - 3
+     - Weight readback and frame start can wait for each other for ever. The
+       reply is taken from the equalizer's own reads, which happen only in
+       frames, and a frame starts only on a received sample set. If you wait
+       for the reply before sending more samples, it never arrives. Requests
+       sent faster than they are served also stall the input, and with it
+       the frames that would serve them.
+     - medium
+     - A request that arrives while another is pending is ignored and never
+       stalls the input, which removes the flood. The wait for a reply
+       without samples is not removed and stays an open limitation. You must
+       keep sending sample sets until the reply arrives (at most 31 sets with
+       the readback buffer empty).
+     - ``config`` run for the ignored requests. The rule for users is not
+       tested.
+   * - 4
+     - A reset in the middle of a sample set can leave the channels one sample
+       apart, because the beats after the reset join the partial set.
+     - high
+     - After either reset, sample beats are discarded until a channel 0 beat.
+       The core ends a partial set at an out-of-order tag or a reset marker.
+     - ``resets`` and ``first_outputs`` runs, input FIFO unit testbench
+   * - 5
+     - Changing the reference channel applies another channel's weights and
+       history, because the weights, history and covariance are kept by slot
+       and the slot of each channel depends on the reference.
+     - medium
+     - The reference is sampled at the first frame of each block and travels
+       with its data block. A change restarts every pair. Slot s holds
+       channel (ref + 1 + s) mod 4.
+     - ``adaptation`` and ``config`` runs
+   * - 6
+     - The analysis FFT buffer held two data blocks. In time block m + 2 the
+       analysis lanes write data block m + 2 into the region from which the
+       equalizer is reading data block m.
+     - high
+     - The analysis FFT buffer holds three data blocks (region m mod 3, 192
+       words), like the synthesis buffer, so writer, transform and reader
+       never share a region. This changes the memory table of the plan.
+     - buffer region assertions in every run, ``workload`` run

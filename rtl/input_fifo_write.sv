@@ -88,7 +88,9 @@ module input_fifo_write (
 
     // The pointers have no reset. The core's clear request zeroes them while the
     // core ignores them, and a clk_fe reset reloads the write pointer from the
-    // published one, so the Gray code seen by the core never jumps.
+    // published one, so the Gray code seen by the core never jumps. The Gray
+    // copy follows one edge behind the write, so a word written on the edge
+    // that a reset's assertion disturbs is never published.
     always_ff @(posedge clock) begin
         if (clear_request) begin
             write_pointer <= '0;

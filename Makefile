@@ -13,6 +13,7 @@ export ROOT BUILD JOBS
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help model-test vectors bench lint ci early check-floorplan signoff-function print-placed-def clean
 

@@ -1,0 +1,87 @@
+# Project checks of the layout and the netlists
+
+include tools/four_state.mk
+
+CHECKS_DIR = $(BUILD)/checks
+FINAL_DB = $(FLOW_DIR)/final/final.odb
+FINAL_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+FINAL_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
+STITCH_REPORT = $(FLOW_DIR)/stitch/chains.txt
+LAYOUT_PYTHON = openroad -python -exit
+
+.PHONY: checks check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
+        check-four-state checks-test checks-test-scan
+
+checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state
+
+# Product rules on the routed and filled layout. The placed layout has no wires to judge, so
+# its run fails and says which rules it could not judge.
+RULES = $(LAYOUT_PYTHON) scripts/check_rules.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+    --macro-lef $(MACRO_LEF) --lib $(SLOW_LIB)
+
+check-rules: $(FINAL_DB)
+	@mkdir -p $(CHECKS_DIR)/rules
+	$(RULES) --def $(FINAL_DEF) --report $(CHECKS_DIR)/rules/final.txt
+
+check-rules-placed: $(PLACED_DEF)
+	@mkdir -p $(CHECKS_DIR)/rules
+	$(RULES) --def $(PLACED_DEF) --report $(CHECKS_DIR)/rules/place.txt
+
+# Skew and insertion delay of clk_core at the slow, typical and fast corners
+CLOCK_TREE_DB ?= $(FINAL_DB)
+
+check-clock-tree: $(CLOCK_TREE_DB)
+	python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(CLOCK_TREE_DB) --macro-lib $(MACRO_LIB) \
+	    --build $(CHECKS_DIR)/clock
+
+# Scan shift through every chain of the placed and of the routed netlist
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+
+check-scan: $(SCAN_NETLIST)
+	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(STITCH_REPORT) \
+	    --build $(CHECKS_DIR)/scan/placed --jobs $(JOBS)
+
+check-scan-routed: $(FINAL_DB)
+	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(STITCH_REPORT) \
+	    --build $(CHECKS_DIR)/scan/routed --jobs $(JOBS)
+
+# No unknown control output after reset, in four states from the RTL
+FOUR_STATE_PLUSARGS ?=
+FOUR_STATE_FILES = { python3 scripts/design_files.py rtl | tr ' ' '\n'; ls tb/models/*.v; echo tb/four_state/four_state_tb.sv; }
+
+check-four-state:
+	@mkdir -p $(CHECKS_DIR)/four_state
+	$(FOUR_STATE_FILES) > $(CHECKS_DIR)/four_state/files.f
+	$(call four_state_sim,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECKS_DIR)/four_state/run.log,$(FOUR_STATE_PLUSARGS))
+
+# Each check must fail on a bad input: a small layout with one fault of each rule (and the
+# same layout without them, which must pass), the placed database, which has no clock tree,
+# a skew limit below the measured skew, a run without reset, and a netlist with one flop
+# taken out of chain 3
+TEST_DIR = $(CHECKS_DIR)/test
+MUST_FAIL = sh tests/checks/must_fail.sh
+
+checks-test: $(FLOW_DIR)/place/place.odb $(CLOCK_TREE_DB)
+	@mkdir -p $(TEST_DIR)
+	python3 tests/checks/rules_layout.py --out $(TEST_DIR)/good.def
+	python3 tests/checks/rules_layout.py --bad --out $(TEST_DIR)/bad.def
+	$(RULES) --macro-lef $(KIT_SRAM_LEF) --def $(TEST_DIR)/good.def
+	$(MUST_FAIL) $(TEST_DIR)/rules.log "FAIL reserved tracks 4, clock trunks 1, padding 1 violations" \
+	    $(RULES) --macro-lef $(KIT_SRAM_LEF) --def $(TEST_DIR)/bad.def
+	$(MUST_FAIL) $(TEST_DIR)/clock.log "no tree" \
+	    python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(FLOW_DIR)/place/place.odb \
+	    --macro-lib $(MACRO_LIB) --build $(TEST_DIR)/clock
+	$(MUST_FAIL) $(TEST_DIR)/skew.log "FAIL clk_core skew" \
+	    python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(CLOCK_TREE_DB) --limit 0.01 \
+	    --macro-lib $(MACRO_LIB) --build $(TEST_DIR)/skew
+	$(FOUR_STATE_FILES) > $(TEST_DIR)/four_state_files.f
+	! { $(call four_state_sim,$(TEST_DIR)/four_state_files.f,four_state_tb,$(TEST_DIR)/four_state.log,+no_reset); }
+	grep -F "unknown control outputs after reset" $(TEST_DIR)/four_state.log
+
+checks-test-scan: $(SCAN_NETLIST)
+	@mkdir -p $(TEST_DIR)
+	python3 tests/checks/break_scan_chain.py --netlist $(SCAN_NETLIST) --chains $(STITCH_REPORT) --chain 3 \
+	    --out $(TEST_DIR)/broken_netlist.v
+	$(MUST_FAIL) $(TEST_DIR)/scan.log "1 of 8 chains missed their length" \
+	    python3 scripts/check_scan_shift.py --netlist $(TEST_DIR)/broken_netlist.v --chains $(STITCH_REPORT) \
+	    --build $(TEST_DIR)/scan --jobs $(JOBS)

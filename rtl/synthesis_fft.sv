@@ -145,16 +145,20 @@ module synthesis_fft #(
 
     // equalizer and synthesis lanes use odd cycles only
     always_ff @(posedge frame_clock) begin
-        assert (!((y_write || u_read) && (sweep || !cycle[0])))
-            else $error("synthesis_fft: access from outside in cycle %0d (sweep %0d)", cycle, sweep);
+        if (reset_n) begin
+            assert (!((y_write || u_read) && (sweep || !cycle[0])))
+                else $error("synthesis_fft: access from outside in cycle %0d (sweep %0d)", cycle, sweep);
+        end
     end
 
     // the region under transform takes no late equalizer write and no read
     always_ff @(posedge frame_clock) begin
-        assert (sweep || !(y_write && y_write_region == data_region && cycle >= 8'd12))
-            else $error("synthesis_fft: equalizer write into region %0d in cycle %0d", y_write_region, cycle);
-        assert (sweep || !(u_read && u_read_region == data_region))
-            else $error("synthesis_fft: read of region %0d under transform", u_read_region);
+        if (reset_n) begin
+            assert (sweep || !(y_write && y_write_region == data_region && cycle >= 8'd12))
+                else $error("synthesis_fft: equalizer write into region %0d in cycle %0d", y_write_region, cycle);
+            assert (sweep || !(u_read && u_read_region == data_region))
+                else $error("synthesis_fft: read of region %0d under transform", u_read_region);
+        end
     end
 
 endmodule

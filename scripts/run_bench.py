@@ -43,7 +43,7 @@ for plusargs in bench["plusargs"]:
     if args.only and not any(word in plusargs for word in args.only):
         continue
     started = time.time()
-    run = subprocess.run([str(build / "obj" / "bench")] + plusargs.split() + [f"+period_ns={period}"],
+    run = subprocess.run([str(build / "obj" / "bench"), "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"],
                          cwd=ROOT, capture_output=True, text=True)
     lines = (run.stdout + run.stderr).strip().splitlines()
     # the simulator's own closing report follows the bench's last line

@@ -11,9 +11,8 @@ taps fixed at (1, 0), so all four outputs have the same latency.
 
 The block is ``subband_equalizer`` on sky130hd with eight
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. ``clk_core`` runs at 75 MHz and
-``clk_fe`` at 37.5 MHz. The port list and the packet formats are in the
-interface specification (doc/interface.rst). This document gives the number
-formats, the schedule, the memories, the resets and the physical plan.
+``clk_fe`` at 37.5 MHz. The ports, the packet formats and the resets are
+specified in the Subband channel equalizer interface.
 
 Parameters
 ----------
@@ -62,7 +61,7 @@ delta = 1/lambda - 1        UQ0.20      18
 covariance P11, P22, P12    Q4.28       32 per part
 P as a multiplier operand   Q4.14       18, ``P >> 14``
 gain vector pi, k           Q5.13       18 + 18
-alpha                       Q?.28       40
+alpha                       Q8.28       36
 reciprocal r                Q2.16       18, unsigned, at most 2^17 - 1
 ==========================  ==========  ======================================
 
@@ -91,7 +90,169 @@ m + 4          synthesis lanes overlap-add u(m) and emit final samples
 
 The analysis FFT buffer and the synthesis FFT buffer each hold three data
 blocks (regions ``m mod 3``), so the writer, the transform and the reader of
-each buffer always work in different regions.
+each buffer work in different regions. Only the writer's last words of a block
+land in the first cycles of the next block, in the region that the transform
+then takes, and the transform reads nothing before cycle 12 (Schedule between
+units).
+
+Schedule between units
+----------------------
+
+The units keep in step without handshakes. Each one counts the same active
+cycles, and fixed deadlines keep the reads and writes of a shared buffer
+apart. The cycle numbers in this section are for ``LANES`` = 4.
+
+Clocks and counters
+~~~~~~~~~~~~~~~~~~~
+
+``frame_run`` is a registered output of the sequencer, and a cycle with
+``frame_run`` = 1 is an active cycle. Each datapath unit clocks its registers
+and SRAMs through its own clock gate. The gate is open in active cycles and
+while the core reset is asserted, and gives one rising edge at the end of
+every active cycle. The coefficient store has a gate of its own that opens
+only for a coefficient write or a sweep cycle. Each FFT engine has a second
+gate for its arithmetic, open in cycles 14 to 177 of the block. The
+sequencer, the configuration decoder, the read side of the input FIFO and the
+output queue run on the ungated ``clk_core``. Every gate has ``scan_en`` as
+its test enable.
+
+Every datapath unit counts active cycles in its own 8-bit ``cycle`` (0 to
+255), which the core reset clears. Frame ``j`` is ``cycle[7:5]`` and the
+position in the frame is ``cycle[4:0]``. The unit's block state advances when
+``cycle`` wraps from 255 to 0, except at the end of the sweep. Time block
+T = 0 is the first block after the sweep, and each unit's block state starts
+at its value for T = 0:
+
+==============  ============================================  ==============
+unit            block state                                   value at T = 0
+==============  ============================================  ==============
+analysis bank   T mod 16, region T mod 3                      0, 0
+analysis FFT    region (T - 1) mod 3, parity of T - 1         2, odd
+equalizer       region (T - 2) mod 3                          1
+synthesis FFT   region (T - 3) mod 3                          0
+synthesis bank  (T - 4) mod 16, region (T - 4) mod 3          12, 2
+sequencer       ``eq_block`` = (T - 2) mod 2^16               65534
+==============  ============================================  ==============
+
+The sequencer counts the same active cycles on the ungated clock. The
+equalizer takes ``m mod 4`` from ``eq_block``.
+
+Sweep
+~~~~~
+
+After a core reset the sequencer holds ``sweep`` and ``frame_run`` at 1 for
+exactly 256 active cycles. In each of them every unit writes the word at the
+address of its own ``cycle`` on port 0 of each of its SRAMs and issues no
+read, and the coefficient store clears all 128 coefficients. The values
+written are given under Memories. Every ``cycle`` is then back at 0 and T = 0.
+Data blocks with negative numbers read as zero everywhere, as in the
+reference model.
+
+Frames
+~~~~~~
+
+The sequencer starts a frame when a whole sample set waits (``set_ready``),
+the output queue has credit (``frame_credit``) and no frame or sweep is
+running. It raises ``frame_active`` in the cycle after it sees the condition,
+checks the condition again in that cycle, and in the next cycle raises
+``frame_run`` and ``frame_start`` for the first active cycle of the frame. If
+the second check fails, ``frame_active`` falls again. A frame is exactly 32
+consecutive active cycles. When the condition holds in the last active cycle
+of a frame, the next frame follows at once. Otherwise the datapath is held
+for at least two cycles, because of the two-step decision.
+
+``frame_active`` is 1 from the decision cycle through the last active cycle of
+the frame, and during the sweep. The configuration decoder applies control
+beats only while it is 0. ``set_samples`` is valid in the cycle with
+``frame_start`` = 1, and the analysis bank captures it at the end of that
+cycle.
+
+A gated register changes only at the end of an active cycle and keeps its
+value through a hold. The output queue runs on the ungated clock and counts
+``sample_valid``, ``readback_valid`` and ``readback_done`` only in a cycle
+that follows an active cycle. It rebuilds the active cycles from
+``frame_start``, since every frame is 32 of them.
+
+FFT buffers and read latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each FFT buffer holds three data blocks at address ``{region, channel,
+index}``, with region ``m mod 3``. On both ports of both buffers the even
+cycles belong to the transform engine and the odd cycles to the other unit.
+On the analysis buffer that is the analysis bank's branch writes and the
+equalizer's X reads, and on the synthesis buffer the equalizer's Y writes and
+the synthesis bank's u reads. They pass logical indices (branch ``p``,
+subband ``k`` or IFFT output ``n``), and the owner maps them to its address.
+
+A write in cycle ``t`` is stored by the end of ``t``. A read issued in active
+cycle ``t`` returns its word in active cycle ``t + 2``. The macro takes the
+address at the edge that ends ``t`` and drives ``dout1`` after the falling
+edge in ``t + 1``, and a capture register beside the macro takes the word at
+the end of ``t + 1``. Every SRAM read in the block follows this rule. A hold
+after ``t`` changes nothing, because it stops the SRAM clocks too.
+
+Unit schedules
+~~~~~~~~~~~~~~
+
+Data block ``m`` moves through the units one time block at a time. The table
+gives the cycles in which each unit uses region ``m mod 3`` of an FFT buffer,
+with ``g`` a group of four cycles (0 to 63), ``p`` an equalizer position (0
+to 15) and ``s`` a slot (0 to 2). Cycles past 255 fall in the next block.
+
+==========  ===============  ========================================  ===========================
+time block  unit             access                                    deadline
+==========  ===============  ========================================  ===========================
+m           analysis bank    branch write in cycle 4 g + 9, odd        last write before cycle 12
+                                                                       of m + 1 (it is cycle 5)
+m + 1       analysis FFT     reads in even cycles 12 to 138, writes    no read before cycle 12,
+                             in even cycles 52 to 178                  all writes by cycle 255
+m + 2       equalizer        X reads in cycles 16 p + 1 and
+                             16 p + 3 + 4 s
+m + 2       equalizer        Y writes in cycles 16 p + 5 and           last write before cycle 12
+                             16 p + 11 + 4 s                           of m + 3 (it is cycle 3)
+m + 3       synthesis IFFT   reads in even cycles 12 to 138, writes    no read before cycle 12,
+                             in even cycles 52 to 178                  all writes by cycle 255
+m + 4       synthesis bank   u read in cycle 4 g + 1
+==========  ===============  ========================================  ===========================
+
+In the bank units, cycle ``32 j + 16 b + 4 c + i`` of a block belongs to frame
+``j``, half ``b`` (0 or 1), channel ``c`` and step ``i`` (0 to 3).
+
+* The analysis bank computes branch ``15 - 2 j - b`` of channel ``c`` and reads
+  taps ``l = 6 - 2 i`` and ``7 - 2 i``, one from each delay-line bank. The four
+  cycles of a group give one branch output. The four new samples of frame
+  ``j`` are written in its cycles 28 to 31, channel ``c`` in cycle
+  ``28 + c``.
+* Each FFT engine reads its 64 words channel by channel in the order of the
+  first-stage groups (index ``4 n1 + n2``, ``n1`` fastest), and writes the 64
+  results in the order ``k = k1 + 4 k2``, ``k2`` fastest. It reads and writes
+  each word once per transform, through a 4 x 4 transpose register between the
+  two stages.
+* The equalizer takes subband ``(p + (m mod 4)) mod 16`` at position ``p``.
+  It reads X of the reference in cycle ``16 p + 1`` and writes it as Y in
+  cycle ``16 p + 5``. The pair of slot ``s`` reads X in cycle
+  ``16 p + 3 + 4 s``, reads ``w0``, ``w1`` and ``x(m - 1)`` in that cycle and
+  the next two, writes ``x(m)`` as history in ``16 p + 6 + 4 s`` (one cycle
+  later if an RLS write-back has the port) and writes Y in
+  ``16 p + 11 + 4 s``. A readback packet's header is sent in cycle 1, its
+  weights as they are read, and ``readback_done`` follows cycle 255. The RLS
+  engine has its own schedule (RLS update).
+* The synthesis bank works on position ``q = j + 8 b`` of channel ``c`` with
+  taps ``l = 2 i`` and ``2 i + 1``. A group reads its IFFT sample in its cycle
+  1, and every cycle ``t`` reads both accumulator banks in ``t + 3`` and writes
+  them back in ``t + 6``. The final sample of channel ``c`` (position
+  ``8 m + j``) is on ``sample_valid`` in cycle ``4 c + 6`` of frame ``j``.
+
+Two lanes
+~~~~~~~~~
+
+Only ``LANES`` = 4 is built. The FFT units and the equalizer stop at
+elaboration for any other value, and both filter banks assert it. At two
+lanes a frame would be 64 cycles and a block 512. Each bank would have one
+lane pair, reading one delay-line bank and one coefficient per cycle, and the
+RLS engine would start its 12 updates 42 cycles apart (50 across a block
+boundary). No two updates would then overlap, because each ends 30 cycles
+after its covariance read.
 
 Analysis bank
 -------------
@@ -102,7 +263,7 @@ Branch ``p`` (0 to 15) of data block ``m`` for channel ``c`` is::
     v_p(m) = sat16(rnd(acc, SHIFT_ANALYSIS))
 
 computed separately for the real and imaginary parts, with exact 32-bit
-products and an exact 40-bit sum. Frame ``j`` of block ``m`` computes branches
+products and an exact sum, which 35 bits hold. Frame ``j`` of block ``m`` computes branches
 ``15 - 2j`` and ``14 - 2j`` of all four channels, oldest taps (l = 7) first.
 At the end of frame ``j`` the new sample ``x_c[8m + j]`` is written into the
 delay line over ``x_c[8m + j - 128]``, which only branch ``15 - j`` still
@@ -110,8 +271,13 @@ needed, and that branch was finished in frame ``j div 2``.
 
 The delay line of channel ``c`` holds 128 samples. Sample index ``s`` lies in
 bank ``s[4]`` (``u_mem_analysis_0`` or ``_1``) at address
-``{c[1:0], s[6:5], s[3:0]}``. Even and odd ``l`` differ in bit 4, so lane pair
-A (even l) and lane pair B (odd l) read different banks in every cycle.
+``{c[1:0], s[6:5], s[3:0]}``. The two taps of a cycle are ``l`` and ``l + 1``,
+which differ in bit 4 and therefore lie in different banks. Lane pair ``k``
+reads bank ``k`` and takes the coefficient of whichever tap that bank holds.
+
+The architecture plan writes the branch as ``x[8m - p - 16 l]`` with frames 1
+to 8. That is the same bank, with the frames and the samples they take
+counted from 0 here, which puts every delay-line index one sample lower.
 
 Analysis FFT
 ------------
@@ -133,7 +299,9 @@ Stage 2, for each ``k1`` and ``k2``::
 Multiplication by a power of ``-j`` is exact (swap and negate). The complex
 twiddle product rounds the real part ``ar br - ai bi`` and the imaginary part
 ``ar bi + ai br`` separately. The output is then modulated:
-``X_k(m) = sat16(-X_k)`` where ``k m`` is odd, else unchanged.
+``X_k(m) = sat16(-X_k)`` where ``k m`` is odd, else unchanged. The RTL
+negates an odd bin without saturation, because it never holds -32768, and
+asserts that case.
 
 The synthesis IFFT uses the same structure with ``(+j)`` in place of ``(-j)``
 and the conjugate twiddle ``(W_re, -W_im)``, and no modulation. Both
@@ -206,11 +374,11 @@ of conflicts at the separations 21 and 25, and the RTL asserts it.
 Update ``i`` of a block (``i`` = 0 to 11) serves slot ``i mod 3`` and subband
 ``4 (i div 3) + (m mod 4)``. It reads ``P11`` of its pair in block cycle
 ``9 + 21 i`` and takes its inputs from the engine's input queue, which holds
-one entry per slot. The equalizer takes subband ``(p + m) mod 16`` at position
-``p`` and starts the pair of slot ``s`` in cycle ``16 p + 3 + 4 s``, so the
-group updated from block ``m`` is equalized at positions 0, 4, 8 and 12, just
-ahead of its updates. The group of block ``m - 1``, whose last update ends in
-cycle 14, comes at positions 3, 7, 11 and 15.
+one entry per slot. The equalizer takes subband ``(p + (m mod 4)) mod 16`` at
+position ``p`` and starts the pair of slot ``s`` in cycle ``16 p + 3 + 4 s``,
+so the group updated from block ``m`` is equalized at positions 0, 4, 8 and
+12, just ahead of its updates. The group of block ``m - 1``, whose last update
+ends in cycle 14, comes at positions 3, 7, 11 and 15.
 
 The table gives each resource's use in cycles after the update's read of
 ``P11``. No two offsets of one resource differ by 21 or 25, so two updates in
@@ -257,6 +425,105 @@ The prototype serves both banks. With ``SHIFT_ANALYSIS`` = 15,
 reference path returns the input delayed by ``LATENCY`` = 161 samples with
 unity gain.
 
+Memories
+--------
+
+The eight SRAMs are ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros behind the
+``sram_256x32`` wrapper. Port 1 only reads and port 0 only writes. The counts
+are per block of 256 cycles, after the sweep, with ``m`` the data block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 30 8 14 14
+
+   * - Instance
+     - Unit
+     - Contents and address
+     - Words
+     - Port 1 reads
+     - Port 0 writes
+   * - ``u_mem_analysis_0``, ``u_mem_analysis_1``
+     - analysis bank
+     - delay lines, sample ``s`` of channel ``c`` at ``{c, s[6:5], s[3:0]}`` in bank ``s[4]``
+     - 256 each
+     - 256 each
+     - 32 into the bank of ``s[4]`` (bit 1 of T), none into the other
+   * - ``u_mem_fft_analysis``
+     - analysis FFT
+     - v and X at ``{region, c, index}``, regions 0 to 2
+     - 192
+     - 64 engine, 64 equalizer
+     - 64 analysis bank, 64 engine
+   * - ``u_mem_weights``
+     - equalizer
+     - ``w0``, ``w1`` and ``x(m - 1)`` at ``{slot, k, word}``, words 0 to 2
+     - 144
+     - 144 equalizer
+     - 48 history, up to 24 RLS
+   * - ``u_mem_covariance``
+     - RLS engine in the equalizer
+     - ``P11``, ``P22``, ``Re P12`` and ``Im P12`` at ``{slot, k, part}``
+     - 192
+     - 48 RLS
+     - up to 48 RLS
+   * - ``u_mem_fft_synthesis``
+     - synthesis FFT
+     - Y and u at ``{region, c, index}``, regions 0 to 2
+     - 192
+     - 64 engine, 64 synthesis bank
+     - 64 equalizer, 64 engine
+   * - ``u_mem_synthesis_0``, ``u_mem_synthesis_1``
+     - synthesis bank
+     - accumulators, position ``n`` of channel ``c`` at ``{c, n[6:5], n[3:0]}`` in bank ``n[4]``
+     - 256 each
+     - 256 each
+     - 256 each
+
+Port 1 of the delay-line and accumulator banks reads in every active cycle,
+and port 0 of the accumulator banks writes in every one. The readback packet
+takes its weights from the equalizer's own reads, and the RLS engine takes
+``w0`` and ``w1`` from its input queue. Neither adds a read of the weights
+memory. An update that is held, skipped for low energy or dropped by a
+restart writes nothing.
+
+No address is read and written in the same cycle. The wrapper asserts this in
+every simulation. Every read is captured in a register beside the macro, as
+described under Schedule between units.
+
+The sweep writes these values, and the coefficient store holds zero after it:
+
+=================================================  ====================================================
+SRAM                                               value after the sweep
+=================================================  ====================================================
+delay lines, both FFT buffers, accumulators        0
+weights                                            ``w0`` = (1, 0) (``0x00004000``) at word 0, 0 at
+                                                   words 1 to 3
+covariance                                         ``P11`` = ``P22`` = ``P_INIT`` (``0x40000000``),
+                                                   ``Re P12`` = ``Im P12`` = 0
+=================================================  ====================================================
+
+Output queue
+------------
+
+The output queue holds 16 sample beats ahead of the east-edge output register.
+A beat is in flight from the start of its frame until the synthesis bank
+delivers it, four for every frame started whose samples have not all arrived.
+``frame_credit`` is a register that is 1 when the free places minus the beats
+in flight are at least 4. It counts a frame that starts in the current cycle
+at once, and a beat that leaves in the current cycle one cycle late, so it
+never runs ahead of the queue. A frame therefore starts only if its four
+samples find room even while ``m_axis_tready`` stays low.
+
+The readback buffer holds the 33 words of one packet, written at
+``readback_index``. ``readback_room`` is 1 while it is empty, falls with the
+first word and rises again after the last beat has left. After
+``readback_done`` the packet leaves as 33 contiguous beats with ``tuser`` =
+{1, channel} and ``tlast`` on beat 32. It goes out at the next boundary
+between sample sets, ahead of queued samples. Sample beats leave with
+``tuser`` = {0, channel} and ``tlast`` on channel 3. The queue asserts that it
+never overflows, that no sample arrives without a frame and that no readback
+word falls outside the packet.
+
 Configuration timing
 --------------------
 
@@ -269,11 +536,12 @@ block ``T`` and all later blocks: their pairs start again from ``w0 = (1, 0)``,
 ``w1 = 0``, ``x(m - 1) = 0`` and ``P = P_INIT I``, and updates from earlier
 blocks are dropped.
 
-The initialization sweep after a core reset writes every SRAM word: zero
-delay lines, FFT buffers and accumulators, ``w0 = (1, 0)``, ``w1 = 0``,
-``x(m - 1) = 0`` and ``P = P_INIT I``. It also writes zero into every
-coefficient. The forgetting factor starts at lambda = 64881 (0.99) with delta
-= 10592, the reference at channel 0, and adaptation is not held.
+The initialization sweep after a core reset writes every SRAM word, with the
+values given under Memories, and zero into every coefficient. The forgetting
+factor starts at lambda = 64881 (0.99) with delta = 10592, the reference at
+channel 0, and adaptation is not held. The default delta is 1/0.99 - 1
+exactly, 10591.7 in UQ0.20 rounded to 10592. It does not come from the
+rounded lambda, whose 1/lambda - 1 would give 10586.
 
 Reference model
 ---------------
@@ -383,3 +651,313 @@ normalized LMS step of about ``P_INIT |u|^2``. Broadband noise at -9 dBFS gives
 a subband power of about 0.0012, and in the adaptation test vectors the output
 error of the adapted channels against the reference falls by 8 to 14 dB over
 6,000 sets.
+
+Latency
+-------
+
+Every output has the latency ``LATENCY`` = 161 samples, the 129 samples of
+the prototype's delay to the accumulator plus the 32 positions between the
+accumulator and the output of a frame (Reference model, Default prototype).
+The latency in samples holds at any pacing, because output set ``n`` comes
+only from frame ``n``.
+
+At full rate the frames follow each other every 32 cycles, and frame
+``n + 161`` starts 161 x 32 = 5,152 cycles after frame ``n``. Within its frame
+the synthesis bank delivers the sample of channel ``c`` in cycle ``4 c + 6``,
+the output queue stores it at the end of that cycle and the east-edge register
+drives it on ``m_axis`` from cycle ``4 c + 8``. From the ``frame_start`` cycle
+that takes set ``n`` to the output beat of channel ``c`` of set ``n + 161`` is
+therefore ``5,160 + 4 c`` cycles, which is 68.8 us for channel 0 at 75 MHz,
+with the output queue empty and ``m_axis_tready`` high. The four samples of a
+set enter the datapath together, and the four outputs of a set leave 4 cycles
+apart. The input crossing ahead of ``frame_start`` takes a time that depends
+on the phase of ``clk_fe``, and holds, backpressure and readback packets add
+cycles. None of these changes the latency in samples.
+
+Resets
+------
+
+What each reset does alone and what both do together, the minimum length of
+each reset and the recovery of both streams are specified in the Subband
+channel equalizer interface, section Resets. Inside the core, the core reset
+clears the counters and the control state of every unit, and the sweep then
+writes every SRAM word and every coefficient (Schedule between units).
+Datapath registers have no reset.
+
+Size
+----
+
+The first synthesis at ``LANES`` = 4 gave 49,888 standard cells, 9,891 of them
+registers (run record First synthesis and placement). The largest differences from
+the plan's unit estimates are these:
+
+==================  ========  ======================
+unit                planned   first synthesis
+==================  ========  ======================
+coefficient store   3,500     about 7,600, flattened
+RLS engine          7,500     about 10,000
+whole block         36,300    49,888
+==================  ========  ======================
+
+The coefficient store needs a 128-to-1 multiplexer of 16 bits for each of its
+four read ports. ``LANES`` = 2 is not built. By the unit counts it would remove
+one lane pair in each bank and two of the four coefficient read ports, roughly
+6,000 cells, which would leave about 44,000, still well over 36,000. Four
+lanes are kept, and the planned size is corrected to 50,000 cells. The locked
+ceiling of 72,000 cells is unchanged.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is the area of standard cells, tap cells and SRAMs over the core
+area, as sign-off counts it, taken after the scan swap. The outline follows
+from 48% at an aspect of 1.6:
+
+======================  ================================================================
+quantity                value
+======================  ================================================================
+cells                   0.5680 mm2 after the scan swap, with the 320 SRAM pin drivers
+SRAMs                   1.5257 mm2, 8 x 479.78 x 397.50 um
+tap cells               0.0482 mm2
+total                   2.1419 mm2
+core at 48%             4.4623 mm2, 2,672.0 x 1,670.0 um at aspect 1.6
+core in sites and rows  5,809 sites of 0.46 um and 614 rows of 2.72 um, 2,672.14 x
+                        1,670.08 um (4.4627 mm2)
+die                     2,683.18 x 1,680.96 um, with margins of 5.52 um (12 sites)
+                        and 5.44 um (two rows)
+utilization             48.0%
+======================  ================================================================
+
+The flow's floorplan settings hold the site and row counts, which are frozen
+with the RTL. The floorplan check accepts a utilization within 1.5 points of
+48% after the scan swap.
+
+SRAMs
+~~~~~
+
+The SRAMs stand in two rows of four in data-flow order, from west to east.
+The north row (``u_mem_analysis_0``, ``u_mem_fft_analysis``,
+``u_mem_weights``, ``u_mem_synthesis_0``) is mirrored (MX), and the south row
+(``u_mem_analysis_1``, ``u_mem_covariance``, ``u_mem_fft_synthesis``,
+``u_mem_synthesis_1``) is not (R0). The port-1 edge of every macro
+(``dout1``, ``clk1``, ``addr1[0]``) therefore faces the central band, where
+the datapath lies, and the port-0 edge (``din0``, ``wmask0``, ``addr0[0]``,
+``clk0``, ``addr1[7:4]``) faces the outer channel. The side pins are reached
+through the column channels, ``addr0[7:1]``, ``csb0`` and ``web0`` on the
+west side and ``addr1[3:1]`` and ``csb1`` on the east side.
+
+================  ====================================================  =======================================
+item              derivation                                            result
+================  ====================================================  =======================================
+columns           four macros and three 125 um channels span            x = 193.49, 800.69, 1,405.13 and
+                  2,294.12 um, centred on the core, each origin moved   2,009.57 um
+                  to the nearest x = 0.29 + 2.76 i um
+column channels   differences of the origins less 479.78 um             127.42, 124.66 and 124.66 um
+south row         60 um above the core, top edge raised to 0.8 um       y = 65.60 um, outer channel 60.16 um
+                  above a multiple of 6.9 um
+north row         60 um below the top of the core, top edge lowered     y = 1,217.90 um, outer channel 60.12 um
+                  to 0.8 um above a multiple of 6.9 um
+central band      1,670.08 - 2 x 397.50 - 2 x 60 = 755.08 um before     754.80 um, y = 463.10 to 1,217.90 um
+                  the rows are moved
+================  ====================================================  =======================================
+
+The origins at x = 0.29 um modulo 2.76 um put the fewest SRAM pins on
+reserved met4 tracks (Design review, section Architecture). The top-edge offset of
+0.8 um above the 6.9 um grid is one at which these SRAMs have routed on this
+kit. Every macro has a halo of 3 um.
+
+Each of the 160 address and mask pins (``addr0``, ``addr1`` and ``wmask0``
+of the eight macros) is driven by a pair of ``clkinv_8`` placed beside it,
+because of the macro's 0.04 ns slew limit. Every ``dout1`` pin drives a
+single register within 100 um. The placer spreads the logic over the central
+band and the channels at a target density of 0.60, with a soft blockage 50 um
+deep at the inner mouth of each column channel, where the SRAM side pins meet
+the buses of the band.
+
+Pins
+~~~~
+
+=====  ============================================================  =====  =================================================
+side   ports                                                         layer  place
+=====  ============================================================  =====  =================================================
+west   ``s_axis_*`` (38 pins)                                        met3   y = 463.10 to 1,217.90 um, the central band
+east   ``m_axis_*`` (38 pins)                                        met3   y = 463.10 to 1,217.90 um, the central band
+south  ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,     met2   x = 1,280.47 to 1,405.13 um, the column channel
+       ``scan_in[7:1]``, ``scan_out[7:1]`` (18 pins)                        between the covariance and synthesis FFT SRAMs
+south  ``clk_fe``, ``rst_fe_n``, ``scan_in[0]``, ``scan_out[0]``     met2   x = 5.52 to 193.49 um, west of the first column
+       (4 pins)
+north  none
+=====  ============================================================  =====  =================================================
+
+Power grid
+----------
+
+The supply nets are ``VDD`` and ``VSS``. The grid uses met1, met4 and met5.
+
+=====  =================  =======  ==================================  ======================================
+layer  shapes             width    pitch of each net                   place
+=====  =================  =======  ==================================  ======================================
+met1   rails on the rows  0.48 um  5.44 um (two rows)                  every row edge
+met4   vertical straps    1.6 um   27.6 um, ``VDD`` 13.8 um east of    centred between reserved tracks, at
+                                   ``VSS``                             x = 1.84 + 2.76 i um
+met5   horizontal straps  1.6 um   27.2 um (ten rows), ``VDD``         across the block and over the SRAMs
+                                   13.6 um above ``VSS``
+=====  =================  =======  ==================================  ======================================
+
+The met4 straps connect to the rails, and the met5 straps to the met4 straps
+and, over each SRAM, to the macro's met4 supply pins (``vccd1``, ``vssd1``).
+The met5 straps are the block's supply pins over their full length. The
+reserved met4 tracks are blocked after the grid is built.
+
+The reserved tracks lie every 2.76 um and are 0.30 um wide, which leaves
+2.46 um between two of them. Less the met4 spacing of 0.30 um on each side,
+1.86 um remain, which limits a strap to 1.8 um. The 1.6 um straps keep
+0.43 um from each reserved track.
+
+The IR drop below is an estimate. A vectorless power estimate of the placed
+design at the typical corner (tt, 1.80 V, 25 C) with a toggle rate of 0.1 on
+every net gives about 64 mW in the standard cells, 44 mW of it in the 9,891
+registers, which take a clock edge in every active cycle at full rate. With 5 mW
+for each of the eight SRAMs the block takes about 105 mW, or 58 mA from
+1.80 V. The limit of 3% is 54 mV on each rail. The clock tree and repair add
+cells that this figure leaves out.
+
+Sign-off feeds each net over its block pins, the full length of the met5
+straps. A cell is then at most 13.6 um of met4 and 13.8 um of met1 from a
+feed, and the drop is a few microvolts. If the chip fed the met5 straps only
+at the east and west edges of the block, each ``VDD`` strap would carry the
+current of a band 27.2 um high, 58 mA x 27.2 / 1,670.08 = 0.95 mA, through
+0.0285 ohm/sq x 2,672.14 um / 1.6 um = 47.6 ohm. With the load spread evenly
+and both ends fed, the drop in the middle is ``I R / 8`` = 5.7 mV, or 0.3%.
+The drop grows in proportion to the strap pitch, and 54 mV would allow a met5
+pitch of 27.2 x 54 / 5.7, about 260 um. The grid's pitch is a tenth of that.
+The block therefore takes little of the 3% that it shares with the chip's
+grid. The
+estimate spreads the current evenly over the core and leaves out the vias.
+
+Clocks
+------
+
+Each clock has its own tree from its port. The ``clk_core`` tree reaches the
+ungated registers directly, and the datapath registers and the 16 SRAM clock
+pins through eight clock gates. Five of them are the frame-hold gates of the analysis bank, the analysis FFT,
+the equalizer (which also clocks the RLS engine), the synthesis FFT and the
+synthesis bank, two are the engine gates of the FFTs and one is the gate of
+the coefficient store. The tree has a ``clkbuf_16`` at the root and
+``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` buffers, and it balances the
+arrival at the register and SRAM clock pins behind the gates.
+
+The tree builder is given a skew bound of 0.3 ns, half the 0.6 ns target, so
+that routing and repair keep the other half. Clock nets are routed on met3
+and met4, which meets the trunk rule (Product rules). They get no wide-spacing rule,
+because twice the spacing on met4, where every third track is reserved, made
+the router leave trunks on met2 for long runs. After the tree the port
+budgets are timed from the mean clock arrival at the registers.
+
+Product rules
+-------------
+
+The three product rules tighten the kit's rules. Each allows zero violations
+on the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rule
+     - How the flow meets it
+     - How the check measures it
+   * - Reserved met4 tracks
+     - Every third met4 track, at x = 0.46 + 2.76 i um from the die's west
+       edge and 0.30 um wide, is blocked after the grid is built, and the
+       met4 straps lie between the tracks. The track is exempt inside an SRAM
+       and within 2 um of the SRAM's long edges at x = 7 to 473 um of the
+       macro, where the macro's own met4 obstruction already blocks it.
+     - Every met4 wire, via, strap and pin shape of the block that overlaps a
+       reserved track outside the exemption is a violation.
+   * - Clock trunks on met3 and met4
+     - Clock nets are routed on met3 and met4, apart from pin access.
+     - The check traces each clock from its port through buffers, inverters
+       and clock gates. Every shape of a net that drives one of them, below
+       met3 and more than 2 um from a pin of that net, is a violation.
+   * - Padding
+     - One site is kept free on each side of every cell with six or more
+       signal pins, from a rule table that the flow writes from the Liberty.
+     - The check confirms that the table covers every such cell in the
+       Liberty, then counts such cells whose neighbour in the row stands
+       closer than one site. Fill, decap and tap cells may stand in the
+       padding.
+
+The check fails when a rule has nothing to judge, such as a layout without
+routed wires or without a clock tree.
+
+Verification
+------------
+
+The reference model is the bit-exact reference for every output beat
+(Reference model). The self-checking top-level testbench feeds its vectors
+and compares every sample beat and readback packet with them, in ten runs
+that the Testbench test plan gives in its section Runs. Unit benches compare
+the filter banks, the FFT units and the equalizer with the RLS engine and the
+reciprocal unit with single steps of the model, and test the control units
+(configuration decoder, input FIFO, output queue, sequencer and
+synchronizers) on their own.
+
+These assertions in the RTL are active in every simulation, and any of them
+fails the run:
+
+======================  =====================  ===============================================
+assertion               unit                   rule
+======================  =====================  ===============================================
+RLS reservation table   RLS engine             no two updates on the multiplier, the
+                                               reciprocal unit, a covariance port or the
+                                               weights write port in one cycle, and no start
+                                               into a busy context
+RLS update latency      RLS engine             every write-back within 36 cycles of the
+                                               covariance read
+same address            SRAM wrapper           no read and write of one address in one cycle
+slot rule               both FFT units         no access from the other unit in an even
+                                               cycle or in the sweep
+region rule             both FFT units         no read of the region under transform, and no
+                                               write into it from cycle 12
+odd bins                FFT engine             no odd bin of an odd data block at -32768
+equalizer slots         equalizer              X reads and Y writes in odd cycles, and no late
+                                               history write against an RLS write-back
+output credit           output queue           no overflow, no sample without a frame and no
+                                               readback word outside the packet
+frame alignment         sequencer, both banks  ``frame_start`` and ``sweep`` only in active
+                                               cycles, active cycles only in a frame,
+                                               ``frame_start`` only at frame cycle 0, IFFT
+                                               reads only in cycle 1 of a group
+======================  =====================  ===============================================
+
+Sign-off is the installed ``signoff`` command with the locked limits. It
+runs the testbench on the RTL and the netlists with coverage and mutants, and
+checks equivalence, the crossings, timing in both modes at the slow and fast
+corners, the electrical rules, the layout, power, IR drop, DRC and LVS. The
+project's own checks cover the targets that it does not measure:
+
+=====================  ===========================  ==============================================
+check                  command                      target
+=====================  ===========================  ==============================================
+floorplan and scan     ``make check-floorplan``     utilization, macro rows, orientations, origins
+                                                    and channels, halos, reserved-track blockages,
+                                                    padding, SRAM read registers, pins by side and
+                                                    layer, eight scan chains balanced within 10%
+                                                    with every scan flop on one, signal layers
+product rules          ``make check-rules``         zero violations of each rule on the routed
+                                                    database
+skew                   ``make check-clock-tree``    ``clk_core`` skew at most 0.6 ns at the slow,
+                                                    typical and fast corners, with extracted
+                                                    parasitics
+scan shift             ``make check-scan``,         every chain shifts in exactly its length, in
+                       ``make check-scan-routed``   the placed and the routed netlist
+four-state simulation  ``make check-four-state``    no control output unknown after reset
+=====================  ===========================  ==============================================
+
+You run the model tests with ``make model-test``, the testbench runs with
+``make bench`` and each check with its command above. ``make checks-test``
+shows each check failing on a bad input. The run records give the results.

@@ -72,7 +72,8 @@
       "+test=first_outputs +verilator+rand+reset+2",
       "+test=backpressure",
       "+test=zeros",
-      "+test=config"
+      "+test=config",
+      "+test=rls_range"
     ],
     "timescale": "1ns/1ps"
   },

@@ -63,8 +63,9 @@ period plus 1 ps (26.667 ns at 13.333 ns), so that its phase against
 ``clk_core`` drifts through the run as for two unrelated clocks. The paced and
 resets runs move the phase further by stretching single low phases of
 ``clk_fe``, the paced run by 0, one half or one ``clk_core`` cycle at every
-set and the resets run once before each repetition. ``scan_en``,
-``test_mode`` and ``scan_in`` stay at 0.
+set and the resets run once before each repetition. ``scan_en`` and
+``scan_in`` stay at 0, and so does ``test_mode``, apart from one reset in the
+resets run.
 
 The input driver offers the beats of the case in order and holds each beat
 until ``s_axis_tready`` takes it. It changes its outputs at the falling edge
@@ -82,9 +83,17 @@ random      gaps of 0 to 6 ``clk_fe`` cycles before a quarter of the beats
 
 ``m_axis_tready`` is either held high or follows the backpressure pattern. The
 pattern drops it for 1 to 9 cycles after every 32 cycles high, so that over
-the run the drops fall on every cycle offset of a 32-cycle frame, and every
-40th drop lasts 300 to 1,800 cycles, which fills the output queue, stops the
-frames and fills the input FIFO.
+the run the drops fall on every cycle offset of a 32-cycle frame and
+throughout the readback packets, and every 40th drop lasts 300 to 1,800 cycles,
+which fills the output queue, stops the frames and fills the input FIFO.
+
+Every reset pin is held low for exactly the minimum length that the interface
+specification gives (section Resets), 5 ns, alone and together. A pulse starts
+only where none of its pin changes lies within 0.2 ns of a clock edge, so the
+testbench never races the design, and a pulse of 5 ns often contains no edge
+of either clock at all. Both resets together are asserted at the same time,
+or ``rst_core_n`` 2 ns before ``rst_fe_n``, or ``rst_fe_n`` 2 ns before
+``rst_core_n``, each pin again for 5 ns.
 
 Checks in every run
 -------------------
@@ -95,15 +104,28 @@ the interface specification (section Output stream) requires.
 * Every sample beat is compared in ``tdata``, ``tuser`` and ``tlast`` with
   the next beat of the expected output, from the first beat after reset.
 * Every readback beat is compared with the next beat of the expected readback
-  packets. A packet must have 33 beats with ``tlast`` on the last, and must
-  lie between two sample sets.
+  packets. A packet must have 33 beats with ``tlast`` on the last.
+* Every beat is judged on the port when it first appears, whether or not
+  ``m_axis_tready`` takes it. A sample beat must not appear between the first
+  and the last beat of a readback packet, and a readback beat must not appear
+  between channel 0 and channel 3 of a sample set.
 * ``m_axis_tvalid`` never falls, and the output beat never changes, while
   ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
 * ``m_axis_tvalid`` is never unknown after reset, and no output beat taken has
   unknown bits. ``m_axis_tvalid`` is low during the core reset.
-* ``s_axis_tready`` is low while either reset pin is asserted, is never
-  unknown after reset, and stays low for the 256-cycle initialization sweep
-  after the core reset is released. No input beat is taken during a reset.
+* ``s_axis_tready`` falls within 0.1 ns of either reset pin, and
+  ``m_axis_tvalid`` within 0.1 ns of ``rst_core_n``, before any clock edge.
+  ``s_axis_tready`` is low at every ``clk_fe`` edge while a reset pin is
+  asserted, is never unknown after reset, and stays low for the 256-cycle
+  initialization sweep after the core reset is released. No input beat is
+  taken during a reset.
+* After each reset ``s_axis_tready`` rises no earlier than the interface
+  specification allows: 5 ``clk_fe`` edges after ``rst_fe_n`` rises, and 259
+  ``clk_core`` edges and then 3 ``clk_fe`` edges after ``rst_core_n`` rises,
+  the later of the two where both were asserted. It must also have risen one
+  edge later in each domain (6 ``clk_fe`` edges, or 260 and then 4). That
+  bound is not checked for a ``clk_fe`` reset alone under fast input, because
+  the FIFO may then be full and the reset marker waits for room.
 * After the input has been sent, every expected beat must arrive and no
   further beat may follow.
 * A watchdog fails the run when no beat enters or leaves for 30,000
@@ -116,26 +138,30 @@ the run.
 Runs
 ----
 
-=================  ============  ===========  ===========  =====================================================
-run                case          input        output       checks
-=================  ============  ===========  ===========  =====================================================
-``workload``       workload      fast         ready        whole case against the model, throughput figures
-``paced``          paced         frame        ready        whole case against the model with a hold at almost
-                                                           every frame boundary
-``resets``         reset_fe,     frame        ready        60 resets in mid-traffic, every later beat compared
-                   reset_core
-``adaptation``     adaptation    fast         ready        6,000 sets of adaptation and three readbacks
-``tone``           tone          fast         ready        model output, and every channel against its input
-                                                           delayed by the latency
-``latency``        tone          fast         ready        pulses at every block position on all four channels
-``first_outputs``  workload      fast         pattern      first 200 output sets after power-on and after three
-                                                           core resets in mid-traffic
-``backpressure``   workload      fast         pattern      whole case against the model under backpressure
-``zeros``          zeros,        fast         ready        2,400 zero sets between adapted data, then a
-                   reset_fe                                ``clk_fe`` reset in mid-adaptation
-``config``         config        random       ready        every packet, malformed packets, out-of-order tags
-                                                           and seven readbacks
-=================  ============  ===========  ===========  =====================================================
+=================  ==============  =======  =======  =====================================================
+run                case            input    output   checks
+=================  ==============  =======  =======  =====================================================
+``workload``       workload        fast     ready    whole case against the model, throughput figures
+``paced``          paced           frame    ready    whole case against the model with a hold at almost
+                                                     every frame boundary
+``resets``         reset_fe,       frame    ready    a reset in test mode, then 60 resets of minimum
+                   reset_core                        length in mid-traffic, every later beat compared
+``adaptation``     adaptation      fast     ready    6,000 sets of adaptation and three readbacks
+``tone``           tone            fast     ready    model output, and every channel against its input
+                                                     delayed by the latency
+``latency``        tone            fast     ready    pulses at every block position on all four channels
+``first_outputs``  reset_partial,  fast     pattern  output after power-on with part of the prototype,
+                   workload                          first 200 sets after three core resets in
+                                                     mid-traffic, and part of the prototype after a
+                                                     reset that follows a whole one
+``backpressure``   workload        fast     pattern  whole case against the model under backpressure
+``zeros``          zeros,          fast     ready    2,400 zero sets between adapted data, then a
+                   reset_fe                          ``clk_fe`` reset in mid-adaptation
+``config``         config          random   ready    every packet, malformed packets, out-of-order tags
+                                                     and seven readbacks
+``rls_range``      rls_range       fast     pattern  RLS updates over a wide range of alpha and lambda,
+                                                     133 readbacks under backpressure
+=================  ==============  =======  =======  =====================================================
 
 The table below names what each run covers in the interface specification
 (Interface), the specification (Specification) and the design review.
@@ -149,9 +175,10 @@ run                covers
                    flight. Interface, Throughput and latency: a slow input
                    changes no output value.
 ``resets``         Interface, Resets, and the requirement to test each reset
-                   alone and both together in mid-traffic, in each cycle of a
-                   transfer between the clocks, with an access in the first
-                   cycle after the reset. Design review: the FIFO pointer race
+                   alone and both together at its minimum length, from a
+                   random start, in mid-traffic, in each cycle of a transfer
+                   between the clocks, with an access in the first cycle
+                   after the recovery. Design review: the FIFO pointer race
                    and ready lag, the ``clk_fe`` reset reaching the core
                    side, and a reset in the middle of a sample set.
 ``adaptation``     Specification, RLS update. Design review: the RLS
@@ -163,12 +190,19 @@ run                covers
                    four outputs.
 ``first_outputs``  Design review: the initialization sweep that left the FFT
                    buffers unwritten, and a reset in the middle of a sample
-                   set.
+                   set. Interface, Configuration packets: the coefficients
+                   are zero after a core reset, from a random start and after
+                   a whole prototype. Interface, Resets: the core reset
+                   alone at power-up.
 ``backpressure``   Design review: the output credit that ignored samples in
                    flight. Interface, Special cases: ``m_axis_tready`` low.
 ``zeros``          Design review: P growing without bound under zero input.
 ``config``         Interface, Configuration packets, Weight readback and
                    Special cases.
+``rls_range``      Specification, RLS update: alpha from 0.81 to about 4,
+                   the reciprocal's first quotient bit, and delta above
+                   2^17. Interface, Special cases: ``m_axis_tready`` low
+                   during a readback packet.
 =================  ============================================================
 
 Workload
@@ -220,11 +254,18 @@ are these properties and not a comparison with the model.
 Resets
 ~~~~~~
 
+The run starts from random register and SRAM contents with a reset of both
+domains at the minimum length. It then asserts both reset pins with
+``test_mode`` at 1, where the synchronizers pass the pins through, and checks
+that ``s_axis_tready`` and ``m_axis_tvalid`` are low 1 ns later. ``test_mode``
+returns to 0 while the pins are still low, and an ordinary release follows.
+
 Each repetition starts from a quiet reset of both domains and sends a case
 until one chosen beat has been accepted. After a chosen time the reset is
-asserted for its minimum length, and in the first ``clk_fe`` cycle after the
-release the first beat of the continuation is already offered. The 60
-repetitions take the three kinds in turn:
+asserted for its minimum length, and from the release on the first beat of
+the continuation is offered, so it is taken in the first ``clk_fe`` cycle in
+which ``s_axis_tready`` is high. The 60 repetitions take the three kinds in
+turn:
 
 ==============  ==========  ==========================  ==========================
 kind            case        input during the reset      output after the reset
@@ -235,15 +276,20 @@ kind            case        input during the reset      output after the reset
 core            reset_core  offered throughout          output_after.hex from the
                                                         zero state
 both            reset_core  withdrawn, offered again    output_after.hex from the
-                            at the release              zero state
+                            at the last release         zero state
 ==============  ==========  ==========================  ==========================
 
-The time from the acceptance of the chosen beat to the assertion steps by half
-a ``clk_core`` cycle from 0.15 to 9.65 cycles, so each kind meets the beat at
-every stage of its crossing, from the input register through the FIFO and the
-pointer synchronizers to the set assembly. The chosen beat moves over the four
-channels of a set and over several sets, and the phase of ``clk_fe`` changes
-between repetitions.
+Both resets come together, with ``rst_core_n`` first, or with ``rst_fe_n``
+first, in turn. The time from the acceptance of the chosen beat to the
+assertion steps by half a ``clk_core`` cycle from 0.15 to 9.65 cycles, so each
+kind meets the beat at every stage of its crossing, from the input register
+through the FIFO and the pointer synchronizers to the set assembly. The
+pulse may start up to a few tenths of a nanosecond later to keep its edges
+clear of the clocks, and the run prints the time it actually used. The chosen
+beat moves over the four channels of a set and over several sets, and the
+phase of ``clk_fe`` changes between repetitions. Every repetition prints the
+recovery of ``s_axis_tready`` that it saw, for example ``259 clk_core edges
+and then 3 clk_fe edges``.
 
 After a core reset every output beat is compared with the model from the zero
 state, including the readback packet of the continuation. A ``clk_fe`` reset
@@ -261,45 +307,146 @@ and none accepted 55 ns or more before it. The interface specification speaks
 of the beat accepted in the last ``clk_fe`` cycle. The testbench allows at most
 one whole set to be lost, which holds under either reading.
 
-Reset lengths
+At power-on a register whose asynchronous reset input starts low is cleared in
+simulation only at its first clock edge in reset, which comes after the
+release of a 5 ns pulse. The port checks of a run therefore start two
+``clk_fe`` edges after its first release, when the synchronizers have held
+every register in reset for at least one edge.
+
+First outputs
 ~~~~~~~~~~~~~
 
-The interface specification does not yet give the minimum reset lengths.
-Until it does, every reset is held for four ``clk_fe`` cycles (106.7 ns),
-alone and together.
+The store of prototype coefficients has no reset, and the sweep clears it. The
+first_outputs run starts from random contents with ``rst_core_n`` alone at
+the minimum length, as the interface specification allows at power-up, and
+then sends the continuation of the reset_partial case. That stream loads only
+the even taps 0 to 62 of the default prototype, one packet each, so the other
+96 taps must be zero for the output to match the model. The run then checks the first 200 output sets
+of the workload case after a quiet reset and after three resets in
+mid-traffic (core, both, core). Last, it sends the reset_partial case itself,
+which loads a prototype of full-scale taps and drives the input at full
+scale, so that the first butterflies of the analysis FFT saturate, resets the
+core after 100 sets and again loads only those 32 taps. A sweep that left
+one of the other taps at its old value, or at a word of the input FIFO, shows
+in the output.
+
+RLS range
+~~~~~~~~~
+
+The rls_range run sends 3,240 sets of tones placed in the subbands, in five
+segments with lambda at 0.99, 0.81, 0.9, 0.81 and 0.99. The reference tones
+are weak or strong against those of the adapted channels, and the last three
+segments start with a restart, so the updates see alpha from just above lambda
+to about 4.3, P at its initial value and well below it, and at lambda = 0.81 a
+delta above 2^17. Most updates have alpha at or below 1.0, where the
+reciprocal's first quotient bit is set. A change of one in the reciprocal
+changes the gain in only a small share of such updates, so the case has
+about 4,000 of them and reads a channel back every third block (133 packets),
+which shows the weights after every few updates.
+
+The output follows the backpressure pattern, so readback packets are held on
+the port at their header and inside. The readback requests are three blocks
+apart, which leaves the packet of one request at least 16 frames to leave
+before the next is due, so the model's rule that the buffer is empty when a
+request is first eligible holds under the pattern. The run prints how many
+packets met a low ``m_axis_tready``, and fails if fewer than 8 did or no
+header did.
 
 Run times
 ---------
 
 The sign-off command runs the testbench many times, for the gate-level
-netlists and the mutants, so the ten runs are held to well under 40 s of CPU
-time together. The times below were measured with the build command above and
-vary by up to a factor of two with the load on the machine:
+netlists and the mutants, so the eleven runs are held to well under 40 s of
+CPU time together. The times below were measured with the build command above
+and vary by up to a factor of two with the load on the machine:
 
 =================  ==========
 run                CPU time
 =================  ==========
-``workload``       0.09 s
-``paced``          0.07 s
-``resets``         2.4 s
-``adaptation``     0.6 s
-``tone``           0.05 s
-``latency``        0.1 s
-``first_outputs``  0.2 s
-``backpressure``   0.12 s
-``zeros``          0.5 s
-``config``         0.07 s
-total              4.2 s
+``workload``       0.11 s
+``paced``          0.08 s
+``resets``         2.7 s
+``adaptation``     0.94 s
+``tone``           0.10 s
+``latency``        0.11 s
+``first_outputs``  0.26 s
+``backpressure``   0.07 s
+``zeros``          0.63 s
+``config``         0.12 s
+``rls_range``      0.47 s
+total              5.6 s
 =================  ==========
+
+Coverage and mutants
+--------------------
+
+With all eleven runs the sign-off coverage check reaches 99.8% of the RTL's
+lines (1,075 of 1,077) and 99.4% of its branches (493 of 496). No input can
+reach the three points that are left:
+
+==================================  ================================================
+point                               why no input reaches it
+==================================  ================================================
+negative butterfly saturation       Each of the four terms is at least -32768, and
+                                    a negated term at least -32767, so the rounded
+                                    sum over 4 never falls below -32768. The
+                                    positive side saturates in the first_outputs
+                                    run.
+sequencer decision without start    ``set_ready`` falls only at a frame start, and
+                                    the frame credit only falls when a frame
+                                    starts, so the start condition cannot drop
+                                    between the cycle that raises
+                                    ``frame_active`` and the decision.
+sequencer ``readback_waiting``      A request is due 16 frames after the packet
+                                    before it was complete. The packet leaves
+                                    ahead of any sample beat once the current set
+                                    is out, and frames stop when the output
+                                    stalls, so the buffer is always empty when a
+                                    request is due.
+==================================  ================================================
+
+Of the mutants that the sign-off check draws, these survive:
+
+==================================  ================================================
+mutant                              reason
+==================================  ================================================
+equalizer read enable at 1          The extra read in step 3 of a pair fetches word
+                                    3, which no step uses, and only the sweep
+                                    writes word 3, so no read meets a write.
+readback send flag at 0             While a packet is being sent, the readback
+                                    buffer stays full and no sample beat can set
+                                    ``mid_set``, so ``readback_full`` alone keeps
+                                    the packet going.
+RLS last-quarter test at 0          A thirteenth start, 21 cycles after the
+                                    twelfth, falls in cycle 4 of the next block and
+                                    is replaced by the first start in cycle 8
+                                    before it writes anything. Its reads and
+                                    operand load meet no resource of the update
+                                    still running. The RTL's own assertion on a
+                                    start into a busy context catches it in every
+                                    run, but the sign-off check leaves assertions
+                                    out.
+sweep condition of tap 87 at 0      It only lets a coefficient write win over the
+                                    sweep's clear, and the decoder takes no control
+                                    beat during the sweep.
+FFT clock enable in reset at 0      It shows only when the simulation starts with
+                                    the core reset synchronizer low, so that no
+                                    reset edge reaches the FFT counters. Every run
+                                    from all zeros fails, but from all ones the
+                                    reset edge clears the counters, and the random
+                                    starts of the resets and first_outputs runs do
+                                    not give that state.
+==================================  ================================================
 
 What is not covered
 -------------------
 
 * The scan ports are held at 0. Scan shift is checked by its own simulation.
-* Readback under output backpressure is not compared, because the model
-  assumes that the readback buffer is empty when a request is first eligible.
-  The backpressure run uses a case without readback.
+  ``test_mode`` is raised once, with both reset pins low.
 * The latency run checks properties, not model vectors.
+* A readback request that finds the readback buffer full cannot be produced
+  from the ports (see Coverage and mutants), so the model's rule that the
+  buffer is empty when a request is first eligible holds in every run.
 * Verilator simulates two states, so the checks for unknown values act only
   in a four-state simulator and in the sign-off gate simulation from random
   starts.

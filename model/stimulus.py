@@ -40,6 +40,18 @@ def multitone(rng, count, tones=24, peak=0.7, gain_range=(0.5, 1.0), delay_range
     return signals * scale, {"frequencies": frequencies, "gains": gains, "delays": delays}
 
 
+def subband_tones(rng, count, amplitudes, offset=0.0, start=0):
+    """One tone near the centre of every subband whose amplitude (a fraction of full scale) is not zero"""
+    n = np.arange(start, start + count)
+    signal = np.zeros(count, dtype=complex)
+    for k, amplitude in enumerate(amplitudes):
+        if amplitude <= 0:
+            continue
+        frequency = k / 16 + offset + rng.uniform(-0.01, 0.01)
+        signal += amplitude * FULL_SCALE * np.exp(1j * (2 * np.pi * frequency * n + rng.uniform(0, 2 * np.pi)))
+    return signal
+
+
 def filtered_noise(rng, count, filters, rms=0.35):
     """Complex Gaussian noise on channel 0 and through a short FIR on every other channel"""
     length = max(len(f) for f in filters)

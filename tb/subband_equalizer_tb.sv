@@ -110,14 +110,6 @@ module subband_equalizer_tb;
         end
     endtask
 
-    // Move an asynchronous pin change off both clock edges, so that the
-    // bench itself never races the design.
-    task automatic clear_of_edges();
-        while (core_next_edge - $realtime < 0.2 || fe_next_edge - $realtime < 0.2) begin
-            #0.3;
-        end
-    endtask
-
     // pseudo-random numbers independent of the simulator's seed
     int unsigned driver_random = 32'h2545_f491;
     int unsigned ready_random = 32'h9e37_79b9;
@@ -321,6 +313,7 @@ module subband_equalizer_tb;
     int      gap_left = 0;
     realtime core_release_time = -1.0e9;
     event    trigger_accepted;
+    realtime trigger_time = 0.0;
 
     // Sets come one frame apart, or one or two clk_fe cycles later. In the
     // paced run a stretch of clk_fe by half or a whole clk_core cycle makes
@@ -393,6 +386,7 @@ module subband_equalizer_tb;
                 bench_error("input beat accepted during a reset");
             end
             if (stream_accepted == trigger_index) begin
+                trigger_time = $realtime;
                 -> trigger_accepted;
             end
             stream_accepted++;
@@ -510,9 +504,6 @@ module subband_equalizer_tb;
 
     task automatic take_sample(beat_t beat);
         beat_t expected;
-        if (readback_position != 0) begin
-            bench_error($sformatf("sample beat %s inside a readback packet", describe(beat)));
-        end
         sample_position = (sample_position + 1) % 4;
         received.push_back(beat[31:0]);
         if (beat[34:33] == 2'd0) begin
@@ -546,14 +537,15 @@ module subband_equalizer_tb;
     endtask
 
     logic [31:0] readback_header = '0;
+    int          readback_stall_cycles = 0;
+    int          header_stalls = 0;
+    int          stalled_packets = 0;
+    bit          packet_stalled = 1'b0;
 
     task automatic take_readback(beat_t beat);
         beat_t expected;
         if (readback_position == 0) begin
             readback_header = beat[31:0];
-            if (sample_position != 0) begin
-                bench_error($sformatf("readback beat %s inside a sample set", describe(beat)));
-            end
         end
         if (recording) begin
             recorded_readbacks.push_back(beat);
@@ -578,6 +570,8 @@ module subband_equalizer_tb;
             end
             readback_position = 0;
             readback_packets++;
+            stalled_packets += int'(packet_stalled);
+            packet_stalled = 1'b0;
             $display("%0.0f ns: readback packet %0d, header %08h", $realtime, readback_packets,
                      readback_header);
         end else if (readback_position >= READBACK_BEATS) begin
@@ -603,6 +597,27 @@ module subband_equalizer_tb;
             if ($isunknown(m_axis_tvalid)) begin
                 bench_error("m_axis_tvalid is unknown after reset");
             end
+            // A packet is contiguous on the port and starts only between
+            // sample sets. Each beat is judged once, when it appears.
+            if (m_axis_tvalid === 1'b1 && !output_stalled && !$isunknown(output_beat)) begin
+                if (readback_position != 0 && !output_beat[35]) begin
+                    bench_error($sformatf("sample beat %s on m_axis after beat %0d of a readback packet",
+                                          describe(output_beat), readback_position - 1));
+                end else if (sample_position != 0 && output_beat[35]) begin
+                    bench_error($sformatf("readback beat %s on m_axis after channel %0d of a sample set",
+                                          describe(output_beat), sample_position - 1));
+                end
+            end
+
+            // count readback beats held by a low m_axis_tready
+            if (m_axis_tvalid === 1'b1 && output_beat[35] === 1'b1 && !m_axis_tready) begin
+                readback_stall_cycles++;
+                packet_stalled = 1'b1;
+                if (readback_position == 0 && !output_stalled) begin
+                    header_stalls++;
+                end
+            end
+
             if (output_stalled) begin
                 if (m_axis_tvalid !== 1'b1) begin
                     bench_error($sformatf("m_axis_tvalid dropped without a handshake, beat %s", describe(stalled_beat)));
@@ -648,17 +663,21 @@ module subband_equalizer_tb;
     end
 
     // resets
-    real core_reset_ns = 0.0;
-    real fe_reset_ns = 0.0;
-    real both_reset_ns = 0.0;
+    // The interface specification gives every reset pin a minimum low time
+    // of 5 ns, alone and together, and the earliest recovery of s_axis_tready
+    // in edges of each clock after the pin rises.
+    localparam real RESET_LOW_NS = 5.0;
+    localparam real RESET_STAGGER_NS = 2.0;
+    localparam int  FE_RECOVERY_EDGES = 5;
+    localparam int  CORE_RECOVERY_EDGES = 259;
+    localparam int  CORE_RECOVERY_FE_EDGES = 3;
 
-    function automatic real reset_length(int kind);
-        case (kind)
-            RESET_FE: return fe_reset_ns;
-            RESET_CORE: return core_reset_ns;
-            default: return both_reset_ns;
-        endcase
-    endfunction
+    localparam int OVERLAP_TOGETHER = 0;
+    localparam int OVERLAP_CORE_FIRST = 1;
+    localparam int OVERLAP_FE_FIRST = 2;
+
+    int      reset_generation = 0;
+    string   recovery_figures = "";
 
     function automatic string reset_label(int kind);
         case (kind)
@@ -668,40 +687,216 @@ module subband_equalizer_tb;
         endcase
     endfunction
 
-    task automatic assert_reset(int kind);
-        clear_of_edges();
-        if (kind != RESET_FE) begin
-            rst_core_n = 1'b0;
+    function automatic string overlap_label(int kind, int overlap);
+        if (kind != RESET_BOTH || overlap == OVERLAP_TOGETHER) begin
+            return "";
         end
-        if (kind != RESET_CORE) begin
-            rst_fe_n = 1'b0;
+        return overlap == OVERLAP_CORE_FIRST ? ", rst_core_n 2 ns first" : ", rst_fe_n 2 ns first";
+    endfunction
+
+    // pin changes of one pulse, in time order
+    real change_ns[$];
+    bit  change_core[$];
+    bit  change_level[$];
+
+    function automatic void plan_pulse(int kind, int overlap);
+        real core_at = 0.0;
+        real fe_at = 0.0;
+        change_ns.delete();
+        change_core.delete();
+        change_level.delete();
+        if (kind == RESET_BOTH && overlap == OVERLAP_CORE_FIRST) begin
+            fe_at = RESET_STAGGER_NS;
+        end else if (kind == RESET_BOTH && overlap == OVERLAP_FE_FIRST) begin
+            core_at = RESET_STAGGER_NS;
+        end
+        for (int level = 0; level < 2; level++) begin
+            for (int order = 0; order < 2; order++) begin
+                bit  core = (order == 0) == (core_at <= fe_at);
+                real at = (core ? core_at : fe_at) + level * RESET_LOW_NS;
+                if ((core && kind != RESET_FE) || (!core && kind != RESET_CORE)) begin
+                    int position = change_ns.size();
+                    while (position > 0 && change_ns[position - 1] > at) begin
+                        position--;
+                    end
+                    change_ns.insert(position, at);
+                    change_core.insert(position, core);
+                    change_level.insert(position, 1'(level));
+                end
+            end
+        end
+    endfunction
+
+    // true when no planned change lies within 0.2 ns of a clock edge
+    function automatic bit pulse_clear_now();
+        real core_half_ns = (core_high_ps + core_low_ps) / 2000.0;
+        foreach (change_ns[i]) begin
+            realtime at = $realtime + change_ns[i];
+            for (int n = 0; n < 4; n++) begin
+                realtime edge_at = core_next_edge + n * core_half_ns;
+                if (edge_at - at < 0.2 && at - edge_at < 0.2) begin
+                    return 1'b0;
+                end
+            end
+            for (int n = 0; n < 2; n++) begin
+                realtime edge_at = fe_next_edge + n * fe_high_ps / 1000.0;
+                if (edge_at - at < 0.2 && at - edge_at < 0.2) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Move the pulse off both clock edges, so that the bench itself never
+    // races the design and every pin stays low for exactly the minimum.
+    task automatic wait_pulse_clear(int kind, int overlap);
+        plan_pulse(kind, overlap);
+        while (!pulse_clear_now()) begin
+            #0.1;
         end
     endtask
 
-    task automatic release_reset(int kind);
-        clear_of_edges();
-        if (kind != RESET_FE) begin
-            rst_core_n = 1'b1;
-            core_release_time = $realtime;
-        end
-        if (kind != RESET_CORE) begin
-            rst_fe_n = 1'b1;
+    // Apply the planned pulse from now on, with a watcher on the recovery of
+    // s_axis_tready. It returns at the last release. Both ready outputs must
+    // fall at once with their pin, before any clock edge.
+    realtime core_release_stamp = 0.0;
+    realtime fe_release_stamp = 0.0;
+
+    task automatic pulse_reset(int kind);
+        realtime started = $realtime;
+        reset_generation++;
+        core_release_stamp = 1.0e18;
+        fe_release_stamp = 1.0e18;
+        fork
+            watch_recovery(reset_generation, kind);
+        join_none
+        foreach (change_ns[i]) begin
+            if (started + change_ns[i] > $realtime) begin
+                #(started + change_ns[i] - $realtime);
+            end
+            if (change_core[i]) begin
+                rst_core_n = change_level[i];
+                if (change_level[i]) begin
+                    core_release_time = $realtime;
+                    core_release_stamp = $realtime;
+                end else begin
+                    // the monitor may see no clk_core edge in a short reset
+                    output_stalled = 1'b0;
+                    sample_position = 0;
+                    readback_position = 0;
+                    packet_stalled = 1'b0;
+                end
+            end else begin
+                rst_fe_n = change_level[i];
+                if (change_level[i]) begin
+                    fe_release_stamp = $realtime;
+                end
+            end
+            if (!change_level[i] && checks_on) begin
+                #0.1;
+                if (s_axis_tready !== 1'b0) begin
+                    bench_error($sformatf("s_axis_tready did not fall with %s", change_core[i] ? "rst_core_n" : "rst_fe_n"));
+                end
+                if (change_core[i] && m_axis_tvalid !== 1'b0) begin
+                    bench_error("m_axis_tvalid did not fall with rst_core_n");
+                end
+            end
         end
     endtask
 
-    // Reset both domains with no traffic, then wait out the sweep. The
-    // port checks start once the reset has been held, because a register
-    // that starts at a random value is cleared only at its first clock edge
-    // when its reset input never rose.
-    task automatic quiet_reset();
+    // Check s_axis_tready against the recovery that the interface
+    // specification gives, counting the edges of each clock after its own
+    // pin rose. The value read at an edge was set at an earlier one, so it
+    // may be high only once the required edges lie behind. Each domain may
+    // take one edge more when its pin rose close to an edge. The latest
+    // recovery holds only while the FIFO has room for the reset marker, so
+    // after a clk_fe reset alone it is checked only where the input leaves
+    // room.
+    task automatic watch_recovery(int generation, int kind);
+        bit      core_part = kind != RESET_FE;
+        bit      fe_part = kind != RESET_CORE;
+        bit      bounded = core_part || pacing == PACE_FRAME;
+        int      fe_edges = 0;
+        int      after_core = 0;
+        int      after_core_late = 0;
+        int      core_edges = 0;
+        realtime core_threshold = 1.0e18;
+        realtime core_threshold_late = 1.0e18;
+
+        fork
+            while (core_part && core_edges < CORE_RECOVERY_EDGES + 1 && generation == reset_generation) begin
+                @(posedge clk_core);
+                if ($realtime > core_release_stamp) begin
+                    core_edges++;
+                    if (core_edges == CORE_RECOVERY_EDGES) begin
+                        core_threshold = $realtime;
+                    end else if (core_edges == CORE_RECOVERY_EDGES + 1) begin
+                        core_threshold_late = $realtime;
+                    end
+                end
+            end
+        join_none
+
+        forever begin
+            bit released;
+            bit early;
+            bit late;
+            @(posedge clk_fe);
+            if (generation != reset_generation) begin
+                break;
+            end
+            released = (!core_part || $realtime > core_release_stamp) && (!fe_part || $realtime > fe_release_stamp);
+            early = (fe_part && fe_edges < FE_RECOVERY_EDGES) || (core_part && after_core < CORE_RECOVERY_FE_EDGES);
+            late = (!fe_part || fe_edges >= FE_RECOVERY_EDGES + 1) &&
+                   (!core_part || after_core_late >= CORE_RECOVERY_FE_EDGES + 1);
+            if (released && checks_on && s_axis_tready === 1'b1) begin
+                if (early) begin
+                    bench_error($sformatf("s_axis_tready high after %0d clk_fe edges, or %0d clk_core edges and then %0d clk_fe edges, since the release of the %s",
+                                          fe_edges, core_edges, after_core, reset_label(kind)));
+                end
+                if (core_part) begin
+                    recovery_figures = $sformatf("%0d clk_core edges and then %0d clk_fe edges", CORE_RECOVERY_EDGES, after_core);
+                end else begin
+                    recovery_figures = $sformatf("%0d clk_fe edges", fe_edges);
+                end
+                break;
+            end
+            if (released && checks_on && bounded && late) begin
+                bench_error($sformatf("s_axis_tready still low %0d clk_fe edges, or %0d clk_core edges and then %0d clk_fe edges, after the release of the %s",
+                                      fe_edges, core_edges, after_core, reset_label(kind)));
+                break;
+            end
+            if ($realtime > fe_release_stamp) begin
+                fe_edges++;
+            end
+            if ($realtime > core_threshold) begin
+                after_core++;
+            end
+            if ($realtime > core_threshold_late) begin
+                after_core_late++;
+            end
+        end
+    endtask
+
+    // Reset with no traffic, then wait out the sweep. At power-on a register
+    // whose reset input starts low is cleared only at its first clock edge in
+    // reset, which the synchronizers give after the release, so the port
+    // checks start two clk_fe edges after the first release.
+    task automatic quiet_reset(int kind = RESET_BOTH);
         driver_hold = 1'b1;
         withdraw_offer();
         source.delete();
-        assert_reset(RESET_BOTH);
-        #(both_reset_ns);
-        checks_on = 1'b1;
-        release_reset(RESET_BOTH);
+        wait_pulse_clear(kind, OVERLAP_TOGETHER);
+        pulse_reset(kind);
+        if (!checks_on) begin
+            repeat (2) @(posedge clk_fe);
+            checks_on = 1'b1;
+        end
         repeat (SWEEP_CYCLES + 8) @(posedge clk_core);
+        while (s_axis_tready !== 1'b1) begin
+            @(posedge clk_core);
+        end
     endtask
 
     // waiting for the end of a stream
@@ -764,7 +959,8 @@ module subband_equalizer_tb;
         return agree;
     endfunction
 
-    task automatic reset_in_traffic(int kind, int trigger_set, int trigger_channel, real offset_ns);
+    task automatic reset_in_traffic(int kind, int trigger_set, int trigger_channel, real offset_ns,
+                                    int overlap = OVERLAP_TOGETHER);
         int    sets_at_assert;
         int    base;
         int    lowest;
@@ -783,10 +979,11 @@ module subband_equalizer_tb;
         end
         @(trigger_accepted);
         #(offset_ns);
-        assert_reset(kind);
+        wait_pulse_clear(kind, overlap);
         sets_at_assert = stream_sets;
-        $display("%0.3f ns: %s %0.3f ns after set %0d channel %0d was accepted, %0d whole sets accepted",
-                 $realtime, reset_label(kind), offset_ns, trigger_set, trigger_channel, sets_at_assert);
+        $display("%0.3f ns: %s%s %0.3f ns after set %0d channel %0d was accepted, %0d whole sets accepted",
+                 $realtime, reset_label(kind), overlap_label(kind, overlap), $realtime - trigger_time,
+                 trigger_set, trigger_channel, sets_at_assert);
 
         after_input = case_input_after;
         samples_required -= expect_samples.size();
@@ -817,8 +1014,7 @@ module subband_equalizer_tb;
             end
         end
 
-        #(reset_length(kind));
-        release_reset(kind);
+        pulse_reset(kind);
         if (kind != RESET_CORE) begin
             offer_now();
             driver_hold = 1'b0;
@@ -956,6 +1152,19 @@ module subband_equalizer_tb;
         $display("output sets further apart than one frame: %0d of %0d", held, steps);
         if (held * 4 < steps * 3) begin
             bench_error("the paced input let too many frames run back to back");
+        end
+    endtask
+
+    // Readback under backpressure is covered only if the ready pattern has
+    // held packets on the port, at their header and inside them.
+    localparam int MIN_STALLED_PACKETS = 8;
+
+    task automatic check_readback_stalls();
+        $display("readback packets held by m_axis_tready: %0d of %0d, %0d of them at the header, %0d cycles in all",
+                 stalled_packets, readback_packets, header_stalls, readback_stall_cycles);
+        if (stalled_packets < MIN_STALLED_PACKETS || header_stalls == 0) begin
+            bench_error($sformatf("only %0d readback packets and %0d headers met a low m_axis_tready",
+                                  stalled_packets, header_stalls));
         end
     endtask
 
@@ -1120,15 +1329,42 @@ module subband_equalizer_tb;
         wait_output_done();
     endtask
 
+    // In test mode the synchronizers pass the reset pins through, so the
+    // ports are in reset as soon as the pins fall. Test mode is left again
+    // while the pins are still low, and the release is an ordinary one.
+    task automatic test_mode_reset();
+        driver_hold = 1'b1;
+        withdraw_offer();
+        source.delete();
+        wait_pulse_clear(RESET_BOTH, OVERLAP_TOGETHER);
+        test_mode = 1'b1;
+        rst_core_n = 1'b0;
+        rst_fe_n = 1'b0;
+        #1.0;
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+            bench_error($sformatf("in test mode the reset pins do not reach the ports at once: s_axis_tready %b, m_axis_tvalid %b",
+                                  s_axis_tready, m_axis_tvalid));
+        end
+        repeat (2) @(posedge clk_fe);
+        #1.0;
+        test_mode = 1'b0;
+        repeat (2) @(posedge clk_fe);
+        quiet_reset();
+        $display("%0.0f ns: reset in test mode passed through to the ports", $realtime);
+    endtask
+
     // Each reset alone and both together, at steps of half a clk_core cycle
     // after the acceptance of a beat, so that over the repetitions the reset
-    // meets the beat at every stage of its crossing. The phase of clk_fe
-    // moves between repetitions.
+    // meets the beat at every stage of its crossing. Both resets come
+    // together, rst_core_n first or rst_fe_n first in turn. The phase of
+    // clk_fe moves between repetitions.
     task automatic run_resets();
         int repetitions;
         if (!$value$plusargs("repetitions=%d", repetitions)) begin
             repetitions = 60;
         end
+        quiet_reset();
+        test_mode_reset();
         for (int r = 0; r < repetitions; r++) begin
             int  kind = r % 3;
             int  step = (r / 3) % 20;
@@ -1144,17 +1380,28 @@ module subband_equalizer_tb;
             end
             fe_stretch_ps = (r * 4127) % (fe_high_ps + fe_low_ps);
             quiet_reset();
-            reset_in_traffic(kind, trigger_set, trigger_channel, offset);
-            $display("%0.0f ns: repetition %0d of %0d done, %0d sample beats checked", $realtime, r + 1,
-                     repetitions, samples_verified);
+            reset_in_traffic(kind, trigger_set, trigger_channel, offset, (r / 3) % 3);
+            $display("%0.0f ns: repetition %0d of %0d done, %0d sample beats checked, s_axis_tready back after %s",
+                     $realtime, r + 1, repetitions, samples_verified, recovery_figures);
         end
     endtask
 
-    // The first output beats after power-on and after core resets that meet
-    // a full datapath, each compared with the output from the zero state.
+    // The first output beats after power-on with the core reset alone and
+    // after core resets that meet a full datapath, each compared with the
+    // output from the zero state. The store of coefficients has no reset, so
+    // the stream after power-on and after one of the resets loads only part
+    // of the prototype and relies on the sweep for the other taps.
     localparam int FIRST_SETS = 200;
 
     task automatic run_first_outputs(string name);
+        load_case("reset_partial");
+        quiet_reset(RESET_CORE);
+        start_stream(case_input_after);
+        expect_stream(case_output_after, case_readback_after, "output_after.hex", "readback_after.hex");
+        wait_output_done();
+        $display("%0.0f ns: output after power-on with %s loaded checked", $realtime,
+                 case_values.exists("partial_taps") ? case_values["partial_taps"] : "?");
+
         load_case(name);
         keep_sets(case_input, FIRST_SETS);
         case_output = case_output[0:4 * FIRST_SETS - 1];
@@ -1166,12 +1413,17 @@ module subband_equalizer_tb;
         start_stream(case_input);
         expect_stream(case_output, case_readback, "output.hex", "readback.hex");
         wait_output_done();
-        $display("%0.0f ns: first %0d output sets after power-on checked", $realtime, FIRST_SETS);
+        $display("%0.0f ns: first %0d output sets checked", $realtime, FIRST_SETS);
         for (int r = 0; r < 3; r++) begin
             quiet_reset();
             reset_in_traffic(r == 1 ? RESET_BOTH : RESET_CORE, 60 + 37 * r, r + 1, (0.4 + 3.5 * r) * core_period_ns);
             $display("%0.0f ns: first %0d output sets after %s checked", $realtime, FIRST_SETS, reset_label(r == 1 ? RESET_BOTH : RESET_CORE));
         end
+
+        load_case("reset_partial");
+        quiet_reset();
+        reset_in_traffic(RESET_CORE, case_int("reset_after_sets", 0), 2, 1.4 * core_period_ns);
+        $display("%0.0f ns: output after a core reset that follows a whole prototype checked", $realtime);
     endtask
 
     // main
@@ -1196,11 +1448,6 @@ module subband_equalizer_tb;
         fe_high_ps = core_high_ps + core_low_ps;
         fe_low_ps = core_high_ps + core_low_ps + 1;
 
-        // minimum reset lengths
-        fe_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
-        core_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
-        both_reset_ns = 4.0 * (fe_high_ps + fe_low_ps) / 1000.0;
-
         fork
             run_core_clock();
             run_fe_clock();
@@ -1211,7 +1458,8 @@ module subband_equalizer_tb;
             "config": pacing = PACE_RANDOM;
             default: pacing = PACE_FAST;
         endcase
-        ready_mode = (test_name == "backpressure" || test_name == "first_outputs") ? READY_PATTERN : READY_ALWAYS;
+        ready_mode = (test_name == "backpressure" || test_name == "first_outputs" || test_name == "rls_range")
+                   ? READY_PATTERN : READY_ALWAYS;
         stretch_fe = test_name == "paced";
         if (case_name == "") begin
             case (test_name)
@@ -1252,6 +1500,7 @@ module subband_equalizer_tb;
             "workload": measure_throughput();
             "paced": count_holds();
             "tone": check_tone();
+            "rls_range": check_readback_stalls();
             default: ;
         endcase
 

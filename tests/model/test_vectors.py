@@ -9,7 +9,8 @@ from model import generate_vectors
 from model.datapath import LATENCY
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
-NAMES = ("workload", "paced", "adaptation", "tone", "zeros", "config", "reset_core", "reset_fe")
+NAMES = ("workload", "paced", "adaptation", "tone", "zeros", "config", "rls_range", "reset_core",
+         "reset_partial", "reset_fe")
 
 
 def read_beats(path):

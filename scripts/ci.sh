@@ -35,7 +35,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step model make model-test
-step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step placement make -j 2 place
 step equivalence make equiv-place
 step early signoff_step build/ci/early.log run signoff/subband_equalizer.toml --early "$(make -s print-placed-def)"

@@ -14,6 +14,9 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # Stop on a constraint that matches nothing, which the router only warns about
 PNR_LOG_CHECK = sh tools/pnr_log_check.sh
 
+# Commands of the router's own that the layout scripts call through procs of a fixed name
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # Equivalence
 EQUIVALENCE_TOOL = eqcheck
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)

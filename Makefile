@@ -15,7 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: help model-test vectors bench lint ci early check-floorplan signoff-function print-placed-def clean
+.PHONY: help model-test vectors bench lint ci early check-floorplan signoff-function signoff print-placed-def clean
 
 help:
 	@echo "make ci               the checks that CI runs"
@@ -24,6 +24,7 @@ help:
 	@echo "make bench            build and run every testbench run"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
+	@echo "make signoff          layout to GDS, the whole sign-off run and the project's checks"
 
 # reference model
 model-test:
@@ -42,6 +43,11 @@ lint:
 # sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/subband_equalizer.toml --only lock,design,bench
+
+# whole sign-off on the routed layout, then the project's own checks
+signoff: gds
+	signoff run signoff/subband_equalizer.toml -j 8
+	$(MAKE) checks
 
 early: $(PLACED_DEF)
 	signoff run signoff/subband_equalizer.toml --early $(PLACED_DEF)

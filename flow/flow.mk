@@ -16,6 +16,8 @@ KIT_SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 KIT_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 MACRO_LEF = $(FLOW_DIR)/views/$(SRAM).lef
 MACRO_LIB = $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 SYNTH_NETLIST = $(FLOW_DIR)/synth/$(TOP).v
 PLACED_DEF = $(FLOW_DIR)/place/place.def
@@ -23,8 +25,8 @@ PLACED_NETLIST = $(FLOW_DIR)/place/$(TOP).v
 GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
-.PHONY: views synth floorplan scan grid global stitch place layout cells outline timing \
-        layout-image equiv-synth equiv-global equiv-place flow-clean FORCE
+.PHONY: views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco gds \
+        check-clock-layers layout cells outline timing layout-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
 # inputs and the stamp of the stage before, and is rewritten only when that sum changes.
@@ -98,9 +100,48 @@ $(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl,flow/settings/scan.
 $(eval $(call layout_stage,grid,scan,flow/grid.tcl,flow/settings/grid.tcl flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,global,grid,flow/global.tcl,flow/settings/place.tcl flow/place_near.tcl flow/padding.py flow/liberty.py,$(PADDING)))
 $(eval $(call layout_stage,stitch,global,flow/scan_stitch.tcl,flow/settings/scan.tcl))
-$(eval $(call layout_stage,place,stitch,flow/place.tcl,flow/settings/place.tcl flow/timing_reports.tcl))
+$(eval $(call layout_stage,channels,stitch,flow/channels.tcl,flow/settings/channels.tcl))
+$(eval $(call layout_stage,place,channels,flow/place.tcl,flow/settings/place.tcl flow/timing_reports.tcl))
 
-layout: place
+# Stages after placement, timed at the slow and the fast corner
+CORNER_SETUP = flow/corners.tcl flow/corner_reports.tcl flow/settings/corners.tcl
+
+$(eval $(call layout_stage,tree,place,flow/tree.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/tree.tcl))
+$(eval $(call layout_stage,repair,tree,flow/repair.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/repair.tcl))
+$(eval $(call layout_stage,groute,repair,flow/groute.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl $(PNR_HOOKS)))
+$(eval $(call layout_stage,route,groute,flow/route.tcl,$(CORNER_SETUP) flow/settings/route.tcl $(PNR_HOOKS)))
+$(eval $(call layout_stage,fill,route,flow/fill.tcl,$(CORNER_SETUP) flow/settings/fill.tcl))
+$(eval $(call layout_stage,final,fill,flow/final.tcl,$(CORNER_SETUP)))
+
+# ECO on the routed database, with the cells that stand too close to a neighbour's npc listed
+# from the kit's cell layouts first
+NPC_PAIRS = python3 flow/npc_pairs.py --def $(FLOW_DIR)/final/final.def --gds $(CELL_GDS) --lef $(CELL_LEF) \
+    --out $(FLOW_DIR)/eco/npc_pairs.tcl
+
+$(eval $(call layout_stage,eco,final,flow/eco.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/eco.tcl flow/npc_pairs.py $(PNR_HOOKS),$(NPC_PAIRS)))
+
+# Hand-off layout: the routed database after its ECO
+FINAL_DEF = $(FLOW_DIR)/eco/$(TOP).def
+FINAL_NETLIST = $(FLOW_DIR)/eco/$(TOP).v
+$(FINAL_DEF) $(FINAL_NETLIST): $(FLOW_DIR)/eco/eco.odb ;
+
+# GDS, from the final DEF with the kit's layouts of the cells and the SRAM
+FINAL_GDS = $(FLOW_DIR)/eco/$(TOP).gds
+
+$(FINAL_GDS): $(FLOW_DIR)/eco/eco.odb flow/gds.py
+	@echo "== gds"
+	python3 flow/gds.py --def $(FINAL_DEF) --top $(TOP) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --macros $(SRAM) --out $@ \
+	    > $(FLOW_DIR)/eco/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/eco/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/eco/gds.log
+
+gds: $(FINAL_GDS)
+
+# Clock trunks on the routed DEF: met1 and met2 only within reach of a pin
+check-clock-layers: $(FINAL_DEF)
+	python3 flow/clock_layers.py --def $(FINAL_DEF) --lef $(CELL_LEF) $(MACRO_LEF)
+
+layout: gds
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_DIR)/place/place.odb ;
 $(GLOBAL_NETLIST): $(FLOW_DIR)/global/global.odb ;

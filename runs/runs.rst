@@ -11,10 +11,29 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 1    (tree)   placement       +0.676  0.000   n/a     n/a       n/a    4.462     49,888  first_placement.rst
 2    3f73fed  placement       +0.262  0.000   n/a     n/a       n/a    4.462     49,801  first_placement.rst
+3    (tree)   global route    n/a     n/a     n/a     422       n/a    4.462     n/a     first_routing.rst
+4    (tree)   final           +0.963  0.000   +0.078  14        0      4.462     n/a     first_routing.rst
+5    (tree)   final           +1.140  0.000   +0.100  0         0      4.462     n/a     first_routing.rst
+6    (tree)   final           +0.808  0.000   +0.077  0         0      4.462     n/a     first_routing.rst
+7    (tree)   final           +1.105  0.000   +0.085  2         0      4.462     n/a     clock_trunk_layers.rst
+8    (tree)   final           +0.161  0.000   +0.080  0         0      4.462     n/a     channel_mouths.rst
+9    (tree)   sign-off        +0.999  0.000   +0.082  0         0      4.462     62,859  first_signoff.rst
+10   (tree)   ECO, sign-off   +0.999  0.000   +0.102  0         0      4.462     62,865  first_signoff.rst
+11   (tree)   ECO, sign-off   +0.897  0.000   +0.102  0         0      4.462     62,866  first_signoff.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
-routing, which no run has reached yet.
+routing. From run 4 on, WNS and TNS are the worst and total setup slack in
+``func`` at the slow corner, and hold the worst hold slack in ``func`` at the
+fast corner (ff, 1.95 V, -40 C), both from the final stage's extraction (the ECO
+stage's from run 10 on) with the kit's maximum and minimum RC rules and
+propagated clocks. Overflow counts
+the gcell edges over their adjusted capacity on the last global routes, and
+DRC the detailed router's markers at the end of routing. From run 9 the cell
+count is that of the routed layout, without filler and tap cells; earlier
+routed runs did not record it.
 
 Run 1 ran on RTL that was not yet committed, in the state just before the
-commit of the control units; run 2 is the committed design.
+commit of the control units; run 2 is the committed design. Runs 3 to 10 ran on
+the RTL of commit 9f232e7 and run 11 on that of a687ad7, whose RTL differs only
+in assertions, all with layout scripts that were not yet committed.

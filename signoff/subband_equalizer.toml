@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/subband_equalizer.v"
-def = "build/flow/final/subband_equalizer.def"
-gds = "build/flow/final/subband_equalizer.gds"
+def = "build/flow/eco/subband_equalizer.def"
+gds = "build/flow/eco/subband_equalizer.gds"
 
 # SRAM: simulation model with the kit's read timing, and the layout's LEF copy with antenna areas
 [[macro]]
@@ -56,3 +56,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_fe_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the reset pins straight through, and the tester holds both pins high while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["s_axis_*", "m_axis_tready"]
+modes = ["shift"]
+reason = "the stream ports are idle in scan shift, and the tester holds them constant while the chains shift"

@@ -26,7 +26,7 @@ GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
 .PHONY: views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco gds \
-        check-clock-layers layout cells outline timing layout-image equiv-synth equiv-global equiv-place flow-clean FORCE
+        check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
 # inputs and the stamp of the stage before, and is rewritten only when that sum changes.
@@ -171,3 +171,11 @@ equiv-place: place
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# Picture of the routed layout, drawn like the placed one
+$(FLOW_DIR)/eco/routed.png: $(FLOW_DIR)/eco/eco.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_OUT=$(FLOW_DIR)/eco/routed_full.png IMAGE_RESOLUTION=2.0 \
+	    openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(FLOW_DIR)/eco/image.log 2>&1
+	convert $(FLOW_DIR)/eco/routed_full.png -resize 50% -colors 64 $@ || cp $(FLOW_DIR)/eco/routed_full.png $@
+
+routed-image: $(FLOW_DIR)/eco/routed.png

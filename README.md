@@ -7,65 +7,77 @@ filtered in every subband by two complex taps that a shared RLS engine adapts,
 and a matching synthesis bank rebuilds the four streams with one fixed latency.
 It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed design of run 2 (commit 3f73fed): the eight SRAMs
-in two mirrored rows in data-flow order, the logic in the central band, the
-input stream pins on the west edge and the output stream on the east edge. It
-is drawn by `make layout-image`.
+The picture shows the routed design of run 11: the eight SRAMs in two mirrored
+rows in data-flow order, the logic in the central band, the input stream on the
+west edge and the output stream on the east edge. `make routed-image` draws it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst), all on the
-RTL of commit 3f73fed unless stated. The SRAMs have a typical-only timing model,
-so every timing figure that involves them is an estimate.
+The layout figures come from the sign-off run on the ECO database of run 11
+(runs/runs.rst), built by the layout scripts of commit aaa0222 on RTL that
+differs from this commit only in assertions. The testbench figures come from
+this commit. The SRAMs have a typical-only timing model, so every timing
+figure that involves them is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
 | throughput, cycles per sample times lanes | at most 128 | 32 x 4 = 128 | testbench workload run |
 | latency, identical on all four outputs | fixed | 161 samples on every output | testbench latency and tone runs |
-| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | testbench, RTL assertion |
-| setup on clk_core, slow corner, at placement | worst slack at least -0.67 ns | +0.262 ns, TNS 0 | run 2 |
-| setup on clk_fe, slow corner, at placement | met | +12.1 ns | run 2 |
-| setup and hold in both modes, slow and fast corners with OCV | met | not measured: no clock tree yet | |
-| clk_core skew | at most 0.6 ns | not measured: no clock tree yet | |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | not measured | |
-| reserved met4 tracks, clock trunks, padding | zero violations on the routed database | not measured on a routed database; at placement 0 grid shapes on reserved tracks and 0 padding violations | run 2 |
-| utilization, cells, taps and macros over the core | 48% | 48.0% after the scan swap | run 2 |
+| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | RTL assertion |
+| setup, func, slow corner with OCV | met | +1.194 ns | sign-off, run 11 |
+| setup, shift, slow corner | met | +7.565 ns | sign-off, run 11 |
+| hold, both modes, slow, typical and fast corners | met | +0.095 ns worst (shift, fast) | sign-off, run 11 |
+| clk_core skew over flops and SRAM clock pins | at most 0.6 ns | 0.244 ns slow, 0.130 typical, 0.077 fast | scripts/check_clock_tree.py, run 11 |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.04% (supply fed along every met5 strap) | sign-off, run 11 |
+| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database | scripts/check_rules.py, run 11 |
+| DRC, LVS, antennas, router markers | clean | clean | sign-off, run 11 |
+| utilization, cells, taps and macros over the core | 48% after the scan swap | 48.0% after the scan swap, 50.2% routed | scripts/check_floorplan.py, sign-off |
 | outline aspect | about 1.6 | core 2,672.14 x 1,670.08 um (1.600) | run 2 |
-| standard cells | planned 36,000, ceiling 72,000 | 49,801 (49,164 without buffers and ties) | run 2 |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 50,203 synthesized, 62,865 routed | sign-off, run 11 |
+| power, testbench workload | none | 120 mW, of which 62 mW in the SRAMs | sign-off, run 11 |
 
-The block is **not signed off**. What is closed and what is open is listed
-below.
+The block is **not signed off**: no single whole sign-off run has yet given
+SIGNOFF PASS. The run on the ECO database passed every check but one,
+crossings in shift mode, whose missing entry for the idle stream ports was
+then added and passed alone. The whole run that follows it is in runs/.
 
 ## Status
 
 Closed:
 - The specification (doc/plan.rst), the interface specification
-  (doc/interface.rst) and the design review table (doc/design_review.rst).
+  (doc/interface.rst) and the design review table (doc/design_review.rst),
+  with the five cases of the second review (one still open, below).
 - The bit-exact reference model and its vectors (model/, tests/cases/), with
-  49 model tests.
+  51 model tests.
 - The whole RTL at full size (rtl/), with unit benches under tb/unit/.
-- The self-checking testbench (tb/): all ten runs pass on the RTL.
+- The self-checking testbench (tb/): all eleven runs pass on the RTL;
+  coverage 99.8% of lines and 99.4% of branches; mutants 28 of 30 and 17 of 20
+  caught (doc/testplan.rst lists the survivors and why).
 - Constraints for the `func` and `shift` modes, synthesis, floorplan, power
-  grid, scan swap and stitching of eight chains, and timing-driven placement,
-  with every floorplan and scan target of the project's check met.
-- Equivalence of the synthesized and the placed netlists to the RTL.
-- The early sign-off run on the placed design: lock, sdc, constrained,
-  exceptions and placement pass.
+  grid, scan swap and stitching of eight chains, placement, clock trees,
+  routing, an ECO stage, fill and GDS.
+- Equivalence of the synthesized and placed netlists to the RTL; the early
+  sign-off run on the placed design.
+- The project's own checks: floorplan and scan targets, product rules, skew,
+  scan shift through all eight chains, and a four-state run with no unknown
+  control output after reset.
 
 Open:
-- Clock trees, routing, GDS and the whole sign-off run in both modes.
-- The product-rule check, skew, scan shift simulation and four-state
-  simulation scripts, which need the routed database.
-- Coverage in CI, and the RTL freeze with its final outline.
-- The cell count is 38% over the planned 36,000 (runs/first_placement.rst).
-  `LANES` = 2 is not built.
+- A whole sign-off run with SIGNOFF PASS at one commit, and `make signoff`
+  from a clean checkout.
+- RTL freeze and the frozen outline.
+- The cell count is 39% over the plan's first estimate of 36,000; the planned
+  size is now 50,000 (runs/first_placement.rst). `LANES` = 2 is not built.
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0
   (doc/plan.rst, Reference model).
 - A weight readback request is answered only while sample sets keep arriving
   (doc/interface.rst).
+- The IR-drop figure feeds the supply along every met5 strap, as sign-off does
+  by default; with feed points at the block's edges the specification
+  estimates 0.3%.
 
 ## Building and testing
 
@@ -74,42 +86,43 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the sign-off checks that need only the sources
-(lock, design, testbench and mutants), the flow through placement, the
-equivalence proof of the placed netlist, the early sign-off run on the placed
-DEF and the floorplan check, and ends with a count of passed and failed steps.
-
-Other targets:
+(lock, design, testbench, coverage and mutants), the flow through placement,
+the equivalence proof of the placed netlist, the early sign-off run on the
+placed DEF and the floorplan check, and ends with a count of passed and
+failed steps.
 
 | command | what it does |
 |---|---|
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate tests/cases from the model |
-| `make bench` | build the testbench once and run all ten runs |
+| `make bench` | build the testbench once and run every run |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
+| `make gds` | clock trees, routing, ECO, fill and GDS |
 | `make equiv-place` | prove the placed netlist equal to the RTL |
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
-| `make layout-image` | draw the placed layout |
+| `make checks` | product rules, skew, scan shift and four-state runs |
+| `make signoff` | layout to GDS, the whole sign-off run and the project's checks |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
-OpenROAD, Python 3 with NumPy and pytest, the sky130A kit under `$PDK_ROOT`
-and the sky130hd platform files under `$FLOW_HOME`. The synthesis,
-place-and-route and equivalence tools, their versions and the step each runs
-are listed in tools/README.rst. Build results go to `build/`, which is never
-committed.
+OpenROAD, KLayout, Python 3 with NumPy and pytest, the sky130A kit under
+`$PDK_ROOT` and the sky130hd platform files under `$FLOW_HOME`. The synthesis,
+place-and-route, equivalence and four-state simulation tools, their versions
+and the step each runs are listed in tools/README.rst. Build results go to
+`build/`, which is never committed.
 
 ## Repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | top-level testbench, simulation models, unit benches |
+| tb/ | top-level testbench, simulation models, unit, scan and four-state benches |
 | model/ | bit-exact reference model and vector generator |
-| tests/ | model tests and generated vectors |
+| tests/ | model tests, generated vectors, inputs of the check tests |
 | constraints/ | SDC by mode |
-| flow/ | floorplan, power grid, scan and placement scripts and settings |
+| flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts and settings |
 | tools/ | tool-specific make include, synthesis script and notes |
 | signoff/ | sign-off configuration and locked limits |
-| scripts/ | CI steps, testbench runner, floorplan check |
+| scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, design review, test plan |
-| runs/ | run table and run records |
+| runs/ | run table, run records and the recorded sign-off figures |

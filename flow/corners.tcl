@@ -98,7 +98,7 @@ if {[info commands keep_net_layers] eq ""} {
 
 # Read each mode's constraints into its own scenes
 proc read_modes {} {
-    global modes mode_sdc main_mode
+    global modes mode_sdc
     foreach mode $modes {
         read_sdc -mode $mode $mode_sdc($mode)
     }

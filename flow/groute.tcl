@@ -32,7 +32,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 file delete $stage_dir/congestion_first.rpt $stage_dir/congestion.rpt
 global_route -congestion_report_file $stage_dir/congestion_first.rpt -verbose
-puts "groute: [congested_edges $stage_dir/congestion_first.rpt] congested gcell edges on the first routes"
+puts "$stage: [congested_edges $stage_dir/congestion_first.rpt] congested gcell edges on the first routes"
 
 # Time the global routes
 estimate_parasitics -global_routing
@@ -49,7 +49,7 @@ global_route -end_incremental
 
 # Route again from scratch so that the guides carry no detour of the incremental passes
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
-puts "groute: [congested_edges $stage_dir/congestion.rpt] congested gcell edges on the final routes"
+puts "$stage: [congested_edges $stage_dir/congestion.rpt] congested gcell edges on the final routes"
 
 # Put diodes on nets whose global routes break the antenna ratio
 repair_antennas $antenna_diode -ratio_margin $antenna_margin -diode_only

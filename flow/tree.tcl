@@ -4,6 +4,8 @@ source flow/corners.tcl
 source flow/settings/place.tcl
 source flow/settings/tree.tcl
 source $padding_rules
+
+# Read the constraints with ideal clocks
 read_ideal_constraints
 
 # Build the trees of both clocks, gated branches and SRAM clock pins included

@@ -13,6 +13,8 @@ subband_equalizer,hold_slack_ns,0.098812
 subband_equalizer,max_delays_ns,13.333
 subband_equalizer,period_ns,13.333
 subband_equalizer,power_mw,120.447
+subband_equalizer,sample_rate,128
 subband_equalizer,setup_slack_ns,1.07001
+subband_equalizer,synth_cells,50203
 subband_equalizer,timed_endpoints,51303
 subband_equalizer,wire_length_um,2.91625e+06

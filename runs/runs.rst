@@ -20,6 +20,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 9    (tree)   sign-off        +0.999  0.000   +0.082  0         0      4.462     62,859  first_signoff.rst
 10   (tree)   ECO, sign-off   +0.999  0.000   +0.102  0         0      4.462     62,865  first_signoff.rst
 11   (tree)   ECO, sign-off   +0.897  0.000   +0.102  0         0      4.462     62,866  first_signoff.rst
+12   1c953b9  whole sign-off  +1.070  0.000   +0.099  0         0      4.462     62,866  whole_signoff.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -36,4 +37,6 @@ routed runs did not record it.
 Run 1 ran on RTL that was not yet committed, in the state just before the
 commit of the control units; run 2 is the committed design. Runs 3 to 10 ran on
 the RTL of commit 9f232e7 and run 11 on that of a687ad7, whose RTL differs only
-in assertions, all with layout scripts that were not yet committed.
+in assertions, all with layout scripts that were not yet committed. Run 12 is a
+whole sign-off run on run 11's layout, which ``make gds`` rebuilds exactly from
+the scripts of commit 1c953b9; its WNS and hold are sign-off's own figures.

@@ -15,10 +15,10 @@ west edge and the output stream on the east edge. `make routed-image` draws it.
 
 ## Targets and results
 
-The layout figures come from the sign-off run on the ECO database of run 11
-(runs/runs.rst), built by the layout scripts of commit aaa0222 on RTL that
-differs from this commit only in assertions. The testbench figures come from
-this commit. The SRAMs have a typical-only timing model, so every timing
+The layout figures come from run 12 (runs/runs.rst), the whole sign-off run
+at commit 1c953b9 on the ECO database of run 11, which `make gds` rebuilds
+exactly from that commit's scripts. The project's own checks ran on the same
+database. The testbench figures come from this commit. The SRAMs have a typical-only timing model, so every timing
 figure that involves them is an estimate.
 
 | target | limit | measured | source |
@@ -26,22 +26,22 @@ figure that involves them is an estimate.
 | throughput, cycles per sample times lanes | at most 128 | 32 x 4 = 128 | testbench workload run |
 | latency, identical on all four outputs | fixed | 161 samples on every output | testbench latency and tone runs |
 | RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | RTL assertion |
-| setup, func, slow corner with OCV | met | +1.194 ns | sign-off, run 11 |
-| setup, shift, slow corner | met | +7.565 ns | sign-off, run 11 |
-| hold, both modes, slow, typical and fast corners | met | +0.095 ns worst (shift, fast) | sign-off, run 11 |
+| setup, func, slow corner with OCV | met | +1.070 ns | sign-off, run 12 |
+| setup, shift, slow corner | met | +7.565 ns | sign-off, run 12 |
+| hold, both modes, slow, typical and fast corners | met | +0.099 ns worst (fast corner) | sign-off, run 12 |
 | clk_core skew over flops and SRAM clock pins | at most 0.6 ns | 0.244 ns slow, 0.130 typical, 0.077 fast | scripts/check_clock_tree.py, run 11 |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.04% (supply fed along every met5 strap) | sign-off, run 11 |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.04% (supply fed along every met5 strap) | sign-off, run 12 |
 | reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database | scripts/check_rules.py, run 11 |
-| DRC, LVS, antennas, router markers | clean | clean | sign-off, run 11 |
+| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | sign-off, run 12 |
 | utilization, cells, taps and macros over the core | 48% after the scan swap | 48.0% after the scan swap, 50.2% routed | scripts/check_floorplan.py, sign-off |
 | outline aspect | about 1.6 | core 2,672.14 x 1,670.08 um (1.600) | run 2 |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 50,203 synthesized, 62,865 routed | sign-off, run 11 |
-| power, testbench workload | none | 120 mW, of which 62 mW in the SRAMs | sign-off, run 11 |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 50,203 synthesized, 62,866 routed | sign-off, run 12 |
+| power, testbench workload | none | 120 mW, of which 62 mW in the SRAMs | sign-off, run 12 |
 
-The block is **not signed off**: no single whole sign-off run has yet given
-SIGNOFF PASS. The run on the ECO database passed every check but one,
-crossings in shift mode, whose missing entry for the idle stream ports was
-then added and passed alone. The whole run that follows it is in runs/.
+The block is **not signed off**. Run 12 passed 29 sign-off checks and failed
+only `record`, because two figures were missing from runs/signoff.csv; they
+were then recorded (runs/whole_signoff.rst). No whole run has yet given
+SIGNOFF PASS at one commit.
 
 ## Status
 

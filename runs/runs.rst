@@ -21,6 +21,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 10   (tree)   ECO, sign-off   +0.999  0.000   +0.102  0         0      4.462     62,865  first_signoff.rst
 11   (tree)   ECO, sign-off   +0.897  0.000   +0.102  0         0      4.462     62,866  first_signoff.rst
 12   1c953b9  whole sign-off  +1.070  0.000   +0.099  0         0      4.462     62,866  whole_signoff.rst
+13   9385f7d  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  whole_signoff.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and

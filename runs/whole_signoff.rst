@@ -32,3 +32,15 @@ antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical,
 sdc, constrained, exceptions and goals. ``frozen``, ``rebuilt``, ``levels`` and
 ``faults`` had nothing to judge. DRC treats the SRAMs as black boxes, and metal
 density was not checked.
+
+Run 13 repeated the whole run at commit 9385f7d, with the two figures
+recorded and nothing else changed. It gave SIGNOFF PASS with 30 checks passed
+in 23 minutes; ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to
+judge::
+
+   PASS  drc          3 of 3 items passed, 1309 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS subband_equalizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The layout came from the build of run 11, which ``make gds`` rebuilds
+exactly; ``make signoff`` from a clean checkout was not run end to end.

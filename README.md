@@ -38,10 +38,11 @@ figure that involves them is an estimate.
 | standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 50,203 synthesized, 62,866 routed | sign-off, run 12 |
 | power, testbench workload | none | 120 mW, of which 62 mW in the SRAMs | sign-off, run 12 |
 
-The block is **not signed off**. Run 12 passed 29 sign-off checks and failed
-only `record`, because two figures were missing from runs/signoff.csv; they
-were then recorded (runs/whole_signoff.rst). No whole run has yet given
-SIGNOFF PASS at one commit.
+Sign-off: run 13, the whole `signoff run` at commit 9385f7d on the layout of
+run 11, gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels and
+faults had nothing to judge), and the project's own checks passed on the same
+database (runs/whole_signoff.rst). `make signoff` from a clean checkout has
+not yet been run end to end, and the RTL is not yet frozen.
 
 ## Status
 
@@ -65,8 +66,7 @@ Closed:
   control output after reset.
 
 Open:
-- A whole sign-off run with SIGNOFF PASS at one commit, and `make signoff`
-  from a clean checkout.
+- `make signoff` from a clean checkout, end to end.
 - RTL freeze and the frozen outline.
 - The cell count is 39% over the plan's first estimate of 36,000; the planned
   size is now 50,000 (runs/first_placement.rst). `LANES` = 2 is not built.

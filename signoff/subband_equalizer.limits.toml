@@ -80,3 +80,14 @@ load_ff = 20
 figure = "sample_rate"
 value = "bench_sample_cycles * bench_lanes"
 max = 128
+
+# Outline, fixed at RTL freeze: 48% utilization, about 1.6 times as wide as high
+[[goal]]
+figure = "die_area_um2"
+max = 4510319
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.55
+max = 1.65

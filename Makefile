@@ -7,9 +7,13 @@ ROOT  := $(abspath .)
 BUILD := build
 JOBS  ?= 4
 
+# Multiply-accumulate lanes per filter bank, 2 or 4, for the testbench, lint, synthesis and
+# the equivalence reference
+LANES ?= 4
+
 RTL   = $(shell python3 scripts/design_files.py rtl)
 
-export ROOT BUILD JOBS
+export ROOT BUILD JOBS LANES
 
 include tools/tools.mk
 include flow/flow.mk
@@ -22,7 +26,7 @@ help:
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
-	@echo "make bench            build and run every testbench run"
+	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
@@ -37,10 +41,10 @@ vectors:
 
 # testbench runs
 bench:
-	python3 scripts/run_bench.py --build $(BUILD)/bench --jobs $(JOBS)
+	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(LANES) --jobs $(JOBS) --lanes $(LANES)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer $(RTL) tb/models/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) $(RTL) tb/models/*.v
 
 # sign-off groups that need only the sources
 signoff-function:

@@ -45,7 +45,7 @@ views: $(MACRO_LIB)
 
 # Synthesis
 $(FLOW_DIR)/synth/inputs.sha: $(FLOW_DIR)/views/inputs.sha FORCE
-	@python3 flow/stamp.py $@ $< $(RTL_SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIB) --text $(SYNTHESIS_VERSION)
+	@python3 flow/stamp.py $@ $< $(RTL_SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIB) --text $(SYNTHESIS_VERSION) LANES=$(LANES)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha | $(MACRO_LIB)
 	@echo "== synthesis"

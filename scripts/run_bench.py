@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/bench")
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--lanes", type=int, default=4, help="LANES of the testbench and the design")
 parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs contain these words")
 args = parser.parse_args()
 
@@ -22,13 +23,14 @@ period = design["clocks"][0]["period_ns"]
 build = ROOT / args.build
 build.mkdir(parents=True, exist_ok=True)
 
-# build once
+# build once, with the lane count set on the testbench and passed on to the design
 files = design["files"] + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
                                             "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
 command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "--Mdir", str(build / "obj"),
+           f"-GLANES={args.lanes}", "-DSET_DESIGN_LANES",
            "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
-print("building:", " ".join(command[:6]), "...", flush=True)
+print(f"building at LANES = {args.lanes}:", " ".join(command[:6]), "...", flush=True)
 started = time.time()
 result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 if result.returncode != 0:

@@ -1,14 +1,19 @@
 // Subband equalizer testbench
-module subband_equalizer_tb;
+module subband_equalizer_tb #(
+    parameter int LANES = 4
+);
 
     // beat as {tuser, tlast, tdata}
     typedef logic [35:0] beat_t;
 
-    localparam int LANES_BUILT = 4;
-    localparam int SWEEP_CYCLES = 256;
-    localparam int FRAME_CYCLES = 32;
+    // frame and block lengths of the lane count
+    localparam int FRAME_CYCLES = 128 / LANES;
+    localparam int FRAME_FE_CYCLES = FRAME_CYCLES / 2;
+    localparam int FRAME_SCALE = FRAME_CYCLES / 32;
+    localparam int BLOCK_CYCLES = 8 * FRAME_CYCLES;
+    localparam int SWEEP_CYCLES = BLOCK_CYCLES;
+    localparam int WATCHDOG_CYCLES = 1000 * FRAME_CYCLES;
     localparam int READBACK_BEATS = 33;
-    localparam int WATCHDOG_CYCLES = 30000;
     localparam int PROGRESS_SETS = 2048;
 
     localparam int PACE_FAST = 0;
@@ -41,7 +46,17 @@ module subband_equalizer_tb;
     logic        m_axis_tvalid;
     logic        m_axis_tready = 1'b1;
 
+    // The gate-level and mutant runs of sign-off build the design as a
+    // netlist without parameters, at the lane count of record. The lane count
+    // is therefore handed to the design only where the build defines
+    // SET_DESIGN_LANES, as scripts/run_bench.py does.
+`ifdef SET_DESIGN_LANES
+    subband_equalizer #(
+        .LANES (LANES)
+    ) dut (
+`else
     subband_equalizer dut (
+`endif
         .clk_core      (clk_core),
         .clk_fe        (clk_fe),
         .rst_core_n    (rst_core_n),
@@ -309,7 +324,7 @@ module subband_equalizer_tb;
     int      total_accepted = 0;
     int      trigger_index = -1;
     int      fe_since_set = 0;
-    int      set_period = 16;
+    int      set_period = FRAME_FE_CYCLES;
     int      gap_left = 0;
     realtime core_release_time = -1.0e9;
     event    trigger_accepted;
@@ -324,12 +339,12 @@ module subband_equalizer_tb;
             fe_stretch_ps = int'(next_random(driver_random) % 3) * (core_high_ps + core_low_ps) / 2;
         end
         if (draw < 1) begin
-            return 16;
+            return FRAME_FE_CYCLES;
         end
         if (draw < 8) begin
-            return 17;
+            return FRAME_FE_CYCLES + 1;
         end
-        return 18;
+        return FRAME_FE_CYCLES + 2;
     endfunction
 
     function automatic bit may_offer(logic [2:0] user);
@@ -443,13 +458,13 @@ module subband_equalizer_tb;
         end else if (ready_low_left > 0) begin
             ready_low_left--;
             m_axis_tready = 1'b0;
-        end else if (ready_period_count == 32) begin
-            // Drops of 1 to 9 cycles after every 32 cycles high fall on every
-            // offset of a 32-cycle frame over the run.
+        end else if (ready_period_count == FRAME_CYCLES) begin
+            // Drops of 1 to 9 cycles after every frame's length high fall on
+            // every offset of a frame over the run.
             ready_period_count = 0;
             ready_drops++;
             if (ready_drops % 40 == 0) begin
-                ready_low_left = 300 + int'(next_random(ready_random) % 1500);
+                ready_low_left = FRAME_SCALE * (300 + int'(next_random(ready_random) % 1500));
             end else begin
                 ready_low_left = int'(next_random(ready_random) % 9);
             end
@@ -669,7 +684,7 @@ module subband_equalizer_tb;
     localparam real RESET_LOW_NS = 5.0;
     localparam real RESET_STAGGER_NS = 2.0;
     localparam int  FE_RECOVERY_EDGES = 5;
-    localparam int  CORE_RECOVERY_EDGES = 259;
+    localparam int  CORE_RECOVERY_EDGES = SWEEP_CYCLES + 3;
     localparam int  CORE_RECOVERY_FE_EDGES = 3;
 
     localparam int OVERLAP_TOGETHER = 0;
@@ -912,7 +927,7 @@ module subband_equalizer_tb;
             @(posedge clk_core);
         end
         // catch surplus beats
-        repeat (200) @(posedge clk_core);
+        repeat (6 * FRAME_CYCLES + 8) @(posedge clk_core);
     endtask
 
     task automatic wait_output_idle(int cycles);
@@ -1125,7 +1140,7 @@ module subband_equalizer_tb;
         $display("steady state over output sets %0d to %0d: %0.2f clk_core cycles per sample, %0d to %0d",
                  first, last, average, shortest, longest);
         $display("FIGURE sample_cycles %0d", $rtoi(average + 0.5));
-        $display("FIGURE lanes %0d", LANES_BUILT);
+        $display("FIGURE lanes %0d", LANES);
         $display("FIGURE steady_from_ns %0.0f", set_time[first]);
         $display("FIGURE steady_to_ns %0.0f", set_time[last]);
     endtask
@@ -1526,7 +1541,7 @@ module subband_equalizer_tb;
     initial begin : time_limit
         real limit_ms;
         if (!$value$plusargs("limit_ms=%f", limit_ms)) begin
-            limit_ms = 40.0;
+            limit_ms = 40.0 * FRAME_SCALE;
         end
         #(limit_ms * 1.0e6);
         finish_fail($sformatf("time limit of %0.1f ms simulated reached", limit_ms));

@@ -1,6 +1,8 @@
 // Four-state control output testbench
 
-module four_state_tb;
+module four_state_tb #(
+    parameter int LANES = 4
+);
 
     localparam real CORE_HALF_NS = 6.6665;
     localparam real FE_HALF_NS = 13.3335;
@@ -24,7 +26,9 @@ module four_state_tb;
     logic        m_axis_tvalid;
     logic        m_axis_tready;
 
-    subband_equalizer dut (
+    subband_equalizer #(
+        .LANES (LANES)
+    ) dut (
         .clk_core      (clk_core),
         .clk_fe        (clk_fe),
         .rst_core_n    (rst_core_n),

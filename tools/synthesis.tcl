@@ -1,6 +1,7 @@
 # Synthesis of the subband equalizer
 
 set top      $::env(SYNTH_TOP)
+set lanes    $::env(SYNTH_LANES)
 set out      $::env(SYNTH_OUT)
 set threads  $::env(THREADS)
 
@@ -27,8 +28,9 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Read the sources
-read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+# Read the sources at the lane count of the build
+puts "synthesis: LANES = $lanes"
+read_rtl -top $top -parameter LANES=$lanes {*}$::env(SYNTH_SOURCES)
 link_design $top
 
 # Keep the clock gates that the RTL places

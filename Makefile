@@ -20,13 +20,14 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 
-.PHONY: help model-test vectors bench lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 help:
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
 	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
+	@echo "make bench-test       the RLS start monitor seen to fail on a thirteenth start"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
@@ -42,6 +43,20 @@ vectors:
 # testbench runs
 bench:
 	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(LANES) --jobs $(JOBS) --lanes $(LANES)
+
+# The RLS start monitor must fail on a copy of the RTL whose engine makes a thirteenth start in
+# each block, built without the RTL assertions as in sign-off's mutant runs
+BENCH_TEST_DIR = $(BUILD)/bench/thirteenth_start
+
+bench-test:
+	rm -rf $(BENCH_TEST_DIR) && mkdir -p $(BENCH_TEST_DIR)/rtl
+	cp rtl/*.sv $(BENCH_TEST_DIR)/rtl/
+	sed -i "s/start_slot == 2'd2 \&\& start_quarter == 2'd3/start_slot == 2'd2 \&\& 1'b0/" $(BENCH_TEST_DIR)/rtl/rls_engine.sv
+	! cmp -s rtl/rls_engine.sv $(BENCH_TEST_DIR)/rtl/rls_engine.sv
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(BENCH_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	    --rtl $(BENCH_TEST_DIR)/rtl --no-assertions --only workload | tee $(BENCH_TEST_DIR)/run.log
+	grep -F "where no update reads" $(BENCH_TEST_DIR)/test-workload.log
+	@echo "bench-test: the RLS start monitor fails on a thirteenth start, as it must"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) $(RTL) tb/models/*.v

@@ -15,6 +15,8 @@ parser.add_argument("--build", default="build/bench")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--lanes", type=int, default=4, help="LANES of the testbench and the design")
 parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs contain these words")
+parser.add_argument("--rtl", default=None, help="folder that stands in for rtl/, for a changed copy of the sources")
+parser.add_argument("--no-assertions", action="store_true", help="leave the RTL assertions out, as sign-off's mutant runs do")
 args = parser.parse_args()
 
 design = json.loads((ROOT / "design.json").read_text())
@@ -24,13 +26,17 @@ build = ROOT / args.build
 build.mkdir(parents=True, exist_ok=True)
 
 # build once, with the lane count set on the testbench and passed on to the design
-files = design["files"] + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-                                            "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
+sources = design["files"]
+if args.rtl:
+    sources = [str(Path(args.rtl) / Path(name).name) for name in sources]
+files = sources + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+                                     "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
 command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert", "--Mdir", str(build / "obj"),
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-assert" if args.no_assertions else "--assert", "--Mdir", str(build / "obj"),
            f"-GLANES={args.lanes}", "-DSET_DESIGN_LANES",
            "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
-print(f"building at LANES = {args.lanes}:", " ".join(command[:6]), "...", flush=True)
+print(f"building at LANES = {args.lanes}{' from ' + args.rtl if args.rtl else ''}"
+      f"{', without assertions' if args.no_assertions else ''}:", " ".join(command[:6]), "...", flush=True)
 started = time.time()
 result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 if result.returncode != 0:

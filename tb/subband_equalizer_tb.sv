@@ -677,6 +677,172 @@ module subband_equalizer_tb #(
         end
     end
 
+    // RLS start monitor
+    // The probe at the end of this file reports every active cycle of the
+    // RLS engine's covariance SRAM from the macro's pins, which keep their
+    // names in the RTL and in every netlist. The engine reads P11, P22,
+    // Re P12 and Im P12 of its pair in four cycles from the start of each
+    // update and writes them back 27 to 30 cycles after the read of P11.
+    localparam int RLS_UPDATES = 12;
+    localparam int RLS_FIRST_READ = (LANES == 4) ? 9 : 15;
+    localparam int RLS_START_GAP = BLOCK_CYCLES / RLS_UPDATES;
+    localparam int RLS_FIRST_WRITE = 27;
+
+    typedef struct {
+        longint     read_at;
+        logic [5:0] pair;
+    } rls_update_t;
+
+    int          covariance_probes = 0;
+    bit          rls_armed = 1'b0;
+    bit          rls_running = 1'b0;
+    int          sweep_writes = 0;
+    longint      rls_cycle = 0;
+    int          rls_starts = 0;
+    int          rls_blocks = 0;
+    int          rls_writes = 0;
+    int          rls_longest = 0;
+    rls_update_t rls_in_flight[$];
+
+    function automatic string describe_pair(logic [7:0] address);
+        return $sformatf("slot %0d subband %0d part %0d", address[7:6], address[5:2], address[1:0]);
+    endfunction
+
+    function automatic void covariance_found(string path);
+        covariance_probes++;
+        $display("RLS start monitor on %s", path);
+    endfunction
+
+    // restart at every core reset, which the sweep follows
+    function automatic void restart_rls_monitor();
+        rls_armed = 1'b1;
+        rls_running = 1'b0;
+        sweep_writes = 0;
+        rls_cycle = 0;
+        rls_starts = 0;
+        rls_in_flight.delete();
+    endfunction
+
+    initial forever begin
+        @(negedge rst_core_n);
+        restart_rls_monitor();
+    end
+
+    // Update i of block T reads pair (i mod 3, 4 (i div 3) + (T - 2) mod 4)
+    // from cycle RLS_FIRST_READ + i RLS_START_GAP, counting T from the end
+    // of the sweep.
+    function automatic void check_rls_read(bit read, logic [7:0] address);
+        int         block = int'(rls_cycle / BLOCK_CYCLES);
+        int         cycle = int'(rls_cycle % BLOCK_CYCLES);
+        int         offset = cycle - RLS_FIRST_READ;
+        int         update = offset < 0 ? RLS_UPDATES : offset / RLS_START_GAP;
+        int         part = offset < 0 ? 0 : offset % RLS_START_GAP;
+        bit         due = update < RLS_UPDATES && part < 4;
+        logic [7:0] expected = {2'(update % 3), 2'(update / 3), 2'((block + 2) % 4), 2'(part)};
+
+        if (read && address[1:0] == 2'd0) begin
+            rls_starts++;
+        end
+        if (due && !read) begin
+            bench_error($sformatf("RLS block %0d cycle %0d: no covariance read for update %0d, expected %s",
+                                  block, cycle, update, describe_pair(expected)));
+        end else if (read && !due) begin
+            bench_error($sformatf("RLS block %0d cycle %0d: covariance read of %s, where no update reads",
+                                  block, cycle, describe_pair(address)));
+        end else if (read && address !== expected) begin
+            bench_error($sformatf("RLS block %0d cycle %0d: update %0d reads %s, expected %s",
+                                  block, cycle, update, describe_pair(address), describe_pair(expected)));
+        end else if (read && part == 0) begin
+            rls_in_flight.push_back('{read_at: rls_cycle, pair: address[7:2]});
+        end
+
+        // count the starts of each block
+        if (cycle == BLOCK_CYCLES - 1) begin
+            if (rls_starts != RLS_UPDATES) begin
+                bench_error($sformatf("RLS block %0d: %0d starts, the specification gives %0d",
+                                      block, rls_starts, RLS_UPDATES));
+            end
+            rls_blocks++;
+            rls_starts = 0;
+        end
+    endfunction
+
+    // A write-back belongs to the latest update of its pair.
+    function automatic void check_rls_write(bit write, logic [7:0] address);
+        int found = -1;
+        int elapsed;
+        while (rls_in_flight.size() > 0 && rls_cycle - rls_in_flight[0].read_at > longint'(2 * RLS_START_GAP + 4)) begin
+            void'(rls_in_flight.pop_front());
+        end
+        if (!write) begin
+            return;
+        end
+        rls_writes++;
+        foreach (rls_in_flight[i]) begin
+            if (rls_in_flight[i].pair == address[7:2]) begin
+                found = i;
+            end
+        end
+        if (found < 0) begin
+            bench_error($sformatf("RLS cycle %0d after the sweep: covariance write of %s, with no update of that pair in flight",
+                                  rls_cycle, describe_pair(address)));
+            return;
+        end
+        elapsed = int'(rls_cycle - rls_in_flight[found].read_at);
+        if (elapsed + 1 > rls_longest) begin
+            rls_longest = elapsed + 1;
+        end
+        if (elapsed != RLS_FIRST_WRITE + int'(address[1:0])) begin
+            bench_error($sformatf("RLS cycle %0d after the sweep: %s written %0d cycles after its read of P11, the reservation table gives %0d",
+                                  rls_cycle, describe_pair(address), elapsed, RLS_FIRST_WRITE + int'(address[1:0])));
+        end
+    endfunction
+
+    // One active cycle of the covariance SRAM. The sweep writes every cycle
+    // and reads nothing, and block 0 starts in the first cycle after it.
+    function automatic void covariance_cycle(bit write, logic [7:0] write_address, bit read, logic [7:0] read_address);
+        if (!rls_armed) begin
+            return;
+        end
+        if (!rls_running) begin
+            if (read) begin
+                bench_error($sformatf("covariance read of %s before the end of the sweep", describe_pair(read_address)));
+            end
+            if (write) begin
+                sweep_writes++;
+                return;
+            end
+            if (sweep_writes == 0) begin
+                return;
+            end
+            if (sweep_writes != SWEEP_CYCLES) begin
+                bench_error($sformatf("sweep of %0d covariance writes, %0d expected", sweep_writes, SWEEP_CYCLES));
+            end
+            rls_running = 1'b1;
+        end
+        check_rls_read(read, read_address);
+        check_rls_write(write, write_address);
+        rls_cycle++;
+    endfunction
+
+    function automatic void report_rls_starts();
+        $display("RLS starts: %0d whole blocks of %0d starts checked, %0d covariance write-backs, longest read to write-back %0d cycles",
+                 rls_blocks, RLS_UPDATES, rls_writes, rls_longest);
+        if (rls_writes > 0) begin
+            $display("FIGURE rls_update_cycles %0d", rls_longest);
+        end
+        if (rls_blocks == 0) begin
+            bench_error("the RLS start monitor checked no whole block");
+        end
+    endfunction
+
+    initial begin
+        #1;
+        if (covariance_probes != 1) begin
+            finish_fail($sformatf("the RLS start monitor found %0d covariance SRAMs, expected 1", covariance_probes));
+        end
+    end
+
     // resets
     // The interface specification gives every reset pin a minimum low time
     // of 5 ns, alone and together, and the earliest recovery of s_axis_tready
@@ -1143,6 +1309,12 @@ module subband_equalizer_tb #(
         $display("FIGURE lanes %0d", LANES);
         $display("FIGURE steady_from_ns %0.0f", set_time[first]);
         $display("FIGURE steady_to_ns %0.0f", set_time[last]);
+
+        // check one set per frame in steady state
+        if (shortest != FRAME_CYCLES || longest != FRAME_CYCLES) begin
+            bench_error($sformatf("output sets %0d to %0d clk_core cycles apart, one frame is %0d at LANES = %0d",
+                                  shortest, longest, FRAME_CYCLES, LANES));
+        end
     endtask
 
     // Count the frame boundaries at which the output shows a hold, as a
@@ -1519,6 +1691,7 @@ module subband_equalizer_tb #(
             default: ;
         endcase
 
+        report_rls_starts();
         $display("%s: %0d input beats accepted, %0d output sample beats checked of %0d required, %0d readback packets",
                  test_name, total_accepted, samples_verified, samples_required, readback_packets);
         if (samples_verified < samples_required || samples_verified == 0) begin
@@ -1548,3 +1721,46 @@ module subband_equalizer_tb #(
     end
 
 endmodule
+
+// RLS start probe
+module rls_start_probe (
+    input wire       clk1,
+    input wire       csb0,
+    input wire [7:0] addr0,
+    input wire       csb1,
+    input wire [7:0] addr1
+);
+
+    bit covariance = 1'b0;
+
+    // keep only the covariance SRAM
+    initial begin
+        string path;
+        path = $sformatf("%m");
+        for (int i = 0; i + 16 <= path.len(); i++) begin
+            if (path.substr(i, i + 15) == "u_mem_covariance") begin
+                covariance = 1'b1;
+            end
+        end
+        if (covariance) begin
+            subband_equalizer_tb.covariance_found(path);
+        end
+    end
+
+    // Report each active cycle at its closing edge, where the macro takes
+    // its inputs. Both ports share the unit's gated clock.
+    always @(posedge clk1) begin
+        if (covariance) begin
+            subband_equalizer_tb.covariance_cycle(csb0 === 1'b0, addr0, csb1 === 1'b0, addr1);
+        end
+    end
+
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 rls_start_probe rls_probe (
+    .clk1  (clk1),
+    .csb0  (csb0),
+    .addr0 (addr0),
+    .csb1  (csb1),
+    .addr1 (addr1)
+);

@@ -3,6 +3,9 @@
 
 cd "$(dirname "$0")/.."
 
+# Lane count that the bench also runs, besides the value of record in the Makefile
+OTHER_LANES=${OTHER_LANES:-2}
+
 passed=0
 failed=0
 failures=()
@@ -35,6 +38,9 @@ signoff_step() {
 mkdir -p build/ci
 
 step model make model-test
+step bench make bench
+step bench-lanes-$OTHER_LANES make bench LANES=$OTHER_LANES
+step bench-test make bench-test
 step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step placement make -j 2 place
 step equivalence make equiv-place

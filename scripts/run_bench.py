@@ -29,7 +29,8 @@ build.mkdir(parents=True, exist_ok=True)
 sources = design["files"]
 if args.rtl:
     sources = [str(Path(args.rtl) / Path(name).name) for name in sources]
-files = sources + bench["files"] + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+# The RLS start probe reaches inside the design, so it joins this build and not the sign-off bench.
+files = sources + bench["files"] + ["tb/rls_start_probe.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
                                      "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
 command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-assert" if args.no_assertions else "--assert", "--Mdir", str(build / "obj"),
@@ -58,6 +59,13 @@ for plusargs in bench["plusargs"]:
     own = [line for line in lines if not line.startswith("- ")]
     last = own[-1] if own else ""
     ok = run.returncode == 0 and last.strip() == "BENCH PASS" and not any("BENCH FAIL" in l for l in lines)
+
+    # the RLS start monitor must have judged whole blocks
+    monitored = [l for l in lines if l.startswith("RLS starts: ") and not l.startswith("RLS starts: 0 ")
+                 and "not checked" not in l]
+    if not monitored:
+        lines.append("the RLS start monitor judged no whole block")
+        ok = False
     (build / (plusargs.replace("+", "").replace(" ", "_").replace("=", "-") + ".log")).write_text(run.stdout + run.stderr)
     figures = [l for l in lines if l.startswith("FIGURE")]
     print(f"{'pass' if ok else 'FAIL'} {plusargs} ({time.time() - started:.1f} s) {' '.join(figures)}", flush=True)

@@ -678,11 +678,13 @@ module subband_equalizer_tb #(
     end
 
     // RLS start monitor
-    // The probe at the end of this file reports every active cycle of the
-    // RLS engine's covariance SRAM from the macro's pins, which keep their
-    // names in the RTL and in every netlist. The engine reads P11, P22,
-    // Re P12 and Im P12 of its pair in four cycles from the start of each
-    // update and writes them back 27 to 30 cycles after the read of P11.
+    // The probe of tb/rls_start_probe.sv reports every active cycle of the
+    // RLS engine's covariance SRAM from the macro's pins. It reaches inside
+    // the design, which the sign-off bench must not do, so only the
+    // project's own bench build binds it, and the monitor stays idle without
+    // it. The engine reads P11, P22, Re P12 and Im P12 of its pair in four
+    // cycles from the start of each update and writes them back 27 to 30
+    // cycles after the read of P11.
     localparam int RLS_UPDATES = 12;
     localparam int RLS_FIRST_READ = (LANES == 4) ? 9 : 15;
     localparam int RLS_START_GAP = BLOCK_CYCLES / RLS_UPDATES;
@@ -826,6 +828,10 @@ module subband_equalizer_tb #(
     endfunction
 
     function automatic void report_rls_starts();
+        if (covariance_probes == 0) begin
+            $display("RLS starts: no probe in this build, not checked");
+            return;
+        end
         $display("RLS starts: %0d whole blocks of %0d starts checked, %0d covariance write-backs, longest read to write-back %0d cycles",
                  rls_blocks, RLS_UPDATES, rls_writes, rls_longest);
         if (rls_writes > 0) begin
@@ -838,7 +844,7 @@ module subband_equalizer_tb #(
 
     initial begin
         #1;
-        if (covariance_probes != 1) begin
+        if (covariance_probes > 1) begin
             finish_fail($sformatf("the RLS start monitor found %0d covariance SRAMs, expected 1", covariance_probes));
         end
     end
@@ -1721,46 +1727,3 @@ module subband_equalizer_tb #(
     end
 
 endmodule
-
-// RLS start probe
-module rls_start_probe (
-    input wire       clk1,
-    input wire       csb0,
-    input wire [7:0] addr0,
-    input wire       csb1,
-    input wire [7:0] addr1
-);
-
-    bit covariance = 1'b0;
-
-    // keep only the covariance SRAM
-    initial begin
-        string path;
-        path = $sformatf("%m");
-        for (int i = 0; i + 16 <= path.len(); i++) begin
-            if (path.substr(i, i + 15) == "u_mem_covariance") begin
-                covariance = 1'b1;
-            end
-        end
-        if (covariance) begin
-            subband_equalizer_tb.covariance_found(path);
-        end
-    end
-
-    // Report each active cycle at its closing edge, where the macro takes
-    // its inputs. Both ports share the unit's gated clock.
-    always @(posedge clk1) begin
-        if (covariance) begin
-            subband_equalizer_tb.covariance_cycle(csb0 === 1'b0, addr0, csb1 === 1'b0, addr1);
-        end
-    end
-
-endmodule
-
-bind sky130_sram_1kbyte_1rw1r_32x256_8 rls_start_probe rls_probe (
-    .clk1  (clk1),
-    .csb0  (csb0),
-    .addr0 (addr0),
-    .csb1  (csb1),
-    .addr1 (addr1)
-);

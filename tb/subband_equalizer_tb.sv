@@ -686,6 +686,9 @@ module subband_equalizer_tb #(
     // cycles from the start of each update and writes them back 27 to 30
     // cycles after the read of P11.
     localparam int RLS_UPDATES = 12;
+
+    // The first read at two lanes follows the RTL's two-lane schedule, which
+    // moves it from cycle 9 to 15.
     localparam int RLS_FIRST_READ = (LANES == 4) ? 9 : 15;
     localparam int RLS_START_GAP = BLOCK_CYCLES / RLS_UPDATES;
     localparam int RLS_FIRST_WRITE = 27;

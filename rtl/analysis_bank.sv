@@ -23,6 +23,9 @@ module analysis_bank #(
     localparam int SUM_WIDTH     = 35;
     localparam int ROUNDED_WIDTH = SUM_WIDTH - SHIFT_ANALYSIS + 1;
 
+    localparam int BLOCK      = 8 * 128 / LANES;
+    localparam int CYCLE_BITS = $clog2(BLOCK);
+
     // gate the clock with the frame hold
     logic bank_clock;
 
@@ -39,10 +42,10 @@ module analysis_bank #(
     );
 
     // count cycles, blocks and regions
-    logic [7:0] cycle;
-    logic [3:0] block;
-    logic [1:0] region;
-    logic [1:0] previous_region;
+    logic [CYCLE_BITS-1:0] cycle;
+    logic [3:0]            block;
+    logic [1:0]            region;
+    logic [1:0]            previous_region;
 
     always_ff @(posedge bank_clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -50,8 +53,8 @@ module analysis_bank #(
             block  <= '0;
             region <= '0;
         end else begin
-            cycle <= cycle + 8'd1;
-            if (cycle == 8'd255 && !sweep) begin
+            cycle <= cycle + CYCLE_BITS'(1);
+            if (cycle == CYCLE_BITS'(BLOCK - 1) && !sweep) begin
                 block  <= block + 4'd1;
                 region <= (region == 2'd2) ? 2'd0 : region + 2'd1;
             end
@@ -60,17 +63,29 @@ module analysis_bank #(
 
     assign previous_region = (region == 2'd0) ? 2'd2 : region - 2'd1;
 
-    // decode the slot of this cycle
+    // Decode the slot of this cycle. A group of cycles computes one branch of
+    // one channel, in four steps at four lanes and in eight at two.
     logic [2:0] frame;
     logic       second_branch;
     logic [1:0] channel;
     logic [1:0] pair;
+    logic [2:0] step;
     logic [3:0] branch;
 
-    assign frame         = cycle[7:5];
-    assign second_branch = cycle[4];
-    assign channel       = cycle[3:2];
-    assign pair          = cycle[1:0];
+    if (LANES == 4) begin : g_slot
+        assign frame         = cycle[7:5];
+        assign second_branch = cycle[4];
+        assign channel       = cycle[3:2];
+        assign pair          = cycle[1:0];
+        assign step          = {1'b0, cycle[1:0]};
+    end else begin : g_slot
+        assign frame         = cycle[8:6];
+        assign second_branch = cycle[5];
+        assign channel       = cycle[4:3];
+        assign pair          = cycle[1:0];
+        assign step          = cycle[2:0];
+    end
+
     assign branch        = ~{frame, second_branch};
 
     // Find the sample index of the branch's newest tap, 8T - 1 - p. Even
@@ -81,20 +96,38 @@ module analysis_bank #(
     assign newest    = {block, 3'b000} + {3'b000, frame, second_branch} - 7'd16;
     assign even_bank = newest[4];
 
-    // address the delay lines, oldest taps first
-    logic [2:0] tap       [2];
-    logic [2:0] index_high[2];
+    // Address the delay lines, oldest taps first. At four lanes both banks
+    // are read in every cycle, even taps on coefficient port 0 and odd taps on
+    // port 1. At two lanes one tap is read in each cycle, from the bank that
+    // holds it.
+    logic [2:0] tap         [2];
+    logic [2:0] index_high  [2];
     logic [7:0] read_address[2];
+    logic       read_enable [2];
 
-    for (genvar k = 0; k < 2; k++) begin : g_read_address
-        assign tap[k]          = {~pair, 1'(k) ^ even_bank};
-        assign index_high[k]   = newest[6:4] - tap[k];
-        assign read_address[k] = {channel, index_high[k][2:1], newest[3:0]};
+    if (LANES == 4) begin : g_read_address
+        for (genvar k = 0; k < 2; k++) begin : g_bank
+            assign tap[k]          = {~pair, 1'(k) ^ even_bank};
+            assign index_high[k]   = newest[6:4] - tap[k];
+            assign read_address[k] = {channel, index_high[k][2:1], newest[3:0]};
+            assign read_enable[k]  = !sweep;
+        end
+
+        assign coef_address[0] = {~pair, 1'b0, branch};
+        assign coef_address[1] = {~pair, 1'b1, branch};
+    end else begin : g_read_address
+        logic read_bank;
+
+        assign tap[0]          = ~step;
+        assign index_high[0]   = newest[6:4] - tap[0];
+        assign read_address[0] = {channel, index_high[0][2:1], newest[3:0]};
+        assign read_address[1] = read_address[0];
+        assign read_bank       = tap[0][0] ^ even_bank;
+        assign read_enable[0]  = !sweep && !read_bank;
+        assign read_enable[1]  = !sweep && read_bank;
+        assign coef_address[0] = {tap[0], branch};
+        assign coef_address[1] = '0;
     end
-
-    // read even taps on port 0 and odd taps on port 1
-    assign coef_address[0] = {~pair, 1'b0, branch};
-    assign coef_address[1] = {~pair, 1'b1, branch};
 
     // capture the sample set
     logic [31:0] samples [4];
@@ -108,14 +141,20 @@ module analysis_bank #(
     end
 
     // Write the new samples in the last four cycles of the frame. Frame 0
-    // reads the oldest taps, which these words replace, in cycles 0 to 12.
+    // reads the oldest taps, which these words replace, in the first step of
+    // each channel's group.
     logic        sample_write;
     logic [7:0]  write_address;
     logic [31:0] write_data;
     logic        write_enable[2];
 
-    assign sample_write  = !sweep && cycle[4:2] == 3'd7;
-    assign write_address = sweep ? cycle : {pair, block[3:2], block[0], frame};
+    if (LANES == 4) begin : g_sample_write
+        assign sample_write = !sweep && cycle[4:2] == 3'd7;
+    end else begin : g_sample_write
+        assign sample_write = !sweep && cycle[5:2] == 4'd15;
+    end
+
+    assign write_address = sweep ? cycle[7:0] : {pair, block[3:2], block[0], frame};
     assign write_data    = sweep ? '0 : samples[pair];
 
     // instantiate the delay-line banks
@@ -129,7 +168,7 @@ module analysis_bank #(
         .write_enable (write_enable[0]),
         .write_address(write_address),
         .write_data   (write_data),
-        .read_enable  (!sweep),
+        .read_enable  (read_enable[0]),
         .read_address (read_address[0]),
         .read_data    (read_data[0])
     );
@@ -139,14 +178,15 @@ module analysis_bank #(
         .write_enable (write_enable[1]),
         .write_address(write_address),
         .write_data   (write_data),
-        .read_enable  (!sweep),
+        .read_enable  (read_enable[1]),
         .read_address (read_address[1]),
         .read_data    (read_data[1])
     );
 
     // Read each coefficient in its slot's own cycle and delay it to meet the
     // sample, so that a write between frames never reaches the last slots of
-    // the frame before. One multiplier pair sits behind each bank.
+    // the frame before. At four lanes one multiplier pair sits behind each
+    // bank. At two lanes one pair takes the bank read two cycles before.
     logic [31:0]        sample_capture    [2];
     logic signed [15:0] coefficient_read  [2];
     logic signed [15:0] coefficient_lane  [2];
@@ -155,28 +195,57 @@ module analysis_bank #(
 
     always_ff @(posedge bank_clock) begin
         for (int k = 0; k < 2; k++) begin
-            sample_capture[k]   <= read_data[k];
-            coefficient_read[k] <= coef_data[1'(k) ^ even_bank];
-            coefficient_lane[k] <= coefficient_read[k];
-            product_real[k]     <= $signed(sample_capture[k][15:0]) * coefficient_lane[k];
-            product_imag[k]     <= $signed(sample_capture[k][31:16]) * coefficient_lane[k];
+            sample_capture[k] <= read_data[k];
         end
     end
 
-    // accumulate four cycles per branch and channel
+    if (LANES == 4) begin : g_lanes
+        always_ff @(posedge bank_clock) begin
+            for (int k = 0; k < 2; k++) begin
+                coefficient_read[k] <= coef_data[1'(k) ^ even_bank];
+                coefficient_lane[k] <= coefficient_read[k];
+                product_real[k]     <= $signed(sample_capture[k][15:0]) * coefficient_lane[k];
+                product_imag[k]     <= $signed(sample_capture[k][31:16]) * coefficient_lane[k];
+            end
+        end
+    end else begin : g_lanes
+        logic        read_bank_issued;
+        logic        sample_bank;
+        logic [31:0] lane_sample;
+
+        assign lane_sample = sample_bank ? sample_capture[1] : sample_capture[0];
+
+        always_ff @(posedge bank_clock) begin
+            read_bank_issued    <= read_enable[1];
+            sample_bank         <= read_bank_issued;
+            coefficient_read[0] <= coef_data[0];
+            coefficient_lane[0] <= coefficient_read[0];
+            product_real[0]     <= $signed(lane_sample[15:0]) * coefficient_lane[0];
+            product_imag[0]     <= $signed(lane_sample[31:16]) * coefficient_lane[0];
+        end
+    end
+
+    // accumulate the steps of a group
     logic                        group_first;
     logic signed [SUM_WIDTH-1:0] sum_real;
     logic signed [SUM_WIDTH-1:0] sum_imag;
     logic signed [SUM_WIDTH-1:0] base_real;
     logic signed [SUM_WIDTH-1:0] base_imag;
 
-    assign group_first = cycle[1:0] == 2'd3;
+    assign group_first = step == 3'd3;
     assign base_real   = group_first ? '0 : sum_real;
     assign base_imag   = group_first ? '0 : sum_imag;
 
-    always_ff @(posedge bank_clock) begin
-        sum_real <= base_real + SUM_WIDTH'(product_real[0]) + SUM_WIDTH'(product_real[1]);
-        sum_imag <= base_imag + SUM_WIDTH'(product_imag[0]) + SUM_WIDTH'(product_imag[1]);
+    if (LANES == 4) begin : g_sum
+        always_ff @(posedge bank_clock) begin
+            sum_real <= base_real + SUM_WIDTH'(product_real[0]) + SUM_WIDTH'(product_real[1]);
+            sum_imag <= base_imag + SUM_WIDTH'(product_imag[0]) + SUM_WIDTH'(product_imag[1]);
+        end
+    end else begin : g_sum
+        always_ff @(posedge bank_clock) begin
+            sum_real <= base_real + SUM_WIDTH'(product_real[0]);
+            sum_imag <= base_imag + SUM_WIDTH'(product_imag[0]);
+        end
     end
 
     // round and saturate
@@ -202,21 +271,26 @@ module analysis_bank #(
 
     // The group that finished its sum is the one before the group of this
     // cycle, in the previous block for the last group of frame 7.
+    logic [5:0] group;
     logic [5:0] finished;
 
-    assign finished = cycle[7:2] - 6'd1;
+    assign group    = cycle[CYCLE_BITS-1:CYCLE_BITS-6];
+    assign finished = group - 6'd1;
 
     always_ff @(posedge bank_clock) begin
-        if (cycle[1:0] == 2'd3) begin
+        if (group_first) begin
             branch_data    <= {value_imag, value_real};
             branch_channel <= finished[1:0];
             branch_index   <= ~finished[5:2];
-            branch_region  <= (cycle[7:2] == 6'd0) ? previous_region : region;
+            branch_region  <= (group == 6'd0) ? previous_region : region;
         end
     end
 
-    // Raise the write one cycle after the data, in an odd cycle. The groups
-    // that drain in the first cycles after the sweep carry no data.
+    // Raise the write in an odd cycle after the data, step 1 at four lanes and
+    // step 5 at two. The groups that drain in the first cycles after the
+    // sweep carry no data.
+    localparam logic [2:0] WRITE_STEP = (LANES == 4) ? 3'd0 : 3'd4;
+
     logic primed;
 
     always_ff @(posedge bank_clock or negedge reset_n) begin
@@ -227,17 +301,15 @@ module analysis_bank #(
             if (!sweep && cycle[2:0] == 3'd7) begin
                 primed <= 1'b1;
             end
-            branch_write <= primed && cycle[1:0] == 2'd0;
+            branch_write <= primed && step == WRITE_STEP;
         end
     end
 
     // check the frame alignment
     always_ff @(posedge bank_clock) begin
         if (reset_n) begin
-            assert (!frame_start || cycle[4:0] == 5'd0)
+            assert (!frame_start || cycle[CYCLE_BITS-4:0] == '0)
                 else $error("analysis_bank: frame start at cycle %0d", cycle);
-            assert (LANES == 4)
-                else $error("analysis_bank: only four lanes are built");
         end
     end
 

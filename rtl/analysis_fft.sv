@@ -21,9 +21,8 @@ module analysis_fft #(
     output logic [31:0] x_read_data
 );
 
-    if (LANES != 4) begin : g_lanes
-        $error("analysis_fft: only the four-lane schedule is implemented");
-    end
+    localparam int BLOCK      = 8 * 128 / LANES;
+    localparam int CYCLE_BITS = $clog2(BLOCK);
 
     // frame hold
     logic frame_clock;
@@ -42,18 +41,18 @@ module analysis_fft #(
 
     // Count the block. The transform works on data block m = T - 1, whose
     // region and parity start at 2 and odd for T = 0.
-    logic [7:0] cycle;
-    logic [1:0] data_region;
-    logic       data_odd;
+    logic [CYCLE_BITS-1:0] cycle;
+    logic [1:0]            data_region;
+    logic                  data_odd;
 
     always_ff @(posedge frame_clock or negedge reset_n) begin
         if (!reset_n) begin
-            cycle       <= 8'd0;
+            cycle       <= '0;
             data_region <= 2'd2;
             data_odd    <= 1'b1;
         end else begin
-            cycle <= cycle + 8'd1;
-            if (cycle == 8'd255 && !sweep) begin
+            cycle <= cycle + CYCLE_BITS'(1);
+            if (cycle == CYCLE_BITS'(BLOCK - 1) && !sweep) begin
                 data_region <= (data_region == 2'd2) ? 2'd0 : data_region + 2'd1;
                 data_odd    <= !data_odd;
             end
@@ -73,13 +72,23 @@ module analysis_fft #(
 
     assign engine_run = frame_run && !sweep;
 
+    // The engine keeps its four-lane speed. At two lanes it sees the second
+    // half of the block as cycle 255 and waits there.
+    logic [7:0] engine_cycle;
+
+    if (LANES == 4) begin : g_engine_cycle
+        assign engine_cycle = cycle;
+    end else begin : g_engine_cycle
+        assign engine_cycle = cycle[7:0] | {8{cycle[8]}};
+    end
+
     fft16_engine #(
         .INVERSE (1'b0)
     ) u_engine (
         .clock         (clock),
         .scan_en       (scan_en),
         .run           (engine_run),
-        .cycle         (cycle),
+        .cycle         (engine_cycle),
         .odd_block     (data_odd),
         .read_data     (capture),
         .read_enable   (engine_read),
@@ -99,7 +108,7 @@ module analysis_fft #(
     always_comb begin
         if (sweep) begin
             write_enable  = 1'b1;
-            write_address = cycle;
+            write_address = cycle[7:0];
             write_data    = 32'd0;
         end else if (cycle[0]) begin
             write_enable  = branch_write;
@@ -120,7 +129,7 @@ module analysis_fft #(
     always_comb begin
         if (sweep) begin
             read_enable  = 1'b0;
-            read_address = cycle;
+            read_address = cycle[7:0];
         end else if (cycle[0]) begin
             read_enable  = x_read;
             read_address = {x_read_region, x_read_channel, x_read_index};
@@ -158,7 +167,7 @@ module analysis_fft #(
     // the region under transform takes no late branch write and no read
     always_ff @(posedge frame_clock) begin
         if (reset_n) begin
-            assert (sweep || !(branch_write && branch_region == data_region && cycle >= 8'd12))
+            assert (sweep || !(branch_write && branch_region == data_region && cycle >= CYCLE_BITS'(12)))
                 else $error("analysis_fft: branch write into region %0d in cycle %0d", branch_region, cycle);
             assert (sweep || !(x_read && x_read_region == data_region))
                 else $error("analysis_fft: read of region %0d under transform", x_read_region);

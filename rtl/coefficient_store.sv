@@ -1,5 +1,7 @@
 // Prototype coefficient store
-module coefficient_store (
+module coefficient_store #(
+    parameter int LANES = 4
+) (
     input  logic        clock,
     input  logic        scan_en,
     input  logic        sweep,
@@ -43,10 +45,16 @@ module coefficient_store (
         end
     end
 
-    // read four ports
+    // Read four ports at four lanes, and one for each bank at two.
     assign analysis_data[0]  = coefficient[analysis_address[0]];
-    assign analysis_data[1]  = coefficient[analysis_address[1]];
     assign synthesis_data[0] = coefficient[synthesis_address[0]];
-    assign synthesis_data[1] = coefficient[synthesis_address[1]];
+
+    if (LANES == 4) begin : g_ports
+        assign analysis_data[1]  = coefficient[analysis_address[1]];
+        assign synthesis_data[1] = coefficient[synthesis_address[1]];
+    end else begin : g_ports
+        assign analysis_data[1]  = '0;
+        assign synthesis_data[1] = '0;
+    end
 
 endmodule

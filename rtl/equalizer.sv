@@ -35,9 +35,8 @@ module equalizer #(
     output logic        readback_done
 );
 
-    if (LANES != 4) begin : g_lanes
-        $error("equalizer: only the four-lane schedule is implemented");
-    end
+    localparam int BLOCK      = 8 * 128 / LANES;
+    localparam int CYCLE_BITS = $clog2(BLOCK);
 
     localparam logic [31:0] UNITY      = 32'h0000_4000;
     localparam logic [1:0]  WORD_W0    = 2'd0;
@@ -59,16 +58,16 @@ module equalizer #(
 
     // Count cycles and the region of the data block. Block T equalizes data
     // block m = T - 2, so the region m mod 3 starts at 1.
-    logic [7:0] cycle;
-    logic [1:0] data_region;
+    logic [CYCLE_BITS-1:0] cycle;
+    logic [1:0]            data_region;
 
     always_ff @(posedge frame_clock or negedge reset_n) begin
         if (!reset_n) begin
-            cycle       <= 8'd0;
+            cycle       <= '0;
             data_region <= 2'd1;
         end else begin
-            cycle <= cycle + 8'd1;
-            if (cycle == 8'd255 && !sweep) begin
+            cycle <= cycle + CYCLE_BITS'(1);
+            if (cycle == CYCLE_BITS'(BLOCK - 1) && !sweep) begin
                 data_region <= (data_region == 2'd2) ? 2'd0 : data_region + 2'd1;
             end
         end
@@ -78,13 +77,23 @@ module equalizer #(
     // block m then comes at positions 0, 4, 8 and 12, and the group of block
     // m - 1, whose last updates end early in the block, at 3, 7, 11 and 15.
     // The pair of slot s starts in cycle 16 p + 3 + 4 s and spends four
-    // cycles in each of the read, filter and output stages.
+    // cycles in each of the read, filter and output stages. At two lanes a
+    // position lasts 32 cycles, and its pairs drain in the second 16, which
+    // start nothing.
     logic [3:0] position;
     logic [3:0] position_cycle;
+    logic       position_open;
     logic [1:0] step;
     logic [3:0] position_subband;
 
-    assign position         = cycle[7:4];
+    if (LANES == 4) begin : g_position
+        assign position      = cycle[7:4];
+        assign position_open = 1'b1;
+    end else begin : g_position
+        assign position      = cycle[8:5];
+        assign position_open = !cycle[4];
+    end
+
     assign position_cycle   = cycle[3:0];
     assign step             = cycle[1:0] + 2'd1;
     assign position_subband = position + {2'b00, eq_block[1:0]};
@@ -133,7 +142,7 @@ module equalizer #(
                                                                    : tag_next.slot == readback_slot);
     assign next_weights_valid = stored(weights_state, tag_next.slot, position_subband);
 
-    assign next_valid = !sweep && tag_next.slot != 2'd3;
+    assign next_valid = !sweep && position_open && tag_next.slot != 2'd3;
 
     always_ff @(posedge frame_clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -159,12 +168,12 @@ module equalizer #(
         if (!reset_n) begin
             x_read <= 1'b0;
         end else begin
-            x_read <= (!sweep && position_cycle == 4'd0) || (tag_load && next_valid);
+            x_read <= (!sweep && position_open && position_cycle == 4'd0) || (tag_load && next_valid);
         end
     end
 
     always_ff @(posedge frame_clock) begin
-        if (position_cycle == 4'd0) begin
+        if (position_open && position_cycle == 4'd0) begin
             x_read_region  <= data_region;
             x_read_channel <= eq_reference;
             x_read_index   <= position_subband;
@@ -179,7 +188,7 @@ module equalizer #(
     logic [31:0] reference_sample;
 
     always_ff @(posedge frame_clock) begin
-        if (position_cycle == 4'd3) begin
+        if (position_open && position_cycle == 4'd3) begin
             reference_sample <= x_read_data;
         end
     end
@@ -290,12 +299,12 @@ module equalizer #(
         if (!reset_n) begin
             y_write <= 1'b0;
         end else begin
-            y_write <= (!sweep && position_cycle == 4'd4) || (tag_valid[1] && step == 2'd3);
+            y_write <= (!sweep && position_open && position_cycle == 4'd4) || (tag_valid[1] && step == 2'd3);
         end
     end
 
     always_ff @(posedge frame_clock) begin
-        if (position_cycle == 4'd4) begin
+        if (position_open && position_cycle == 4'd4) begin
             y_write_region  <= data_region;
             y_write_channel <= eq_reference;
             y_write_index   <= position_subband;
@@ -357,10 +366,12 @@ module equalizer #(
     logic [7:0]  rls_write_address;
     logic [31:0] rls_write_data;
 
-    assign restart_clear = !sweep && cycle == 8'd0 && eq_restart;
+    assign restart_clear = !sweep && cycle == '0 && eq_restart;
     assign lookup_valid  = stored(weights_state, lookup_slot, lookup_subband);
 
-    rls_engine u_rls (
+    rls_engine #(
+        .LANES (LANES)
+    ) u_rls (
         .clock                (frame_clock),
         .reset_n              (reset_n),
         .sweep                (sweep),
@@ -425,7 +436,7 @@ module equalizer #(
     always_comb begin
         if (sweep) begin
             weight_write         = 1'b1;
-            weight_write_address = cycle;
+            weight_write_address = cycle[7:0];
             weight_write_data    = (cycle[1:0] == WORD_W0) ? UNITY : 32'd0;
         end else if (rls_write) begin
             weight_write         = 1'b1;
@@ -446,14 +457,14 @@ module equalizer #(
             readback_valid <= 1'b0;
             readback_done  <= 1'b0;
         end else begin
-            readback_valid <= (!sweep && eq_readback && cycle == 8'd0)
+            readback_valid <= (!sweep && eq_readback && cycle == '0)
                            || (tag_valid[0] && read_readback && (step == 2'd2 || step == 2'd3));
-            readback_done  <= !sweep && eq_readback && cycle == 8'd255;
+            readback_done  <= !sweep && eq_readback && cycle == CYCLE_BITS'(BLOCK - 1);
         end
     end
 
     always_ff @(posedge frame_clock) begin
-        if (cycle == 8'd0) begin
+        if (cycle == '0) begin
             readback_index <= 6'd0;
             readback_data  <= {8'h06, 6'd0, eq_readback_channel, eq_block};
         end else if (step == 2'd2) begin

@@ -1,46 +1,56 @@
 // RLS update engine
-module rls_engine (
-    input  logic        clock,
-    input  logic        reset_n,
-    input  logic        sweep,
-    input  logic [7:0]  cycle,
-    input  logic [1:0]  group,
-    input  logic        hold,
-    input  logic        restart,
-    input  logic [15:0] lambda,
-    input  logic [17:0] delta,
+module rls_engine #(
+    parameter int LANES      = 4,
+    parameter int CYCLE_BITS = $clog2(8 * 128 / LANES)
+) (
+    input  logic                  clock,
+    input  logic                  reset_n,
+    input  logic                  sweep,
+    input  logic [CYCLE_BITS-1:0] cycle,
+    input  logic [1:0]            group,
+    input  logic                  hold,
+    input  logic                  restart,
+    input  logic [15:0]           lambda,
+    input  logic [17:0]           delta,
 
-    input  logic [2:0]  queue_write_u1,
-    input  logic [2:0]  queue_write_u2,
-    input  logic [2:0]  queue_write_w0,
-    input  logic [2:0]  queue_write_w1,
-    input  logic [2:0]  queue_write_error,
-    input  logic [31:0] queue_u1,
-    input  logic [31:0] queue_u2,
-    input  logic [31:0] queue_w0,
-    input  logic [31:0] queue_w1,
-    input  logic [31:0] queue_error,
+    input  logic [2:0]            queue_write_u1,
+    input  logic [2:0]            queue_write_u2,
+    input  logic [2:0]            queue_write_w0,
+    input  logic [2:0]            queue_write_w1,
+    input  logic [2:0]            queue_write_error,
+    input  logic [31:0]           queue_u1,
+    input  logic [31:0]           queue_u2,
+    input  logic [31:0]           queue_w0,
+    input  logic [31:0]           queue_w1,
+    input  logic [31:0]           queue_error,
 
-    output logic [1:0]  lookup_slot,
-    output logic [3:0]  lookup_subband,
-    input  logic        lookup_valid,
-    output logic        commit,
-    output logic [1:0]  commit_slot,
-    output logic [3:0]  commit_subband,
+    output logic [1:0]            lookup_slot,
+    output logic [3:0]            lookup_subband,
+    input  logic                  lookup_valid,
+    output logic                  commit,
+    output logic [1:0]            commit_slot,
+    output logic [3:0]            commit_subband,
 
-    output logic        weight_write,
-    output logic [7:0]  weight_write_address,
-    output logic [31:0] weight_write_data
+    output logic                  weight_write,
+    output logic [7:0]            weight_write_address,
+    output logic [31:0]           weight_write_data
 );
 
-    // Start the updates 21 cycles apart. The first covariance read is in
-    // cycle 9 of the block, and each start is decided a cycle ahead.
-    localparam int FIRST_READ = 9;
-    localparam int START_GAP  = 21;
+    // Start the 12 updates of a block 21 cycles apart at four lanes and 42
+    // at two, and decide each start a cycle ahead. At two lanes the
+    // equalizer's groups are 128 cycles apart against the engine's 126, so
+    // the first covariance read moves from cycle 9 to 15 to find the last
+    // group's regressor in the queue.
+    localparam int BLOCK        = 8 * 128 / LANES;
+    localparam int FIRST_READ   = (LANES == 4) ? 9 : 15;
+    localparam int START_GAP    = BLOCK / 12;
+    localparam int BOUNDARY_GAP = BLOCK - 11 * START_GAP;
+    localparam int GAP_BITS     = $clog2(START_GAP);
 
     // Reservation table, in cycles from the update's first covariance read.
-    // Two updates overlap by up to ten cycles, and the table is free of
-    // conflicts at start separations of 21 and 25 cycles.
+    // At four lanes two updates overlap by up to ten cycles, and the table is
+    // free of conflicts at start separations of 21 and 25 cycles. At two
+    // lanes the starts are 42 and 50 cycles apart and never overlap.
     localparam int MUL_DIAGONAL  = 4;
     localparam int MUL_CROSS_RE  = 5;
     localparam int MUL_CROSS_IM  = 6;
@@ -79,19 +89,19 @@ module rls_engine (
     localparam logic [32:0] ENERGY_FLOOR = 33'd1024;
 
     // sequence the starts
-    logic       first_start;
-    logic       start;
-    logic       starting;
-    logic [4:0] start_gap;
-    logic [1:0] next_slot;
-    logic [1:0] next_quarter;
-    logic       next_context;
-    logic [1:0] start_slot;
-    logic [1:0] start_quarter;
-    logic       start_context;
+    logic                first_start;
+    logic                start;
+    logic                starting;
+    logic [GAP_BITS-1:0] start_gap;
+    logic [1:0]          next_slot;
+    logic [1:0]          next_quarter;
+    logic                next_context;
+    logic [1:0]          start_slot;
+    logic [1:0]          start_quarter;
+    logic                start_context;
 
-    assign first_start   = !sweep && cycle == 8'(FIRST_READ - 1);
-    assign start         = first_start || (starting && start_gap == 5'(START_GAP - 1));
+    assign first_start   = !sweep && cycle == CYCLE_BITS'(FIRST_READ - 1);
+    assign start         = first_start || (starting && start_gap == GAP_BITS'(START_GAP - 1));
     assign start_slot    = first_start ? 2'd0 : next_slot;
     assign start_quarter = first_start ? 2'd0 : next_quarter;
     assign start_context = first_start ? 1'b0 : next_context;
@@ -99,18 +109,18 @@ module rls_engine (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             starting     <= 1'b0;
-            start_gap    <= 5'd0;
+            start_gap    <= '0;
             next_slot    <= 2'd0;
             next_quarter <= 2'd0;
             next_context <= 1'b0;
         end else if (start) begin
             starting     <= !(start_slot == 2'd2 && start_quarter == 2'd3);
-            start_gap    <= 5'd0;
+            start_gap    <= '0;
             next_slot    <= (start_slot == 2'd2) ? 2'd0 : start_slot + 2'd1;
             next_quarter <= (start_slot == 2'd2) ? start_quarter + 2'd1 : start_quarter;
             next_context <= !start_context;
         end else if (starting) begin
-            start_gap <= start_gap + 5'd1;
+            start_gap <= start_gap + GAP_BITS'(1);
         end
     end
 
@@ -169,6 +179,8 @@ module rls_engine (
 
     // Offsets in use this cycle. Starts are at least 21 cycles apart, so
     // offsets 0 to 20 belong to one context and 21 to 30 to the other.
+    localparam int LATE_FIRST = 21;
+
     logic [LAST:0] phase0;
     logic [LAST:0] phase1;
     logic [LAST:0] at;
@@ -187,8 +199,8 @@ module rls_engine (
     end
 
     assign at    = phase0 | phase1;
-    assign early = |phase1[START_GAP-1:0];
-    assign late  = |phase1[LAST:START_GAP];
+    assign early = |phase1[LATE_FIRST-1:0];
+    assign late  = |phase1[LAST:LATE_FIRST];
 
     // store P11, P22, Re P12 and Im P12 at {slot, subband, part}
     logic        covariance_write;
@@ -209,7 +221,7 @@ module rls_engine (
     always_comb begin
         if (sweep) begin
             covariance_write         = 1'b1;
-            covariance_write_address = cycle;
+            covariance_write_address = cycle[7:0];
             covariance_write_data    = cycle[1] ? 32'd0 : P_INIT;
         end else begin
             covariance_write         = (|at[WRITE_P+3:WRITE_P]) && commit_flag[late];
@@ -614,6 +626,43 @@ module rls_engine (
     function automatic logic uses_weight_write(input logic [4:0] offset);
         return offset == 5'(WRITE_W0) || offset == 5'(WRITE_W1);
     endfunction
+
+    // name the first resource that two updates a given separation apart share
+    function automatic string table_conflict(input int separation);
+        logic [4:0] first;
+        logic [4:0] second;
+        for (int offset = separation; offset <= LAST; offset++) begin
+            first  = 5'(offset);
+            second = 5'(offset - separation);
+            if (uses_multiplier(first) && uses_multiplier(second)) begin
+                return $sformatf("the multiplier at offsets %0d and %0d", first, second);
+            end
+            if (uses_reciprocal(first) && uses_reciprocal(second)) begin
+                return $sformatf("the reciprocal unit at offsets %0d and %0d", first, second);
+            end
+            if (uses_covariance_read(first) && uses_covariance_read(second)) begin
+                return "the covariance read port";
+            end
+            if (uses_covariance_write(first) && uses_covariance_write(second)) begin
+                return "the covariance write port";
+            end
+            if (uses_weight_write(first) && uses_weight_write(second)) begin
+                return "the weights write port";
+            end
+        end
+        return "";
+    endfunction
+
+    // Check the table at both separations of the block once a block, ahead
+    // of the cycle-by-cycle checks below.
+    always_ff @(posedge clock) begin
+        if (reset_n && first_start) begin
+            assert (table_conflict(START_GAP) == "")
+                else $error("rls_engine: two updates on %s at start separation %0d", table_conflict(START_GAP), START_GAP);
+            assert (table_conflict(BOUNDARY_GAP) == "")
+                else $error("rls_engine: two updates on %s at start separation %0d", table_conflict(BOUNDARY_GAP), BOUNDARY_GAP);
+        end
+    end
 
     logic both_active;
 

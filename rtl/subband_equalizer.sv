@@ -180,7 +180,7 @@ module subband_equalizer #(
     logic [6:0]  synthesis_coef_address[2];
     logic [15:0] synthesis_coef_data   [2];
 
-    coefficient_store u_coefficients (
+    coefficient_store #(.LANES(LANES)) u_coefficients (
         .clock                  (clk_core),
         .scan_en                (scan_en),
         .sweep                  (sweep),
@@ -334,7 +334,7 @@ module subband_equalizer #(
     );
 
     // output queue
-    output_queue u_output (
+    output_queue #(.LANES(LANES)) u_output (
         .clock           (clk_core),
         .reset_n         (core_reset_n),
         .frame_start     (frame_start),

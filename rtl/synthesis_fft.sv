@@ -21,9 +21,8 @@ module synthesis_fft #(
     output logic [31:0] u_read_data
 );
 
-    if (LANES != 4) begin : g_lanes
-        $error("synthesis_fft: only the four-lane schedule is implemented");
-    end
+    localparam int BLOCK      = 8 * 128 / LANES;
+    localparam int CYCLE_BITS = $clog2(BLOCK);
 
     // frame hold
     logic frame_clock;
@@ -41,16 +40,16 @@ module synthesis_fft #(
     );
 
     // count the block, the transform works on data block T - 3
-    logic [7:0] cycle;
-    logic [1:0] data_region;
+    logic [CYCLE_BITS-1:0] cycle;
+    logic [1:0]            data_region;
 
     always_ff @(posedge frame_clock or negedge reset_n) begin
         if (!reset_n) begin
-            cycle       <= 8'd0;
+            cycle       <= '0;
             data_region <= 2'd0;
         end else begin
-            cycle <= cycle + 8'd1;
-            if (cycle == 8'd255 && !sweep) begin
+            cycle <= cycle + CYCLE_BITS'(1);
+            if (cycle == CYCLE_BITS'(BLOCK - 1) && !sweep) begin
                 data_region <= (data_region == 2'd2) ? 2'd0 : data_region + 2'd1;
             end
         end
@@ -69,13 +68,23 @@ module synthesis_fft #(
 
     assign engine_run = frame_run && !sweep;
 
+    // The engine keeps its four-lane speed. At two lanes it sees the second
+    // half of the block as cycle 255 and waits there.
+    logic [7:0] engine_cycle;
+
+    if (LANES == 4) begin : g_engine_cycle
+        assign engine_cycle = cycle;
+    end else begin : g_engine_cycle
+        assign engine_cycle = cycle[7:0] | {8{cycle[8]}};
+    end
+
     fft16_engine #(
         .INVERSE (1'b1)
     ) u_engine (
         .clock         (clock),
         .scan_en       (scan_en),
         .run           (engine_run),
-        .cycle         (cycle),
+        .cycle         (engine_cycle),
         .odd_block     (1'b0),
         .read_data     (capture),
         .read_enable   (engine_read),
@@ -95,7 +104,7 @@ module synthesis_fft #(
     always_comb begin
         if (sweep) begin
             write_enable  = 1'b1;
-            write_address = cycle;
+            write_address = cycle[7:0];
             write_data    = 32'd0;
         end else if (cycle[0]) begin
             write_enable  = y_write;
@@ -116,7 +125,7 @@ module synthesis_fft #(
     always_comb begin
         if (sweep) begin
             read_enable  = 1'b0;
-            read_address = cycle;
+            read_address = cycle[7:0];
         end else if (cycle[0]) begin
             read_enable  = u_read;
             read_address = {u_read_region, u_read_channel, u_read_index};
@@ -154,7 +163,7 @@ module synthesis_fft #(
     // the region under transform takes no late equalizer write and no read
     always_ff @(posedge frame_clock) begin
         if (reset_n) begin
-            assert (sweep || !(y_write && y_write_region == data_region && cycle >= 8'd12))
+            assert (sweep || !(y_write && y_write_region == data_region && cycle >= CYCLE_BITS'(12)))
                 else $error("synthesis_fft: equalizer write into region %0d in cycle %0d", y_write_region, cycle);
             assert (sweep || !(u_read && u_read_region == data_region))
                 else $error("synthesis_fft: read of region %0d under transform", u_read_region);

@@ -2,8 +2,15 @@
 `timescale 1ns / 1ps
 
 module analysis_bench #(
+    parameter int LANES          = 4,
     parameter int SHIFT_ANALYSIS = 15
 );
+
+    localparam int FRAME = 128 / LANES;
+    localparam int BLOCK = 8 * FRAME;
+
+    // groups whose branch write falls into the next frame
+    localparam int LATE_GROUPS = (LANES == 4) ? 2 : 1;
 
     logic clock = 1'b0;
 
@@ -34,7 +41,7 @@ module analysis_bench #(
     assign synthesis_address[0] = '0;
     assign synthesis_address[1] = '0;
 
-    coefficient_store u_coefficients (
+    coefficient_store #(.LANES(LANES)) u_coefficients (
         .clock            (clock),
         .scan_en          (scan_en),
         .sweep            (sweep),
@@ -48,7 +55,7 @@ module analysis_bench #(
         .synthesis_data   (synthesis_data)
     );
 
-    analysis_bank #(.SHIFT_ANALYSIS(SHIFT_ANALYSIS)) u_analysis (
+    analysis_bank #(.LANES(LANES), .SHIFT_ANALYSIS(SHIFT_ANALYSIS)) u_analysis (
         .clock         (clock),
         .reset_n       (reset_n),
         .scan_en       (scan_en),
@@ -148,7 +155,7 @@ module analysis_bench #(
                     if (run_cycle % 2 == 0) begin
                         fail($sformatf("write %0d in even cycle %0d", received, run_cycle));
                     end
-                    if (run_cycle >= 256 * (block + 1) + 12) begin
+                    if (run_cycle >= BLOCK * (block + 1) + 12) begin
                         fail($sformatf("write %0d of block %0d in cycle %0d, after cycle 12 of the next block",
                                        received, block, run_cycle));
                     end
@@ -199,7 +206,7 @@ module analysis_bench #(
         repeat (2) next_cycle();
         frame_run = 1'b1;
         sweep     = 1'b1;
-        repeat (256) next_cycle();
+        repeat (BLOCK) next_cycle();
         frame_run = 1'b0;
         sweep     = 1'b0;
         $display("analysis: sweep done");
@@ -236,12 +243,12 @@ module analysis_bench #(
             frame_start = 1'b0;
             set_samples = {$urandom, $urandom, $urandom, $urandom};
             if (n == stop_frame) begin
-                repeat ($urandom % 31) next_cycle();
+                repeat ($urandom % (FRAME - 1)) next_cycle();
                 repeat ($urandom % 9) #1;
                 $display("analysis: reset in frame %0d after %0d branch writes", n, received);
                 return;
             end
-            repeat (30) next_cycle();
+            repeat (FRAME - 2) next_cycle();
             if (n % 32 == 31) begin
                 $display("analysis: %0d frames, %0d branch writes checked", n + 1, received);
             end
@@ -250,9 +257,9 @@ module analysis_bench #(
         frame_run = 1'b0;
         repeat (4) next_cycle();
 
-        // The last two groups stay in the pipeline until a next frame.
-        if (received != 8 * frames - 2) begin
-            fail($sformatf("%0d branch writes, want %0d", received, 8 * frames - 2));
+        // The last groups stay in the pipeline until a next frame.
+        if (received != 8 * frames - LATE_GROUPS) begin
+            fail($sformatf("%0d branch writes, want %0d", received, 8 * frames - LATE_GROUPS));
         end
 
         // delay lines

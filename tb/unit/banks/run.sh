@@ -34,13 +34,15 @@ RTL="$ROOT/rtl/sram_256x32.sv $ROOT/rtl/clock_gate.sv $ROOT/rtl/coefficient_stor
      $ROOT/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $ROOT/tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
 SHIFT_ANALYSIS=$(cat cases/analysis_1/shift.txt)
 SHIFT_SYNTHESIS=$(cat cases/synthesis_1/shift.txt)
-echo "banks: building testbenches (SHIFT_ANALYSIS $SHIFT_ANALYSIS, SHIFT_SYNTHESIS $SHIFT_SYNTHESIS)"
-verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir obj_analysis \
-    --top-module analysis_bench -GSHIFT_ANALYSIS="$SHIFT_ANALYSIS" "$HERE/lint.vlt" \
-    "$HERE/analysis_bench.sv" "$ROOT/rtl/analysis_bank.sv" $RTL > build_analysis.log 2>&1
-verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir obj_synthesis \
-    --top-module synthesis_bench -GSHIFT_SYNTHESIS="$SHIFT_SYNTHESIS" "$HERE/lint.vlt" \
-    "$HERE/synthesis_bench.sv" "$ROOT/rtl/synthesis_bank.sv" $RTL > build_synthesis.log 2>&1
+for lanes in 4 2; do
+    echo "banks: building testbenches at $lanes lanes (SHIFT_ANALYSIS $SHIFT_ANALYSIS, SHIFT_SYNTHESIS $SHIFT_SYNTHESIS)"
+    verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir "obj_analysis_$lanes" \
+        --top-module analysis_bench -GLANES="$lanes" -GSHIFT_ANALYSIS="$SHIFT_ANALYSIS" "$HERE/lint.vlt" \
+        "$HERE/analysis_bench.sv" "$ROOT/rtl/analysis_bank.sv" $RTL > "build_analysis_$lanes.log" 2>&1
+    verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir "obj_synthesis_$lanes" \
+        --top-module synthesis_bench -GLANES="$lanes" -GSHIFT_SYNTHESIS="$SHIFT_SYNTHESIS" "$HERE/lint.vlt" \
+        "$HERE/synthesis_bench.sv" "$ROOT/rtl/synthesis_bank.sv" $RTL > "build_synthesis_$lanes.log" 2>&1
+done
 
 passed=0
 failed=0
@@ -65,14 +67,18 @@ check() {
     fi
 }
 
-for seed in 1 2 3; do
-    check "analysis_$seed" PASS ./obj_analysis/Vanalysis_bench +case="cases/analysis_$seed" +frames=160 \
-        +first=cases/analysis_short +first_frames=40 +seed="$seed"
-    check "synthesis_$seed" PASS ./obj_synthesis/Vsynthesis_bench +case="cases/synthesis_$seed" +frames=160 \
-        +first=cases/synthesis_short +first_frames=48 +seed="$seed"
+for lanes in 4 2; do
+    for seed in 1 2 3; do
+        check "analysis_${lanes}_$seed" PASS "./obj_analysis_$lanes/Vanalysis_bench" +case="cases/analysis_$seed" \
+            +frames=160 +first=cases/analysis_short +first_frames=40 +seed="$seed"
+        check "synthesis_${lanes}_$seed" PASS "./obj_synthesis_$lanes/Vsynthesis_bench" +case="cases/synthesis_$seed" \
+            +frames=160 +first=cases/synthesis_short +first_frames=48 +seed="$seed"
+    done
+    check "analysis_${lanes}_wrong" FAIL "./obj_analysis_$lanes/Vanalysis_bench" +case=cases/analysis_wrong \
+        +frames=160 +seed=1
+    check "synthesis_${lanes}_wrong" FAIL "./obj_synthesis_$lanes/Vsynthesis_bench" +case=cases/synthesis_wrong \
+        +frames=160 +seed=1
 done
-check analysis_wrong FAIL ./obj_analysis/Vanalysis_bench +case=cases/analysis_wrong +frames=160 +seed=1
-check synthesis_wrong FAIL ./obj_synthesis/Vsynthesis_bench +case=cases/synthesis_wrong +frames=160 +seed=1
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

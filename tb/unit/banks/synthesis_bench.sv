@@ -2,8 +2,12 @@
 `timescale 1ns / 1ps
 
 module synthesis_bench #(
+    parameter int LANES           = 4,
     parameter int SHIFT_SYNTHESIS = 11
 );
+
+    localparam int FRAME = 128 / LANES;
+    localparam int BLOCK = 8 * FRAME;
 
     logic clock = 1'b0;
 
@@ -35,7 +39,7 @@ module synthesis_bench #(
     assign analysis_address[0] = '0;
     assign analysis_address[1] = '0;
 
-    coefficient_store u_coefficients (
+    coefficient_store #(.LANES(LANES)) u_coefficients (
         .clock            (clock),
         .scan_en          (scan_en),
         .sweep            (sweep),
@@ -49,7 +53,7 @@ module synthesis_bench #(
         .synthesis_data   (synthesis_data)
     );
 
-    synthesis_bank #(.SHIFT_SYNTHESIS(SHIFT_SYNTHESIS)) u_synthesis (
+    synthesis_bank #(.LANES(LANES), .SHIFT_SYNTHESIS(SHIFT_SYNTHESIS)) u_synthesis (
         .clock         (clock),
         .reset_n       (reset_n),
         .scan_en       (scan_en),
@@ -176,13 +180,13 @@ module synthesis_bench #(
                 if (run_cycle % 2 == 0) begin
                     fail($sformatf("IFFT read in even cycle %0d", run_cycle));
                 end
-                if (int'(u_read_region) != (((run_cycle / 256 - 4) % 3) + 3) % 3) begin
+                if (int'(u_read_region) != (((run_cycle / BLOCK - 4) % 3) + 3) % 3) begin
                     fail($sformatf("IFFT read of region %0d in cycle %0d", u_read_region, run_cycle));
                 end
             end
             run_cycle++;
-            if (run_cycle % 256 == 0) begin
-                load_region(run_cycle / 256);
+            if (run_cycle % BLOCK == 0) begin
+                load_region(run_cycle / BLOCK);
             end
         end
     end
@@ -251,7 +255,7 @@ module synthesis_bench #(
         repeat (2) next_cycle();
         frame_run = 1'b1;
         sweep     = 1'b1;
-        repeat (256) next_cycle();
+        repeat (BLOCK) next_cycle();
         frame_run = 1'b0;
         sweep     = 1'b0;
         $display("synthesis: sweep done");
@@ -281,12 +285,12 @@ module synthesis_bench #(
             coefficient_write = 1'b0;
             frame_run         = 1'b1;
             if (n == stop_frame) begin
-                repeat ($urandom % 32) next_cycle();
+                repeat ($urandom % FRAME) next_cycle();
                 repeat ($urandom % 9) #1;
                 $display("synthesis: reset in frame %0d after %0d samples", n, received);
                 return;
             end
-            repeat (31) next_cycle();
+            repeat (FRAME - 1) next_cycle();
             if (n % 32 == 31) begin
                 $display("synthesis: %0d frames, %0d samples checked", n + 1, received);
             end

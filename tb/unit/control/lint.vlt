@@ -2,3 +2,5 @@
 lint_off -rule WIDTHTRUNC -file "*/tb/unit/control/*"
 lint_off -rule WIDTHEXPAND -file "*/tb/unit/control/*"
 lint_off -rule ZERODLY -file "*/tb/unit/control/*"
+// Assertion blocks test the asynchronous reset as a plain condition.
+lint_off -rule SYNCASYNCNET

@@ -1,7 +1,11 @@
 // Output queue testbench
 `timescale 1ns / 1ps
 
-module output_queue_tb;
+module output_queue_tb #(
+    parameter int LANES = 4
+);
+
+    localparam int FRAME = 128 / LANES;
 
     logic clock = 1'b0;
     logic reset_n = 1'b0;
@@ -25,7 +29,7 @@ module output_queue_tb;
     logic        m_axis_tvalid;
     logic        m_axis_tready;
 
-    output_queue #(.LANES(4)) u_output (
+    output_queue #(.LANES(LANES)) u_output (
         .clock          (clock),
         .reset_n        (reset_n),
         .frame_start    (frame_start),
@@ -54,7 +58,7 @@ module output_queue_tb;
         end
     endfunction
 
-    // sequencer and datapath model: frames of 32 active cycles, and datapath
+    // sequencer and datapath model: frames of FRAME active cycles, and datapath
     // outputs that change only at the end of an active cycle
     int unsigned start_rate = 60;
     int unsigned ready_rate = 70;
@@ -95,7 +99,7 @@ module output_queue_tb;
             // datapath registers move only at the end of an active cycle
             if (frame_run) begin
                 sample_valid <= 1'b0;
-                if (to_emit.size() != 0 && (to_emit[0].frame < frames - 1 || frame_position >= 26)
+                if (to_emit.size() != 0 && (to_emit[0].frame < frames - 1 || frame_position >= FRAME - 6)
                         && $urandom_range(3) != 0) begin
                     sample_valid   <= 1'b1;
                     sample_channel <= to_emit[0].channel;
@@ -120,7 +124,7 @@ module output_queue_tb;
             frame_start <= 1'b0;
             if (frame_run) begin
                 frame_position++;
-                if (frame_position == 32) begin
+                if (frame_position == FRAME) begin
                     frame_run = 1'b0;
                 end
             end
@@ -128,7 +132,7 @@ module output_queue_tb;
                 deciding = 1'b0;
                 begin_frame();
             end else if (!frame_run && frame_credit && $urandom_range(99) < start_rate) begin
-                if (frame_position == 32 && $urandom_range(1)) begin
+                if (frame_position == FRAME && $urandom_range(1)) begin
                     begin_frame();
                 end else begin
                     deciding = 1'b1;

@@ -12,12 +12,15 @@ cd "$BUILD"
 # lint the units
 echo "control: lint"
 R=$ROOT/rtl
-verilator --lint-only -Wall "$R/input_framer.sv"
-verilator --lint-only -Wall --top-module input_fifo "$R/input_fifo.sv" "$R/input_fifo_write.sv" \
+LINT="verilator --lint-only -Wall $HERE/lint.vlt"
+$LINT "$R/input_framer.sv"
+$LINT --top-module input_fifo "$R/input_fifo.sv" "$R/input_fifo_write.sv" \
     "$R/input_fifo_read.sv" "$R/synchronizer.sv" "$R/reset_synchronizer.sv"
-verilator --lint-only -Wall "$R/config_decoder.sv"
-verilator --lint-only -Wall "$R/sequencer.sv"
-verilator --lint-only -Wall "$R/output_queue.sv"
+$LINT "$R/config_decoder.sv"
+for lanes in 4 2; do
+    $LINT -GLANES="$lanes" "$R/sequencer.sv"
+    $LINT -GLANES="$lanes" "$R/output_queue.sv"
+done
 
 FIFO="input_framer.sv input_fifo.sv input_fifo_write.sv input_fifo_read.sv reset_synchronizer.sv"
 CHAIN="$FIFO synchronizer.sv sequencer.sv config_decoder.sv output_queue.sv"
@@ -41,6 +44,8 @@ build fifo_jitter input_fifo_tb "$R" "$HERE/input_fifo_tb.sv $HERE/synchronizer_
 build config config_decoder_tb "$R" "$HERE/config_decoder_tb.sv" config_decoder.sv
 build sequencer sequencer_tb "$R" "$HERE/sequencer_tb.sv" sequencer.sv
 build output output_queue_tb "$R" "$HERE/output_queue_tb.sv" output_queue.sv
+build sequencer_2 sequencer_tb "$R" "-GLANES=2 $HERE/sequencer_tb.sv" sequencer.sv
+build output_2 output_queue_tb "$R" "-GLANES=2 $HERE/output_queue_tb.sv" output_queue.sv
 build chain control_chain_tb "$R" "$HERE/control_chain_tb.sv" $CHAIN
 
 passed=0
@@ -76,6 +81,8 @@ check fifo_core_reset_only PASS 3 obj_fifo_jitter/input_fifo_tb +resets=200 +onl
 check config PASS "$SEEDS" obj_config/config_decoder_tb
 check sequencer PASS "$SEEDS" obj_sequencer/sequencer_tb
 check output PASS "$SEEDS" obj_output/output_queue_tb
+check sequencer_2 PASS "$SEEDS" obj_sequencer_2/sequencer_tb
+check output_2 PASS "$SEEDS" obj_output_2/output_queue_tb
 check chain PASS "$SEEDS" obj_chain/control_chain_tb +resets=100
 check chain_recovery PASS 1 obj_chain/control_chain_tb +resets=5 +measure
 grep -h "tready back" run_chain_recovery_1.log || true

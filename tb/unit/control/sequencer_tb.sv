@@ -1,7 +1,12 @@
 // Sequencer testbench
 `timescale 1ns / 1ps
 
-module sequencer_tb;
+module sequencer_tb #(
+    parameter int LANES = 4
+);
+
+    localparam int FRAME = 128 / LANES;
+    localparam int BLOCK = 8 * FRAME;
 
     logic clock = 1'b0;
     logic reset_n = 1'b0;
@@ -34,7 +39,7 @@ module sequencer_tb;
     logic [1:0]  eq_readback_channel;
     logic [15:0] eq_block;
 
-    sequencer #(.LANES(4)) u_sequencer (.*);
+    sequencer #(.LANES(LANES)) u_sequencer (.*);
 
     int unsigned errors;
 
@@ -139,7 +144,7 @@ module sequencer_tb;
                 active_cycles++;
             end
 
-            // sweep: exactly 256 active cycles, right after reset
+            // sweep: exactly one block of active cycles, right after reset
             if (sweep) begin
                 sweep_cycles++;
                 if (!frame_run || core_ready || !frame_active) begin
@@ -150,7 +155,7 @@ module sequencer_tb;
             end
             if (!sweep_done && sweep_cycles != 0 && !sweep) begin
                 sweep_done = 1'b1;
-                if (sweep_cycles != 256) begin
+                if (sweep_cycles != BLOCK) begin
                     fail($sformatf("sweep lasted %0d cycles", sweep_cycles));
                 end
             end
@@ -158,9 +163,9 @@ module sequencer_tb;
                 fail("core_ready does not follow the sweep");
             end
 
-            // frames: 32 consecutive active cycles starting with frame_start
+            // frames: FRAME consecutive active cycles starting with frame_start
             if (frame_start) begin
-                if (in_frame && frame_cycles != 32) begin
+                if (in_frame && frame_cycles != FRAME) begin
                     fail($sformatf("frame of %0d cycles", frame_cycles));
                 end
                 if (!start_ok_previous) begin
@@ -188,7 +193,7 @@ module sequencer_tb;
                         fail("frame_active low inside a frame");
                     end
                 end else begin
-                    if (frame_cycles != 32) begin
+                    if (frame_cycles != FRAME) begin
                         fail($sformatf("frame of %0d cycles", frame_cycles));
                     end
                     in_frame = 1'b0;
@@ -200,8 +205,8 @@ module sequencer_tb;
             if (sweep_done && !in_frame && frame_active && !(frame_start || u_sequencer.deciding)) begin
                 fail("frame_active high while idle");
             end
-            if (frame_cycles > 32) begin
-                fail("frame longer than 32 cycles");
+            if (frame_cycles > FRAME) begin
+                fail($sformatf("frame longer than %0d cycles", FRAME));
             end
 
             // settings during the block
@@ -211,7 +216,7 @@ module sequencer_tb;
 
             start_ok_previous        = set_ready && frame_credit;
             frame_run_previous       = frame_run;
-            frame_last_previous      = frame_run && in_frame && frame_cycles == 32;
+            frame_last_previous      = frame_run && in_frame && frame_cycles == FRAME;
             readback_room_previous   = readback_room;
             config_readback_previous = config_readback;
             config_channel_previous  = config_readback_channel;
@@ -343,7 +348,7 @@ module sequencer_tb;
         begin
             int unsigned chained_before;
             chained_before = chained;
-            repeat (3200) @(posedge clock);
+            repeat (100 * FRAME) @(posedge clock);
             if (chained - chained_before < 95) begin
                 fail($sformatf("only %0d of 100 frames chained at full rate", chained - chained_before));
             end

@@ -1,6 +1,10 @@
 // Equalizer unit testbench
-module equalizer_tb;
+module equalizer_tb #(
+    parameter int LANES = 4
+);
 
+    localparam int FRAME      = 128 / LANES;
+    localparam int BLOCK      = 8 * FRAME;
     localparam int MAX_BLOCKS = 1200;
     localparam int FIRST      = -2;
 
@@ -36,7 +40,7 @@ module equalizer_tb;
     logic [31:0] readback_data;
     logic        readback_done;
 
-    equalizer #(.LANES(4)) u_dut (
+    equalizer #(.LANES(LANES)) u_dut (
         .clock               (clock),
         .reset_n             (reset_n),
         .scan_en             (1'b0),
@@ -146,14 +150,14 @@ module equalizer_tb;
         end
     endtask
 
-    // Frames of 32 active cycles with random holds between them. Settings
+    // Frames of FRAME active cycles with random holds between them. Settings
     // change before the first frame of each block, like the sequencer.
     int unsigned seed_value;
     int          hold_percent = 50;
     int          frames_started = 0;
     int          frame_left = 0;
     int          gap_left = 0;
-    int          sweep_left = 256;
+    int          sweep_left = BLOCK;
     int          time_block = -1;
     logic        running = 1'b0;
 
@@ -194,7 +198,7 @@ module equalizer_tb;
                 // start a frame now, then choose the gap after it
                 frame_run  <= 1'b1;
                 sweep      <= 1'b0;
-                frame_left <= 31;
+                frame_left <= FRAME - 1;
                 if ($urandom_range(99) < hold_percent) begin
                     gap_left <= ($urandom_range(9) == 0) ? $urandom_range(40) : $urandom_range(3);
                 end
@@ -242,7 +246,7 @@ module equalizer_tb;
         if (y_write) begin
             int m;
             int position;
-            position = (active_cycle - 256) % 256;
+            position = (active_cycle - BLOCK) % BLOCK;
             m = time_block - 2;
             if (int'(y_write_region) != (m + 30) % 3) begin
                 m = m - 1;
@@ -340,7 +344,7 @@ module equalizer_tb;
         running = 1'b1;
 
         // run to cycle 40 of the block after the last data block's updates
-        wait (time_block == blocks + FIRST + 2 && (active_cycle - 256) % 256 == 40);
+        wait (time_block == blocks + FIRST + 2 && (active_cycle - BLOCK) % BLOCK == 40);
         @(negedge clock);
         check_state();
 

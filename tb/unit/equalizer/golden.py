@@ -63,7 +63,7 @@ def regressor(rng, kind):
     return complex16(rng, scale), complex16(rng, scale)
 
 
-def rls_cases(folder, blocks, seed):
+def rls_cases(folder, blocks, seed, lanes):
     """Random updates for the RLS engine bench, block by block"""
     rng = random.Random(seed)
     os.makedirs(folder, exist_ok=True)
@@ -79,7 +79,9 @@ def rls_cases(folder, blocks, seed):
         block_lines.append(f"{int(restart)} {int(hold)} {lam:04x} {delta:05x}")
     for block in range(blocks):
         restart, hold, lam, delta = settings[block]
-        dropped_last = block + 1 < blocks and settings[block + 1][0]
+        # Only at four lanes is the last update still in flight when the next
+        # block restarts. At two lanes it has been written by then.
+        dropped_last = lanes == 4 and block + 1 < blocks and settings[block + 1][0]
         for index in range(UPDATES):
             kind = rng.choice(["full", "psd", "psd", "floor", "grow", "small"])
             valid = rng.random() < 0.85
@@ -243,9 +245,10 @@ def main():
     parser.add_argument("--blocks", type=int, default=100)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mode", choices=["mixed", "tone", "zeros"], default="mixed")
+    parser.add_argument("--lanes", type=int, choices=[2, 4], default=4)
     args = parser.parse_args()
     if args.kind == "rls":
-        counts = rls_cases(args.folder, args.blocks, args.seed)
+        counts = rls_cases(args.folder, args.blocks, args.seed, args.lanes)
     else:
         counts = equalizer_cases(args.folder, args.blocks, args.seed, args.mode)
     print(" ".join(f"{key} {value}" for key, value in counts.items()))

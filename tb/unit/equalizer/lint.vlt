@@ -1,2 +1,4 @@
 `verilator_config
 lint_off -rule LATCH -file "*sky130_fd_sc_hd__sdlclkp_4.v"
+// Assertion blocks test the asynchronous reset as a plain condition.
+lint_off -rule SYNCASYNCNET

@@ -1,9 +1,14 @@
 // RLS engine testbench
-module rls_engine_tb;
+module rls_engine_tb #(
+    parameter int LANES = 4
+);
 
-    localparam int FIRST_START = 9;
-    localparam int START_GAP   = 21;
-    localparam int UPDATES     = 12;
+    localparam int BLOCK        = 8 * 128 / LANES;
+    localparam int CYCLE_BITS   = $clog2(BLOCK);
+    localparam int FIRST_START  = (LANES == 4) ? 9 : 15;
+    localparam int START_GAP    = BLOCK / 12;
+    localparam int BOUNDARY_GAP = BLOCK - 11 * START_GAP;
+    localparam int UPDATES      = 12;
     localparam int MAX_BLOCKS  = 2000;
 
     logic clock = 1'b0;
@@ -13,7 +18,7 @@ module rls_engine_tb;
 
     // engine inputs, driven like registers
     logic        sweep = 1'b1;
-    logic [7:0]  cycle = 8'd0;
+    logic [CYCLE_BITS-1:0] cycle = '0;
     logic [1:0]  group = 2'd0;
     logic        hold = 1'b0;
     logic        restart = 1'b0;
@@ -36,7 +41,7 @@ module rls_engine_tb;
     logic [7:0]  weight_write_address;
     logic [31:0] weight_write_data;
 
-    rls_engine u_dut (
+    rls_engine #(.LANES(LANES)) u_dut (
         .clock                (clock),
         .reset_n              (reset_n),
         .sweep                (sweep),
@@ -127,7 +132,7 @@ module rls_engine_tb;
     endtask
 
     function automatic int start_time(input int n);
-        return 256 + 256 * (n / UPDATES) + FIRST_START + START_GAP * (n % UPDATES);
+        return BLOCK + BLOCK * (n / UPDATES) + FIRST_START + START_GAP * (n % UPDATES);
     endfunction
 
     function automatic logic [7:0] pair_address(input int n, input int word);
@@ -144,17 +149,17 @@ module rls_engine_tb;
             int position;
             next      = time_now + 1;
             time_now <= next;
-            block     = (next - 256) / 256;
-            position  = (next - 256) % 256;
-            cycle    <= 8'(next);
-            sweep    <= next < 256;
+            block     = (next - BLOCK) / BLOCK;
+            position  = (next - BLOCK) % BLOCK;
+            cycle    <= CYCLE_BITS'(next);
+            sweep    <= next < BLOCK;
             restart  <= 1'b0;
             queue_write  <= 3'b000;
             lookup_valid <= 1'b0;
-            if (next >= 256 && block >= blocks) begin
+            if (next >= BLOCK && block >= blocks) begin
                 hold <= 1'b1;
             end
-            if (next >= 256 && block < blocks) begin
+            if (next >= BLOCK && block < blocks) begin
                 group   <= 2'(block);
                 hold    <= block_hold[block];
                 lambda  <= block_lambda[block];
@@ -182,14 +187,14 @@ module rls_engine_tb;
     // update that starts at a time, or -1
     function automatic int update_at(input int when);
         int position;
-        if (when < 256 + FIRST_START) begin
+        if (when < BLOCK + FIRST_START) begin
             return -1;
         end
-        position = (when - 256) % 256 - FIRST_START;
+        position = (when - BLOCK) % BLOCK - FIRST_START;
         if (position < 0 || position % START_GAP != 0 || position / START_GAP >= UPDATES) begin
             return -1;
         end
-        return (when - 256) / 256 * UPDATES + position / START_GAP;
+        return (when - BLOCK) / BLOCK * UPDATES + position / START_GAP;
     endfunction
 
     // Put P of each update into the covariance memory before its read.
@@ -205,16 +210,16 @@ module rls_engine_tb;
 
     // start separations seen by the conflict assertions
     int last_start = -1000;
-    int separation_21 = 0;
-    int separation_25 = 0;
+    int separation_gap = 0;
+    int separation_boundary = 0;
     int separation_other = 0;
 
     always @(negedge clock) begin
         if (reset_n && u_dut.start) begin
-            if (time_now - last_start == 21) begin
-                separation_21++;
-            end else if (time_now - last_start == 25) begin
-                separation_25++;
+            if (time_now - last_start == START_GAP) begin
+                separation_gap++;
+            end else if (time_now - last_start == BOUNDARY_GAP) begin
+                separation_boundary++;
             end else if (last_start >= 0) begin
                 separation_other++;
             end
@@ -253,7 +258,7 @@ module rls_engine_tb;
             expect_weight_data    = 32'd0;
             expect_covariance_address = 8'd0;
             expect_covariance_data    = 32'd0;
-            block = (time_now - 256) / 256;
+            block = (time_now - BLOCK) / BLOCK;
             for (int n = block * UPDATES - 2; n < block * UPDATES + UPDATES; n++) begin
                 if (n >= 0 && n < blocks * UPDATES && written[n]) begin
                     int offset;
@@ -309,20 +314,21 @@ module rls_engine_tb;
         #1 reset_n = 1'b0;
         repeat (3) @(negedge clock);
         reset_n = 1'b1;
-        final_time = 256 + 256 * blocks + 64;
+        final_time = BLOCK + BLOCK * blocks + 64;
         while (time_now < final_time) begin
             @(negedge clock);
-            if (time_now % (256 * 100) == 0 && time_now > 256) begin
-                $display("rls_engine: block %0d, %0d errors", (time_now - 256) / 256, errors);
+            if (time_now % (BLOCK * 100) == 0 && time_now > BLOCK) begin
+                $display("rls_engine: block %0d, %0d errors", (time_now - BLOCK) / BLOCK, errors);
             end
         end
         for (int n = 0; n < blocks * UPDATES; n++) begin
             checked_updates += int'(written[n]);
         end
-        $display("rls_engine: start separations 21 x %0d, 25 x %0d, other x %0d",
-                 separation_21, separation_25, separation_other);
-        if (separation_21 == 0 || separation_25 == 0 || separation_other != 0) begin
-            fail("start separations other than 21 and 25, or one of them missing");
+        $display("rls_engine: start separations %0d x %0d, %0d x %0d, other x %0d",
+                 START_GAP, separation_gap, BOUNDARY_GAP, separation_boundary, separation_other);
+        if (separation_gap == 0 || separation_boundary == 0 || separation_other != 0) begin
+            fail($sformatf("start separations other than %0d and %0d, or one of them missing",
+                           START_GAP, BOUNDARY_GAP));
         end
         if (errors == 0) begin
             $display("PASS rls_engine: %0d updates, %0d written, %0d writes checked",

@@ -28,12 +28,15 @@ count() {
 }
 
 # lint
-echo "equalizer: lint"
-if verilator --lint-only -Wall --top-module equalizer "$HERE/lint.vlt" $UNIT $WRAPPERS $MODELS > lint.log 2>&1; then
-    count ok "verilator lint"
-else
-    count bad "verilator lint, see $BUILD/lint.log"
-fi
+for lanes in 4 2; do
+    echo "equalizer: lint at $lanes lanes"
+    if verilator --lint-only -Wall --top-module equalizer -GLANES="$lanes" "$HERE/lint.vlt" $UNIT $WRAPPERS $MODELS \
+        > "lint_$lanes.log" 2>&1; then
+        count ok "verilator lint at $lanes lanes"
+    else
+        count bad "verilator lint at $lanes lanes, see $BUILD/lint_$lanes.log"
+    fi
+done
 cat > stubs.sv <<'EOF'
 (* blackbox *)
 module sky130_sram_1kbyte_1rw1r_32x256_8 (input clk0, input csb0, input web0, input [3:0] wmask0,
@@ -53,8 +56,10 @@ fi
 
 # cases from the reference model
 echo "equalizer: generating cases"
-for seed in 1 2 3; do
-    python3 "$HERE/golden.py" rls "cases/rls_$seed" --blocks 400 --seed "$seed"
+for lanes in 4 2; do
+    for seed in 1 2 3; do
+        python3 "$HERE/golden.py" rls "cases/rls_${lanes}_$seed" --blocks 400 --seed "$seed" --lanes "$lanes"
+    done
 done
 for seed in 11 12 13; do
     python3 "$HERE/golden.py" equalizer "cases/eq_$seed" --blocks 1000 --seed "$seed"
@@ -64,10 +69,11 @@ python3 "$HERE/golden.py" equalizer cases/zeros --blocks 200 --seed 22 --mode ze
 python3 "$HERE/golden.py" equalizer cases/eq_short --blocks 60 --seed 23
 
 # copies with one wrong word, which the benches must reject
-for name in rls_wrong eq_wrong_y eq_wrong_readback eq_wrong_state; do
+for name in rls_4_wrong rls_2_wrong eq_wrong_y eq_wrong_readback eq_wrong_state; do
     rm -rf "cases/$name"
 done
-cp -r cases/rls_1 cases/rls_wrong
+cp -r cases/rls_4_1 cases/rls_4_wrong
+cp -r cases/rls_2_1 cases/rls_2_wrong
 cp -r cases/eq_short cases/eq_wrong_y
 cp -r cases/eq_short cases/eq_wrong_readback
 cp -r cases/eq_short cases/eq_wrong_state
@@ -81,25 +87,30 @@ def flip(path, pick):
     lines[index] = " ".join(words)
     open(path, "w").write("\n".join(lines) + "\n")
 
-flip("cases/rls_wrong/updates.hex", lambda lines: next(i for i, l in enumerate(lines) if i > 500 and l.split()[10] == "1"))
+for lanes in (4, 2):
+    flip(f"cases/rls_{lanes}_wrong/updates.hex",
+         lambda lines: next(i for i, l in enumerate(lines) if i > 500 and l.split()[10] == "1"))
 flip("cases/eq_wrong_y/y.hex", lambda lines: 150)
 flip("cases/eq_wrong_readback/readback.hex", lambda lines: next(i for i, l in enumerate(lines) if i > 10 and l.split()[0] != "00000000"))
 flip("cases/eq_wrong_state/state.hex", lambda lines: 20)
 EOF
 
-# benches
+# benches, the RLS engine and the equalizer at both lane counts
 echo "equalizer: building testbenches"
 verilator $BUILD_FLAGS -Mdir obj_reciprocal --top-module reciprocal_tb -o reciprocal_tb \
     "$HERE/reciprocal_tb.sv" "$ROOT/rtl/reciprocal.sv" > build_reciprocal.log 2>&1
-verilator $BUILD_FLAGS -Mdir obj_rls --top-module rls_engine_tb -o rls_engine_tb "$HERE/lint.vlt" \
-    "$HERE/rls_engine_tb.sv" $UNIT $WRAPPERS $MODELS > build_rls.log 2>&1
-verilator $BUILD_FLAGS -Mdir obj_equalizer --top-module equalizer_tb -o equalizer_tb "$HERE/lint.vlt" \
-    "$HERE/equalizer_tb.sv" $UNIT $WRAPPERS $MODELS > build_equalizer.log 2>&1
+for lanes in 4 2; do
+    verilator $BUILD_FLAGS -Mdir "obj_rls_$lanes" --top-module rls_engine_tb -GLANES="$lanes" -o rls_engine_tb \
+        "$HERE/lint.vlt" "$HERE/rls_engine_tb.sv" $UNIT $WRAPPERS $MODELS > "build_rls_$lanes.log" 2>&1
+    verilator $BUILD_FLAGS -Mdir "obj_equalizer_$lanes" --top-module equalizer_tb -GLANES="$lanes" -o equalizer_tb \
+        "$HERE/lint.vlt" "$HERE/equalizer_tb.sv" $UNIT $WRAPPERS $MODELS > "build_equalizer_$lanes.log" 2>&1
+done
 
 # Mutants of the reservation table: a multiplier conflict at separation 21,
-# a latency limit below the table's 31 cycles, and two RLS write-backs in a row.
+# a latency limit below the table's 31 cycles, two RLS write-backs in a row,
+# and at two lanes the first covariance read of the four-lane schedule.
 mutant() {
-    local name=$1 pattern=$2 replacement=$3 bench=$4
+    local name=$1 pattern=$2 replacement=$3 bench=$4 lanes=$5
     mkdir -p "mutants/$name"
     sed "s/$pattern/$replacement/" "$ROOT/rtl/rls_engine.sv" > "mutants/$name/rls_engine.sv"
     if cmp -s "$ROOT/rtl/rls_engine.sv" "mutants/$name/rls_engine.sv"; then
@@ -107,12 +118,15 @@ mutant() {
         exit 1
     fi
     local unit=${UNIT/$ROOT\/rtl\/rls_engine.sv/mutants\/$name\/rls_engine.sv}
-    verilator $BUILD_FLAGS -Mdir "obj_$name" --top-module "${bench}_tb" -o "${bench}_tb" "$HERE/lint.vlt" \
-        "$HERE/${bench}_tb.sv" $unit $WRAPPERS $MODELS > "build_$name.log" 2>&1
+    verilator $BUILD_FLAGS -Mdir "obj_$name" --top-module "${bench}_tb" -GLANES="$lanes" -o "${bench}_tb" \
+        "$HERE/lint.vlt" "$HERE/${bench}_tb.sv" $unit $WRAPPERS $MODELS > "build_$name.log" 2>&1
 }
-mutant multiplier_conflict "MUL_W1        = 28" "MUL_W1        = 27" rls_engine
-mutant latency_limit "UPDATE_CYCLES = 36" "UPDATE_CYCLES = 30" rls_engine
-mutant write_back_pair "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer
+mutant multiplier_conflict "MUL_W1        = 28" "MUL_W1        = 27" rls_engine 4
+mutant latency_limit "UPDATE_CYCLES = 36" "UPDATE_CYCLES = 30" rls_engine 4
+mutant latency_limit_2 "UPDATE_CYCLES = 36" "UPDATE_CYCLES = 30" rls_engine 2
+mutant write_back_pair "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer 4
+mutant write_back_pair_2 "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer 2
+mutant first_read_2 "(LANES == 4) ? 9 : 15" "(LANES == 4) ? 9 : 9" equalizer 2
 
 # run one bench; want PASS, FAIL, or a message that must appear
 check() {
@@ -148,25 +162,32 @@ check() {
 echo "equalizer: running"
 check reciprocal PASS ./obj_reciprocal/reciprocal_tb +count=50000
 check reciprocal_wrong FAIL ./obj_reciprocal/reciprocal_tb +count=100 +wrong=268435456
-for seed in 1 2 3; do
-    check "rls_$seed" PASS ./obj_rls/rls_engine_tb +case="cases/rls_$seed"
+for lanes in 4 2; do
+    for seed in 1 2 3; do
+        check "rls_${lanes}_$seed" PASS "./obj_rls_$lanes/rls_engine_tb" +case="cases/rls_${lanes}_$seed"
+    done
+    check "rls_${lanes}_wrong" FAIL "./obj_rls_$lanes/rls_engine_tb" +case="cases/rls_${lanes}_wrong"
+    for seed in 11 12 13; do
+        check "equalizer_${lanes}_$seed" PASS "./obj_equalizer_$lanes/equalizer_tb" +case="cases/eq_$seed" +holds=50
+    done
+    check "equalizer_${lanes}_no_holds" PASS "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_11 +holds=0
+    check "equalizer_${lanes}_tone" PASS "./obj_equalizer_$lanes/equalizer_tb" +case=cases/tone +holds=30
+    check "equalizer_${lanes}_zeros" PASS "./obj_equalizer_$lanes/equalizer_tb" +case=cases/zeros +holds=30
+    check "equalizer_${lanes}_wrong_y" FAIL "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_wrong_y
+    check "equalizer_${lanes}_wrong_readback" FAIL "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_wrong_readback
+    check "equalizer_${lanes}_wrong_state" FAIL "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_wrong_state
 done
-check rls_wrong FAIL ./obj_rls/rls_engine_tb +case=cases/rls_wrong
-for seed in 11 12 13; do
-    check "equalizer_$seed" PASS ./obj_equalizer/equalizer_tb +case="cases/eq_$seed" +holds=50
-done
-check equalizer_no_holds PASS ./obj_equalizer/equalizer_tb +case=cases/eq_11 +holds=0
-check equalizer_tone PASS ./obj_equalizer/equalizer_tb +case=cases/tone +holds=30
-check equalizer_zeros PASS ./obj_equalizer/equalizer_tb +case=cases/zeros +holds=30
-check equalizer_wrong_y FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_y
-check equalizer_wrong_readback FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_readback
-check equalizer_wrong_state FAIL ./obj_equalizer/equalizer_tb +case=cases/eq_wrong_state
 check mutant_multiplier_conflict "two updates on the multiplier" \
-    ./obj_multiplier_conflict/rls_engine_tb +case=cases/rls_1
+    ./obj_multiplier_conflict/rls_engine_tb +case=cases/rls_4_1
 check mutant_latency_limit "write-back 31 cycles after the covariance read" \
-    ./obj_latency_limit/rls_engine_tb +case=cases/rls_1
+    ./obj_latency_limit/rls_engine_tb +case=cases/rls_4_1
+check mutant_latency_limit_2 "write-back 31 cycles after the covariance read" \
+    ./obj_latency_limit_2/rls_engine_tb +case=cases/rls_2_1
 check mutant_write_back_pair "late history write meets an RLS write-back" \
     ./obj_write_back_pair/equalizer_tb +case=cases/eq_short
+check mutant_write_back_pair_2 "late history write meets an RLS write-back" \
+    ./obj_write_back_pair_2/equalizer_tb +case=cases/eq_short
+check mutant_first_read_2 FAIL ./obj_first_read_2/equalizer_tb +case=cases/eq_short
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,12 @@
 // FFT unit testbench
-module fft_unit_tb;
+module fft_unit_tb #(
+    parameter int LANES   = 4,
+    parameter bit INVERSE = 1'b0
+);
 
-    parameter bit INVERSE = 1'b0;
+    localparam int FRAME = 128 / LANES;
+    localparam int BLOCK = 8 * FRAME;
+    localparam int SLOTS = BLOCK / 2;
 
     // data block d is written in time block d + LAG, transformed one block later
     // and read back two blocks later
@@ -32,7 +37,7 @@ module fft_unit_tb;
     logic [31:0] read_word;
 
     if (INVERSE) begin : g_unit
-        synthesis_fft u_synthesis_fft (
+        synthesis_fft #(.LANES(LANES)) u_synthesis_fft (
             .clock           (clock),
             .reset_n         (reset_n),
             .scan_en         (1'b0),
@@ -50,7 +55,7 @@ module fft_unit_tb;
             .u_read_data     (read_word)
         );
     end else begin : g_unit
-        analysis_fft u_analysis_fft (
+        analysis_fft #(.LANES(LANES)) u_analysis_fft (
             .clock           (clock),
             .reset_n         (reset_n),
             .scan_en         (1'b0),
@@ -74,33 +79,33 @@ module fft_unit_tb;
     logic [31:0] expected_words [MAX_BLOCKS * 64];
     int          blocks;
 
-    // Slot plans. Data block d owns the 128 odd write slots from cycle 13 of
-    // its write block to cycle 11 of the next, and the 128 odd read slots of
-    // its read block. An entry is a word number (channel * 16 + index) or -1.
-    int write_plan [MAX_BLOCKS][128];
-    int read_plan  [MAX_BLOCKS + LAG + 2][128];
+    // Slot plans. Data block d owns the SLOTS odd write slots from cycle 13
+    // of its write block to cycle 11 of the next, and the SLOTS odd read slots
+    // of its read block. An entry is a word number (channel * 16 + index) or -1.
+    int write_plan [MAX_BLOCKS][SLOTS];
+    int read_plan  [MAX_BLOCKS + LAG + 2][SLOTS];
 
     function automatic void plan_slots();
-        int words [128];
+        int words [SLOTS];
         for (int d = FIRST; d < blocks; d++) begin
-            for (int s = 0; s < 128; s++) begin
+            for (int s = 0; s < SLOTS; s++) begin
                 words[s] = (s < 64) ? s : -1;
             end
             shuffle(words);
-            for (int s = 0; s < 128; s++) begin
+            for (int s = 0; s < SLOTS; s++) begin
                 read_plan[d - FIRST][s] = words[s];
             end
             if (d >= 0) begin
                 shuffle(words);
-                for (int s = 0; s < 128; s++) begin
+                for (int s = 0; s < SLOTS; s++) begin
                     write_plan[d][s] = words[s];
                 end
             end
         end
     endfunction
 
-    function automatic void shuffle(ref int words [128]);
-        for (int i = 127; i > 0; i--) begin
+    function automatic void shuffle(ref int words [SLOTS]);
+        for (int i = SLOTS - 1; i > 0; i--) begin
             int j;
             int held;
             j        = int'($urandom_range(i, 0));
@@ -219,7 +224,7 @@ module fft_unit_tb;
                 word = (d >= 0 && d < blocks) ? write_plan[d][(next_cycle - 13) / 2] : -1;
             end else begin
                 d    = next_block - LAG - 1;
-                word = (d >= 0 && d < blocks) ? write_plan[d][(next_cycle + 243) / 2] : -1;
+                word = (d >= 0 && d < blocks) ? write_plan[d][(next_cycle + BLOCK - 13) / 2] : -1;
             end
             if (word >= 0) begin
                 write_request = 1'b1;
@@ -296,10 +301,10 @@ module fft_unit_tb;
                 pipe_word[i]  = pipe_word[i - 1];
             end
             active_count++;
-            next_sweep = active_count < 256;
-            next_cycle = (cycle + 1) % 256;
+            next_sweep = active_count < BLOCK;
+            next_cycle = (cycle + 1) % BLOCK;
             next_block = block;
-            if (cycle == 255 && !sweep) begin
+            if (cycle == BLOCK - 1 && !sweep) begin
                 next_block = block + 1;
                 $display("%s: time block %0d done, %0d writes, %0d reads, %0d checked, %0d mismatches",
                          UNIT, block, block_writes, block_reads, checked, mismatches);
@@ -316,7 +321,7 @@ module fft_unit_tb;
             block = next_block;
 
             // hold between frames, and anywhere when asked
-            if ((next_cycle % 32 == 0 || holds_anywhere) && int'($urandom_range(99, 0)) < hold_percent) begin
+            if ((next_cycle % FRAME == 0 || holds_anywhere) && int'($urandom_range(99, 0)) < hold_percent) begin
                 frame_run = 1'b0;
                 hold_left = int'($urandom_range(4, 1));
             end
@@ -358,7 +363,7 @@ module fft_unit_tb;
         $display("%s: session 1, %0d data blocks, seed %0d", UNIT, blocks, seed);
         run_session(blocks + LAG + 2, 1'b0);
         stop_block = int'($urandom_range(5, 2));
-        stop_cycle = int'($urandom_range(255, 0));
+        stop_cycle = int'($urandom_range(BLOCK - 1, 0));
         $display("%s: session 2, cut at time block %0d", UNIT, stop_block);
         run_session(blocks + LAG + 2, 1'b1);
         $display("%s: session 3", UNIT);

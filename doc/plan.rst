@@ -33,8 +33,10 @@ name                 value  meaning
 ``LATENCY``          161    reference-path delay, input set to output set
 ===================  =====  ==============================================
 
-``LANES`` = 2 is accepted by the plan (``FRAME`` 64, ``BLOCK`` 512) but only
-``LANES`` = 4 is built and verified.
+The table gives the values at four lanes. ``LANES`` = 2 is built and verified
+as well, with ``FRAME`` = 64 and ``BLOCK`` = 512 and the schedule given under
+Two lanes. Every other parameter, the arithmetic and ``LATENCY`` do not depend
+on the lane count.
 
 Number formats
 --------------
@@ -100,7 +102,8 @@ Schedule between units
 
 The units keep in step without handshakes. Each one counts the same active
 cycles, and fixed deadlines keep the reads and writes of a shared buffer
-apart. The cycle numbers in this section are for ``LANES`` = 4.
+apart. The cycle numbers in this section are for ``LANES`` = 4, and the
+section Two lanes gives the changes at two lanes.
 
 Clocks and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -141,10 +144,10 @@ Sweep
 ~~~~~
 
 After a core reset the sequencer holds ``sweep`` and ``frame_run`` at 1 for
-exactly 256 active cycles. In each of them every unit writes the word at the
-address of its own ``cycle`` on port 0 of each of its SRAMs and issues no
-read, and the coefficient store clears all 128 coefficients. The values
-written are given under Memories. Every ``cycle`` is then back at 0 and T = 0.
+exactly one block of active cycles. In each of them every unit writes the word
+at the address of the low eight bits of its own ``cycle`` on port 0 of each of
+its SRAMs and issues no read, and the coefficient store clears all 128
+coefficients. The values written are given under Memories. Every ``cycle`` is then back at 0 and T = 0.
 Data blocks with negative numbers read as zero everywhere, as in the
 reference model.
 
@@ -156,8 +159,8 @@ the output queue has credit (``frame_credit``) and no frame or sweep is
 running. It raises ``frame_active`` in the cycle after it sees the condition,
 checks the condition again in that cycle, and in the next cycle raises
 ``frame_run`` and ``frame_start`` for the first active cycle of the frame. If
-the second check fails, ``frame_active`` falls again. A frame is exactly 32
-consecutive active cycles. When the condition holds in the last active cycle
+the second check fails, ``frame_active`` falls again. A frame is exactly
+``FRAME`` consecutive active cycles. When the condition holds in the last active cycle
 of a frame, the next frame follows at once. Otherwise the datapath is held
 for at least two cycles, because of the two-step decision.
 
@@ -171,7 +174,7 @@ A gated register changes only at the end of an active cycle and keeps its
 value through a hold. The output queue runs on the ungated clock and counts
 ``sample_valid``, ``readback_valid`` and ``readback_done`` only in a cycle
 that follows an active cycle. It rebuilds the active cycles from
-``frame_start``, since every frame is 32 of them.
+``frame_start``, since every frame is ``FRAME`` of them.
 
 FFT buffers and read latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,13 +249,54 @@ In the bank units, cycle ``32 j + 16 b + 4 c + i`` of a block belongs to frame
 Two lanes
 ~~~~~~~~~
 
-Only ``LANES`` = 4 is built. The FFT units and the equalizer stop at
-elaboration for any other value, and both filter banks assert it. At two
-lanes a frame would be 64 cycles and a block 512. Each bank would have one
-lane pair, reading one delay-line bank and one coefficient per cycle, and the
-RLS engine would start its 12 updates 42 cycles apart (50 across a block
-boundary). No two updates would then overlap, because each ends 30 cycles
-after its covariance read.
+With ``LANES`` = 2 a frame is 64 active cycles and a block 512. Every
+datapath unit counts a 9-bit ``cycle`` (0 to 511), frame ``j`` is
+``cycle[8:6]``, and the block state advances when ``cycle`` wraps from 511 to
+0. Each filter bank has one lane pair, which reads one tap per cycle from the
+delay-line or accumulator bank that holds it, together with one coefficient.
+A group therefore takes eight cycles instead of four. Each bank is read in
+every other active cycle, so the reads and writes per block under Memories
+stay the same. The coefficient store has one read port for each filter bank.
+
+The FFT engines and the equalizer keep their speed and wait out the longer
+block. An FFT engine sees cycles 256 to 511 as cycle 255, where it is idle.
+The equalizer gives each position 32 cycles. Its pairs start in the first 16
+as at four lanes and drain in the next 16, in which nothing starts. The sweep
+lasts 512 active cycles and writes every SRAM word twice.
+
+=================================  ====================================  =====================================
+item                               four lanes                            two lanes
+=================================  ====================================  =====================================
+bank cycle                         ``32 j + 16 b + 4 c + i``, ``i`` = 0  ``64 j + 32 b + 8 c + i``, ``i`` = 0
+                                   to 3                                  to 7
+analysis taps of step ``i``        ``6 - 2 i`` and ``7 - 2 i``           ``7 - i``
+new samples written                cycle ``28 + c`` of the frame         cycle ``60 + c`` of the frame
+analysis branch write              cycle ``4 g + 9``                     cycle ``8 g + 13``, the last in cycle
+                                                                         5 of the next block
+synthesis taps of step ``i``       ``2 i`` and ``2 i + 1``               ``i``
+IFFT sample read                   cycle ``4 g + 1``                     cycle ``8 g + 1``
+final sample of channel ``c``      cycle ``4 c + 6`` of the frame        cycle ``8 c + 6`` of the frame
+FFT engine                         reads in even cycles 12 to 138,       the same cycles, idle from cycle
+                                   writes in even cycles 52 to 178       179 to 511
+equalizer position ``p``           starts in cycle ``16 p``              starts in cycle ``32 p``
+RLS read of ``P11``, update ``i``  cycle ``9 + 21 i``                    cycle ``15 + 42 i``
+RLS start separations              21, and 25 across a block boundary    42, and 50 across a block boundary
+``readback_done``                  after cycle 255                       after cycle 511
+=================================  ====================================  =====================================
+
+The equalizer's other cycles in the table under Unit schedules keep their
+offsets from the start of the position (``32 p + 3 + 4 s`` in place of
+``16 p + 3 + 4 s``, and so on).
+
+The RLS starts move from cycle 9 to cycle 15 because the equalizer's groups
+are 128 cycles apart at two lanes and the engine's 126. The update of the last
+group's slot 0 (``i`` = 9) reads ``u2`` from the input queue at offset 3, in
+cycle 396, and the equalizer writes it at the end of cycle 391. Each update
+ends 30 cycles after its covariance read, well before the next start, so no
+two updates are ever in flight together. The last update of a block ends in
+cycle 507. A restart at the next block therefore drops no write-back at two
+lanes, but the pair still reads as ``w0`` = (1, 0), ``w1`` = 0 and
+``P = P_INIT I``, because the restart clears its valid bit after the write.
 
 Analysis bank
 -------------
@@ -367,23 +411,27 @@ reciprocal finite if rounding has made ``alpha`` small.
 An update from data block ``m`` is first used by the equalizer for data block
 ``m + 1``. The engine has one complex multiplier (four 18 x 18 real
 multipliers) and one reciprocal unit. It starts the 12 updates of a block at
-fixed offsets 21 cycles apart, and each update takes at most 36 cycles from
-its covariance read to its last write. The engine's reservation table is free
-of conflicts at the separations 21 and 25, and the RTL asserts it.
+fixed offsets 21 cycles apart at four lanes and 42 at two, and each update
+takes at most 36 cycles from its covariance read to its last write. The
+engine's reservation table is free of conflicts at the separations that occur,
+21 and 25 at four lanes and 42 and 50 at two, and the RTL asserts it.
 
 Update ``i`` of a block (``i`` = 0 to 11) serves slot ``i mod 3`` and subband
 ``4 (i div 3) + (m mod 4)``. It reads ``P11`` of its pair in block cycle
-``9 + 21 i`` and takes its inputs from the engine's input queue, which holds
-one entry per slot. The equalizer takes subband ``(p + (m mod 4)) mod 16`` at
-position ``p`` and starts the pair of slot ``s`` in cycle ``16 p + 3 + 4 s``,
-so the group updated from block ``m`` is equalized at positions 0, 4, 8 and
-12, just ahead of its updates. The group of block ``m - 1``, whose last update
-ends in cycle 14, comes at positions 3, 7, 11 and 15.
+``9 + 21 i`` (``15 + 42 i`` at two lanes) and takes its inputs from the
+engine's input queue, which holds one entry per slot. The equalizer takes
+subband ``(p + (m mod 4)) mod 16`` at position ``p`` and starts the pair of
+slot ``s`` in cycle ``16 p + 3 + 4 s``, so the group updated from block ``m``
+is equalized at positions 0, 4, 8 and 12, just ahead of its updates. The group
+of block ``m - 1``, whose last update ends in cycle 14, comes at positions 3,
+7, 11 and 15.
 
 The table gives each resource's use in cycles after the update's read of
-``P11``. No two offsets of one resource differ by 21 or 25, so two updates in
-flight never meet on it. An update takes 31 cycles from its covariance read to
-its last write-back (offsets 0 to 30).
+``P11``, at both lane counts. No two offsets of one resource differ by 21 or
+25, so two updates in flight at four lanes never meet on it. At two lanes the
+separations of 42 and 50 exceed the last offset, and only one update is in
+flight at a time. An update takes 31 cycles from its covariance read to its
+last write-back (offsets 0 to 30).
 
 =======================  ========================================================
 resource                 offsets
@@ -402,9 +450,10 @@ covariance write port    27 to 30 (``P11``, ``P22``, ``Re P12``, ``Im P12``)
 =======================  ========================================================
 
 A restart clears a valid bit of each of the 48 pairs in the first cycle of its
-block and drops the write-backs of the update still in flight. Until its next
-update is written, a pair reads as ``w0`` = (1, 0), ``w1`` = 0 and
-``P = P_INIT I`` in both the equalizer and the engine.
+block and drops the write-backs of the update still in flight, which happens
+only at four lanes. Until its next update is written, a pair reads as
+``w0`` = (1, 0), ``w1`` = 0 and ``P = P_INIT I`` in both the equalizer and the
+engine.
 
 Synthesis bank
 --------------
@@ -670,7 +719,16 @@ that takes set ``n`` to the output beat of channel ``c`` of set ``n + 161`` is
 therefore ``5,160 + 4 c`` cycles, which is 68.8 us for channel 0 at 75 MHz,
 with the output queue empty and ``m_axis_tready`` high. The four samples of a
 set enter the datapath together, and the four outputs of a set leave 4 cycles
-apart. The input crossing ahead of ``frame_start`` takes a time that depends
+apart.
+
+At two lanes the frames follow each other every 64 cycles, frame ``n + 161``
+starts 161 x 64 = 10,304 cycles after frame ``n``, and the sample of channel
+``c`` is delivered in cycle ``8 c + 6`` of its frame. The output beat of
+channel ``c`` of set ``n + 161`` then leaves ``10,312 + 8 c`` cycles after the
+``frame_start`` cycle of set ``n``, which is 137.5 us for channel 0, and the
+four outputs of a set leave 8 cycles apart.
+
+The input crossing ahead of ``frame_start`` takes a time that depends
 on the phase of ``clk_fe``, and holds, backpressure and readback packets add
 cycles. None of these changes the latency in samples.
 
@@ -918,9 +976,12 @@ assertion               unit                   rule
 RLS reservation table   RLS engine             no two updates on the multiplier, the
                                                reciprocal unit, a covariance port or the
                                                weights write port in one cycle, and no start
-                                               into a busy context
+                                               into a busy context, checked in every cycle
+                                               and, once a block, for the whole table at
+                                               both start separations of the lane count
+                                               (21 and 25, or 42 and 50)
 RLS update latency      RLS engine             every write-back within 36 cycles of the
-                                               covariance read
+                                               covariance read, at both lane counts
 same address            SRAM wrapper           no read and write of one address in one cycle
 slot rule               both FFT units         no access from the other unit in an even
                                                cycle or in the sweep

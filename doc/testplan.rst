@@ -2,11 +2,13 @@ Testbench test plan
 ===================
 
 The top-level testbench ``subband_equalizer_tb`` in tb/subband_equalizer_tb.sv
-instantiates the equalizer once, as ``dut``, and works only through its ports.
+instantiates the equalizer once, as ``dut``, and works through its ports.
 It feeds the input stream from the vectors that the reference model writes
 into tests/cases, and compares every output sample beat and every readback
 packet with the model's output, beat for beat. It was written from the
-Subband channel equalizer interface and specification, not from the RTL.
+Subband channel equalizer interface and specification, not from the RTL. One
+monitor, the RLS start monitor, watches the pins of an SRAM inside the design
+(RLS start monitor below).
 
 Each run is chosen with a plusarg, and one build serves all of them. The
 testbench reads its vectors relative to the current folder, so you run it from
@@ -15,24 +17,66 @@ the repository root.
 Running the testbench
 ---------------------
 
-Build the design with its simulation models and the testbench, then start one
-run at a time::
+``make bench`` builds the design with its simulation models, the testbench and
+the RLS start probe, and runs every run of design.json in turn. It prints one
+line for each run with its figures, keeps each run's log in
+build/bench/lanes4, and fails if any run fails. To build and run by hand, and
+to start one run at a time::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-LATCH -j 4 \
        --top-module subband_equalizer_tb --Mdir build/bench/obj -o bench \
-       --x-initial unique --x-assign unique \
-       rtl/*.sv tb/models/*.v tb/subband_equalizer_tb.sv
+       --x-initial unique --x-assign unique -GLANES=4 -DSET_DESIGN_LANES \
+       rtl/*.sv tb/models/*.v tb/subband_equalizer_tb.sv tb/rls_start_probe.sv
    build/bench/obj/bench +test=workload +period_ns=13.333
 
 The two warnings that are switched off are expected: the testbench sets its
 clock periods and reset times at run time, and the model of the clock-gate
 cell holds a latch.
 
+The sign-off command builds the testbench from design.json alone. That build
+has neither the probe nor ``SET_DESIGN_LANES``, so the design keeps its
+default ``LANES`` and the RLS start monitor stays idle. Its runs print ``RLS
+starts: no probe in this build, not checked``.
+
 ``+period_ns`` sets the ``clk_core`` period and is added last by the sign-off
 command. The plusargs of the runs are those of the bench entry in design.json.
 The resets and first_outputs runs also take ``+verilator+rand+reset+2``, so
 that every register and SRAM word starts at a random value and the design must
 reach its initial state through the reset and the sweep alone.
+
+Lane count
+~~~~~~~~~~
+
+The testbench has a parameter ``LANES``, 4 by default, from which it derives
+every length that depends on the lane count. ``make bench LANES=2`` builds and
+runs the testbench and the design at two lanes, in build/bench/lanes2, and CI
+runs the bench at both values. The testbench hands ``LANES`` to the design
+only where the build defines ``SET_DESIGN_LANES``, as ``make bench`` does,
+because the gate-level and mutant netlists of the sign-off command have no
+parameters. The vectors in tests/cases serve both values, because the
+reference model does not depend on the lane count.
+
+=======================================  ===============  ===============
+quantity                                 ``LANES`` = 4    ``LANES`` = 2
+=======================================  ===============  ===============
+frame, ``clk_core`` cycles               32               64
+block and initialization sweep           256              512
+sample set period of the frame pacing    16 to 18         32 to 34
+(``clk_fe`` cycles)
+backpressure drop after every            32 cycles high   64 cycles high
+long backpressure drop, cycles           300 to 1,800     600 to 3,600
+core reset recovery, ``clk_core`` edges  259              515
+watchdog, ``clk_core`` cycles            32,000           64,000
+simulated time limit                     40 ms            80 ms
+first covariance read of a block         cycle 9          cycle 15
+RLS start separation                     21 (25 across    42 (50 across
+                                         blocks)          blocks)
+=======================================  ===============  ===============
+
+The core reset recovery is the sweep plus three edges, as the interface
+specification gives it at four lanes (section Resets). The first covariance
+read at two lanes, cycle 15, is the one of the RTL's two-lane schedule. The
+specification gives the cycle at four lanes only so far.
 
 =====================  ========================================================
 plusarg                effect
@@ -75,17 +119,19 @@ of ``clk_fe``, so no beat races the sampling edge. Three pacings are used:
 pacing      input offered
 ==========  ===================================================================
 fast        a beat in every ``clk_fe`` cycle that the input accepts
-frame       a sample set every 16 to 18 ``clk_fe`` cycles, mostly 17, which is
-            just slower than one frame of 32 ``clk_core`` cycles, so frames
-            wait for input at almost every boundary
+frame       a sample set every frame or one or two ``clk_fe`` cycles later,
+            mostly one (16 to 18 ``clk_fe`` cycles at four lanes), which is
+            just slower than one frame, so frames wait for input at almost
+            every boundary
 random      gaps of 0 to 6 ``clk_fe`` cycles before a quarter of the beats
 ==========  ===================================================================
 
 ``m_axis_tready`` is either held high or follows the backpressure pattern. The
-pattern drops it for 1 to 9 cycles after every 32 cycles high, so that over
-the run the drops fall on every cycle offset of a 32-cycle frame and
-throughout the readback packets, and every 40th drop lasts 300 to 1,800 cycles,
-which fills the output queue, stops the frames and fills the input FIFO.
+pattern drops it for 1 to 9 cycles after every frame's length of cycles high,
+so that over the run the drops fall on every cycle offset of a frame and
+throughout the readback packets, and every 40th drop lasts 300 to 1,800 cycles
+at four lanes (twice that at two), which fills the output queue, stops the
+frames and fills the input FIFO.
 
 Every reset pin is held low for exactly the minimum length that the interface
 specification gives (section Resets), 5 ns, alone and together. A pulse starts
@@ -116,24 +162,77 @@ the interface specification (section Output stream) requires.
 * ``s_axis_tready`` falls within 0.1 ns of either reset pin, and
   ``m_axis_tvalid`` within 0.1 ns of ``rst_core_n``, before any clock edge.
   ``s_axis_tready`` is low at every ``clk_fe`` edge while a reset pin is
-  asserted, is never unknown after reset, and stays low for the 256-cycle
+  asserted, is never unknown after reset, and stays low for the
   initialization sweep after the core reset is released. No input beat is
   taken during a reset.
 * After each reset ``s_axis_tready`` rises no earlier than the interface
   specification allows: 5 ``clk_fe`` edges after ``rst_fe_n`` rises, and 259
-  ``clk_core`` edges and then 3 ``clk_fe`` edges after ``rst_core_n`` rises,
-  the later of the two where both were asserted. It must also have risen one
-  edge later in each domain (6 ``clk_fe`` edges, or 260 and then 4). That
+  ``clk_core`` edges (515 at two lanes) and then 3 ``clk_fe`` edges after
+  ``rst_core_n`` rises, the later of the two where both were asserted. It must
+  also have risen one edge later in each domain (6 ``clk_fe`` edges, or 260
+  and then 4). That
   bound is not checked for a ``clk_fe`` reset alone under fast input, because
   the FIFO may then be full and the reset marker waits for room.
 * After the input has been sent, every expected beat must arrive and no
   further beat may follow.
-* A watchdog fails the run when no beat enters or leaves for 30,000
-  ``clk_core`` cycles, and a time limit fails it at 40 ms simulated.
+* A watchdog fails the run when no beat enters or leaves for 1,000 frames
+  (32,000 ``clk_core`` cycles at four lanes), and a time limit fails it at
+  40 ms simulated (80 ms at two lanes).
+* In the builds of ``make bench``, the RLS start monitor checks every RLS
+  start and write-back (RLS start monitor below), and the bench script fails a
+  run in which it judged no whole block.
 
 The assertions in the RTL (same-address SRAM access, RLS resource conflicts
 and the buffer region checks) are active in every run, and any of them fails
 the run.
+
+RLS start monitor
+~~~~~~~~~~~~~~~~~
+
+The RLS engine's starts and write-backs leave no trace at the ports, because
+an extra start that writes nothing changes no output. The monitor therefore
+watches the pins of the covariance SRAM (``u_mem_covariance``) inside the
+design. This is the one place where the testbench probes the design by
+hierarchical name. The probe module in tb/rls_start_probe.sv is bound into the
+SRAM model, selects the instance whose path holds ``u_mem_covariance``, and at
+the rising clock edge of every active cycle hands the two chip selects and
+addresses to the testbench. The macro's instance names hold the unit's path
+in the RTL and in the flat netlists alike, so the monitor works on both. It
+reports through the testbench's own error path, so a fault ends the run with
+``BENCH FAIL`` and not with an assertion.
+
+The monitor restarts at every fall of ``rst_core_n``. It takes the sweep as
+the run of covariance writes that follows, one per active cycle for a whole
+block, and counts block T = 0 from the next active cycle. Against the
+specification (section RLS update) it then checks:
+
+* in every block exactly 12 starts, one P11 read each
+* update ``i`` reads ``P11``, ``P22``, ``Re P12`` and ``Im P12`` of its pair in
+  four consecutive active cycles from the first covariance read of the block
+  plus ``i`` start separations, and no covariance read falls anywhere else
+* update ``i`` of block T serves slot ``i mod 3`` and subband
+  ``k = 4 (i div 3) + (T - 2) mod 4``, so ``k mod 4`` is the group of the
+  data block ``m = T - 2``
+* every covariance write-back belongs to the latest update of its pair and
+  falls 27 to 30 cycles after its read of ``P11`` (the reservation table),
+  so the update takes 31 cycles from its covariance read to its last
+  write-back, within the 36 of the specification
+
+Each run prints ``RLS starts:`` with the blocks and write-backs checked and
+the longest update, and ``FIGURE rls_update_cycles 31`` where write-backs
+occurred (none do in the tone and latency runs, which hold adaptation). The
+monitor checks the slot, which holds the adapted channel
+``(ref + 1 + s) mod 4``, and does not follow the reference select.
+
+The sign-off design check fails a bench that reaches inside the design, so the
+probe is not part of the sign-off bench, and the sign-off gate-level and
+mutant runs do not carry the monitor. ``make bench-test`` shows the monitor
+failing. It patches a copy of the RTL with the mutant "RLS last-quarter test
+at 0" (a thirteenth start in each block), builds it without the RTL
+assertions, as the sign-off mutant runs do, and requires the workload run to
+fail with ``covariance read of slot 0 subband 3 part 0, where no update
+reads`` in cycle 5 of block 1 at four lanes. Without the monitor the same
+build passes every run. CI runs ``make bench-test``.
 
 Runs
 ----
@@ -222,8 +321,10 @@ samples and prints them with the number of lanes built::
    FIGURE steady_from_ns ...
    FIGURE steady_to_ns ...
 
-The product of the first two is the throughput figure that the sign-off goal
-bounds at 128. The last two mark the steady window for a power estimate.
+At two lanes the first two lines read 64 and 2. The product of the first two
+is the throughput figure that the sign-off goal bounds at 128. The last two
+mark the steady window for a power estimate. The run fails unless every
+output set in that window follows the one before by exactly one frame.
 
 Paced
 ~~~~~
@@ -252,8 +353,10 @@ the tone case, then eight pulses of (20000, -12000) on all four channels, 41
 sets apart so that they fall on every position of a block, and zeros after
 them. With adaptation held and the weights at (1, 0), the four outputs must be
 equal in every set, and each pulse must come out ``LATENCY`` sets later within
-20 LSB of its value. The model writes no vectors for this run, so the checks
-are these properties and not a comparison with the model.
+20 LSB of its value. The latency in sets does not depend on the lane count, so
+the run checks the same 161 sets at two lanes. The model writes no vectors for
+this run, so the checks are these properties and not a comparison with the
+model.
 
 Resets
 ~~~~~~
@@ -360,33 +463,39 @@ Run times
 ---------
 
 The sign-off command runs the testbench many times, for the gate-level
-netlists and the mutants, so the twelve runs are held to well under 40 s of
-CPU time together. The times below were measured with the build command above
-and vary by up to a factor of two with the load on the machine:
+netlists and the mutants, so the twelve runs are held to well under 40 s
+together. The times below are the wall times that ``make bench`` printed at
+``LANES`` = 4, with the RLS start monitor, and vary by up to a factor of two
+with the load on the machine:
 
 ============================  ==========
-run                           CPU time
+run                           time
 ============================  ==========
-``workload``                  0.11 s
-``paced``                     0.08 s
-``resets``                    2.7 s
-``adaptation``                0.94 s
-``tone``                      0.10 s
-``latency``                   0.11 s
-``first_outputs``             0.26 s
-``first_outputs``, seed 10    0.4 s
-``backpressure``              0.07 s
-``zeros``                     0.63 s
-``config``                    0.12 s
-``rls_range``                 0.47 s
-total                         6.0 s
+``workload``                  0.1 s
+``paced``                     below 0.1 s
+``resets``                    2.9 s
+``adaptation``                0.7 s
+``tone``                      0.1 s
+``latency``                   0.1 s
+``first_outputs``             0.3 s
+``first_outputs``, seed 10    0.3 s
+``backpressure``              0.1 s
+``zeros``                     0.6 s
+``config``                    0.1 s
+``rls_range``                 0.5 s
+total                         5.9 s
 ============================  ==========
+
+At two lanes every run simulates about twice the time, because a frame is
+twice as long. The build takes about 20 s at either lane count.
 
 Coverage and mutants
 --------------------
 
 With all twelve runs the sign-off coverage check reaches 99.8% of the RTL's
-lines (1,075 of 1,077) and 99.4% of its branches (493 of 496). No input can
+lines (1,075 of 1,077) and 99.4% of its branches (493 of 496), at ``LANES`` =
+4 in the sign-off run of the lock, design, bench, coverage and mutants groups
+at commit 499b4ea. No input can
 reach the three points that are left:
 
 ==================================  ================================================
@@ -411,8 +520,11 @@ sequencer ``readback_waiting``      A request is due 16 frames after the packet
 ==================================  ================================================
 
 Of the mutants that the sign-off check draws, 29 of 30 over all modules and
-17 of 20 in control logic are caught (sign-off run of the function groups at
-the commit that added the seed 10 run). One more survived the earlier draw:
+17 of 20 in control logic are caught (96.7% and 85%, against bars of 85% and
+70%), in the same sign-off run at commit 499b4ea. The figures are those of the
+run at the commit that added the seed 10 run, because the RLS start monitor,
+which catches the fourth survivor below, is not part of the sign-off bench.
+One more survived an earlier draw:
 the analysis FFT's clock enable with the reset term stuck at 0, which shows
 only when the simulation starts with the core reset synchronizer low, so that
 no reset edge reaches the FFT counters. The random starts of the resets and
@@ -434,10 +546,15 @@ RLS last-quarter test at 0          A thirteenth start, 21 cycles after the
                                     is replaced by the first start in cycle 8
                                     before it writes anything. Its reads and
                                     operand load meet no resource of the update
-                                    still running. The RTL's own assertion on a
-                                    start into a busy context catches it in every
-                                    run, but the sign-off check leaves assertions
-                                    out.
+                                    still running, so no port shows it. The RTL's
+                                    own assertion on a start into a busy context
+                                    catches it in every run, and the RLS start
+                                    monitor of ``make bench`` in the workload,
+                                    paced and adaptation runs, the ones tried.
+                                    The sign-off check leaves assertions out, and
+                                    its bench must not reach inside the design.
+                                    ``make bench-test`` shows the monitor failing
+                                    on it.
 sweep condition of tap 87 at 0      It only lets a coefficient write win over the
                                     sweep's clear, and the decoder takes no control
                                     beat during the sweep.
@@ -449,6 +566,9 @@ What is not covered
 * The scan ports are held at 0. Scan shift is checked by its own simulation.
   ``test_mode`` is raised once, with both reset pins low.
 * The latency run checks properties, not model vectors.
+* The latency in cycles from the ``frame_start`` of a set to its output beats
+  (5,160 + 4 c at four lanes) is not checked, because ``frame_start`` is not
+  seen at the ports. The latency in sets is checked at both lane counts.
 * A readback request that finds the readback buffer full cannot be produced
   from the ports (see Coverage and mutants), so the model's rule that the
   buffer is empty when a request is first eligible holds in every run.

@@ -2,55 +2,124 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_DB = $(FLOW_DIR)/eco/eco.odb
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
+
+# Label of the run that builds the views, for the manifest
+HANDOFF_RUN ?= unlabelled
+
+# The delivered port delays count from the mean clock arrival, the setup budgets (-max) at the
+# slow corner and the hold budgets (-min) at the fast one
+HANDOFF_SETUP_CORNER = ss_100C_1v60
+HANDOFF_HOLD_CORNER = ff_n40C_1v95
+
+# Layout of record: the ECO stage's database and DEF. The other views are written from the
+# delivered copy of the database.
+HANDOFF_DB = $(HANDOFF_DIR)/$(TOP).odb
+HANDOFF_DEF = $(HANDOFF_DIR)/$(TOP).def
 HANDOFF_INPUTS = $(HANDOFF_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/setup.tcl \
     flow/settings/floorplan.tcl flow/settings/corners.tcl $(SDC_FILES)
 
-HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pwr.v $(HANDOFF_MODES:%=.%.sdc))
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pwr.v)
+HANDOFF_SDC_VIEWS = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
 HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib \
     $(HANDOFF_DIR)/$(TOP).$(corner).spef)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_TIMING_VIEWS)
+HANDOFF_REPORTS = $(HANDOFF_DIR)/$(TOP).rules.txt $(HANDOFF_DIR)/$(TOP).scan.txt
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_LAYOUT_VIEWS) \
+    $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_REPORTS)
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(TOP).manifest.txt
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) \
-    --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)"
+    --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --timer "$(PNR)" \
+    --liberty $(SLOW_LIB) --macro-lib $(KIT_SRAM_LIB) --chains $(FLOW_DIR)/stitch/chains.txt
+
+SCAN_CHAINS = $(LAYOUT_PYTHON) scripts/scan_chains.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+    --macro-lef $(MACRO_LEF)
 
 .PHONY: handoff handoff-test
 
-# One router session: $(1) its log, $(2) its corner, or none for the layout views, $(3) its outputs
+# One router session: $(1) its log, $(2) its task, $(3) corner, $(4) mode, $(5) its outputs
 define handoff_session
 	@echo "== handoff $(1)"
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) \
-	    HANDOFF_CORNER=$(2) HANDOFF_MODES="$(HANDOFF_MODES)" \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_TASK=$(2) \
+	    HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
+	    HANDOFF_SETUP_CORNER=$(HANDOFF_SETUP_CORNER) HANDOFF_HOLD_CORNER=$(HANDOFF_HOLD_CORNER) \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(HANDOFF_WORK)/$(1).log \
-	    || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(3); exit 1; }
+	    || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(5); exit 1; }
 	@grep "^handoff:" $(HANDOFF_WORK)/$(1).log
 endef
 
-# Abstract, netlists and constraints by mode
+# Routed database and DEF of the layout of record
+$(HANDOFF_DB): $(FLOW_DIR)/eco/eco.odb
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DEF): $(FINAL_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Abstract and netlists
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_INPUTS)
-	$(call handoff_session,layout,,$(HANDOFF_LAYOUT_VIEWS))
+	$(call handoff_session,layout,layout,,,$(HANDOFF_LAYOUT_VIEWS))
 
 # Parasitics and timing view of one corner. Each corner has a session of its own, because with
 # several corners loaded a view can take another corner's clock-to-output delays.
 $(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
-	$(call handoff_session,$*,$*,$(HANDOFF_DIR)/$(TOP).$*.lib $(HANDOFF_DIR)/$(TOP).$*.spef)
+	$(call handoff_session,$*,corner,$*,,$(HANDOFF_DIR)/$(TOP).$*.lib $(HANDOFF_DIR)/$(TOP).$*.spef)
+
+# Mean clock arrival of one mode at one corner, on that corner's parasitics
+define handoff_arrival
+$(HANDOFF_WORK)/arrival.$(1).$(2).txt: $(HANDOFF_DIR)/$(TOP).$(1).spef $(HANDOFF_INPUTS)
+	$$(call handoff_session,arrival.$(1).$(2),arrival,$(1),$(2),$$@)
+endef
+$(foreach corner,$(sort $(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER)),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_arrival,$(corner),$(mode)))))
+
+# Constraints of one mode, whose port delays are numbers
+$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_WORK)/arrival.$(HANDOFF_SETUP_CORNER).%.txt \
+        $(HANDOFF_WORK)/arrival.$(HANDOFF_HOLD_CORNER).%.txt $(HANDOFF_INPUTS)
+	$(call handoff_session,constraints.$*,constraints,,$*,$@)
 
 # GDS of the routed layout
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL_GDS) $@
 
-handoff: $(HANDOFF_VIEWS)
+# Product rule check on the delivered DEF, with the rule table that it applied
+$(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/rules_report.py flow/padding.py \
+        flow/settings/floorplan.tcl flow/settings/corners.tcl
+	@echo "== handoff rules"
+	@mkdir -p $(HANDOFF_WORK)
+	$(RULES) --def $(HANDOFF_DEF) --report $(HANDOFF_WORK)/rules_offending.txt > $(HANDOFF_WORK)/rules.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/rules.log; exit 1; }
+	python3 scripts/rules_report.py --log $(HANDOFF_WORK)/rules.log --offending $(HANDOFF_WORK)/rules_offending.txt \
+	    --lib $(SLOW_LIB) --out $@
+
+# Scan chains of the delivered DEF, held to the stitching report
+$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP).shift.sdc $(FLOW_DIR)/stitch/chains.txt \
+        scripts/scan_chains.py flow/settings/scan.tcl
+	@echo "== handoff scan chains"
+	$(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(FLOW_DIR)/stitch/chains.txt \
+	    --sdc $(HANDOFF_DIR)/$(TOP).shift.sdc --out $@ > $(HANDOFF_WORK)/scan.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/scan.log; rm -f $@; exit 1; }
+	grep "^scan:" $(HANDOFF_WORK)/scan.log
+
+# Manifest of every view. It is written at each call, because the commit and the run label
+# can change while the views stay.
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) FORCE
+	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ $(notdir $(HANDOFF_VIEWS))
+
+handoff: $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
 
-# The check must fail on an abstract that lacks one port, and on a folder without views
+# The check must fail on an abstract that lacks one port, on a folder without views, on
+# constraints that source a file, name a port that does not exist or call an unknown command,
+# on a manifest whose checksum disagrees with its view, and on a scan chain out of its order
 HANDOFF_TEST = $(HANDOFF_WORK)/test
 
-handoff-test: $(HANDOFF_VIEWS)
+handoff-test: $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_TEST)/empty
 	awk '/^  PIN scan_out\[7\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[7\]$$/ { skip = 0 }' \
 	    $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_TEST)/missing_pin.lef
@@ -58,3 +127,20 @@ handoff-test: $(HANDOFF_VIEWS)
 	    $(HANDOFF_CHECK) --lef $(HANDOFF_TEST)/missing_pin.lef
 	$(MUST_FAIL) $(HANDOFF_TEST)/no_views.log "FAIL view $(TOP).lef: missing" \
 	    $(HANDOFF_CHECK) --dir $(HANDOFF_TEST)/empty
+	sed '/^source constraints/d; 3a source constraints/ports.sdc' $(HANDOFF_DIR)/$(TOP).func.sdc > $(HANDOFF_TEST)/sources.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/sources.log "FAIL func constraints alone: sources constraints/ports.sdc" \
+	    $(HANDOFF_CHECK) --sdc func=$(HANDOFF_TEST)/sources.sdc
+	sed 's/get_ports s_axis_tready/get_ports s_axis_tredy/' $(HANDOFF_DIR)/$(TOP).func.sdc > $(HANDOFF_TEST)/misspelled.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/misspelled.log "s_axis_tredy' not found" \
+	    $(HANDOFF_CHECK) --sdc func=$(HANDOFF_TEST)/misspelled.sdc
+	sed 's/^set_load /set_lode /' $(HANDOFF_DIR)/$(TOP).shift.sdc > $(HANDOFF_TEST)/unknown.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/unknown.log "FAIL shift constraints alone: unknown command set_lode" \
+	    $(HANDOFF_CHECK) --sdc shift=$(HANDOFF_TEST)/unknown.sdc
+	awk '$$1 == "$(TOP).lef" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/manifest.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(TOP).lef: checksum" \
+	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
+	awk '/^chain / { chain = ($$2 == 3); row = 0 } chain && /^  / && ++row == 2 { held = $$0; next } { print } row == 3 && held != "" { print held; held = "" }' \
+	    $(FLOW_DIR)/stitch/chains.txt > $(HANDOFF_TEST)/chains.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
+	    $(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_TEST)/chains.txt \
+	    --sdc $(HANDOFF_DIR)/$(TOP).shift.sdc --out $(HANDOFF_TEST)/scan.txt

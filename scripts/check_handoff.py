@@ -2,20 +2,35 @@
 """Hand-off views of the block"""
 
 import argparse
+import hashlib
+import os
 import pathlib
 import re
+import shlex
+import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
 import stage_settings as settings  # noqa: E402
 
+KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref"
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of the hand-off views")
 parser.add_argument("--top", default="subband_equalizer")
 parser.add_argument("--corners", default="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95")
 parser.add_argument("--modes", default="func shift")
+parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
+parser.add_argument("--liberty", default=str(KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"),
+                    help="slow corner of the cell library, for the constraints' session")
+parser.add_argument("--macro-lib", default=str(KIT / "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"),
+                    help="the SRAM's timing view, for the constraints' session")
+parser.add_argument("--chains", required=True, help="stitching report that the scan description must agree with")
 parser.add_argument("--lef", help="abstract to check in place of the one in the folder")
+parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
+                    help="constraints of a mode to check in place of the ones in the folder")
+parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
 args = parser.parse_args()
 
 setup = settings.read("setup")
@@ -59,15 +74,23 @@ def bits(name, msb, lsb):
 
 
 # Views: present and not empty
-views = {"gds": folder / f"{args.top}.gds",
+given_sdc = dict(item.split("=", 1) for item in args.sdc)
+views = {"database": folder / f"{args.top}.odb",
+         "def": folder / f"{args.top}.def",
+         "gds": folder / f"{args.top}.gds",
          "lef": pathlib.Path(args.lef) if args.lef else folder / f"{args.top}.lef",
          "netlist": folder / f"{args.top}.v",
-         "power netlist": folder / f"{args.top}.pwr.v"}
+         "power netlist": folder / f"{args.top}.pwr.v",
+         "rules": folder / f"{args.top}.rules.txt",
+         "scan": folder / f"{args.top}.scan.txt",
+         "manifest": pathlib.Path(args.manifest) if args.manifest else folder / f"{args.top}.manifest.txt"}
 for mode in modes:
-    views[f"{mode} constraints"] = folder / f"{args.top}.{mode}.sdc"
+    views[f"{mode} constraints"] = pathlib.Path(given_sdc.get(mode, folder / f"{args.top}.{mode}.sdc"))
 for corner in corners:
     views[f"{corner} timing"] = folder / f"{args.top}.{corner}.lib"
     views[f"{corner} parasitics"] = folder / f"{args.top}.{corner}.spef"
+own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt"]
+             + [f"{mode}.sdc" for mode in modes] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
 present = {}
 for kind, path in views.items():
     size = path.stat().st_size if path.is_file() else None
@@ -249,15 +272,172 @@ for corner in corners:
         compare(f"{corner} parasitics ports", found, ports)
 
 
-# Constraints: whole files that make their clocks
+# Routed DEF: the design, its outline as the abstract's, and whole
+if present["def"]:
+    head = []
+    with open(views["def"]) as layout:
+        for line in layout:
+            head.append(line)
+            if line.startswith("DIEAREA") or len(head) > 200:
+                break
+        layout.seek(max(0, os.path.getsize(views["def"]) - 200))
+        tail = layout.read()
+    text = "".join(head)
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    faults = []
+    if not design or design.group(1) != args.top:
+        faults.append(f"design {design.group(1) if design else 'not named'}")
+    if "END DESIGN" not in tail:
+        faults.append("cut short, without END DESIGN")
+    size = None
+    if units and die:
+        scale = int(units.group(1))
+        x0, y0, x1, y1 = (int(value) for value in die.groups())
+        size = ((x1 - x0) / scale, (y1 - y0) / scale)
+        if present["lef"] and abstract and any(abs(a - b) > 0.001 for a, b in zip(size, abstract["size"])):
+            faults.append(f"die {size[0]} x {size[1]} um, the abstract {abstract['size'][0]} x {abstract['size'][1]} um")
+    else:
+        faults.append("no units or die area")
+    result("DEF", not faults, "; ".join(faults) or f"design {args.top}, die {size[0]:.2f} x {size[1]:.2f} um, whole")
+
+
+# Product rule report: a clean verdict and the rule table
+if present["rules"]:
+    text = views["rules"].read_text()
+    clean = re.search(r"reserved tracks 0, clock trunks 0, padding 0 violations", text)
+    table = "Rules applied" in text and "Cells held to the padding rule" in text
+    result("rule report", bool(clean) and table,
+           "reserved tracks 0, clock trunks 0, padding 0, with the rule table" if clean and table
+           else ("no clean verdict" if not clean else "no rule table"))
+
+
+# Scan description: the stitched chains and their lengths
+if present["scan"]:
+    described = {int(number): int(length) for number, length in
+                 re.findall(r"^\s*(\d+)\s+(\d+)\s+scan_in\[", views["scan"].read_text(), re.M)}
+    try:
+        stitched = {int(number): int(length) for number, length in
+                    re.findall(r"^chain (\d+) (\d+)$", pathlib.Path(args.chains).read_text(), re.M)}
+    except OSError as error:
+        stitched = {}
+        result("scan chains", False, f"cannot read the stitching report: {error}")
+    if stitched:
+        result("scan chains", described == stitched,
+               f"{len(described)} chains, {sum(described.values())} flops, as stitched" if described == stitched
+               else f"described {described}, stitched {stitched}")
+
+
+# Constraints: each mode alone in a fresh session with the netlist, the slow cells and the
+# SRAM's view. A sourced file, an unknown command or a name that matches nothing fails.
+SESSION = r"""
+# Constraints alone
+read_liberty {liberty}
+read_liberty {macro_lib}
+read_verilog {netlist}
+link_design {top}
+
+# Refuse any file that the constraints source
+rename source handoff_source
+proc source {{args}} {{ error "handoff-sdc: sources [lindex $args end]" }}
+
+# Read the constraints
+puts "handoff-sdc: reading {sdc}"
+if {{[catch {{read_sdc {sdc}}} message]}} {{
+    puts "handoff-sdc: stopped: $message"
+    exit 1
+}}
+puts "handoff-sdc: read, clocks [lmap clock [all_clocks] {{get_name $clock}}]"
+"""
 for mode in modes:
     if not present[f"{mode} constraints"]:
         continue
-    text = views[f"{mode} constraints"].read_text()
-    sourced = re.findall(r"^\s*source\s+(constraints/\S+)", text, re.M)
+    path = views[f"{mode} constraints"]
+    text = path.read_text()
+    sourced = [f"{words.split()[-1]} at line {number}" for number, line in enumerate(text.splitlines(), start=1)
+               for words in re.findall(r"(?:^|[;\[{])\s*(source\s+\S+)", line) if not line.lstrip().startswith("#")]
+    helper = re.findall(r"at_mean_arrival|mean_clock_arrival", text)
     clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
-    result(f"{mode} constraints", bool(clocks) and not sourced,
-           f"still sources {' '.join(sourced)}" if sourced else f"clocks {' '.join(clocks) or 'none'}")
+    faults = [f"sources {item}" for item in sourced] + (["calls sign-off's helper"] if helper else [])
+    result(f"{mode} constraints text", bool(clocks) and not faults,
+           "; ".join(faults) or (f"clocks {' '.join(clocks)}, no source" if clocks else "no clock"))
+    if not present["netlist"]:
+        continue
+
+    # Run the session
+    work = folder / "work" / "constraints" if not args.sdc else pathlib.Path(path).parent
+    work.mkdir(parents=True, exist_ok=True)
+    script = work / f"{mode}.alone.tcl"
+    log = work / f"{mode}.alone.log"
+    script.write_text(SESSION.format(liberty=pathlib.Path(args.liberty).resolve(),
+                                     macro_lib=pathlib.Path(args.macro_lib).resolve(),
+                                     netlist=views["netlist"].resolve(), top=args.top, sdc=path.resolve()))
+    with open(log, "w") as output:
+        status = subprocess.call(shlex.split(args.timer) + [str(script)], stdout=output, stderr=subprocess.STDOUT,
+                                 cwd=ROOT)
+    lines = log.read_text().splitlines()
+    started = next((index for index, line in enumerate(lines) if line.startswith("handoff-sdc: reading")), None)
+    finished = next((line for line in lines if line.startswith("handoff-sdc: read,")), None)
+    stopped = next((line for line in lines if line.startswith("handoff-sdc: stopped:")), None)
+    faults = []
+    if started is None:
+        faults.append(f"the session stopped before the constraints, see {log}")
+    else:
+        for line in lines[started + 1:]:
+            if line.startswith("handoff-sdc: read,"):
+                break
+            if re.search(r"\[(WARNING|ERROR) ", line):
+                faults.append(line.strip())
+    if stopped:
+        unknown = re.search(r'invalid command name "([^"]+)"', stopped)
+        refused = re.search(r"handoff-sdc: sources (\S+)", stopped)
+        faults.append(f"unknown command {unknown.group(1)}" if unknown else
+                      f"sources {refused.group(1)}" if refused else stopped)
+    if status != 0 and not faults:
+        faults.append(f"the session ended with status {status}, see {log}")
+    if finished is None and not faults:
+        faults.append(f"the constraints were not read to the end, see {log}")
+    result(f"{mode} constraints alone", not faults,
+           "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "") if faults
+           else f"{finished.split(', ', 1)[1]}, no warning, in a session with only the netlist and Liberty")
+
+
+# Manifest: every view with its size and checksum, the commit and the run
+if present["manifest"]:
+    text = views["manifest"].read_text()
+    commit = re.search(r"^# commit ([0-9a-f]{40})$", text, re.M)
+    tree = re.search(r"^# tree (.+)$", text, re.M)
+    run = re.search(r"^# run (\S.*)$", text, re.M)
+    listed = {}
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split(None, 3)
+        if len(fields) < 4 or not fields[1].isdigit() or not re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+            result("manifest", False, f"unreadable line '{line}'")
+            continue
+        listed[fields[0]] = (int(fields[1]), fields[2])
+    result("manifest record", bool(commit and tree and run),
+           f"commit {commit.group(1)[:12]}, tree {tree.group(1)}, run {run.group(1)}" if commit and tree and run
+           else "lacks the commit, the tree's state or the run")
+    delivered = {name: folder / name for name in own_names}
+    for name, path in sorted(delivered.items()):
+        if name not in listed:
+            result(f"manifest {name}", False, "not listed")
+            continue
+        if not path.is_file():
+            continue
+        digest = hashlib.sha256()
+        with open(path, "rb") as view:
+            for piece in iter(lambda: view.read(1 << 22), b""):
+                digest.update(piece)
+        size, checksum = listed[name]
+        ok = size == path.stat().st_size and checksum == digest.hexdigest()
+        result(f"manifest {name}", ok, f"{size:,} bytes, sha256 {checksum[:16]}" if ok else
+               f"checksum or size differs from the view ({size} bytes listed, {path.stat().st_size} found)")
+    for name in sorted(set(listed) - set(delivered)):
+        result(f"manifest {name}", False, "listed, but no view of the hand-off")
 
 if failures:
     print(f"handoff check: FAIL, {len(failures)} checks: {', '.join(failures)}")

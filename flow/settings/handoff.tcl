@@ -20,3 +20,7 @@ set view_dropped_lines {^\s*set_driving_cell\s}
 # Layers of the abstract that keep the reserved tracks open, and those that hold only pins
 set open_track_layer met4
 set pin_only_layers {met5}
+
+# Sign-off's helper, which the project's port constraints source for the mean clock arrival.
+# The hand-off constraints carry its figures as numbers and leave the line out.
+set arrival_helper /opt/signoff/sdc.tcl

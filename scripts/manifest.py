@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off views"""
+
+import argparse
+import datetime
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# What each view holds, by the end of its name
+KINDS = [
+    (".odb", "routed database of the ECO stage, in the router's own format"),
+    (".def", "routed DEF of the ECO stage"),
+    (".gds", "layout with the cells and SRAMs merged, without fill"),
+    (".lef", "abstract with the reserved met4 tracks open"),
+    (".pwr.v", "netlist with supply pins, for LVS"),
+    (".v", "routed netlist"),
+    (".sdc", "constraints of one mode, sourcing no file"),
+    (".lib", "timing view of one corner"),
+    (".spef", "parasitics of one corner"),
+    (".rules.txt", "product rule check on the routed DEF, with its rule table"),
+    (".scan.txt", "scan chains: lengths, ports, shift clocks and flops in order"),
+]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--dir", required=True, help="folder of the hand-off views")
+parser.add_argument("--run", required=True, help="label of the run that builds the views")
+parser.add_argument("--out", required=True)
+parser.add_argument("views", nargs="+", help="file names of the views in the folder")
+args = parser.parse_args()
+
+
+def fail(message):
+    print(f"manifest: FAIL {message}")
+    sys.exit(1)
+
+
+def git(*words):
+    result = subprocess.run(["git", *words], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(words)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+# Record the commit and whether the tree had changes
+commit = git("rev-parse", "HEAD").strip()
+changes = [line for line in git("status", "--porcelain", "--untracked-files=normal").splitlines() if line.strip()]
+state = "clean" if not changes else f"{len(changes)} files changed or untracked"
+
+# Size and checksum of each view
+folder = pathlib.Path(args.dir)
+rows = []
+for name in args.views:
+    path = folder / name
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"view {name} is missing or empty")
+    digest = hashlib.sha256()
+    with open(path, "rb") as view:
+        for piece in iter(lambda: view.read(1 << 22), b""):
+            digest.update(piece)
+    kind = next((text for end, text in KINDS if name.endswith(end)), None)
+    if kind is None:
+        fail(f"view {name} is of no known kind")
+    rows.append((name, path.stat().st_size, digest.hexdigest(), kind))
+
+lines = [
+    "# Hand-off views",
+    f"# commit {commit}",
+    f"# tree {state}",
+    f"# run {args.run}",
+    f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S')} UTC",
+    "# view bytes sha256 contents",
+]
+lines += [f"{name} {size} {digest} {kind}" for name, size, digest, kind in rows]
+pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+print(f"manifest: {len(rows)} views of commit {commit[:12]} ({state}), run {args.run}, in {args.out}")

@@ -10,9 +10,9 @@ STITCH_REPORT = $(FLOW_DIR)/stitch/chains.txt
 LAYOUT_PYTHON = openroad -python -exit
 
 .PHONY: checks check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
-        check-four-state checks-test checks-test-scan
+        check-four-state check-current-density checks-test checks-test-scan checks-test-current-density
 
-checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state
+checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density
 
 # Product rules on the routed and filled layout. The placed layout has no wires to judge, so
 # its run fails and says which rules it could not judge.
@@ -26,6 +26,16 @@ check-rules: $(FINAL_DB)
 check-rules-placed: $(PLACED_DEF)
 	@mkdir -p $(CHECKS_DIR)/rules
 	$(RULES) --def $(PLACED_DEF) --report $(CHECKS_DIR)/rules/place.txt
+
+# Current density in the supply grid: the sign-off IR run's segment currents against the
+# technology LEF's DCCURRENTDENSITY
+IR_DIR = $(BUILD)/signoff/$(TOP)/ir
+CURRENT_DENSITY = $(LAYOUT_PYTHON) scripts/check_current_density.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
+    --macro-lef $(MACRO_LEF) --def $(FINAL_DEF)
+
+check-current-density: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/current
+	$(CURRENT_DENSITY) --ir $(IR_DIR) --report $(CHECKS_DIR)/current/report.txt
 
 # Skew and insertion delay of clk_core at the slow, typical and fast corners
 CLOCK_TREE_DB ?= $(FINAL_DB)
@@ -61,7 +71,7 @@ check-four-state:
 TEST_DIR = $(CHECKS_DIR)/test
 MUST_FAIL = sh tests/checks/must_fail.sh
 
-checks-test: $(FLOW_DIR)/place/place.odb $(CLOCK_TREE_DB)
+checks-test: $(FLOW_DIR)/place/place.odb $(CLOCK_TREE_DB) checks-test-current-density
 	@mkdir -p $(TEST_DIR)
 	python3 tests/checks/rules_layout.py --out $(TEST_DIR)/good.def
 	python3 tests/checks/rules_layout.py --bad --out $(TEST_DIR)/bad.def
@@ -85,3 +95,15 @@ checks-test-scan: $(SCAN_NETLIST)
 	$(MUST_FAIL) $(TEST_DIR)/scan.log "1 of 8 chains missed their length" \
 	    python3 scripts/check_scan_shift.py --netlist $(TEST_DIR)/broken_netlist.v --chains $(STITCH_REPORT) \
 	    --build $(TEST_DIR)/scan --jobs $(JOBS)
+
+# The current-density check must fail on a current file with one met5 segment raised to 1 A,
+# and on limits scaled down to a quarter
+checks-test-current-density: $(FINAL_DEF)
+	@mkdir -p $(TEST_DIR)/current
+	awk -F, -v OFS=, '$$1 == "met5" && $$4 == "met5" && !raised { $$7 = "1.0"; raised = 1 } { print }' \
+	    $(IR_DIR)/VDD.current.csv > $(TEST_DIR)/current/raised.csv
+	$(MUST_FAIL) $(TEST_DIR)/current/raised.log "FAIL current density above the technology LEF's limit on met5" \
+	    $(CURRENT_DENSITY) --ir $(IR_DIR) --current VDD=$(TEST_DIR)/current/raised.csv
+	awk '/DCCURRENTDENSITY AVERAGE/ { $$3 = $$3 / 4 } { print }' $(TECH_LEF) > $(TEST_DIR)/current/quarter.tlef
+	$(MUST_FAIL) $(TEST_DIR)/current/quarter.log "limit on via4" \
+	    $(CURRENT_DENSITY) --ir $(IR_DIR) --tech-lef $(TEST_DIR)/current/quarter.tlef

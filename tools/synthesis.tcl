@@ -28,6 +28,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the named units whole, for a count by unit. The build of record is flat.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    puts "synthesis: units kept whole: $::env(SYNTH_UNITS)"
+    set_keep_hierarchy {*}$::env(SYNTH_UNITS)
+}
+
 # Read the sources at the lane count of the build
 puts "synthesis: LANES = $lanes"
 read_rtl -top $top -parameter LANES=$lanes {*}$::env(SYNTH_SOURCES)

@@ -25,7 +25,7 @@ PLACED_NETLIST = $(FLOW_DIR)/place/$(TOP).v
 GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
-.PHONY: views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco gds \
+.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco gds \
         check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
@@ -57,6 +57,17 @@ synth: $(SYNTH_NETLIST)
 
 OUTLINE = python3 flow/outline.py --netlist $(SYNTH_NETLIST) --lib $(SLOW_LIB) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF) | tee $(FLOW_DIR)/synth/outline.txt
+
+# Cells by unit, from a second synthesis that keeps the units whole. The netlist of record is flat.
+UNIT_MODULES = input_framer input_fifo sequencer config_decoder coefficient_store analysis_bank analysis_fft \
+    equalizer rls_engine synthesis_fft synthesis_bank output_queue
+
+unit-cells: export SYNTH_UNITS = $(UNIT_MODULES)
+unit-cells: | $(MACRO_LIB)
+	rm -rf $(FLOW_DIR)/units && mkdir -p $(FLOW_DIR)/units
+	$(call synthesize,$(RTL_SOURCES),constraints/func.sdc,$(FLOW_DIR)/units)
+	python3 flow/unit_cells.py --netlist $(FLOW_DIR)/units/$(TOP).v --top $(TOP) --lib $(SLOW_LIB) \
+	    | tee $(FLOW_DIR)/units/units.txt
 
 cells outline: $(SYNTH_NETLIST)
 	$(OUTLINE)

@@ -68,6 +68,18 @@ print(f"cells: {cells_all} standard cells, {cells_without_buffers} without buffe
 for key in ("register", "clock gate", "logic", "buffer", "tie", "macro"):
     print(f"cells: {count[key]:7d} {key}, {cell_area[key] / 1e6:.4f} mm2")
 
+# Count cells and area by unit, from the first level of the instance names
+unit_count = collections.Counter()
+unit_area = collections.Counter()
+for master, instance in re.findall(r"^\s*(sky130_\w+)\s+\\?(\S+)\s*\(", netlist, re.M):
+    if master == macro:
+        continue
+    unit = instance.split(".")[0] if "." in instance else "top level"
+    unit_count[unit] += 1
+    unit_area[unit] += area[master]
+for unit, number in sorted(unit_count.items(), key=lambda item: -item[1]):
+    print(f"unit: {unit:20s} {number:7d} cells {unit_area[unit]:10.0f} um2")
+
 # Add the scan swap, the SRAM pin drivers and the taps, then size the core
 driven_pins = 8 + 8 + 4
 drivers = 2 * driven_pins * count["macro"] * area[floorplan["sram_driver_master"]]

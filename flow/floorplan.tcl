@@ -118,8 +118,10 @@ foreach slot [concat $north_row $south_row] {
         set name "sram_drive_${slot}_[string map {[ _ ] {}} $pin]"
         set first [odb::dbInst_create $block $driver ${name}_a]
         set second [odb::dbInst_create $block $driver ${name}_b]
-        set middle [odb::dbNet_create $block ${name}_a]
-        set last [odb::dbNet_create $block ${name}_b]
+        # Name the nets apart from the inverters, since a Verilog netlist cannot declare a net
+        # and an instance of one name
+        set middle [odb::dbNet_create $block ${name}_inverted]
+        set last [odb::dbNet_create $block ${name}_pin]
         $iterm disconnect
         [$first findITerm A] connect $net
         [$first findITerm Y] connect $middle

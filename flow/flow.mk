@@ -25,7 +25,7 @@ PLACED_NETLIST = $(FLOW_DIR)/place/$(TOP).v
 GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
-.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco gds \
+.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco eco-gate-test gds \
         check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
@@ -105,11 +105,11 @@ $(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(FLOW_DIR)/$(2)/$(2).o
 $(1): $(FLOW_DIR)/$(1)/$(1).odb
 endef
 
-PADDING = python3 flow/padding.py --lib $(SLOW_LIB) --out $(FLOW_DIR)/global/padding.tcl
+PADDING = python3 flow/padding.py --lib $(SLOW_LIB) --gds $(CELL_GDS) --lef $(CELL_LEF) --out $(FLOW_DIR)/global/padding.tcl
 
 $(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl,flow/settings/scan.tcl))
 $(eval $(call layout_stage,grid,scan,flow/grid.tcl,flow/settings/grid.tcl flow/settings/floorplan.tcl))
-$(eval $(call layout_stage,global,grid,flow/global.tcl,flow/settings/place.tcl flow/place_near.tcl flow/padding.py flow/liberty.py,$(PADDING)))
+$(eval $(call layout_stage,global,grid,flow/global.tcl,flow/settings/place.tcl flow/place_near.tcl flow/padding.py flow/npc_pairs.py flow/liberty.py,$(PADDING)))
 $(eval $(call layout_stage,stitch,global,flow/scan_stitch.tcl,flow/settings/scan.tcl))
 $(eval $(call layout_stage,channels,stitch,flow/channels.tcl,flow/settings/channels.tcl))
 $(eval $(call layout_stage,place,channels,flow/place.tcl,flow/settings/place.tcl flow/timing_reports.tcl))
@@ -120,16 +120,22 @@ CORNER_SETUP = flow/corners.tcl flow/corner_reports.tcl flow/settings/corners.tc
 $(eval $(call layout_stage,tree,place,flow/tree.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/tree.tcl))
 $(eval $(call layout_stage,repair,tree,flow/repair.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/repair.tcl))
 $(eval $(call layout_stage,groute,repair,flow/groute.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl $(PNR_HOOKS)))
-$(eval $(call layout_stage,route,groute,flow/route.tcl,$(CORNER_SETUP) flow/settings/route.tcl $(PNR_HOOKS)))
+$(eval $(call layout_stage,route,groute,flow/route.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl $(PNR_HOOKS)))
 $(eval $(call layout_stage,fill,route,flow/fill.tcl,$(CORNER_SETUP) flow/settings/fill.tcl))
 $(eval $(call layout_stage,final,fill,flow/final.tcl,$(CORNER_SETUP)))
 
-# ECO on the routed database, with the cells that stand too close to a neighbour's npc listed
-# from the kit's cell layouts first
-NPC_PAIRS = python3 flow/npc_pairs.py --def $(FLOW_DIR)/final/final.def --gds $(CELL_GDS) --lef $(CELL_LEF) \
-    --out $(FLOW_DIR)/eco/npc_pairs.tcl
+# ECO on the routed database. The stage stops before it starts when the final DEF has neighbours
+# whose npc breaks npc.2 or any miss of the product rules, reserved tracks among them. The stage
+# itself counts the nets named like an instance and the ports without a buffer.
+ECO_INPUT_DEF = $(FLOW_DIR)/final/final.def
+ECO_GATE = python3 flow/npc_pairs.py --def $(ECO_INPUT_DEF) --gds $(CELL_GDS) --lef $(CELL_LEF) \
+        > $(FLOW_DIR)/eco/npc_pairs.log 2>&1 || { tail -5 $(FLOW_DIR)/eco/npc_pairs.log; exit 1; }; \
+    tail -1 $(FLOW_DIR)/eco/npc_pairs.log; \
+    $(RULES) --def $(ECO_INPUT_DEF) --report $(FLOW_DIR)/eco/rules.txt > $(FLOW_DIR)/eco/rules.log 2>&1 \
+        || { grep "^rules:" $(FLOW_DIR)/eco/rules.log | tail -12; exit 1; }; \
+    grep "^rules: reserved tracks [0-9]" $(FLOW_DIR)/eco/rules.log
 
-$(eval $(call layout_stage,eco,final,flow/eco.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/eco.tcl flow/npc_pairs.py $(PNR_HOOKS),$(NPC_PAIRS)))
+$(eval $(call layout_stage,eco,final,flow/eco.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/eco.tcl flow/npc_pairs.py scripts/check_rules.py $(PNR_HOOKS),$$(ECO_GATE)))
 
 # Hand-off layout: the routed database after its ECO
 FINAL_DEF = $(FLOW_DIR)/eco/$(TOP).def
@@ -190,3 +196,23 @@ $(FLOW_DIR)/eco/routed.png: $(FLOW_DIR)/eco/eco.odb flow/image.tcl
 	convert $(FLOW_DIR)/eco/routed_full.png -resize 50% -colors 64 $@ || cp $(FLOW_DIR)/eco/routed_full.png $@
 
 routed-image: $(FLOW_DIR)/eco/routed.png
+
+# The ECO stage must stop on a database that an earlier stage left unclean: the globally placed
+# one, whose ports have no buffers yet, and a row in which an and2_0 abuts an o21ai_1. The same
+# two cells one site apart must pass.
+ECO_TEST_DIR = $(FLOW_DIR)/eco_test
+NPC_PAIR_DEF = printf '%s\n' 'VERSION 5.8 ;' 'DESIGN npc_pair ;' 'UNITS DISTANCE MICRONS 1000 ;' 'COMPONENTS 2 ;' \
+    '    - west sky130_fd_sc_hd__o21ai_1 + PLACED ( 0 0 ) N ;' \
+    '    - east sky130_fd_sc_hd__and2_0 + PLACED ( $(1) 0 ) N ;' 'END COMPONENTS' 'END DESIGN' > $(2)
+NPC_PAIRS_CHECK = python3 flow/npc_pairs.py --gds $(CELL_GDS) --lef $(CELL_LEF) --def
+
+eco-gate-test: $(FLOW_DIR)/global/global.odb
+	@mkdir -p $(ECO_TEST_DIR)
+	$(MUST_FAIL) $(ECO_TEST_DIR)/ports.log "ports without a buffer" \
+	    env FLOW_STAGE=eco FLOW_STAGE_DIR=$(ECO_TEST_DIR) FLOW_INPUT_DB=$(FLOW_DIR)/global/global.odb \
+	    $(PNR) flow/eco.tcl
+	$(call NPC_PAIR_DEF,1840,$(ECO_TEST_DIR)/abutting.def)
+	$(MUST_FAIL) $(ECO_TEST_DIR)/abutting.log "FAIL 1 neighbour pairs break the npc spacing" \
+	    $(NPC_PAIRS_CHECK) $(ECO_TEST_DIR)/abutting.def
+	$(call NPC_PAIR_DEF,2300,$(ECO_TEST_DIR)/apart.def)
+	$(NPC_PAIRS_CHECK) $(ECO_TEST_DIR)/apart.def

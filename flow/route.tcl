@@ -1,7 +1,11 @@
 # Detailed routing
 
 source flow/corners.tcl
+source flow/settings/place.tcl
 source flow/settings/route.tcl
+
+# Give the router the padding rules, since it places the diodes of its antenna cure itself
+source $padding_rules
 
 # Route on the global routes of the stage before, within met1 to met4, with the clock trunks
 # on their own layers

@@ -1,7 +1,6 @@
 # ECO settings
 
-# Every port that switches meets a buffer or an inverter first; antenna diodes on the port's
-# net do not count. The clock ports have their tree's root, and test_mode is held in both modes.
-set port_buffer sky130_fd_sc_hd__buf_4
-set port_buffer_patterns {*__buf_* *__clkbuf_* *__clkdlybuf* *__dlygate* *__inv_* *__clkinv_* *__diode_*}
-set unbuffered_ports {clk_core clk_fe test_mode}
+# A scene whose worst setup or hold slack on the routed wires lies below its margin, or any slew,
+# load or fanout miss, starts a round of repair
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0

@@ -26,6 +26,10 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 15   f32e039  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
 16   7bc1004  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
 17   7b9df5e  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
+F1   (tree)   final           +0.482  0.000   +0.096  0         0      4.462     n/a     upstream_fixes.rst
+F2   (tree)   ECO             +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
+F3   2e869ef  ECO, sign-off   +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
+F4   (tree)   ECO trial       +0.482  0.000   +0.149  n/a       0      4.462     63,413  upstream_fixes.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -49,3 +53,10 @@ Run 14 took power and IR drop on the same layout, with the supply fed at the
 block's edges as the sign-off configuration has done since. Runs 15 and later
 are ``make signoff`` from a clean checkout of the commit given, which rebuilds
 that layout exactly.
+
+Runs F1 to F3 fix the four violation classes in the stages that make them.
+F1 stopped before the ECO stage on one padding miss, and F2 differs from F3
+only in the names of the port buffers. F3 is rebuilt exactly by ``make gds``
+at its commit, and its sign-off run covered the layout and timing groups
+only. The WNS and hold of these rows are the ECO stage's own figures. F4 ran the ECO stage alone on F3's final database with a hold margin of
+0.12 ns, to exercise its repair round, and its database is not used.

@@ -9,7 +9,7 @@ JOBS  ?= 4
 
 # Multiply-accumulate lanes per filter bank, 2 or 4, for the testbench, lint, synthesis and
 # the equivalence reference
-LANES ?= 4
+LANES ?= 2
 
 RTL   = $(shell python3 scripts/design_files.py rtl)
 

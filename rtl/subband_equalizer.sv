@@ -1,6 +1,6 @@
 // Subband channel equalizer
 module subband_equalizer #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 ) (
     input  logic        clk_core,
     input  logic        clk_fe,

@@ -4,7 +4,7 @@
 cd "$(dirname "$0")/.."
 
 # Lane count that the bench also runs, besides the value of record in the Makefile
-OTHER_LANES=${OTHER_LANES:-2}
+OTHER_LANES=${OTHER_LANES:-4}
 
 passed=0
 failed=0

@@ -1,6 +1,6 @@
 // Subband equalizer testbench
 module subband_equalizer_tb #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 );
 
     // beat as {tuser, tlast, tdata}

@@ -1,7 +1,7 @@
 // Four-state control output testbench
 
 module four_state_tb #(
-    parameter int LANES = 4
+    parameter int LANES = 2
 );
 
     localparam real CORE_HALF_NS = 6.6665;

@@ -310,8 +310,9 @@ sending samples, it never arrives.
 Throughput and latency
 ----------------------
 
-The core processes one sample set per frame of 32 ``clk_core`` cycles, so the
-sustained rate is 75 MHz / 32 = 2.34 MS/s per channel. The input accepts one
+The core processes one sample set per frame of 64 ``clk_core`` cycles, so the
+sustained rate is 75 MHz / 64 = 1.17 MS/s per channel. The four-lane build
+has frames of 32 cycles and 2.34 MS/s. The input accepts one
 beat per ``clk_fe`` cycle into a 16-beat FIFO and lowers ``s_axis_tready``
 before the FIFO fills.
 
@@ -347,13 +348,14 @@ below do not apply.
 reset                   minimum low  ``s_axis_tready`` high again, at the earliest
 ======================  ===========  =================================================
 ``rst_fe_n`` alone      5 ns         5 ``clk_fe`` edges after ``rst_fe_n`` rises
-``rst_core_n`` alone    5 ns         259 ``clk_core`` edges and then 3 ``clk_fe``
+``rst_core_n`` alone    5 ns         515 ``clk_core`` edges and then 3 ``clk_fe``
                                      edges after ``rst_core_n`` rises
 both                    5 ns each    the later of the two
 ======================  ===========  =================================================
 
 The recovery takes one edge more in each domain when the pin rises close to a
-clock edge. The minimum length is set by the minimum pulse width on the reset
+clock edge. In the four-lane build the sweep is 256 cycles and the core reset's
+recovery 259 ``clk_core`` edges. The minimum length is set by the minimum pulse width on the reset
 pin of the synchronizer flops, which is 4.2 ns at the slow corner (ss, 1.60 V,
 100 C) for an input transition of 2.5 ns, so 5 ns covers transitions of up to
 2.5 ns. Both clocks must run for the release, but neither needs an edge while
@@ -375,7 +377,7 @@ set 0.
 After the release the core clears the input FIFO with a clear request that
 crosses to ``clk_fe`` and returns as an acknowledge, in about 11 ``clk_fe``
 cycles. Beats accepted before the reset and not yet read by the core are lost.
-The initialization sweep of 256 ``clk_core`` cycles starts at the third
+The initialization sweep of 512 ``clk_core`` cycles starts at the third
 ``clk_core`` edge after ``rst_core_n`` rises and writes every SRAM word and
 every coefficient. The core then discards sample beats until a channel 0 beat,
 so a set cut by the reset never joins the next one. A core reset during the

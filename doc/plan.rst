@@ -20,9 +20,9 @@ Parameters
 ===================  =====  ==============================================
 name                 value  meaning
 ===================  =====  ==============================================
-``LANES``            4      real multiply-accumulate lanes per filter bank
-``FRAME``            32     core cycles per frame, 128 / ``LANES``
-``BLOCK``            256    core cycles per block, 8 frames
+``LANES``            2      real multiply-accumulate lanes per filter bank
+``FRAME``            64     core cycles per frame, 128 / ``LANES``
+``BLOCK``            512    core cycles per block, 8 frames
 ``M``                16     subbands
 ``D``                8      decimation, samples per block
 ``TAPS``             128    prototype length
@@ -33,10 +33,12 @@ name                 value  meaning
 ``LATENCY``          161    reference-path delay, input set to output set
 ===================  =====  ==============================================
 
-The table gives the values at four lanes. ``LANES`` = 2 is built and verified
-as well, with ``FRAME`` = 64 and ``BLOCK`` = 512 and the schedule given under
-Two lanes. Every other parameter, the arithmetic and ``LATENCY`` do not depend
-on the lane count.
+The table gives the values of the design of record, two lanes, which the size
+rule chose (run record Lane count by the size rule). ``LANES`` = 4 is built
+and verified as well, with ``FRAME`` = 32 and ``BLOCK`` = 256. The cycle
+numbers of the section Schedule between units are given at four lanes, and
+Two lanes gives what changes at two. Every other parameter, the arithmetic and
+``LATENCY`` do not depend on the lane count.
 
 Number formats
 --------------
@@ -758,11 +760,23 @@ whole block         36,300    49,888
 ==================  ========  ======================
 
 The coefficient store needs a 128-to-1 multiplexer of 16 bits for each of its
-four read ports. ``LANES`` = 2 is not built. By the unit counts it would remove
-one lane pair in each bank and two of the four coefficient read ports, roughly
-6,000 cells, which would leave about 44,000, still well over 36,000. Four
-lanes are kept, and the planned size is corrected to 50,000 cells. The locked
-ceiling of 72,000 cells is unchanged.
+read ports. The planned size was corrected to 50,000 cells after this
+synthesis, and the locked ceiling of 72,000 cells is unchanged.
+
+With both lane counts built, the size rule was applied to their synthesized
+counts (run record Lane count by the size rule):
+
+=================  ===============  ===============
+``LANES``          standard cells   cell area
+=================  ===============  ===============
+4                  50,203           0.5027 mm2
+2                  49,520           0.4725 mm2
+=================  ===============  ===============
+
+Two lanes come nearer 36,000, so ``LANES`` = 2 is the design of record. The
+filter banks shrink by one lane pair each, but the coefficient store keeps its
+registers, and the units that keep their speed grow slightly, so the two
+counts differ by little.
 
 Floorplan
 ---------
@@ -777,14 +791,14 @@ from 48% at an aspect of 1.6:
 ======================  ================================================================
 quantity                value
 ======================  ================================================================
-cells                   0.5680 mm2 after the scan swap, with the 320 SRAM pin drivers
+cells                   0.5382 mm2 after the scan swap, with the 320 SRAM pin drivers
 SRAMs                   1.5257 mm2, 8 x 479.78 x 397.50 um
-tap cells               0.0482 mm2
-total                   2.1419 mm2
-core at 48%             4.4623 mm2, 2,672.0 x 1,670.0 um at aspect 1.6
-core in sites and rows  5,809 sites of 0.46 um and 614 rows of 2.72 um, 2,672.14 x
-                        1,670.08 um (4.4627 mm2)
-die                     2,683.18 x 1,680.96 um, with margins of 5.52 um (12 sites)
+tap cells               0.0472 mm2
+total                   2.1111 mm2
+core at 48%             4.3981 mm2, 2,652.8 x 1,658.0 um at aspect 1.6
+core in sites and rows  5,767 sites of 0.46 um and 610 rows of 2.72 um, 2,652.82 x
+                        1,659.20 um (4.4016 mm2)
+die                     2,663.86 x 1,670.08 um, with margins of 5.52 um (12 sites)
                         and 5.44 um (two rows)
 utilization             48.0%
 ======================  ================================================================
@@ -792,9 +806,11 @@ utilization             48.0%
 The flow's floorplan settings hold the site and row counts. The floorplan
 check accepts a utilization within 1.5 points of 48% after the scan swap.
 
-The RTL is frozen as it stands at commit 9b33e54, and the outline with it: a
-die of 2,683.18 x 1,680.96 um (``die_area_um2`` 4,510,318), whose width
-and height the sign-off configuration holds as goals. After the freeze an RTL
+The RTL was first frozen at commit 9b33e54, at four lanes. The size rule then
+moved the design to two lanes, and the RTL is frozen again at commit 03057c1
+with the outline above: a die of 2,663.86 x 1,670.08 um (``die_area_um2``
+4,448,859, aspect 1.595), whose width and height the sign-off configuration
+holds as goals. After the freeze an RTL
 change needs a reason from a report, a review finding or a failing test, and
 the run record that gives it.
 

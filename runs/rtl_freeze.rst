@@ -31,3 +31,29 @@ folder.
 Two known weaknesses are frozen with the RTL and stay listed in the README:
 slow adaptation for subband powers below about 0.0025, and weight readback
 that is answered only while sample sets keep arriving.
+
+Second freeze at two lanes
+--------------------------
+
+The size rule was applied once both lane counts were built (run record Lane
+count by the size rule). Two lanes came nearer 36,000 cells, so the design of
+record moved to ``LANES`` = 2, and the RTL is frozen again at commit 03057c1,
+which makes two lanes the default. The reason for the change is that record,
+and the four-lane schedule is unchanged (its netlist is the same as before).
+
+The outline was derived anew from the two-lane cells at 48% utilization after
+the scan swap and an aspect of 1.6 (``make outline``, run 23):
+
+=====================  ===================================  ==============
+quantity               value                                source
+=====================  ===================================  ==============
+core                   2,652.82 x 1,659.20 um, aspect 1.599  run 23
+die                    2,663.86 x 1,670.08 um, aspect 1.595  run 23
+``die_area_um2``       4,448,859                            run 23
+=====================  ===================================  ==============
+
+The floorplan settings hold it as 5,767 sites by 610 rows. The sign-off
+configuration holds the die's width and height within 0.01 um and its area
+at 4,448,860 um2 at most, inside the locked bounds (area at most 4,510,319 um2,
+aspect 1.55 to 1.65). The floorplan of record is otherwise unchanged: the
+macro rows, channels and pin sides are placed by query from the core's size.

@@ -63,17 +63,17 @@ from = ["s_axis_*", "m_axis_tready"]
 modes = ["shift"]
 reason = "the stream ports are idle in scan shift, and the tester holds them constant while the chains shift"
 
-# Outline, frozen with the RTL: die 2,683.18 x 1,680.96 um
+# Outline, frozen with the two-lane RTL: die 2,663.86 x 1,670.08 um
 [[goal]]
 figure = "die_width_um"
-min = 2683.17
-max = 2683.19
+min = 2663.85
+max = 2663.87
 
 [[goal]]
 figure = "die_height_um"
-min = 1680.95
-max = 1680.97
+min = 1670.07
+max = 1670.09
 
 [[goal]]
 figure = "die_area_um2"
-max = 4510319
+max = 4448860

@@ -1,9 +1,9 @@
 # Floorplan settings
 
 # Core, from 48% utilization at an aspect of 1.6, in rows and sites. The outline is frozen
-# with the RTL: die 2,683.18 x 1,680.96 um.
-set core_rows 614
-set core_sites 5809
+# with the two-lane RTL: die 2,663.86 x 1,670.08 um.
+set core_rows 610
+set core_sites 5767
 set core_margin_x 5.52
 set core_margin_y 5.44
 

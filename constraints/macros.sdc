@@ -14,6 +14,7 @@ set_timing_derate -late 1.10 -cell_delay $sram
 # SRAM address and mask pins
 # The macro's Liberty limits these pins to 0.04 ns of slew, the edge of its tables, which no
 # cell meets. The flow's copy of that view leaves the limit out so that repair does not stop,
-# and a clkinv_8 pair beside each pin drives it. An SDC limit cannot name a pin, so the pins
-# are held to this design limit, which every net meets as well.
-set_max_transition 0.75 [current_design]
+# and a clkinv_8 pair beside each pin drives it to under 0.1 ns. An SDC limit cannot name a
+# pin, so the design limit stays at the library's 1.5 ns: a tighter one buffers thousands of
+# short nets that need no repair.
+set_max_transition 1.5 [current_design]

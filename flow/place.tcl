@@ -44,8 +44,9 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $buffered ports buffered"
 
-# Place again from the stitched places, timed by the functional constraints
-global_placement -timing_driven -skip_initial_place -density $place_density
+# Place again from the stitched places, timed by the functional constraints. The buffers of
+# its trial repairs are taken out again, since repair after placement does the real work.
+global_placement -timing_driven -skip_initial_place -density $place_density -keep_resize_below_overflow 0
 
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement

@@ -21,8 +21,11 @@ set macro_lib build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 set signal_layers met1-met4
 set clock_layers met3-met4
 
-# Cells kept out of repair and placement
-set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp*}
+# Cells kept out of repair and placement. Repair must not size a gate down to and2_0: its npc
+# breaks npc.2 beside nine common west neighbours, and the legalizer leaves an already legal
+# cell in place whatever its padding asks.
+set dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp*
+    sky130_fd_sc_hd__and2_0}
 
 # Supplies
 set power_net VDD

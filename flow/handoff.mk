@@ -8,11 +8,6 @@ HANDOFF_MODES = func shift
 # Label of the run that builds the views, for the manifest
 HANDOFF_RUN ?= unlabelled
 
-# The delivered port delays count from the mean clock arrival, the setup budgets (-max) at the
-# slow corner and the hold budgets (-min) at the fast one
-HANDOFF_SETUP_CORNER = ss_100C_1v60
-HANDOFF_HOLD_CORNER = ff_n40C_1v95
-
 # Layout of record: the ECO stage's database and DEF. The other views are written from the
 # delivered copy of the database.
 HANDOFF_DB = $(HANDOFF_DIR)/$(TOP).odb
@@ -21,7 +16,7 @@ HANDOFF_INPUTS = $(HANDOFF_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/s
     flow/settings/floorplan.tcl flow/settings/corners.tcl $(SDC_FILES)
 
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pwr.v)
-HANDOFF_SDC_VIEWS = $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP).%.sdc)
+HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).$(mode).%.sdc))
 HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib \
     $(HANDOFF_DIR)/$(TOP).$(corner).spef)
 HANDOFF_REPORTS = $(HANDOFF_DIR)/$(TOP).rules.txt $(HANDOFF_DIR)/$(TOP).scan.txt
@@ -31,7 +26,7 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(TOP).manifest.txt
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) \
     --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --timer "$(PNR)" \
-    --liberty $(SLOW_LIB) --macro-lib $(KIT_SRAM_LIB) --chains $(FLOW_DIR)/stitch/chains.txt
+    --macro-lib $(KIT_SRAM_LIB) --chains $(FLOW_DIR)/stitch/chains.txt
 
 SCAN_CHAINS = $(LAYOUT_PYTHON) scripts/scan_chains.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF)
@@ -44,7 +39,6 @@ define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_TASK=$(2) \
 	    HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
-	    HANDOFF_SETUP_CORNER=$(HANDOFF_SETUP_CORNER) HANDOFF_HOLD_CORNER=$(HANDOFF_HOLD_CORNER) \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(HANDOFF_WORK)/$(1).log \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(5); exit 1; }
@@ -64,23 +58,23 @@ $(HANDOFF_DEF): $(FINAL_DEF)
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,layout,layout,,,$(HANDOFF_LAYOUT_VIEWS))
 
-# Parasitics and timing view of one corner. Each corner has a session of its own, because with
-# several corners loaded a view can take another corner's clock-to-output delays.
-$(HANDOFF_DIR)/$(TOP).%.lib $(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
-	$(call handoff_session,$*,corner,$*,,$(HANDOFF_DIR)/$(TOP).$*.lib $(HANDOFF_DIR)/$(TOP).$*.spef)
+# Parasitics of one corner
+$(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
+	$(call handoff_session,parasitics.$*,parasitics,$*,,$@)
 
-# Mean clock arrival of one mode at one corner, on that corner's parasitics
-define handoff_arrival
-$(HANDOFF_WORK)/arrival.$(1).$(2).txt: $(HANDOFF_DIR)/$(TOP).$(1).spef $(HANDOFF_INPUTS)
-	$$(call handoff_session,arrival.$(1).$(2),arrival,$(1),$(2),$$@)
+# Constraints of one mode at one corner, whose port delays are numbers taken on that corner's
+# parasitics
+define handoff_constraints
+$(HANDOFF_DIR)/$(TOP).$(2).$(1).sdc: $(HANDOFF_DIR)/$(TOP).$(1).spef $(HANDOFF_INPUTS)
+	$$(call handoff_session,constraints.$(2).$(1),constraints,$(1),$(2),$$@)
 endef
-$(foreach corner,$(sort $(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER)),$(foreach mode,$(HANDOFF_MODES),\
-    $(eval $(call handoff_arrival,$(corner),$(mode)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_constraints,$(corner),$(mode)))))
 
-# Constraints of one mode, whose port delays are numbers
-$(HANDOFF_DIR)/$(TOP).%.sdc: $(HANDOFF_WORK)/arrival.$(HANDOFF_SETUP_CORNER).%.txt \
-        $(HANDOFF_WORK)/arrival.$(HANDOFF_HOLD_CORNER).%.txt $(HANDOFF_INPUTS)
-	$(call handoff_session,constraints.$*,constraints,,$*,$@)
+# Timing view of one corner, under that corner's constraints. Each corner has a session of its
+# own, because with several corners loaded a view can take another corner's clock-to-output delays.
+$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).func.%.sdc $(HANDOFF_INPUTS)
+	$(call handoff_session,view.$*,view,$*,,$@)
 
 # GDS of the routed layout
 $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
@@ -98,11 +92,13 @@ $(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/r
 	    --lib $(SLOW_LIB) --out $@
 
 # Scan chains of the delivered DEF, held to the stitching report
-$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP).shift.sdc $(FLOW_DIR)/stitch/chains.txt \
+HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(TOP).shift.$(firstword $(HANDOFF_CORNERS)).sdc
+
+$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(FLOW_DIR)/stitch/chains.txt \
         scripts/scan_chains.py flow/settings/scan.tcl
 	@echo "== handoff scan chains"
 	$(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(FLOW_DIR)/stitch/chains.txt \
-	    --sdc $(HANDOFF_DIR)/$(TOP).shift.sdc --out $@ > $(HANDOFF_WORK)/scan.log 2>&1 \
+	    --sdc $(HANDOFF_SHIFT_SDC) --out $@ > $(HANDOFF_WORK)/scan.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/scan.log; rm -f $@; exit 1; }
 	grep "^scan:" $(HANDOFF_WORK)/scan.log
 
@@ -115,9 +111,11 @@ handoff: $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
 
 # The check must fail on an abstract that lacks one port, on a folder without views, on
-# constraints that source a file, name a port that does not exist or call an unknown command,
-# on a manifest whose checksum disagrees with its view, and on a scan chain out of its order
+# constraints that source a file, name a port that does not exist, call an unknown command or
+# carry a port delay 0.1 ns off, on a manifest whose checksum disagrees with its view, and on a
+# scan chain out of its order
 HANDOFF_TEST = $(HANDOFF_WORK)/test
+HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(TOP).func.$(firstword $(HANDOFF_CORNERS)).sdc
 
 handoff-test: $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_TEST)/empty
@@ -127,15 +125,19 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $(HANDOFF_CHECK) --lef $(HANDOFF_TEST)/missing_pin.lef
 	$(MUST_FAIL) $(HANDOFF_TEST)/no_views.log "FAIL view $(TOP).lef: missing" \
 	    $(HANDOFF_CHECK) --dir $(HANDOFF_TEST)/empty
-	sed '/^source constraints/d; 3a source constraints/ports.sdc' $(HANDOFF_DIR)/$(TOP).func.sdc > $(HANDOFF_TEST)/sources.sdc
-	$(MUST_FAIL) $(HANDOFF_TEST)/sources.log "FAIL func constraints alone: sources constraints/ports.sdc" \
-	    $(HANDOFF_CHECK) --sdc func=$(HANDOFF_TEST)/sources.sdc
-	sed 's/get_ports s_axis_tready/get_ports s_axis_tredy/' $(HANDOFF_DIR)/$(TOP).func.sdc > $(HANDOFF_TEST)/misspelled.sdc
+	sed '/^source constraints/d; 3a source constraints/ports.sdc' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/sources.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/sources.log "FAIL func ss_100C_1v60 constraints alone: sources constraints/ports.sdc" \
+	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/sources.sdc
+	sed 's/get_ports s_axis_tready/get_ports s_axis_tredy/' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/misspelled.sdc
 	$(MUST_FAIL) $(HANDOFF_TEST)/misspelled.log "s_axis_tredy' not found" \
-	    $(HANDOFF_CHECK) --sdc func=$(HANDOFF_TEST)/misspelled.sdc
-	sed 's/^set_load /set_lode /' $(HANDOFF_DIR)/$(TOP).shift.sdc > $(HANDOFF_TEST)/unknown.sdc
-	$(MUST_FAIL) $(HANDOFF_TEST)/unknown.log "FAIL shift constraints alone: unknown command set_lode" \
-	    $(HANDOFF_CHECK) --sdc shift=$(HANDOFF_TEST)/unknown.sdc
+	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/misspelled.sdc
+	sed 's/^set_load /set_lode /' $(HANDOFF_SHIFT_SDC) > $(HANDOFF_TEST)/unknown.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/unknown.log "FAIL shift ss_100C_1v60 constraints alone: unknown command set_lode" \
+	    $(HANDOFF_CHECK) --sdc shift.ss_100C_1v60=$(HANDOFF_TEST)/unknown.sdc
+	awk '/^set_input_delay .* -max .*m_axis_tready/ { $$5 = sprintf("%.3f", $$5 + 0.1) } { print }' \
+	    $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/shifted.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/shifted.log "FAIL func ss_100C_1v60 agreement: m_axis_tready setup" \
+	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/shifted.sdc
 	awk '$$1 == "$(TOP).lef" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/manifest.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(TOP).lef: checksum" \
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
@@ -143,4 +145,4 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $(FLOW_DIR)/stitch/chains.txt > $(HANDOFF_TEST)/chains.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
 	    $(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_TEST)/chains.txt \
-	    --sdc $(HANDOFF_DIR)/$(TOP).shift.sdc --out $(HANDOFF_TEST)/scan.txt
+	    --sdc $(HANDOFF_SHIFT_SDC) --out $(HANDOFF_TEST)/scan.txt

@@ -22,14 +22,16 @@ parser.add_argument("--top", default="subband_equalizer")
 parser.add_argument("--corners", default="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95")
 parser.add_argument("--modes", default="func shift")
 parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
-parser.add_argument("--liberty", default=str(KIT / "sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"),
-                    help="slow corner of the cell library, for the constraints' session")
+parser.add_argument("--cell-libs", default=str(KIT / "sky130_fd_sc_hd/lib"),
+                    help="folder of the cell library's corners, for the constraints' sessions")
+parser.add_argument("--project-sdc", default="constraints/{mode}.sdc",
+                    help="the project's own constraints of a mode, which the delivered ones must agree with")
 parser.add_argument("--macro-lib", default=str(KIT / "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"),
                     help="the SRAM's timing view, for the constraints' session")
 parser.add_argument("--chains", required=True, help="stitching report that the scan description must agree with")
 parser.add_argument("--lef", help="abstract to check in place of the one in the folder")
-parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE",
-                    help="constraints of a mode to check in place of the ones in the folder")
+parser.add_argument("--sdc", action="append", default=[], metavar="MODE.CORNER=FILE",
+                    help="constraints of a mode and corner to check, and time, in place of the ones in the folder")
 parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
 args = parser.parse_args()
 
@@ -85,12 +87,14 @@ views = {"database": folder / f"{args.top}.odb",
          "scan": folder / f"{args.top}.scan.txt",
          "manifest": pathlib.Path(args.manifest) if args.manifest else folder / f"{args.top}.manifest.txt"}
 for mode in modes:
-    views[f"{mode} constraints"] = pathlib.Path(given_sdc.get(mode, folder / f"{args.top}.{mode}.sdc"))
+    for corner in corners:
+        views[f"{mode} {corner} constraints"] = pathlib.Path(given_sdc.get(f"{mode}.{corner}",
+                                                                          folder / f"{args.top}.{mode}.{corner}.sdc"))
 for corner in corners:
     views[f"{corner} timing"] = folder / f"{args.top}.{corner}.lib"
     views[f"{corner} parasitics"] = folder / f"{args.top}.{corner}.spef"
 own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt"]
-             + [f"{mode}.sdc" for mode in modes] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
+             + [f"{mode}.{corner}.sdc" for mode in modes for corner in corners] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
 present = {}
 for kind, path in views.items():
     size = path.stat().st_size if path.is_file() else None
@@ -329,8 +333,10 @@ if present["scan"]:
                else f"described {described}, stitched {stitched}")
 
 
-# Constraints: each mode alone in a fresh session with the netlist, the slow cells and the
-# SRAM's view. A sourced file, an unknown command or a name that matches nothing fails.
+# Constraints: each mode and corner alone in a fresh session with the netlist, that corner's
+# cells and the SRAM's view. A sourced file, an unknown command or a name that matches nothing
+# fails. The session then reads the corner's parasitics and times the ports, and a second
+# session times them under the project's own constraints, which must agree.
 SESSION = r"""
 # Constraints alone
 read_liberty {liberty}
@@ -349,58 +355,165 @@ if {{[catch {{read_sdc {sdc}}} message]}} {{
     exit 1
 }}
 puts "handoff-sdc: read, clocks [lmap clock [all_clocks] {{get_name $clock}}]"
-"""
-for mode in modes:
-    if not present[f"{mode} constraints"]:
-        continue
-    path = views[f"{mode} constraints"]
-    text = path.read_text()
-    sourced = [f"{words.split()[-1]} at line {number}" for number, line in enumerate(text.splitlines(), start=1)
-               for words in re.findall(r"(?:^|[;\[{])\s*(source\s+\S+)", line) if not line.lstrip().startswith("#")]
-    helper = re.findall(r"at_mean_arrival|mean_clock_arrival", text)
-    clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
-    faults = [f"sources {item}" for item in sourced] + (["calls sign-off's helper"] if helper else [])
-    result(f"{mode} constraints text", bool(clocks) and not faults,
-           "; ".join(faults) or (f"clocks {' '.join(clocks)}, no source" if clocks else "no clock"))
-    if not present["netlist"]:
-        continue
+rename source {{}}
+rename handoff_source source
 
-    # Run the session
-    work = folder / "work" / "constraints" if not args.sdc else pathlib.Path(path).parent
-    work.mkdir(parents=True, exist_ok=True)
-    script = work / f"{mode}.alone.tcl"
-    log = work / f"{mode}.alone.log"
-    script.write_text(SESSION.format(liberty=pathlib.Path(args.liberty).resolve(),
-                                     macro_lib=pathlib.Path(args.macro_lib).resolve(),
-                                     netlist=views["netlist"].resolve(), top=args.top, sdc=path.resolve()))
+# Time the ports on the corner's parasitics
+read_spef {spef}
+{measure}
+"""
+
+REFERENCE = r"""
+# Project's own constraints
+read_liberty {liberty}
+read_liberty {macro_lib}
+read_verilog {netlist}
+link_design {top}
+read_spef {spef}
+
+# Constrain the mode on the built tree, as sign-off does
+set ::clock_tree_built 1
+read_sdc {sdc}
+set_propagated_clock [all_clocks]
+{measure}
+"""
+
+MEASURE = r"""
+foreach {{group direction patterns}} {{{groups}}} {{
+    foreach side {{max min}} {{
+        set worst ""
+        foreach path [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -group_path_count 1] {{
+            set slack [get_property $path slack]
+            if {{$worst eq "" || $slack < $worst}} {{
+                set worst $slack
+            }}
+        }}
+        puts "handoff-slack: $group $side [expr {{$worst eq "" ? "none" : $worst}}]"
+    }}
+}}
+"""
+
+# Port groups compared in each mode
+PORT_GROUPS = {
+    "func": [("s_axis_in", "from", "s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid"),
+             ("s_axis_tready", "to", "s_axis_tready"),
+             ("m_axis_out", "to", "m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid"),
+             ("m_axis_tready", "from", "m_axis_tready")],
+    "shift": [("scan_in", "from", "scan_in[*]"),
+              ("scan_en", "from", "scan_en"),
+              ("scan_out", "to", "scan_out[*]")],
+}
+tolerance = float(handoff["sdc_agreement"])
+
+
+def run_session(template, script, log, **fields):
+    """Run one timing session, and return its exit status and its log's lines."""
+    script.write_text(template.format(**fields))
     with open(log, "w") as output:
         status = subprocess.call(shlex.split(args.timer) + [str(script)], stdout=output, stderr=subprocess.STDOUT,
                                  cwd=ROOT)
-    lines = log.read_text().splitlines()
-    started = next((index for index, line in enumerate(lines) if line.startswith("handoff-sdc: reading")), None)
-    finished = next((line for line in lines if line.startswith("handoff-sdc: read,")), None)
-    stopped = next((line for line in lines if line.startswith("handoff-sdc: stopped:")), None)
-    faults = []
-    if started is None:
-        faults.append(f"the session stopped before the constraints, see {log}")
-    else:
-        for line in lines[started + 1:]:
-            if line.startswith("handoff-sdc: read,"):
-                break
-            if re.search(r"\[(WARNING|ERROR) ", line):
-                faults.append(line.strip())
-    if stopped:
-        unknown = re.search(r'invalid command name "([^"]+)"', stopped)
-        refused = re.search(r"handoff-sdc: sources (\S+)", stopped)
-        faults.append(f"unknown command {unknown.group(1)}" if unknown else
-                      f"sources {refused.group(1)}" if refused else stopped)
-    if status != 0 and not faults:
-        faults.append(f"the session ended with status {status}, see {log}")
-    if finished is None and not faults:
-        faults.append(f"the constraints were not read to the end, see {log}")
-    result(f"{mode} constraints alone", not faults,
-           "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "") if faults
-           else f"{finished.split(', ', 1)[1]}, no warning, in a session with only the netlist and Liberty")
+    return status, log.read_text().splitlines()
+
+
+def slacks(lines):
+    return {(group, side): value for group, side, value in
+            (line.split()[1:4] for line in lines if line.startswith("handoff-slack:") and len(line.split()) == 4)}
+
+
+agreement_rows = []
+timed = 0
+for mode in modes:
+    for corner in corners:
+        kind = f"{mode} {corner} constraints"
+        if not present[kind] or (given_sdc and f"{mode}.{corner}" not in given_sdc):
+            continue
+        path = views[kind]
+        name = f"{mode} {corner}"
+        text = path.read_text()
+        sourced = [f"{words.split()[-1]} at line {number}" for number, line in enumerate(text.splitlines(), start=1)
+                   for words in re.findall(r"(?:^|[;\[{])\s*(source\s+\S+)", line) if not line.lstrip().startswith("#")]
+        helper = re.findall(r"at_mean_arrival|mean_clock_arrival", text)
+        clocks = re.findall(r"^\s*create_clock\s.*-name\s+(\S+)", text, re.M)
+        stated = re.search(rf"^# Clock arrival of \S+ at {re.escape(corner)},", text, re.M)
+        faults = [f"sources {item}" for item in sourced] + (["calls sign-off's helper"] if helper else []) \
+            + ([] if stated else [f"no comment giving the clock arrival at {corner}"])
+        result(f"{name} constraints text", bool(clocks) and not faults,
+               "; ".join(faults) or (f"clocks {' '.join(clocks)}, no source" if clocks else "no clock"))
+        if not present["netlist"] or not present[f"{corner} parasitics"]:
+            continue
+
+        # Read the delivered constraints alone, then time them
+        work = folder / "work" / "constraints" if not args.sdc else pathlib.Path(path).parent
+        work.mkdir(parents=True, exist_ok=True)
+        liberty = pathlib.Path(args.cell_libs).resolve() / f"sky130_fd_sc_hd__{corner}.lib"
+        groups = " ".join(f"{group} {direction} {{{patterns}}}" for group, direction, patterns in PORT_GROUPS[mode])
+        common = dict(liberty=liberty, macro_lib=pathlib.Path(args.macro_lib).resolve(),
+                      netlist=views["netlist"].resolve(), top=args.top,
+                      spef=views[f"{corner} parasitics"].resolve(), measure=MEASURE.format(groups=groups))
+        print(f"check: timing {name} delivered constraints", flush=True)
+        log = work / f"{mode}.{corner}.alone.log"
+        status, lines = run_session(SESSION, work / f"{mode}.{corner}.alone.tcl", log, sdc=path.resolve(), **common)
+        timed += 1
+        started = next((index for index, line in enumerate(lines) if line.startswith("handoff-sdc: reading")), None)
+        finished = next((line for line in lines if line.startswith("handoff-sdc: read,")), None)
+        stopped = next((line for line in lines if line.startswith("handoff-sdc: stopped:")), None)
+        faults = []
+        if started is None:
+            faults.append(f"the session stopped before the constraints, see {log}")
+        else:
+            for line in lines[started + 1:]:
+                if line.startswith("handoff-sdc: read,"):
+                    break
+                if re.search(r"\[(WARNING|ERROR) ", line):
+                    faults.append(line.strip())
+        if stopped:
+            unknown = re.search(r'invalid command name "([^"]+)"', stopped)
+            refused = re.search(r"handoff-sdc: sources (\S+)", stopped)
+            faults.append(f"unknown command {unknown.group(1)}" if unknown else
+                          f"sources {refused.group(1)}" if refused else stopped)
+        if status != 0 and not faults:
+            faults.append(f"the session ended with status {status}, see {log}")
+        if finished is None and not faults:
+            faults.append(f"the constraints were not read to the end, see {log}")
+        result(f"{name} constraints alone", not faults,
+               "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4 else "") if faults
+               else f"{finished.split(', ', 1)[1]}, no warning, in a session with only the netlist and Liberty")
+        if faults:
+            continue
+        delivered = slacks(lines)
+
+        # Time the project's own constraints in the same setting
+        print(f"check: timing {name} with the project's constraints", flush=True)
+        project = (ROOT / args.project_sdc.format(mode=mode)).resolve()
+        log = work / f"{mode}.{corner}.project.log"
+        status, lines = run_session(REFERENCE, work / f"{mode}.{corner}.project.tcl", log, sdc=project, **common)
+        reference = slacks(lines)
+        if status != 0 or not reference:
+            result(f"{name} agreement", False, f"the session with the project's constraints failed, see {log}")
+            continue
+
+        # Compare the worst slack of each port group
+        faults = []
+        for group, _, _ in PORT_GROUPS[mode]:
+            for side, check in (("max", "setup"), ("min", "hold")):
+                ours = delivered.get((group, side))
+                theirs = reference.get((group, side))
+                if ours in (None, "none") or theirs in (None, "none"):
+                    faults.append(f"{group} {check} not timed ({ours}, {theirs})")
+                    continue
+                difference = float(ours) - float(theirs)
+                agreement_rows.append((corner, mode, group, check, float(ours), float(theirs), difference))
+                print(f"agreement: {corner} {mode} {group} {check} delivered {float(ours):.3f} ns, "
+                      f"project {float(theirs):.3f} ns, difference {difference * 1000:+.1f} ps", flush=True)
+                if abs(difference) > tolerance:
+                    faults.append(f"{group} {check} {float(ours):.3f} ns against {float(theirs):.3f} ns")
+        result(f"{name} agreement", not faults, "; ".join(faults) if faults else
+               f"{len(PORT_GROUPS[mode])} port groups within {tolerance * 1000:.0f} ps of the project's constraints")
+if given_sdc and not timed:
+    result("constraints given", False, f"none of {', '.join(given_sdc)} is a mode and corner of the hand-off")
+if agreement_rows:
+    widest = max(abs(row[6]) for row in agreement_rows)
+    print(f"agreement: {len(agreement_rows)} worst slacks compared, largest difference {widest * 1000:.1f} ps")
 
 
 # Manifest: every view with its size and checksum, the commit and the run

@@ -18,7 +18,7 @@ KINDS = [
     (".lef", "abstract with the reserved met4 tracks open"),
     (".pwr.v", "netlist with supply pins, for LVS"),
     (".v", "routed netlist"),
-    (".sdc", "constraints of one mode, sourcing no file"),
+    (".sdc", "constraints of one mode at one corner, sourcing no file"),
     (".lib", "timing view of one corner"),
     (".spef", "parasitics of one corner"),
     (".rules.txt", "product rule check on the routed DEF, with its rule table"),

@@ -24,3 +24,7 @@ set pin_only_layers {met5}
 # Sign-off's helper, which the project's port constraints source for the mean clock arrival.
 # The hand-off constraints carry its figures as numbers and leave the line out.
 set arrival_helper /opt/signoff/sdc.tcl
+
+# Largest difference in worst slack, in ns, between a port group timed under the delivered
+# constraints and under the project's own
+set sdc_agreement 0.005

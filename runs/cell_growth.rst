@@ -122,22 +122,22 @@ of wire.
 Timing-driven placement repairs slew, load and timing at two points of its
 run, while the cells are still spread roughly, and by default it keeps what it
 inserted. Those buffers bought no slack. The same placement without them
-(run G1) ends at a worst slack of +0.372 ns on ``clk_core``, against +0.283 ns
+(run 24) ends at a worst slack of +0.372 ns on ``clk_core``, against +0.283 ns
 with them.
 
 Placement alone, on the netlist and places of run 17, was run again with other
-slew limits (run G4), and without keeping its repairs:
+slew limits (run 27), and without keeping its repairs:
 
-=======================  ==================  ===============  ===================
-slew limit               placement buffers   placement area   slew and load
-                         kept                                 buffers after it
-=======================  ==================  ===============  ===================
-0.75 ns (run 17)         11,428              +11.77%          397
-1.0 ns                   6,784               +7.15%           220
-1.25 ns                  4,989               +4.69%           115
-1.5 ns                   3,847               +3.84%           88
-0.75 ns, none kept (G1)  0                   0                4,627
-=======================  ==================  ===============  ===================
+============================  ==================  ===============  ===================
+slew limit                    placement buffers   placement area   slew and load
+                              kept                                 buffers after it
+============================  ==================  ===============  ===================
+0.75 ns (run 17)              11,428              +11.77%          397
+1.0 ns                        6,784               +7.15%           220
+1.25 ns                       4,989               +4.69%           115
+1.5 ns                        3,847               +3.84%           88
+0.75 ns, none kept (run 24)   0                   0                4,627
+============================  ==================  ===============  ===================
 
 Without kept repairs the slew limit still asks for buffers once the cells
 are placed::
@@ -159,7 +159,7 @@ that of run 17.
 * In the SRAM pin section of ``constraints/macros.sdc``, set the design's
   slew limit to the library's 1.5 ns in place of 0.75 ns. The SRAM address and
   mask pins are then held to 1.5 ns by sign-off's macro-pin entry. Their
-  inverter pairs drive them at 76 ps at most at the slow corner (run G3), so
+  inverter pairs drive them at 76 ps at most at the slow corner (run 26), so
   the limit is far from binding there either way.
 * In ``flow/place.tcl``, give the timing-driven ``global_placement`` the option
   ``-keep_resize_below_overflow 0``, so that it weights nets by timing but
@@ -169,26 +169,26 @@ that of run 17.
 Both changes find their objects by query and hold at any lane count.
 
 The repair after the tree was tried in two other forms on the placement of
-run G1, where its setup repair inserts 4,740 buffers, removes 1,548 and
+run 24, where its setup repair inserts 4,740 buffers, removes 1,548 and
 rebuilds about 1,000 cones of logic. This lifts the worst slack from +0.27 to
 +1.27 ns, although no endpoint fails. Repairing only failing paths left 26
 slew misses after the stage and 2 at the end of the flow. The setting that
 gives slack back for area is kept in the database, so the repair on the global
 routes gave slack away too, and setup ended at -0.088 ns. Both forms were
-dropped. With the 1.5 ns limit (run G3) the stage inserts no buffer, so it
+dropped. With the 1.5 ns limit (run 26) the stage inserts no buffer, so it
 stays as it is.
 
 Results
 -------
 
-Runs G1 to G3 ran the whole flow from the scripts of this commit with the
-changes named, and run G4 ran the placement stage alone. Sign-off ran
-``--only slack,electrical -j 4`` on G1 to G3. G2 and G3 were judged on the
+Runs 24 to 26 ran the whole flow from the scripts of this commit with the
+changes named, and 27 ran the placement stage alone. Sign-off ran
+``--only slack,electrical -j 4`` on runs 24 to 26. Runs 25 and 26 were judged on the
 routed DEF, because their ECO stage stopped (see below). The skew is the
 flow's own figure at its last stage.
 
 ================================  ============  ============  ============  ============
-figure                            run 17        G1            G2            G3
+figure                            run 17        run 24        run 25        run 26
 ================================  ============  ============  ============  ============
 change                            none          placement     slew limit    both
 synthesized cells                 50,203        50,203        49,497        49,497
@@ -210,15 +210,15 @@ electrical (sign-off)             pass          pass          port buffers  port
 
 (1) At the routing stage, before the ECO stage's port buffers (6 and 14).
 
-In G1, 1,743 synthesis cells were replaced by 1,986 cells of logic that the
+In run 24, 1,743 synthesis cells were replaced by 1,986 cells of logic that the
 repairs rebuilt, and the skew rose to 0.344 ns, inside the 0.6 ns target. Run
-G3 met setup at the slow corner and hold at the slow and fast corners in both
+run 26 met setup at the slow corner and hold at the slow and fast corners in both
 modes. Its worst hold path runs from ``s_axis_tuser[0]`` into the framer, a
 port that the ECO stage buffers in run 17. The slew of every pin, the SRAM
-pins included, stays within its limit at every corner. G3 ended global routing with one gcell edge
+pins included, stays within its limit at every corner. Run 26 ended global routing with one gcell edge
 over its capacity by one track, and detailed routing with no marker.
 
-The placed count of record stays 62,866 (run 17). With both changes, G3 places
+The placed count of record stays 62,866 (run 17). With both changes, run 26 places
 52,966 cells at routing, and about 52,980 with its port buffers, which is 7%
 over its 49,497 synthesized cells. The change of the slew limit also takes
 706 cells off synthesis.
@@ -226,13 +226,13 @@ over its 49,497 synthesized cells. The change of the slew limit also takes
 Not checked
 -----------
 
-The ECO stage stopped in G2 and G3 at its placement check. In both, the
+The ECO stage stopped in runs 25 and 26 at its placement check. In both, the
 antenna repair of detailed routing had put a diode on the padding site of a
-cell with six signal pins (``ANTENNA_537`` beside an ``a2111o_1`` in G2,
-``ANTENNA_566`` beside an ``o221ai_1`` in G3). The fill stage checks the
+cell with six signal pins (``ANTENNA_537`` beside an ``a2111o_1`` in run 25,
+``ANTENNA_566`` beside an ``o221ai_1`` in run 26). The fill stage checks the
 placement without the padding rules, so the ECO stage was the first to see it.
-The figures of G2 and G3 therefore come from the routing stage, and sign-off's
+The figures of runs 25 and 26 therefore come from the routing stage, and sign-off's
 ``port_buffers`` item fails on the ports that the ECO stage buffers. DRC, LVS,
-antennas, IR drop, clock slew and the project's own checks were not run on G1
-to G3. Every timing figure that involves an SRAM rests on its typical-only
+antennas, IR drop, clock slew and the project's own checks were not run on runs 24
+to 26. Every timing figure that involves an SRAM rests on its typical-only
 view and is an estimate.

@@ -12,15 +12,15 @@ specification (section Outline) derives it from 48% utilization after the
 scan swap at an aspect of 1.6, and the floorplan settings hold it as 5,809
 sites by 614 rows.
 
-=====================  ===================================  ==============
-quantity               value                                source
-=====================  ===================================  ==============
-core                   2,672.14 x 1,670.08 um, aspect 1.600  run 2
-die                    2,683.18 x 1,680.96 um               run 13
-``die_area_um2``       4,510,318                            run 13
-utilization            48.0% after the scan swap            run 2
-utilization, routed    50.3%                                run 13
-=====================  ===================================  ==============
+=====================  ======================================  ==============
+quantity               value                                   source
+=====================  ======================================  ==============
+core                   2,672.14 x 1,670.08 um, aspect 1.600    run 2
+die                    2,683.18 x 1,680.96 um                  run 13
+``die_area_um2``       4,510,318                               run 13
+utilization            48.0% after the scan swap               run 2
+utilization, routed    50.3%                                   run 13
+=====================  ======================================  ==============
 
 The sign-off configuration now holds the die's width and height within
 0.01 um and its area at 4,510,319 um2 at most, as goals, so that any later
@@ -44,13 +44,13 @@ and the four-lane schedule is unchanged (its netlist is the same as before).
 The outline was derived anew from the two-lane cells at 48% utilization after
 the scan swap and an aspect of 1.6 (``make outline``, run 23):
 
-=====================  ===================================  ==============
-quantity               value                                source
-=====================  ===================================  ==============
-core                   2,652.82 x 1,659.20 um, aspect 1.599  run 23
-die                    2,663.86 x 1,670.08 um, aspect 1.595  run 23
-``die_area_um2``       4,448,859                            run 23
-=====================  ===================================  ==============
+=====================  ======================================  ==============
+quantity               value                                   source
+=====================  ======================================  ==============
+core                   2,652.82 x 1,659.20 um, aspect 1.599    run 23
+die                    2,663.86 x 1,670.08 um, aspect 1.595    run 23
+``die_area_um2``       4,448,859                               run 23
+=====================  ======================================  ==============
 
 The floorplan settings hold it as 5,767 sites by 610 rows. The sign-off
 configuration holds the die's width and height within 0.01 um and its area

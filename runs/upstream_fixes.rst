@@ -1,12 +1,12 @@
 Violation classes fixed where they arise
 ========================================
 
-Up to run 17 the ECO stage mended four classes of violation on the routed
+Up to 17 the ECO stage mended four classes of violation on the routed
 database, each made by an earlier stage. Each would come back on any new
 placement, so each is now fixed in the stage that makes it, and the ECO stage
 only checks that the final database has none and mends timing if a scene
-misses. Runs F1 to F3 ran the flow with these changes. F1 stopped at the ECO
-stage, and F3 is the layout of commit 2e869ef, which ``make gds`` rebuilds
+misses. Runs 18 to 20 ran the flow with these changes. Run 18 stopped at the ECO
+stage, and run 20 is the layout of commit 2e869ef, which ``make gds`` rebuilds
 without change.
 
 Causes and fixes
@@ -32,14 +32,14 @@ such pairs. The tie-cell and six-pin padding rules already part 10 of them,
 and the other 9 all have ``and2_0`` as the eastern cell, so the padding rule
 table pads ``and2_0`` by one site on its west side. The table is sourced
 before every legalization (global placement, placement, tree, repair, global
-routing and ECO). In F1 the final database still had one padding miss::
+routing and ECO). In run 18 the final database still had one padding miss::
 
    rules:   padding _080599_ at (1358.38, 603.84)
    rules: FAIL reserved tracks 0, clock trunks 0, padding 1 violations in build/flow/final/final.def
 
 The router's own antenna cure had placed ``diode_2`` (``ANTENNA_454``) against
 the east side of a padded ``a221oi_2``, because the routing stage had not read
-the padding rules. It now reads them, and F2 and F3 have no miss.
+the padding rules. It now reads them, and runs 19 and 20 have no miss.
 
 Wires on reserved met4 tracks. The global routing stage has blocked the
 reserved tracks over the SRAM edge strips before the first global route since
@@ -59,7 +59,7 @@ every scene meets its margin (0.0 ns for setup and hold) and there is no
 slew, load or fanout miss, it writes the hand-off netlist, parasitics and DEF
 unchanged. Otherwise it runs one round of repair on the routed design,
 legalizes only new and resized cells, routes their nets again and extracts
-both corners. F3 ended with::
+both corners. Run 20 ended with::
 
    npc pairs: 0 neighbour pairs break the npc spacing, of 406688 placed cells
    rules: reserved tracks 0, clock trunks 0, padding 0 violations in build/flow/final/final.def
@@ -67,7 +67,7 @@ both corners. F3 ended with::
    eco: 0 ports meet logic directly
    eco: timing met in every scene, no change to the routed database
 
-The ECO DEF of F3 is identical to the final DEF, apart from its header.
+The ECO DEF of run 20 is identical to the final DEF, apart from its header.
 
 The new checks were seen to fail. On the final database of run 17 the stage
 stopped with::
@@ -81,7 +81,7 @@ ports have no buffers yet (79 ports reported), and ``npc_pairs.py`` on an
 site apart must pass. The reserved-track count comes from the rule check,
 which ``make checks-test`` already tests.
 
-F4 tested the repair round once. It ran the ECO stage on F3's final database
+Run 21 tested the repair round once. It ran the ECO stage on run 20's final database
 with the hold margin raised to 0.12 ns for that run only. It inserted 605
 hold buffers, resized 126 cells and routed 1,188 nets again with no router
 marker. Fast-corner hold in ``func`` rose from +0.096 to +0.149 ns, and the
@@ -94,7 +94,7 @@ Before and after
 Each class on the final database, before the ECO stage:
 
 ========================================  ===================  =========
-class                                     run 17               F3
+class                                     run 17               run 20
 ========================================  ===================  =========
 nets named like an instance               320                  0
 ports that meet logic directly            6                    0
@@ -107,12 +107,12 @@ what the ECO stage changed                320 nets renamed,    nothing
 ========================================  ===================  =========
 
 The routed design. Flow figures come from the ECO stage. Sign-off figures
-for run 17 are those of runs 11 and 13, whose layout run 17 rebuilt. For F3
+for run 17 are those of runs 11 and 13, whose layout run 17 rebuilt. For run 20
 they come from ``signoff run ... --only layout,timing -j 4``, in which all 15
 checks passed, ``electrical:port_buffers`` and ``placement`` among them.
 
 ========================================  ===================  =====================
-figure                                    run 17               F3
+figure                                    run 17               run 20
 ========================================  ===================  =====================
 setup WNS, func, slow (flow)              +0.897 ns            +0.482 ns
 hold WNS, func, fast (flow)               +0.102 ns            +0.096 ns
@@ -135,9 +135,9 @@ product rules                             0, 0, 0              0, 0, 0
 ========================================  ===================  =====================
 
 The skew line is from ``scripts/check_clock_tree.py``. ``make checks`` passed
-on F3: rules 0, 0 and 0, all eight chains shift in the placed and the routed
+on run 20: rules 0, 0 and 0, all eight chains shift in the placed and the routed
 netlist, and the four-state run has no unknown control output. The placed
-netlist of F3 was proved equal to the RTL (``make equiv-place``),
+netlist of run 20 was proved equal to the RTL (``make equiv-place``),
 ``make check-floorplan`` met every target, and ``signoff --early`` on the
 placed DEF passed.
 
@@ -149,6 +149,6 @@ placement and its ``clk_core`` skew rose to 0.36 ns against the 0.6 ns
 target. No setting of the tree or of repair was changed to recover either.
 
 Not run: ``drc``, ``lvs``, the function and logic groups of sign-off and the
-hand-off views. The DRC deck has not seen F3, so npc.2 rests on
+hand-off views. The DRC deck has not seen run 20, so npc.2 rests on
 ``flow/npc_pairs.py``, which judges only neighbours in one row and found
 exactly the deck's two markers on run 9's layout.

@@ -210,3 +210,74 @@ Changes after the architecture
        words), like the synthesis buffer, so writer, transform and reader
        never share a region. This changes the memory table of the plan.
      - buffer region assertions in every run, ``workload`` run
+
+Closure
+-------
+
+These findings came from the closure of the layout and from the hand-off.
+Each has its run record under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The size rule was never applied. Only four lanes elaborated, and the
+       two-lane count was an estimate, so the lane count of record did not
+       follow from synthesized counts.
+     - medium
+     - Two lanes were built as the specification's Two lanes section gives
+       them, both values were synthesized with the settings of record
+       (50,203 and 49,520 cells), and two lanes, the nearer to 36,000,
+       became the design of record with its own outline.
+     - run record Lane count by the size rule; every bench run at both lane
+       counts in CI
+   * - 2
+     - Four violation classes were made by earlier stages and mended by the
+       ECO stage on the routed database: 320 SRAM driver nets named like
+       instances, six ports that met logic directly, two abutting pairs that
+       broke npc.2 and wires on reserved met4 tracks at the SRAM edges. Any
+       new placement brings them back.
+     - medium
+     - The driver nets are named apart where the floorplan inserts them, the
+       placement stage buffers the ports, repair no longer sizes gates to
+       ``and2_0`` and every legalization reads the padding rules, and the
+       SRAM edge strips are blocked before global routing. The ECO stage
+       checks all four and stops on any.
+     - run record Violation classes fixed where they arise; the ECO stage's
+       checks and ``make eco-gate-test``
+   * - 3
+     - The cell count grew 25% from synthesis to routing (50,203 to 62,866).
+       85% of the growth was buffers of timing-driven placement, driven by a
+       design-wide 0.75 ns slew limit set only for the SRAM pins.
+     - medium
+     - The design limit is the library's 1.5 ns, since the SRAM pins are held
+       by their own drivers, and placement drops the buffers of its trial
+       repairs. The two-lane layout places about 9% more cells than
+       synthesis.
+     - run record Cell growth from synthesis to routing
+   * - 4
+     - The mutant that makes the RLS engine start a thirteenth update in a
+       block survived every bench run, because only an RTL assertion saw it
+       and sign-off's mutant run leaves assertions out.
+     - low
+     - The project's bench build binds a monitor of the RLS starts of every
+       block to the covariance SRAM's pins. Sign-off's own bench must not
+       reach inside the design, so sign-off's mutant figure keeps it as a
+       survivor, which changes nothing at the ports.
+     - ``make bench-test``, the RLS start monitor in every project bench run
+   * - 5
+     - The hand-off constraints sourced sign-off's helper for the mean clock
+       arrival, so an integrator could not read them. Numbers taken from one
+       corner for both bounds gave negative input hold at the slow corner.
+     - medium
+     - One constraint file per mode and corner, with every port delay as a
+       number that includes that corner's reference arrival, and a check that
+       loads each alone and compares its port slacks with the project's own
+       constraints within 5 ps.
+     - ``make handoff-test``

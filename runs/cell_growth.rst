@@ -211,17 +211,50 @@ electrical (sign-off)             pass          pass          port buffers  port
 (1) At the routing stage, before the ECO stage's port buffers (6 and 14).
 
 In run 24, 1,743 synthesis cells were replaced by 1,986 cells of logic that the
-repairs rebuilt, and the skew rose to 0.344 ns, inside the 0.6 ns target. Run
-run 26 met setup at the slow corner and hold at the slow and fast corners in both
+repairs rebuilt, and the skew rose to 0.344 ns, inside the 0.6 ns target.
+Run 26 met setup at the slow corner and hold at the slow and fast corners in both
 modes. Its worst hold path runs from ``s_axis_tuser[0]`` into the framer, a
 port that the ECO stage buffers in run 17. The slew of every pin, the SRAM
 pins included, stays within its limit at every corner. Run 26 ended global routing with one gcell edge
 over its capacity by one track, and detailed routing with no marker.
 
-The placed count of record stays 62,866 (run 17). With both changes, run 26 places
-52,966 cells at routing, and about 52,980 with its port buffers, which is 7%
+With both changes, run 26 places 52,966 cells at routing, and about 52,980 with its port buffers, which is 7%
 over its 49,497 synthesized cells. The change of the slew limit also takes
 706 cells off synthesis.
+
+Count of record
+---------------
+
+Both changes went into the flow (commit f824811, with ``and2_0`` kept out
+of repair, see Violation classes fixed where they arise), and the design of
+record moved to two lanes. Its layout (run 31) synthesizes 48,847 cells and
+places 53,444, 9.4% more. Runs 28 to 30 were the two-lane trials on the way.
+
+=================================  ========  =============================
+kind                               cells     stage
+=================================  ========  =============================
+synthesis cells kept               47,803    (1,044 removed or replaced)
+slew, load and fanout buffers      1,337     placement, repair, routing
+setup repair buffers               1,227     repair after the tree
+setup repair, rebuilt logic        1,257     repair after the tree
+antenna diodes                     604       global and detailed routing
+clock tree buffers                 572       clock tree
+SRAM pin drivers                   320       floorplan
+hold cells                         141       repair, global routing
+port buffers                       87        placement
+antenna repair buffers             79        detailed routing
+tie cells and scan-out buffers     17        synthesis names, scan stitch
+placed                             53,444
+=================================  ========  =============================
+
+The largest group left is setup repair after the clock tree, which found
+139 endpoints short at the slow corner (worst -0.560 ns), all in two places:
+the operand select of the RLS multiplier (``u_rls.u_multiplier.a``) and the
+butterfly sums of the analysis FFT (``first_result``, ``second_result``).
+Synthesis had met the clock there with only 0.06 ns to spare before wires
+and the tree, so the repair is real work and not a margin. Removing it would
+take another pipeline stage in both, an RTL change after the freeze that no
+sign-off miss calls for, so none was made.
 
 Not checked
 -----------

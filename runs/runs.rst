@@ -26,10 +26,19 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 15   f32e039  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
 16   7bc1004  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
 17   7b9df5e  SIGNOFF PASS    +1.070  0.000   +0.099  0         0      4.462     62,866  clean_signoff.rst
-F1   (tree)   final           +0.482  0.000   +0.096  0         0      4.462     n/a     upstream_fixes.rst
-F2   (tree)   ECO             +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
-F3   2e869ef  ECO, sign-off   +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
-F4   (tree)   ECO trial       +0.482  0.000   +0.149  n/a       0      4.462     63,413  upstream_fixes.rst
+18   (tree)   final           +0.482  0.000   +0.096  0         0      4.462     n/a     upstream_fixes.rst
+19   (tree)   ECO             +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
+20   2e869ef  ECO, sign-off   +0.482  0.000   +0.096  0         0      4.462     62,808  upstream_fixes.rst
+21   (tree)   ECO trial       +0.482  0.000   +0.149  n/a       0      4.462     63,413  upstream_fixes.rst
+22   c3f5acd  synthesis       n/a     n/a     n/a     n/a       n/a    n/a       50,203  lane_count.rst
+23   c3f5acd  synthesis       n/a     n/a     n/a     n/a       n/a    n/a       49,520  lane_count.rst
+24   (tree)   ECO             +0.923  0.000   +0.104  0         0      4.462     60,316  cell_growth.rst
+25   (tree)   route           +0.819  0.000   +0.096  0         0      4.462     55,352  cell_growth.rst
+26   (tree)   route           +0.437  0.000   +0.081  1         0      4.462     52,966  cell_growth.rst
+27   (tree)   placement       n/a     n/a     n/a     n/a       n/a    4.462     n/a     cell_growth.rst
+28   (tree)   ECO             +1.216  0.000   +0.084  0         0      4.402     n/a     lane_count.rst
+29   (tree)   final           +1.075  0.000   +0.089  0         0      4.402     n/a     lane_count.rst
+30   (tree)   ECO             +0.611  0.000   +0.097  0         0      4.402     53,851  lane_count.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -50,13 +59,23 @@ in assertions, all with layout scripts that were not yet committed. Run 12 is a
 whole sign-off run on run 11's layout, which ``make gds`` rebuilds exactly from
 the scripts of commit 1c953b9; its WNS and hold are sign-off's own figures.
 Run 14 took power and IR drop on the same layout, with the supply fed at the
-block's edges as the sign-off configuration has done since. Runs 15 and later
+block's edges as the sign-off configuration has done since. Runs 15 to 17
 are ``make signoff`` from a clean checkout of the commit given, which rebuilds
 that layout exactly.
 
-Runs F1 to F3 fix the four violation classes in the stages that make them.
-F1 stopped before the ECO stage on one padding miss, and F2 differs from F3
-only in the names of the port buffers. F3 is rebuilt exactly by ``make gds``
+Runs 18 to 20 fix the four violation classes in the stages that make them.
+Run 18 stopped before the ECO stage on one padding miss, and run 19 differs from run 20
+only in the names of the port buffers. Run 20 is rebuilt exactly by ``make gds``
 at its commit, and its sign-off run covered the layout and timing groups
-only. The WNS and hold of these rows are the ECO stage's own figures. F4 ran the ECO stage alone on F3's final database with a hold margin of
+only. The WNS and hold of these rows are the ECO stage's own figures. Run 21 ran the ECO stage alone on run 20's final database with a hold margin of
 0.12 ns, to exercise its repair round, and its database is not used.
+
+Runs 22 and 23 synthesized four and two lanes with the settings of record for
+the size rule, and their rows give the synthesized count. Runs 24 to 27 were
+trials at four lanes on the cell growth (24 placement without its trial
+buffers, 25 the slew limit at 1.5 ns, 26 both, 27 placement alone at several
+slew limits). Runs 28 to 30 were the first two-lane layouts at the new outline:
+28 with the flow of run 17, 29 with the violation classes fixed upstream,
+which stopped before the ECO stage on five ``and2_0`` pairs that the
+legalizer had left abutting, and 30 with ``and2_0`` kept out of repair and the
+growth fixes. Their core is 4.402 mm2.

@@ -1,7 +1,7 @@
 Violation classes fixed where they arise
 ========================================
 
-Up to 17 the ECO stage mended four classes of violation on the routed
+Up to run 17 the ECO stage mended four classes of violation on the routed
 database, each made by an earlier stage. Each would come back on any new
 placement, so each is now fixed in the stage that makes it, and the ECO stage
 only checks that the final database has none and mends timing if a scene
@@ -152,3 +152,28 @@ Not run: ``drc``, ``lvs``, the function and logic groups of sign-off and the
 hand-off views. The DRC deck has not seen run 20, so npc.2 rests on
 ``flow/npc_pairs.py``, which judges only neighbours in one row and found
 exactly the deck's two markers on run 9's layout.
+
+At two lanes
+------------
+
+The first two-lane layout with these fixes (run 29) stopped before the ECO
+stage on five pairs of an ``o21ai`` or ``buf_1`` abutting an ``and2_0``::
+
+   npc pairs: _068020_ (sky130_fd_sc_hd__o21ai_0) and _068063_ (sky130_fd_sc_hd__and2_0), 1 spacing markers
+   npc pairs: FAIL 5 neighbour pairs break the npc spacing, of 397894 placed cells
+
+None came from synthesis, which uses no ``and2_0``. Repair had sized an
+``and2_1`` down in place, and the legalizer leaves a cell that is already
+legal where it stands, whatever its padding asks. Loading the placed
+database and legalizing it again, with the cell's padding set and every other
+cell locked, did not move it. So repair no longer uses ``and2_0`` (the flow's
+list of cells kept out of repair), which parts all nine remaining pairs of
+the rule table, since ``and2_0`` is the eastern cell of each. The padding
+rule for it stays. Run 30 and the layout of record (run 31) then had each
+class at zero before the ECO stage, and the ECO stage changed nothing::
+
+   npc pairs: 0 neighbour pairs break the npc spacing, of 393345 placed cells
+   rules: reserved tracks 0, clock trunks 0, padding 0 violations in build/flow/final/final.def
+   eco: 0 nets named like an instance
+   eco: 0 ports meet logic directly
+   eco: timing met in every scene, no change to the routed database

@@ -1,81 +1,123 @@
 Subband channel equalizer integration notes
 ===========================================
 
-The equalizer is delivered as a hard block of 2,683.18 x 1,680.96 um on
-sky130hd. Its signals use met1 to met4, and its supply grid ends in
-horizontal met5 straps that the chip's grid joins at the block's west and
-east edges. One met4 track in three stays open across the block for the
-chip's own wires. This note gives what you need to place the block, feed
-it, time it and test it. The ports, packets and resets are specified in the
-Subband channel equalizer interface, and the floorplan and grid in the
-Subband channel equalizer specification, section Floorplan.
+The equalizer is delivered as a hard block of 2,663.86 x 1,670.08 um on
+sky130hd, built with two multiply-accumulate lanes per filter bank. It takes
+one sample set every 64 ``clk_core`` cycles, 1.17 MS/s per channel at 75 MHz,
+and returns every channel 161 sample sets later. Its signals use met1 to met4,
+and its supply grid ends in horizontal met5 straps that your grid joins at the
+block's west and east edges. One met4 track in three stays open across the
+block for your own wires. This note gives what you need to place the block,
+feed it, time it, configure it and test it. The ports, packets and resets are
+specified in the Subband channel equalizer interface, and the floorplan and
+grid in the Subband channel equalizer specification, section Floorplan.
 
 Views
 -----
 
 ``make handoff`` writes the views from the routed database into
-``build/handoff/`` and checks that every view exists and carries exactly the
-netlist's ports. ``make signoff`` builds them as its last step.
+``build/handoff/`` and checks them: every view exists, the abstract and the
+netlists carry exactly the netlist's ports, the scan description matches the
+netlist, every constraint file loads alone and agrees with the block's own
+constraints, and every checksum matches the manifest. ``make signoff`` builds
+them as its last step.
 
-==========================================  ===============================================
-file                                        contents
-==========================================  ===============================================
-``subband_equalizer.gds``                   layout, with the cells and SRAMs merged in
-``subband_equalizer.lef``                   abstract: signal pins, ``VDD`` and ``VSS`` pins
-                                            on met5, obstructions on met1 to met4 with the
-                                            reserved met4 tracks open
-``subband_equalizer.v``                     netlist
-``subband_equalizer.pwr.v``                 netlist with supply pins, for the chip's LVS
-``subband_equalizer.func.sdc``              constraints of the functional mode
-``subband_equalizer.shift.sdc``             constraints of scan shift
-``subband_equalizer.CORNER.lib``            timing view at each corner
-``subband_equalizer.CORNER.spef``           parasitics at each corner
-==========================================  ===============================================
+=============================================  ================================================
+file                                           contents
+=============================================  ================================================
+``subband_equalizer.def``                      routed layout, the one to read into your flow
+``subband_equalizer.odb``                      routed database in the router's own format,
+                                               which OpenROAD cannot read
+``subband_equalizer.gds``                      layout, with the cells and SRAMs merged in
+``subband_equalizer.lef``                      abstract: signal pins, ``VDD`` and ``VSS`` pins
+                                               on met5, obstructions on met1 to met4 with the
+                                               reserved met4 tracks open
+``subband_equalizer.v``                        netlist
+``subband_equalizer.pwr.v``                    netlist with supply pins, for your LVS
+``subband_equalizer.MODE.CORNER.sdc``          constraints of ``func`` and ``shift`` at each
+                                               corner
+``subband_equalizer.CORNER.lib``               timing view at each corner
+``subband_equalizer.CORNER.spef``              parasitics at each corner
+``subband_equalizer.rules.txt``                product rule check of the routed database, with
+                                               its counts and the rule table it applied
+``subband_equalizer.scan.txt``                 scan chains: order, lengths, pins and clocks
+``subband_equalizer.manifest.txt``             size and checksum of every view, the commit and
+                                               the run that built them
+=============================================  ================================================
 
 The corners are ``ss_100C_1v60`` with the kit's maximum RC rules,
 ``tt_025C_1v80`` with its nominal rules and ``ff_n40C_1v95`` with its minimum
 rules. Each timing view is written in a session that loads only its own
-corner, with propagated clocks on the built trees and the functional
-constraints. Note these points before you use them:
+corner, with propagated clocks on the built trees and that corner's
+functional constraints. Note these points before you use them:
 
 - The SRAM has only a typical timing model, so every figure of a timing view
-  is an estimate.
+  that involves an SRAM is an estimate.
 - The views hold the 5% derates and the SRAM's 10% derate of the block's
-  constraints. Don't derate the block's arcs again at the chip.
-- The views are written without the ports' driving cell, so the chip's own
-  drivers count once.
+  constraints. Don't derate the block's arcs again.
+- The views are written without the ports' driving cell, so your own drivers
+  count once.
 - The model leaves out exceptions that the constraints give with
   ``-through`` or ``-to``, so it can be tighter than the block's own timing.
-- The constraint files source the sign-off command's procedure
-  ``at_mean_arrival``, which counts port delays from the mean clock arrival at
-  the registers. Give your timer that file, or replace those lines with the
-  insertion delays below.
+- The constraint files source nothing. Each port delay is written as a number
+  that already holds that corner's clock arrival at a reference register and,
+  for outputs, the clock reconvergence credit of the worst path, as the
+  comment at the head of each file lists. A file therefore holds at its own
+  corner only, and you must time each corner with its own file.
 
-Placement and routing over the block
-------------------------------------
+Outline and pins
+----------------
 
-The signal pins lie on met3 at the west (input stream) and east (output
-stream) edges and on met2 at the south edge (clocks, resets and scan), as
-the specification's Pins section gives. The north edge has no pins.
+=====================  =====================================================
+item                   value
+=====================  =====================================================
+die                    2,663.86 x 1,670.08 um, origin at the lower left
+core                   2,652.82 x 1,659.20 um, 5.52 um in from the west and
+                       east edges and 5.44 um from the south and north edges
+SRAMs                  eight, in two rows of four inside the block
+west edge, met3        ``s_axis_*`` (input stream)
+east edge, met3        ``m_axis_*`` (output stream)
+south edge, met2       clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``,
+                       ``scan_out``
+north edge             no pins
+=====================  =====================================================
+
+The stream pins lie between the two SRAM rows. The ``clk_fe`` pins of the
+south edge (``clk_fe``, ``rst_fe_n``, chain 0) lie west of the first SRAM
+column and the ``clk_core`` pins between the second and third columns. The
+abstract gives every pin's exact place.
+
+Routing over the block
+----------------------
 
 Over the block you may route on met4 along the reserved tracks only. They
 lie every 2.76 um at x = 0.46 + 2.76 i um from the die's west edge, and the
-abstract leaves a slot 0.90 um wide along each, so a wire of
-0.30 um keeps the met4 spacing on both sides. The slots are shut over the
-eight SRAMs and 2 um beyond their long edges, where the macros' own met4
-stands on the tracks. Met5 carries the block's supply straps and is not
-free for your signals.
+abstract leaves a slot 0.90 um wide along each, so a wire of 0.30 um keeps the
+met4 spacing on both sides. The slots are shut over the eight SRAMs and 2 um
+beyond their long edges, where the macros' own met4 stands on the tracks. Met5
+carries the block's supply straps and is not free for your signals. The
+product rule check of the routed database found no shape of the block on a
+reserved track (``subband_equalizer.rules.txt``).
 
 Supply
 ------
 
 The block's supply pins are 61 ``VDD`` and 61 ``VSS`` straps on met5, 1.6 um
-wide and 27.2 um apart for each net, from x = 5.52 to 2,677.66 um. Join every
-strap at both ends. With the sign-off workload's 120 mW (62 mW of it the SRAM
-estimate of 5 mW each, at the typical corner) and the supply fed at those 244
-points, the static drop inside the block is 0.34% (6.11 mV) on each net
-(runs/ir_feed_points.rst), which leaves the rest of the 3% limit to the
-chip's grid.
+wide and 27.2 um apart for each net, running the whole width of the core. Join
+every strap at both ends, at the west and east edges. Sign-off fed the grid at
+exactly those 244 points. With the testbench workload's 107 mW (63 mW
+of it the SRAM estimate of 5 mW each, at the typical corner), the static drop
+inside the block is 0.32% (5.8 mV) on each net, which leaves the rest of
+the 3% limit to your grid. A grid that joins fewer straps, or only one end of
+each, gives a larger drop and larger via currents inside the block.
+
+The current of each grid segment in that run stays within the kit's average
+current limits (the technology LEF's DCCURRENTDENSITY, at 90 C), as the
+project's current check reads them. The worst is a single-cut via4 between a
+met4 and a met5 strap near the east edge, at 0.74 of its limit of 2.49 mA per
+via, as the kit states it. Read per square micron of cut, as the LEF format
+defines a cut layer's limit, that via would be at 1.16 of its limit. Feed
+every strap at both ends, as sign-off assumed, so that no via carries more.
 
 Clocks
 ------
@@ -84,50 +126,106 @@ Clocks
 (26.667 ns) in the functional mode. The two are asynchronous, and every
 crossing between them is synchronized inside the block. In scan shift both
 run at 25 MHz. Each clock has its own tree from its south pin. Insertion
-delay from the pin to the mean register arrival, from sign-off's run 13:
+delay from the pin to the registers and SRAM clock pins of ``clk_core``, from
+the project's clock check on the routed database of run 31, and for
+``clk_fe`` the arrival at the reference register of the delivered
+constraints without its derate:
 
-=========  =========  =========  =========
-clock      slow       typical    fast
-=========  =========  =========  =========
-clk_core   3.735 ns   2.085 ns   1.381 ns
-clk_fe     1.442 ns   0.826 ns   0.563 ns
-=========  =========  =========  =========
+=========  ====================  ====================  ====================
+clock      slow                  typical               fast
+=========  ====================  ====================  ====================
+clk_core   3.765 to 4.089 ns     2.061 to 2.225 ns     1.352 to 1.462 ns
+clk_fe     about 1.45 ns          about 0.82 ns         about 0.56 ns
+=========  ====================  ====================  ====================
 
-The port budgets of the interface specification (Ports) count from the mean
-clock arrival at the block's registers, so the chip's registers at the other
-end must be balanced against these delays.
+The port budgets below count from the clock's arrival at the block's
+registers, so your registers at the other end of each stream must be
+balanced against these delays.
+
+Port budgets
+------------
+
+==============  ======  ==========  ================================  ================================
+ports           mode    clock       input delay, min and max          output delay, min and max
+==============  ======  ==========  ================================  ================================
+``s_axis_*``    func    clk_fe      0.0 and 12.0 ns                   0.0 and 12.0 ns
+``m_axis_*``    func    clk_core    0.0 and 5.3 ns                    0.0 and 5.3 ns
+``scan_*``      shift   its chain   0.0 and 10.0 ns                   0.0 and 10.0 ns
+==============  ======  ==========  ================================  ================================
+
+Every port was timed with a ``buf_4`` driver and a 20 fF load.
+``m_axis_tready`` meets only the output queue's registers. In ``shift`` the
+stream ports are idle and held by the tester.
 
 Resets
 ------
 
 Both resets are active low and asynchronous at the pins. Hold each low for
-at least 5 ns, and assert ``rst_core_n`` at power-up. The interface
-specification, section Resets, gives what each reset clears and when the
-input accepts beats again.
+at least 5 ns, and assert ``rst_core_n`` at power-up. After ``rst_core_n``
+rises, the block sweeps every SRAM word for 512 ``clk_core`` cycles, and
+``s_axis_tready`` rises again 515 ``clk_core`` edges and 3 ``clk_fe`` edges
+after the release at the earliest. After ``rst_fe_n`` alone it rises again
+5 ``clk_fe`` edges after the release. The interface specification, section
+Resets, gives what each reset clears.
+
+Throughput, latency and configuration
+-------------------------------------
+
+The block processes one sample set (one beat of each channel) per frame of
+64 ``clk_core`` cycles, so it sustains 1.17 MS/s per channel. A slow input or
+a stalled output stretches the time between frames without changing any
+output value. Every output sample leaves exactly 161 sample sets after its
+input on all four channels, which your phase calibration can rely on. The
+last 161 sets of a stream stay inside the block until more sets follow, so
+send 161 sets of zeros to flush them.
+
+Configuration (prototype coefficients, forgetting factor, reference channel,
+adaptation hold and restart) arrives as control packets on the input stream,
+and each setting takes effect at a fixed place in the sample sequence
+(interface specification, Configuration packets). A weight readback request
+returns the weights of one channel as a packet of 33 beats on the output
+stream, between two sample sets. Only one request is served at a time, and a
+request that arrives while another is pending is ignored.
 
 Test
 ----
 
 Scan uses ``scan_en`` and ``test_mode``, both low in the functional mode.
 With ``test_mode`` high the reset synchronizers pass the reset pins straight
-through, and with ``scan_en`` high the frame clock gates stay open. There are eight chains, each
-from ``scan_in[i]`` to ``scan_out[i]``:
+through, and with ``scan_en`` high the frame clock gates stay open. There are
+eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, shifting on the
+rising edge of its clock at 40 ns:
 
 =========  ========  ===========
 chain      clock     flops
 =========  ========  ===========
 0          clk_fe    649
-1 to 6     clk_core  1,320 each
-7          clk_core  1,321
+1 to 7     clk_core  1,286 or 1,287
 =========  ========  ===========
 
-The SRAMs have no scan access and are not tested by the chains.
+``subband_equalizer.scan.txt`` lists every chain in order. The SRAMs have no
+scan access and are not tested by the chains.
 
 Known limits
 ------------
 
-- A weight readback request is answered only while sample sets keep arriving
-  (interface specification, Weight readback).
+- A weight readback request is answered only while sample sets keep arriving,
+  because the weights are read only in frames. Keep sending sample sets after
+  a request until its packet has arrived (interface specification, Weight
+  readback).
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance is bounded at its initial value (specification, Reference
   model).
+
+What is left to the chip
+------------------------
+
+- Metal fill and density. The block is delivered without fill, and the kit's
+  density rules were not run on it. Your fill must keep the kit's spacing to
+  every shape of the block, must stay out of the SRAM footprints, whose
+  layout is the kit's own, and must go in after your routing on the reserved
+  met4 tracks, so that it doesn't take them.
+- DRC and LVS of the SRAMs. Sign-off treats the eight macros as black boxes,
+  so their own layout is checked only by the kit's release.
+- SRAM timing. The SRAM has a typical timing model only, so the slack of
+  every path into or out of an SRAM is an estimate.

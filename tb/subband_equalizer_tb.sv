@@ -805,8 +805,21 @@ module subband_equalizer_tb #(
 
     // One active cycle of the covariance SRAM. The sweep writes every cycle
     // and reads nothing, and block 0 starts in the first cycle after it.
+    // Cycles before the sweep starts, at the third clk_core edge after
+    // rst_core_n rises, are skipped: the frame clock runs in reset, and from
+    // a random start the SRAM's select may still be set then.
+    int core_edges_released = 0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (rst_core_n !== 1'b1) begin
+            core_edges_released <= 0;
+        end else if (core_edges_released < 3) begin
+            core_edges_released <= core_edges_released + 1;
+        end
+    end
+
     function automatic void covariance_cycle(bit write, logic [7:0] write_address, bit read, logic [7:0] read_address);
-        if (!rls_armed) begin
+        if (!rls_armed || rst_core_n !== 1'b1 || core_edges_released < 2) begin
             return;
         end
         if (!rls_running) begin

@@ -20,12 +20,12 @@ Running the testbench
 ``make bench`` builds the design with its simulation models, the testbench and
 the RLS start probe, and runs every run of design.json in turn. It prints one
 line for each run with its figures, keeps each run's log in
-build/bench/lanes4, and fails if any run fails. To build and run by hand, and
+build/bench/lanes2, and fails if any run fails. To build and run by hand, and
 to start one run at a time::
 
    verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -Wno-LATCH -j 4 \
        --top-module subband_equalizer_tb --Mdir build/bench/obj -o bench \
-       --x-initial unique --x-assign unique -GLANES=4 -DSET_DESIGN_LANES \
+       --x-initial unique --x-assign unique -GLANES=2 -DSET_DESIGN_LANES \
        rtl/*.sv tb/models/*.v tb/subband_equalizer_tb.sv tb/rls_start_probe.sv
    build/bench/obj/bench +test=workload +period_ns=13.333
 
@@ -47,10 +47,10 @@ reach its initial state through the reset and the sweep alone.
 Lane count
 ~~~~~~~~~~
 
-The testbench has a parameter ``LANES``, 4 by default, from which it derives
-every length that depends on the lane count. ``make bench LANES=2`` builds and
-runs the testbench and the design at two lanes, in build/bench/lanes2, and CI
-runs the bench at both values. The testbench hands ``LANES`` to the design
+The testbench has a parameter ``LANES``, 2 by default as in the design of
+record, from which it derives every length that depends on the lane count.
+``make bench LANES=4`` builds and runs the testbench and the design at four
+lanes, in build/bench/lanes4, and CI runs the bench at both values. The testbench hands ``LANES`` to the design
 only where the build defines ``SET_DESIGN_LANES``, as ``make bench`` does,
 because the gate-level and mutant netlists of the sign-off command have no
 parameters. The vectors in tests/cases serve both values, because the
@@ -74,9 +74,9 @@ RLS start separation                     21 (25 across    42 (50 across
 =======================================  ===============  ===============
 
 The core reset recovery is the sweep plus three edges, as the interface
-specification gives it at four lanes (section Resets). The first covariance
-read at two lanes, cycle 15, is the one of the RTL's two-lane schedule. The
-specification gives the cycle at four lanes only so far.
+specification gives it (section Resets). The first covariance
+read at two lanes, cycle 15, is the one of the specification's two-lane
+schedule (section RLS update).
 
 =====================  ========================================================
 plusarg                effect
@@ -231,7 +231,7 @@ failing. It patches a copy of the RTL with the mutant "RLS last-quarter test
 at 0" (a thirteenth start in each block), builds it without the RTL
 assertions, as the sign-off mutant runs do, and requires the workload run to
 fail with ``covariance read of slot 0 subband 3 part 0, where no update
-reads`` in cycle 5 of block 1 at four lanes. Without the monitor the same
+reads`` in block 1 at both lane counts. Without the monitor the same
 build passes every run. CI runs ``make bench-test``.
 
 Runs
@@ -253,7 +253,7 @@ run                           case            input    output   checks
                               workload                          first 200 sets after three core resets in
                                                                 mid-traffic, and part of the prototype after a
                                                                 reset that follows a whole one
-``first_outputs``, seed 10    reset_partial,  fast     pattern  the same from a second random start, at which the
+``first_outputs``, seed 53    reset_partial,  fast     pattern  the same from a second random start, at which the
                               workload                          FFT counters need the clock during reset
 ``backpressure``              workload        fast     pattern  whole case against the model under backpressure
 ``zeros``                     zeros,          fast     ready    2,400 zero sets between adapted data, then a
@@ -294,7 +294,7 @@ run                covers
                    set. Interface, Configuration packets: the coefficients
                    are zero after a core reset, from a random start and after
                    a whole prototype. Interface, Resets: the core reset
-                   alone at power-up. The run with seed 10 starts from a
+                   alone at power-up. The run with seed 53 starts from a
                    state that the analysis FFT clears only if its clock
                    gate is open during reset.
 ``backpressure``   Design review: the output credit that ignored samples in
@@ -478,7 +478,7 @@ run                           time
 ``tone``                      0.1 s
 ``latency``                   0.1 s
 ``first_outputs``             0.3 s
-``first_outputs``, seed 10    0.3 s
+``first_outputs``, seed 53    0.3 s
 ``backpressure``              0.1 s
 ``zeros``                     0.6 s
 ``config``                    0.1 s
@@ -486,17 +486,23 @@ run                           time
 total                         5.9 s
 ============================  ==========
 
-At two lanes every run simulates about twice the time, because a frame is
-twice as long. The build takes about 20 s at either lane count.
+At two lanes, the lane count of record, every run simulates about twice the
+time, because a frame is twice as long, and the twelve runs took 10 s
+together. The build takes about 20 s at either lane count.
 
 Coverage and mutants
 --------------------
 
-With all twelve runs the sign-off coverage check reaches 99.8% of the RTL's
-lines (1,075 of 1,077) and 99.4% of its branches (493 of 496), at ``LANES`` =
-4 in the sign-off run of the lock, design, bench, coverage and mutants groups
-at commit 499b4ea. No input can
-reach the three points that are left:
+With all twelve runs the sign-off coverage check reaches 99.1% of the RTL's
+lines (1,079 of 1,089) and 98.6% of its branches (497 of 504) at ``LANES`` =
+2, the lane count of record, in the sign-off run of the lock, design, bench,
+coverage and mutants groups on the tree of commit b44ef49 less its change to
+the RLS start monitor, which is idle in the sign-off bench. Eight lines and
+five branches of those left are the RLS engine's check of its reservation
+table, which at two lanes never enters its loop, because the starts are 42
+and 50 cycles apart and an update lasts 31. At four lanes the same run gave
+99.8% of the lines and 99.4% of the branches at commit 499b4ea. No input can
+reach the other points that are left:
 
 ==================================  ================================================
 point                               why no input reaches it
@@ -521,15 +527,18 @@ sequencer ``readback_waiting``      A request is due 16 frames after the packet
 
 Of the mutants that the sign-off check draws, 29 of 30 over all modules and
 17 of 20 in control logic are caught (96.7% and 85%, against bars of 85% and
-70%), in the same sign-off run at commit 499b4ea. The figures are those of the
-run at the commit that added the seed 10 run, because the RLS start monitor,
-which catches the fourth survivor below, is not part of the sign-off bench.
-One more survived an earlier draw:
-the analysis FFT's clock enable with the reset term stuck at 0, which shows
-only when the simulation starts with the core reset synchronizer low, so that
-no reset edge reaches the FFT counters. The random starts of the resets and
-first_outputs runs did not give that state, so the first_outputs run with seed
-10 was added, and it catches that mutant. These survive:
+70%), in the same sign-off run at two lanes. The RLS start monitor, which
+catches the last survivor below, is not part of the sign-off bench. One more
+survived earlier draws: the analysis FFT's clock enable with the reset term
+stuck at 0, which shows only when the simulation starts with the core reset
+synchronizer low, so that no reset edge reaches the FFT counters. The random
+starts of the resets and first_outputs runs did not give that state, so a
+first_outputs run from a second random start was added. Its seed was 10
+until the move to two lanes, where seed 10 no longer gave that state in
+sign-off's mutant build. Seed 53 catches the mutant in the RTL at both lane
+counts and in sign-off's mutant build, and the design passes it. The catch
+rests on one random start, so a change of the testbench or the netlist can
+lose it again. These survive:
 
 ==================================  ================================================
 mutant                              reason

@@ -66,8 +66,11 @@ signoff-function:
 	signoff run signoff/subband_equalizer.toml --only lock,design,bench
 
 # whole sign-off on the routed layout, then the project's own checks and the hand-off views
+# A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
+SIGNOFF_OPTIONS ?=
+
 signoff: gds
-	signoff run signoff/subband_equalizer.toml -j 8
+	signoff run signoff/subband_equalizer.toml -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
 

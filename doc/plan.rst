@@ -976,7 +976,7 @@ Verification
 
 The reference model is the bit-exact reference for every output beat
 (Reference model). The self-checking top-level testbench feeds its vectors
-and compares every sample beat and readback packet with them, in ten runs
+and compares every sample beat and readback packet with them, in twelve runs
 that the Testbench test plan gives in its section Runs. Unit benches compare
 the filter banks, the FFT units and the equalizer with the RLS engine and the
 reciprocal unit with single steps of the model, and test the control units
@@ -1020,23 +1020,39 @@ checks equivalence, the crossings, timing in both modes at the slow and fast
 corners, the electrical rules, the layout, power, IR drop, DRC and LVS. The
 project's own checks cover the targets that it does not measure:
 
-=====================  ===========================  ==============================================
-check                  command                      target
-=====================  ===========================  ==============================================
-floorplan and scan     ``make check-floorplan``     utilization, macro rows, orientations, origins
-                                                    and channels, halos, reserved-track blockages,
-                                                    padding, SRAM read registers, pins by side and
-                                                    layer, eight scan chains balanced within 10%
-                                                    with every scan flop on one, signal layers
-product rules          ``make check-rules``         zero violations of each rule on the routed
-                                                    database
-skew                   ``make check-clock-tree``    ``clk_core`` skew at most 0.6 ns at the slow,
-                                                    typical and fast corners, with extracted
-                                                    parasitics
-scan shift             ``make check-scan``,         every chain shifts in exactly its length, in
-                       ``make check-scan-routed``   the placed and the routed netlist
-four-state simulation  ``make check-four-state``    no control output unknown after reset
-=====================  ===========================  ==============================================
+=====================  ================================  ==============================================
+check                  command                           target
+=====================  ================================  ==============================================
+floorplan and scan     ``make check-floorplan``          utilization, macro rows, orientations, origins
+                                                         and channels, halos, reserved-track blockages,
+                                                         padding, SRAM read registers, pins by side and
+                                                         layer, eight scan chains balanced within 10%
+                                                         with every scan flop on one, signal layers
+product rules          ``make check-rules``              zero violations of each rule on the routed
+                                                         database
+skew                   ``make check-clock-tree``         ``clk_core`` skew at most 0.6 ns at the slow,
+                                                         typical and fast corners, with extracted
+                                                         parasitics
+scan shift             ``make check-scan``,              every chain shifts in exactly its length, in
+                       ``make check-scan-routed``        the placed and the routed netlist
+four-state simulation  ``make check-four-state``         no control output unknown after reset
+grid current           ``make check-current-density``    every grid segment of sign-off's IR run within
+                                                         the kit's average current limit
+violation classes      ``make eco-gate-test``            the ECO stage stops on a net named like an
+                                                         instance, an unbuffered port or an abutting
+                                                         npc pair
+RLS starts             ``make bench-test``               twelve RLS starts in every block, each on its
+                                                         pair, in the project's bench build
+hand-off views         ``make handoff-test``             every view present and consistent, and each
+                                                         constraint file loads alone and agrees with the
+                                                         project's constraints within 5 ps
+=====================  ================================  ==============================================
+
+A release is ``make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME`` from a
+clean checkout of the release commit. It rebuilds the layout, runs sign-off
+with its release bars, the project's checks and the hand-off views with their
+check, and the manifest of the views names the commit and the run. Release
+1.0 and its run are given in the README.
 
 You run the model tests with ``make model-test``, the testbench runs with
 ``make bench`` and each check with its command above. ``make checks-test``

@@ -40,6 +40,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 29   (tree)   final           +1.075  0.000   +0.089  0         0      4.402     n/a     lane_count.rst
 30   (tree)   ECO             +0.611  0.000   +0.097  0         0      4.402     53,851  lane_count.rst
 31   f824811  SIGNOFF PASS    +1.172  0.000   +0.084  0         0      4.402     53,444  two_lane_signoff.rst
+32   24acddb  SIGNOFF PASS    +1.172  0.000   +0.084  0         0      4.402     53,444  release.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -82,3 +83,6 @@ legalizer had left abutting, and 30 with ``and2_0`` kept out of repair and the
 growth fixes. Their core is 4.402 mm2.
 Run 31 is the whole sign-off of the two-lane layout of record, rebuilt by
 ``make gds`` at commit f824811, with its WNS and hold from sign-off.
+Run 32 is the release run of release 1.0, ``make signoff`` with the release
+bars from a clean checkout of commit 24acddb, which rebuilt run 31's layout
+exactly.

@@ -9,87 +9,121 @@ It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of run 11: the eight SRAMs in two mirrored
-rows in data-flow order, the logic in the central band, the input stream on the
-west edge and the output stream on the east edge. `make routed-image` draws it.
+The picture shows the routed design of record (run 31): the eight SRAMs in two
+mirrored rows in data-flow order, the logic in the central band, the input
+stream on the west edge and the output stream on the east edge. `make
+routed-image` draws it.
+
+The design of record has two multiply-accumulate lanes per filter bank, the
+value that the size rule gives (runs/lane_count.rst). Four lanes stay a
+bench-verified build (`make bench LANES=4`).
 
 ## Targets and results
 
-The figures come from run 17 (runs/runs.rst), `make signoff` from a clean
-checkout of commit 7b9df5e: the flow to the GDS, the whole sign-off run and
-the project's own checks on the same routed database, which is identical to
-the layout of record of run 11. Later commits change only documents and run
-records. The SRAMs have a typical-only timing model, so every timing figure
-that involves them is an estimate.
+The figures come from run 32 (runs/runs.rst), the release run of release 1.0: `make signoff` with the release bars from a clean checkout of commit 24acddb, which rebuilt the layout of record (run 31) exactly. Later commits change only documents and run records. The SRAMs have a
+typical-only timing model, so every timing figure that involves them is an
+estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, cycles per sample times lanes | at most 128 | 32 x 4 = 128 | testbench workload run |
+| throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
 | latency, identical on all four outputs | fixed | 161 samples on every output | testbench latency and tone runs |
-| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | RTL assertion |
-| setup, func, slow corner with OCV | met | +1.070 ns | sign-off, run 17 |
-| setup, shift, slow corner | met | +7.565 ns | sign-off, run 17 |
-| hold, both modes, slow, typical and fast corners | met | +0.099 ns worst (fast corner) | sign-off, run 17 |
-| clk_core skew over flops and SRAM clock pins | at most 0.6 ns | 0.244 ns slow, 0.130 typical, 0.077 fast | scripts/check_clock_tree.py, run 17 |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.34% (6.11 mV), fed at both ends of every met5 strap | sign-off, run 17 |
-| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database | scripts/check_rules.py, run 17 |
-| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | sign-off, run 17 |
-| utilization, cells, taps and macros over the core | 48% after the scan swap | 48.0% after the scan swap, 50.3% routed | scripts/check_floorplan.py, sign-off |
-| outline, frozen with the RTL | aspect about 1.6 | core 2,672.14 x 1,670.08 um (1.600), die 2,683.18 x 1,680.96 um, `die_area_um2` 4,510,318 | run 2, sign-off goals |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 50,203 synthesized, 62,866 routed | sign-off, run 17 |
-| power, testbench workload | none | 120 mW, of which 62 mW in the SRAMs | sign-off, run 17 |
+| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run and measured by the RLS start monitor | RTL assertion, `make bench` |
+| setup, func, slow corner with OCV | met | +1.172 ns | sign-off |
+| setup, shift, slow corner | met | +7.357 ns | sign-off |
+| hold, both modes, slow, typical and fast corners | met | +0.084 ns worst (fast corner) | sign-off |
+| clk_core skew over flops and SRAM clock pins | at most 0.6 ns | 0.324 ns slow, 0.165 typical, 0.110 fast | scripts/check_clock_tree.py |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.32% (5.79 mV), fed at both ends of every met5 strap | sign-off |
+| grid current against the kit's average limits | within limits | worst 0.74 of the limit (via4, read per via as the kit states) | scripts/check_current_density.py |
+| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database | scripts/check_rules.py |
+| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | sign-off |
+| utilization, cells, taps and macros over the core | 48% after the scan swap | 47.8% after the scan swap, 48.7% routed | scripts/check_floorplan.py, sign-off |
+| outline, frozen with the RTL | aspect about 1.6 | core 2,652.82 x 1,659.20 um, die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | runs/rtl_freeze.rst, sign-off goals |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 48,847 synthesized, 53,444 placed (9.4% more) | sign-off |
+| power, testbench workload | none | 107 mW, of which 63 mW in the SRAMs | sign-off |
 
-Sign-off: `make signoff` from a clean checkout of commit 7b9df5e (run 17,
-30 minutes) gave **SIGNOFF PASS** (30 checks passed; frozen, rebuilt, levels
-and faults had nothing to judge), the project's own checks passed on the same
-database, and the hand-off views passed their check (runs/clean_signoff.rst).
-Runs 15 and 16 did the same at earlier commits, and run 13 was the first
-whole run that passed (runs/whole_signoff.rst). The supply is fed at the
-block's edges since run 14 (runs/ir_feed_points.rst).
+Sign-off: the release run (run 32, 31 minutes) gave **SIGNOFF PASS** with the
+release bars (30 checks passed, the figures within 2% of the record;
+frozen, rebuilt, levels and faults had nothing to judge), the project's own
+checks passed on the same database, and the hand-off views passed their check
+(runs/release.rst). Run 31 was the first whole sign-off of the two-lane
+layout (runs/two_lane_signoff.rst).
 
-RTL freeze: the RTL is frozen as it stands at commit 9b33e54, and the outline
-with it, a die of 2,683.18 x 1,680.96 um (`die_area_um2` 4,510,318), which
-the sign-off configuration holds as goals (runs/rtl_freeze.rst). An RTL
-change now needs a reason from a report, a review finding or a failing test.
+## Release 1.0
+
+Release 1.0 is commit 24acddb, signed off by its release run, run 32
+(runs/release.rst). It holds the design of record at two lanes, routed at the
+frozen outline with all three product rules clean and every violation class
+kept at zero before the ECO stage. What is closed and what is open is listed
+under Status below. To rebuild the release and its views from a clean
+checkout of that commit:
+
+    make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.0
+
+The views land in `build/handoff/` with a manifest that names the commit and
+the run; doc/integration.rst describes them.
+
+RTL freeze: the RTL is frozen at commit 03057c1, which made two lanes the
+design of record, and the outline with it (runs/rtl_freeze.rst). The
+sign-off configuration holds the die's width, height and area as goals. An
+RTL change now needs a reason from a report, a review finding or a failing
+test.
 
 ## Status
 
 Closed:
 - The specification (doc/plan.rst), the interface specification
   (doc/interface.rst) and the design review table (doc/design_review.rst),
-  with the five cases of the second review (one still open, below).
-- The bit-exact reference model and its vectors (model/, tests/cases/), with
-  51 model tests.
-- The whole RTL at full size (rtl/), with unit benches under tb/unit/.
-- The self-checking testbench (tb/): all twelve runs pass on the RTL;
-  coverage 99.8% of lines and 99.4% of branches; mutants 29 of 30 and 17 of 20
-  caught (doc/testplan.rst lists the survivors and why).
-- Constraints for the `func` and `shift` modes, synthesis, floorplan, power
-  grid, scan swap and stitching of eight chains, placement, clock trees,
-  routing, an ECO stage, fill and GDS.
+  with the findings of the second review and of the closure.
+- The bit-exact reference model and its vectors (model/, tests/cases/).
+- The whole RTL at full size (rtl/) at two and at four lanes, with unit
+  benches under tb/unit/ at both.
+- The self-checking testbench (tb/): all twelve runs pass at both lane
+  counts; coverage 99.1% of lines and 98.6% of branches and mutants 29 of 30
+  and 17 of 20 at two lanes (doc/testplan.rst lists the survivors and why); a
+  monitor of the RLS starts of every block in the project's bench build.
+- The size rule applied to synthesized counts of both lane counts
+  (runs/lane_count.rst), and the cell growth from synthesis to routing
+  explained and cut from 25% to 9% (runs/cell_growth.rst).
+- Constraints by mode, synthesis, floorplan, power grid, scan swap and
+  stitching of eight chains, placement, clock trees, routing, fill, GDS, and
+  an ECO stage that checks the four violation classes that earlier stages now
+  keep at zero (runs/upstream_fixes.rst) and mends timing only if a scene
+  misses.
 - Equivalence of the synthesized and placed netlists to the RTL; the early
   sign-off run on the placed design.
 - The project's own checks: floorplan and scan targets, product rules, skew,
-  scan shift through all eight chains, and a four-state run with no unknown
-  control output after reset.
+  scan shift through all eight chains, a four-state run with no unknown
+  control output after reset, and grid current density.
 - Static IR drop with the supply fed where the chip's grid joins the block.
-- Hand-off views (GDS, abstract, netlists, constraints by mode, timing views
-  and parasitics at three corners) and the integration notes
-  (doc/integration.rst).
-- RTL freeze and the frozen outline.
-- `make signoff` from a clean checkout, end to end: SIGNOFF PASS, the
-  project's checks and the hand-off views.
+- Hand-off views (routed DEF and database, GDS, abstract, netlists,
+  constraints by mode and corner that stand alone, timing views and
+  parasitics at three corners, the rule check's report, the scan chains and a
+  manifest) and the integration notes (doc/integration.rst).
+- `make signoff` from a clean checkout, end to end.
 
 Open:
-- The cell count is 39% over the plan's first estimate of 36,000; the planned
-  size is now 50,000 (runs/first_placement.rst). `LANES` = 2 is not built.
+- The cell count is 36% over the plan's first estimate of 36,000 at either
+  lane count; the planned size is 50,000 (runs/first_placement.rst,
+  runs/lane_count.rst).
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0
   (doc/plan.rst, Reference model).
 - A weight readback request is answered only while sample sets keep arriving
-  (doc/interface.rst).
-- DRC and LVS treat the SRAMs as black boxes, metal density is not checked
-  and there is no metal fill, and current density in the grid is not judged.
+  (doc/interface.rst, Weight readback).
+- DRC and LVS treat the SRAMs as black boxes, and the SRAMs have a
+  typical-only timing model, so every SRAM path's slack is an estimate.
+- Metal density is not checked, and the block has no metal fill: sign-off's
+  density rules are off for a block, and fill is left to the chip
+  (doc/integration.rst).
+- Current density is checked against the kit's average limits only, read per
+  via for cut layers as the kit's LEF states them. Read per square micron of
+  cut, the worst via4 would be at 1.16 of its limit. The RMS limits are not
+  judged.
+- The catch of the FFT clock-enable reset mutant rests on one random start
+  (seed 53), and four mutants survive with the reasons in doc/testplan.rst;
+  the RLS start monitor that catches one of them cannot be part of sign-off's
+  bench, which must not reach inside the design.
 
 ## Building and testing
 
@@ -97,7 +131,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the sign-off checks that need only the sources
+It runs the model tests, the testbench at two and at four lanes and the RLS
+start monitor's failing test, the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off run on the
 placed DEF and the floorplan check, and ends with a count of passed and
@@ -107,17 +142,19 @@ failed steps.
 |---|---|
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate tests/cases from the model |
-| `make bench` | build the testbench once and run every run |
+| `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
+| `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
+| `make unit-cells` | cells and area by unit from a synthesis that keeps the units whole |
 | `make gds` | clock trees, routing, ECO, fill and GDS |
 | `make equiv-place` | prove the placed netlist equal to the RTL |
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
-| `make checks` | product rules, skew, scan shift and four-state runs |
+| `make checks` | product rules, skew, scan shift, four-state and current-density checks |
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
-| `make handoff-test` | the hand-off check, seen to fail on a broken abstract and an empty folder |
+| `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views |
+| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
 OpenROAD, KLayout, Python 3 with NumPy and pytest, the sky130A kit under

@@ -84,7 +84,7 @@ max = 128
 # Outline, fixed at RTL freeze: 48% utilization, about 1.6 times as wide as high
 [[goal]]
 figure = "die_area_um2"
-max = 4510319
+max = 4448860
 
 [[goal]]
 figure = "die_aspect"

@@ -15,11 +15,12 @@ parser.add_argument("--build", default="build/bench")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--lanes", type=int, default=4, help="LANES of the testbench and the design")
 parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs contain these words")
+parser.add_argument("--design", default="design.json", help="design file that lists the sources and runs, from the root")
 parser.add_argument("--rtl", default=None, help="folder that stands in for rtl/, for a changed copy of the sources")
 parser.add_argument("--no-assertions", action="store_true", help="leave the RTL assertions out, as sign-off's mutant runs do")
 args = parser.parse_args()
 
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads((ROOT / args.design).read_text())
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 build = ROOT / args.build

@@ -28,7 +28,7 @@ help:
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
 	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
-	@echo "make bench-test       the RLS start monitor seen to fail on a thirteenth start"
+	@echo "make bench-test       the RLS start monitor and the run from zeros seen to fail on their mutants"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
@@ -49,6 +49,11 @@ bench:
 # each block, built without the RTL assertions as in sign-off's mutant runs
 BENCH_TEST_DIR = $(BUILD)/bench/thirteenth_start
 
+# The first_outputs run from zeros must catch the analysis FFT's clock enable with its reset term at 0
+# at every seed, while the other runs start from all ones, as in sign-off's mutant runs
+FFT_TEST_DIR = $(BUILD)/bench/fft_gate_reset
+FFT_TEST_SEEDS = 1 2 3 4 5
+
 bench-test:
 	rm -rf $(BENCH_TEST_DIR) && mkdir -p $(BENCH_TEST_DIR)/rtl
 	cp rtl/*.sv $(BENCH_TEST_DIR)/rtl/
@@ -58,6 +63,16 @@ bench-test:
 	    --rtl $(BENCH_TEST_DIR)/rtl --no-assertions --only workload | tee $(BENCH_TEST_DIR)/run.log
 	grep -F "where no update reads" $(BENCH_TEST_DIR)/test-workload.log
 	@echo "bench-test: the RLS start monitor fails on a thirteenth start, as it must"
+	rm -rf $(FFT_TEST_DIR) && mkdir -p $(FFT_TEST_DIR)/rtl
+	cp rtl/*.sv $(FFT_TEST_DIR)/rtl/
+	sed -i "s/assign gate_enable = frame_run | ~reset_n;/assign gate_enable = frame_run | 1'b0;/" $(FFT_TEST_DIR)/rtl/analysis_fft.sv
+	! cmp -s rtl/analysis_fft.sv $(FFT_TEST_DIR)/rtl/analysis_fft.sv
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(FFT_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	    --rtl $(FFT_TEST_DIR)/rtl --no-assertions --only rand+reset+0 --start ones --seeds $(FFT_TEST_SEEDS) \
+	    | tee $(FFT_TEST_DIR)/run.log
+	grep -q "^0 passed, $(words $(FFT_TEST_SEEDS)) failed" $(FFT_TEST_DIR)/run.log
+	test $$(grep -l "output_after.hex beat" $(FFT_TEST_DIR)/*seed-*.log | wc -l) -eq $(words $(FFT_TEST_SEEDS))
+	@echo "bench-test: the run from zeros catches the FFT clock enable without its reset term at every seed, as it must"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) $(RTL) tb/models/*.v

@@ -70,7 +70,7 @@
       "+test=tone",
       "+test=latency",
       "+test=first_outputs +verilator+rand+reset+2",
-      "+test=first_outputs +verilator+rand+reset+2 +verilator+seed+53",
+      "+test=first_outputs +verilator+rand+reset+0",
       "+test=backpressure",
       "+test=zeros",
       "+test=config",

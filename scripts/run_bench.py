@@ -18,6 +18,9 @@ parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs
 parser.add_argument("--design", default="design.json", help="design file that lists the sources and runs, from the root")
 parser.add_argument("--rtl", default=None, help="folder that stands in for rtl/, for a changed copy of the sources")
 parser.add_argument("--no-assertions", action="store_true", help="leave the RTL assertions out, as sign-off's mutant runs do")
+parser.add_argument("--seeds", type=int, nargs="+", default=[1], help="simulator seeds, each run once at each")
+parser.add_argument("--start", choices=("zeros", "ones", "random"), default="zeros",
+                    help="register and memory contents at time 0, where a run's own plusargs do not set them")
 args = parser.parse_args()
 
 design = json.loads((ROOT / args.design).read_text())
@@ -49,31 +52,38 @@ print(f"built in {time.time() - started:.0f} s", flush=True)
 # run each entry
 failed = 0
 passed = 0
+start = "+verilator+rand+reset+" + str(("zeros", "ones", "random").index(args.start))
 for plusargs in bench["plusargs"]:
     if args.only and not any(word in plusargs for word in args.only):
         continue
-    started = time.time()
-    run = subprocess.run([str(build / "obj" / "bench"), "+verilator+seed+1"] + plusargs.split() + [f"+period_ns={period}"],
-                         cwd=ROOT, capture_output=True, text=True)
-    lines = (run.stdout + run.stderr).strip().splitlines()
-    # the simulator's own closing report follows the bench's last line
-    own = [line for line in lines if not line.startswith("- ")]
-    last = own[-1] if own else ""
-    ok = run.returncode == 0 and last.strip() == "BENCH PASS" and not any("BENCH FAIL" in l for l in lines)
+    for seed in args.seeds:
+        started = time.time()
+        run = subprocess.run([str(build / "obj" / "bench"), f"+verilator+seed+{seed}", start] + plusargs.split()
+                             + [f"+period_ns={period}"], cwd=ROOT, capture_output=True, text=True)
+        lines = (run.stdout + run.stderr).strip().splitlines()
+        # the simulator's own closing report follows the bench's last line
+        own = [line for line in lines if not line.startswith("- ")]
+        last = own[-1] if own else ""
+        ok = run.returncode == 0 and last.strip() == "BENCH PASS" and not any("BENCH FAIL" in l for l in lines)
 
-    # the RLS start monitor must have judged whole blocks
-    monitored = [l for l in lines if l.startswith("RLS starts: ") and not l.startswith("RLS starts: 0 ")
-                 and "not checked" not in l]
-    if not monitored:
-        lines.append("the RLS start monitor judged no whole block")
-        ok = False
-    (build / (plusargs.replace("+", "").replace(" ", "_").replace("=", "-") + ".log")).write_text(run.stdout + run.stderr)
-    figures = [l for l in lines if l.startswith("FIGURE")]
-    print(f"{'pass' if ok else 'FAIL'} {plusargs} ({time.time() - started:.1f} s) {' '.join(figures)}", flush=True)
-    if not ok:
-        print("   ", "\n    ".join(lines[-6:]))
-    passed += ok
-    failed += not ok
+        # the RLS start monitor must have judged whole blocks
+        monitored = [l for l in lines if l.startswith("RLS starts: ") and not l.startswith("RLS starts: 0 ")
+                     and "not checked" not in l]
+        if not monitored:
+            lines.append("the RLS start monitor judged no whole block")
+            ok = False
+        name = plusargs.replace("+", "").replace(" ", "_").replace("=", "-")
+        if args.seeds != [1]:
+            name += f"_seed-{seed}"
+        (build / (name + ".log")).write_text(run.stdout + run.stderr)
+        figures = [l for l in lines if l.startswith("FIGURE")]
+        seed_note = f" seed {seed}" if args.seeds != [1] else ""
+        print(f"{'pass' if ok else 'FAIL'} {plusargs}{seed_note} ({time.time() - started:.1f} s) {' '.join(figures)}",
+              flush=True)
+        if not ok:
+            print("   ", "\n    ".join(lines[-6:]))
+        passed += ok
+        failed += not ok
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(1 if failed else 0)

@@ -1,5 +1,7 @@
 """Frame-by-frame model of the equalizer core"""
 
+import heapq
+
 from .datapath import (
     P_INIT, UNITY_WEIGHT, ZERO, accumulate, analysis_branch, equalize, fft16,
     initial_pair, modulate, rls_step, synthesis_index, synthesis_term,
@@ -17,12 +19,21 @@ DEFAULT_LAMBDA = 64881
 DEFAULT_DELTA = 10592
 CONTROL = 4
 
+# RLS write-back schedule, in active cycles of a block, by lane count
+RLS_FIRST_READ = {2: 15, 4: 9}
+RLS_WRITE_W0 = 25
+RLS_WRITE_W1 = 30
+STALL_FLAG = 1 << 23
+
 
 class EqualizerCore:
     """Consumes input beats in stream order and collects the output beats"""
 
-    def __init__(self, keep_trace=False):
+    def __init__(self, keep_trace=False, lanes=2):
         self.keep_trace = keep_trace
+        self.lanes = lanes
+        self.frame_cycles = 128 // lanes
+        self.block_cycles = 8 * self.frame_cycles
         self.reset()
 
     def reset(self):
@@ -32,7 +43,13 @@ class EqualizerCore:
         self.lam = DEFAULT_LAMBDA
         self.delta = DEFAULT_DELTA
         self.restart_request = False
-        self.readback_pending = None
+
+        # readback requests by stage, as the sequencer holds them
+        self.readback_config = None
+        self.readback_current = None
+        self.readback_previous = None
+        self.readback_served = None
+        self.stalled = False
 
         self.packet_open = False
         self.packet_opcode = 0
@@ -52,6 +69,14 @@ class EqualizerCore:
         self.block_settings = {}
         self.waiting_readbacks = []
 
+        # weights memory as the RLS write-backs leave it, behind the frames by two blocks
+        self.memory_w0 = [[UNITY_WEIGHT] * 16 for _ in range(3)]
+        self.memory_w1 = [[ZERO] * 16 for _ in range(3)]
+        self.memory_valid = [[False] * 16 for _ in range(3)]
+        self.memory_events = []
+        self.event_count = 0
+        self.block_references = {}
+
         self.outputs = []
         self.readbacks = []
         self.trace = []
@@ -70,6 +95,8 @@ class EqualizerCore:
         return self
 
     def _sample_beat(self, tdata, tag):
+        self.stalled = False
+
         # a beat out of order ends the partial set and only tag 0 starts a new one
         if tag != self.expected_channel:
             self.partial_set = []
@@ -119,19 +146,17 @@ class EqualizerCore:
             self.hold = argument & 1
         elif opcode == OPCODE_RESTART:
             self.restart_request = True
-        elif self.readback_pending is None:
-            self.readback_pending = {"channel": argument & 3, "block": None}
+        elif self.stalled:
+            self._answer_in_stall({"channel": argument & 3, "block": None})
+        elif self.readback_config is None:
+            # a request that finds another one pending is dropped at the next block start
+            self.readback_config = {"channel": argument & 3, "block": None}
 
     # frames and blocks
 
     def _run_frame(self, samples):
         n = self.frame
         block, position = divmod(n, 8)
-
-        # a request stays pending until the equalization of its block starts
-        pending = self.readback_pending
-        if pending is not None and pending["block"] is not None and n == 8 * (pending["block"] + 2):
-            self.readback_pending = None
 
         if position == 0:
             self._sample_settings(block)
@@ -168,16 +193,24 @@ class EqualizerCore:
         self.frame += 1
 
         if position == 7:
+            self._apply_memory_events(self.frame * self.frame_cycles)
             self._process_block(block)
             self.synthesis_input.pop(data_block, None)
             self._release_readbacks(block)
 
     def _sample_settings(self, block):
-        pending = self.readback_pending
-        readback = None
-        if pending is not None and pending["block"] is None:
-            pending["block"] = block
-            readback = pending["channel"]
+        # move the readback requests on by one stage
+        busy = self.readback_current is not None or self.readback_previous is not None
+        self.readback_served = self.readback_previous
+        self.readback_previous = self.readback_current
+        self.readback_current = None
+        if self.readback_config is not None and not busy:
+            self.readback_current = self.readback_config
+            self.readback_current["block"] = block
+        self.readback_config = None
+        request = self.readback_current
+        readback = None if request is None else request["channel"]
+
         self.block_settings[block] = {
             "reference": self.reference,
             "hold": self.hold,
@@ -185,6 +218,7 @@ class EqualizerCore:
             "delta": self.delta,
             "restart": self.restart_request,
             "readback": readback,
+            "readback_request": request,
         }
         self.restart_request = False
 
@@ -198,7 +232,10 @@ class EqualizerCore:
         restarted = settings["restart"] or reference != self.previous_reference
         if restarted:
             self.pairs = [[initial_pair() for _ in range(16)] for _ in range(3)]
+            self._schedule(block, 0, ("restart", block))
         self.previous_reference = reference
+        self.block_references[block] = reference
+        self.block_references.pop(block - 8, None)
 
         equalized = [None] * 4
         equalized[reference] = list(spectra[reference])
@@ -224,10 +261,13 @@ class EqualizerCore:
                     pair["P"] = step["P"]
                     pair["w0"], pair["w1"] = step["w"]
                     updates.append((channel, k, step))
+                    if not step["skipped"]:
+                        self._schedule_update(block, slot, k, step["w"])
                 pair["history"] = x_now
             equalized[channel] = outputs
 
-        if readback_weights is not None:
+        request = settings["readback_request"]
+        if readback_weights is not None and not request.get("retired"):
             channel = settings["readback"]
             header = (0x06 << 24) | (channel << 16) | (block & 0xFFFF)
             words = [header]
@@ -236,7 +276,7 @@ class EqualizerCore:
                 words.append(pack(w1))
             packet = [(word, 4 | channel, 1 if index == 32 else 0)
                       for index, word in enumerate(words)]
-            self.waiting_readbacks.append((block + 2, packet))
+            self.waiting_readbacks.append((block + 2, packet, settings["readback_request"]))
 
         self.synthesis_input[block] = [fft16(equalized[channel], inverse=True)
                                        for channel in range(4)]
@@ -247,12 +287,104 @@ class EqualizerCore:
     def _release_readbacks(self, block):
         # the packet leaves during the equalization of its data block, two blocks later
         remaining = []
-        for release_block, packet in self.waiting_readbacks:
-            if release_block <= block:
-                self.readbacks.append(packet)
+        for entry in self.waiting_readbacks:
+            if entry[0] <= block:
+                self.readbacks.append(entry[1])
             else:
-                remaining.append((release_block, packet))
+                remaining.append(entry)
         self.waiting_readbacks = remaining
+
+    # readback during an input stall
+
+    @property
+    def readback_pending(self):
+        """The request taken or decoded and not yet served, as before any stall"""
+        for request in (self.readback_previous, self.readback_current, self.readback_config):
+            if request is not None:
+                return request
+        return None
+
+    def stall(self):
+        """The input has been starved for the stall time, from this point of the stream
+
+        Every pending request is answered at once with a stall packet, oldest
+        first, and retired. A request decoded before the next sample beat is
+        answered as it arrives, so a stimulus must leave each packet time to
+        leave before the next request.
+        """
+        pending = []
+        block_running = self.frame % 8 != 0
+        if block_running and self.readback_served is not None:
+            pending.append(self.readback_served)
+        for request in (self.readback_previous, self.readback_current, self.readback_config):
+            if request is not None:
+                pending.append(request)
+        if not pending:
+            return
+        self.stalled = True
+        for request in pending:
+            self._answer_in_stall(request)
+
+    def _answer_in_stall(self, request):
+        # retire the request wherever it sits, with any normal packet already computed for it
+        request["retired"] = True
+        self.waiting_readbacks = [entry for entry in self.waiting_readbacks if entry[2] is not request]
+        if request is self.readback_served:
+            self.readback_served = None
+        if request is self.readback_previous:
+            self.readback_previous = None
+        if request is self.readback_current:
+            self.readback_current = None
+        if request is self.readback_config:
+            self.readback_config = None
+        self.readbacks.append(self.stall_packet(request["channel"]))
+
+    def stall_packet(self, channel):
+        """Stall packet of one channel from the weights memory as the frames so far leave it"""
+        frames = self.frame % 8
+        eq_block = -(-self.frame // 8) - 3
+        self._apply_memory_events(self.frame * self.frame_cycles)
+        reference = self.block_references.get(eq_block, 0)
+        header = (0x06 << 24) | STALL_FLAG | (frames << 18) | (channel << 16) | (eq_block & 0xFFFF)
+        words = [header]
+        slot = (channel - reference - 1) % 4
+        for k in range(16):
+            if channel == reference or not self.memory_valid[slot][k]:
+                weights = (UNITY_WEIGHT, ZERO)
+            else:
+                weights = (self.memory_w0[slot][k], self.memory_w1[slot][k])
+            words.extend(pack(value) for value in weights)
+        return [(word, 4 | channel, 1 if index == 32 else 0) for index, word in enumerate(words)]
+
+    def _schedule(self, block, cycle, event):
+        # data block m is equalized and updated in time block m + 2
+        time = (block + 2) * self.block_cycles + cycle
+        heapq.heappush(self.memory_events, (time, self.event_count, event))
+        self.event_count += 1
+
+    def _schedule_update(self, block, slot, subband, weights):
+        index = 3 * (subband // 4) + slot
+        read = RLS_FIRST_READ[self.lanes] + index * (self.block_cycles // 12)
+        self._schedule(block, read + RLS_WRITE_W0, ("w0", block, slot, subband, weights[0]))
+        self._schedule(block, read + RLS_WRITE_W1, ("w1", block, slot, subband, weights[1]))
+
+    def _apply_memory_events(self, until):
+        # write-backs and restarts in active cycles before the given one
+        while self.memory_events and self.memory_events[0][0] < until:
+            _, _, event = heapq.heappop(self.memory_events)
+            if event[0] == "restart":
+                # a restart drops the write-backs of earlier blocks still in flight
+                self.memory_valid = [[False] * 16 for _ in range(3)]
+                self.memory_events = [entry for entry in self.memory_events
+                                      if entry[2][0] == "restart" or entry[2][1] >= event[1]]
+                heapq.heapify(self.memory_events)
+            elif event[0] == "w0":
+                _, _, slot, subband, value = event
+                self.memory_w0[slot][subband] = value
+                self.memory_valid[slot][subband] = True
+            else:
+                _, _, slot, subband, value = event
+                self.memory_w1[slot][subband] = value
 
     # inspection
 

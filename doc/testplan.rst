@@ -42,7 +42,9 @@ starts: no probe in this build, not checked``.
 command. The plusargs of the runs are those of the bench entry in design.json.
 The resets and first_outputs runs also take ``+verilator+rand+reset+2``, so
 that every register and SRAM word starts at a random value and the design must
-reach its initial state through the reset and the sweep alone.
+reach its initial state through the reset and the sweep alone. A second
+first_outputs run takes ``+verilator+rand+reset+0`` and starts from zeros
+(Coverage and mutants).
 
 Lane count
 ~~~~~~~~~~
@@ -253,8 +255,8 @@ run                           case            input    output   checks
                               workload                          first 200 sets after three core resets in
                                                                 mid-traffic, and part of the prototype after a
                                                                 reset that follows a whole one
-``first_outputs``, seed 53    reset_partial,  fast     pattern  the same from a second random start, at which the
-                              workload                          FFT counters need the clock during reset
+``first_outputs``, zeros      reset_partial,  fast     pattern  the same from zeros, with the core reset low from
+                              workload                          the first instant
 ``backpressure``              workload        fast     pattern  whole case against the model under backpressure
 ``zeros``                     zeros,          fast     ready    2,400 zero sets between adapted data, then a
                               reset_fe                          ``clk_fe`` reset in mid-adaptation
@@ -294,7 +296,7 @@ run                covers
                    set. Interface, Configuration packets: the coefficients
                    are zero after a core reset, from a random start and after
                    a whole prototype. Interface, Resets: the core reset
-                   alone at power-up. The run with seed 53 starts from a
+                   alone at power-up. The run from zeros starts from a
                    state that the analysis FFT clears only if its clock
                    gate is open during reset.
 ``backpressure``   Design review: the output credit that ignored samples in
@@ -478,7 +480,7 @@ run                           time
 ``tone``                      0.1 s
 ``latency``                   0.1 s
 ``first_outputs``             0.3 s
-``first_outputs``, seed 53    0.3 s
+``first_outputs``, zeros      0.3 s
 ``backpressure``              0.1 s
 ``zeros``                     0.6 s
 ``config``                    0.1 s
@@ -494,10 +496,12 @@ Coverage and mutants
 --------------------
 
 With all twelve runs the sign-off coverage check reaches 99.1% of the RTL's
-lines (1,079 of 1,089) and 98.6% of its branches (497 of 504) at ``LANES`` =
+lines (1,079 of 1,089) and 98.4% of its branches (496 of 504) at ``LANES`` =
 2, the lane count of record, in the sign-off run of the lock, design, bench,
-coverage and mutants groups on the tree of commit b44ef49 less its change to
-the RLS start monitor, which is idle in the sign-off bench. Eight lines and
+coverage and mutants groups on commit 2c0f375. The run from seed 53 that the
+run from zeros replaced also reached the select of ``readback_waiting`` in the
+sequencer, through its random start before the reset and not through any
+input. Eight lines and
 five branches of those left are the RLS engine's check of its reservation
 table, which at two lanes never enters its loop, because the starts are 42
 and 50 cycles apart and an update lasts 31. At four lanes the same run gave
@@ -528,17 +532,32 @@ sequencer ``readback_waiting``      A request is due 16 frames after the packet
 Of the mutants that the sign-off check draws, 29 of 30 over all modules and
 17 of 20 in control logic are caught (96.7% and 85%, against bars of 85% and
 70%), in the same sign-off run at two lanes. The RLS start monitor, which
-catches the last survivor below, is not part of the sign-off bench. One more
-survived earlier draws: the analysis FFT's clock enable with the reset term
-stuck at 0, which shows only when the simulation starts with the core reset
-synchronizer low, so that no reset edge reaches the FFT counters. The random
-starts of the resets and first_outputs runs did not give that state, so a
-first_outputs run from a second random start was added. Its seed was 10
-until the move to two lanes, where seed 10 no longer gave that state in
-sign-off's mutant build. Seed 53 catches the mutant in the RTL at both lane
-counts and in sign-off's mutant build, and the design passes it. The catch
-rests on one random start, so a change of the testbench or the netlist can
-lose it again. These survive:
+catches the last survivor below, is not part of the sign-off bench.
+
+The analysis FFT's clock enable with its reset term stuck at 0 is caught by
+the first_outputs run from zeros alone. The FFT counters have an asynchronous
+reset, which a simulation applies only at a falling edge of the core reset or
+at a clock edge while it is low. The mutant therefore shows only when the
+core reset is low from the first instant and the FFT's clock gate passes no
+edge before the release. Sign-off's mutant runs start every register at one
+unless a run names another start. ``frame_run`` then starts at one, the gate
+passes the first ``clk_core`` edge and the counters are cleared. No sequence
+at the ports can avoid that, because whatever clears ``frame_run`` also clears
+the counters. The run therefore starts from zeros. The reset synchronizer's
+output, ``frame_run`` and the counters then start at 0, the FFT's region and
+parity start away from their reset values (2 and odd), and the mutant's
+output differs from the model within the first 100 output sets at every
+seed. The run replaced a first_outputs run from a random start at seed 53,
+which gave that state by chance.
+
+``make bench-test`` shows the catch on a copy of the RTL with the mutant,
+built without assertions as in sign-off's mutant runs. With every other run
+starting from all ones, as sign-off starts them, the run from zeros fails at
+seeds 1 to 5, and the design passes it at the same seeds. Both hold at both
+lane counts. Of the other eleven runs, none caught the mutant from that
+start at seed 1 at two lanes.
+
+These survive:
 
 ==================================  ================================================
 mutant                              reason

@@ -79,7 +79,7 @@ Closed:
 - The whole RTL at full size (rtl/) at two and at four lanes, with unit
   benches under tb/unit/ at both.
 - The self-checking testbench (tb/): all twelve runs pass at both lane
-  counts; coverage 99.1% of lines and 98.6% of branches and mutants 29 of 30
+  counts; coverage 99.1% of lines and 98.4% of branches and mutants 29 of 30
   and 17 of 20 at two lanes (doc/testplan.rst lists the survivors and why); a
   monitor of the RLS starts of every block in the project's bench build.
 - The size rule applied to synthesized counts of both lane counts
@@ -120,10 +120,9 @@ Open:
   via for cut layers as the kit's LEF states them. Read per square micron of
   cut, the worst via4 would be at 1.16 of its limit. The RMS limits are not
   judged.
-- The catch of the FFT clock-enable reset mutant rests on one random start
-  (seed 53), and four mutants survive with the reasons in doc/testplan.rst;
-  the RLS start monitor that catches one of them cannot be part of sign-off's
-  bench, which must not reach inside the design.
+- Four mutants survive, with the reasons in doc/testplan.rst. The RLS start
+  monitor that catches one of them cannot be part of sign-off's bench, which
+  must not reach inside the design.
 
 ## Building and testing
 
@@ -131,8 +130,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the testbench at two and at four lanes and the RLS
-start monitor's failing test, the sign-off checks that need only the sources
+It runs the model tests, the testbench at two and at four lanes and its
+failing tests on two mutants, the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off run on the
 placed DEF and the floorplan check, and ends with a count of passed and
@@ -143,7 +142,7 @@ failed steps.
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate tests/cases from the model |
 | `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
-| `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start |
+| `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
 | `make unit-cells` | cells and area by unit from a synthesis that keeps the units whole |
 | `make gds` | clock trees, routing, ECO, fill and GDS |

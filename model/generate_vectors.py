@@ -15,7 +15,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.core import (
-    CONTROL, EqualizerCore, coefficient_packet, forgetting_packet, forgetting_values,
+    CONTROL, STALL_FLAG, EqualizerCore, coefficient_packet, forgetting_packet, forgetting_values,
     hold_packet, readback_packet, reference_packet, restart_packet, sample_beats,
 )
 from model.datapath import LATENCY
@@ -36,6 +36,7 @@ class Stimulus:
     def __init__(self):
         self.beats = []
         self.sets = 0
+        self.pauses = []
 
     def control(self, packet):
         self.beats.extend(packet)
@@ -44,6 +45,12 @@ class Stimulus:
         for samples in sets:
             self.beats.extend(sample_beats(samples))
             self.sets += 1
+
+    def pause(self, quiet, extra=0):
+        # The input stops before the next beat, short of the stall time or
+        # beyond it. A "resume" pause is beyond the stall time counted from the
+        # last sample beat, which only suits a request pending before it.
+        self.pauses.append((len(self.beats), quiet, extra))
 
     def raw(self, tags, rng):
         # loose sample beats whose values are never used
@@ -479,6 +486,232 @@ def case_reset_fe():
     return write_case("reset_fe", stimulus, core, info, extra)
 
 
+# Readback during an input stall. Each case runs the model at both lane
+# counts, because a stall packet holds the weights as the RLS write-backs of
+# the lane count leave them. The sample output does not depend on it.
+LANE_COUNTS = (2, 4)
+
+# Most long pauses last until the stall packets have left, so that no sample
+# beat arrives before them. Those of the quiet case end just beyond the stall time.
+PACKET_CYCLES = 160
+
+
+class StallStimulus(Stimulus):
+    """Noise with readback requests and pauses placed by set number"""
+
+    def __init__(self, seed, count):
+        super().__init__()
+        rng = np.random.default_rng(seed)
+        self.sets_left = iter(to_sets(filtered_noise(rng, count, CHANNEL_FILTERS, rms=0.3)))
+        self.count = count
+        self.control(coefficient_packet(DEFAULT_PROTOTYPE))
+
+    def run_to(self, index):
+        while self.sets < index:
+            self.samples([next(self.sets_left)])
+
+    def request(self, channel):
+        self.control(readback_packet(channel))
+
+    def finish(self):
+        self.run_to(self.count)
+
+
+def run_stall_model(stimulus, lanes):
+    core = EqualizerCore(lanes=lanes)
+    stalls = [index for index, quiet, _ in stimulus.pauses if quiet != "short"]
+    for index, beat in enumerate(stimulus.beats):
+        while stalls and stalls[0] == index:
+            core.stall()
+            stalls.pop(0)
+        core.beat(*beat)
+    assert not stalls, "a pause after the last beat"
+    assert core.readback_pending is None, "a readback request is still pending at the end of the stimulus"
+    assert not core.waiting_readbacks
+    return core
+
+
+def write_pauses(path, pauses):
+    with open(path, "w") as handle:
+        handle.write(HEADER)
+        handle.write("# beat before which the input stops, short, long or resume, extra cycles\n")
+        for index, quiet, extra in pauses:
+            handle.write("%d %s %d\n" % (index, quiet, extra))
+
+
+def write_stall_case(name, stimulus, info):
+    cores = {lanes: run_stall_model(stimulus, lanes) for lanes in LANE_COUNTS}
+    first = cores[LANE_COUNTS[0]]
+    assert all(core.outputs == first.outputs for core in cores.values())
+    assert len({len(core.readbacks) for core in cores.values()}) == 1
+    folder = output_root / name
+    folder.mkdir(parents=True, exist_ok=True)
+    write_beats(folder / "input.hex", stimulus.beats)
+    write_beats(folder / "output.hex", first.outputs)
+    for lanes, core in cores.items():
+        write_beats(folder / ("readback_lanes%d.hex" % lanes), flatten(core.readbacks))
+    write_pauses(folder / "pauses.txt", stimulus.pauses)
+    stall_packets = sum(1 for packet in first.readbacks if packet[0][0] & STALL_FLAG)
+    base = {"case": name, "sets": stimulus.sets, "latency": LATENCY,
+            "readback_packets": len(first.readbacks), "stall_packets": stall_packets,
+            "pauses": len(stimulus.pauses), "adaptation": "on"}
+    base.update(info)
+    write_info(folder / "case.txt", base)
+    size = sum(path.stat().st_size for path in folder.iterdir())
+    print("  %-16s %5d sets  %4d readback packets, %d after a stall  %7.1f kB" % (
+        name, stimulus.sets, len(first.readbacks), stall_packets, size / 1000))
+    return size
+
+
+def case_stall_boundary():
+    stimulus = StallStimulus(101, 360)
+
+    # a request taken at the last block start, then one taken a block earlier
+    stimulus.run_to(164)
+    stimulus.request(1)
+    stimulus.run_to(176)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.run_to(250)
+    stimulus.request(3)
+    stimulus.run_to(272)
+    stimulus.pause("long", PACKET_CYCLES)
+
+    # a normal packet afterwards
+    stimulus.run_to(300)
+    stimulus.request(2)
+    stimulus.finish()
+    return write_stall_case("stall_boundary", stimulus, {})
+
+
+def case_stall_split():
+    stimulus = StallStimulus(102, 360)
+
+    # Requests served in blocks 25 and 33, stopped after frames 1 and 6. The
+    # first stall splits update 2 at two lanes, the second update 9 at four.
+    stimulus.run_to(180)
+    stimulus.request(3)
+    stimulus.run_to(202)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.run_to(244)
+    stimulus.request(1)
+    stimulus.run_to(271)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.finish()
+    return write_stall_case("stall_split", stimulus, {})
+
+
+def case_stall_done():
+    stimulus = StallStimulus(103, 320)
+
+    # the packet of block 23 completes at the boundary, where a second request waits
+    stimulus.run_to(180)
+    stimulus.request(2)
+    stimulus.run_to(203)
+    stimulus.request(1)
+    stimulus.run_to(208)
+    stimulus.pause("long", PACKET_CYCLES)
+
+    # the same with the reference channel waiting
+    stimulus.run_to(260)
+    stimulus.request(3)
+    stimulus.run_to(283)
+    stimulus.request(0)
+    stimulus.run_to(288)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.finish()
+    return write_stall_case("stall_done", stimulus, {})
+
+
+def case_stall_pending():
+    stimulus = StallStimulus(104, 360)
+
+    # a request just decoded, one taken at this block's start and one at the last
+    stimulus.run_to(171)
+    stimulus.request(1)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.run_to(230)
+    stimulus.request(2)
+    stimulus.run_to(236)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.run_to(290)
+    stimulus.request(3)
+    stimulus.run_to(309)
+    stimulus.pause("long", PACKET_CYCLES)
+
+    # the reference channel in a normal packet afterwards
+    stimulus.run_to(330)
+    stimulus.request(0)
+    stimulus.finish()
+    return write_stall_case("stall_pending", stimulus, {})
+
+
+def case_stall_two():
+    stimulus = StallStimulus(105, 320)
+
+    # two requests pending when the stall begins
+    stimulus.run_to(170)
+    stimulus.request(1)
+    stimulus.run_to(178)
+    stimulus.request(3)
+    stimulus.pause("long", PACKET_CYCLES)
+
+    # a second request that arrives during the stall read of the first
+    stimulus.run_to(250)
+    stimulus.request(2)
+    stimulus.pause("long")
+    stimulus.request(1)
+    stimulus.pause("long", PACKET_CYCLES)
+    stimulus.finish()
+    return write_stall_case("stall_two", stimulus, {})
+
+
+# The input of a request in service comes back at steps of 4 cycles after
+# the stall time, so that a set reaches the core during the stall read in some
+# of the stalls and just after it in others.
+RESUME_STEPS = 8
+RESUME_STEP_CYCLES = 4
+
+
+def case_stall_resume():
+    stimulus = StallStimulus(106, 420)
+    for step in range(RESUME_STEPS):
+        served = 22 + 4 * step
+        stimulus.run_to(8 * (served - 2) - 4)
+        stimulus.request((1 + step) % 4)
+        stimulus.run_to(8 * served + 1 + step % 7)
+        stimulus.pause("resume", RESUME_STEP_CYCLES * step)
+    stimulus.finish()
+    return write_stall_case("stall_resume", stimulus, {"resume_steps": RESUME_STEPS})
+
+
+def case_stall_quiet():
+    stimulus = StallStimulus(107, 320)
+
+    # a request just decoded, short of the stall time, then beyond it
+    stimulus.run_to(171)
+    stimulus.request(1)
+    stimulus.pause("short")
+    stimulus.run_to(230)
+    stimulus.request(2)
+    stimulus.pause("long")
+
+    # a request in service, short of the stall time, then a decoded one beyond it
+    stimulus.run_to(260)
+    stimulus.request(3)
+    stimulus.run_to(283)
+    stimulus.pause("short")
+    stimulus.run_to(300)
+    stimulus.request(1)
+    stimulus.run_to(301)
+    stimulus.pause("long")
+    stimulus.finish()
+    return write_stall_case("stall_quiet", stimulus, {})
+
+
+STALL_CASES = (case_stall_boundary, case_stall_split, case_stall_done, case_stall_pending,
+               case_stall_two, case_stall_resume, case_stall_quiet)
+
+
 def main():
     if CASES.exists():
         for folder in CASES.iterdir():
@@ -487,8 +720,9 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     print("writing vectors into %s" % CASES)
     total = 0
-    for case in (case_workload, case_paced, case_adaptation, case_tone, case_zeros,
-                 case_config, case_rls_range, case_reset_core, case_reset_partial, case_reset_fe):
+    cases = (case_workload, case_paced, case_adaptation, case_tone, case_zeros, case_config,
+             case_rls_range, case_reset_core, case_reset_partial, case_reset_fe) + STALL_CASES
+    for case in cases:
         total += case()
     print("total %.1f kB" % (total / 1000))
 

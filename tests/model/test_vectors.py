@@ -63,3 +63,51 @@ def test_generation_is_repeatable(case, tmp_path, monkeypatch):
     for path in tmp_path.rglob("*.*"):
         committed = CASES / path.relative_to(tmp_path)
         assert filecmp.cmp(path, committed, shallow=False), committed
+
+
+STALL_NAMES = ("stall_boundary", "stall_split", "stall_done", "stall_pending", "stall_two",
+               "stall_resume", "stall_quiet")
+
+
+@pytest.mark.parametrize("name", STALL_NAMES)
+def test_stall_case_files(name):
+    folder = CASES / name
+    info = read_info(folder / "case.txt")
+    outputs = read_beats(folder / "output.hex")
+    assert len(outputs) == 4 * int(info["sets"])
+    assert not (folder / "readback.hex").exists()
+    packets = {}
+    for lanes in generate_vectors.LANE_COUNTS:
+        beats = read_beats(folder / ("readback_lanes%d.hex" % lanes))
+        assert len(beats) == 33 * int(info["readback_packets"])
+        packets[lanes] = [beats[i:i + 33] for i in range(0, len(beats), 33)]
+
+    # the two lane counts differ at most in the weights of a stall packet
+    headers = {lanes: [packet[0] for packet in found] for lanes, found in packets.items()}
+    assert headers[2] == headers[4]
+    stalled = [header for header in headers[2] if header[0] & generate_vectors.STALL_FLAG]
+    assert len(stalled) == int(info["stall_packets"]) > 0
+    for two, four in zip(packets[2], packets[4]):
+        assert two == four or two[0][0] & generate_vectors.STALL_FLAG
+
+    lines = (folder / "pauses.txt").read_text().splitlines()
+    pauses = [line.split() for line in lines if not line.startswith("#")]
+    assert len(pauses) == int(info["pauses"])
+    assert all(kind in ("short", "long", "resume") for _, kind, _ in pauses)
+
+
+def test_stall_cases_differ_by_lane_count():
+    differing = 0
+    for name in STALL_NAMES:
+        folder = CASES / name
+        differing += read_beats(folder / "readback_lanes2.hex") != read_beats(folder / "readback_lanes4.hex")
+    assert differing >= 3
+
+
+@pytest.mark.parametrize("case", ["case_stall_split", "case_stall_two"])
+def test_stall_generation_is_repeatable(case, tmp_path, monkeypatch):
+    monkeypatch.setattr(generate_vectors, "output_root", tmp_path)
+    getattr(generate_vectors, case)()
+    for path in tmp_path.rglob("*.*"):
+        committed = CASES / path.relative_to(tmp_path)
+        assert filecmp.cmp(path, committed, shallow=False), committed

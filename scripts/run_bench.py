@@ -21,6 +21,9 @@ parser.add_argument("--no-assertions", action="store_true", help="leave the RTL 
 parser.add_argument("--seeds", type=int, nargs="+", default=[1], help="simulator seeds, each run once at each")
 parser.add_argument("--start", choices=("zeros", "ones", "random"), default="zeros",
                     help="register and memory contents at time 0, where a run's own plusargs do not set them")
+parser.add_argument("--plusargs", nargs="+", default=None, help="runs to make in place of those of the design file")
+parser.add_argument("--must-fail", default=None, metavar="TEXT",
+                    help="count a run as passed only if it fails with TEXT in its log")
 args = parser.parse_args()
 
 design = json.loads((ROOT / args.design).read_text())
@@ -53,7 +56,7 @@ print(f"built in {time.time() - started:.0f} s", flush=True)
 failed = 0
 passed = 0
 start = "+verilator+rand+reset+" + str(("zeros", "ones", "random").index(args.start))
-for plusargs in bench["plusargs"]:
+for plusargs in args.plusargs or bench["plusargs"]:
     if args.only and not any(word in plusargs for word in args.only):
         continue
     for seed in args.seeds:
@@ -72,6 +75,12 @@ for plusargs in bench["plusargs"]:
         if not monitored:
             lines.append("the RLS start monitor judged no whole block")
             ok = False
+
+        # a run that must fail passes only on a failure of the kind named
+        if args.must_fail is not None:
+            caught = [l for l in own if args.must_fail in l]
+            ok = run.returncode in (0, 1) and any("BENCH FAIL" in l for l in lines) and bool(caught)
+            lines.append(f"first line with '{args.must_fail}': {caught[0] if caught else 'none'}")
         name = plusargs.replace("+", "").replace(" ", "_").replace("=", "-")
         if args.seeds != [1]:
             name += f"_seed-{seed}"
@@ -80,7 +89,9 @@ for plusargs in bench["plusargs"]:
         seed_note = f" seed {seed}" if args.seeds != [1] else ""
         print(f"{'pass' if ok else 'FAIL'} {plusargs}{seed_note} ({time.time() - started:.1f} s) {' '.join(figures)}",
               flush=True)
-        if not ok:
+        if args.must_fail is not None:
+            print("   ", lines[-1])
+        elif not ok:
             print("   ", "\n    ".join(lines[-6:]))
         passed += ok
         failed += not ok

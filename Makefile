@@ -20,6 +20,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/bench.mk
 
 .PHONY: help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 

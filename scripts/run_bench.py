@@ -87,8 +87,8 @@ for plusargs in args.plusargs or bench["plusargs"]:
         (build / (name + ".log")).write_text(run.stdout + run.stderr)
         figures = [l for l in lines if l.startswith("FIGURE")]
         seed_note = f" seed {seed}" if args.seeds != [1] else ""
-        print(f"{'pass' if ok else 'FAIL'} {plusargs}{seed_note} ({time.time() - started:.1f} s) {' '.join(figures)}",
-              flush=True)
+        verdict = ("pass" if ok else "FAIL") if args.must_fail is None else ("failed as required" if ok else "FAIL, not as required")
+        print(f"{verdict} {plusargs}{seed_note} ({time.time() - started:.1f} s) {' '.join(figures)}", flush=True)
         if args.must_fail is not None:
             print("   ", lines[-1])
         elif not ok:

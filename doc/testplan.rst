@@ -588,6 +588,156 @@ sweep condition of tap 87 at 0      It only lets a coefficient write win over th
                                     beat during the sweep.
 ==================================  ================================================
 
+Readback during an input stall
+------------------------------
+
+Release 1.1 answers a weight readback while the input is stalled (interface
+specification, section Readback during an input stall). Its runs belong to
+the ECO's test patch, eco/bench.patch, which make applies to a copy of the
+sources together with the RTL patch. The release bench keeps its twelve runs.
+``make eco-bench`` builds that copy and runs every run of its design file at
+``LANES``, and ``make eco-bench-release`` applies the test patch alone to
+release 1.0's RTL, where every stall run must fail. CI runs both at both lane
+counts.
+
+Sign-off takes at most twelve runs from a design file. The eight stall runs
+therefore follow the first_outputs run from zeros in the same simulation
+(``+stalls``), after its own checks, and each of them can also be started
+alone with ``+test=NAME``. The test patch changes design.json below the file
+list that the RTL patch extends, so it must be applied first, as make does.
+Applied after the RTL patch, it lands two lines off and the copy is refused.
+
+Stimulus
+~~~~~~~~
+
+Each stall run plays a stall case of tests/cases from a quiet reset, with the
+input paced at the frame rate, so that no set waits when a pause begins. At
+each pause of the case the input stops after the beat before it, and that
+beat is offered again after a quiet time counted from the acceptance:
+
+==========  =====================================  ==================  ==================
+pause       quiet time, ``clk_core`` cycles        ``LANES`` = 2       ``LANES`` = 4
+==========  =====================================  ==================  ==================
+short       N - 16                                 1,008               1,008
+long        N + frame + 16, plus the case's extra  1,104 (+ 160)       1,072 (+ 160)
+resume      N + 16, plus the case's extra          1,040 to 1,068      1,040 to 1,068
+==========  =====================================  ==================  ==================
+
+N is the stall time of 1,024 cycles. The margin of 16 cycles covers the
+crossing of a beat to the core, the two-step frame decision and the alignment
+of the driver to ``clk_fe``, so every pause lies clear of the window in which
+either answer is allowed. A long pause adds a frame, because a request sent
+just after a set is decoded only when that set's frame has ended, and most
+long pauses add 160 cycles more, so that the stall packets leave before the
+input comes back. A resume pause suits only a request that was pending before
+the last set, whose stall time starts with that set's frame. The long pauses
+of the quiet case add nothing, so that they lie just beyond the stall time.
+
+Runs
+~~~~
+
+======================  ==============  ======  ===============================================
+run                     case            output  checks
+======================  ==============  ======  ===============================================
+``stall_boundary``      stall_boundary  ready   stalls at block boundaries with a request
+                                                taken at the last block start and one taken a
+                                                block earlier (``frames`` = 0), then a normal
+                                                packet
+``stall_split``         stall_split     ready   stalls inside the blocks that serve a request,
+                                                after frame 1 (update 2 split at two lanes) and
+                                                frame 6 (update 9 split at four lanes), with
+                                                the traffic going on after each
+``stall_done``          stall_done      ready   stalls at the boundary where a packet has just
+                                                completed, with a second request decoded in
+                                                that block: exactly one packet for each
+``stall_pending``       stall_pending   ready   stalls inside blocks with a request just
+                                                decoded, one taken at this block's start and
+                                                one taken at the block start before
+``stall_two``           stall_two       ready   two requests pending when the stall begins,
+                                                and a second request that arrives during the
+                                                stall read of the first
+``stall_backpressure``  stall_pending   held    the stalls of stall_pending with
+                                                ``m_axis_tready`` low from halfway through each
+                                                pause until 300 cycles after the stall time,
+                                                so that every stall packet waits at its header
+``stall_resume``        stall_resume    ready   eight stalls of a request in service, the input
+                                                back 4 cycles later at each, so that sets
+                                                reach the core during the stall read and after
+                                                it
+``stall_quiet``         stall_quiet     ready   quiet times just short of the stall time (the
+                                                normal packet follows) and just beyond it
+======================  ==============  ======  ===============================================
+
+Every stall run compares every sample beat before and after the stalls, and
+every readback packet, with the model's output at the run's lane count, so
+each request must give exactly one packet, of the right kind, and no packet
+may come unrequested. Besides that, a run fails if a pause was not reached, if
+the number of stall packets differs from the case's, or, in the
+backpressure run, if a stall packet did not wait at its header. A collision
+of the stall read with a resumed frame would change the stall packet or a
+later sample beat. The RTL's assertions are active in the runs of ``make
+eco-bench``.
+
+With the RTL patch as first written, a whole set waited during the stall read
+in four of the eight stalls of the resume run at either lane count (14, 10, 6
+and 2 cycles at two lanes), which was seen with a print in a scratch copy of
+the stall reader and not from the ports.
+
+Packet times
+~~~~~~~~~~~~
+
+Each stall packet is timed from the last input beat before its pause to its
+``tlast``, or from the ``tlast`` of the stall packet before it where no sample
+beat came in between. Only packets with the output ready and no sample beat
+arriving before them count, as the interface specification bounds them. The
+runs print the longest of each:
+
+=====================================  ==============  ==============
+figure                                 ``LANES`` = 2   ``LANES`` = 4
+=====================================  ==============  ==============
+``stall_first_packet_cycles``          1,167           1,135
+``stall_next_packet_cycles``           69              69
+=====================================  ==============  ==============
+
+The figures come from ``make eco-bench`` at both lane counts with the test
+patch of commit 93170f7 and the RTL patch as first written. The longest first
+packet answers a request sent just after a set, which is decoded only after
+that set's frame. The bounds N + B and B2 are not yet in the testbench, so the
+figures are printed and not checked.
+
+Release 1.0
+~~~~~~~~~~~
+
+On release 1.0's RTL every stall run fails at its first stall, because the
+request is answered only by a normal packet once the traffic is back. At two
+lanes the first failing lines were:
+
+======================  ================================================================
+run                     first failing line
+======================  ================================================================
+``stall_boundary``      readback_lanes2.hex beat 0 (packet 0, beat 0): expected 06810013,
+                        got 06010015
+``stall_split``         readback_lanes2.hex beat 0 (packet 0, beat 0): expected 068b0017,
+                        got 06030017
+``stall_done``          readback_lanes2.hex beat 33 (packet 1, beat 0): expected 06810017,
+                        got 0601001a
+``stall_pending``       readback_lanes2.hex beat 0 (packet 0, beat 0): expected 068d0013,
+                        got 06010016
+``stall_two``           readback_lanes2.hex beat 0 (packet 0, beat 0): expected 06890014,
+                        got 06010016
+``stall_backpressure``  readback_lanes2.hex beat 0 (packet 0, beat 0): expected 068d0013,
+                        got 06010016
+``stall_resume``        readback_lanes2.hex beat 0 (packet 0, beat 0): expected 06850014,
+                        got 06010014
+``stall_quiet``         readback_lanes2.hex beat 33 (packet 1, beat 0): expected 069a001a,
+                        got 0602001d
+======================  ================================================================
+
+At four lanes the same lines name readback_lanes4.hex with the same headers.
+In stall_done and stall_quiet the first packet, a normal one, still matches.
+With the test patch alone the eleven other runs pass on release 1.0's RTL at
+two lanes.
+
 What is not covered
 -------------------
 
@@ -603,3 +753,11 @@ What is not covered
 * Verilator simulates two states, so the checks for unknown values act only
   in a four-state simulator and in the sign-off gate simulation from random
   starts.
+* The bounds on the stall packets are printed and not checked (Packet
+  times).
+* No run sends a request during a stall while the request before it is still
+  waiting in the decoder, where the new one may be dropped. The model answers
+  every request sent during a stall.
+* That a stall read and a resumed frame overlap is seen only in a scratch
+  copy of the RTL, not from the ports, and depends on the RTL's read timing.
+

@@ -131,7 +131,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the testbench at two and at four lanes and its
-failing tests on two mutants, the sign-off checks that need only the sources
+failing tests on two mutants, the readback ECO's testbench at both lane counts
+and its stall runs on release 1.0's RTL, the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off run on the
 placed DEF and the floorplan check, and ends with a count of passed and
@@ -143,6 +144,8 @@ failed steps.
 | `make vectors` | regenerate tests/cases from the model |
 | `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
 | `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
+| `make eco-bench` | the readback ECO's patched copy of the sources and every testbench run of its design file, at `LANES` |
+| `make eco-bench-release` | the ECO's stall runs on release 1.0's RTL, each seen to fail |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
 | `make unit-cells` | cells and area by unit from a synthesis that keeps the units whole |
 | `make gds` | clock trees, routing, ECO, fill and GDS |

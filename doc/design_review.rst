@@ -281,3 +281,95 @@ Each has its run record under runs/.
        loads each alone and compares its port slacks with the project's own
        constraints within 5 ps.
      - ``make handoff-test``
+
+Readback ECO
+------------
+
+The change that answers a readback request during an input stall (release
+1.1) was reviewed by reading the plan of the change against release 1.0's
+RTL, specification and interface, before the RTL change was written. The
+shared frame-hold gate (E1) and the output queue's qualified strobes (E4) were
+confirmed in the RTL. The other findings rest on that reading, and their bench
+runs show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The weights memory's read port has no gate of its own. The frame gate
+       (enable ``frame_run`` or reset) clocks the equalizer, the RLS engine
+       and both of their memories, and the SRAM wrapper ties ``clk0`` and
+       ``clk1``. Widening that enable for a stall read advances the cycle
+       counter, the tag pipeline and the RLS counters by about 35 edges, so
+       every later output differs.
+     - high
+     - The weights memory's read clock and its capture register get a clock
+       gate of their own, which the ECO inserts and balances. The new branch
+       is listed in the ECO's frozen exceptions with that reason, and skew is
+       checked at every corner.
+     - ``stall_resume`` and ``stall_split`` with every later beat
+       compared, the RTL assertion on a datapath read during a stall read,
+       the ECO sign-off's frozen and timing checks, the skew check at three
+       corners
+   * - E2
+     - A stall is not visible in the beat stream. Requests are decoded only
+       between frames, and a long output stop also stops frames with sets
+       waiting, so a timeout on frames alone would change the packets of the
+       backpressure and rls_range runs.
+     - high
+     - The stall is input starvation: no whole set and no sample beat
+       waiting for N = 1,024 cycles while a request is pending. The model
+       has an explicit stall event, and a set inside the race window may get
+       either packet, as the interface specification states.
+     - ``stall_quiet`` (quiet times 16 cycles short of and beyond
+       N), ``stall_backpressure``, and the backpressure and rls_range runs
+       unchanged
+   * - E3
+     - No single block label fits the weights after a stall inside a block.
+       At two lanes a stall after two frames falls inside update 2, whose
+       ``w0`` is written in cycle 124 and ``w1`` in cycle 129. Other subbands
+       hold weights from the block before.
+     - high
+     - A stall packet is marked in the header's reserved bits, which also
+       give the frames of the block that had run. Each word is defined as the
+       equalizer would read it when the stall began, from the RLS schedule,
+       and the model follows the lane count.
+     - ``stall_split`` at both lane counts, model tests of the
+       stall packet
+   * - E4
+     - Held readback strobes would send a packet twice. ``readback_done`` and
+       ``readback_valid`` are gated registers that keep their value through a
+       hold, and the output queue takes them only after an active cycle. A
+       stall reader that shared them would complete the packet in every
+       stall cycle.
+     - high
+     - The stall reader has its own strobe, index and done on the ungated
+       clock, and the datapath's strobes stay qualified as they were. At a
+       block boundary the block's packet is complete and its request no
+       longer pending. A stall packet that replaces a packet in progress
+       retires the request, so the rest of that block sends no readback word.
+     - ``stall_done``, the output queue's assertion on a second
+       packet in the buffer
+   * - E5
+     - Resumed frames collide with the stall read, and the answered request
+       stays pending. A set that arrives during the read starts a frame that
+       drives the read address at once, and the next block start serves the
+       request again.
+     - high
+     - No frame starts while a stall read runs. The answered request is
+       retired in the decoder and in every sequencer stage. A second request
+       in the same stall is answered after the first packet, within the
+       bound that the interface specification gives.
+     - ``stall_resume``, ``stall_two`` and ``stall_pending``, the
+       RTL assertions on a frame start during a stall read
+
+The plan of the change first asked for equivalence of the changed RTL with
+release 1.0, which a functional change cannot meet. The ECO's sign-off
+compares the ECO netlist with the synthesized changed RTL and with the changed
+RTL itself.

@@ -219,7 +219,7 @@ index 81c9633..f4041cc 100644
      end
  
 diff --git a/rtl/sequencer.sv b/rtl/sequencer.sv
-index 5042ef8..c3eef07 100644
+index 5042ef8..a9a9389 100644
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
 @@ -27,7 +27,12 @@ module sequencer #(
@@ -271,7 +271,7 @@ index 5042ef8..c3eef07 100644
                  else $error("sequencer: active cycle outside a frame");
 +            assert (!((retire_serving || retire_queued) && (block_start || frame_run)))
 +                else $error("sequencer: readback request retired while frames run");
-+            assert (!(retire_queued && (32'(current_readback) + 32'(previous_readback) + 32'(readback_waiting)) != 1))
++            assert (!(retire_queued && !$onehot({current_readback, previous_readback, readback_waiting})))
 +                else $error("sequencer: retired readback request not in exactly one stage");
          end
      end
@@ -321,10 +321,10 @@ index 0000000..2794507
 +endmodule
 diff --git a/rtl/stall_reader.sv b/rtl/stall_reader.sv
 new file mode 100644
-index 0000000..3969619
+index 0000000..279cec6
 --- /dev/null
 +++ b/rtl/stall_reader.sv
-@@ -0,0 +1,183 @@
+@@ -0,0 +1,185 @@
 +// Readback during an input stall
 +module stall_reader #(
 +    parameter int LANES = 4
@@ -498,12 +498,14 @@ index 0000000..3969619
 +    end
 +
 +    always_ff @(posedge clock) begin
-+        if (step == 6'd0) begin
-+            stall_index <= 6'd0;
-+            stall_data  <= {8'h06, 1'b1, 2'b00, frames, channel, eq_block};
-+        end else begin
-+            stall_index <= step - 6'd1;
-+            stall_data  <= word_data;
++        if (reading) begin
++            if (step == 6'd0) begin
++                stall_index <= 6'd0;
++                stall_data  <= {8'h06, 1'b1, 2'b00, frames, channel, eq_block};
++            end else begin
++                stall_index <= step - 6'd1;
++                stall_data  <= word_data;
++            end
 +        end
 +    end
 +

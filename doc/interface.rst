@@ -301,11 +301,95 @@ last beat until frame 8T + 16 starts, where T is the data block that serves
 it. With the buffer empty and the output flowing, T = ceil(n / 8), which the
 reference model also assumes.
 
-The weights are read only while frames run, and a frame runs only when a
-sample set has been received. You must keep sending sample sets after a
-request until its packet has arrived. With the readback buffer empty, the 31
-sets that follow the request are always enough. If you wait for the packet without
-sending samples, it never arrives.
+In release 1.0 the weights are read only while frames run, and a frame runs
+only when a sample set has been received, so you must keep sending sample sets
+after a request until its packet has arrived. With the readback buffer empty,
+the 31 sets that follow the request are always enough. Release 1.1 also
+answers a request while the input is stalled, as the next section describes.
+
+Readback during an input stall
+------------------------------
+
+Release 1.1 answers a pending request within a fixed time when you stop
+sending samples. Nothing changes while samples keep arriving: every packet,
+every output sample, the latency and the throughput are exactly those of
+release 1.0.
+
+The core counts a cycle of ``clk_core`` as starved when no whole sample set
+waits and no sample beat waits at the head of the input FIFO. A control beat
+that waits does not end starvation, and neither does a part of a set that the
+core has already taken. While at least one request is pending, the core counts
+consecutive starved cycles, and it starts the count again at any cycle that is
+not starved. The input is stalled when the count reaches N = 1,024 cycles, at
+both lane counts, and the stall lasts until the first cycle that is not
+starved. At the specified input rate a set arrives every 64 cycles at two lanes,
+so N lies far above any gap that frame pacing leaves. A stopped output is
+never a stall, because frames then stop with sets waiting.
+
+The pending requests are served oldest first:
+
+#. the request whose packet the equalizer is building in the current block, if
+   the stall falls inside that block. At a block boundary that packet is
+   already complete, and the request is no longer pending;
+#. a request that waits for the readback buffer;
+#. the request that is due at the next block;
+#. the request that the last block start took;
+#. a request that has been decoded and not yet taken by a block start.
+
+During a stall the core reads the weights of the oldest pending request's
+channel and sends them as a stall packet as soon as the readback buffer is
+free. A stall packet replaces a packet that the equalizer had begun for the
+same request. The request is then retired, so no later block sends a packet
+for it. A request decoded while the stall lasts is answered after the packets
+before it, with no new wait of N cycles. No frame starts while the weights are
+being read, so a set that arrives during the read waits for it to end.
+
+A stall packet has the beats, ``tuser`` and ``tlast`` of a normal packet. Its
+header differs in two fields that are zero in a normal packet:
+
+============  ======================================================
+bits          stall packet header
+============  ======================================================
+31:24         8'h06
+23            1, marks a stall packet
+22:21         0
+20:18         frames of the data block that had run, 1 to 7, or 0
+              when all eight had run
+17:16         channel
+15:0          the data block whose equalization ran last
+============  ======================================================
+
+Beats 1 to 32 give, for each subband k, w0 and w1 as the equalizer would read
+them when the stall began. For the reference channel they are (16384, 0) and 0.
+For a pair with no update written since the last restart they are also
+(16384, 0) and 0. Otherwise each word is the one that the last RLS write-back
+left in the weights memory. An update writes ``w0`` 25 cycles after its
+covariance read and ``w1`` 30 cycles after it, and update ``i`` of a block
+reads its covariance in block cycle 15 + 42 i at two lanes and 9 + 21 i at
+four (specification, section RLS update). A write-back counts as done when it
+falls before the first cycle of the frame that did not run. After a stall
+inside a block some subbands therefore show the update from this block and
+some the one before, and one pair can show its new ``w0`` with its old ``w1``.
+At two lanes, for example, a stall after two frames falls inside update 2,
+whose ``w0`` is written in cycle 124 and ``w1`` in cycle 129. The reference
+model computes the packet from the same schedule at either lane count.
+
+With the output ready, no sample beat arriving and at most one whole set
+waiting ahead of the request, the stall packet's last beat leaves at most
+N + FRAME + 80 cycles of ``clk_core`` after the request's last beat on the
+input, that is 1,168 cycles at two lanes and 1,136 at four. Each further set
+that waits ahead of the request adds FRAME + 1 cycles. A second request that
+is decoded before the first stall packet's last beat gets its packet at most
+69 cycles after that beat. As in release 1.0, a request that arrives while
+another decoded request still waits for a block start is ignored.
+
+The frame credit (section Output stream) is withheld from the cycle after the
+read begins until the cycle after its last word, so the first frame after a
+stall read starts two cycles after that word at the earliest.
+
+A set whose first sample beat reaches the core within a few cycles of the
+count reaching N can get either answer: a stall packet now, or the normal
+packet later. It never gets both or neither.
 
 Throughput and latency
 ----------------------

@@ -6,3 +6,10 @@
 define four_state_sim
 	set -o pipefail; poppy sim -f $(1) --top $(2) -G LANES=$(LANES) --timescale 1ns/1ps --seed 1 --threads $(THREADS) $(4) 2>&1 | tee $(3)
 endef
+
+# The same on a gate netlist with the kit's functional cell models, which take no delays and
+# no timing checks. Every register starts unknown, as in the RTL run.
+define four_state_netlist_sim
+	set -o pipefail; poppy sim -f $(1) --top $(2) -G LANES=$(LANES) --timescale 1ns/1ps --seed 1 --threads $(THREADS) \
+	    -DFUNCTIONAL -DUNIT_DELAY= -nospecify $(4) 2>&1 | tee $(3)
+endef

@@ -2,7 +2,6 @@
 """Scan shift simulation of a placed or routed netlist"""
 
 import argparse
-import os
 import pathlib
 import re
 import subprocess
@@ -10,7 +9,12 @@ import sys
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-KIT_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+sys.path.insert(0, str(ROOT / "flow"))
+sys.path.insert(0, str(ROOT / "scripts"))
+import simulation_netlist as simulation  # noqa: E402
+import stage_settings as settings  # noqa: E402
+
+KIT_MODELS = simulation.KIT_MODELS
 CHAINS = 8
 
 parser = argparse.ArgumentParser()
@@ -55,48 +59,34 @@ except OSError as error:
     fail(f"cannot read the netlist: {error}")
 
 # Drop the fill, decap and tap cells, which connect to nothing
-netlist, empty = re.subn(r"^[ \t]*[A-Za-z_][\w$]*[ \t]+(?:\\\S+|[A-Za-z_][\w$]*)[ \t]*\([ \t]*\);[ \t]*\n", "", netlist,
-                         flags=re.M)
+netlist, empty = simulation.strip_empty(netlist)
 if empty:
     print(f"scan: left out {empty} instances without connections")
 
-# Count the scan flops by their masters
-header = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
-instances = {}
-for match in header.finditer(netlist):
-    instances[match.group(4)] = match.group(2)
+# Count the scan flops by their masters. The design is full scan, so a flop that the scan swap
+# would have replaced must not remain.
+instances = simulation.instances(netlist)
 flops = sum(1 for master in instances.values() if master.startswith("sky130_fd_sc_hd__sdf"))
-print(f"scan: {args.netlist}: {len(instances)} instances, {flops} scan flops")
+plain_flop = re.compile(settings.read("scan")["scan_flop_pattern"])
+plain = sorted(name for name, master in instances.items() if plain_flop.match(master))
+print(f"scan: {args.netlist}: {len(instances)} instances, {flops} scan flops, {len(plain)} flops without scan")
+if plain:
+    fail(f"the netlist holds {len(plain)} flops without scan, such as {plain[0]} ({instances[plain[0]]})")
 if flops != sum(lengths.values()):
     fail(f"{flops} scan flops in the netlist, {sum(lengths.values())} on the chains")
 
-# Rename nets that share an instance's name, which the simulator refuses. Every word outside
-# the instance names is renamed, so the connections stay as they were.
-declared = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;", netlist, re.M))
-clashes = declared & set(instances)
+# Rename nets that share an instance's name, which the simulator refuses
+netlist, clashes = simulation.rename_clashes(netlist, instances)
 if clashes:
-    word = re.compile(r"(?<![\w$\\])(" + "|".join(re.escape(name) for name in sorted(clashes, key=len, reverse=True))
-                      + r")(?![\w$])")
-    pieces = []
-    position = 0
-    for match in header.finditer(netlist):
-        pieces.append(word.sub(r"\1_net", netlist[position:match.start(4)]))
-        pieces.append(match.group(4))
-        position = match.end(4)
-    pieces.append(word.sub(r"\1_net", netlist[position:]))
-    netlist = "".join(pieces)
     print(f"scan: renamed {len(clashes)} nets that share the name of an instance, such as {sorted(clashes)[0]}")
 (build / "netlist.v").write_text(netlist)
 
 # Take the kit's cell models without its clock gate, which tb/models replaces
 try:
-    cells = (pathlib.Path(args.kit_models) / "sky130_fd_sc_hd.v").read_text()
-except OSError as error:
+    cells = simulation.cell_models(args.kit_models)
+except (OSError, ValueError) as error:
     fail(f"cannot read the cell models: {error}")
-gate = "module sky130_fd_sc_hd__sdlclkp_4 ("
-if gate not in cells:
-    fail("the kit's models have no sky130_fd_sc_hd__sdlclkp_4")
-(build / "cells.v").write_text(cells.replace(gate, "module sky130_fd_sc_hd__sdlclkp_4_kit ("))
+(build / "cells.v").write_text(cells)
 
 # Build the bench on the netlist
 sources = [str(pathlib.Path(args.kit_models) / "primitives.v"), str(build / "cells.v")]

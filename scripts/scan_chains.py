@@ -3,6 +3,8 @@
 
 # Runs in OpenROAD's Python, which reads the DEF with the kit's LEF:
 #   openroad -python -exit scripts/scan_chains.py --def LAYOUT.def --chains CHAINS --sdc SHIFT.sdc --out FILE
+# Without --chains it traces the chains that the layout holds, and --found writes them in the
+# stitching report's form, for a layout that was changed after its stitching.
 
 import argparse
 import collections
@@ -21,13 +23,17 @@ KIT_LEF = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platfor
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True)
-parser.add_argument("--chains", required=True, help="stitching report: 'chain N LENGTH' and the flops in order")
+parser.add_argument("--chains", help="stitching report: 'chain N LENGTH' and the flops in order")
+parser.add_argument("--found", help="write the chains found in the layout here, in the stitching report's form")
+parser.add_argument("--reference", help="stitching report to list the found chains' differences from")
 parser.add_argument("--sdc", required=True, help="shift mode constraints, for the shift clocks")
 parser.add_argument("--tech-lef", default=str(KIT_LEF / "sky130_fd_sc_hd.tlef"))
 parser.add_argument("--cell-lef", default=str(KIT_LEF / "sky130_fd_sc_hd_merged.lef"))
 parser.add_argument("--macro-lef", default=str(ROOT / "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"))
-parser.add_argument("--out", required=True)
+parser.add_argument("--out", help="write the scan description here")
 args = parser.parse_args()
+if not args.chains and not args.found:
+    parser.error("give the stitching report to hold the layout to, or --found to write the chains it holds")
 
 scan = settings.read("scan")
 scan_in = scan["scan_in_port"]
@@ -45,27 +51,34 @@ def fail(message):
     sys.exit(1)
 
 
-# Read the stitching report
-stitched = {}
-try:
-    lines = pathlib.Path(args.chains).read_text().splitlines()
-except OSError as error:
-    fail(f"cannot read the stitching report: {error}")
-current = None
-for line in lines:
-    header = re.fullmatch(r"chain (\d+) (\d+)", line)
-    if header:
-        current = int(header.group(1))
-        stitched[current] = (int(header.group(2)), [])
-    elif line.startswith("  ") and current is not None:
-        stitched[current][1].append(line.strip())
-    elif line.strip():
-        fail(f"{args.chains}: unreadable line '{line}'")
-if sorted(stitched) != sorted(numbers):
-    fail(f"{args.chains} has chains {sorted(stitched)}, the scan settings {sorted(numbers)}")
-for number, (length, flops) in stitched.items():
-    if length != len(flops):
-        fail(f"{args.chains}: chain {number} states {length} flops and lists {len(flops)}")
+# Stitching reports
+def read_stitching(path):
+    """Return {chain: (length, flops in shift order)} of a stitching report."""
+    chains = {}
+    try:
+        lines = pathlib.Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read the stitching report: {error}")
+    current = None
+    for line in lines:
+        header = re.fullmatch(r"chain (\d+) (\d+)", line)
+        if header:
+            current = int(header.group(1))
+            chains[current] = (int(header.group(2)), [])
+        elif line.startswith("  ") and current is not None:
+            chains[current][1].append(line.strip())
+        elif line.strip():
+            fail(f"{path}: unreadable line '{line}'")
+    if sorted(chains) != sorted(numbers):
+        fail(f"{path} has chains {sorted(chains)}, the scan settings {sorted(numbers)}")
+    for number, (length, flops) in chains.items():
+        if length != len(flops):
+            fail(f"{path}: chain {number} states {length} flops and lists {len(flops)}")
+    return chains
+
+
+stitched = read_stitching(args.chains) if args.chains else None
+reference = read_stitching(args.reference) if args.reference else None
 
 # Read the shift clocks and held pins of the constraints
 try:
@@ -165,7 +178,7 @@ def clock_port(net):
 # Walk each chain from scan_in to scan_out
 chains = {}
 on_chains = set()
-for number in sorted(stitched):
+for number in sorted(numbers):
     port = block.findBTerm(f"{scan_in}[{number}]")
     if port is None or port.getNet() is None:
         fail(f"no net on {scan_in}[{number}]")
@@ -203,7 +216,7 @@ for number in sorted(stitched):
         net = output.getNet()
     if end != f"{scan_out}[{number}]":
         fail(f"chain {number} from {scan_in}[{number}] ends at {end}")
-    if order != stitched[number][1]:
+    if stitched is not None and order != stitched[number][1]:
         at = next((index for index, (found, wanted) in enumerate(zip(order, stitched[number][1])) if found != wanted),
                   min(len(order), len(stitched[number][1])))
         fail(f"chain {number} differs from the stitching at flop {at + 1}: "
@@ -221,10 +234,36 @@ left = sorted(set(flops) - on_chains)
 if left:
     fail(f"{len(left)} scan flops lie on no chain, such as {left[0]}")
 
+# Differences from a reference stitching
+if reference is not None:
+    for number, (order, end, clock, edge, cells, inverts) in chains.items():
+        before = reference[number][1]
+        old_names, new_names = set(before), set(order)
+        added = [name for name in order if name not in old_names]
+        removed = [name for name in before if name not in new_names]
+        moved = [name for name in order if name in old_names] != [name for name in before if name in new_names]
+        print(f"scan: chain {number} against {args.reference}: {len(added)} flops added, {len(removed)} removed, "
+              f"{'order changed' if moved else 'order kept'}"
+              + (f"; added {', '.join(added[:3])}" if added else "")
+              + (f"; removed {', '.join(removed[:3])}" if removed else ""))
+
+# Write the chains found
+if args.found:
+    lines = []
+    for number, (order, end, clock, edge, cells, inverts) in chains.items():
+        lines.append(f"chain {number} {len(order)}")
+        lines += [f"  {name}" for name in order]
+    pathlib.Path(args.found).write_text("\n".join(lines) + "\n")
+    print(f"scan: chains found in {args.layout} written to {args.found}")
+
 # Write the description
-report = [f"Scan chains of {chip.getBlock().getName()}", "",
-          f"Generated by scripts/scan_chains.py from {args.layout}, held to the stitching report",
-          f"{args.chains} and the shift constraints {args.sdc}.", "",
+if args.chains:
+    source = [f"Generated by scripts/scan_chains.py from {args.layout}, held to the stitching report",
+              f"{args.chains} and the shift constraints {args.sdc}."]
+else:
+    source = [f"Generated by scripts/scan_chains.py from {args.layout}, with the chains traced in it,",
+              f"and the shift constraints {args.sdc}."]
+report = [f"Scan chains of {chip.getBlock().getName()}", ""] + source + ["",
           "Shift mode holds " + ", ".join(f"{port} at {value}" for value, port in held)
           + f" and shifts with {scan['scan_enable_port']} at 1. "
           "Each chain's first flop takes scan_in and its last drives scan_out.", "",
@@ -237,5 +276,6 @@ report.append(f"{'':5}  {sum(len(chain[0]) for chain in chains.values()):6d}  in
 for number, (order, end, clock, edge, cells, inverts) in chains.items():
     report += ["", f"chain {number}, from {scan_in}[{number}] to {end}"]
     report += [f"  {index:5d}  {name}" for index, name in enumerate(order, start=1)]
-pathlib.Path(args.out).write_text("".join(line.rstrip() + "\n" for line in report))
-print(f"scan: {len(chains)} chains, {len(on_chains)} flops, written to {args.out}")
+if args.out:
+    pathlib.Path(args.out).write_text("".join(line.rstrip() + "\n" for line in report))
+print(f"scan: {len(chains)} chains, {len(on_chains)} flops" + (f", written to {args.out}" if args.out else ""))

@@ -2,6 +2,7 @@
 """Clock skew and insertion delay of clk_core at the sign-off corners"""
 
 import argparse
+import fnmatch
 import os
 import pathlib
 import re
@@ -31,6 +32,9 @@ parser.add_argument("--limit", type=float, default=0.6, help="largest skew, ns")
 parser.add_argument("--sdc", default=str(ROOT / "constraints/func.sdc"))
 parser.add_argument("--macro-lib", default=str(ROOT / "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"))
 parser.add_argument("--build", required=True)
+parser.add_argument("--branch", action="append", default=[], metavar="PATTERN",
+                    help="sinks of one branch of the tree, such as '*.u_mem_weights.u_macro/clk1', to report at "
+                         "each corner; a pattern that matches no sink fails")
 args = parser.parse_args()
 
 started = time.time()
@@ -179,6 +183,12 @@ for corner, library, rc in CORNERS:
     print(f"clock: {corner}: {len(arrivals)} sinks ({flops} flops, {macros} SRAM clocks), insertion delay "
           f"{early[0]:.3f} to {late[0]:.3f} ns, mean {mean:.3f} ns, skew {skew:.3f} ns")
     print(f"clock: {corner}:   earliest {early[1]} ({early[2]}), latest {late[1]} ({late[2]})")
+    for pattern in args.branch:
+        branch = [arrival[0] for arrival in arrivals if fnmatch.fnmatchcase(arrival[1], pattern)]
+        if not branch:
+            fail(f"{corner}: no sink of {args.clock} matches the branch {pattern}")
+        print(f"clock: {corner}:   branch {pattern}: {len(branch)} sinks at {min(branch):.3f} to {max(branch):.3f} ns, "
+              f"{min(branch) - mean:+.3f} to {max(branch) - mean:+.3f} ns from the mean")
 
 worst = max(figures, key=lambda corner: figures[corner][0])
 summary = ", ".join(f"{corner} {figures[corner][0]:.3f}" for corner in figures)

@@ -22,6 +22,8 @@ parser.add_argument("--cell-lef", default=str(KIT / "sky130_fd_sc_hd_merged.lef"
 parser.add_argument("--macro-lef", default=str(ROOT / "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"))
 parser.add_argument("--utilization", type=float, default=48.0)
 parser.add_argument("--tolerance", type=float, default=1.5)
+parser.add_argument("--routed", action="store_true",
+                    help="the layout is routed and filled: judge utilization on it without its fill cells")
 args = parser.parse_args()
 
 setup = settings.read("setup")
@@ -110,25 +112,33 @@ def box(component):
 
 
 placed = read_def(args.placed)
-scanned = read_def(args.scan_def)
+scanned = placed if args.routed else read_def(args.scan_def)
 die_left, die_bottom, die_right, die_top = placed["die"]
 macro_master = setup["macro_master"]
 macros = {name: component for name, component in placed["components"].items() if component[0] == macro_master}
 print(f"check: {args.placed}, {len(placed['components'])} instances, {len(macros)} SRAMs")
 
-# Utilization after the scan swap: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, after the scan swap or, on a routed
+# layout, without its fill cells
 rows = scanned["rows"]
 core_sites = int(floorplan["core_sites"])
 core_rows = int(floorplan["core_rows"])
 core_area = core_sites * 0.46 * core_rows * 2.72
-for label, design in (("after the scan swap", scanned), ("placed", placed)):
-    used = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in design["components"].values())
+if args.routed:
+    used = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in placed["components"].values()
+               if not re.search(r"__fill_\d+$", c[0]))
     percent = 100 * used / core_area
-    if label == "placed":
-        print(f"check: info utilization placed: {percent:.1f}% with repair buffers")
-    else:
-        result("utilization", abs(percent - args.utilization) <= args.tolerance,
-               f"{percent:.1f}% {label}, target {args.utilization}% +- {args.tolerance}")
+    result("utilization", abs(percent - args.utilization) <= args.tolerance,
+           f"{percent:.1f}% routed, without fill cells, target {args.utilization}% +- {args.tolerance}")
+else:
+    for label, design in (("after the scan swap", scanned), ("placed", placed)):
+        used = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in design["components"].values())
+        percent = 100 * used / core_area
+        if label == "placed":
+            print(f"check: info utilization placed: {percent:.1f}% with repair buffers")
+        else:
+            result("utilization", abs(percent - args.utilization) <= args.tolerance,
+                   f"{percent:.1f}% {label}, target {args.utilization}% +- {args.tolerance}")
 
 # Macros: rows, order, orientation, origin grid and channels
 period = float(floorplan["macro_origin_pitch"])

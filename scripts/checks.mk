@@ -28,32 +28,32 @@ check-rules-placed: $(PLACED_DEF)
 	$(RULES) --def $(PLACED_DEF) --report $(CHECKS_DIR)/rules/place.txt
 
 # Current density in the supply grid: the sign-off IR run's segment currents against the
-# technology LEF's DCCURRENTDENSITY
+# technology LEF's DCCURRENTDENSITY. Like the other check commands, it leaves out the layout
+# that it judges, so that eco/checks.mk runs it on the readback ECO's layout too.
 IR_DIR = $(BUILD)/signoff/$(TOP)/ir
 CURRENT_DENSITY = $(LAYOUT_PYTHON) scripts/check_current_density.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
-    --macro-lef $(MACRO_LEF) --def $(FINAL_DEF)
+    --macro-lef $(MACRO_LEF)
 
 check-current-density: $(FINAL_DEF)
 	@mkdir -p $(CHECKS_DIR)/current
-	$(CURRENT_DENSITY) --ir $(IR_DIR) --report $(CHECKS_DIR)/current/report.txt
+	$(CURRENT_DENSITY) --def $(FINAL_DEF) --ir $(IR_DIR) --report $(CHECKS_DIR)/current/report.txt
 
 # Skew and insertion delay of clk_core at the slow, typical and fast corners
 CLOCK_TREE_DB ?= $(FINAL_DB)
+CLOCK_TREE_CHECK = python3 scripts/check_clock_tree.py --timer "$(PNR)" --macro-lib $(MACRO_LIB)
 
 check-clock-tree: $(CLOCK_TREE_DB)
-	python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(CLOCK_TREE_DB) --macro-lib $(MACRO_LIB) \
-	    --build $(CHECKS_DIR)/clock
+	$(CLOCK_TREE_CHECK) --db $(CLOCK_TREE_DB) --build $(CHECKS_DIR)/clock
 
 # Scan shift through every chain of the placed and of the routed netlist
 SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_SHIFT_CHECK = python3 scripts/check_scan_shift.py --jobs $(JOBS)
 
 check-scan: $(SCAN_NETLIST)
-	python3 scripts/check_scan_shift.py --netlist $(SCAN_NETLIST) --chains $(STITCH_REPORT) \
-	    --build $(CHECKS_DIR)/scan/placed --jobs $(JOBS)
+	$(SCAN_SHIFT_CHECK) --netlist $(SCAN_NETLIST) --chains $(STITCH_REPORT) --build $(CHECKS_DIR)/scan/placed
 
 check-scan-routed: $(FINAL_DB)
-	python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLIST) --chains $(STITCH_REPORT) \
-	    --build $(CHECKS_DIR)/scan/routed --jobs $(JOBS)
+	$(SCAN_SHIFT_CHECK) --netlist $(FINAL_NETLIST) --chains $(STITCH_REPORT) --build $(CHECKS_DIR)/scan/routed
 
 # No unknown control output after reset, in four states from the RTL
 FOUR_STATE_PLUSARGS ?=
@@ -79,11 +79,9 @@ checks-test: $(FLOW_DIR)/place/place.odb $(CLOCK_TREE_DB) checks-test-current-de
 	$(MUST_FAIL) $(TEST_DIR)/rules.log "FAIL reserved tracks 4, clock trunks 1, padding 1 violations" \
 	    $(RULES) --macro-lef $(KIT_SRAM_LEF) --def $(TEST_DIR)/bad.def
 	$(MUST_FAIL) $(TEST_DIR)/clock.log "no tree" \
-	    python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(FLOW_DIR)/place/place.odb \
-	    --macro-lib $(MACRO_LIB) --build $(TEST_DIR)/clock
+	    $(CLOCK_TREE_CHECK) --db $(FLOW_DIR)/place/place.odb --build $(TEST_DIR)/clock
 	$(MUST_FAIL) $(TEST_DIR)/skew.log "FAIL clk_core skew" \
-	    python3 scripts/check_clock_tree.py --timer "$(PNR)" --db $(CLOCK_TREE_DB) --limit 0.01 \
-	    --macro-lib $(MACRO_LIB) --build $(TEST_DIR)/skew
+	    $(CLOCK_TREE_CHECK) --db $(CLOCK_TREE_DB) --limit 0.01 --build $(TEST_DIR)/skew
 	$(FOUR_STATE_FILES) > $(TEST_DIR)/four_state_files.f
 	! { $(call four_state_sim,$(TEST_DIR)/four_state_files.f,four_state_tb,$(TEST_DIR)/four_state.log,+no_reset); }
 	grep -F "unknown control outputs after reset" $(TEST_DIR)/four_state.log
@@ -93,8 +91,7 @@ checks-test-scan: $(SCAN_NETLIST)
 	python3 tests/checks/break_scan_chain.py --netlist $(SCAN_NETLIST) --chains $(STITCH_REPORT) --chain 3 \
 	    --out $(TEST_DIR)/broken_netlist.v
 	$(MUST_FAIL) $(TEST_DIR)/scan.log "1 of 8 chains missed their length" \
-	    python3 scripts/check_scan_shift.py --netlist $(TEST_DIR)/broken_netlist.v --chains $(STITCH_REPORT) \
-	    --build $(TEST_DIR)/scan --jobs $(JOBS)
+	    $(SCAN_SHIFT_CHECK) --netlist $(TEST_DIR)/broken_netlist.v --chains $(STITCH_REPORT) --build $(TEST_DIR)/scan
 
 # The current-density check must fail on a current file with one met5 segment raised to 1 A,
 # and on limits scaled down to a quarter
@@ -103,7 +100,7 @@ checks-test-current-density: $(FINAL_DEF)
 	awk -F, -v OFS=, '$$1 == "met5" && $$4 == "met5" && !raised { $$7 = "1.0"; raised = 1 } { print }' \
 	    $(IR_DIR)/VDD.current.csv > $(TEST_DIR)/current/raised.csv
 	$(MUST_FAIL) $(TEST_DIR)/current/raised.log "FAIL current density above the technology LEF's limit on met5" \
-	    $(CURRENT_DENSITY) --ir $(IR_DIR) --current VDD=$(TEST_DIR)/current/raised.csv
+	    $(CURRENT_DENSITY) --def $(FINAL_DEF) --ir $(IR_DIR) --current VDD=$(TEST_DIR)/current/raised.csv
 	awk '/DCCURRENTDENSITY AVERAGE/ { $$3 = $$3 / 4 } { print }' $(TECH_LEF) > $(TEST_DIR)/current/quarter.tlef
 	$(MUST_FAIL) $(TEST_DIR)/current/quarter.log "limit on via4" \
-	    $(CURRENT_DENSITY) --ir $(IR_DIR) --tech-lef $(TEST_DIR)/current/quarter.tlef
+	    $(CURRENT_DENSITY) --def $(FINAL_DEF) --ir $(IR_DIR) --tech-lef $(TEST_DIR)/current/quarter.tlef

@@ -5,7 +5,9 @@ import json
 import sys
 from pathlib import Path
 
-design = json.loads((Path(__file__).resolve().parent.parent / "design.json").read_text())
+# A second argument names another design file, such as the patched copy's
+root = Path(__file__).resolve().parent.parent
+design = json.loads((root / (sys.argv[2] if len(sys.argv) > 2 else "design.json")).read_text())
 
 # print the requested list
 what = sys.argv[1] if len(sys.argv) > 1 else "rtl"

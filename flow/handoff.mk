@@ -8,6 +8,14 @@ HANDOFF_MODES = func shift
 # Label of the run that builds the views, for the manifest
 HANDOFF_RUN ?= unlabelled
 
+# Layout that the views show, with its stitching report. The readback ECO's views take the
+# ECO layout in their place, and its manifest names that layout.
+HANDOFF_SOURCE_DB ?= $(FLOW_DIR)/eco/eco.odb
+HANDOFF_SOURCE_DEF ?= $(FINAL_DEF)
+HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)
+HANDOFF_CHAINS ?= $(FLOW_DIR)/stitch/chains.txt
+HANDOFF_LAYOUT ?=
+
 # Layout of record: the ECO stage's database and DEF. The other views are written from the
 # delivered copy of the database.
 HANDOFF_DB = $(HANDOFF_DIR)/$(TOP).odb
@@ -26,7 +34,7 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(TOP).manifest.txt
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) \
     --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --timer "$(PNR)" \
-    --macro-lib $(KIT_SRAM_LIB) --chains $(FLOW_DIR)/stitch/chains.txt
+    --macro-lib $(KIT_SRAM_LIB) --chains $(HANDOFF_CHAINS) $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)")
 
 SCAN_CHAINS = $(LAYOUT_PYTHON) scripts/scan_chains.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF)
@@ -46,11 +54,11 @@ define handoff_session
 endef
 
 # Routed database and DEF of the layout of record
-$(HANDOFF_DB): $(FLOW_DIR)/eco/eco.odb
+$(HANDOFF_DB): $(HANDOFF_SOURCE_DB)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DEF): $(FINAL_DEF)
+$(HANDOFF_DEF): $(HANDOFF_SOURCE_DEF)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -77,9 +85,9 @@ $(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).
 	$(call handoff_session,view.$*,view,$*,,$@)
 
 # GDS of the routed layout
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_SOURCE_GDS)
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(FINAL_GDS) $@
+	cp $< $@
 
 # Product rule check on the delivered DEF, with the rule table that it applied
 $(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/rules_report.py flow/padding.py \
@@ -94,10 +102,10 @@ $(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/r
 # Scan chains of the delivered DEF, held to the stitching report
 HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(TOP).shift.$(firstword $(HANDOFF_CORNERS)).sdc
 
-$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(FLOW_DIR)/stitch/chains.txt \
+$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(HANDOFF_CHAINS) \
         scripts/scan_chains.py flow/settings/scan.tcl
 	@echo "== handoff scan chains"
-	$(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(FLOW_DIR)/stitch/chains.txt \
+	$(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
 	    --sdc $(HANDOFF_SHIFT_SDC) --out $@ > $(HANDOFF_WORK)/scan.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/scan.log; rm -f $@; exit 1; }
 	grep "^scan:" $(HANDOFF_WORK)/scan.log
@@ -105,15 +113,16 @@ $(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(FLOW_DIR)/
 # Manifest of every view. It is written at each call, because the commit and the run label
 # can change while the views stay.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) FORCE
-	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --out $@ $(notdir $(HANDOFF_VIEWS))
+	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)") \
+	    --out $@ $(notdir $(HANDOFF_VIEWS))
 
 handoff: $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
 
 # The check must fail on an abstract that lacks one port, on a folder without views, on
 # constraints that source a file, name a port that does not exist, call an unknown command or
-# carry a port delay 0.1 ns off, on a manifest whose checksum disagrees with its view, and on a
-# scan chain out of its order
+# carry a port delay 0.1 ns off, on a manifest whose checksum disagrees with its view, on a
+# scan chain out of its order, and on a manifest that names another layout where one is given
 HANDOFF_TEST = $(HANDOFF_WORK)/test
 HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(TOP).func.$(firstword $(HANDOFF_CORNERS)).sdc
 
@@ -142,7 +151,12 @@ handoff-test: $(HANDOFF_MANIFEST)
 	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(TOP).lef: checksum" \
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
 	awk '/^chain / { chain = ($$2 == 3); row = 0 } chain && /^  / && ++row == 2 { held = $$0; next } { print } row == 3 && held != "" { print held; held = "" }' \
-	    $(FLOW_DIR)/stitch/chains.txt > $(HANDOFF_TEST)/chains.txt
+	    $(HANDOFF_CHAINS) > $(HANDOFF_TEST)/chains.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
 	    $(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_TEST)/chains.txt \
 	    --sdc $(HANDOFF_SHIFT_SDC) --out $(HANDOFF_TEST)/scan.txt
+ifneq ($(HANDOFF_LAYOUT),)
+	sed 's/^# layout .*/# layout another/' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/layout_manifest.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/layout.log "FAIL manifest layout: names another" \
+	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/layout_manifest.txt
+endif

@@ -33,6 +33,7 @@ parser.add_argument("--lef", help="abstract to check in place of the one in the 
 parser.add_argument("--sdc", action="append", default=[], metavar="MODE.CORNER=FILE",
                     help="constraints of a mode and corner to check, and time, in place of the ones in the folder")
 parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
+parser.add_argument("--layout", help="layout that the manifest must name")
 args = parser.parse_args()
 
 setup = settings.read("setup")
@@ -534,6 +535,10 @@ if present["manifest"]:
     result("manifest record", bool(commit and tree and run),
            f"commit {commit.group(1)[:12]}, tree {tree.group(1)}, run {run.group(1)}" if commit and tree and run
            else "lacks the commit, the tree's state or the run")
+    if args.layout:
+        named = re.search(r"^# layout (.+)$", text, re.M)
+        result("manifest layout", bool(named) and named.group(1) == args.layout,
+               f"names {named.group(1) if named else 'no layout'}, where {args.layout} is delivered")
     delivered = {name: folder / name for name in own_names}
     for name, path in sorted(delivered.items()):
         if name not in listed:

@@ -28,6 +28,7 @@ KINDS = [
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of the hand-off views")
 parser.add_argument("--run", required=True, help="label of the run that builds the views")
+parser.add_argument("--layout", help="which layout the views show, when the project delivers more than one")
 parser.add_argument("--out", required=True)
 parser.add_argument("views", nargs="+", help="file names of the views in the folder")
 args = parser.parse_args()
@@ -71,9 +72,11 @@ lines = [
     f"# commit {commit}",
     f"# tree {state}",
     f"# run {args.run}",
+] + ([f"# layout {args.layout}"] if args.layout else []) + [
     f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S')} UTC",
     "# view bytes sha256 contents",
 ]
 lines += [f"{name} {size} {digest} {kind}" for name, size, digest, kind in rows]
 pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-print(f"manifest: {len(rows)} views of commit {commit[:12]} ({state}), run {args.run}, in {args.out}")
+print(f"manifest: {len(rows)} views of commit {commit[:12]} ({state}), run {args.run}"
+      + (f", layout {args.layout}" if args.layout else "") + f", in {args.out}")

@@ -1,7 +1,7 @@
 # Subband equalizer build
 
 SHELL := /bin/bash
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := all
 
 ROOT  := $(abspath .)
 BUILD := build
@@ -21,10 +21,15 @@ include flow/handoff.mk
 include scripts/checks.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/checks.mk
 
-.PHONY: help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff signoff-release print-placed-def clean
+
+# Both layouts to GDS: release 1.0 and its readback ECO
+all: gds $(ECO_FINAL_GDS)
 
 help:
+	@echo "make                  both layouts to GDS: release 1.0 and the readback ECO of release 1.1"
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
@@ -32,8 +37,13 @@ help:
 	@echo "make bench-test       the RLS start monitor and the run from zeros seen to fail on their mutants"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
+	@echo "make checks           the project's checks of release 1.0's layout"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
-	@echo "make signoff          layout to GDS, the whole sign-off run, the project's checks and the hand-off views"
+	@echo "make eco-checks       the same checks on the readback ECO's layout and netlist"
+	@echo "make eco-checks-test  the ECO's new checks, seen to fail on bad inputs"
+	@echo "make eco-handoff      hand-off views of the ECO layout under build/readback/handoff"
+	@echo "make eco-signoff      ECO layout to GDS, its sign-off run, checks and hand-off views"
+	@echo "make signoff          make signoff-release, then make eco-signoff: every level to GDS, sign-off, checks and views"
 
 # reference model
 model-test:
@@ -82,11 +92,15 @@ lint:
 signoff-function:
 	signoff run signoff/subband_equalizer.toml --only lock,design,bench
 
-# whole sign-off on the routed layout, then the project's own checks and the hand-off views
+# whole sign-off on the routed layout, then the project's own checks and the hand-off views,
+# for release 1.0 and then for its readback ECO
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-signoff: gds
+signoff: signoff-release
+	$(MAKE) eco-signoff
+
+signoff-release: gds
 	signoff run signoff/subband_equalizer.toml -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test

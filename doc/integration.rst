@@ -209,10 +209,11 @@ scan access and are not tested by the chains.
 Known limits
 ------------
 
-- A weight readback request is answered only while sample sets keep arriving,
-  because the weights are read only in frames. Keep sending sample sets after
-  a request until its packet has arrived (interface specification, Weight
-  readback).
+- In release 1.0 a weight readback request is answered only while sample sets
+  keep arriving, because the weights are read only in frames. Keep sending
+  sample sets after a request until its packet has arrived (interface
+  specification, Weight readback). Release 1.1 lifts this limit, as described
+  below.
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance is bounded at its initial value (specification, Reference
   model).
@@ -229,3 +230,93 @@ What is left to the chip
   so their own layout is checked only by the kit's release.
 - SRAM timing. The SRAM has a typical timing model only, so the slack of
   every path into or out of an SRAM is an estimate.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 that answers a weight readback request
+while the input is stalled. Its layout is release 1.0's routed database with
+the change made in place, at the same outline, pins, supply straps, SRAM
+places and reserved tracks, so you can swap it into your floorplan without
+other changes. What the block does while sample sets keep arriving is exactly
+what release 1.0 does: every output sample, the latency of 161 sets on every
+output, the throughput and every readback packet stay the same.
+
+Behaviour
+~~~~~~~~~
+
+When you stop sending samples while a readback request is pending, the block
+counts starved ``clk_core`` cycles. After 1,024 of them it reads the weights of
+the oldest pending request's channel and sends a stall packet of 33 beats on
+the output, with the ``tuser`` and ``tlast`` of a normal packet. Bit 23 of the
+header marks it, and bits 20:18 give how many frames of the last data block
+had run. The packet leaves within a bound that the interface specification
+gives, and further requests in the same stall are answered one after the
+other without a new wait. A request is answered exactly once, by a normal
+packet or by a stall packet. A set that reaches the block within a few cycles
+of the stall starting can get either one. The interface specification,
+section Readback during an input stall, gives the rules that your software
+needs: the starved cycle, the order of pending requests, the header fields
+and the weights that a stall packet carries.
+
+Note these points for your software:
+
+- A stopped output never starts a stall, so backpressure on ``m_axis_tready``
+  gives the same packets as in release 1.0.
+- A stall packet can carry, for one subband, a new ``w0`` with the old
+  ``w1``, when the stall fell inside that pair's update. Read the frames field
+  before you use the weights of a stall packet as a consistent set.
+- While the stall packet is read out of the weights memory, no frame starts,
+  so a set that arrives then waits a few cycles more than usual. The output
+  values and their latency in sets do not change.
+
+Cells and clocks
+~~~~~~~~~~~~~~~~
+
+The weights memory's read port (``clk1`` of ``u_equalizer.u_mem_weights``) and
+its capture registers get a clock gate of their own, so that the stall read
+can run while the frame clock gate holds the rest of the datapath. The new
+gate is a branch of the ``clk_core`` tree, balanced with the other sinks, and
+the project's clock check reports that branch at each corner. The stall
+counter and the stall reader add the cells in the table below.
+
+===========================================  ==============  ==============
+figure                                       release 1.0     release 1.1
+===========================================  ==============  ==============
+standard cells, placed                       53,444          pending
+flops on the scan chains                     9,655           pending
+``clk_core`` clock gates on the tree         8               pending
+===========================================  ==============  ==============
+
+Figures marked pending come from the ECO layout's sign-off run and its
+project checks, which had not run when these notes were written.
+
+Timing and supply
+~~~~~~~~~~~~~~~~~
+
+The port budgets, clocks, resets, scan ports and supply feed are those of
+release 1.0. The figures that move with the ECO are these:
+
+===========================================  ==============  ==============
+figure                                       release 1.0     release 1.1
+===========================================  ==============  ==============
+setup slack, ``func``, slow corner           1.172 ns        pending
+hold slack, worst corner                     0.084 ns        pending
+``clk_core`` skew, slow, typical and fast    0.324, 0.165,   pending
+                                             0.110 ns
+``clk_core`` insertion, slow corner          3.765 to        pending
+                                             4.089 ns
+static IR drop, worst rail                   0.32%           pending
+worst via current against its limit          0.74            pending
+===========================================  ==============  ==============
+
+Views
+~~~~~
+
+``make eco-handoff`` writes the same set of views as release 1.0 from the ECO
+layout into ``build/readback/handoff/`` and checks them in the same way. The
+manifest names the commit and the run, as for release 1.0, and also the
+layout (``readback ECO of release 1.1``), so you can tell the two sets
+apart. The scan description lists the chains as they stand in the ECO layout,
+which the project's scan shift check runs through. ``make signoff`` builds
+release 1.0's views and then release 1.1's.

@@ -1048,11 +1048,22 @@ hand-off views         ``make handoff-test``             every view present and 
                                                          project's constraints within 5 ps
 =====================  ================================  ==============================================
 
+``make eco-checks`` runs the same checks on the readback ECO's layout and
+netlist. Its scan shift runs through the chains that the ECO's DEF holds, its
+four-state run takes the patched RTL and the ECO netlist, and its floorplan
+check judges utilization on the routed layout without fill. It also reads
+the static IR drop from the ECO's sign-off run, which must have judged the
+same DEF with the feed points of release 1.0, and takes the RLS update
+latency (at most 36 cycles) from every testbench run of the patched copy,
+with the RTL's latency assertion in the build. ``make eco-checks-test``
+shows the new checks failing on bad inputs.
+
 A release is ``make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME`` from a
 clean checkout of the release commit. It rebuilds the layout, runs sign-off
 with its release bars, the project's checks and the hand-off views with their
-check, and the manifest of the views names the commit and the run. Release
-1.0 and its run are given in the README.
+check, and the manifest of the views names the commit and the run. From
+release 1.1 on it does the same for the readback ECO's layout after release
+1.0's. Release 1.0 and its run are given in the README.
 
 You run the model tests with ``make model-test``, the testbench runs with
 ``make bench`` and each check with its command above. ``make checks-test``

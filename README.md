@@ -153,10 +153,15 @@ failed steps.
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
 | `make checks` | product rules, skew, scan shift, four-state and current-density checks |
+| `make eco-checks` | the same checks on the readback ECO's layout and netlist, with its floorplan, IR drop from its sign-off run and the RLS update latency from its testbench runs |
+| `make eco-checks-test` | the ECO's new checks and modes, seen to fail on bad inputs |
+| `make eco-handoff` | hand-off views of the ECO layout under build/readback/handoff, and their check (`make eco-handoff-test` for its failing tests) |
+| `make eco-signoff` | ECO layout to GDS, its sign-off run, its checks and its hand-off views |
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
+| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views, for release 1.0 and then for the readback ECO; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
+| `make` | both layouts to GDS, release 1.0 and the readback ECO |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
 OpenROAD, KLayout, Python 3 with NumPy and pytest, the sky130A kit under

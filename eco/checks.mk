@@ -1,4 +1,4 @@
-# Readback ECO: project checks, hand-off views and sign-off of the ECO layout
+# Readback ECO checks, views and sign-off
 
 # ECO layout, as the ECO flow writes it
 ECO_SYNTH_NETLIST ?= $(ECO_DIR)/synth/$(TOP).v
@@ -81,10 +81,11 @@ eco-check-four-state-netlist: $(ECO_NETLIST_HARNESS) $(ECO_FINAL_NETLIST)
 eco-check-ir-drop: $(ECO_FINAL_DEF)
 	python3 scripts/check_ir_drop.py --run $(ECO_SIGNOFF_DIR) --def $(ECO_FINAL_DEF)
 
-# Current density in the ECO sign-off run's grid
+# Current density in the ECO sign-off run's grid, once the IR check has shown that the run
+# judged this layout
 ECO_IR_DIR = $(ECO_SIGNOFF_DIR)/ir
 
-eco-check-current-density: $(ECO_FINAL_DEF)
+eco-check-current-density: $(ECO_FINAL_DEF) eco-check-ir-drop
 	@mkdir -p $(ECO_CHECKS_DIR)/current
 	$(CURRENT_DENSITY) --def $(ECO_FINAL_DEF) --ir $(ECO_IR_DIR) --report $(ECO_CHECKS_DIR)/current/report.txt
 

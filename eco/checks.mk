@@ -38,17 +38,23 @@ eco-check-floorplan: $(ECO_FINAL_DEF) | $(MACRO_LIB)
 	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --routed
 
 # Scan shift through the chains that the ECO layout holds, traced from its DEF and listed
-# against release 1.0's stitching
-ECO_CHAINS = $(ECO_CHECKS_DIR)/scan/chains.txt
+# against release 1.0's stitching. Where the ECO flow writes a stitching report of its own
+# (ECO_CHAINS), the layout must also hold exactly those chains.
+ECO_FOUND_CHAINS = $(ECO_CHECKS_DIR)/scan/chains.txt
 
-$(ECO_CHAINS): $(ECO_FINAL_DEF) $(STITCH_REPORT) scripts/scan_chains.py flow/settings/scan.tcl | $(MACRO_LIB)
+$(ECO_FOUND_CHAINS): $(ECO_FINAL_DEF) $(STITCH_REPORT) scripts/scan_chains.py flow/settings/scan.tcl | $(MACRO_LIB)
 	@mkdir -p $(dir $@)
 	$(SCAN_CHAINS) --def $(ECO_FINAL_DEF) --sdc constraints/shift.sdc --found $@ --reference $(STITCH_REPORT) \
 	    > $(ECO_CHECKS_DIR)/scan/chains.log 2>&1 || { grep "^scan:" $(ECO_CHECKS_DIR)/scan/chains.log; rm -f $@; exit 1; }
 	grep "^scan:" $(ECO_CHECKS_DIR)/scan/chains.log
 
-eco-check-scan: $(ECO_CHAINS) $(ECO_FINAL_NETLIST)
-	$(SCAN_SHIFT_CHECK) --netlist $(ECO_FINAL_NETLIST) --chains $(ECO_CHAINS) --build $(ECO_CHECKS_DIR)/scan/routed
+eco-check-scan: $(ECO_FOUND_CHAINS) $(ECO_FINAL_NETLIST)
+ifneq ($(ECO_CHAINS),)
+	$(SCAN_CHAINS) --def $(ECO_FINAL_DEF) --sdc constraints/shift.sdc --chains $(ECO_CHAINS) \
+	    > $(ECO_CHECKS_DIR)/scan/stitching.log 2>&1 || { grep "^scan:" $(ECO_CHECKS_DIR)/scan/stitching.log; exit 1; }
+	@echo "scan: the chains of $(ECO_FINAL_DEF) are those of $(ECO_CHAINS)"
+endif
+	$(SCAN_SHIFT_CHECK) --netlist $(ECO_FINAL_NETLIST) --chains $(ECO_FOUND_CHAINS) --build $(ECO_CHECKS_DIR)/scan/routed
 
 # No unknown control output after reset, in four states, on the patched RTL and on the ECO
 # netlist. The netlist has no parameters, so its harness is the patched bench with the lane
@@ -108,7 +114,7 @@ eco-check-rls-update: $(ECO_BENCH_DIR)/run.log
 # assertion fired
 ECO_TEST_DIR = $(ECO_CHECKS_DIR)/test
 
-eco-checks-test: $(ECO_FINAL_ODB) $(ECO_CHAINS) $(ECO_NETLIST_HARNESS) $(ECO_BENCH_DIR)/run.log | $(MACRO_LIB)
+eco-checks-test: $(ECO_FINAL_ODB) $(ECO_FOUND_CHAINS) $(ECO_NETLIST_HARNESS) $(ECO_BENCH_DIR)/run.log | $(MACRO_LIB)
 	@mkdir -p $(ECO_TEST_DIR)/empty $(ECO_TEST_DIR)/ir_raised/ir $(ECO_TEST_DIR)/bench
 	$(MUST_FAIL) $(ECO_TEST_DIR)/branch.log "no sink of clk_core matches the branch *.u_no_such_memory/clk1" \
 	    $(CLOCK_TREE_CHECK) --db $(ECO_FINAL_ODB) --build $(ECO_TEST_DIR)/clock --branch '*.u_no_such_memory/clk1'
@@ -117,13 +123,13 @@ eco-checks-test: $(ECO_FINAL_ODB) $(ECO_CHAINS) $(ECO_NETLIST_HARNESS) $(ECO_BEN
 	    python3 scripts/check_floorplan.py --def $(ECO_TEST_DIR)/decap.def --routed
 	$(MUST_FAIL) $(ECO_TEST_DIR)/unstitched.log "chain 0 continues from scan_in[0] to 0 scan inputs or ports" \
 	    $(SCAN_CHAINS) --def $(FLOW_DIR)/global/global.def --sdc constraints/shift.sdc --found $(ECO_TEST_DIR)/chains.txt
-	python3 tests/checks/break_scan_chain.py --netlist $(ECO_FINAL_NETLIST) --chains $(ECO_CHAINS) --chain 3 \
+	python3 tests/checks/break_scan_chain.py --netlist $(ECO_FINAL_NETLIST) --chains $(ECO_FOUND_CHAINS) --chain 3 \
 	    --out $(ECO_TEST_DIR)/broken_netlist.v
 	$(MUST_FAIL) $(ECO_TEST_DIR)/scan.log "1 of 8 chains missed their length" \
-	    $(SCAN_SHIFT_CHECK) --netlist $(ECO_TEST_DIR)/broken_netlist.v --chains $(ECO_CHAINS) --build $(ECO_TEST_DIR)/scan
+	    $(SCAN_SHIFT_CHECK) --netlist $(ECO_TEST_DIR)/broken_netlist.v --chains $(ECO_FOUND_CHAINS) --build $(ECO_TEST_DIR)/scan
 	sed '0,/^ *sky130_fd_sc_hd__sdfxtp_1 /s//  sky130_fd_sc_hd__dfxtp_1 /' $(ECO_FINAL_NETLIST) > $(ECO_TEST_DIR)/plain_flop.v
 	$(MUST_FAIL) $(ECO_TEST_DIR)/plain_flop.log "the netlist holds 1 flops without scan" \
-	    $(SCAN_SHIFT_CHECK) --netlist $(ECO_TEST_DIR)/plain_flop.v --chains $(ECO_CHAINS) --build $(ECO_TEST_DIR)/plain
+	    $(SCAN_SHIFT_CHECK) --netlist $(ECO_TEST_DIR)/plain_flop.v --chains $(ECO_FOUND_CHAINS) --build $(ECO_TEST_DIR)/plain
 	python3 scripts/simulation_netlist.py --netlist $(ECO_FINAL_NETLIST) --out $(ECO_TEST_DIR)/four_state \
 	    --models $(ECO_SRC)/tb/models/*.v --bench $(ECO_NETLIST_HARNESS)
 	! { $(call four_state_netlist_sim,$(ECO_TEST_DIR)/four_state/files.f,four_state_tb,$(ECO_TEST_DIR)/four_state.log,+no_reset); }
@@ -149,15 +155,17 @@ eco-checks-test: $(ECO_FINAL_ODB) $(ECO_CHAINS) $(ECO_NETLIST_HARNESS) $(ECO_BEN
 	@echo "eco-checks-test: every new check failed on its bad input, as it must"
 
 # Hand-off views of the ECO layout under build/readback/handoff, built and tested by the same
-# rules as release 1.0's with the ECO layout as their source
+# rules as release 1.0's with the ECO layout as their source. The scan description is held to
+# the ECO's own stitching report, or to the chains traced in its DEF where it has none.
+ECO_HANDOFF_CHAINS = $(or $(ECO_CHAINS),$(ECO_FOUND_CHAINS))
 ECO_HANDOFF = $(MAKE) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_SOURCE_DB=$(ECO_FINAL_ODB) \
-    HANDOFF_SOURCE_DEF=$(ECO_FINAL_DEF) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS) HANDOFF_CHAINS=$(ECO_CHAINS) \
+    HANDOFF_SOURCE_DEF=$(ECO_FINAL_DEF) HANDOFF_SOURCE_GDS=$(ECO_FINAL_GDS) HANDOFF_CHAINS=$(ECO_HANDOFF_CHAINS) \
     HANDOFF_LAYOUT="readback ECO of release 1.1 from $(ECO_DIR)/final"
 
-eco-handoff: $(ECO_CHAINS)
+eco-handoff: $(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_FOUND_CHAINS)
 	$(ECO_HANDOFF) handoff
 
-eco-handoff-test: $(ECO_CHAINS)
+eco-handoff-test: $(ECO_FINAL_ODB) $(ECO_FINAL_GDS) $(ECO_FOUND_CHAINS)
 	$(ECO_HANDOFF) handoff-test
 
 # Whole sign-off of the ECO layout, then its checks and its views

@@ -7,6 +7,7 @@ FINAL_DB = $(FLOW_DIR)/final/final.odb
 FINAL_DEF ?= $(FLOW_DIR)/final/$(TOP).def
 FINAL_NETLIST ?= $(FLOW_DIR)/final/$(TOP).v
 STITCH_REPORT = $(FLOW_DIR)/stitch/chains.txt
+$(STITCH_REPORT): $(FLOW_DIR)/stitch/stitch.odb ;
 LAYOUT_PYTHON = openroad -python -exit
 
 .PHONY: checks check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \

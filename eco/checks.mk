@@ -26,9 +26,9 @@ eco-check-rules: $(ECO_FINAL_DEF) | $(MACRO_LIB)
 	$(RULES) --def $(ECO_FINAL_DEF) --report $(ECO_CHECKS_DIR)/rules/final.txt
 	$(NPC_PAIRS_CHECK) $(ECO_FINAL_DEF)
 
-# Skew and insertion delay of clk_core at three corners, with the weights memory's read clock,
-# which the ECO gates on its own, reported as a branch
-ECO_CLOCK_BRANCH ?= *.u_mem_weights.u_macro/clk1
+# Skew and insertion delay of clk_core at three corners, with the weights memory's read clock
+# and its capture registers, which the ECO gates on their own, reported as a branch
+ECO_CLOCK_BRANCH ?= *.u_mem_weights.u_macro/clk1 u_equalizer.weight_capture*/CLK
 
 eco-check-clock-tree: $(ECO_FINAL_ODB) | $(MACRO_LIB)
 	$(CLOCK_TREE_CHECK) --db $(ECO_FINAL_ODB) --build $(ECO_CHECKS_DIR)/clock $(ECO_CLOCK_BRANCH:%=--branch '%')

@@ -594,6 +594,38 @@ channel 0, and adaptation is not held. The default delta is 1/0.99 - 1
 exactly, 10591.7 in UQ0.20 rounded to 10592. It does not come from the
 rounded lambda, whose 1/lambda - 1 would give 10586.
 
+Stall readback
+--------------
+
+Release 1.1 adds a stall reader, a unit on the ungated ``clk_core``, which
+answers readback requests while the input is stalled (interface
+specification, section Readback during an input stall). It is an ECO on
+release 1.0's layout, so the change is kept to this unit and a few terms in
+the units around it:
+
+* The stall reader counts starved cycles while a request is pending, reads
+  w0 and w1 of the channel's 16 pairs through port 1 of the weights memory in
+  32 cycles, and writes the header and the 32 words into the readback buffer
+  with its own strobe, index and done. It substitutes (1, 0) and 0 for the
+  reference channel and for pairs whose valid bit is clear, as the equalizer
+  does.
+* Port 1 of the weights memory and its capture register move from the
+  equalizer's frame clock to a clock gate of their own, enabled by the frame
+  gate's enable or by the stall read. Port 0 stays on the frame clock, and so
+  do the equalizer's counters, the RLS engine and the covariance memory, so
+  a stall read advances none of them.
+* The output queue withholds the frame credit while a stall read runs, so no
+  frame starts and the datapath never drives the read port during the read.
+* The answered request is cleared in the stage that holds it: the decoder's
+  flag, one of the sequencer's three request stages, or ``eq_readback``, which
+  also stops the equalizer's readback words for the rest of its block.
+
+Every datapath read of the weights memory has its data used within the same
+position, at most 15 cycles after the position starts, and no pair starts in
+the last 16 cycles of a frame at either lane count. Nothing is in flight at a
+frame boundary, so the stall read's use of the port and the capture register
+changes no later output.
+
 Reference model
 ---------------
 

@@ -620,11 +620,10 @@ the units around it:
   flag, one of the sequencer's three request stages, or ``eq_readback``, which
   also stops the equalizer's readback words for the rest of its block.
 
-Every datapath read of the weights memory has its data used within the same
-position, at most 15 cycles after the position starts, and no pair starts in
-the last 16 cycles of a frame at either lane count. Nothing is in flight at a
-frame boundary, so the stall read's use of the port and the capture register
-changes no later output.
+Every datapath read of the weights memory comes by cycle 13 of its position
+and has its data used by cycle 15, and a frame ends with a position at either
+lane count. Nothing is in flight at a frame boundary, so the stall read's use
+of the port and the capture register changes no later output.
 
 Reference model
 ---------------

@@ -15,3 +15,52 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha
 	python3 scripts/eco_sources.py --out $(ECO_SRC) --patches $(ECO_PATCHES)
 
 eco-sources: $(ECO_DESIGN)
+
+# Synthesis of the patched copy, with the settings of record
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(TOP).v
+ECO_RTL_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-synth
+
+$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/sources.sha $(FLOW_DIR)/views/inputs.sha FORCE
+	@python3 flow/stamp.py $@ $(ECO_DIR)/sources.sha $(FLOW_DIR)/views/inputs.sha constraints/func.sdc $(SYNTHESIS_SCRIPT) \
+	    $(SLOW_LIB) --text $(SYNTHESIS_VERSION) LANES=$(LANES)
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha | $(ECO_DESIGN) $(MACRO_LIB)
+	@echo "== eco synthesis"
+	rm -rf $(ECO_DIR)/synth/stages && mkdir -p $(ECO_DIR)/synth
+	$(call synthesize,$(ECO_RTL_SOURCES),constraints/func.sdc,$(ECO_DIR)/synth)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Changed cones, from release 1.0's and the patched copy's synthesized netlists
+ECO_PATCH = $(ECO_DIR)/cones/patch.tcl
+
+.PHONY: eco-cones eco-cones-test
+
+$(ECO_DIR)/cones/inputs.sha: $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha FORCE
+	@python3 flow/stamp.py $@ $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha flow/eco_cones.py flow/liberty.py
+
+$(ECO_PATCH): $(ECO_DIR)/cones/inputs.sha | $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
+	@echo "== eco cones"
+	python3 flow/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --lib $(SLOW_LIB) $(MACRO_LIB) \
+	    --out $(ECO_DIR)/cones > $(ECO_DIR)/cones/cones.log 2>&1 || { tail -5 $(ECO_DIR)/cones/cones.log; rm -f $@; exit 1; }
+	@grep "^cones: [0-9]" $(ECO_DIR)/cones/cones.log
+
+eco-cones: $(ECO_PATCH)
+
+# The comparison must find no change between release 1.0's netlist and itself, and must find
+# the registers behind a gate whose function changes (the first nand2 made a nor2)
+ECO_CONES_TEST_DIR = $(ECO_DIR)/cones_test
+ECO_CONES = python3 flow/eco_cones.py --release $(SYNTH_NETLIST) --lib $(SLOW_LIB) $(MACRO_LIB)
+
+eco-cones-test: $(SYNTH_NETLIST)
+	@mkdir -p $(ECO_CONES_TEST_DIR)
+	set -o pipefail; $(ECO_CONES) --patched $(SYNTH_NETLIST) --out $(ECO_CONES_TEST_DIR)/same \
+	    | tee $(ECO_CONES_TEST_DIR)/same.log
+	grep -q "^cones: 0 new registers and clock gates, 0 changed pins, 0 cells" $(ECO_CONES_TEST_DIR)/same.log
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(SYNTH_NETLIST) > $(ECO_CONES_TEST_DIR)/changed.v
+	set -o pipefail; $(ECO_CONES) --patched $(ECO_CONES_TEST_DIR)/changed.v --out $(ECO_CONES_TEST_DIR)/changed \
+	    | tee $(ECO_CONES_TEST_DIR)/changed.log
+	grep -q "^cones: 0 new registers and clock gates, [1-9][0-9]* changed pins" $(ECO_CONES_TEST_DIR)/changed.log
+	@echo "eco-cones-test: no change found in the same netlist, and the changed gate's registers found"

@@ -64,3 +64,25 @@ eco-cones-test: $(SYNTH_NETLIST)
 	    | tee $(ECO_CONES_TEST_DIR)/changed.log
 	grep -q "^cones: 0 new registers and clock gates, [1-9][0-9]* changed pins" $(ECO_CONES_TEST_DIR)/changed.log
 	@echo "eco-cones-test: no change found in the same netlist, and the changed gate's registers found"
+
+# Layout stages of the ECO, from release 1.0's routed database: name, stamps before, script,
+# settings, input database, other prerequisites, command ahead of the stage
+define eco_stage
+$(ECO_DIR)/$(1)/inputs.sha: $(2) FORCE
+	@python3 flow/stamp.py $$@ $(2) $(STAGE_SETUP) $(3) $(4) --text $(PNR_VERSION)
+
+$(ECO_DIR)/$(1)/$(1).odb: $(ECO_DIR)/$(1)/inputs.sha | $(5) $(6)
+	@echo "== eco $(1)"
+	@mkdir -p $(ECO_DIR)/$(1)
+	$(7)
+	FLOW_STAGE=$(1) FLOW_STAGE_DIR=$(ECO_DIR)/$(1) FLOW_INPUT_DB=$(5) \
+	    $(PNR) $(3) > $(ECO_DIR)/$(1)/$(1).log 2>&1 \
+	    && $(PNR_LOG_CHECK) $(ECO_DIR)/$(1)/$(1).log \
+	    || { tail -20 $(ECO_DIR)/$(1)/$(1).log; rm -f $$@; exit 1; }
+	@grep "^$(1):" $(ECO_DIR)/$(1)/$(1).log
+endef
+
+ECO_EDIT_INPUTS = flow/eco_edit.tcl flow/settings/eco_edit.tcl flow/settings/scan.tcl $(CORNER_SETUP) \
+    flow/settings/place.tcl flow/settings/route.tcl $(PNR_HOOKS)
+
+$(eval $(call eco_stage,edit,$(ECO_DIR)/cones/inputs.sha $(FLOW_DIR)/eco/inputs.sha,flow/eco_edit.tcl,$(ECO_EDIT_INPUTS),$(FLOW_DIR)/eco/eco.odb,$(ECO_PATCH)))

@@ -36,7 +36,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Changed cones, from release 1.0's and the patched copy's synthesized netlists
 ECO_PATCH = $(ECO_DIR)/cones/patch.tcl
 
-.PHONY: eco-cones eco-cones-test
+.PHONY: eco-cones eco-cones-test eco-layout eco-gds
 
 $(ECO_DIR)/cones/inputs.sha: $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha FORCE
 	@python3 flow/stamp.py $@ $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha flow/eco_cones.py flow/liberty.py
@@ -84,5 +84,45 @@ endef
 
 ECO_EDIT_INPUTS = flow/eco_edit.tcl flow/settings/eco_edit.tcl flow/settings/scan.tcl $(CORNER_SETUP) \
     flow/settings/place.tcl flow/settings/route.tcl $(PNR_HOOKS)
+ECO_ROUTE_INPUTS = flow/eco_route.tcl flow/settings/eco_route.tcl $(CORNER_SETUP) flow/settings/place.tcl \
+    flow/settings/route.tcl $(PNR_HOOKS)
+
+# The product rules on a DEF of the ECO: $(1) DEF, $(2) report folder
+ECO_RULES = python3 flow/npc_pairs.py --def $(1) --gds $(CELL_GDS) --lef $(CELL_LEF) \
+        > $(2)/npc_pairs.log 2>&1 || { tail -5 $(2)/npc_pairs.log; exit 1; }; \
+    tail -1 $(2)/npc_pairs.log; \
+    $(RULES) --def $(1) --report $(2)/rules.txt > $(2)/rules.log 2>&1 \
+        || { grep "^rules:" $(2)/rules.log | tail -12; exit 1; }; \
+    grep "^rules: reserved tracks [0-9]" $(2)/rules.log
 
 $(eval $(call eco_stage,edit,$(ECO_DIR)/cones/inputs.sha $(FLOW_DIR)/eco/inputs.sha,flow/eco_edit.tcl,$(ECO_EDIT_INPUTS),$(FLOW_DIR)/eco/eco.odb,$(ECO_PATCH)))
+$(eval $(call eco_stage,route,$(ECO_DIR)/edit/inputs.sha,flow/eco_route.tcl,$(ECO_ROUTE_INPUTS),$(ECO_DIR)/edit/edit.odb))
+$(eval $(call eco_stage,fill,$(ECO_DIR)/route/inputs.sha,flow/fill.tcl,$(CORNER_SETUP) flow/settings/fill.tcl,$(ECO_DIR)/route/route.odb))
+$(eval $(call eco_stage,timing,$(ECO_DIR)/fill/inputs.sha,flow/final.tcl,$(CORNER_SETUP),$(ECO_DIR)/fill/fill.odb))
+
+# Release 1.0's ECO stage on the ECO's routed database: the product rules before it, a repair
+# round if a scene misses, and the hand-off netlist with scan and the DEF
+$(eval $(call eco_stage,final,$(ECO_DIR)/timing/inputs.sha,flow/eco.tcl,$(CORNER_SETUP) flow/settings/place.tcl flow/settings/route.tcl flow/settings/fill.tcl flow/settings/eco.tcl flow/npc_pairs.py scripts/check_rules.py $(PNR_HOOKS),$(ECO_DIR)/timing/timing.odb,,$$(call ECO_RULES,$(ECO_DIR)/timing/timing.def,$(ECO_DIR)/timing)))
+
+ECO_FINAL_ODB = $(ECO_DIR)/final/final.odb
+ECO_FINAL_DEF = $(ECO_DIR)/final/$(TOP).def
+ECO_FINAL_NETLIST = $(ECO_DIR)/final/$(TOP).v
+ECO_FINAL_GDS = $(ECO_DIR)/final/$(TOP).gds
+ECO_CHAINS = $(ECO_DIR)/edit/chains.txt
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_ODB) ;
+
+# The product rules on the ECO's final DEF
+$(ECO_DIR)/final/rules.log: $(ECO_FINAL_ODB)
+	$(call ECO_RULES,$(ECO_FINAL_DEF),$(ECO_DIR)/final) || { rm -f $@; exit 1; }
+
+eco-layout: $(ECO_DIR)/final/rules.log
+
+# GDS of the ECO, merged like release 1.0's
+$(ECO_FINAL_GDS): $(ECO_DIR)/final/rules.log flow/gds.py
+	@echo "== eco gds"
+	python3 flow/gds.py --def $(ECO_FINAL_DEF) --top $(TOP) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --macros $(SRAM) --out $@ \
+	    > $(ECO_DIR)/final/gds.log 2>&1 || { tail -20 $(ECO_DIR)/final/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(ECO_DIR)/final/gds.log
+
+eco-gds: $(ECO_FINAL_GDS)

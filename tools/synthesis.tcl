@@ -47,11 +47,19 @@ set_dont_touch $gates
 # Functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-synthesize -stages $out/stages
+# Build, with the operators built as an earlier run chose them where SYNTH_LIKE names its
+# choices. An ECO's resynthesis does so, so that its unchanged logic keeps release 1.0's
+# structure and the proof of the ECO's layout against it closes.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    puts "synthesis: operators built like $::env(SYNTH_LIKE)"
+    synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
 
 # Reports
 report_results > $out/results.rpt
+report_choices > $out/choices.txt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_design_area

@@ -27,7 +27,7 @@ define synthesize
 	SYNTH_LIBS="$(SLOW_LIB) $(MACRO_LIB)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
 	SYNTH_SOURCES="$(1)" SYNTH_SDC=$(2) \
 	$(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(3)/synthesis.log 2>&1 || { tail -20 $(3)/synthesis.log; exit 1; }
-	grep -h "FLOW-040\|clock gates kept\|LANES =" $(3)/synthesis.log
+	grep -h "FLOW-040\|FLOW-063\|clock gates kept\|LANES =\|built like" $(3)/synthesis.log
 endef
 
 # Equivalence of a netlist to the RTL: $(1) netlist, $(2) job folder, $(3) --stitched once the

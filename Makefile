@@ -39,6 +39,7 @@ help:
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of release 1.0's layout"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
+	@echo "make eco-gds          the readback ECO on release 1.0's routed database, to GDS"
 	@echo "make eco-checks       the same checks on the readback ECO's layout and netlist"
 	@echo "make eco-checks-test  the ECO's new checks, seen to fail on bad inputs"
 	@echo "make eco-handoff      hand-off views of the ECO layout under build/readback/handoff"

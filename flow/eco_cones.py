@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import hashlib
 import json
 import pathlib
@@ -12,6 +13,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import liberty  # noqa: E402
+import stage_settings  # noqa: E402
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
@@ -328,10 +330,10 @@ def main():
     print(f"cones: release {len(release.instances)} cells, {len(release.registers)} registers")
     print(f"cones: patched {len(patched.instances)} cells, {len(patched.registers)} registers")
 
-    # Registers that the patch removes, or whose kind of flop changes
+    # Registers that the resynthesis leaves out, or whose kind of flop changes. Synthesis may drop
+    # a register that it proves nothing needs; the layout keeps it, with the logic that it drives,
+    # as release 1.0 has it.
     removed = sorted(set(release.registers) - set(patched.registers))
-    if removed:
-        fail(f"the patch removes {len(removed)} registers, such as {removed[0]}; the ECO keeps every register")
     for base in set(patched.registers) & set(release.registers):
         old_pins = set(cells[release.instances[release.registers[base]][0]]["pins"])
         new_pins = set(cells[patched.instances[patched.registers[base]][0]]["pins"])
@@ -366,8 +368,20 @@ def main():
         elif old_values[old_net] != new_values[net]:
             changed.append(key)
     for key in old_sinks:
-        if key not in new_sinks:
+        if key not in new_sinks and key.split("/")[0][4:] not in removed:
             fail(f"{key} has no counterpart in the patched netlist")
+
+    # Carry the registers that the settings name although their function is the same, because
+    # synthesis built their cones anew in a form that the proof against the resynthesized
+    # netlist cannot match with release 1.0's
+    carried = []
+    for pattern in stage_settings.read("eco_edit").get("eco_carry_registers", "").split():
+        found = [key for key, (kind, net) in new_sinks.items() if kind == "data" and key.startswith("reg:")
+                 and fnmatch.fnmatchcase(key[4:].split("/")[0], pattern)]
+        if not found:
+            fail(f"eco_carry_registers names {pattern}, which matches no register")
+        carried += [key for key in found if key not in changed]
+    changed += sorted(carried)
 
     # The new logic: every changed data pin's cone in the patched netlist, with new registers and gates
     data_nets = [new_sinks[key][1] for key in changed if new_sinks[key][0] == "data"]
@@ -383,6 +397,39 @@ def main():
         if leaf == "undriven":
             fail(f"{net} in a changed cone has no driver")
         return leaf
+
+    # Release cells left without loads once the changed pins leave their old nets
+    cut = collections.Counter()
+    for key in changed:
+        if key in old_sinks and old_sinks[key][0] == "data" and "/" in key:
+            cut[old_sinks[key][1]] += 1
+    remaining = {net: len(loads) + (release.ports.get(net) == "output") for net, loads in release.loads.items()}
+    for net, count in cut.items():
+        remaining[net] = remaining.get(net, 0) - count
+    dead = set()
+    pending = [net for net, count in cut.items() if remaining[net] == 0]
+    while pending:
+        net = pending.pop()
+        if net not in release.driver or release.leaf(net) is not None:
+            continue
+        name = release.driver[net][0]
+        master, connections = release.instances[name]
+        outputs = [connections[pin] for pin, info in cells[master]["pins"].items()
+                   if info["direction"] == "output" and pin in connections]
+        if name in dead or any(remaining.get(output, 0) > 0 for output in outputs):
+            continue
+        dead.add(name)
+        for pin, info in cells[master]["pins"].items():
+            if info["direction"] == "input" and pin in connections:
+                remaining[connections[pin]] = remaining.get(connections[pin], 0) - 1
+                if remaining[connections[pin]] == 0:
+                    pending.append(connections[pin])
+
+    # Nets whose pins the patch changes: its own, the leaves that it loads and the changed pins' old nets
+    leaf_nets = {patched.leaf(net) for name in cone_cells for pin, net in patched.instances[name][1].items()
+                 if net not in cone_nets and cells[patched.instances[name][0]]["pins"][pin]["direction"] == "input"}
+    leaf_nets |= {patched.leaf(new_sinks[key][1]) for key in changed if new_sinks[key][1] not in cone_nets}
+    old_nets = {old_sinks[key][1] for key in changed if key in old_sinks}
 
     # Write the patch: new cells and registers, then the pins that change their net
     lines = []
@@ -412,15 +459,25 @@ def main():
                                  key.split("/")[-1]) for key in changed)
     report = {
         "added_registers": [owner for owner in new_owners if owner.startswith("reg:")],
+        "kept_registers": removed,
         "added_gates": [owner for owner in new_owners if owner.startswith("gate:")],
         "changed_pins": changed,
+        "carried_pins": carried,
         "cone_cells": len(cone_cells),
+        "dead_release_cells": len(dead),
+        "leaf_nets": len(leaf_nets),
+        "old_nets": len(old_nets),
         "cone_nets": len(cone_nets),
         "cone_masters": dict(masters.most_common()),
     }
     (out / "cones.json").write_text(json.dumps(report, indent=1) + "\n")
     print(f"cones: {len(new_owners)} new registers and clock gates, {len(changed)} changed pins, "
           f"{len(cone_cells)} cells in their cones")
+    print(f"cones: {len(removed)} registers that the resynthesis leaves out and the layout keeps: "
+          f"{' '.join(removed[:4])}")
+    print(f"cones: {len(carried)} pins carried with an unchanged function, as the settings ask")
+    print(f"cones: {len(dead)} release cells drive only the changed pins' old cones and fall away")
+    print(f"cones: {len(cone_nets)} new nets, {len(leaf_nets)} leaf nets that they load, {len(old_nets)} old nets of changed pins")
     for group, count in sorted(groups.items()):
         print(f"cones:   {count:5d}  {group}")
     print(f"cones: wrote {out / 'patch.tcl'}")

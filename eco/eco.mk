@@ -16,17 +16,19 @@ $(ECO_DESIGN): $(ECO_DIR)/sources.sha
 
 eco-sources: $(ECO_DESIGN)
 
-# Synthesis of the patched copy, with the settings of record
+# Synthesis of the patched copy, with the settings of record and the operators built as in
+# release 1.0's synthesis wherever the patch leaves them alone
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/$(TOP).v
 ECO_RTL_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
 
 .PHONY: eco-synth
 
-$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/sources.sha $(FLOW_DIR)/views/inputs.sha FORCE
-	@python3 flow/stamp.py $@ $(ECO_DIR)/sources.sha $(FLOW_DIR)/views/inputs.sha constraints/func.sdc $(SYNTHESIS_SCRIPT) \
+$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/sources.sha $(FLOW_DIR)/synth/inputs.sha FORCE
+	@python3 flow/stamp.py $@ $(ECO_DIR)/sources.sha $(FLOW_DIR)/synth/inputs.sha constraints/func.sdc $(SYNTHESIS_SCRIPT) \
 	    $(SLOW_LIB) --text $(SYNTHESIS_VERSION) LANES=$(LANES)
 
-$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha | $(ECO_DESIGN) $(MACRO_LIB)
+$(ECO_SYNTH_NETLIST): export SYNTH_LIKE = $(FLOW_DIR)/synth/choices.txt
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/inputs.sha | $(ECO_DESIGN) $(SYNTH_NETLIST)
 	@echo "== eco synthesis"
 	rm -rf $(ECO_DIR)/synth/stages && mkdir -p $(ECO_DIR)/synth
 	$(call synthesize,$(ECO_RTL_SOURCES),constraints/func.sdc,$(ECO_DIR)/synth)
@@ -39,7 +41,8 @@ ECO_PATCH = $(ECO_DIR)/cones/patch.tcl
 .PHONY: eco-cones eco-cones-test eco-layout eco-gds
 
 $(ECO_DIR)/cones/inputs.sha: $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha FORCE
-	@python3 flow/stamp.py $@ $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha flow/eco_cones.py flow/liberty.py
+	@python3 flow/stamp.py $@ $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha flow/eco_cones.py flow/liberty.py \
+	    flow/stage_settings.py flow/settings/eco_edit.tcl
 
 $(ECO_PATCH): $(ECO_DIR)/cones/inputs.sha | $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	@echo "== eco cones"
@@ -109,6 +112,7 @@ ECO_FINAL_DEF = $(ECO_DIR)/final/$(TOP).def
 ECO_FINAL_NETLIST = $(ECO_DIR)/final/$(TOP).v
 ECO_FINAL_GDS = $(ECO_DIR)/final/$(TOP).gds
 ECO_CHAINS = $(ECO_DIR)/edit/chains.txt
+ECO_FROZEN_EXCEPT = $(ECO_DIR)/edit/frozen.toml
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST): $(ECO_FINAL_ODB) ;
 
 # The product rules on the ECO's final DEF

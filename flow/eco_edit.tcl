@@ -196,6 +196,61 @@ proc eco_clock {owner pin source} {
 source $eco_patch
 puts "$stage: [llength $created] cells created, [llength $new_registers] of them scan flops, [llength $new_gates] clock gates"
 
+# Remove the logic that drives nothing any more, from the nets that lost a load backwards. A
+# cell is dead when none of its outputs has a load other than antenna diodes.
+proc loads_of {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+    }
+    return $loads
+}
+proc sweep_dead {} {
+    global block released touched removed removed_diodes
+    set pending [dict keys $released]
+    while {[llength $pending]} {
+        set pending [lassign $pending name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [loads_of $net]} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || [$driver findITerm SCD] ne "NULL" || [[$driver getMaster] isBlock]
+            || [string match *sdlclkp* [[$driver getMaster] getName]]} continue
+        set outputs {}
+        set live 0
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend outputs [$iterm getNet]
+                if {[loads_of [$iterm getNet]]} { set live 1 }
+            }
+        }
+        if {$live} continue
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {$input ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+                lappend pending [$input getName]
+                dict set touched [$input getName] 1
+            }
+        }
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+        foreach output $outputs {
+            foreach iterm [$output getITerms] {
+                lappend removed [[$iterm getInst] getName]
+                lappend removed_diodes [[$iterm getInst] getName]
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            dict unset touched [$output getName]
+            odb::dbNet_destroy $output
+        }
+    }
+}
+set removed {}
+set removed_diodes {}
+
+# Take out the old cones now, so that their sites are free for the new cells
+sweep_dead
+
 # Find the placed scan flop nearest to a point that a filter accepts
 proc nearest_register {x y filter} {
     global registers
@@ -379,6 +434,8 @@ estimate_parasitics -placement
 read_tree_constraints
 
 # Hang each new gate's sinks on its own branch and balance it against their release latency
+set branch_cells {}
+set branch_sinks {}
 foreach gate $new_gates {
     set gate_name [string map {\\ ""} [$gate getName]]
     set sinks {}
@@ -388,6 +445,7 @@ foreach gate $new_gates {
     }
     if {![llength $sinks]} { error "eco: $gate_name clocks nothing" }
     set sink_pins [lmap sink $sinks { pin_name {*}$sink }]
+    foreach sink $sinks { lappend branch_sinks [lindex $sink 0] }
     set target_slow [mean_latency $sink_pins slow]
     set target_fast [mean_latency $sink_pins fast]
 
@@ -398,6 +456,7 @@ foreach gate $new_gates {
     set prefix "eco_[regsub -all {\W} $gate_name _]"
     set feed [odb::dbInst_create $block [$db findMaster $eco_balance_buffer] "${prefix}_feed"]
     note_created $feed
+    lappend branch_cells $feed
     attach [$feed findITerm A] [[$source findITerm CLK] getNet]
     set feed_net [odb::dbNet_create $block "${prefix}_feed_clock"]
     $feed_net setSigType CLOCK
@@ -431,6 +490,7 @@ foreach gate $new_gates {
     for {set count 1} {$latency < $target_slow - $eco_balance_tolerance && $count <= $eco_balance_limit} {incr count} {
         set buffer [odb::dbInst_create $block [$db findMaster $eco_balance_buffer] "${prefix}_buffer_$count"]
         note_created $buffer
+        lappend branch_cells $buffer
         set input [odb::dbNet_create $block "${prefix}_clock_$count"]
         $input setSigType CLOCK
         attach [$gate findITerm GCLK] $input
@@ -530,67 +590,30 @@ dict for {number order} $chains {
 close $report
 puts "$stage: [llength $new_registers] new flops joined the core chains, lengths [join $lengths {, }]"
 
-# Remove the logic that drives nothing any more, from the nets that lost a load backwards. A
-# cell is dead when none of its outputs has a load other than antenna diodes.
-proc loads_of {net} {
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} { incr loads }
-    }
-    return $loads
-}
-set removed {}
-set pending [dict keys $released]
-while {[llength $pending]} {
-    set pending [lassign $pending name]
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [loads_of $net]} continue
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || [$driver findITerm SCD] ne "NULL" || [[$driver getMaster] isBlock]
-        || [string match *sdlclkp* [[$driver getMaster] getName]]} continue
-    set outputs {}
-    set live 0
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend outputs [$iterm getNet]
-            if {[loads_of [$iterm getNet]]} { set live 1 }
-        }
-    }
-    if {$live} continue
-    foreach iterm [$driver getITerms] {
-        set input [$iterm getNet]
-        if {$input ne "NULL" && [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
-            lappend pending [$input getName]
-            dict set touched [$input getName] 1
-        }
-    }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
-    foreach output $outputs {
-        foreach iterm [$output getITerms] {
-            lappend removed [[$iterm getInst] getName]
-            odb::dbInst_destroy [$iterm getInst]
-        }
-        dict unset touched [$output getName]
-        odb::dbNet_destroy $output
-    }
-}
+# Take out what the clock branch and the chains left without loads
+sweep_dead
 puts "$stage: [llength $removed] dead cells removed"
 set report [open $stage_dir/removed.txt w]
 foreach name $removed { puts $report $name }
 close $report
 
 # Repair slew, load, setup and hold on the new logic and on the release nets that it loads.
-# Every release cell is held by dont_touch meanwhile, because the repairs would otherwise
-# resize cells across the whole design, also where no path fails.
+# Every release cell is held by dont_touch and locked meanwhile, because the repairs would
+# otherwise resize cells across the whole design, also where no path fails, and shift
+# neighbours of the buffers that they add.
 proc repair_new {parasitics} {
     global block before route_slew_margin route_cap_margin eco_edit_setup_margin eco_edit_hold_margin
     set held {}
+    set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        if {![dict exists $before [$inst getName]]} continue
+        if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     estimate_parasitics -$parasitics
@@ -598,6 +621,7 @@ proc repair_new {parasitics} {
     repair_timing -setup -setup_margin $eco_edit_setup_margin
     repair_timing -hold -hold_margin $eco_edit_hold_margin
     foreach inst $held { $inst setDoNotTouch 0 }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     legalize_new
     check_placement -verbose
 }
@@ -659,6 +683,27 @@ puts "$stage: [dict size $touched] nets touched, $added cells added, [llength $r
 puts "$stage: $moved release cells moved, $resized resized"
 set report [open $stage_dir/touched.txt w]
 foreach name [lsort [dict keys $touched]] { puts $report $name }
+close $report
+
+# Write the changes that sign-off's frozen check is to excuse, and only those: the new clock
+# gates with their buffers and sinks, the new flops on clk_core leaves, and the removed cells.
+# The check does not count antenna diodes, so the removed diodes stay off the list.
+proc toml_names {file comment names} {
+    puts $file "    # $comment"
+    foreach name [lsort -unique [lmap name $names { string map {\\ ""} $name }]] {
+        puts $file "    \"$name\","
+    }
+}
+set report [open $stage_dir/frozen.toml w]
+puts $report "# Changes of the readback ECO that the frozen check excuses, written by flow/eco_edit.tcl"
+puts $report "\[frozen\]"
+puts $report "except = \["
+toml_names $report "new clock gates and the buffers of their branches" [lmap inst [concat $new_gates $branch_cells] { $inst getName }]
+toml_names $report "clock pins moved to the new branches" [lmap inst $branch_sinks { $inst getName }]
+toml_names $report "new flops on clk_core leaves" [lmap inst $new_registers { $inst getName }]
+toml_names $report "release cells left without loads, clock tree leaves among them" \
+    [lmap name $removed { expr {$name in $removed_diodes ? [continue] : $name} }]
+puts $report "\]"
 close $report
 
 # Time the edit on global routes

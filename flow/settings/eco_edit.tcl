@@ -3,6 +3,11 @@
 # Patch of changed cones, written from the two synthesized netlists
 set eco_patch build/readback/cones/patch.tcl
 
+# Registers whose cones are carried although their function is the same. Synthesis of the
+# patched copy builds the synthesis FFT's twiddle product anew, even with release 1.0's operator
+# choices, and sign-off's proof leaves 27 of its bits undecided against release 1.0's gates.
+set eco_carry_registers {u_synthesis_fft.u_engine.product_first[*}
+
 # Stitching report of the release chains
 set eco_release_chains build/flow/stitch/chains.txt
 

@@ -488,7 +488,8 @@ foreach gate $new_gates {
         $stage $gate_name [llength $sinks] $target_slow $target_fast $latency]
     set gate_output $branch
     for {set count 1} {$latency < $target_slow - $eco_balance_tolerance && $count <= $eco_balance_limit} {incr count} {
-        set buffer [odb::dbInst_create $block [$db findMaster $eco_balance_buffer] "${prefix}_buffer_$count"]
+        set master [expr {$count == 1 ? $eco_branch_driver : $eco_balance_buffer}]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] "${prefix}_buffer_$count"]
         note_created $buffer
         lappend branch_cells $buffer
         set input [odb::dbNet_create $block "${prefix}_clock_$count"]
@@ -510,7 +511,10 @@ foreach gate $new_gates {
         $stage $gate_name $latency $target_slow $latency_fast $target_fast]
 }
 
-# Put the other new clock pins on the nearest leaf of their root's tree
+# Clock the other new flops from leaf buffers of their own, each a twin of the leaf buffer that
+# clocks the nearest release flop of the same root and fed from the same net, so that its
+# latency matches and the release leaves keep their loads and slews
+set groups [dict create]
 foreach entry $clock_pins {
     lassign $entry owner pin source
     set inst [owner_inst $owner]
@@ -522,8 +526,36 @@ foreach entry $clock_pins {
         expr {[clock_root [[$inst findITerm CLK] getNet]] eq $source}
     }} $source]]
     if {$neighbour eq ""} { error "eco: no release flop on $source near $owner" }
-    attach [$inst findITerm $pin] [[$neighbour findITerm CLK] getNet]
+    dict lappend groups [[$neighbour findITerm CLK] getNet] [list $inst $pin]
 }
+set leaves 0
+dict for {leaf pins} $groups {
+    set driver ""
+    foreach iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        foreach entry $pins { attach [[lindex $entry 0] findITerm [lindex $entry 1]] $leaf }
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] "eco_clock_leaf_[incr leaves]"]
+    note_created $buffer
+    lappend branch_cells $buffer
+    attach [$buffer findITerm A] [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "eco_clock_leaf_${leaves}_clock"]
+    $net setSigType CLOCK
+    attach [$buffer findITerm X] $net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $pins {
+        attach [[lindex $entry 0] findITerm [lindex $entry 1]] $net
+        lassign [[lindex $entry 0] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+}
+legalize_new
+puts "$stage: [dict size $groups] leaf buffers of their own for the other new flops"
 
 # Scan enable of the new flops from the nearest release flop
 foreach inst $new_registers {
@@ -698,9 +730,10 @@ set report [open $stage_dir/frozen.toml w]
 puts $report "# Changes of the readback ECO that the frozen check excuses, written by flow/eco_edit.tcl"
 puts $report "\[frozen\]"
 puts $report "except = \["
-toml_names $report "new clock gates and the buffers of their branches" [lmap inst [concat $new_gates $branch_cells] { $inst getName }]
+toml_names $report "new clock gates, the buffers of their branches and the new flops' leaf buffers" \
+    [lmap inst [concat $new_gates $branch_cells] { $inst getName }]
 toml_names $report "clock pins moved to the new branches" [lmap inst $branch_sinks { $inst getName }]
-toml_names $report "new flops on clk_core leaves" [lmap inst $new_registers { $inst getName }]
+toml_names $report "new flops" [lmap inst $new_registers { $inst getName }]
 toml_names $report "release cells left without loads, clock tree leaves among them" \
     [lmap name $removed { expr {$name in $removed_diodes ? [continue] : $name} }]
 puts $report "\]"

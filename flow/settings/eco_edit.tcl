@@ -17,6 +17,9 @@ set eco_gate_clock_source {u_equalizer.u_weights_read_gate.u_cell u_equalizer.u_
 # Branch balance: buffers between a new gate and its sinks until their mean latency at the slow
 # corner comes within the tolerance of the latency that the same sinks had in release 1.0
 set eco_balance_buffer sky130_fd_sc_hd__clkbuf_8
+
+# The first balance buffer drives the branch's sinks, as strong as the tree's leaf buffers
+set eco_branch_driver sky130_fd_sc_hd__clkbuf_16
 set eco_balance_tolerance 0.05
 set eco_balance_limit 8
 

@@ -73,7 +73,8 @@ reason = "the stream ports are idle in scan shift, and the tester holds them con
 #     that balance its branch, because the weights memory's read clock needs a gate of its own
 #   - the weights memory's clk1 pin and the 32 weight_capture flops, which move to that branch
 #   - the frame gate's three leaf buffers that drove only those pins, removed with them
-#   - the stall reader's 60 flops, which join clk_core leaves near them
+#   - the stall reader's 60 flops, and the leaf buffers that clock them, each a twin of the
+#     release leaf buffer nearest to its flops and fed from the same net
 #   - the release gates and buffers that only the old cones of the changed pins loaded, the
 #     synthesis FFT's twiddle product among them (eco_carry_registers in the ECO settings)
 [frozen]
@@ -83,18 +84,19 @@ layers = ["met5", "via4"]
 reason = "the readback ECO adds a read clock gate of its own for the weights memory, the stall reader's flops on the ungated clock and the changed cones, and removes the gates that only the old cones used"
 
 # Size of the ECO, bounded from the patch before the layout is run. make eco-cones gives
-# 2,393 cells in the changed and carried cones, 60 new flops and 1 gate, 1,989 release cells
-# left dead, 2,495 new nets, 1,369 leaf nets that they load and 1,106 old nets of changed pins.
-#   - cells added: the 2,454 cells of the patch, 9 clock buffers at most (the feed and
-#     eco_balance_limit), and repair buffers and antenna cells up to a quarter of the cones: 3,061
+# 2,474 cells in the changed and carried cones, 60 new flops and 1 gate, 1,989 release cells
+# left dead, 2,576 new nets, 1,369 leaf nets that they load and 1,106 old nets of changed pins.
+#   - cells added: the 2,535 cells of the patch, 9 branch buffers at most (the feed and
+#     eco_balance_limit), a leaf buffer at most for each of the 60 new flops, and repair buffers
+#     and antenna cells up to a quarter of the cones: 3,222
 #   - cells removed: the 1,989 dead cells, the 3 leaf buffers, and 5% for buffers and diodes that
 #     the release flow put on the dead nets: 2,091
 #   - cells moved and resized: none, since every release cell is locked and held
-#   - nets rerouted: the 4,970 nets of the patch, and half as many again for neighbours that
-#     the router moves to make way: 7,455
+#   - nets rerouted: the 5,051 nets of the patch with the 69 clock nets that its buffers add,
+#     and half as many again for neighbours that the router moves to make way: 7,680
 [[goal]]
 figure = "cells_added"
-max = 3061
+max = 3222
 
 [[goal]]
 figure = "cells_removed"
@@ -110,7 +112,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 7455
+max = 7680
 
 # Outline, frozen with the two-lane RTL: die 2,663.86 x 1,670.08 um
 [[goal]]

@@ -19,3 +19,23 @@ subband_equalizer,setup_slack_ns,1.17242
 subband_equalizer,synth_cells,48847
 subband_equalizer,timed_endpoints,50148
 subband_equalizer,wire_length_um,2.83511e+06
+subband_equalizer_eco,bench_lanes,2
+subband_equalizer_eco,bench_latency_samples,161
+subband_equalizer_eco,bench_sample_cycles,64
+subband_equalizer_eco,bench_steady_from_ns,113177
+subband_equalizer_eco,bench_steady_to_ns,416956
+subband_equalizer_eco,cell_area_um2,579935
+subband_equalizer_eco,core_area_um2,4.40156e+06
+subband_equalizer_eco,die_area_um2,4.44886e+06
+subband_equalizer_eco,die_aspect,1.59505
+subband_equalizer_eco,excepted_endpoints,1578
+subband_equalizer_eco,exceptions,25
+subband_equalizer_eco,hold_slack_ns,0.083808
+subband_equalizer_eco,max_delays_ns,13.333
+subband_equalizer_eco,period_ns,13.333
+subband_equalizer_eco,power_mw,108.021
+subband_equalizer_eco,sample_rate,128
+subband_equalizer_eco,setup_slack_ns,0.501446
+subband_equalizer_eco,synth_cells,47839
+subband_equalizer_eco,timed_endpoints,50497
+subband_equalizer_eco,wire_length_um,2.98193e+06

@@ -38,7 +38,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Changed cones, from release 1.0's and the patched copy's synthesized netlists
 ECO_PATCH = $(ECO_DIR)/cones/patch.tcl
 
-.PHONY: eco-cones eco-cones-test eco-layout eco-gds
+.PHONY: eco-cones eco-cones-test eco-layout eco-gds eco-image
 
 $(ECO_DIR)/cones/inputs.sha: $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha FORCE
 	@python3 flow/stamp.py $@ $(ECO_DIR)/synth/inputs.sha $(FLOW_DIR)/synth/inputs.sha flow/eco_cones.py flow/liberty.py \
@@ -130,3 +130,11 @@ $(ECO_FINAL_GDS): $(ECO_DIR)/final/rules.log flow/gds.py
 	@grep "^gds:" $(ECO_DIR)/final/gds.log
 
 eco-gds: $(ECO_FINAL_GDS)
+
+# Picture of the ECO's routed layout, drawn like release 1.0's
+$(ECO_DIR)/final/routed.png: $(ECO_FINAL_GDS) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_FINAL_DEF) IMAGE_OUT=$(ECO_DIR)/final/routed_full.png IMAGE_RESOLUTION=2.0 \
+	    openroad -threads $(THREADS) -no_splash -exit flow/image.tcl > $(ECO_DIR)/final/image.log 2>&1
+	convert $(ECO_DIR)/final/routed_full.png -resize 50% -colors 64 $@ || cp $(ECO_DIR)/final/routed_full.png $@
+
+eco-image: $(ECO_DIR)/final/routed.png

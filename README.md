@@ -69,6 +69,30 @@ sign-off configuration holds the die's width, height and area as goals. An
 RTL change now needs a reason from a report, a review finding or a failing
 test.
 
+## Release 1.1 (in progress)
+
+Release 1.1 answers a weight readback request while the input is stalled
+(doc/interface.rst, Readback during an input stall). It is built as an ECO on
+release 1.0's routed database: the RTL and test changes are patches in eco/
+that make applies to a copy, and `make eco-gds` synthesizes the copy, carries
+the changed cones into the routed database with every release cell held,
+inserts the weights memory's own read clock gate, routes only what changed
+and writes the GDS. `make` builds both layouts, and release 1.0's routed DEF
+comes out identical to run 32.
+
+![ECO routed layout](doc/images/routed_eco.png)
+
+The ECO's whole sign-off (run 33, runs/readback_eco.rst) gave SIGNOFF PASS on
+a layout identical to the one that main builds, with the release bench. The
+release run of commit 02a1853 from a clean checkout (run 34, `make eco-signoff
+SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1`, 31 minutes) passed 30
+checks and failed only `record`, because the stall runs' two packet-time
+figures (1,167 and 69 cycles) were not yet in runs/signoff.csv. Release 1.1 is
+therefore not signed off yet. Its figures from run 34: setup +0.501 ns, hold
++0.084 ns, 47,839 cells synthesized, 2,932 cells added and 2,033 removed, none
+moved, 7,492 nets rerouted, IR drop 0.32%, power 108.0 mW; the stall packet
+leaves 1,167 cycles after the request at two lanes (bound 1,168).
+
 ## Status
 
 Closed:
@@ -109,8 +133,11 @@ Open:
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0
   (doc/plan.rst, Reference model).
-- A weight readback request is answered only while sample sets keep arriving
-  (doc/interface.rst, Weight readback).
+- Release 1.0 answers a weight readback request only while sample sets keep
+  arriving. Release 1.1 lifts that, but is not signed off yet: its release
+  run must be repeated with the stall figures recorded, and the project's
+  checks and hand-off views of the ECO layout did not run in it, since the
+  sign-off step stopped first.
 - DRC and LVS treat the SRAMs as black boxes, and the SRAMs have a
   typical-only timing model, so every SRAM path's slack is an estimate.
 - Metal density is not checked, and the block has no metal fill: sign-off's

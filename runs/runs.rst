@@ -41,6 +41,8 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 30   (tree)   ECO             +0.611  0.000   +0.097  0         0      4.402     53,851  lane_count.rst
 31   f824811  SIGNOFF PASS    +1.172  0.000   +0.084  0         0      4.402     53,444  two_lane_signoff.rst
 32   24acddb  SIGNOFF PASS    +1.172  0.000   +0.084  0         0      4.402     53,444  release.rst
+33   (tree)   ECO, PASS       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
+34   02a1853  ECO, FAIL       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -86,3 +88,8 @@ Run 31 is the whole sign-off of the two-lane layout of record, rebuilt by
 Run 32 is the release run of release 1.0, ``make signoff`` with the release
 bars from a clean checkout of commit 24acddb, which rebuilt run 31's layout
 exactly.
+Run 33 is the whole sign-off of the readback ECO's layout with the release
+bench, which recorded its figures. Run 34 is release 1.1's release run from a
+clean checkout of commit 02a1853 with the stall runs in the bench. It failed
+only the record check, on the stall runs' two figures, which were not yet
+recorded.

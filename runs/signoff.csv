@@ -22,6 +22,8 @@ subband_equalizer,wire_length_um,2.83511e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64
+subband_equalizer_eco,bench_stall_first_packet_cycles,1167
+subband_equalizer_eco,bench_stall_next_packet_cycles,69
 subband_equalizer_eco,bench_steady_from_ns,113177
 subband_equalizer_eco,bench_steady_to_ns,416956
 subband_equalizer_eco,cell_area_um2,579935

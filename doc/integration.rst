@@ -283,13 +283,15 @@ counter and the stall reader add the cells in the table below.
 ===========================================  ==============  ==============
 figure                                       release 1.0     release 1.1
 ===========================================  ==============  ==============
-standard cells, placed                       53,444          pending
-flops on the scan chains                     9,655           pending
-``clk_core`` clock gates on the tree         8               pending
+standard cells, placed                       53,444          54,344
+flops on the scan chains                     9,655           9,715
+``clk_core`` clock gates on the tree         8               9
 ===========================================  ==============  ==============
 
-Figures marked pending come from the ECO layout's sign-off run and its
-project checks, which had not run when these notes were written.
+The release 1.1 figures come from the ECO's sign-off runs 33 and 34 (cells,
+slack, IR drop) and from the project's clock check on the same layout (skew).
+The ECO's own current-density check and insertion report have not run on it
+yet.
 
 Timing and supply
 ~~~~~~~~~~~~~~~~~
@@ -300,14 +302,14 @@ release 1.0. The figures that move with the ECO are these:
 ===========================================  ==============  ==============
 figure                                       release 1.0     release 1.1
 ===========================================  ==============  ==============
-setup slack, ``func``, slow corner           1.172 ns        pending
-hold slack, worst corner                     0.084 ns        pending
-``clk_core`` skew, slow, typical and fast    0.324, 0.165,   pending
-                                             0.110 ns
-``clk_core`` insertion, slow corner          3.765 to        pending
-                                             4.089 ns
-static IR drop, worst rail                   0.32%           pending
-worst via current against its limit          0.74            pending
+setup slack, ``func``, slow corner           1.172 ns        0.501 ns
+hold slack, worst corner                     0.084 ns        0.084 ns
+``clk_core`` skew, slow, typical and fast    0.324, 0.165,   0.350, 0.181,
+                                             0.110 ns        0.110 ns
+``clk_core`` insertion, slow corner          3.765 to        not yet
+                                             4.089 ns        measured
+static IR drop, worst rail                   0.32%           0.32%
+worst via current against its limit          0.74            not yet run
 ===========================================  ==============  ==============
 
 Views

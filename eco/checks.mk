@@ -10,7 +10,7 @@ ECO_CHECKS_DIR = $(ECO_DIR)/checks
 
 # Sign-off run of the ECO configuration, in the folder that its name gives
 ECO_SIGNOFF_CONFIG ?= signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_NAME ?= $(or $(shell sed -n 's/^name *= *"\([^"]*\)".*/\1/p' $(ECO_SIGNOFF_CONFIG) 2>/dev/null),$(basename $(notdir $(ECO_SIGNOFF_CONFIG))))
+ECO_SIGNOFF_NAME ?= $(or $(shell sed -n '1,/^\[/s/^name *= *"\([^"]*\)".*/\1/p' $(ECO_SIGNOFF_CONFIG) 2>/dev/null),$(basename $(notdir $(ECO_SIGNOFF_CONFIG))))
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(ECO_SIGNOFF_NAME)
 
 .PHONY: eco-checks eco-check-rules eco-check-clock-tree eco-check-floorplan eco-check-scan eco-check-four-state \

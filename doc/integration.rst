@@ -288,10 +288,8 @@ flops on the scan chains                     9,655           9,715
 ``clk_core`` clock gates on the tree         8               9
 ===========================================  ==============  ==============
 
-The release 1.1 figures come from the ECO's sign-off runs 33 and 34 (cells,
-slack, IR drop) and from the project's clock check on the same layout (skew).
-The ECO's own current-density check and insertion report have not run on it
-yet.
+The release 1.1 figures come from its release run, run 35: the sign-off run
+and the project's checks on the same layout.
 
 Timing and supply
 ~~~~~~~~~~~~~~~~~
@@ -306,10 +304,10 @@ setup slack, ``func``, slow corner           1.172 ns        0.501 ns
 hold slack, worst corner                     0.084 ns        0.084 ns
 ``clk_core`` skew, slow, typical and fast    0.324, 0.165,   0.350, 0.181,
                                              0.110 ns        0.110 ns
-``clk_core`` insertion, slow corner          3.765 to        not yet
-                                             4.089 ns        measured
+``clk_core`` insertion, slow corner          3.765 to        3.818 to
+                                             4.089 ns        4.168 ns
 static IR drop, worst rail                   0.32%           0.32%
-worst via current against its limit          0.74            not yet run
+worst via current against its limit          0.74            0.75
 ===========================================  ==============  ==============
 
 Views

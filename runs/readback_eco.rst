@@ -143,3 +143,36 @@ The scan description of the ECO layout was traced once with
 ``scripts/scan_chains.py`` against ``build/readback/edit/chains.txt``: 8 chains,
 9,715 flops. As in release 1.0, DRC and LVS treat the SRAMs as black boxes and
 every SRAM path's slack is an estimate.
+
+Release runs
+------------
+
+Run 34, the first release run from a clean checkout of commit 02a1853, had the
+stall runs in the bench. It passed 30 checks and failed only ``record``: the
+bench's two stall figures were not in ``runs/signoff.csv``. They were recorded
+with ``--only bench --record`` (commit c0c32c4).
+
+Run 35, ``make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1``
+from a clean checkout of commit c0c32c4, gave SIGNOFF PASS with the release bars
+(31 checks passed, the figures within 2% of the record). Coverage was 99.1% of
+lines and 98.5% of branches. Mutants were 29 of 30 and 17 of 20; the stall
+runs now reach the stall reader, and one of its mutants survives.
+
+The project's checks then stopped at once. The make rule of the IR check built
+the run folder's path from every ``name =`` line of the configuration, macro
+and modes included. Commit 23125e1 mended that rule alone. The checks and the
+hand-off views then ran on the same build, ``make -k eco-checks eco-handoff
+eco-handoff-test HANDOFF_RUN=release-1.1``, and all passed:
+
+* product rules 0, 0 and 0, and no npc pairs
+* skew 0.350, 0.181 and 0.110 ns, with the new branch within +0.06 ns of the
+  mean
+* utilization 48.9% routed
+* scan shift through all 8 chains (9,715 flops)
+* four-state runs with no unknown control output
+* IR drop 0.32% and 0.30%
+* via4 current at 0.748 of its limit
+* RLS update of 31 cycles in every bench run
+* the views and the check's must-fail cases
+
+The manifest names commit 23125e1 and run release-1.1.

@@ -43,6 +43,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 32   24acddb  SIGNOFF PASS    +1.172  0.000   +0.084  0         0      4.402     53,444  release.rst
 33   (tree)   ECO, PASS       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
 34   02a1853  ECO, FAIL       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
+35   c0c32c4  SIGNOFF PASS    +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -93,3 +94,6 @@ bench, which recorded its figures. Run 34 is release 1.1's release run from a
 clean checkout of commit 02a1853 with the stall runs in the bench. It failed
 only the record check, on the stall runs' two figures, which were not yet
 recorded.
+Run 35 is release 1.1's release run from a clean checkout of commit c0c32c4.
+Its sign-off gave SIGNOFF PASS with the release bars. Its checks and views ran
+on the same build after commit 23125e1 mended the IR check's run folder.

@@ -69,7 +69,7 @@ sign-off configuration holds the die's width, height and area as goals. An
 RTL change now needs a reason from a report, a review finding or a failing
 test.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 answers a weight readback request while the input is stalled
 (doc/interface.rst, Readback during an input stall). It is built as an ECO on
@@ -82,16 +82,34 @@ comes out identical to run 32.
 
 ![ECO routed layout](doc/images/routed_eco.png)
 
-The ECO's whole sign-off (run 33, runs/readback_eco.rst) gave SIGNOFF PASS on
-a layout identical to the one that main builds, with the release bench. The
-release run of commit 02a1853 from a clean checkout (run 34, `make eco-signoff
-SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1`, 31 minutes) passed 30
-checks and failed only `record`, because the stall runs' two packet-time
-figures (1,167 and 69 cycles) were not yet in runs/signoff.csv. Release 1.1 is
-therefore not signed off yet. Its figures from run 34: setup +0.501 ns, hold
-+0.084 ns, 47,839 cells synthesized, 2,932 cells added and 2,033 removed, none
-moved, 7,492 nets rerouted, IR drop 0.32%, power 108.0 mW; the stall packet
-leaves 1,167 cycles after the request at two lanes (bound 1,168).
+Release 1.1 is commit c0c32c4, signed off by run 35 (runs/readback_eco.rst):
+`make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1` from a
+clean checkout of that commit gave **SIGNOFF PASS** with the release bars (31
+checks passed). Its project checks and hand-off step then stopped on a wrong
+run-folder path in the IR check's make rule. Commit 23125e1 mended that rule
+alone, and the checks and views ran on the same build: all passed. Run 34,
+the first release run, had failed only `record`, on two unrecorded stall
+figures.
+
+| target | limit | release 1.1 (run 35) |
+|---|---|---|
+| readback during a stall, request to last beat | N + 144 = 1,168 cycles | 1,167 cycles; second request 69 cycles after the first packet |
+| latency, throughput, sample values | as release 1.0 | 161 samples, 64 x 2 = 128, bit-exact in every bench run |
+| setup, func / shift, slow corner | met | +0.501 ns / +6.923 ns |
+| hold, worst corner | met | +0.084 ns |
+| clk_core skew, slow, typical, fast | at most 0.6 ns | 0.350, 0.181, 0.110 ns, new branch within +0.06 ns of the mean |
+| static IR drop, same feed points | at most 3% | 0.32% (VDD), 0.30% (VSS) |
+| grid current against the kit's average limits | within limits | worst 0.75 (via4) |
+| reserved tracks, clock trunks, padding | 0 | 0, 0, 0; npc pairs 0 |
+| scan shift | every chain | 8 of 8 chains, 9,715 flops |
+| four-state run | no unknown control output | 0, on the patched RTL and the ECO netlist |
+| RLS update | at most 36 cycles | 31 cycles |
+| ECO size | goals from the patch | 2,932 cells added (at most 3,222), 2,033 removed, 0 moved, 0 resized, 7,492 nets rerouted (at most 7,680) |
+| coverage, mutants | sign-off bars | 99.1% lines, 98.5% branches; 29 of 30 and 17 of 20 |
+
+The setup slack falls from +1.172 ns because the synthesis FFT's twiddle
+product, which resynthesis builds anew, is carried into the layout so that
+equivalence closes. Its worst path ends there.
 
 ## Status
 
@@ -133,11 +151,12 @@ Open:
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0
   (doc/plan.rst, Reference model).
-- Release 1.0 answers a weight readback request only while sample sets keep
-  arriving. Release 1.1 lifts that, but is not signed off yet: its release
-  run must be repeated with the stall figures recorded, and the project's
-  checks and hand-off views of the ECO layout did not run in it, since the
-  sign-off step stopped first.
+- Release 1.1's checks and views ran on a build of c0c32c4 after the fix of
+  commit 23125e1, not in one unbroken release run. The ECO's frozen exception
+  list is written by its edit stage. Its cones are chosen by a random-word
+  comparison, and sign-off's equivalence is the proof. One stall-reader
+  mutant survives. A request waiting for the readback buffer cannot be
+  produced from the ports.
 - DRC and LVS treat the SRAMs as black boxes, and the SRAMs have a
   typical-only timing model, so every SRAM path's slack is an estimate.
 - Metal density is not checked, and the block has no metal fill: sign-off's

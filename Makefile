@@ -19,17 +19,14 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/checks.mk
 
-.PHONY: all help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff signoff-release print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
-# Both layouts to GDS: release 1.0 and its readback ECO
-all: gds $(ECO_FINAL_GDS)
+# The layout to GDS
+all: gds
 
 help:
-	@echo "make                  both layouts to GDS: release 1.0 and the readback ECO of release 1.1"
+	@echo "make                  synthesis, layout and GDS"
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
@@ -37,14 +34,9 @@ help:
 	@echo "make bench-test       the RLS start monitor and the run from zeros seen to fail on their mutants"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
-	@echo "make checks           the project's checks of release 1.0's layout"
+	@echo "make checks           the project's checks of the layout"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
-	@echo "make eco-gds          the readback ECO on release 1.0's routed database, to GDS"
-	@echo "make eco-checks       the same checks on the readback ECO's layout and netlist"
-	@echo "make eco-checks-test  the ECO's new checks, seen to fail on bad inputs"
-	@echo "make eco-handoff      hand-off views of the ECO layout under build/readback/handoff"
-	@echo "make eco-signoff      ECO layout to GDS, its sign-off run, checks and hand-off views"
-	@echo "make signoff          make signoff-release, then make eco-signoff: every level to GDS, sign-off, checks and views"
+	@echo "make signoff          layout to GDS, whole sign-off, the project's checks and the hand-off views"
 
 # reference model
 model-test:
@@ -93,15 +85,11 @@ lint:
 signoff-function:
 	signoff run signoff/subband_equalizer.toml --only lock,design,bench
 
-# whole sign-off on the routed layout, then the project's own checks and the hand-off views,
-# for release 1.0 and then for its readback ECO
+# whole sign-off on the routed layout, then the project's own checks and the hand-off views
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-signoff: signoff-release
-	$(MAKE) eco-signoff
-
-signoff-release: gds
+signoff: gds
 	signoff run signoff/subband_equalizer.toml -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test

@@ -22,6 +22,8 @@
     "rtl/rls_queue.sv",
     "rtl/sequencer.sv",
     "rtl/sram_256x32.sv",
+    "rtl/sram_256x32_dual_clock.sv",
+    "rtl/stall_reader.sv",
     "rtl/synchronizer.sv",
     "rtl/synthesis_bank.sv",
     "rtl/synthesis_fft.sv",
@@ -70,7 +72,7 @@
       "+test=tone",
       "+test=latency",
       "+test=first_outputs +verilator+rand+reset+2",
-      "+test=first_outputs +verilator+rand+reset+0",
+      "+test=first_outputs +verilator+rand+reset+0 +stalls",
       "+test=backpressure",
       "+test=zeros",
       "+test=config",

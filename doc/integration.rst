@@ -313,7 +313,7 @@ worst via current against its limit          0.74            0.75
 Views
 ~~~~~
 
-``make eco-handoff`` writes the same set of views as release 1.0 from the ECO
+In release 1.1's commits, ``make eco-handoff`` writes the same set of views as release 1.0 from the ECO
 layout into ``build/readback/handoff/`` and checks them in the same way. The
 manifest names the commit and the run, as for release 1.0, and also the
 layout (``readback ECO of release 1.1``), so you can tell the two sets
@@ -321,4 +321,4 @@ apart. The ECO's new flops join some of the ``clk_core`` chains, so the chain
 lengths of release 1.1 differ from those given under Test. Take them from
 release 1.1's own scan description, which lists the chains as they stand in
 the ECO layout and which the project's scan shift check runs through.
-``make signoff`` builds release 1.0's views and then release 1.1's.
+There, ``make signoff`` builds release 1.0's views and then release 1.1's.

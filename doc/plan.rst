@@ -1079,15 +1079,16 @@ hand-off views         ``make handoff-test``             every view present and 
                                                          project's constraints within 5 ps
 =====================  ================================  ==============================================
 
-``make eco-checks`` runs the same checks on the readback ECO's layout and
-netlist. Its scan shift runs through the chains that the ECO's DEF holds, its
-four-state run takes the patched RTL and the ECO netlist, and its floorplan
-check judges utilization on the routed layout without fill. It also reads
+In release 1.1's commits, ``make eco-checks`` ran the same checks on the readback ECO's layout and
+netlist. Its scan shift ran through the chains that the ECO's DEF held, its
+four-state run took the patched RTL and the ECO netlist, and its floorplan
+check judged utilization on the routed layout without fill. It also read
 the static IR drop from the ECO's sign-off run, which must have judged the
-same DEF with the feed points of release 1.0, and takes the RLS update
+same DEF with the feed points of release 1.0, and took the RLS update
 latency (at most 36 cycles) from every testbench run of the patched copy,
 with the RTL's latency assertion in the build. ``make eco-checks-test``
-shows the new checks failing on bad inputs.
+showed the new checks failing on bad inputs. Main no longer holds the ECO
+flow; its layout is built in full from the sources.
 
 A release is ``make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME`` from a
 clean checkout of the release commit. It rebuilds the layout, runs sign-off

@@ -592,20 +592,19 @@ Readback during an input stall
 ------------------------------
 
 Release 1.1 answers a weight readback while the input is stalled (interface
-specification, section Readback during an input stall). Its runs belong to
-the ECO's test patch, eco/bench.patch, which make applies to a copy of the
-sources together with the RTL patch. The release bench keeps its twelve runs.
-``make eco-bench`` builds that copy and runs every run of its design file at
-``LANES``, and ``make eco-bench-release`` applies the test patch alone to
-release 1.0's RTL, where every stall run must fail. CI runs both at both lane
-counts.
+specification, section Readback during an input stall). In release 1.1 its
+runs were the ECO's test patch, which make applied to a copy of the sources
+together with the RTL patch; from release 1.2 on both patches stand in the
+sources, and ``make bench`` runs the stall runs with the others, at two and at
+four lanes in CI. In release 1.1's commits the test patch was also applied
+alone to release 1.0's RTL, where every stall run failed with a readback
+packet that differed from the model's, at both lane counts; that check needs
+release 1.0's RTL and is not run on later commits.
 
 Sign-off takes at most twelve runs from a design file. The eight stall runs
 therefore follow the first_outputs run from zeros in the same simulation
 (``+stalls``), after its own checks, and each of them can also be started
-alone with ``+test=NAME``. The test patch changes design.json below the file
-list that the RTL patch extends, so it must be applied first, as make does.
-Applied after the RTL patch, it lands two lines off and the copy is refused.
+alone with ``+test=NAME``.
 
 Stimulus
 ~~~~~~~~
@@ -676,7 +675,7 @@ the number of stall packets differs from the case's, or, in the
 backpressure run, if a stall packet did not wait at its header. A collision
 of the stall read with a resumed frame would change the stall packet or a
 later sample beat. The RTL's assertions are active in the runs of ``make
-eco-bench``.
+bench``.
 
 With the RTL patch as first written, a whole set waited during the stall read
 in four of the eight stalls of the resume run at either lane count (14, 10, 6
@@ -699,8 +698,8 @@ figure                                 ``LANES`` = 2   ``LANES`` = 4
 ``stall_next_packet_cycles``           69              69
 =====================================  ==============  ==============
 
-The figures come from ``make eco-bench`` at both lane counts with the test
-patch of commit 93170f7 and the RTL patch as first written. The longest first
+The figures come from the ECO's bench runs (``make eco-bench`` in release
+1.1's commits) at both lane counts with the test patch of commit 93170f7 and the RTL patch as first written. The longest first
 packet answers a request sent just after a set, which is decoded only after
 that set's frame. The bounds N + B and B2 are not yet in the testbench, so the
 figures are printed and not checked.

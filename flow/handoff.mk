@@ -8,8 +8,7 @@ HANDOFF_MODES = func shift
 # Label of the run that builds the views, for the manifest
 HANDOFF_RUN ?= unlabelled
 
-# Layout that the views show, with its stitching report. The readback ECO's views take the
-# ECO layout in their place, and its manifest names that layout.
+# Layout that the views show, with its stitching report
 HANDOFF_SOURCE_DB ?= $(FLOW_DIR)/eco/eco.odb
 HANDOFF_SOURCE_DEF ?= $(FINAL_DEF)
 HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)

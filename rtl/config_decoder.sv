@@ -19,7 +19,8 @@ module config_decoder (
     output logic [17:0]  config_delta,
     output logic         config_readback,
     output logic [1:0]   config_readback_channel,
-    input  logic         config_taken
+    input  logic         config_taken,
+    input  logic         retire_decoded
 );
 
     localparam logic [7:0] OPCODE_COEFFICIENTS = 8'h01;
@@ -132,6 +133,9 @@ module config_decoder (
         end else begin
             if (config_taken) begin
                 config_restart  <= 1'b0;
+                config_readback <= 1'b0;
+            end
+            if (retire_decoded) begin
                 config_readback <= 1'b0;
             end
 

@@ -32,7 +32,13 @@ module equalizer #(
     output logic        readback_valid,
     output logic [5:0]  readback_index,
     output logic [31:0] readback_data,
-    output logic        readback_done
+    output logic        readback_done,
+
+    input  logic        stall_read,
+    input  logic        stall_read_clock,
+    input  logic [7:0]  stall_read_address,
+    output logic [31:0] stall_read_data,
+    output logic [2:0][15:0] weights_valid
 );
 
     localparam int BLOCK      = 8 * 128 / LANES;
@@ -193,6 +199,17 @@ module equalizer #(
         end
     end
 
+    // Gate the read port of the weights memory on its own, so that a stall
+    // read runs it while the frame clock and every counter stay stopped.
+    logic weights_read_clock;
+
+    clock_gate u_weights_read_gate (
+        .clock_in    (clock),
+        .enable      (gate_enable | stall_read_clock),
+        .test_enable (scan_en),
+        .clock_out   (weights_read_clock)
+    );
+
     // store w0, w1 and x(m - 1) at {slot, subband, word}
     logic        weight_read;
     logic [7:0]  weight_read_address;
@@ -205,20 +222,23 @@ module equalizer #(
     assign weight_read         = tag_valid[0] && step != 2'd3;
     assign weight_read_address = {tag_read.slot, tag_read.subband, step};
 
-    sram_256x32 u_mem_weights (
+    sram_256x32_dual_clock u_mem_weights (
         .clock         (frame_clock),
+        .read_clock    (weights_read_clock),
         .write_enable  (weight_write),
         .write_address (weight_write_address),
         .write_data    (weight_write_data),
-        .read_enable   (weight_read),
-        .read_address  (weight_read_address),
+        .read_enable   (weight_read | stall_read),
+        .read_address  (stall_read ? stall_read_address : weight_read_address),
         .read_data     (weight_read_data)
     );
 
     // capture beside the macro
-    always_ff @(posedge frame_clock) begin
+    always_ff @(posedge weights_read_clock) begin
         weight_capture <= weight_read_data;
     end
+
+    assign stall_read_data = weight_capture;
 
     // Words arrive in steps 2 (w0), 3 (w1) and 0 (x(m - 1)). A pair whose
     // weights were restarted uses (1, 0) and 0 until its first update is
@@ -415,6 +435,8 @@ module equalizer #(
         end
     end
 
+    assign weights_valid = weights_state;
+
     // The history write of a pair moves one cycle later when it meets an
     // RLS write-back, which comes at most once in five cycles.
     logic history_now;
@@ -505,6 +527,16 @@ module equalizer #(
                 else $error("equalizer: Y write in even cycle %0d", cycle);
             assert (!(history_late && rls_write))
                 else $error("equalizer: late history write meets an RLS write-back in cycle %0d", cycle);
+        end
+    end
+
+    // check the stall read on the ungated clock
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            assert (!(stall_read && weight_read))
+                else $error("equalizer: datapath read of the weights memory in a stall read, cycle %0d", cycle);
+            assert (!(stall_read_clock && frame_run))
+                else $error("equalizer: frame clock running in a stall read, cycle %0d", cycle);
         end
     end
 

@@ -14,6 +14,11 @@ module output_queue #(
     input  logic [5:0]  readback_index,
     input  logic [31:0] readback_data,
     input  logic        readback_done,
+    input  logic        stall_busy,
+    input  logic        stall_valid,
+    input  logic [5:0]  stall_index,
+    input  logic [31:0] stall_data,
+    input  logic        stall_done,
     output logic [31:0] m_axis_tdata,
     output logic [2:0]  m_axis_tuser,
     output logic        m_axis_tlast,
@@ -57,6 +62,17 @@ module output_queue #(
     assign sample_take   = sample_valid & active_previous;
     assign readback_take = readback_valid & active_previous;
     assign done_take     = readback_done & active_previous;
+
+    // The stall reader runs on the ungated clock, so its strobes count as they come.
+    logic        buffer_write;
+    logic [5:0]  buffer_index;
+    logic [31:0] buffer_data;
+    logic        buffer_done;
+
+    assign buffer_write = readback_take | stall_valid;
+    assign buffer_index = stall_valid ? stall_index : readback_index;
+    assign buffer_data  = stall_valid ? stall_data : readback_data;
+    assign buffer_done  = done_take | stall_done;
 
     // output register control
     logic       advance;
@@ -109,12 +125,14 @@ module output_queue #(
 
     // Register the credit for a frame: free slots less the beats still to come.
     // It counts a frame starting now at once, and beats leaving now one cycle
-    // late, so it never runs ahead of the queue.
+    // late, so it never runs ahead of the queue. Withholding it also keeps
+    // frames from starting while a stall read runs, which leaves the frame
+    // start condition of the sequencer as it is.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             frame_credit <= 1'b1;
         end else begin
-            frame_credit <= (in_flight + queue_count + (frame_start ? 5'd4 : 5'd0)) <= 5'(DEPTH - 4);
+            frame_credit <= ((in_flight + queue_count + (frame_start ? 5'd4 : 5'd0)) <= 5'(DEPTH - 4)) & ~stall_busy;
         end
     end
 
@@ -122,8 +140,8 @@ module output_queue #(
     logic [WORDS-1:0][31:0] readback_buffer;
 
     always_ff @(posedge clock) begin
-        if (readback_take) begin
-            readback_buffer[readback_index] <= readback_data;
+        if (buffer_write) begin
+            readback_buffer[buffer_index] <= buffer_data;
         end
     end
 
@@ -134,10 +152,10 @@ module output_queue #(
             sending_readback <= 1'b0;
             send_index       <= '0;
         end else begin
-            if (readback_take) begin
+            if (buffer_write) begin
                 readback_room <= 1'b0;
             end
-            if (done_take) begin
+            if (buffer_done) begin
                 readback_full <= 1'b1;
             end
             if (send_readback) begin
@@ -197,8 +215,16 @@ module output_queue #(
                 else $error("output_queue: sample queue overflow");
             assert (!(sample_take && in_flight == '0))
                 else $error("output_queue: sample without a frame");
-            assert (!(readback_take && (readback_index >= 6'(WORDS) || sending_readback || readback_full)))
+            assert (!(buffer_write && (buffer_index >= 6'(WORDS) || sending_readback || readback_full)))
                 else $error("output_queue: readback word outside the packet");
+            assert (!(buffer_done && (sending_readback || readback_full)))
+                else $error("output_queue: second readback packet in the buffer");
+            assert (!((readback_take || done_take) && (stall_busy || stall_valid || stall_done)))
+                else $error("output_queue: datapath readback word during a stall packet");
+            assert (!(frame_left != '0 && stall_busy))
+                else $error("output_queue: frame running in a stall read");
+            assert (!(frame_start && stall_busy))
+                else $error("output_queue: frame start in a stall read");
         end
     end
 

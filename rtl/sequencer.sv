@@ -27,7 +27,12 @@ module sequencer #(
     output logic [17:0] eq_delta,
     output logic        eq_readback,
     output logic [1:0]  eq_readback_channel,
-    output logic [15:0] eq_block
+    output logic [15:0] eq_block,
+    output logic [$clog2(1024/LANES)-1:0] block_cycle,
+    output logic        readback_queued,
+    output logic [1:0]  queued_channel,
+    input  logic        retire_serving,
+    input  logic        retire_queued
 );
 
     localparam int FRAME      = 128 / LANES;
@@ -128,6 +133,11 @@ module sequencer #(
     assign readback_due     = readback_waiting | previous_readback;
     assign readback_channel = readback_waiting ? waiting_channel : previous_readback_channel;
 
+    // requests for the stall reader, at most one of the three stages at a time
+    assign block_cycle     = cycle;
+    assign readback_queued = readback_busy;
+    assign queued_channel  = readback_due ? readback_channel : current_readback_channel;
+
     // A request taken at block T is due at T + 2 at the earliest, and the one
     // before it was served no later than T, so a block never follows a served
     // block straight away and readback_room has seen its words.
@@ -196,6 +206,16 @@ module sequencer #(
                 readback_waiting    <= readback_due & ~readback_serve;
                 waiting_channel     <= readback_channel;
             end
+
+            // retire a request that a stall packet answered
+            if (retire_serving) begin
+                eq_readback <= 1'b0;
+            end
+            if (retire_queued) begin
+                current_readback  <= 1'b0;
+                previous_readback <= 1'b0;
+                readback_waiting  <= 1'b0;
+            end
         end
     end
 
@@ -208,6 +228,10 @@ module sequencer #(
                 else $error("sequencer: sweep outside an active cycle");
             assert (!(frame_run && !frame_active))
                 else $error("sequencer: active cycle outside a frame");
+            assert (!((retire_serving || retire_queued) && (block_start || frame_run)))
+                else $error("sequencer: readback request retired while frames run");
+            assert (!(retire_queued && !$onehot({current_readback, previous_readback, readback_waiting})))
+                else $error("sequencer: retired readback request not in exactly one stage");
         end
     end
 

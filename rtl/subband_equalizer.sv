@@ -117,6 +117,13 @@ module subband_equalizer #(
     logic [1:0]   eq_readback_channel;
     logic [15:0]  eq_block;
 
+    logic [$clog2(1024/LANES)-1:0] block_cycle;
+    logic         readback_queued;
+    logic [1:0]   queued_channel;
+    logic         retire_serving;
+    logic         retire_queued;
+    logic         retire_decoded;
+
     sequencer #(.LANES(LANES)) u_sequencer (
         .clock                  (clk_core),
         .reset_n                (core_reset_n),
@@ -143,7 +150,12 @@ module subband_equalizer #(
         .eq_delta               (eq_delta),
         .eq_readback            (eq_readback),
         .eq_readback_channel    (eq_readback_channel),
-        .eq_block               (eq_block)
+        .eq_block               (eq_block),
+        .block_cycle            (block_cycle),
+        .readback_queued        (readback_queued),
+        .queued_channel         (queued_channel),
+        .retire_serving         (retire_serving),
+        .retire_queued          (retire_queued)
     );
 
     // configuration and sample sets
@@ -171,7 +183,8 @@ module subband_equalizer #(
         .config_delta           (config_delta),
         .config_readback        (config_readback),
         .config_readback_channel(config_readback_channel),
-        .config_taken           (config_taken)
+        .config_taken           (config_taken),
+        .retire_decoded         (retire_decoded)
     );
 
     // prototype coefficients
@@ -255,6 +268,12 @@ module subband_equalizer #(
     logic [31:0] readback_data;
     logic        readback_done;
 
+    logic        stall_read;
+    logic        stall_read_clock;
+    logic [7:0]  stall_read_address;
+    logic [31:0] stall_read_data;
+    logic [2:0][15:0] weights_valid;
+
     equalizer #(.LANES(LANES)) u_equalizer (
         .clock              (clk_core),
         .reset_n            (core_reset_n),
@@ -282,7 +301,50 @@ module subband_equalizer #(
         .readback_valid     (readback_valid),
         .readback_index     (readback_index),
         .readback_data      (readback_data),
-        .readback_done      (readback_done)
+        .readback_done      (readback_done),
+        .stall_read         (stall_read),
+        .stall_read_clock   (stall_read_clock),
+        .stall_read_address (stall_read_address),
+        .stall_read_data    (stall_read_data),
+        .weights_valid      (weights_valid)
+    );
+
+    // readback during an input stall
+    logic        stall_busy;
+    logic        stall_valid;
+    logic [5:0]  stall_index;
+    logic [31:0] stall_data;
+    logic        stall_done;
+
+    stall_reader #(.LANES(LANES)) u_stall_reader (
+        .clock                  (clk_core),
+        .reset_n                (core_reset_n),
+        .set_ready              (set_ready),
+        .fifo_valid             (fifo_valid),
+        .fifo_control           (fifo_data[35]),
+        .eq_readback            (eq_readback),
+        .eq_readback_channel    (eq_readback_channel),
+        .block_cycle            (block_cycle),
+        .readback_queued        (readback_queued),
+        .queued_channel         (queued_channel),
+        .config_readback        (config_readback),
+        .config_readback_channel(config_readback_channel),
+        .retire_serving         (retire_serving),
+        .retire_queued          (retire_queued),
+        .retire_decoded         (retire_decoded),
+        .eq_reference           (eq_reference),
+        .eq_block               (eq_block),
+        .weights_valid          (weights_valid),
+        .stall_read             (stall_read),
+        .stall_read_clock       (stall_read_clock),
+        .stall_read_address     (stall_read_address),
+        .stall_read_data        (stall_read_data),
+        .readback_room          (readback_room),
+        .stall_busy             (stall_busy),
+        .stall_valid            (stall_valid),
+        .stall_index            (stall_index),
+        .stall_data             (stall_data),
+        .stall_done             (stall_done)
     );
 
     // synthesis IFFT and its buffer
@@ -347,6 +409,11 @@ module subband_equalizer #(
         .readback_index  (readback_index),
         .readback_data   (readback_data),
         .readback_done   (readback_done),
+        .stall_busy      (stall_busy),
+        .stall_valid     (stall_valid),
+        .stall_index     (stall_index),
+        .stall_data      (stall_data),
+        .stall_done      (stall_done),
         .m_axis_tdata    (m_axis_tdata),
         .m_axis_tuser    (m_axis_tuser),
         .m_axis_tlast    (m_axis_tlast),

@@ -30,7 +30,7 @@ check-rules-placed: $(PLACED_DEF)
 
 # Current density in the supply grid: the sign-off IR run's segment currents against the
 # technology LEF's DCCURRENTDENSITY. Like the other check commands, it leaves out the layout
-# that it judges, so that eco/checks.mk runs it on the readback ECO's layout too.
+# that it judges, which each rule names.
 IR_DIR = $(BUILD)/signoff/$(TOP)/ir
 CURRENT_DENSITY = $(LAYOUT_PYTHON) scripts/check_current_density.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF)

@@ -41,10 +41,6 @@ step model make model-test
 step bench make bench
 step bench-lanes-$OTHER_LANES make bench LANES=$OTHER_LANES
 step bench-test make bench-test
-step eco-bench make eco-bench
-step eco-bench-lanes-$OTHER_LANES make eco-bench LANES=$OTHER_LANES
-step eco-bench-release make eco-bench-release
-step eco-bench-release-lanes-$OTHER_LANES make eco-bench-release LANES=$OTHER_LANES
 step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step placement make -j 2 place
 step equivalence make equiv-place

@@ -18,9 +18,16 @@ The design of record has two multiply-accumulate lanes per filter bank, the
 value that the size rule gives (runs/lane_count.rst). Four lanes stay a
 bench-verified build (`make bench LANES=4`).
 
+The sources on main are release 1.1's: the readback change that release 1.1
+carried as a patch now stands in rtl/, tb/ and design.json, and `make` builds
+a new full layout from them at the frozen outline. That layout is the work
+towards release 1.2 (clock gating for power) and is not yet signed off: the
+figures below are those of the release runs of releases 1.0 and 1.1, each
+built from its own commit.
+
 ## Targets and results
 
-The figures come from run 32 (runs/runs.rst), the release run of release 1.0: `make signoff` with the release bars from a clean checkout of commit 24acddb, which rebuilt the layout of record (run 31) exactly. Later commits change only documents and run records. The SRAMs have a
+The figures come from run 32 (runs/runs.rst), the release run of release 1.0: `make signoff` with the release bars from a clean checkout of commit 24acddb, which rebuilt the layout of record (run 31) exactly. The SRAMs have a
 typical-only timing model, so every timing figure that involves them is an
 estimate.
 
@@ -60,6 +67,9 @@ checkout of that commit:
 
     make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.0
 
+Commits from release 1.1 on build other sources, so release 1.0 is rebuilt
+only from its own commit.
+
 The views land in `build/handoff/` with a manifest that names the commit and
 the run; doc/integration.rst describes them.
 
@@ -72,17 +82,23 @@ test.
 ## Release 1.1
 
 Release 1.1 answers a weight readback request while the input is stalled
-(doc/interface.rst, Readback during an input stall). It is built as an ECO on
-release 1.0's routed database: the RTL and test changes are patches in eco/
-that make applies to a copy, and `make eco-gds` synthesizes the copy, carries
-the changed cones into the routed database with every release cell held,
-inserts the weights memory's own read clock gate, routes only what changed
-and writes the GDS. `make` builds both layouts, and release 1.0's routed DEF
-comes out identical to run 32.
+(doc/interface.rst, Readback during an input stall). It was built as an ECO on
+release 1.0's routed database: the RTL and test changes were patches that make
+applied to a copy, and the ECO flow synthesized the copy, carried the changed
+cones into the routed database with every release cell held, inserted the
+weights memory's own read clock gate, routed only what changed and wrote the
+GDS. Main now carries those changes in the sources themselves, and the ECO
+flow is retired from main; it stays in the release's own commits.
 
 ![ECO routed layout](doc/images/routed_eco.png)
 
-Release 1.1 is commit c0c32c4, signed off by run 35 (runs/readback_eco.rst):
+Release 1.1 is commit c0c32c4, signed off by run 35 (runs/readback_eco.rst). To
+rebuild it with its views, check out commit bc79c9f, which holds release 1.1's
+design and flow with the mended make rule named below, and run:
+
+    make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1
+
+Run 35 was
 `make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1` from a
 clean checkout of that commit gave **SIGNOFF PASS** with the release bars (31
 checks passed). Its project checks and hand-off step then stopped on a wrong
@@ -177,8 +193,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the testbench at two and at four lanes and its
-failing tests on two mutants, the readback ECO's testbench at both lane counts
-and its stall runs on release 1.0's RTL, the sign-off checks that need only the sources
+failing tests on two mutants, the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off run on the
 placed DEF and the floorplan check, and ends with a count of passed and
@@ -190,8 +205,6 @@ failed steps.
 | `make vectors` | regenerate tests/cases from the model |
 | `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
 | `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
-| `make eco-bench` | the readback ECO's patched copy of the sources and every testbench run of its design file, at `LANES` |
-| `make eco-bench-release` | the ECO's stall runs on release 1.0's RTL, each seen to fail |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
 | `make unit-cells` | cells and area by unit from a synthesis that keeps the units whole |
 | `make gds` | clock trees, routing, ECO, fill and GDS |
@@ -199,15 +212,11 @@ failed steps.
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
 | `make checks` | product rules, skew, scan shift, four-state and current-density checks |
-| `make eco-checks` | the same checks on the readback ECO's layout and netlist, with its floorplan, IR drop from its sign-off run and the RLS update latency from its testbench runs |
-| `make eco-checks-test` | the ECO's new checks and modes, seen to fail on bad inputs |
-| `make eco-handoff` | hand-off views of the ECO layout under build/readback/handoff, and their check (`make eco-handoff-test` for its failing tests) |
-| `make eco-signoff` | ECO layout to GDS, its sign-off run, its checks and its hand-off views |
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views, for release 1.0 and then for the readback ECO; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
-| `make` | both layouts to GDS, release 1.0 and the readback ECO |
+| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
+| `make` | the layout to GDS |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
 OpenROAD, KLayout, Python 3 with NumPy and pytest, the sky130A kit under

@@ -77,3 +77,8 @@ max = 1670.09
 [[goal]]
 figure = "die_area_um2"
 max = 4448860
+
+# Power on the workload run, at most 20 mW below release 1.1's 108.0 mW
+[[goal]]
+figure = "power_mw"
+max = 88

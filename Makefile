@@ -19,6 +19,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 .PHONY: all help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 

@@ -1,0 +1,110 @@
+"""Flat cell netlist reader for the power scripts"""
+
+import re
+from pathlib import Path
+
+KIT = "sky130_fd_sc_hd__"
+
+# cell kinds by the kit's base names
+FLOP_PREFIXES = ("df", "sdf", "edf", "sedf")
+LATCH_PREFIXES = ("dl", "sdl")
+GATE_CELLS = ("dlclkp", "sdlclkp")
+CLOCK_BUFFERS = ("clkbuf", "clkinv", "clkinvlp", "clkdlybuf4s", "buf", "inv")
+FILL_PREFIXES = ("fill", "decap", "tapvpwrvgnd", "tap")
+OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "dout0", "dout1")
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+INPUT = re.compile(r"^\s*input\s+(?:\[[^\]]+\]\s*)?([\w\s,]+);", re.M)
+
+
+class NetlistError(Exception):
+    pass
+
+
+def plain(name):
+    """An escaped Verilog name without its backslash and closing space."""
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def base_cell(cell):
+    """The kit cell's base name without library prefix and drive strength (dfxtp_1 -> dfxtp)."""
+    if not cell.startswith(KIT):
+        return cell
+    return re.sub(r"_\d+$", "", cell[len(KIT):])
+
+
+def cell_kind(cell):
+    """flop, latch, gate, buffer, fill, macro or logic, from the cell name alone."""
+    if not cell.startswith(KIT):
+        return "macro"
+    base = base_cell(cell)
+    if base in GATE_CELLS:
+        return "gate"
+    if base.startswith(FILL_PREFIXES):
+        return "fill"
+    if base.startswith(FLOP_PREFIXES):
+        return "flop"
+    if base.startswith(LATCH_PREFIXES):
+        return "latch"
+    return "logic"
+
+
+def read_netlist(path):
+    """Instances of the netlist's top module as {name: (cell, {pin: net})}, and its input ports."""
+    path = Path(path)
+    if not path.is_file():
+        raise NetlistError(f"no netlist at {path}")
+    text = path.read_text()
+    modules = text.count("\nmodule ") + text.startswith("module ")
+    if modules != 1:
+        raise NetlistError(f"{path}: {modules} modules, a flat netlist has one")
+    body = text[text.index(";", text.index("module ")) + 1:]
+    inputs = set()
+    for group in INPUT.findall(body):
+        inputs.update(name.strip() for name in group.split(",") if name.strip())
+    instances = {}
+    for match in INSTANCE.finditer(body):
+        cell, name, pins = match.groups()
+        if cell in ("input", "output", "wire", "assign", "module", "endmodule", "inout"):
+            continue
+        connections = {pin: plain(net) for pin, net in PIN.findall(pins)}
+        instances[plain(name)] = (cell, connections)
+    if not instances:
+        raise NetlistError(f"{path}: no cell instances read")
+    return instances, inputs
+
+
+def drivers(instances):
+    """The instance and output pin that drive each net."""
+    driven = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS and net:
+                driven[net] = (name, pin)
+    return driven
+
+
+def clock_source(net, instances, driven, inputs, limit=64):
+    """Follow a clock net back through buffers, inverters and gates to its port.
+
+    Returns the port and the gates passed, nearest first."""
+    gates = []
+    for _ in range(limit):
+        if net in inputs:
+            return net, gates
+        if net not in driven:
+            return None, gates
+        name, _pin = driven[net]
+        cell, pins = instances[name]
+        kind = cell_kind(cell)
+        base = base_cell(cell)
+        if kind == "gate":
+            gates.append(name)
+            net = pins.get("CLK")
+        elif base.startswith(CLOCK_BUFFERS):
+            net = pins.get("A")
+        else:
+            return None, gates
+    return None, gates

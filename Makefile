@@ -38,6 +38,8 @@ help:
 	@echo "make checks           the project's checks of the layout"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
 	@echo "make signoff          layout to GDS, whole sign-off, the project's checks and the hand-off views"
+	@echo "make power-split      split of the sign-off power report by part and by unit"
+	@echo "make power-duty       clock and load duties of the SRAM ports and registers over the workload run"
 
 # reference model
 model-test:

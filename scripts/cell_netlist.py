@@ -10,8 +10,9 @@ FLOP_PREFIXES = ("df", "sdf", "edf", "sedf")
 LATCH_PREFIXES = ("dl", "sdl")
 GATE_CELLS = ("dlclkp", "sdlclkp")
 CLOCK_BUFFERS = ("clkbuf", "clkinv", "clkinvlp", "clkdlybuf4s", "buf", "inv")
-FILL_PREFIXES = ("fill", "decap", "tapvpwrvgnd", "tap")
-OUTPUT_PINS = ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "dout0", "dout1")
+FILL_PREFIXES = ("fill", "decap", "tapvpwrvgnd", "tap", "diode")
+DELAY_PREFIXES = ("dlygate", "dlymetal")
+OUTPUT_PINS = ("X", "Y", "Z", "Q", "Q_N", "GCLK", "COUT", "SUM", "HI", "LO", "dout0", "dout1")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
@@ -46,7 +47,7 @@ def cell_kind(cell):
         return "fill"
     if base.startswith(FLOP_PREFIXES):
         return "flop"
-    if base.startswith(LATCH_PREFIXES):
+    if base.startswith(LATCH_PREFIXES) and not base.startswith(DELAY_PREFIXES):
         return "latch"
     return "logic"
 
@@ -69,7 +70,16 @@ def read_netlist(path):
         cell, name, pins = match.groups()
         if cell in ("input", "output", "wire", "assign", "module", "endmodule", "inout"):
             continue
-        connections = {pin: plain(net) for pin, net in PIN.findall(pins)}
+        connections = {}
+        for pin, net in PIN.findall(pins):
+            net = net.strip()
+            if net.startswith("{"):
+                # number a concatenation's bits from its last, the bus's bit 0
+                bits = [plain(bit) for bit in net.strip("{}").split(",")]
+                for number, bit in enumerate(reversed(bits)):
+                    connections[f"{pin}[{number}]"] = bit
+            else:
+                connections[pin] = plain(net)
         instances[plain(name)] = (cell, connections)
     if not instances:
         raise NetlistError(f"{path}: no cell instances read")

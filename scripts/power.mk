@@ -1,8 +1,9 @@
 # Power split of a sign-off run, and clock and load duties over the workload run
 
 POWER_DIR = $(BUILD)/power
-POWER_REPORT ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
-POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_REPORT ?= $(POWER_RUN)/power/instances.tsv
+POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 DUTY_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: power-duty power-split power-split-test
@@ -12,3 +13,33 @@ DUTY_NETLIST ?= $(SYNTH_NETLIST)
 power-duty: $(DUTY_NETLIST)
 	python3 scripts/power_duty.py --netlist $(DUTY_NETLIST) --build $(POWER_DIR) --jobs $(JOBS) --lanes $(LANES) \
 	    $(if $(wildcard $(POWER_REPORT)),--instances $(POWER_REPORT)) --out $(POWER_DIR)/duty.txt
+
+# Split of sign-off's power report by part and by unit. The netlist is sign-off's own export of
+# the same layout, and the total is held to the run's power_mw.
+POWER_SPLIT = python3 scripts/power_split.py --limits signoff/subband_equalizer.limits.toml --rtl rtl/subband_equalizer.sv
+
+power-split:
+	$(POWER_SPLIT) --instances $(POWER_REPORT) --netlist $(POWER_NETLIST) --report $(POWER_RUN)/report.json \
+	    --out $(CHECKS_DIR)/power/split.txt
+
+# The split must pass on a small good report and fail on a missing file, a missing column and a
+# line cut short
+POWER_TEST_DIR = $(CHECKS_DIR)/test/power
+
+power-split-test:
+	@mkdir -p $(POWER_TEST_DIR)
+	python3 tests/checks/power_report.py --out $(POWER_TEST_DIR)/good
+	$(POWER_SPLIT) --instances $(POWER_TEST_DIR)/good/instances.tsv --netlist $(POWER_TEST_DIR)/good/netlist.v \
+	    --out $(POWER_TEST_DIR)/good/split.txt
+	$(MUST_FAIL) $(POWER_TEST_DIR)/missing.log "no power report at" \
+	    $(POWER_SPLIT) --instances $(POWER_TEST_DIR)/none.tsv --netlist $(POWER_TEST_DIR)/good/netlist.v \
+	    --out $(POWER_TEST_DIR)/missing.txt
+	python3 tests/checks/power_report.py --fault column --out $(POWER_TEST_DIR)/column
+	$(MUST_FAIL) $(POWER_TEST_DIR)/column.log "columns switching_w missing" \
+	    $(POWER_SPLIT) --instances $(POWER_TEST_DIR)/column/instances.tsv --netlist $(POWER_TEST_DIR)/column/netlist.v \
+	    --out $(POWER_TEST_DIR)/column.txt
+	python3 tests/checks/power_report.py --fault line --out $(POWER_TEST_DIR)/line
+	$(MUST_FAIL) $(POWER_TEST_DIR)/line.log "line 3: 4 fields" \
+	    $(POWER_SPLIT) --instances $(POWER_TEST_DIR)/line/instances.tsv --netlist $(POWER_TEST_DIR)/line/netlist.v \
+	    --out $(POWER_TEST_DIR)/line.txt
+	@echo "power-split-test: the split fails on a missing file, a missing column and a short line, as it must"

@@ -282,7 +282,7 @@ if args.instances:
         fail(str(error))
     for row in report:
         if row["instance"] in flop_register:
-            flop_mw[row["instance"]] = row["clock_mw"]
+            flop_mw[row["instance"]] = row["internal_mw"]
     absent = [name for name in flop_register if name not in flop_mw]
     if absent:
         fail(f"{len(absent)} netlist flops are not in {args.instances}, first {absent[0]}")
@@ -310,7 +310,9 @@ for (macro, port), (edges, selected) in sorted(ports.items()):
     hold_duty = edges / core_cycles
     select_duty = selected / core_cycles
     idle = 1.0 - select_duty / hold_duty if edges else 0.0
-    power = port_mw[macro] / 2 if port_mw else None
+    # both pins take the same energy per edge, so the macro's row divides by edges
+    both = ports[(macro, "clk0")][0] + ports[(macro, "clk1")][0]
+    power = port_mw[macro] * edges / both if port_mw and both else None
     port_rows.append({"macro": macro, "port": port, "select_duty": select_duty, "hold_duty": hold_duty,
                       "clock_mw": power, "saving_mw": power * idle if power is not None else None})
 

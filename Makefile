@@ -82,7 +82,7 @@ bench-test:
 	@echo "bench-test: the run from zeros catches the FFT clock enable without its reset term at every seed, as it must"
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) $(RTL) tb/models/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) tb/lint.vlt $(RTL) tb/models/*.v
 
 # sign-off groups that need only the sources
 signoff-function:

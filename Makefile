@@ -32,7 +32,7 @@ help:
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
 	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
-	@echo "make bench-test       the RLS start monitor and the run from zeros seen to fail on their mutants"
+	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of the layout"
@@ -61,6 +61,10 @@ BENCH_TEST_DIR = $(BUILD)/bench/thirteenth_start
 FFT_TEST_DIR = $(BUILD)/bench/fft_gate_reset
 FFT_TEST_SEEDS = 1 2 3 4 5
 
+# The weights capture register must keep an edge in the cycle after every read. A capture clock cut
+# to the read port's own select loses the edge after the last word of each pair and of a stall read.
+CAPTURE_TEST_DIR = $(BUILD)/bench/capture_clock
+
 bench-test:
 	rm -rf $(BENCH_TEST_DIR) && mkdir -p $(BENCH_TEST_DIR)/rtl
 	cp rtl/*.sv $(BENCH_TEST_DIR)/rtl/
@@ -80,6 +84,20 @@ bench-test:
 	grep -q "^0 passed, $(words $(FFT_TEST_SEEDS)) failed" $(FFT_TEST_DIR)/run.log
 	test $$(grep -l "output_after.hex beat" $(FFT_TEST_DIR)/*seed-*.log | wc -l) -eq $(words $(FFT_TEST_SEEDS))
 	@echo "bench-test: the run from zeros catches the FFT clock enable without its reset term at every seed, as it must"
+	rm -rf $(CAPTURE_TEST_DIR) && mkdir -p $(CAPTURE_TEST_DIR)/frame/rtl $(CAPTURE_TEST_DIR)/stall/rtl
+	cp rtl/*.sv $(CAPTURE_TEST_DIR)/frame/rtl/
+	cp rtl/*.sv $(CAPTURE_TEST_DIR)/stall/rtl/
+	sed -i "s/(gate_enable | stall_read_clock)/((weight_read \&\& gate_enable) || stall_read)/" $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
+	sed -i "s/(gate_enable | stall_read_clock)/(gate_enable | stall_read)/" $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
+	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
+	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/frame --jobs $(JOBS) --lanes $(LANES) \
+	    --rtl $(CAPTURE_TEST_DIR)/frame/rtl --only workload | tee $(CAPTURE_TEST_DIR)/frame/run.log
+	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/frame/run.log
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/stall --jobs $(JOBS) --lanes $(LANES) \
+	    --rtl $(CAPTURE_TEST_DIR)/stall/rtl --only stalls | tee $(CAPTURE_TEST_DIR)/stall/run.log
+	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/stall/run.log
+	@echo "bench-test: the workload and the stall run catch a weights capture clock cut to the read select, as they must"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) tb/lint.vlt $(RTL) tb/models/*.v

@@ -22,7 +22,6 @@
     "rtl/rls_queue.sv",
     "rtl/sequencer.sv",
     "rtl/sram_256x32.sv",
-    "rtl/sram_256x32_dual_clock.sv",
     "rtl/stall_reader.sv",
     "rtl/synchronizer.sv",
     "rtl/synthesis_bank.sv",

@@ -196,11 +196,11 @@ an extra start that writes nothing changes no output. The monitor therefore
 watches the pins of the covariance SRAM (``u_mem_covariance``) inside the
 design. This is the one place where the testbench probes the design by
 hierarchical name. The probe module in tb/rls_start_probe.sv is bound into the
-SRAM model, selects the instance whose path holds ``u_mem_covariance``, and at
-the rising clock edge of every active cycle hands the two chip selects and
-addresses to the testbench. The macro's instance names hold the unit's path
-in the RTL and in the flat netlists alike, so the monitor works on both. It
-reports through the testbench's own error path, so a fault ends the run with
+SRAM wrapper, selects the instance whose path holds ``u_mem_covariance``, and
+at every rising edge of the ungated clock with the frame hold open hands the
+two port selects and addresses to the testbench. Each port's clock pulses
+only when the port is selected, so the macro's own pins no longer mark the
+active cycles, and the monitor runs on the RTL only. It reports through the testbench's own error path, so a fault ends the run with
 ``BENCH FAIL`` and not with an assertion.
 
 The monitor restarts at every fall of ``rst_core_n``. It takes the sweep as

@@ -164,20 +164,26 @@ module analysis_bank #(
     assign write_enable[1] = sweep || (sample_write && block[1]);
 
     sram_256x32 u_mem_analysis_0 (
-        .clock        (bank_clock),
+        .clock        (clock),
+        .test_enable  (scan_en),
+        .write_run    (gate_enable),
         .write_enable (write_enable[0]),
         .write_address(write_address),
         .write_data   (write_data),
+        .read_run     (gate_enable),
         .read_enable  (read_enable[0]),
         .read_address (read_address[0]),
         .read_data    (read_data[0])
     );
 
     sram_256x32 u_mem_analysis_1 (
-        .clock        (bank_clock),
+        .clock        (clock),
+        .test_enable  (scan_en),
+        .write_run    (gate_enable),
         .write_enable (write_enable[1]),
         .write_address(write_address),
         .write_data   (write_data),
+        .read_run     (gate_enable),
         .read_enable  (read_enable[1]),
         .read_address (read_address[1]),
         .read_data    (read_data[1])

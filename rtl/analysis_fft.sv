@@ -140,10 +140,13 @@ module analysis_fft #(
     end
 
     sram_256x32 u_mem_fft_analysis (
-        .clock         (frame_clock),
+        .clock         (clock),
+        .test_enable   (scan_en),
+        .write_run     (gate_enable),
         .write_enable  (write_enable),
         .write_address (write_address),
         .write_data    (write_data),
+        .read_run      (gate_enable),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (read_data)

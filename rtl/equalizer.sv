@@ -199,17 +199,6 @@ module equalizer #(
         end
     end
 
-    // Gate the read port of the weights memory on its own, so that a stall
-    // read runs it while the frame clock and every counter stay stopped.
-    logic weights_read_clock;
-
-    clock_gate u_weights_read_gate (
-        .clock_in    (clock),
-        .enable      (gate_enable | stall_read_clock),
-        .test_enable (scan_en),
-        .clock_out   (weights_read_clock)
-    );
-
     // store w0, w1 and x(m - 1) at {slot, subband, word}
     logic        weight_read;
     logic [7:0]  weight_read_address;
@@ -222,19 +211,33 @@ module equalizer #(
     assign weight_read         = tag_valid[0] && step != 2'd3;
     assign weight_read_address = {tag_read.slot, tag_read.subband, step};
 
-    sram_256x32_dual_clock u_mem_weights (
-        .clock         (frame_clock),
-        .read_clock    (weights_read_clock),
+    // A stall read runs the read port while the frame clock is stopped.
+    sram_256x32 u_mem_weights (
+        .clock         (clock),
+        .test_enable   (scan_en),
+        .write_run     (gate_enable),
         .write_enable  (weight_write),
         .write_address (weight_write_address),
         .write_data    (weight_write_data),
+        .read_run      (gate_enable | stall_read),
         .read_enable   (weight_read | stall_read),
         .read_address  (stall_read ? stall_read_address : weight_read_address),
         .read_data     (weight_read_data)
     );
 
+    // Clock the capture register in every frame cycle and through a stall
+    // read, one cycle past its last read.
+    logic weights_capture_clock;
+
+    clock_gate u_weights_capture_gate (
+        .clock_in    (clock),
+        .enable      (gate_enable | stall_read_clock),
+        .test_enable (scan_en),
+        .clock_out   (weights_capture_clock)
+    );
+
     // capture beside the macro
-    always_ff @(posedge weights_read_clock) begin
+    always_ff @(posedge weights_capture_clock) begin
         weight_capture <= weight_read_data;
     end
 
@@ -393,6 +396,9 @@ module equalizer #(
         .LANES (LANES)
     ) u_rls (
         .clock                (frame_clock),
+        .core_clock           (clock),
+        .frame_enable         (gate_enable),
+        .scan_en              (scan_en),
         .reset_n              (reset_n),
         .sweep                (sweep),
         .cycle                (cycle),

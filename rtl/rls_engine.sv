@@ -4,6 +4,9 @@ module rls_engine #(
     parameter int CYCLE_BITS = $clog2(8 * 128 / LANES)
 ) (
     input  logic                  clock,
+    input  logic                  core_clock,
+    input  logic                  frame_enable,
+    input  logic                  scan_en,
     input  logic                  reset_n,
     input  logic                  sweep,
     input  logic [CYCLE_BITS-1:0] cycle,
@@ -231,10 +234,13 @@ module rls_engine #(
     end
 
     sram_256x32 u_mem_covariance (
-        .clock         (clock),
+        .clock         (core_clock),
+        .test_enable   (scan_en),
+        .write_run     (frame_enable),
         .write_enable  (covariance_write),
         .write_address (covariance_write_address),
         .write_data    (covariance_write_data),
+        .read_run      (frame_enable),
         .read_enable   (covariance_read),
         .read_address  (covariance_read_address),
         .read_data     (covariance_read_data)

@@ -191,20 +191,26 @@ module synthesis_bank #(
     logic [31:0] write_data   [2];
 
     sram_256x32 u_mem_synthesis_0 (
-        .clock        (bank_clock),
+        .clock        (clock),
+        .test_enable  (scan_en),
+        .write_run    (gate_enable),
         .write_enable (write_enable[0]),
         .write_address(write_address[0]),
         .write_data   (write_data[0]),
+        .read_run     (gate_enable),
         .read_enable  (read_enable[0]),
         .read_address (read_address[0]),
         .read_data    (read_data[0])
     );
 
     sram_256x32 u_mem_synthesis_1 (
-        .clock        (bank_clock),
+        .clock        (clock),
+        .test_enable  (scan_en),
+        .write_run    (gate_enable),
         .write_enable (write_enable[1]),
         .write_address(write_address[1]),
         .write_data   (write_data[1]),
+        .read_run     (gate_enable),
         .read_enable  (read_enable[1]),
         .read_address (read_address[1]),
         .read_data    (read_data[1])

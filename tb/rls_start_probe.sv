@@ -1,10 +1,11 @@
 // RLS start probe
 module rls_start_probe (
-    input wire       clk1,
-    input wire       csb0,
-    input wire [7:0] addr0,
-    input wire       csb1,
-    input wire [7:0] addr1
+    input wire       clock,
+    input wire       active,
+    input wire       write,
+    input wire [7:0] write_address,
+    input wire       read,
+    input wire [7:0] read_address
 );
 
     bit covariance = 1'b0;
@@ -24,21 +25,24 @@ module rls_start_probe (
     end
 
     // Report each active cycle at its closing edge, where the macro takes
-    // its inputs. Both ports share the unit's gated clock.
-    always @(posedge clk1) begin
-        if (covariance) begin
-            subband_equalizer_tb.covariance_cycle(csb0 === 1'b0, addr0, csb1 === 1'b0, addr1);
+    // its inputs. Each port's clock pulses only when the port is selected, so
+    // the active cycles are the edges of the ungated clock with the unit's
+    // frame hold open.
+    always @(posedge clock) begin
+        if (covariance && active === 1'b1) begin
+            subband_equalizer_tb.covariance_cycle(write === 1'b1, write_address, read === 1'b1, read_address);
         end
     end
 
 endmodule
 
-// Bind into every SRAM model, whose instance names hold the unit's path in the
-// RTL and in the flat netlists alike. Only scripts/run_bench.py adds this file.
-bind sky130_sram_1kbyte_1rw1r_32x256_8 rls_start_probe rls_probe (
-    .clk1  (clk1),
-    .csb0  (csb0),
-    .addr0 (addr0),
-    .csb1  (csb1),
-    .addr1 (addr1)
+// Bind into every SRAM wrapper of the RTL, where the ungated clock and the
+// frame hold are still seen. Only scripts/run_bench.py adds this file.
+bind sram_256x32 rls_start_probe rls_probe (
+    .clock         (clock),
+    .active        (write_run),
+    .write         (write_clock_enable),
+    .write_address (write_address),
+    .read          (read_clock_enable),
+    .read_address  (read_address)
 );

@@ -10,7 +10,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     input  wire        clk1,
     input  wire        csb1,
     input  wire [7:0]  addr1,
-    output reg  [31:0] dout1
+    output wire [31:0] dout1
 );
 
     reg [31:0] mem [0:255];
@@ -32,10 +32,25 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
         din0_reg   <= din0;
     end
 
-    always @(posedge clk1) begin
-        csb1_reg  <= csb1;
-        addr1_reg <= addr1;
+    // Like the kit's model, make dout1 unknown 1 ns after every rising clk1
+    // edge, selected or not, until a read's data arrives. So dout1 holds its
+    // data only while clk1 does not pulse.
+    integer    clk1_edges;
+    integer    read_edge;
+    reg [31:0] read_word;
+
+    initial begin
+        clk1_edges = 0;
+        read_edge  = -1;
     end
+
+    always @(posedge clk1) begin
+        csb1_reg   <= csb1;
+        addr1_reg  <= addr1;
+        clk1_edges <= #1 clk1_edges + 1;
+    end
+
+    assign dout1 = (read_edge == clk1_edges) ? read_word : 32'bx;
 
     // write and read at the falling edge
     always @(negedge clk0) begin
@@ -52,7 +67,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
     always @(negedge clk1) begin
         if (!csb1_reg) begin
-            dout1 <= mem[addr1_reg];
+            read_word <= mem[addr1_reg];
+            read_edge <= clk1_edges;
         end
     end
 

@@ -4,6 +4,7 @@ module input_fifo_write (
     input  logic              reset_n,
     input  logic              write_reset_n,
     input  logic              link_reset_n,
+    input  logic              scan_en,
     input  logic [35:0]       write_beat,
     input  logic              write_valid,
     output logic              write_ready,
@@ -103,8 +104,17 @@ module input_fifo_write (
         end
     end
 
-    // storage
-    always_ff @(posedge clock) begin
+    // gate the storage on a write
+    logic storage_clock;
+
+    clock_gate u_storage_gate (
+        .clock_in    (clock),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .clock_out   (storage_clock)
+    );
+
+    always_ff @(posedge storage_clock) begin
         if (write_enable) begin
             storage[write_pointer[3:0]] <= marker_write ? MARKER : write_beat;
         end

@@ -4,6 +4,7 @@ module output_queue #(
 ) (
     input  logic        clock,
     input  logic        reset_n,
+    input  logic        scan_en,
     input  logic        frame_start,
     output logic        frame_credit,
     input  logic        sample_valid,
@@ -99,7 +100,17 @@ module output_queue #(
 
     assign queue_empty = queue_count == '0;
 
-    always_ff @(posedge clock) begin
+    // gate the queue entries on a sample arriving
+    logic queue_clock;
+
+    clock_gate u_queue_gate (
+        .clock_in    (clock),
+        .enable      (sample_take),
+        .test_enable (scan_en),
+        .clock_out   (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock) begin
         if (sample_take) begin
             queue[queue_tail] <= {sample_channel, sample_data};
         end
@@ -136,10 +147,18 @@ module output_queue #(
         end
     end
 
-    // readback buffer
+    // gate the readback buffer on a word arriving
     logic [WORDS-1:0][31:0] readback_buffer;
+    logic                   readback_clock;
 
-    always_ff @(posedge clock) begin
+    clock_gate u_readback_gate (
+        .clock_in    (clock),
+        .enable      (buffer_write),
+        .test_enable (scan_en),
+        .clock_out   (readback_clock)
+    );
+
+    always_ff @(posedge readback_clock) begin
         if (buffer_write) begin
             readback_buffer[buffer_index] <= buffer_data;
         end
@@ -182,7 +201,9 @@ module output_queue #(
         end
     end
 
-    // east edge registers
+    // East edge registers. They and every register whose load follows
+    // m_axis_tready stay on the ungated clock, to keep the port budget
+    // measured from the mean arrival.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             m_axis_tvalid <= 1'b0;

@@ -246,9 +246,17 @@ module rls_engine #(
         .read_data     (covariance_read_data)
     );
 
-    // capture beside the macro
+    // capture beside the macro in the cycle after each read
+    logic covariance_read_previous;
+
     always_ff @(posedge clock) begin
-        covariance_capture <= covariance_read_data;
+        covariance_read_previous <= covariance_read;
+    end
+
+    always_ff @(posedge clock) begin
+        if (covariance_read_previous) begin
+            covariance_capture <= covariance_read_data;
+        end
     end
 
     // A pair that restarted uses P_INIT I until its first update is written.

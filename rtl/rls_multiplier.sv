@@ -18,10 +18,19 @@ module rls_multiplier (
         end
     end
 
-    // multiply in one stage
+    // Multiply in one stage, in the cycle after each operand load. The
+    // product then holds until the next load, as it would if it ran.
+    logic product_load;
+
     always_ff @(posedge clock) begin
-        for (int j = 0; j < 4; j++) begin
-            product[j] <= $signed(a[j]) * $signed(b[j]);
+        product_load <= load;
+    end
+
+    always_ff @(posedge clock) begin
+        if (product_load) begin
+            for (int j = 0; j < 4; j++) begin
+                product[j] <= $signed(a[j]) * $signed(b[j]);
+            end
         end
     end
 

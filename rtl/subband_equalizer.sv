@@ -80,6 +80,7 @@ module subband_equalizer #(
         .rst_fe_n       (rst_fe_n),
         .rst_core_n     (rst_core_n),
         .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .write_beat     (framed_beat),
         .write_valid    (framed_valid),
         .write_ready    (fifo_ready),
@@ -399,6 +400,7 @@ module subband_equalizer #(
     output_queue #(.LANES(LANES)) u_output (
         .clock           (clk_core),
         .reset_n         (core_reset_n),
+        .scan_en         (scan_en),
         .frame_start     (frame_start),
         .frame_credit    (frame_credit),
         .sample_valid    (sample_valid),

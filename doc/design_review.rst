@@ -373,3 +373,50 @@ The plan of the change first asked for equivalence of the changed RTL with
 release 1.0, which a functional change cannot meet. The ECO's sign-off
 compares the ECO netlist with the synthesized changed RTL and with the changed
 RTL itself.
+
+Power recovery
+--------------
+
+The clock gating of release 1.2 was reviewed by reading its plan against
+release 1.0's RTL, release 1.1's readback change, the flow's clock-tree
+handling and the project's rule check, before the RTL change was written.
+Nothing was run. The two findings on the RTL are below. The findings on the
+flow, P2 (nets between gates and leaves) and P3 (scan enable of inferred
+gates), are not listed here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - A port gate that also clocks the capture register drops the capture
+       edge. With the weights read gate's enable cut to ``weight_read``
+       (steps 0 to 2), the edge at the end of step 3 is lost, the x(m - 1)
+       word is never captured and every adapted output is wrong. A stall read
+       loses its step-32 edge, so w1 of subband 15 repeats w0.
+     - high
+     - A port gate clocks only the macro's clock pin. ``weight_capture`` has
+       its own gate, open in every active cycle and through
+       ``stall_read_clock``. The weights read gate's enable is
+       ``(weight_read & hold) | stall_read``.
+     - every run at both lane counts, ``make bench-test`` (the capture clock
+       cut to the read select fails ``workload``, and without the step-32
+       edge fails the stall run with a wrong last packet word)
+   * - P4
+     - Gated port registers and many small branches break the clock budgets.
+       ``m_axis_tdata`` loads on ``m_axis_tready``, and an inferred gate
+       would put that input on a gate pin and move the port registers onto an
+       early branch.
+     - high
+     - The stream port registers and every register that follows
+       ``m_axis_tready`` stay on the ungated clocks, listed by name in the
+       specification (Clock gates) for synthesis to leave ungated. The RTL
+       instantiates 28 gates, on large banks and SRAM ports.
+     - sign-off timing of the port budgets in ``func`` and the project's
+       skew check at three corners, both on the release 1.2 layout, not yet
+       run

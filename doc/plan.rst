@@ -112,14 +112,15 @@ Clocks and counters
 
 ``frame_run`` is a registered output of the sequencer, and a cycle with
 ``frame_run`` = 1 is an active cycle. Each datapath unit clocks its registers
-and SRAMs through its own clock gate. The gate is open in active cycles and
-while the core reset is asserted, and gives one rising edge at the end of
-every active cycle. The coefficient store has a gate of its own that opens
-only for a coefficient write or a sweep cycle. Each FFT engine has a second
-gate for its arithmetic, open in cycles 14 to 177 of the block. The
-sequencer, the configuration decoder, the read side of the input FIFO and the
-output queue run on the ungated ``clk_core``. Every gate has ``scan_en`` as
-its test enable.
+through its own frame-hold gate. The gate is open in active cycles and while
+the core reset is asserted, and gives one rising edge at the end of every
+active cycle. Each SRAM port has a gate of its own, which pulses only in an
+active cycle that selects the port (section Clock gates). The coefficient
+store has a gate of its own that opens only for a coefficient write or a
+sweep cycle. Each FFT engine has a second gate for its arithmetic, open in
+cycles 14 to 177 of the block. The sequencer, the configuration decoder, the
+read side of the input FIFO and the output queue's control run on the ungated
+``clk_core``. Every gate has ``scan_en`` as its test enable.
 
 Every datapath unit counts active cycles in its own 8-bit ``cycle`` (0 to
 255), which the core reset clears. Frame ``j`` is ``cycle[7:5]`` and the
@@ -950,11 +951,9 @@ Clocks
 ------
 
 Each clock has its own tree from its port. The ``clk_core`` tree reaches the
-ungated registers directly, and the datapath registers and the 16 SRAM clock
-pins through eight clock gates. Five of them are the frame-hold gates of the analysis bank, the analysis FFT,
-the equalizer (which also clocks the RLS engine), the synthesis FFT and the
-synthesis bank, two are the engine gates of the FFTs and one is the gate of
-the coefficient store. The tree has a ``clkbuf_16`` at the root and
+ungated registers directly, and the datapath registers, the output queue's
+storage and the 16 SRAM clock pins through the clock gates listed in section
+Clock gates. The tree has a ``clkbuf_16`` at the root and
 ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` buffers, and it balances the
 arrival at the register and SRAM clock pins behind the gates.
 
@@ -964,6 +963,132 @@ and met4, which meets the trunk rule (Product rules). They get no wide-spacing r
 because twice the spacing on met4, where every third track is reserved, made
 the router leave trunks on met2 for long runs. After the tree the port
 budgets are timed from the mean clock arrival at the registers.
+
+Clock gates
+-----------
+
+Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_4``
+and takes its clock from a clock port, never from another gate. Each gate's
+enable is formed from registers on a clock that runs whenever the gate must
+open, and its test enable is ``scan_en``, so every register shifts in
+``shift`` mode. In the table, *hold* stands for the unit's frame-hold enable
+``frame_run | ~reset_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 30 27
+
+   * - Instance
+     - Clock in
+     - Enable
+     - Clocks
+   * - ``u_analysis.u_clock_gate``
+     - ``clk_core``
+     - hold
+     - analysis bank registers
+   * - ``u_analysis_fft.u_frame_gate``
+     - ``clk_core``
+     - hold
+     - analysis FFT registers
+   * - ``u_analysis_fft.u_engine.u_engine_gate``
+     - ``clk_core``
+     - ``frame_run & ~sweep``, transform steps only
+     - analysis FFT engine
+   * - ``u_coefficients.u_clock_gate``
+     - ``clk_core``
+     - coefficient write, or sweep in an active cycle
+     - coefficient store
+   * - ``u_equalizer.u_frame_gate``
+     - ``clk_core``
+     - hold
+     - equalizer and RLS engine registers
+   * - ``u_equalizer.u_weights_capture_gate``
+     - ``clk_core``
+     - hold ``| stall_read_clock``
+     - ``weight_capture``
+   * - ``u_synthesis_fft.u_frame_gate``
+     - ``clk_core``
+     - hold
+     - synthesis FFT registers
+   * - ``u_synthesis_fft.u_engine.u_engine_gate``
+     - ``clk_core``
+     - ``frame_run & ~sweep``, transform steps only
+     - synthesis FFT engine
+   * - ``u_synthesis.u_clock_gate``
+     - ``clk_core``
+     - hold
+     - synthesis bank registers
+   * - ``<sram>.u_write_gate``, eight
+     - ``clk_core``
+     - ``write_enable & write_run``
+     - the macro's ``clk0``
+   * - ``<sram>.u_read_gate``, eight
+     - ``clk_core``
+     - ``read_enable & read_run``
+     - the macro's ``clk1``
+   * - ``u_output.u_queue_gate``
+     - ``clk_core``
+     - ``sample_take``
+     - the 16 sample queue entries
+   * - ``u_output.u_readback_gate``
+     - ``clk_core``
+     - ``buffer_write``
+     - the 33-word readback buffer
+   * - ``u_input_fifo.u_write.u_storage_gate``
+     - ``clk_fe``
+     - ``write_enable``
+     - the 16 FIFO words
+
+``<sram>`` is each of the eight ``u_mem_*`` instances, 28 gates in all. A
+port's gate pulses its clock pin exactly in the cycles that select the port,
+so ``dout1`` holds between reads. The macro's own model makes ``dout1``
+unknown after every rising ``clk1`` edge, selected or not, and the
+testbench's SRAM model does the same.
+
+The frame hold is folded into each port gate through the wrapper's
+``write_run`` and ``read_run`` inputs, which every unit drives with its hold.
+A port gate therefore never sits behind the unit's frame-hold gate. The
+weights memory is the one exception to a plain hold, because a stall read
+runs its read port while ``frame_run`` is low. Its ``read_run`` is
+``hold | stall_read`` and its ``read_enable`` is ``weight_read | stall_read``,
+so the gate's enable is ``(weight_read & hold) | stall_read``. No datapath
+read of the weights memory is in flight at a frame boundary (Stall readback),
+so ``weight_read`` is low through every hold.
+
+A port gate clocks only the macro's clock pin. Every register that captures
+``dout1`` keeps a clock that ticks in the cycle after each read. The capture
+registers of the delay-line, accumulator and FFT memories stay on their
+unit's frame-hold gate. ``weight_capture`` has a gate of its own, open in
+every active cycle and while ``stall_read_clock`` is high, which covers the
+edge after the last stall word (step 32). ``covariance_capture`` loads in the
+cycle after each covariance read.
+
+The port registers of both streams, and every register whose load follows
+``m_axis_tready``, stay on the ungated clocks. The port budgets count from
+the mean clock arrival, and a register behind a gate would arrive early and
+shift that mean. Synthesis must not infer a gate on these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Registers
+     - Reason
+   * - ``u_framer.beat``, ``u_framer.beat_valid``, ``u_framer.aligned``
+     - ``s_axis`` capture on the west edge
+   * - ``u_input_fifo.u_write.write_ready``
+     - drives ``s_axis_tready``
+   * - ``u_output.m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - east edge registers, which load on ``m_axis_tready``
+   * - ``u_output.queue_head``, ``queue_count``, ``send_index``,
+       ``sending_readback``, ``readback_full``, ``readback_room``, ``mid_set``
+     - load on ``m_axis_tready``
+
+Other banks that load on a few cycles of a frame or an update are written as
+``if (load) q <= d``, so that synthesis can gate banks of eight or more flops
+on their load: the RLS stage registers and the multiplier's product, the
+equalizer's pipeline, the configuration registers and the FIFO words.
 
 Product rules
 -------------

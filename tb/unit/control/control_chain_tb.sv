@@ -102,7 +102,7 @@ module control_chain_tb;
 
     input_fifo u_input_fifo (
         .fe_clock(clk_fe), .fe_reset_n(fe_reset_n), .core_clock(clk_core), .core_reset_n(core_reset_n),
-        .rst_fe_n(rst_fe_n), .rst_core_n(rst_core_n), .test_mode(1'b0),
+        .rst_fe_n(rst_fe_n), .rst_core_n(rst_core_n), .test_mode(1'b0), .scan_en(1'b0),
         .write_beat(framed_beat), .write_valid(framed_valid), .write_ready(fifo_ready),
         .core_ready(core_ready), .read_data(fifo_data), .read_valid(fifo_valid), .read_pop(fifo_pop)
     );
@@ -130,7 +130,7 @@ module control_chain_tb;
     );
 
     output_queue u_output (
-        .clock(clk_core), .reset_n(core_reset_n), .frame_start(frame_start), .frame_credit(frame_credit),
+        .clock(clk_core), .reset_n(core_reset_n), .scan_en(1'b0), .frame_start(frame_start), .frame_credit(frame_credit),
         .sample_valid(sample_valid), .sample_channel(sample_channel), .sample_data(sample_data),
         .readback_room(readback_room), .readback_valid(readback_valid), .readback_index(readback_index),
         .readback_data(readback_data), .readback_done(readback_done),

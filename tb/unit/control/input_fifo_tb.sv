@@ -92,6 +92,7 @@ module input_fifo_tb;
         .rst_fe_n     (rst_fe_n),
         .rst_core_n   (rst_core_n),
         .test_mode    (1'b0),
+        .scan_en      (1'b0),
         .write_beat   (framed_beat),
         .write_valid  (framed_valid),
         .write_ready  (fifo_ready),

@@ -32,6 +32,7 @@ module output_queue_tb #(
     output_queue #(.LANES(LANES)) u_output (
         .clock          (clock),
         .reset_n        (reset_n),
+        .scan_en        (1'b0),
         .frame_start    (frame_start),
         .frame_credit   (frame_credit),
         .sample_valid   (sample_valid),

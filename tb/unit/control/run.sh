@@ -12,17 +12,18 @@ cd "$BUILD"
 # lint the units
 echo "control: lint"
 R=$ROOT/rtl
+GATE_MODEL=$ROOT/tb/models/sky130_fd_sc_hd__sdlclkp_4.v
 LINT="verilator --lint-only -Wall $HERE/lint.vlt"
 $LINT "$R/input_framer.sv"
 $LINT --top-module input_fifo "$R/input_fifo.sv" "$R/input_fifo_write.sv" \
-    "$R/input_fifo_read.sv" "$R/synchronizer.sv" "$R/reset_synchronizer.sv"
+    "$R/input_fifo_read.sv" "$R/synchronizer.sv" "$R/reset_synchronizer.sv" "$R/clock_gate.sv" "$GATE_MODEL"
 $LINT "$R/config_decoder.sv"
 for lanes in 4 2; do
     $LINT -GLANES="$lanes" "$R/sequencer.sv"
-    $LINT -GLANES="$lanes" "$R/output_queue.sv"
+    $LINT -GLANES="$lanes" --top-module output_queue "$R/output_queue.sv" "$R/clock_gate.sv" "$GATE_MODEL"
 done
 
-FIFO="input_framer.sv input_fifo.sv input_fifo_write.sv input_fifo_read.sv reset_synchronizer.sv"
+FIFO="input_framer.sv input_fifo.sv input_fifo_write.sv input_fifo_read.sv reset_synchronizer.sv clock_gate.sv"
 CHAIN="$FIFO synchronizer.sv sequencer.sv config_decoder.sv output_queue.sv"
 
 # build a bench from a folder of sources: name, top, source folder, bench files, unit files
@@ -39,14 +40,14 @@ build() {
 }
 
 echo "control: building testbenches"
-build fifo input_fifo_tb "$R" "$HERE/input_fifo_tb.sv" $FIFO synchronizer.sv
-build fifo_jitter input_fifo_tb "$R" "$HERE/input_fifo_tb.sv $HERE/synchronizer_jitter.sv" $FIFO
+build fifo input_fifo_tb "$R" "$HERE/input_fifo_tb.sv $GATE_MODEL" $FIFO synchronizer.sv
+build fifo_jitter input_fifo_tb "$R" "$HERE/input_fifo_tb.sv $HERE/synchronizer_jitter.sv $GATE_MODEL" $FIFO
 build config config_decoder_tb "$R" "$HERE/config_decoder_tb.sv" config_decoder.sv
 build sequencer sequencer_tb "$R" "$HERE/sequencer_tb.sv" sequencer.sv
-build output output_queue_tb "$R" "$HERE/output_queue_tb.sv" output_queue.sv
+build output output_queue_tb "$R" "$HERE/output_queue_tb.sv $GATE_MODEL" output_queue.sv clock_gate.sv
 build sequencer_2 sequencer_tb "$R" "-GLANES=2 $HERE/sequencer_tb.sv" sequencer.sv
-build output_2 output_queue_tb "$R" "-GLANES=2 $HERE/output_queue_tb.sv" output_queue.sv
-build chain control_chain_tb "$R" "$HERE/control_chain_tb.sv" $CHAIN
+build output_2 output_queue_tb "$R" "-GLANES=2 $HERE/output_queue_tb.sv $GATE_MODEL" output_queue.sv clock_gate.sv
+build chain control_chain_tb "$R" "$HERE/control_chain_tb.sv $GATE_MODEL" $CHAIN
 
 passed=0
 failed=0

@@ -43,6 +43,9 @@ module rls_engine_tb #(
 
     rls_engine #(.LANES(LANES)) u_dut (
         .clock                (clock),
+        .core_clock           (clock),
+        .frame_enable         (1'b1),
+        .scan_en              (1'b0),
         .reset_n              (reset_n),
         .sweep                (sweep),
         .cycle                (cycle),

@@ -39,6 +39,11 @@ module equalizer_tb #(
     logic [5:0]  readback_index;
     logic [31:0] readback_data;
     logic        readback_done;
+    logic        stall_read;
+    logic        stall_read_clock;
+    logic [7:0]  stall_read_address;
+    logic [31:0] stall_read_data;
+    logic [2:0][15:0] weights_valid;
 
     equalizer #(.LANES(LANES)) u_dut (
         .clock               (clock),
@@ -67,7 +72,12 @@ module equalizer_tb #(
         .readback_valid      (readback_valid),
         .readback_index      (readback_index),
         .readback_data       (readback_data),
-        .readback_done       (readback_done)
+        .readback_done       (readback_done),
+        .stall_read          (stall_read),
+        .stall_read_clock    (stall_read_clock),
+        .stall_read_address  (stall_read_address),
+        .stall_read_data     (stall_read_data),
+        .weights_valid       (weights_valid)
     );
 
     // case data, index m - FIRST
@@ -180,6 +190,90 @@ module equalizer_tb #(
         eq_block <= 16'(t - 2);
     endtask
 
+    // Stall reads, as the stall reader makes them between frames: 32 reads
+    // of one slot's w0 and w1 in steps 0 to 31, the capture edge in step 32
+    // and each word taken two steps after its read.
+    localparam int STALL_STEPS = 34;
+
+    int          stall_percent = 0;
+    longint      core_cycle = 0;
+    longint      stall_start = -1;
+    logic        stall_reading = 1'b0;
+    logic [5:0]  stall_step = '0;
+    logic [1:0]  stall_slot = '0;
+    logic [31:0] stall_expected [32];
+    int          stall_reads = 0;
+    int          stall_words = 0;
+
+    assign stall_read         = stall_reading && !stall_step[5];
+    assign stall_read_clock   = stall_reading && stall_step <= 6'd32;
+    assign stall_read_address = {stall_slot, stall_step[4:1], 1'b0, stall_step[0]};
+
+    always @(posedge clock) begin
+        core_cycle <= core_cycle + 1;
+        if (!stall_reading && stall_start >= 0 && core_cycle == stall_start) begin
+            stall_reading <= 1'b1;
+            stall_step    <= '0;
+            stall_slot    <= 2'($urandom_range(3));
+            stall_start   <= -1;
+            stall_reads++;
+        end else if (stall_reading) begin
+            if (stall_read) begin
+                stall_expected[stall_step[4:0]] = u_dut.u_mem_weights.u_macro.mem[stall_read_address];
+            end
+            if (stall_step >= 6'd2) begin
+                stall_words++;
+                if (stall_read_data !== stall_expected[5'(stall_step - 6'd2)]) begin
+                    fail($sformatf("stall read %0d of slot %0d, word %0d: %08x, expected %08x", stall_reads,
+                                   stall_slot, stall_step - 6'd2, stall_read_data,
+                                   stall_expected[5'(stall_step - 6'd2)]));
+                end
+            end
+            stall_step <= stall_step + 6'd1;
+            if (stall_step == 6'(STALL_STEPS - 1)) begin
+                stall_reading <= 1'b0;
+            end
+        end
+    end
+
+    // Every read of port 1 is captured at the next clock edge. Record each
+    // read at the macro and compare the capture register, which the stall
+    // read data shows, half a cycle after the capture edge.
+    logic        port_tick = 1'b0;
+    logic        capture_due = 1'b0;
+    logic [7:0]  capture_address;
+    logic [31:0] capture_expected;
+    int          captures = 0;
+
+    always @(posedge u_dut.u_mem_weights.u_macro.clk1) begin
+        port_tick = 1'b1;
+    end
+
+    always @(negedge clock) begin
+        if (stall_read_clock && frame_run) begin
+            fail($sformatf("frame running in step %0d of a stall read", stall_step));
+        end
+        if (capture_due) begin
+            captures++;
+            if (stall_read_data !== capture_expected) begin
+                fail($sformatf("weights word %0d read at cycle %0d not captured: %08x, expected %08x",
+                               capture_address, core_cycle - 1, stall_read_data, capture_expected));
+            end
+        end
+        capture_due = 1'b0;
+        if (port_tick && reset_n && !u_dut.u_mem_weights.u_macro.csb1_reg) begin
+            capture_due      = 1'b1;
+            capture_address  = u_dut.u_mem_weights.u_macro.addr1_reg;
+            capture_expected = u_dut.u_mem_weights.u_macro.mem[capture_address];
+        end
+        port_tick = 1'b0;
+    end
+
+    // start no frame while a stall read is due or running
+    logic stall_hold;
+
+    assign stall_hold = stall_reading || stall_start >= 0;
+
     always @(posedge clock) begin
         if (running) begin
             if (sweep_left > 0) begin
@@ -190,10 +284,12 @@ module equalizer_tb #(
                 frame_run  <= 1'b1;
                 sweep      <= 1'b0;
                 frame_left <= frame_left - 1;
-            end else if (gap_left > 0) begin
+            end else if (gap_left > 0 || stall_hold) begin
                 frame_run <= 1'b0;
                 sweep     <= 1'b0;
-                gap_left  <= gap_left - 1;
+                if (gap_left > 0) begin
+                    gap_left <= gap_left - 1;
+                end
             end else begin
                 // start a frame now, then choose the gap after it
                 frame_run  <= 1'b1;
@@ -201,6 +297,11 @@ module equalizer_tb #(
                 frame_left <= FRAME - 1;
                 if ($urandom_range(99) < hold_percent) begin
                     gap_left <= ($urandom_range(9) == 0) ? $urandom_range(40) : $urandom_range(3);
+                end
+
+                // a stall read in the first four cycles after this frame
+                if ($urandom_range(99) < stall_percent) begin
+                    stall_start <= core_cycle + longint'(FRAME) + longint'($urandom_range(3));
                 end
                 if (frames_started % 8 == 0) begin
                     time_block <= frames_started / 8;
@@ -335,8 +436,12 @@ module equalizer_tb #(
         if (!$value$plusargs("holds=%d", hold_percent)) begin
             hold_percent = 50;
         end
+        if (!$value$plusargs("stall_reads=%d", stall_percent)) begin
+            stall_percent = 0;
+        end
         read_cases(folder);
-        $display("equalizer: %0d data blocks from %0d, holds in %0d%% of frame gaps", blocks, FIRST, hold_percent);
+        $display("equalizer: %0d data blocks from %0d, holds in %0d%% of frame gaps, stall reads after %0d%% of frames",
+                 blocks, FIRST, hold_percent, stall_percent);
         #1 reset_n = 1'b0;
         repeat (3) @(negedge clock);
         reset_n = 1'b1;
@@ -363,8 +468,15 @@ module equalizer_tb #(
                 end
             end
         end
+        if (stall_percent > 0 && stall_reads == 0) begin
+            fail("no stall read was made");
+        end
+        if (captures == 0) begin
+            fail("no weights read was captured");
+        end
         if (errors == 0) begin
-            $display("PASS equalizer: %0d Y words, %0d readback packets, 48 pair states", checked, packets);
+            $display("PASS equalizer: %0d Y words, %0d readback packets, 48 pair states, %0d weights captures, %0d stall reads of %0d words",
+                     checked, packets, captures, stall_reads, stall_words);
         end else begin
             $display("FAIL equalizer: %0d errors", errors);
         end

@@ -5,14 +5,19 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/equalizer}
 HERE=$ROOT/tb/unit/equalizer
+JOBS=${JOBS:-4}
+
+# RTL may name a changed copy of rtl/. SUITE=capture runs only the weights
+# capture runs, the equalizer with stall reads between frames at both lane counts.
+RTL=$(cd "${RTL:-$ROOT/rtl}" && pwd)
+SUITE=${SUITE:-all}
 mkdir -p "$BUILD"
 cd "$BUILD"
 
-UNIT="$ROOT/rtl/equalizer.sv $ROOT/rtl/rls_engine.sv $ROOT/rtl/rls_queue.sv $ROOT/rtl/rls_multiplier.sv
-      $ROOT/rtl/reciprocal.sv"
-WRAPPERS="$ROOT/rtl/sram_256x32.sv $ROOT/rtl/clock_gate.sv"
+UNIT="$RTL/equalizer.sv $RTL/rls_engine.sv $RTL/rls_queue.sv $RTL/rls_multiplier.sv $RTL/reciprocal.sv"
+WRAPPERS="$(ls "$RTL"/sram_256x32*.sv) $RTL/clock_gate.sv"
 MODELS="$ROOT/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $ROOT/tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
-BUILD_FLAGS="--binary --timing --assert -j 4 --x-assign unique --x-initial unique"
+BUILD_FLAGS="--binary --timing --assert -j $JOBS --x-assign unique --x-initial unique"
 
 passed=0
 failed=0
@@ -26,6 +31,62 @@ count() {
         echo "equalizer: $2 FAILED"
     fi
 }
+
+# run one bench; want PASS, FAIL, or a message that must appear
+check() {
+    local name=$1 want=$2
+    shift 2
+    local log="$name.log"
+    "$@" +verilator+rand+reset+2 > "$log" 2>&1 || true
+    local line
+    line=$(grep -E "^(PASS|FAIL)" "$log" | tail -1 || true)
+    case "$want" in
+        PASS)
+            if [ "${line%% *}" = PASS ] && ! grep -q "Assertion failed" "$log"; then
+                count ok "$name ($line)"
+            else
+                count bad "$name, see $BUILD/$log"
+                grep -E "ERROR|Error|FAIL" "$log" | head -5 || true
+            fi ;;
+        FAIL)
+            if [ "${line%% *}" = FAIL ]; then
+                count ok "$name rejected ($line)"
+            else
+                count bad "$name was not rejected, see $BUILD/$log"
+            fi ;;
+        *)
+            if grep -q "$want" "$log"; then
+                count ok "$name rejected ($(grep -m1 "$want" "$log" | sed 's/.*Assertion failed[^:]*: //'))"
+            else
+                count bad "$name did not report '$want', see $BUILD/$log"
+            fi ;;
+    esac
+}
+
+# weights reads in every frame position and stall reads right after frames
+capture_runs() {
+    echo "equalizer: weights capture runs"
+    python3 "$HERE/golden.py" equalizer cases/eq_short --blocks 60 --seed 23
+    for lanes in 4 2; do
+        if [ "$SUITE" = capture ]; then
+            verilator $BUILD_FLAGS -Mdir "obj_equalizer_$lanes" --top-module equalizer_tb -GLANES="$lanes" -o equalizer_tb \
+                "$HERE/lint.vlt" "$HERE/equalizer_tb.sv" $UNIT $WRAPPERS $MODELS > "build_equalizer_$lanes.log" 2>&1 \
+                || { echo "equalizer: build at $lanes lanes failed, see $BUILD/build_equalizer_$lanes.log"; exit 1; }
+        fi
+        check "equalizer_${lanes}_reads" PASS "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_short +holds=50
+        check "equalizer_${lanes}_stall_reads" PASS "./obj_equalizer_$lanes/equalizer_tb" +case=cases/eq_short \
+            +holds=50 +stall_reads=40
+        check "equalizer_${lanes}_stall_reads_no_holds" PASS "./obj_equalizer_$lanes/equalizer_tb" \
+            +case=cases/eq_short +holds=0 +stall_reads=100
+    done
+}
+
+if [ "$SUITE" = capture ]; then
+    capture_runs
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit
+fi
 
 # lint
 for lanes in 4 2; do
@@ -128,37 +189,6 @@ mutant write_back_pair "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer 4
 mutant write_back_pair_2 "WRITE_W1      = 30" "WRITE_W1      = 26" equalizer 2
 mutant first_read_2 "(LANES == 4) ? 9 : 15" "(LANES == 4) ? 9 : 9" equalizer 2
 
-# run one bench; want PASS, FAIL, or a message that must appear
-check() {
-    local name=$1 want=$2
-    shift 2
-    local log="$name.log"
-    "$@" +verilator+rand+reset+2 > "$log" 2>&1 || true
-    local line
-    line=$(grep -E "^(PASS|FAIL)" "$log" | tail -1 || true)
-    case "$want" in
-        PASS)
-            if [ "${line%% *}" = PASS ] && ! grep -q "Assertion failed" "$log"; then
-                count ok "$name ($line)"
-            else
-                count bad "$name, see $BUILD/$log"
-                grep -E "ERROR|Error|FAIL" "$log" | head -5 || true
-            fi ;;
-        FAIL)
-            if [ "${line%% *}" = FAIL ]; then
-                count ok "$name rejected ($line)"
-            else
-                count bad "$name was not rejected, see $BUILD/$log"
-            fi ;;
-        *)
-            if grep -q "$want" "$log"; then
-                count ok "$name rejected ($(grep -m1 "$want" "$log" | sed 's/.*Assertion failed[^:]*: //'))"
-            else
-                count bad "$name did not report '$want', see $BUILD/$log"
-            fi ;;
-    esac
-}
-
 echo "equalizer: running"
 check reciprocal PASS ./obj_reciprocal/reciprocal_tb +count=50000
 check reciprocal_wrong FAIL ./obj_reciprocal/reciprocal_tb +count=100 +wrong=268435456
@@ -188,6 +218,7 @@ check mutant_write_back_pair "late history write meets an RLS write-back" \
 check mutant_write_back_pair_2 "late history write meets an RLS write-back" \
     ./obj_write_back_pair_2/equalizer_tb +case=cases/eq_short
 check mutant_first_read_2 FAIL ./obj_first_read_2/equalizer_tb +case=cases/eq_short
+capture_runs
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

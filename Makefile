@@ -21,7 +21,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: all help model-test vectors bench bench-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -33,6 +33,7 @@ help:
 	@echo "make vectors          regenerate tests/cases from the model"
 	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
 	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
+	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of the layout"
@@ -98,6 +99,24 @@ bench-test:
 	    --rtl $(CAPTURE_TEST_DIR)/stall/rtl --only stalls | tee $(CAPTURE_TEST_DIR)/stall/run.log
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/stall/run.log
 	@echo "bench-test: the workload and the stall run catch a weights capture clock cut to the read select, as they must"
+
+# The equalizer unit bench must fail on a copy of the RTL whose weights capture register is clocked
+# by the read port's gate: the x(m - 1) word of every pair and the last word of every stall read
+# are then never captured
+UNIT_CAPTURE_TEST_DIR = $(BUILD)/bench/capture_on_port_gate
+
+bench-capture-test:
+	rm -rf $(UNIT_CAPTURE_TEST_DIR) && mkdir -p $(UNIT_CAPTURE_TEST_DIR)/rtl
+	cp rtl/*.sv $(UNIT_CAPTURE_TEST_DIR)/rtl/
+	perl -0pi -e 's/always_ff \@\(posedge \w+\) begin(\s+weight_capture <= weight_read_data;)/always_ff \@(posedge u_mem_weights.u_macro.clk1) begin$$1/' \
+	    $(UNIT_CAPTURE_TEST_DIR)/rtl/equalizer.sv
+	! cmp -s rtl/equalizer.sv $(UNIT_CAPTURE_TEST_DIR)/rtl/equalizer.sv
+	set -o pipefail; ! SUITE=capture RTL=$(UNIT_CAPTURE_TEST_DIR)/rtl BUILD=$(ROOT)/$(UNIT_CAPTURE_TEST_DIR)/unit JOBS=$(JOBS) \
+	    bash tb/unit/equalizer/run.sh | tee $(UNIT_CAPTURE_TEST_DIR)/run.log
+	grep -q "^0 passed, 6 failed" $(UNIT_CAPTURE_TEST_DIR)/run.log
+	grep -m1 -F "not captured" $(UNIT_CAPTURE_TEST_DIR)/unit/equalizer_4_reads.log
+	grep -m1 -E "stall read [0-9]+ of slot [0-3], word 31:" $(UNIT_CAPTURE_TEST_DIR)/unit/equalizer_2_stall_reads.log
+	@echo "bench-capture-test: the equalizer bench fails on a capture register clocked by the read port gate, as it must"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) tb/lint.vlt $(RTL) tb/models/*.v

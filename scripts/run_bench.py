@@ -18,6 +18,7 @@ parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs
 parser.add_argument("--design", default="design.json", help="design file that lists the sources and runs, from the root")
 parser.add_argument("--rtl", default=None, help="folder that stands in for rtl/, for a changed copy of the sources")
 parser.add_argument("--no-assertions", action="store_true", help="leave the RTL assertions out, as sign-off's mutant runs do")
+parser.add_argument("--no-probe", action="store_true", help="leave the RLS start probe out, as sign-off's bench does")
 parser.add_argument("--seeds", type=int, nargs="+", default=[1], help="simulator seeds, each run once at each")
 parser.add_argument("--start", choices=("zeros", "ones", "random"), default="zeros",
                     help="register and memory contents at time 0, where a run's own plusargs do not set them")
@@ -37,8 +38,9 @@ sources = design["files"]
 if args.rtl:
     sources = [str(Path(args.rtl) / Path(name).name) for name in sources]
 # The RLS start probe reaches inside the design, so it joins this build and not the sign-off bench.
-files = sources + bench["files"] + ["tb/rls_start_probe.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
-                                     "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
+probe = [] if args.no_probe else ["tb/rls_start_probe.sv"]
+files = sources + bench["files"] + probe + ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+                                            "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
 command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-assert" if args.no_assertions else "--assert", "--Mdir", str(build / "obj"),
            f"-GLANES={args.lanes}", "-DSET_DESIGN_LANES",
@@ -72,7 +74,7 @@ for plusargs in args.plusargs or bench["plusargs"]:
         # the RLS start monitor must have judged whole blocks
         monitored = [l for l in lines if l.startswith("RLS starts: ") and not l.startswith("RLS starts: 0 ")
                      and "not checked" not in l]
-        if not monitored:
+        if not monitored and not args.no_probe:
             lines.append("the RLS start monitor judged no whole block")
             ok = False
 

@@ -21,7 +21,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: all help model-test vectors bench bench-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -33,6 +33,7 @@ help:
 	@echo "make vectors          regenerate tests/cases from the model"
 	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
 	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
+	@echo "make bench-gate-test  the testbench seen to fail on each clock gate enable mutant"
 	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
@@ -99,6 +100,16 @@ bench-test:
 	    --rtl $(CAPTURE_TEST_DIR)/stall/rtl --only stalls | tee $(CAPTURE_TEST_DIR)/stall/run.log
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/stall/run.log
 	@echo "bench-test: the workload and the stall run catch a weights capture clock cut to the read select, as they must"
+
+# The workload, paced and stall runs must fail on each clock gate enable mutant of
+# scripts/gate_mutants.py, built without the RTL assertions as in sign-off's mutant runs
+GATE_TEST_DIR = $(BUILD)/bench/gate_mutants
+
+bench-gate-test:
+	rm -rf $(GATE_TEST_DIR) && mkdir -p $(BUILD)/bench
+	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	    | tee $(GATE_TEST_DIR).log
+	@echo "bench-gate-test: the testbench fails on every gate enable mutant, as it must"
 
 # The equalizer unit bench must fail on a copy of the RTL whose weights capture register is clocked
 # by the read port's gate: the x(m - 1) word of every pair and the last word of every stall read

@@ -11,7 +11,7 @@ $(STITCH_REPORT): $(FLOW_DIR)/stitch/stitch.odb ;
 LAYOUT_PYTHON = openroad -python -exit
 
 .PHONY: checks check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
-        check-four-state check-current-density checks-test checks-test-scan checks-test-current-density
+        check-four-state check-four-state-netlist check-current-density checks-test checks-test-scan checks-test-current-density
 
 checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density
 
@@ -64,6 +64,16 @@ check-four-state:
 	@mkdir -p $(CHECKS_DIR)/four_state
 	$(FOUR_STATE_FILES) > $(CHECKS_DIR)/four_state/files.f
 	$(call four_state_sim,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECKS_DIR)/four_state/run.log,$(FOUR_STATE_PLUSARGS))
+
+# The same on a gate netlist, from X, with the kit's cell models and the clock gate and SRAM
+# models of tb/models. Every clock gate of the netlist, instantiated or inferred, is simulated.
+FOUR_STATE_NETLIST ?= $(PLACED_NETLIST)
+FOUR_STATE_NETLIST_DIR = $(CHECKS_DIR)/four_state_netlist
+
+check-four-state-netlist: $(FOUR_STATE_NETLIST)
+	python3 scripts/simulation_netlist.py --netlist $(FOUR_STATE_NETLIST) --out $(FOUR_STATE_NETLIST_DIR) \
+	    --models $(wildcard tb/models/*.v) --bench tb/four_state/four_state_tb.sv
+	$(call four_state_netlist_sim,$(FOUR_STATE_NETLIST_DIR)/files.f,four_state_tb,$(FOUR_STATE_NETLIST_DIR)/run.log,-DGATE_NETLIST $(FOUR_STATE_PLUSARGS))
 
 # Each check must fail on a bad input: a small layout with one fault of each rule (and the
 # same layout without them, which must pass), the placed database, which has no clock tree,

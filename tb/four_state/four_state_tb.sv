@@ -26,9 +26,14 @@ module four_state_tb #(
     logic        m_axis_tvalid;
     logic        m_axis_tready;
 
+    // a gate netlist has its lane count built in
+`ifdef GATE_NETLIST
+    subband_equalizer dut (
+`else
     subband_equalizer #(
         .LANES (LANES)
     ) dut (
+`endif
         .clk_core      (clk_core),
         .clk_fe        (clk_fe),
         .rst_core_n    (rst_core_n),

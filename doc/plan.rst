@@ -1060,8 +1060,9 @@ A port gate clocks only the macro's clock pin. Every register that captures
 registers of the delay-line, accumulator and FFT memories stay on their
 unit's frame-hold gate. ``weight_capture`` has a gate of its own, open in
 every active cycle and while ``stall_read_clock`` is high, which covers the
-edge after the last stall word (step 32). ``covariance_capture`` loads in the
-cycle after each covariance read.
+edge after the last stall word (step 32). ``covariance_capture`` stays on the
+RLS engine's frame clock and loads in every cycle, because ``dout1`` must
+drive its D pin alone (no multiplexer in front of it).
 
 The port registers of both streams, and every register whose load follows
 ``m_axis_tready``, stay on the ungated clocks. The port budgets count from

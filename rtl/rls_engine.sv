@@ -246,17 +246,10 @@ module rls_engine #(
         .read_data     (covariance_read_data)
     );
 
-    // capture beside the macro in the cycle after each read
-    logic covariance_read_previous;
-
+    // Capture beside the macro in every frame cycle. A load enable would put a
+    // multiplexer on dout1, which must drive the register's D pin alone.
     always_ff @(posedge clock) begin
-        covariance_read_previous <= covariance_read;
-    end
-
-    always_ff @(posedge clock) begin
-        if (covariance_read_previous) begin
-            covariance_capture <= covariance_read_data;
-        end
+        covariance_capture <= covariance_read_data;
     end
 
     // A pair that restarted uses P_INIT I until its first update is written.

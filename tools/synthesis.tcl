@@ -47,6 +47,22 @@ set_dont_touch $gates
 # Functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Infer clock gates on the load enables of banks of eight flops or more, with the scan-enabled
+# gate, whose test pin the scan stage connects to scan_en. Registers behind the units' own gates
+# get inferred gates too. The stream port registers and every register loaded through
+# m_axis_tready stay on the free clock, because a gate would move the port budgets onto a gated
+# branch and put m_axis_tready on a gate's enable pin.
+set stream_port_registers {
+    u_framer.*
+    u_input_fifo.u_write.write_ready
+    u_output.m_axis_*
+    u_output.queue_head u_output.queue_count
+    u_output.send_index u_output.sending_readback
+    u_output.readback_full u_output.readback_room
+    u_output.mid_set
+}
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 8 -except $stream_port_registers
+
 # Build, with the operators built as an earlier run chose them where SYNTH_LIKE names its
 # choices. An ECO's resynthesis does so, so that its unchanged logic keeps release 1.0's
 # structure and the proof of the ECO's layout against it closes.
@@ -56,6 +72,9 @@ if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
 } else {
     synthesize -stages $out/stages
 }
+
+# Hints for the equivalence checker, which needs them to pair the gated registers
+write_hints $out/hints
 
 # Reports
 report_results > $out/results.rpt

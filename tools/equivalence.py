@@ -14,7 +14,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--folder", required=True)
 parser.add_argument("--liberty", required=True)
 parser.add_argument("--macro-liberty", required=True)
-parser.add_argument("--stages", required=True)
+parser.add_argument("--hints", required=True, help="folder of the synthesis hints, stages included")
 parser.add_argument("--threads", default="4")
 parser.add_argument("--stitched", action="store_true")
 parser.add_argument("--sources", nargs="+", required=True)
@@ -40,7 +40,15 @@ if stitched:
 print(f"equivalence: reference from {len(args.sources)} sources at LANES = {args.lanes}{', scan_out removed' if stitched else ''}")
 subprocess.run(reference + [str(pathlib.Path(source).resolve()) for source in args.sources], check=True)
 (inputs / "net.v").write_text(netlist)
-shutil.copytree(args.stages, inputs / "stages", dirs_exist_ok=True)
+shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
+
+# Take the job keys that the hints ask for, such as clock_gates: as_enables for inferred gates
+needed = []
+for line in (inputs / "hints/hints.lec").read_text().splitlines():
+    asked = re.match(r"# the job needs (\w+: \w+)$", line)
+    if asked:
+        needed.append(asked.group(1))
+print(f"equivalence: the hints ask for {', '.join(needed) or 'no further keys'}")
 
 job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -56,11 +64,11 @@ reset: {{rst_core_n: 0, rst_fe_n: 0}}
 reset_cycles: 4
 control_rule: off
 constants: {{scan_en: 0, test_mode: 0}}
-hints: ['in/stages']
+hints: ['in/hints']
 threads: {args.threads}
 budget_wall_s: 3600
 ignored_cells: ['sky130_fd_sc_hd__tapvpwrvgnd_1']
 report_json: 'report.json'
-"""
+""" + "".join(f"{key}\n" for key in needed)
 (folder / "job.yaml").write_text(job)
 print(f"equivalence: job written to {folder / 'job.yaml'}")

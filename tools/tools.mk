@@ -27,7 +27,7 @@ define synthesize
 	SYNTH_LIBS="$(SLOW_LIB) $(MACRO_LIB)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
 	SYNTH_SOURCES="$(1)" SYNTH_SDC=$(2) \
 	$(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(3)/synthesis.log 2>&1 || { tail -20 $(3)/synthesis.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-063\|clock gates kept\|LANES =\|built like" $(3)/synthesis.log
+	grep -h "FLOW-040\|FLOW-063\|SEQ-011\|clock gates kept\|LANES =\|built like" $(3)/synthesis.log
 endef
 
 # Equivalence of a netlist to the RTL: $(1) netlist, $(2) job folder, $(3) --stitched once the
@@ -35,7 +35,7 @@ endef
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
 	python3 tools/equivalence.py --top $(TOP) --lanes $(LANES) --netlist $(1) --folder $(2) $(3) \
-	    --liberty $(SLOW_LIB) --macro-liberty $(MACRO_LIB) --stages $(FLOW_DIR)/synth/stages --threads $(THREADS) \
+	    --liberty $(SLOW_LIB) --macro-liberty $(MACRO_LIB) --hints $(FLOW_DIR)/synth/hints --threads $(THREADS) \
 	    --sources $(RTL_SOURCES)
 	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status

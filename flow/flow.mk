@@ -50,7 +50,7 @@ $(FLOW_DIR)/synth/inputs.sha: $(FLOW_DIR)/views/inputs.sha FORCE
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha | $(MACRO_LIB)
 	@echo "== synthesis"
 	rm -rf $(FLOW_DIR)/synth/stages && mkdir -p $(FLOW_DIR)/synth
-	$(call synthesize,$(RTL_SOURCES),constraints/func.sdc,$(FLOW_DIR)/synth)
+	$(call synthesize,$(RTL_SOURCES),constraints/synthesis.sdc,$(FLOW_DIR)/synth)
 	$(OUTLINE)
 
 synth: $(SYNTH_NETLIST)
@@ -65,7 +65,7 @@ UNIT_MODULES = input_framer input_fifo sequencer config_decoder coefficient_stor
 unit-cells: export SYNTH_UNITS = $(UNIT_MODULES)
 unit-cells: | $(MACRO_LIB)
 	rm -rf $(FLOW_DIR)/units && mkdir -p $(FLOW_DIR)/units
-	$(call synthesize,$(RTL_SOURCES),constraints/func.sdc,$(FLOW_DIR)/units)
+	$(call synthesize,$(RTL_SOURCES),constraints/synthesis.sdc,$(FLOW_DIR)/units)
 	python3 flow/unit_cells.py --netlist $(FLOW_DIR)/units/$(TOP).v --top $(TOP) --lib $(SLOW_LIB) \
 	    | tee $(FLOW_DIR)/units/units.txt
 

@@ -25,7 +25,7 @@ PLACED_NETLIST = $(FLOW_DIR)/place/$(TOP).v
 GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
-.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco eco-gate-test gds \
+.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco eco-gate-test gate-pins-test gds \
         check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
@@ -107,7 +107,7 @@ endef
 
 PADDING = python3 flow/padding.py --lib $(SLOW_LIB) --gds $(CELL_GDS) --lef $(CELL_LEF) --out $(FLOW_DIR)/global/padding.tcl
 
-$(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl,flow/settings/scan.tcl))
+$(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl,flow/settings/scan.tcl flow/gate_pins.tcl))
 $(eval $(call layout_stage,grid,scan,flow/grid.tcl,flow/settings/grid.tcl flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,global,grid,flow/global.tcl,flow/settings/place.tcl flow/place_near.tcl flow/padding.py flow/npc_pairs.py flow/liberty.py,$(PADDING)))
 $(eval $(call layout_stage,stitch,global,flow/scan_stitch.tcl,flow/settings/scan.tcl))
@@ -216,3 +216,13 @@ eco-gate-test: $(FLOW_DIR)/global/global.odb
 	    $(NPC_PAIRS_CHECK) $(ECO_TEST_DIR)/abutting.def
 	$(call NPC_PAIR_DEF,2300,$(ECO_TEST_DIR)/apart.def)
 	$(NPC_PAIRS_CHECK) $(ECO_TEST_DIR)/apart.def
+
+# The scan stage's gate check must stop on the scanned database with one clock gate's test pin
+# tied low
+GATE_PINS_TEST_DIR = $(FLOW_DIR)/gate_pins_test
+
+gate-pins-test: $(FLOW_DIR)/scan/scan.odb
+	@mkdir -p $(GATE_PINS_TEST_DIR)
+	$(MUST_FAIL) $(GATE_PINS_TEST_DIR)/tied_low.log "clock gates with the test pin off scan_en" \
+	    env FLOW_STAGE=gate_pins_test FLOW_STAGE_DIR=$(GATE_PINS_TEST_DIR) FLOW_INPUT_DB=$(FLOW_DIR)/scan/scan.odb \
+	    $(PNR) tests/checks/gate_pin_tied_low.tcl

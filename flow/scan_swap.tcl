@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/settings/scan.tcl
+source flow/gate_pins.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -37,11 +38,29 @@ foreach inst [$block getInsts] {
     [$scan_inst findITerm SCD] connect [$output getNet]
     dict incr swapped $master_name
 }
+
+# Drive the test pin of every clock gate from the scan enable, so that every gated flop shifts.
+# Synthesis ties the test pins of the gates that it infers low.
+set tied 0
+foreach inst [$block getInsts] {
+    if {![regexp $gate_cell_pattern [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm $clock_gate_test_pin]
+    if {[$test_pin getNet] ne $scan_enable} {
+        $test_pin disconnect
+        $test_pin connect $scan_enable
+        incr tied
+    }
+}
+puts "scan: $tied clock gate test pins moved to $scan_enable_port"
+
 set total 0
 dict for {master count} $swapped {
     puts [format "scan: %6d %s" $count $master]
     incr total $count
 }
 puts "scan: $total flops swapped to scan flops"
+
+# Check the gates
+check_gate_test_pins
 
 save_stage

@@ -4,6 +4,10 @@
 set scan_flop_pattern {^sky130_fd_sc_hd__df(xtp|rtp|stp|xbp|rbp|sbp|bbp|rtn|bbn)_(\d)$}
 set scan_flop_replacement {sky130_fd_sc_hd__sdf\1_\2}
 
+# Clock gate cells, whose test pin the scan enable drives
+set gate_cell_pattern {^sky130_fd_sc_hd__sdlclkp_\d+$}
+set clock_gate_test_pin SCE
+
 # Scan ports
 set scan_enable_port scan_en
 set scan_in_port scan_in

@@ -5,15 +5,22 @@ import argparse
 import re
 import sys
 
+import stage_settings
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--access", type=float, default=2.0, help="reach of pin access, in um")
 parser.add_argument("--show", type=int, default=20, help="offending wires to list")
 parser.add_argument("--low-layers", nargs="+", default=["met1", "met2"])
-parser.add_argument("--sink-pins", nargs="+", default=["CLK", "clk0", "clk1"],
-                    help="clock pins of registers and SRAMs, which end the trunk")
 args = parser.parse_args()
+
+# A clock net that feeds a clock buffer or an inverter (input pin A) or a clock gate's clock pin
+# is a trunk
+corners = stage_settings.read("corners")
+tree_master = re.compile(corners["tree_cell_pattern"])
+gate_master = re.compile(corners["clock_gate_pattern"])
+gate_pin = corners["clock_gate_pin"]
 
 # Read the size and the pin boxes of every macro in the LEFs
 masters = {}
@@ -64,7 +71,7 @@ for name, body in re.findall(r"^\s*- (\S+) \+ NET \S+(.*?);", section("PINS"), r
         x1, y1, x2, y2 = map(int, layer_box.groups())
         ports[name] = ((x + x1) / unit, (y + y1) / unit, (x + x2) / unit, (y + y2) / unit)
 
-# Walk the clock nets: a net that reaches no register or SRAM clock pin is part of a trunk
+# Walk the clock nets and keep the trunks
 trunks = 0
 segments = 0
 offenders = []
@@ -73,7 +80,9 @@ for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section("NETS"), re.M | r
         continue
     head = body.split("+")[0]
     pins = re.findall(r"\( (\S+) (\S+) \)", head)
-    if any(pin in args.sink_pins for instance, pin in pins if instance != "PIN"):
+    feeds = [(components[instance][0], pin) for instance, pin in pins if instance in components]
+    if not any((tree_master.search(master) and pin == "A") or (gate_master.search(master) and pin == gate_pin)
+               for master, pin in feeds):
         continue
     trunks += 1
     boxes = [ports[pin] if instance == "PIN" else pin_box(instance, pin) for instance, pin in pins

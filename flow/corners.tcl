@@ -37,21 +37,22 @@ set_wire_rc -clock -layers $clock_wire_layers
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock trunk nets: clock nets that reach no register or SRAM clock pin, clock gates aside
+# Clock trunk nets: clock nets that feed a clock buffer, an inverter or a clock gate's clock
+# pin. A net that also reaches register or SRAM clock pins is a trunk all the same.
 proc trunk_nets {} {
-    global trunk_sink_pins clock_gate_pattern
+    global tree_cell_pattern clock_gate_pattern clock_gate_pin
     set trunks {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
-        set leaf 0
         foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[[$iterm getMTerm] getName] in $trunk_sink_pins && ![string match $clock_gate_pattern [$master getName]]} {
-                set leaf 1
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp $tree_cell_pattern $master]
+                || ([regexp $clock_gate_pattern $master] && [[$iterm getMTerm] getName] eq $clock_gate_pin)} {
+                lappend trunks [$net getName]
                 break
             }
         }
-        if {!$leaf} { lappend trunks [$net getName] }
     }
     return $trunks
 }

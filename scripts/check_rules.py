@@ -187,9 +187,13 @@ track_violations = sum(offending.values())
 print(f"rules: reserved tracks done ({elapsed()})")
 
 
-# Clock trunks: trace each clock from its port through buffers, inverters and clock gates
-tree_master = re.compile(r"__(clkbuf|clkinv|clkinvlp|clkdlybuf\w*|buf|inv|bufinv|dlygate\w*|dlymetal\w*)_\d+$")
-gate_master = re.compile(r"__s?dlclkp_\d+$")
+# Clock trunks: trace each clock from its port through buffers, inverters and clock gates. A
+# net that feeds a buffer, an inverter or a gate's clock pin is a trunk, as in the flow.
+corners = settings.read("corners")
+tree_master = re.compile(corners["tree_cell_pattern"])
+gate_master = re.compile(corners["clock_gate_pattern"])
+gate_pin = corners["clock_gate_pin"]
+sink_pins = set(corners["clock_sink_pins"].split())
 clock_ports = [scan["core_clock_port"], scan["fe_clock_port"]]
 
 
@@ -201,6 +205,7 @@ def output_net(inst):
 
 
 trunk_nets = []
+mixed_nets = set()
 leaf_nets = 0
 tree_cells = 0
 for port in clock_ports:
@@ -215,13 +220,17 @@ for port in clock_ports:
             continue
         seen.add(net.getName())
         trunk = False
+        feeds_gate = False
+        feeds_sink = False
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             master = iterm.getInst().getMaster().getName()
             pin = iterm.getMTerm().getName()
             buffer = tree_master.search(master) is not None
-            gate = gate_master.search(master) is not None and pin == "CLK"
+            gate = gate_master.search(master) is not None and pin == gate_pin
+            feeds_gate = feeds_gate or gate
+            feeds_sink = feeds_sink or (not buffer and not gate and pin in sink_pins)
             if buffer or gate:
                 trunk = True
                 tree_cells += buffer
@@ -232,6 +241,8 @@ for port in clock_ports:
             trunk_nets.append(net)
         else:
             leaf_nets += 1
+        if feeds_gate and feeds_sink:
+            mixed_nets.add(net.getName())
 print(f"rules: clock trunks: {len(trunk_nets)} trunk nets and {leaf_nets} leaf nets from "
       f"{', '.join(clock_ports)}, {tree_cells} buffers and inverters")
 
@@ -239,6 +250,7 @@ allowed = {"met3", "met4"}
 pin_reach = dbu(2.0)
 trunk_segments = 0
 trunk_offending = collections.Counter()
+mixed_offending = set()
 unrouted_trunks = []
 for net in trunk_nets:
     pins = []
@@ -261,9 +273,16 @@ for net in trunk_nets:
         if not near:
             trunk_offending[kind] += 1
             details.append(f"trunk {kind} {net.getName()} {layer} {where(box)}")
+            if net.getName() in mixed_nets:
+                mixed_offending.add(net.getName())
 trunk_violations = sum(trunk_offending.values())
 print(f"rules: clock trunks: {trunk_offending['wire']} wire segments and {trunk_offending['via']} vias below met3 "
       f"away from pins, of {trunk_segments} trunk shapes; {len(unrouted_trunks)} trunk nets without wires")
+
+# Mixed nets feed a gate's clock pin and register or SRAM clock pins at once. They are trunks,
+# so each of their shapes away from pins must be on met3 or met4 like any other trunk's.
+print(f"rules: clock trunks: {len(mixed_nets)} mixed nets (a clock gate and register or SRAM clock pins), "
+      f"{len(mixed_offending)} of them off met3 and met4 away from pins")
 print(f"rules: clock trunks done ({elapsed()})")
 
 

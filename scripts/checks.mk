@@ -75,8 +75,8 @@ check-four-state-netlist: $(FOUR_STATE_NETLIST)
 	    --models $(wildcard tb/models/*.v) --bench tb/four_state/four_state_tb.sv
 	$(call four_state_netlist_sim,$(FOUR_STATE_NETLIST_DIR)/files.f,four_state_tb,$(FOUR_STATE_NETLIST_DIR)/run.log,-DGATE_NETLIST $(FOUR_STATE_PLUSARGS))
 
-# Each check must fail on a bad input: a small layout with one fault of each rule (and the
-# same layout without them, which must pass), the placed database, which has no clock tree,
+# Each check must fail on a bad input: a small layout with one fault of each rule and a clock
+# gate on a met1 leaf net (and the same layout without them, which must pass), the placed database, which has no clock tree,
 # a skew limit below the measured skew, a run without reset, and a netlist with one flop
 # taken out of chain 3
 TEST_DIR = $(CHECKS_DIR)/test
@@ -87,8 +87,9 @@ checks-test: $(FLOW_DIR)/place/place.odb $(CLOCK_TREE_DB) checks-test-current-de
 	python3 tests/checks/rules_layout.py --out $(TEST_DIR)/good.def
 	python3 tests/checks/rules_layout.py --bad --out $(TEST_DIR)/bad.def
 	$(RULES) --macro-lef $(KIT_SRAM_LEF) --def $(TEST_DIR)/good.def
-	$(MUST_FAIL) $(TEST_DIR)/rules.log "FAIL reserved tracks 4, clock trunks 1, padding 1 violations" \
+	$(MUST_FAIL) $(TEST_DIR)/rules.log "FAIL reserved tracks 4, clock trunks 5, padding 1 violations" \
 	    $(RULES) --macro-lef $(KIT_SRAM_LEF) --def $(TEST_DIR)/bad.def
+	grep -F "1 mixed nets (a clock gate and register or SRAM clock pins), 1 of them off met3 and met4" $(TEST_DIR)/rules.log
 	$(MUST_FAIL) $(TEST_DIR)/clock.log "no tree" \
 	    $(CLOCK_TREE_CHECK) --db $(FLOW_DIR)/place/place.odb --build $(TEST_DIR)/clock
 	$(MUST_FAIL) $(TEST_DIR)/skew.log "FAIL clk_core skew" \

@@ -18,8 +18,11 @@ set mode_sdc(shift) constraints/shift.sdc
 set skew_clocks {clk_core clk_fe}
 set clock_wire_layers {met3 met4}
 
-# Pins that end a clock trunk: register and SRAM clock pins, but not a clock gate's
-set trunk_sink_pins {CLK clk0 clk1}
-set clock_gate_pattern *sdlclkp*
+# Clock trunks: a clock net that feeds a clock buffer or inverter, or a clock gate's clock pin.
+# The product rule check reads the same patterns.
+set tree_cell_pattern {__(clkbuf|clkinv|clkinvlp|clkdlybuf\w*|buf|inv|bufinv|dlygate\w*|dlymetal\w*)_\d+$}
+set clock_gate_pattern {__s?dlclkp_\d+$}
+set clock_gate_pin CLK
+set clock_sink_pins {CLK clk0 clk1}
 set trunk_low_layer met3
 set trunk_high_layer met4

@@ -93,9 +93,14 @@ def layout(bad):
         f"  + ROUTED met1 ( {fe_x[0]} {fe_x[1]} ) ( {fe_clk[0]} * ) L1M1_PR\n"
         f"    NEW met1 ( {fe_clk[0]} {fe_x[1]} ) ( * {fe_clk[1]} ) L1M1_PR ;")
 
-    # Leaf net to the flop, all on met1, which the rule allows
+    # Leaf net to the flop, all on met1, which the rule allows. The bad layout hangs a clock gate
+    # on it too, which makes it a mixed net, a trunk whose met1 wires break the rule.
+    gate_pin = ""
+    if bad:
+        place("gate", "sky130_fd_sc_hd__sdlclkp_4", site_x(130), 4)
+        gate_pin = " ( gate CLK )"
     nets.append(
-        "- clock_leaf_net ( clock_leaf X ) ( flop CLK ) + USE CLOCK\n"
+        f"- clock_leaf_net ( clock_leaf X ) ( flop CLK ){gate_pin} + USE CLOCK\n"
         f"  + ROUTED met1 ( {leaf_x[0]} {leaf_x[1]} ) ( {flop_clk[0]} * ) L1M1_PR\n"
         f"    NEW met1 ( {flop_clk[0]} {leaf_x[1]} ) ( * {flop_clk[1]} ) L1M1_PR ;")
 

@@ -52,9 +52,12 @@ for path in (layout, args.sdc, args.macro_lib):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f"cannot read {path}")
 
-# Same tree cells as the product rule check: buffers, inverters and clock gates
-TREE_MASTER = r"__(clkbuf|clkinv|clkinvlp|clkdlybuf\w*|buf|inv|bufinv|dlygate\w*|dlymetal\w*)_\d+$"
-GATE_MASTER = r"__s?dlclkp_\d+$"
+# Same tree cells as the flow and the product rule check: buffers, inverters and clock gates
+sys.path.insert(0, str(ROOT / "flow"))
+import stage_settings  # noqa: E402
+
+TREE_MASTER = stage_settings.read("corners")["tree_cell_pattern"]
+GATE_MASTER = stage_settings.read("corners")["clock_gate_pattern"]
 
 SESSION = r"""
 # Clock tree at one corner
@@ -98,6 +101,39 @@ while {{[llength $pending]}} {{
     }}
 }}
 puts "clock: tree of {clock}: [dict size $seen] nets, $wired with wires, $buffers buffers and inverters, $gates clock gates"
+
+# Count the sinks below each clock gate, through the gate's own buffers
+set counts {{}}
+foreach name [dict keys $seen] {{
+    foreach driver [[[ord::get_db_block] findNet $name] getITerms] {{
+        if {{![$driver isOutputSignal] || ![regexp {{{gate}}} [[[$driver getInst] getMaster] getName]]}} continue
+        set below [list [$driver getNet]]
+        set sinks 0
+        while {{[llength $below]}} {{
+            set net [lindex $below end]
+            set below [lrange $below 0 end-1]
+            foreach iterm [$net getITerms] {{
+                if {{![$iterm isInputSignal]}} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {{[regexp {{{tree}}} $master]}} {{
+                    foreach output [[$iterm getInst] getITerms] {{
+                        if {{[$output isOutputSignal] && [$output getNet] ne "NULL"}} {{ lappend below [$output getNet] }}
+                    }}
+                }} elseif {{![regexp {{{gate}}} $master]}} {{
+                    incr sinks
+                }}
+            }}
+        }}
+        lappend counts $sinks
+    }}
+}}
+if {{[llength $counts]}} {{
+    set counts [lsort -integer $counts]
+    set total [tcl::mathop::+ {{*}}$counts]
+    puts [format "clock: %d clock gates drive %d sinks, %d to %d a gate, median %d, mean %.1f" [llength $counts] $total \
+        [lindex $counts 0] [lindex $counts end] [lindex $counts [expr {{[llength $counts] / 2}}]] \
+        [expr {{double($total) / [llength $counts]}}]]
+}}
 
 # Parasitics: extracted from routed wires, else estimated from the placement. The extraction
 # goes to the timer through a SPEF file, because some timers do not see it otherwise.

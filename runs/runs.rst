@@ -44,6 +44,9 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 33   (tree)   ECO, PASS       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
 34   02a1853  ECO, FAIL       +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
 35   c0c32c4  SIGNOFF PASS    +0.501  0.000   +0.084  0         0      4.402     54,344  readback_eco.rst
+36   (tree)   clock tree      -0.302  -1.561  +0.021  n/a       n/a    4.402     47,770  clock_gating.rst
+37   (tree)   global route    +0.720  0.000   +0.097  1         n/a    4.402     40,185  clock_gating.rst
+38   (tree)   tree repair     +1.066  0.000   +0.101  n/a       n/a    4.402     44,911  clock_gating.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -97,3 +100,10 @@ recorded.
 Run 35 is release 1.1's release run from a clean checkout of commit c0c32c4.
 Its sign-off gave SIGNOFF PASS with the release bars. Its checks and views ran
 on the same build after commit 23125e1 mended the IR check's run folder.
+
+Runs 36 to 38 are trials of clock gates inferred by synthesis on release 1.1's
+RTL, stopped before routing. Their figures are the stage's own, with ideal
+clocks at no stage and parasitics estimated from the placement or from the
+global routes, and their cell count is the synthesized one. Run 36 is the
+flow without inferred gates, run 37 the setting of record and run 38 the
+trial without gates behind the units' own gates.

@@ -5,9 +5,11 @@ import argparse
 import os
 import pathlib
 import re
+import subprocess
 import sys
 
 KIT_MODELS = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+GATE_MODEL = pathlib.Path(__file__).resolve().parent.parent / "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"
 HEADER = re.compile(r"^(\s*)([A-Za-z_][\w$]*)(\s+)(\\\S+|[A-Za-z_][\w$]*)(\s*\()", re.M)
 KIT_GATE = "module sky130_fd_sc_hd__sdlclkp_4 ("
 
@@ -44,11 +46,37 @@ def rename_clashes(netlist, names):
 
 
 def cell_models(folder):
-    """The kit's cell models without its clock gate, which tb/models replaces."""
+    """The kit's cell models without its clock gates, which the model in tb/models replaces. The
+    clock tree builder resizes gates, so the model is copied under the name of every other size."""
     cells = (pathlib.Path(folder) / "sky130_fd_sc_hd.v").read_text()
     if KIT_GATE not in cells:
         raise ValueError("the kit's models have no sky130_fd_sc_hd__sdlclkp_4")
-    return cells.replace(KIT_GATE, "module sky130_fd_sc_hd__sdlclkp_4_kit (")
+    model = GATE_MODEL.read_text()
+    if KIT_GATE.replace(" (", "") not in model:
+        raise ValueError(f"{GATE_MODEL} does not define sky130_fd_sc_hd__sdlclkp_4")
+    copies = []
+    for size in sorted(set(re.findall(r"^module sky130_fd_sc_hd__sdlclkp_(\d+) \(", cells, re.M))):
+        cells = cells.replace(f"module sky130_fd_sc_hd__sdlclkp_{size} (", f"module sky130_fd_sc_hd__sdlclkp_{size}_kit (")
+        if size != "4":
+            copies.append(model.replace("sky130_fd_sc_hd__sdlclkp_4", f"sky130_fd_sc_hd__sdlclkp_{size}"))
+    return cells + "\n" + "\n".join(copies)
+
+
+def liberty_models(liberty, out):
+    """Cell models built from the Liberty functions, with no delays, as sign-off simulates a
+    netlist. The clock gates have no function there, so the model in tb/models stands in for
+    every size."""
+    models = pathlib.Path(out) / "liberty_cells.v"
+    command = ["yosys", "-q", "-p", "read_liberty -ignore_miss_func -ignore_miss_dir -ignore_miss_data_latch "
+               f"{liberty}; write_verilog -noattr {models}"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0 or not models.is_file():
+        raise ValueError(f"no cell models from {liberty}: {result.stderr.strip()[-500:]}")
+    cells = models.read_text()
+    model = GATE_MODEL.read_text()
+    sizes = sorted(set(re.findall(r"^\s*cell\s*\(\s*\"?sky130_fd_sc_hd__sdlclkp_(\d+)", pathlib.Path(liberty).read_text(), re.M)))
+    copies = [model.replace("sky130_fd_sc_hd__sdlclkp_4", f"sky130_fd_sc_hd__sdlclkp_{size}") for size in sizes if size != "4"]
+    return cells + "\n" + "\n".join(copies)
 
 
 def main():
@@ -56,6 +84,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True, help="folder for netlist.v, cells.v and files.f")
     parser.add_argument("--kit-models", default=str(KIT_MODELS))
+    parser.add_argument("--liberty", default=None, help="build the cell models from this Liberty in place of the kit's")
     parser.add_argument("--models", nargs="*", default=[], help="simulation models that join the file list")
     parser.add_argument("--bench", nargs="*", default=[], help="bench files that close the file list")
     args = parser.parse_args()
@@ -64,7 +93,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     try:
         netlist = pathlib.Path(args.netlist).read_text()
-        cells = cell_models(args.kit_models)
+        cells = liberty_models(args.liberty, out) if args.liberty else cell_models(args.kit_models)
     except (OSError, ValueError) as error:
         sys.exit(f"netlist: FAIL {error}")
 
@@ -78,7 +107,7 @@ def main():
     (out / "cells.v").write_text(cells)
 
     # List the files in compile order
-    files = [str(pathlib.Path(args.kit_models) / "primitives.v"), str(out / "cells.v")]
+    files = [str(out / "cells.v")] if args.liberty else [str(pathlib.Path(args.kit_models) / "primitives.v"), str(out / "cells.v")]
     files += args.models + [str(out / "netlist.v")] + args.bench
     (out / "files.f").write_text("\n".join(files) + "\n")
     print(f"netlist: {args.netlist}: {len(names)} instances, {empty} without connections left out, "

@@ -18,6 +18,7 @@ export ROOT BUILD JOBS LANES
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
@@ -38,6 +39,7 @@ help:
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of the layout"
+	@echo "make power-estimate   power of the tree stage (POWER_STAGE) with the workload's activity"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
 	@echo "make signoff          layout to GDS, whole sign-off, the project's checks and the hand-off views"
 	@echo "make power-split      split of the sign-off power report by part and by unit"

@@ -62,6 +62,14 @@ def cell_models(folder):
     return cells + "\n" + "\n".join(copies)
 
 
+def write_if_changed(path, text):
+    """Write a file only when its text changes, so that a simulation build that depends on it
+    is not redone."""
+    path = pathlib.Path(path)
+    if not path.is_file() or path.read_text() != text:
+        path.write_text(text)
+
+
 def liberty_models(liberty, out):
     """Cell models built from the Liberty functions, with no delays, as sign-off simulates a
     netlist. The clock gates have no function there, so the model in tb/models stands in for
@@ -103,13 +111,13 @@ def main():
     netlist, clashes = rename_clashes(netlist, names)
     if not names:
         sys.exit(f"netlist: FAIL no cell instances in {args.netlist}")
-    (out / "netlist.v").write_text(netlist)
-    (out / "cells.v").write_text(cells)
+    write_if_changed(out / "netlist.v", netlist)
+    write_if_changed(out / "cells.v", cells)
 
     # List the files in compile order
     files = [str(out / "cells.v")] if args.liberty else [str(pathlib.Path(args.kit_models) / "primitives.v"), str(out / "cells.v")]
     files += args.models + [str(out / "netlist.v")] + args.bench
-    (out / "files.f").write_text("\n".join(files) + "\n")
+    write_if_changed(out / "files.f", "\n".join(files) + "\n")
     print(f"netlist: {args.netlist}: {len(names)} instances, {empty} without connections left out, "
           f"{len(clashes)} nets renamed; files listed in {out / 'files.f'}")
 

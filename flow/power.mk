@@ -38,14 +38,18 @@ power-estimate: $(POWER_DB)
 	    --groups $(POWER_RUN_DIR)/groups.tsv --log $(POWER_RUN_DIR)/power.log --label "$(POWER_STAGE) $(POWER_WINDOW)" \
 	    | tee $(POWER_RUN_DIR)/summary.txt
 
-# The estimate must stop when the activity misses the design: the same database and activity
-# read under a scope that names no instance of it leave every pin unannotated.
+# The estimate must stop when the activity misses the design. Read under the testbench's own
+# scope, the activity names no cell of the design, so too few pins are annotated. Under a
+# scope that the file lacks, the power session itself stops.
 POWER_TEST_DIR = $(POWER_DIR)/test
 
 power-estimate-test: $(POWER_RUN_DIR)/workload.saif
 	mkdir -p $(POWER_TEST_DIR)
-	FLOW_INPUT_DB=$(POWER_DB) POWER_DIR=$(POWER_TEST_DIR) POWER_SAIF=$< POWER_SCOPE=bench/no_such_scope \
+	FLOW_INPUT_DB=$(POWER_DB) POWER_DIR=$(POWER_TEST_DIR) POWER_SAIF=$< POWER_SCOPE=$$(dirname $$(cat $(POWER_RUN_DIR)/scope.txt)) \
 	    $(PNR) flow/power.tcl > $(POWER_TEST_DIR)/power.log 2>&1 || { tail -20 $(POWER_TEST_DIR)/power.log; exit 1; }
 	$(MUST_FAIL) $(POWER_TEST_DIR)/split.log "of pins have the workload's activity, below 95" \
 	    python3 scripts/power_groups.py --instances $(POWER_TEST_DIR)/instances.tsv \
 	    --groups $(POWER_TEST_DIR)/groups.tsv --log $(POWER_TEST_DIR)/power.log
+	$(MUST_FAIL) $(POWER_TEST_DIR)/scope.log "power: cannot read the activity of bench/no_such_scope" \
+	    env FLOW_INPUT_DB=$(POWER_DB) POWER_DIR=$(POWER_TEST_DIR) POWER_SAIF=$< POWER_SCOPE=bench/no_such_scope \
+	    $(PNR) flow/power.tcl

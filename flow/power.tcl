@@ -47,7 +47,9 @@ puts "power: [dict size $groups] instances grouped as sequential, clock or macro
 delete_clock [all_clocks]
 
 # Read the workload's activity
-read_saif -scope $scope $saif
+if {[catch {read_saif -scope $scope $saif} message]} {
+    error "power: cannot read the activity of $scope from $saif: $message"
+}
 
 # Write each instance's power and count the pins whose activity the workload gave. OpenROAD
 # marks such a pin's activity as set by the user, and some timers name the file's kind instead.

@@ -18,7 +18,7 @@ By default it reads the clock tree stage (``build/flow/tree/tree.odb``), and
    parasitics estimated from the placement, reads the ``func`` constraints to
    group the instances, removes the clocks, reads the SAIF and writes
    ``instances.tsv`` in the shape of sign-off's ``power/instances.tsv``.
-#. ``scripts/power_split.py`` adds the fixed 5 mW of each SRAM from the
+#. ``scripts/power_groups.py`` adds the fixed 5 mW of each SRAM from the
    limits' ``power.macro_mw``, as sign-off does, and reports the total and the
    groups.
 
@@ -84,7 +84,7 @@ steady window and in 149 s over the whole run, and the power session took
 about 10 s. A second estimate of an unchanged netlist reuses the build and
 took 1.9 minutes (``make power-estimate`` after the whole run).
 
-Grouped by cell and instance names alone, as ``scripts/power_split.py`` does
+Grouped by cell and instance names alone, as ``scripts/power_groups.py`` does
 for a table that comes without ``groups.tsv``, the whole run gave the same
 four groups to 0.01 mW. Sign-off's own table of release 1.1 was not at hand,
 so the split was not run on it.

@@ -7,7 +7,9 @@ set route_adjustments {met1 0.20 met2 0.10 met3 0.0 met4 0.0}
 
 # Repair on global routes: setup at the slow corner, hold at both with a smaller margin than
 # on the placement, since the routes are known
-set route_setup_margin 0.0
+# Setup keeps 0.6 ns in hand: the FFT engines' 12 ns butterfly paths came out 0.6 ns slower on
+# the extracted routed wires than on their global routes, with 5 to 10% more load at each stage.
+set route_setup_margin 0.6
 set route_hold_margin 0.05
 
 # Slew and load kept in hand by repair on global routes, because the routed wires come out

@@ -11,6 +11,7 @@ read_ideal_constraints
 # Build the trees of both clocks, gated branches and SRAM clock pins included
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew \
+    -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
     -apply_ndr $trunk_rule_levels
 
 # Legalize around the new buffers

@@ -379,10 +379,10 @@ Power recovery
 
 The clock gating of release 1.2 was reviewed by reading its plan against
 release 1.0's RTL, release 1.1's readback change, the flow's clock-tree
-handling and the project's rule check, before the RTL change was written.
-Nothing was run. The two findings on the RTL are below. The findings on the
-flow, P2 (nets between gates and leaves) and P3 (scan enable of inferred
-gates), are not listed here.
+handling and the project's rule check, before the change was made. Nothing
+was run for the review. P1 was traced in the equalizer, and P2 and P3 in the
+flow scripts. P2's failing nets and P4's skew were inferred, and their runs
+show them.
 
 .. list-table::
    :header-rows: 1
@@ -407,6 +407,34 @@ gates), are not listed here.
      - every run at both lane counts, ``make bench-test`` (the capture clock
        cut to the read select fails ``workload``, and without the step-32
        edge fails the stall run with a wrong last packet word)
+   * - P2
+     - Gates among the leaves make nets that the flow and the rule check
+       classify differently. The flow called any net that reaches a register
+       or SRAM clock pin a leaf and routed it on met1 and met2, while the rule
+       check called any net that feeds a buffer or a gate's clock pin a
+       trunk, so a leaf buffer that drives flops and a gate would fail the
+       trunk rule.
+     - high
+     - One definition in the flow and the rule check, from the same
+       settings: a clock net that feeds a clock buffer, an inverter or a
+       gate's clock pin is a trunk, and is held to met3 and met4. The rule
+       check also counts mixed nets (a gate's clock pin beside register or
+       SRAM clock pins) and those off met3 and met4.
+     - the rule check on the routed database (0 trunk violations, 0 mixed
+       nets) and its failing layout with a gate on a met1 leaf net
+       (``make checks-test``)
+   * - P3
+     - Inferred gates have no path to ``scan_en``. The scan swap connected
+       the scan enable only on the flops that it swapped, so a gate that
+       synthesis infers keeps its test pin elsewhere, and a bank whose enable
+       is low during shift breaks its chain.
+     - high
+     - The scan stage connects the test pin of every gate cell,
+       instantiated or inferred, to ``scan_en`` and stops on any gate whose
+       test pin is elsewhere.
+     - ``make gate-pins-test`` (the stage fails with one gate's test pin
+       tied low), the scan shift simulation through all eight chains of the
+       routed netlist
    * - P4
      - Gated port registers and many small branches break the clock budgets.
        ``m_axis_tdata`` loads on ``m_axis_tready``, and an inferred gate

@@ -967,8 +967,9 @@ budgets are timed from the mean clock arrival at the registers.
 Clock gates
 -----------
 
-Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_4``
-and takes its clock from a clock port, never from another gate. Each gate's
+Every clock gate that the RTL places is a ``clock_gate`` wrapper around
+``sky130_fd_sc_hd__sdlclkp_4`` and takes its clock from a clock port, never
+from another gate. Each gate's
 enable is formed from registers on a clock that runs whenever the gate must
 open, and its test enable is ``scan_en``, so every register shifts in
 ``shift`` mode. In the table, *hold* stands for the unit's frame-hold enable
@@ -1090,6 +1091,31 @@ Other banks that load on a few cycles of a frame or an update are written as
 ``if (load) q <= d``, so that synthesis can gate banks of eight or more flops
 on their load: the RLS stage registers and the multiplier's product, the
 equalizer's pipeline, the configuration registers and the FIFO words.
+
+Synthesis infers a gate (``sdlclkp_4``) for every other bank of eight or more
+flops that shares a load enable, including banks behind a unit's frame-hold
+gate, whose inferred gate then takes the frame-hold gate's output as its
+clock. On the two-lane RTL it infers about 340 gates over about 5,000 flops,
+and the enable multiplexers that they replace take about 7,000 cells out of
+the netlist (Inferred clock gates and the trial tree, run record). The
+registers in the table above are excepted by name. Synthesis reads
+constraints of its own for this (``constraints/synthesis.sdc``): the
+functional constraints with the reset pins' exceptions taken off, the reset
+and test pins timed and the two clocks set apart, because an enable behind an
+untimed clear gets no gate.
+
+Every gate's test pin must be on ``scan_en``, so that every bank shifts in
+``shift`` mode. The scan stage connects the test pin of every gate cell,
+instantiated or inferred, to ``scan_en`` and stops on any gate whose test pin
+is elsewhere afterwards.
+
+The clock tree is built through the gates. A clock net that feeds a clock
+buffer, an inverter or a gate's clock pin is a trunk, in the flow and in the
+rule check alike (Product rules), so nets between gates and leaf buffers are
+held to met3 and met4 too. The tree's sink clusters hold up to 64 sinks
+within 200 um, because the gates drive a median of 16 and a mean of 23
+sinks: nearly every gated bank stays whole under its gate, without a buffer
+of its own.
 
 Product rules
 -------------

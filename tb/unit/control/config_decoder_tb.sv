@@ -27,6 +27,7 @@ module config_decoder_tb;
     logic         config_readback;
     logic [1:0]   config_readback_channel;
     logic         config_taken;
+    logic         retire_decoded;
 
     config_decoder u_config (.*);
 
@@ -271,12 +272,14 @@ module config_decoder_tb;
             frame_active <= 1'b1;
             frame_start  <= 1'b0;
             config_taken <= 1'b0;
+            retire_decoded <= 1'b0;
             frame_left   <= 0;
             sweep_left   <= 20;
             deciding     <= 1'b0;
         end else begin
             frame_start  <= 1'b0;
             config_taken <= 1'b0;
+            retire_decoded <= 1'b0;
             if (sweep_left != 0) begin
                 sweep_left <= sweep_left - 1;
                 if (sweep_left == 1) begin
@@ -299,6 +302,9 @@ module config_decoder_tb;
             end else if (set_ready && $urandom_range(3) == 0) begin
                 frame_active <= 1'b1;
                 deciding     <= 1'b1;
+            end else if (!set_ready) begin
+                // retire a readback request between frames, as a stall packet does
+                retire_decoded <= $urandom_range(7) == 0;
             end
         end
     end
@@ -340,6 +346,9 @@ module config_decoder_tb;
 
             if (config_taken) begin
                 model.restart  = 0;
+                model.readback = 0;
+            end
+            if (retire_decoded) begin
                 model.readback = 0;
             end
             if (fifo_pop) begin

@@ -107,6 +107,7 @@ module control_chain_tb;
         .core_ready(core_ready), .read_data(fifo_data), .read_valid(fifo_valid), .read_pop(fifo_pop)
     );
 
+    // No stall reader in this chain, so its retire and stall strobes are held low.
     sequencer #(.LANES(4)) u_sequencer (
         .clock(clk_core), .reset_n(core_reset_n), .set_ready(set_ready), .frame_credit(frame_credit),
         .readback_room(readback_room), .frame_start(frame_start), .frame_run(frame_run),
@@ -116,7 +117,8 @@ module control_chain_tb;
         .config_readback_channel(config_readback_channel), .config_taken(config_taken),
         .eq_reference(eq_reference), .eq_hold(eq_hold), .eq_restart(eq_restart), .eq_lambda(eq_lambda),
         .eq_delta(eq_delta), .eq_readback(eq_readback), .eq_readback_channel(eq_readback_channel),
-        .eq_block(eq_block)
+        .eq_block(eq_block), .block_cycle(), .readback_queued(), .queued_channel(),
+        .retire_serving(1'b0), .retire_queued(1'b0)
     );
 
     config_decoder u_config (
@@ -126,7 +128,8 @@ module control_chain_tb;
         .coefficient_address(coefficient_address), .coefficient_data(coefficient_data),
         .config_reference(config_reference), .config_hold(config_hold), .config_restart(config_restart),
         .config_lambda(config_lambda), .config_delta(config_delta), .config_readback(config_readback),
-        .config_readback_channel(config_readback_channel), .config_taken(config_taken)
+        .config_readback_channel(config_readback_channel), .config_taken(config_taken),
+        .retire_decoded(1'b0)
     );
 
     output_queue u_output (
@@ -134,6 +137,7 @@ module control_chain_tb;
         .sample_valid(sample_valid), .sample_channel(sample_channel), .sample_data(sample_data),
         .readback_room(readback_room), .readback_valid(readback_valid), .readback_index(readback_index),
         .readback_data(readback_data), .readback_done(readback_done),
+        .stall_busy(1'b0), .stall_valid(1'b0), .stall_index(6'd0), .stall_data(32'd0), .stall_done(1'b0),
         .m_axis_tdata(m_axis_tdata), .m_axis_tuser(m_axis_tuser), .m_axis_tlast(m_axis_tlast),
         .m_axis_tvalid(m_axis_tvalid), .m_axis_tready(m_axis_tready)
     );

@@ -29,6 +29,8 @@ module output_queue_tb #(
     logic        m_axis_tvalid;
     logic        m_axis_tready;
 
+    // The stall reader's strobes are held low, since this bench sends no stall
+    // packet. The top-level stall runs cover that path.
     output_queue #(.LANES(LANES)) u_output (
         .clock          (clock),
         .reset_n        (reset_n),
@@ -43,6 +45,11 @@ module output_queue_tb #(
         .readback_index (readback_index),
         .readback_data  (readback_data),
         .readback_done  (readback_done),
+        .stall_busy     (1'b0),
+        .stall_valid    (1'b0),
+        .stall_index    (6'd0),
+        .stall_data     (32'd0),
+        .stall_done     (1'b0),
         .m_axis_tdata   (m_axis_tdata),
         .m_axis_tuser   (m_axis_tuser),
         .m_axis_tlast   (m_axis_tlast),

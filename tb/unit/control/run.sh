@@ -6,6 +6,7 @@ ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/control}
 HERE=$ROOT/tb/unit/control
 SEEDS=${SEEDS:-10}
+JOBS=${JOBS:-4}
 mkdir -p "$BUILD"
 cd "$BUILD"
 
@@ -34,7 +35,7 @@ build() {
     for file in "$@"; do
         files="$files $source/$file"
     done
-    verilator --binary --timing -j 4 --x-assign unique --x-initial unique -Wno-fatal \
+    verilator --binary --timing -j "$JOBS" --x-assign unique --x-initial unique -Wno-fatal \
         --top-module "$top" -Mdir "obj_$name" -o "$top" "$HERE/lint.vlt" $bench $files \
         > "build_$name.log" 2>&1 || { tail -20 "build_$name.log"; exit 1; }
 }
@@ -105,11 +106,11 @@ PY
 
 echo "control: broken units"
 mutate jump input_fifo_write.sv "write_pointer <= gray_to_binary(write_gray);" "write_pointer <= '0; write_gray <= '0;"
-build mutant_jump input_fifo_tb "$BUILD/mutant_jump" "$HERE/input_fifo_tb.sv" $FIFO synchronizer.sv
+build mutant_jump input_fifo_tb "$BUILD/mutant_jump" "$HERE/input_fifo_tb.sv $GATE_MODEL" $FIFO synchronizer.sv
 check mutant_jump FAIL 1 obj_mutant_jump/input_fifo_tb +resets=200
 
 mutate ready input_fifo.sv "assign any_reset_n = rst_fe_n & rst_core_n;" "assign any_reset_n = rst_fe_n;"
-build mutant_ready input_fifo_tb "$BUILD/mutant_ready" "$HERE/input_fifo_tb.sv" $FIFO synchronizer.sv
+build mutant_ready input_fifo_tb "$BUILD/mutant_ready" "$HERE/input_fifo_tb.sv $GATE_MODEL" $FIFO synchronizer.sv
 check mutant_ready FAIL 1 obj_mutant_ready/input_fifo_tb +resets=200
 
 mutate packet config_decoder.sv "if (last && !config_readback) begin" "if (last) begin"
@@ -121,13 +122,17 @@ mutate sweep sequencer.sv "assign sweep_last = sweep & (cycle == CYCLE_BITS'(BLO
 build mutant_sweep sequencer_tb "$BUILD/mutant_sweep" "$HERE/sequencer_tb.sv" sequencer.sv
 check mutant_sweep FAIL 1 obj_mutant_sweep/sequencer_tb
 
-mutate credit output_queue.sv "frame_credit <= (in_flight + queue_count + (frame_start ? 5'd4 : 5'd0)) <= 5'(DEPTH - 4);" \
-    "frame_credit <= queue_count <= 5'(DEPTH - 4);"
-build mutant_credit output_queue_tb "$BUILD/mutant_credit" "$HERE/output_queue_tb.sv" output_queue.sv
+mutate credit output_queue.sv "frame_credit <= ((in_flight + queue_count + (frame_start ? 5'd4 : 5'd0)) <= 5'(DEPTH - 4)) & ~stall_busy;" \
+    "frame_credit <= (queue_count <= 5'(DEPTH - 4)) & ~stall_busy;"
+build mutant_credit output_queue_tb "$BUILD/mutant_credit" "$HERE/output_queue_tb.sv $GATE_MODEL" output_queue.sv clock_gate.sv
 check mutant_credit FAIL 1 obj_mutant_credit/output_queue_tb
 
+mutate retire config_decoder.sv "if (retire_decoded) begin" "if (1'b0) begin"
+build mutant_retire config_decoder_tb "$BUILD/mutant_retire" "$HERE/config_decoder_tb.sv" config_decoder.sv
+check mutant_retire FAIL 1 obj_mutant_retire/config_decoder_tb
+
 mutate marker config_decoder.sv "assign marker  = ~control & last;" "assign marker  = 1'b0;"
-build mutant_marker control_chain_tb "$BUILD/mutant_marker" "$HERE/control_chain_tb.sv" $CHAIN
+build mutant_marker control_chain_tb "$BUILD/mutant_marker" "$HERE/control_chain_tb.sv $GATE_MODEL" $CHAIN
 check mutant_marker FAIL 1 obj_mutant_marker/control_chain_tb +resets=100
 
 echo "control: $passed checks passed, $failed failed"

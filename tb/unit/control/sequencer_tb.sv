@@ -38,6 +38,17 @@ module sequencer_tb #(
     logic        eq_readback;
     logic [1:0]  eq_readback_channel;
     logic [15:0] eq_block;
+    logic [$clog2(BLOCK)-1:0] block_cycle;
+    logic        readback_queued;
+    logic [1:0]  queued_channel;
+
+    // Hold the stall reader's retire strobes low. This bench runs no stall
+    // read, which the top-level stall runs cover.
+    logic        retire_serving;
+    logic        retire_queued;
+
+    assign retire_serving = 1'b0;
+    assign retire_queued  = 1'b0;
 
     sequencer #(.LANES(LANES)) u_sequencer (.*);
 

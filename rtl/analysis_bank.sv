@@ -319,4 +319,11 @@ module analysis_bank #(
         end
     end
 
+    // macro clocks stop in a frame hold
+    always_ff @(posedge clock) begin
+        assert (gate_enable || !(u_mem_analysis_0.write_clock_enable || u_mem_analysis_0.read_clock_enable
+                                 || u_mem_analysis_1.write_clock_enable || u_mem_analysis_1.read_clock_enable))
+            else $error("analysis_bank: delay line memory clocked in a frame hold, cycle %0d", cycle);
+    end
+
 endmodule

@@ -177,4 +177,10 @@ module analysis_fft #(
         end
     end
 
+    // macro clocks stop in a frame hold
+    always_ff @(posedge clock) begin
+        assert (gate_enable || !(u_mem_fft_analysis.write_clock_enable || u_mem_fft_analysis.read_clock_enable))
+            else $error("analysis_fft: FFT memory clocked in a frame hold, cycle %0d", cycle);
+    end
+
 endmodule

@@ -546,4 +546,13 @@ module equalizer #(
         end
     end
 
+    // The macro clocks stop in a frame hold, except that a stall read clocks
+    // the read port while the frame is held.
+    always_ff @(posedge clock) begin
+        assert (gate_enable || !u_mem_weights.write_clock_enable)
+            else $error("equalizer: weights memory written in a frame hold, cycle %0d", cycle);
+        assert (gate_enable || stall_read || !u_mem_weights.read_clock_enable)
+            else $error("equalizer: weights memory read in a frame hold outside a stall read, cycle %0d", cycle);
+    end
+
 endmodule

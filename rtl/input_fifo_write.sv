@@ -118,6 +118,8 @@ module input_fifo_write (
         if (write_enable) begin
             storage[write_pointer[3:0]] <= marker_write ? MARKER : write_beat;
         end
+        assert (write_enable || scan_en)
+            else $error("input_fifo_write: storage clock edge without a write");
     end
 
     // accept register, drives s_axis_tready

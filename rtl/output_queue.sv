@@ -114,6 +114,8 @@ module output_queue #(
         if (sample_take) begin
             queue[queue_tail] <= {sample_channel, sample_data};
         end
+        assert (sample_take || scan_en)
+            else $error("output_queue: queue clock edge without a sample taken");
     end
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -162,6 +164,8 @@ module output_queue #(
         if (buffer_write) begin
             readback_buffer[buffer_index] <= buffer_data;
         end
+        assert (buffer_write || scan_en)
+            else $error("output_queue: readback clock edge without a word written");
     end
 
     always_ff @(posedge clock or negedge reset_n) begin

@@ -712,4 +712,10 @@ module rls_engine #(
         end
     end
 
+    // macro clocks stop in a frame hold
+    always_ff @(posedge core_clock) begin
+        assert (frame_enable || !(u_mem_covariance.write_clock_enable || u_mem_covariance.read_clock_enable))
+            else $error("rls_engine: covariance memory clocked in a frame hold");
+    end
+
 endmodule

@@ -59,4 +59,16 @@ module sram_256x32 (
             else $error("sram_256x32 %m: read and write of address %0d in one cycle", write_address);
     end
 
+    // Check each macro clock edge against its port select. A gate that opens
+    // without the select changes only power, which no bench output shows.
+    always_ff @(posedge write_clock) begin
+        assert (write_enable || test_enable)
+            else $error("sram_256x32 %m: write clock edge without the write select");
+    end
+
+    always_ff @(posedge read_clock) begin
+        assert (read_enable || test_enable)
+            else $error("sram_256x32 %m: read clock edge without the read select");
+    end
+
 endmodule

@@ -383,4 +383,11 @@ module synthesis_bank #(
         end
     end
 
+    // macro clocks stop in a frame hold
+    always_ff @(posedge clock) begin
+        assert (gate_enable || !(u_mem_synthesis_0.write_clock_enable || u_mem_synthesis_0.read_clock_enable
+                                 || u_mem_synthesis_1.write_clock_enable || u_mem_synthesis_1.read_clock_enable))
+            else $error("synthesis_bank: delay line memory clocked in a frame hold, cycle %0d", cycle);
+    end
+
 endmodule

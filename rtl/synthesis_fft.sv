@@ -173,4 +173,10 @@ module synthesis_fft #(
         end
     end
 
+    // macro clocks stop in a frame hold
+    always_ff @(posedge clock) begin
+        assert (gate_enable || !(u_mem_fft_synthesis.write_clock_enable || u_mem_fft_synthesis.read_clock_enable))
+            else $error("synthesis_fft: FFT memory clocked in a frame hold, cycle %0d", cycle);
+    end
+
 endmodule

@@ -135,5 +135,24 @@ mutate marker config_decoder.sv "assign marker  = ~control & last;" "assign mark
 build mutant_marker control_chain_tb "$BUILD/mutant_marker" "$HERE/control_chain_tb.sv $GATE_MODEL" $CHAIN
 check mutant_marker FAIL 1 obj_mutant_marker/control_chain_tb +resets=100
 
+# Clock gate enables that close the gate wrongly, which the top-level testbench misses. The
+# benches are built without assertions, so that only their checks of the data judge.
+mutate storage_gate input_fifo_write.sv ".enable      (write_enable)," ".enable      (write_valid),"
+build mutant_storage_gate input_fifo_tb "$BUILD/mutant_storage_gate" "--no-assert $HERE/input_fifo_tb.sv $GATE_MODEL" \
+    $FIFO synchronizer.sv
+check mutant_storage_gate FAIL 1 obj_mutant_storage_gate/input_fifo_tb +resets=400
+
+mutate queue_gate output_queue.sv ".enable      (sample_take)," ".enable      (sample_valid & active),"
+build mutant_queue_gate output_queue_tb "$BUILD/mutant_queue_gate" "--no-assert $HERE/output_queue_tb.sv $GATE_MODEL" \
+    output_queue.sv clock_gate.sv
+check mutant_queue_gate FAIL 1 obj_mutant_queue_gate/output_queue_tb
+
+# A queue gate enable without the frame term must fail the queue's own assertion
+mutate queue_open output_queue.sv ".enable      (sample_take)," ".enable      (sample_valid),"
+build mutant_queue_open output_queue_tb "$BUILD/mutant_queue_open" "--assert $HERE/output_queue_tb.sv $GATE_MODEL" \
+    output_queue.sv clock_gate.sv
+check mutant_queue_open FAIL 1 obj_mutant_queue_open/output_queue_tb
+grep -m 1 -F "queue clock edge without a sample taken" run_mutant_queue_open_1.log
+
 echo "control: $passed checks passed, $failed failed"
 [ "$failed" -eq 0 ]

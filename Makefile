@@ -22,7 +22,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -36,6 +36,7 @@ help:
 	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
 	@echo "make bench-gate-test  the testbench seen to fail on each clock gate enable mutant"
 	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
+	@echo "make bench-gate-assert-test  the RTL assertions seen to fail on each clock gate enable mutant that opens a gate"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of the layout"
@@ -103,15 +104,29 @@ bench-test:
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/stall/run.log
 	@echo "bench-test: the workload and the stall run catch a weights capture clock cut to the read select, as they must"
 
-# The workload, paced and stall runs must fail on each clock gate enable mutant of
-# scripts/gate_mutants.py, built without the RTL assertions as in sign-off's mutant runs
+# The testbench must fail on every clock gate enable mutant of scripts/gate_mutants.py that
+# closes a gate wrongly, built without the RTL assertions as in sign-off's mutant runs. The
+# mutants that open a gate change only power, so they survive these runs and stay listed.
 GATE_TEST_DIR = $(BUILD)/bench/gate_mutants
 
 bench-gate-test:
-	rm -rf $(GATE_TEST_DIR) && mkdir -p $(BUILD)/bench
-	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
-	    | tee $(GATE_TEST_DIR).log
-	@echo "bench-gate-test: the testbench fails on every gate enable mutant, as it must"
+	rm -rf $(GATE_TEST_DIR) && mkdir -p $(GATE_TEST_DIR)
+	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR)/closing --kind closes \
+	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_TEST_DIR)/closing.log
+	@echo "bench-gate-test: the testbench fails on every mutant that closes a gate, apart from the listed survivors"
+	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR)/opening --kind opens \
+	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_TEST_DIR)/opening.log
+	@echo "bench-gate-test: the mutants that open a gate are listed survivors of the testbench alone"
+
+# Each mutant that opens a gate must fail its own RTL assertion, on a macro clock edge without the
+# port select, in a frame hold, or on a bank gate edge without the load
+GATE_ASSERT_TEST_DIR = $(BUILD)/bench/gate_assertions
+
+bench-gate-assert-test:
+	rm -rf $(GATE_ASSERT_TEST_DIR) && mkdir -p $(GATE_ASSERT_TEST_DIR)
+	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_ASSERT_TEST_DIR) --kind opens --assertions \
+	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_ASSERT_TEST_DIR).log
+	@echo "bench-gate-assert-test: the RTL assertions fail on every mutant that opens a gate, apart from the listed survivor"
 
 # The equalizer unit bench must fail on a copy of the RTL whose weights capture register is clocked
 # by the read port's gate: the x(m - 1) word of every pair and the last word of every stall read

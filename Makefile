@@ -22,7 +22,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -37,6 +37,7 @@ help:
 	@echo "make bench-gate-test  the testbench seen to fail on each clock gate enable mutant"
 	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
 	@echo "make bench-gate-assert-test  the RTL assertions seen to fail on each clock gate enable mutant that opens a gate"
+	@echo "make unit             the unit testbenches of the equalizer, control units, filter banks and FFTs"
 	@echo "make place            synthesis, floorplan and placement"
 	@echo "make early            sign-off constraint checks on the placed design"
 	@echo "make checks           the project's checks of the layout"
@@ -145,6 +146,22 @@ bench-capture-test:
 	grep -m1 -F "not captured" $(UNIT_CAPTURE_TEST_DIR)/unit/equalizer_4_reads.log
 	grep -m1 -E "stall read [0-9]+ of slot [0-3], word 31:" $(UNIT_CAPTURE_TEST_DIR)/unit/equalizer_2_stall_reads.log
 	@echo "bench-capture-test: the equalizer bench fails on a capture register clocked by the read port gate, as it must"
+
+# Unit testbenches. The four suites are independent, so make -j runs them side by side.
+# SEEDS sets the control benches' seeds (10 unless given).
+unit: unit-equalizer unit-control unit-banks unit-fft
+
+unit-equalizer:
+	JOBS=$(JOBS) BUILD=$(ROOT)/$(BUILD)/unit/equalizer bash tb/unit/equalizer/run.sh
+
+unit-control:
+	JOBS=$(JOBS) BUILD=$(ROOT)/$(BUILD)/unit/control bash tb/unit/control/run.sh
+
+unit-banks:
+	JOBS=$(JOBS) BUILD=$(ROOT)/$(BUILD)/unit/banks bash tb/unit/banks/run.sh
+
+unit-fft:
+	$(MAKE) -C tb/unit/fft test BUILD=$(ROOT)/$(BUILD)/unit/fft JOBS=$(JOBS)
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) tb/lint.vlt $(RTL) tb/models/*.v

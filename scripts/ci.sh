@@ -41,6 +41,7 @@ step model make model-test
 step bench make bench
 step bench-lanes-$OTHER_LANES make bench LANES=$OTHER_LANES
 step bench-test make bench-test
+step unit make -j 4 unit JOBS=2 SEEDS=5
 step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step placement make -j 2 place
 step equivalence make equiv-place

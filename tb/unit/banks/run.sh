@@ -5,6 +5,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/banks}
 HERE=$ROOT/tb/unit/banks
+JOBS=${JOBS:-4}
 mkdir -p "$BUILD"
 cd "$BUILD"
 
@@ -36,10 +37,10 @@ SHIFT_ANALYSIS=$(cat cases/analysis_1/shift.txt)
 SHIFT_SYNTHESIS=$(cat cases/synthesis_1/shift.txt)
 for lanes in 4 2; do
     echo "banks: building testbenches at $lanes lanes (SHIFT_ANALYSIS $SHIFT_ANALYSIS, SHIFT_SYNTHESIS $SHIFT_SYNTHESIS)"
-    verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir "obj_analysis_$lanes" \
+    verilator --binary --timing -j "$JOBS" --x-initial unique --x-assign unique -Mdir "obj_analysis_$lanes" \
         --top-module analysis_bench -GLANES="$lanes" -GSHIFT_ANALYSIS="$SHIFT_ANALYSIS" "$HERE/lint.vlt" \
         "$HERE/analysis_bench.sv" "$ROOT/rtl/analysis_bank.sv" $RTL > "build_analysis_$lanes.log" 2>&1
-    verilator --binary --timing -j 4 --x-initial unique --x-assign unique -Mdir "obj_synthesis_$lanes" \
+    verilator --binary --timing -j "$JOBS" --x-initial unique --x-assign unique -Mdir "obj_synthesis_$lanes" \
         --top-module synthesis_bench -GLANES="$lanes" -GSHIFT_SYNTHESIS="$SHIFT_SYNTHESIS" "$HERE/lint.vlt" \
         "$HERE/synthesis_bench.sv" "$ROOT/rtl/synthesis_bank.sv" $RTL > "build_synthesis_$lanes.log" 2>&1
 done

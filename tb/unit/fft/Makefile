@@ -2,6 +2,7 @@
 
 ROOT  := $(abspath ../../..)
 BUILD := $(ROOT)/build/fft
+JOBS  ?= 4
 
 RTL := $(addprefix $(ROOT)/rtl/,analysis_fft.sv synthesis_fft.sv fft16_engine.sv fft_butterfly.sv \
 	fft_twiddle_table.sv clock_gate.sv sram_256x32.sv)
@@ -9,7 +10,7 @@ MODELS := $(wildcard $(ROOT)/tb/models/*.v)
 CONFIG := $(CURDIR)/models.vlt
 BENCH  := $(CURDIR)/fft_unit_tb.sv
 
-VERILATOR_BUILD := verilator --binary --timing --assert -j 4 --x-assign unique --x-initial unique
+VERILATOR_BUILD := verilator --binary --timing --assert -j $(JOBS) --x-assign unique --x-initial unique
 RANDOM_START    := +verilator+rand+reset+2
 
 .PHONY: test lint vectors negative clean

@@ -737,6 +737,101 @@ In stall_done and stall_quiet the first packet, a normal one, still matches.
 With the test patch alone the eleven other runs pass on release 1.0's RTL at
 two lanes.
 
+Clock gates
+-----------
+
+Release 1.2 clocks every SRAM port, the output queue's entries and readback
+buffer and the input FIFO's storage through gates on their selects and loads
+(specification, section Clock gates). A gate that closes when it must open
+loses a write, a read or a load, and the outputs show it. A gate that opens
+too often only adds clock edges to a port or register that holds through
+them, so no output changes and only power rises, which the sign-off power
+goal bounds (88 mW on the workload run). For that case the RTL asserts that
+every macro clock edge comes with its port select, that no macro clock runs
+in its unit's frame hold outside a stall read, and that each bank gate passes
+an edge only on its load.
+
+The mutant targets plant one enable change at a time in a copy of the RTL
+and build it without the RLS start probe. ``make bench-gate-test`` builds
+without assertions, as sign-off's mutant runs do, and ``make
+bench-gate-assert-test`` builds with them and requires the mutant's own
+assertion in the failing log. Each figure below names the make target that
+gave it, run at ``LANES`` = 2 unless the table says otherwise.
+
+=================================  ==============================================  =======================
+test                               what it shows                                   result
+=================================  ==============================================  =======================
+``make bench-capture-test``        the equalizer unit bench fails on a weights     6 of 6 capture runs
+                                   capture register clocked by the read port gate  fail, as required
+``make bench-gate-test``           the testbench alone fails on each mutant that   5 of 7 caught, 2 listed
+                                   closes a gate                                   survivors
+``make bench-gate-test``           the mutants that open a gate, testbench alone   4 of 4 survive, listed
+``make bench-gate-assert-test``    the same mutants with the RTL assertions        3 of 4 caught, 1 listed
+                                                                                   survivor
+``make bench``                     the design with the assertions, both lane       12 of 12 runs pass at
+                                   counts                                          2 and at 4 lanes
+``make unit``                      the unit benches, with the gate mutants of the  equalizer 43 of 43,
+                                   control benches                                 control 20 of 20, banks
+                                                                                   16 of 16, FFT all pass
+``make check-scan``                every chain of the placed netlist, with its 28  8 of 8 chains,
+                                   gates on ``scan_en``, shifts end to end         9,714 flops
+``make check-four-state``          no control output unknown after reset, on the   0 unknown in 2,368
+                                   RTL                                             ``clk_core`` cycles
+``make check-four-state-netlist``  the same on the placed netlist with the kit's   0 unknown in 2,368
+                                   cell models and the gate cell's model           ``clk_core`` cycles
+=================================  ==============================================  =======================
+
+The mutants that close a gate:
+
+=============================================  ===============================  ============================
+mutant                                         runs                             result
+=============================================  ===============================  ============================
+weights read gate without the stall term       stall run from zeros             caught
+analysis FFT write gate on the transform's     first_outputs from a random      caught by first_outputs
+run, so the sweep's writes are lost            start, workload
+every write gate on its select delayed one     workload                         caught
+cycle
+every read gate on its select delayed one      workload                         caught
+cycle
+readback buffer gate without the stall         stall run from zeros, workload   caught by the stall run
+reader's word
+output queue gate on the frame flag of the     all twelve                       survives, caught by the
+same cycle instead of the cycle before                                          output queue unit bench
+input FIFO storage gate without the reset      all twelve                       survives, caught by the
+marker's write                                                                  input FIFO unit bench
+=============================================  ===============================  ============================
+
+The output queue mutant differs from the design only when a final sample
+arrives in the cycle after a frame's last active cycle, and no run of the
+testbench delivers one there. The FIFO mutant leaves an older word in the
+marker's slot, and no ``clk_fe`` reset of the testbench makes that word change
+an output. The unit benches drive samples and resets at random cycles, and
+both fail on their data checks, built without assertions. A hold term taken
+as ``frame_run`` alone, without the reset term, was not planted. The sweep
+runs with ``frame_run`` high, so that term passes edges only while the core
+reset is low, and whether such a mutant changes an output was not tried.
+
+The mutants that open a gate:
+
+=============================================  ===============  =========================================
+mutant                                         testbench alone  with the RTL assertions
+=============================================  ===============  =========================================
+analysis FFT read gate without the frame-hold  survives         caught, FFT memory clocked in a frame
+term                                                            hold
+every read gate without its select term        survives         caught, read clock edge without the read
+                                                                select
+output queue gate without the frame term of    survives         survives, caught by the output queue unit
+the take                                                        bench's assertion
+input FIFO storage gate on a pending marker    survives         caught, storage clock edge without a
+not yet written                                                 write
+=============================================  ===============  =========================================
+
+The four survivors of the testbench alone stay listed as sign-off survivors,
+because a gate that opens too often changes only power. The output queue
+mutant also survives the assertions, because a final sample never stands
+through a frame hold in the design, so the gate opens in the same cycles as
+the take.
+
 What is not covered
 -------------------
 

@@ -12,6 +12,7 @@ read_ideal_constraints
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -max_skew $tree_max_skew \
     -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+    -max_sink_slew $tree_sink_slew \
     -apply_ndr $trunk_rule_levels
 
 # Legalize around the new buffers

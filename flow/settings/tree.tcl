@@ -6,10 +6,14 @@ set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_
 
 # Sink clusters from the gated sink counts: the 371 clock gates drive a median of 16 and a mean
 # of 23 sinks, so clusters of up to 64 sinks within 200 um keep nearly every gated bank whole
-# under its gate, with no buffer of its own. The builder's default clusters gave 1,008 buffers
-# and inverters on the trial layout, these 593.
+# under its gate.
 set tree_cluster_size 64
 set tree_cluster_diameter 200
+
+# Slew at the register clock pins, slow corner. Such clusters alone gave 0.39 ns there and
+# 240 ps at the typical corner on the routed layout, over sign-off's 150 ps; 0.20 ns at the slow
+# corner keeps the typical slew near 125 ps before routing.
+set tree_sink_slew 0.20
 
 # Skew the builder may spend, well inside the 0.6 ns target, because routing and repair add to it
 set tree_max_skew 0.3

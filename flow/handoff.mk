@@ -40,13 +40,19 @@ SCAN_CHAINS = $(LAYOUT_PYTHON) scripts/scan_chains.py --tech-lef $(TECH_LEF) --c
 
 .PHONY: handoff handoff-test
 
-# One router session: $(1) its log, $(2) its task, $(3) corner, $(4) mode, $(5) its outputs
+# Extraction of the parasitics views. OpenROAD extracts them from the delivered DEF, as sign-off
+# does, because the router's own extraction reads more wire capacitance than sign-off's from the
+# same rules and the views then time the block slower than it signs off.
+HANDOFF_EXTRACTOR = openroad -threads $(THREADS) -no_splash -exit
+
+# One session: $(1) its log, $(2) its task, $(3) corner, $(4) mode, $(5) its outputs, $(6) the
+# tool, the router unless given
 define handoff_session
 	@echo "== handoff $(1)"
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_TASK=$(2) \
-	    HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) \
+	    HANDOFF_TASK=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
+	    $(or $(6),$(PNR)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(HANDOFF_WORK)/$(1).log \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(5); exit 1; }
 	@grep "^handoff:" $(HANDOFF_WORK)/$(1).log
@@ -66,8 +72,8 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,layout,layout,,,$(HANDOFF_LAYOUT_VIEWS))
 
 # Parasitics of one corner
-$(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_INPUTS)
-	$(call handoff_session,parasitics.$*,parasitics,$*,,$@)
+$(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_DEF) $(HANDOFF_INPUTS)
+	$(call handoff_session,parasitics.$*,parasitics,$*,,$@,$(HANDOFF_EXTRACTOR))
 
 # Constraints of one mode at one corner, whose port delays are numbers taken on that corner's
 # parasitics

@@ -212,20 +212,28 @@ if {$task eq "layout"} {
     puts "handoff: abstract with [llength $slots] reserved tracks open outside [llength $zones] SRAMs,\
         [llength $shapes] $open_track_layer shapes clear of them"
 } elseif {$task eq "parasitics"} {
-    if {![info exists view_lib($corner)] || ![info exists view_rules($corner)]} {
-        error "handoff: corner $corner has no cell library or extraction rules in the settings"
+    if {![info exists view_rules($corner)]} {
+        error "handoff: corner $corner has no extraction rules in the settings"
     }
 
-    # Read the routed database with this corner's cells alone
-    read_liberty $view_lib($corner)
-    read_liberty $macro_lib
-    read_db $routed_db
+    # Read the delivered DEF, which this extractor reads in place of the router's database
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $macro_lef
+    read_def $::env(HANDOFF_DEF)
+
+    # Give the cuts the kit's resistance. The technology LEF has none, and the database carries the
+    # platform's wire estimates, whose via3 and via4 values lie far below the kit's.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $cut_resistance {
+        [$tech findLayer $layer] setResistance $ohms
+    }
 
     # Extract at the corner
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $view_rules($corner)
     write_spef $view_dir/$top.$corner.spef
-    puts "handoff: $corner parasitics written"
+    puts "handoff: $corner parasitics written, cut resistance [join $cut_resistance { }] ohm"
 } elseif {$task eq "constraints"} {
     if {![info exists view_lib($corner)]} {
         error "handoff: corner $corner has no cell library in the settings"

@@ -12,6 +12,10 @@ set view_rules(ss_100C_1v60) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.o
 set view_rules(tt_025C_1v80) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 set view_rules(ff_n40C_1v95) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
+# Resistance of one cut of each via layer in ohms, the kit's figures, as sign-off sets them
+# before it extracts
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
 # Mode of the timing views, and the lines left out of its constraints. The chip drives the
 # ports with its own cells, and a driver kept here would be counted into every arc.
 set view_mode func

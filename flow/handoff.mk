@@ -126,7 +126,7 @@ handoff: $(HANDOFF_MANIFEST)
 
 # The check must fail on an abstract that lacks one port, on a folder without views, on
 # constraints that source a file, name a port that does not exist, call an unknown command or
-# carry a port delay 0.1 ns off, on a manifest whose checksum disagrees with its view, on a
+# carry a port delay 0.1 ns off, for a whole group or for one port of it, on a manifest whose checksum disagrees with its view, on a
 # scan chain out of its order, and on a manifest that names another layout where one is given
 HANDOFF_TEST = $(HANDOFF_WORK)/test
 HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(TOP).func.$(firstword $(HANDOFF_CORNERS)).sdc
@@ -152,6 +152,10 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/shifted.sdc
 	$(MUST_FAIL) $(HANDOFF_TEST)/shifted.log "FAIL func ss_100C_1v60 agreement: m_axis_tready setup" \
 	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/shifted.sdc
+	awk '{ print } /^set_input_delay -clock clk_fe -max / && !done { $$5 = sprintf("%.3f", $$5 + 0.1); \
+	    $$6 = "[get_ports {s_axis_tdata[5]}]"; NF = 6; print; done = 1 }' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/one_port.sdc
+	$(MUST_FAIL) $(HANDOFF_TEST)/one_port.log "FAIL func ss_100C_1v60 agreement: s_axis_tdata[5] setup" \
+	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/one_port.sdc
 	awk '$$1 == "$(TOP).lef" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/manifest.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(TOP).lef: checksum" \
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt

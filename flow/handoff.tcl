@@ -290,7 +290,7 @@ if {$task eq "layout"} {
                 puts $output "# mean of its clock, as sign-off's own constraints do. A -max input delay takes the"
                 puts $output "# register's late arrival and a -min input delay its early one. An output takes the early"
                 puts $output "# arrival for -max and the late one for -min, less the clock reconvergence credit that"
-                puts $output "# sign-off gives the worst path of its ports. The figures hold at $corner only."
+                puts $output "# sign-off gives the worst path of each port. The figures hold at $corner only."
             }
             dict set reference $variable [list $clock $early $late]
             puts $output [format "# Clock arrival of %s at %s, %s: %.3f ns early, %.3f ns late" $clock $corner \
@@ -303,7 +303,19 @@ if {$task eq "layout"} {
                 -> indent direction variable side budget targets] && [dict exists $reference $variable]} {
             lassign [dict get $reference $variable] clock early late
             set ports [uplevel #0 [list subst $targets]]
-            set credit [worst_path_credit $direction $ports $side]
+            set group_credit [worst_path_credit $direction $ports $side]
+
+            # Give each port the credit of its own worst path, because the registers behind the
+            # ports of one group share different lengths of the tree with the reference register.
+            # A port without a timed path keeps the group's credit.
+            set by_credit [dict create]
+            foreach port $ports {
+                if {[catch {worst_path_credit $direction [list $port] $side} credit]} {
+                    set credit $group_credit
+                }
+                dict lappend by_credit [format %.3f $credit] [get_full_name $port]
+            }
+
             if {$direction eq "input"} {
                 set arrival [expr {$side eq "max" ? $late : $early}]
                 set delay [expr {$budget + $arrival}]
@@ -311,11 +323,16 @@ if {$task eq "layout"} {
                 set arrival [expr {$side eq "max" ? $early : $late}]
                 set delay [expr {$budget - $arrival}]
             }
-            set delay [expr {$side eq "max" ? $delay - $credit : $delay + $credit}]
-            puts $output [format "%s# Budget %s ns, clock arrival %.3f ns, reconvergence credit %.3f ns" $indent \
-                $budget $arrival $credit]
-            puts $output [format "%sset_%s_delay -clock %s -%s %.3f %s" $indent $direction $clock $side $delay $targets]
-            puts [format "handoff: %s %s %s %s -%s %.3f ns on %s" $corner $mode $direction $clock $side $delay $targets]
+            dict for {credit names} $by_credit {
+                set port_delay [expr {$side eq "max" ? $delay - $credit : $delay + $credit}]
+                set port_targets [expr {[dict size $by_credit] == 1 ? $targets : "\[get_ports {[join [lsort -dictionary $names] { }]}\]"}]
+                puts $output [format "%s# Budget %s ns, clock arrival %.3f ns, reconvergence credit %.3f ns" $indent \
+                    $budget $arrival $credit]
+                puts $output [format "%sset_%s_delay -clock %s -%s %.3f %s" $indent $direction $clock $side $port_delay \
+                    $port_targets]
+                puts [format "handoff: %s %s %s %s -%s %.3f ns on %s" $corner $mode $direction $clock $side $port_delay \
+                    $port_targets]
+            }
             incr rewritten
             continue
         }

@@ -381,15 +381,17 @@ set_propagated_clock [all_clocks]
 
 MEASURE = r"""
 foreach {{group direction patterns}} {{{groups}}} {{
-    foreach side {{max min}} {{
-        set worst ""
-        foreach path [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -group_path_count 1] {{
-            set slack [get_property $path slack]
-            if {{$worst eq "" || $slack < $worst}} {{
-                set worst $slack
+    foreach port [get_ports $patterns] {{
+        foreach side {{max min}} {{
+            set worst ""
+            foreach path [find_timing_paths -$direction $port -path_delay $side -group_path_count 1] {{
+                set slack [get_property $path slack]
+                if {{$worst eq "" || $slack < $worst}} {{
+                    set worst $slack
+                }}
             }}
+            puts "handoff-slack: $group [get_full_name $port] $side [expr {{$worst eq "" ? "none" : $worst}}]"
         }}
-        puts "handoff-slack: $group $side [expr {{$worst eq "" ? "none" : $worst}}]"
     }}
 }}
 """
@@ -417,8 +419,14 @@ def run_session(template, script, log, **fields):
 
 
 def slacks(lines):
-    return {(group, side): value for group, side, value in
-            (line.split()[1:4] for line in lines if line.startswith("handoff-slack:") and len(line.split()) == 4)}
+    """Worst slack of each port and side, by port group."""
+    found = {}
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["handoff-slack:"] and len(words) == 5:
+            group, port, side, value = words[1:]
+            found.setdefault((group, side), {})[port] = value
+    return found
 
 
 agreement_rows = []
@@ -493,28 +501,45 @@ for mode in modes:
             result(f"{name} agreement", False, f"the session with the project's constraints failed, see {log}")
             continue
 
-        # Compare the worst slack of each port group
+        # Compare the worst slack of every port, and print each group's worst
         faults = []
+        compared = 0
         for group, _, _ in PORT_GROUPS[mode]:
             for side, check in (("max", "setup"), ("min", "hold")):
-                ours = delivered.get((group, side))
-                theirs = reference.get((group, side))
-                if ours in (None, "none") or theirs in (None, "none"):
-                    faults.append(f"{group} {check} not timed ({ours}, {theirs})")
+                ours = delivered.get((group, side), {})
+                theirs = reference.get((group, side), {})
+                ports = sorted(set(ours) | set(theirs))
+                timed_ports = [port for port in ports if ours.get(port, "none") != "none"
+                               and theirs.get(port, "none") != "none"]
+                if not timed_ports:
+                    faults.append(f"{group} {check} not timed")
                     continue
-                difference = float(ours) - float(theirs)
-                agreement_rows.append((corner, mode, group, check, float(ours), float(theirs), difference))
-                print(f"agreement: {corner} {mode} {group} {check} delivered {float(ours):.3f} ns, "
-                      f"project {float(theirs):.3f} ns, difference {difference * 1000:+.1f} ps", flush=True)
-                if abs(difference) > tolerance:
-                    faults.append(f"{group} {check} {float(ours):.3f} ns against {float(theirs):.3f} ns")
-        result(f"{name} agreement", not faults, "; ".join(faults) if faults else
-               f"{len(PORT_GROUPS[mode])} port groups within {tolerance * 1000:.0f} ps of the project's constraints")
+                for port in ports:
+                    if port not in timed_ports and (ours.get(port, "none") != "none" or theirs.get(port, "none") != "none"):
+                        faults.append(f"{port} {check} timed under one set of constraints only "
+                                      f"({ours.get(port)}, {theirs.get(port)})")
+                widest = None
+                for port in timed_ports:
+                    difference = float(ours[port]) - float(theirs[port])
+                    agreement_rows.append((corner, mode, port, check, float(ours[port]), float(theirs[port]), difference))
+                    compared += 1
+                    if widest is None or abs(difference) > abs(widest[1]):
+                        widest = (port, difference)
+                    if abs(difference) > tolerance:
+                        faults.append(f"{port} {check} {float(ours[port]):.3f} ns against {float(theirs[port]):.3f} ns")
+                worst_ours = min(float(ours[port]) for port in timed_ports)
+                worst_theirs = min(float(theirs[port]) for port in timed_ports)
+                print(f"agreement: {corner} {mode} {group} {check} delivered {worst_ours:.3f} ns, "
+                      f"project {worst_theirs:.3f} ns, {len(timed_ports)} ports, widest port difference "
+                      f"{widest[1] * 1000:+.1f} ps at {widest[0]}", flush=True)
+        result(f"{name} agreement", not faults, "; ".join(faults[:4]) + (f" and {len(faults) - 4} more" if len(faults) > 4
+               else "") if faults else
+               f"{compared} port slacks within {tolerance * 1000:.0f} ps of the project's constraints")
 if given_sdc and not timed:
     result("constraints given", False, f"none of {', '.join(given_sdc)} is a mode and corner of the hand-off")
 if agreement_rows:
     widest = max(abs(row[6]) for row in agreement_rows)
-    print(f"agreement: {len(agreement_rows)} worst slacks compared, largest difference {widest * 1000:.1f} ps")
+    print(f"agreement: {len(agreement_rows)} port slacks compared, largest difference {widest * 1000:.1f} ps")
 
 
 # Manifest: every view with its size and checksum, the commit and the run

@@ -29,6 +29,6 @@ set pin_only_layers {met5}
 # The hand-off constraints carry its figures as numbers and leave the line out.
 set arrival_helper /opt/signoff/sdc.tcl
 
-# Largest difference in worst slack, in ns, between a port group timed under the delivered
-# constraints and under the project's own
+# Largest difference in worst slack, in ns, between a port timed under the delivered constraints
+# and under the project's own
 set sdc_agreement 0.005

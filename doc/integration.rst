@@ -60,10 +60,54 @@ functional constraints. Note these points before you use them:
 - The model leaves out exceptions that the constraints give with
   ``-through`` or ``-to``, so it can be tighter than the block's own timing.
 - The constraint files source nothing. Each port delay is written as a number
-  that already holds that corner's clock arrival at a reference register and,
-  for outputs, the clock reconvergence credit of the worst path, as the
-  comment at the head of each file lists. A file therefore holds at its own
+  that already holds that corner's clock arrival at a reference register and
+  the clock reconvergence credit of that port's worst path, as the comment at
+  the head of each file lists. Ports of one group whose registers get
+  different credits have lines of their own. A file therefore holds at its own
   corner only, and you must time each corner with its own file.
+
+Timing of the views against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parasitics views are extracted in the same way as sign-off's own: by
+OpenROAD from the routed DEF, with the corner's RC rules and the kit's
+resistance for one cut of each via layer (mcon 9.3, via 4.5, via2 3.41, via3
+3.41 and via4 0.38 ohm). The timing views are then written on those
+parasitics. Each view's session prints the block's worst slack under that
+corner's ``func`` constraints, which you can hold against the sign-off report.
+On the trial layout of commit b8323d5 they read as follows (ns):
+
+================  =============  =============  =============  =============
+corner            view setup     sign-off       view hold      sign-off
+                                 setup                         hold
+================  =============  =============  =============  =============
+``ss_100C_1v60``  1.218          1.219          0.385          0.386
+``tt_025C_1v80``  4.751          4.750          0.185          0.164
+``ff_n40C_1v95``  5.697          5.706          0.094          0.090
+================  =============  =============  =============  =============
+
+Setup agrees within 2 ps at the slow and typical corners, and at the slow
+corner both end on the same register of the analysis FFT. At the fast corner
+both end on a read of the covariance SRAM, which reads 9 ps lower in the view.
+That difference was not traced further. The hold differences at the typical
+and fast corners lie on the input stream's paths, which sign-off times behind
+the ``buf_4`` driver of the block's constraints and the views without it,
+because your own drivers take its place.
+
+Release 1.1's views took their parasitics from the router's own extraction.
+From the same rules it reads more wire capacitance than sign-off (553 pF
+against 509 pF on the trial layout, and about 20% more on the median net), and
+its vias kept the platform's estimates (0.38 ohm on via3 and 0.006 ohm on
+via4). Made that way, the trial layout's views read 0.938 ns of setup slack at
+the slow corner against sign-off's 1.219 ns, nearly all of it from the
+capacitance, while the vias moved the worst path by about 1 ps. Release 1.1's
+views read 0.304 ns against sign-off's 0.501 ns, a gap of the same sign and a
+similar size, which was not rebuilt to confirm its cause. The extra capacitance is not
+a safe margin for you, since it also delays the block's outputs and makes hold
+at your registers look better than it is. The flow's own routed reports still
+use the router's extraction and read slower than sign-off by about the same
+amount. Take the block's slack from the sign-off report, and the views for
+the boundary.
 
 Outline and pins
 ----------------

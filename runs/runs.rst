@@ -47,6 +47,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 36   (tree)   clock tree      -0.302  -1.561  +0.021  n/a       n/a    4.402     47,770  clock_gating.rst
 37   (tree)   global route    +0.720  0.000   +0.097  1         n/a    4.402     40,185  clock_gating.rst
 38   (tree)   tree repair     +1.066  0.000   +0.101  n/a       n/a    4.402     44,911  clock_gating.rst
+39   b8323d5  slack, views    +1.219  0.000   +0.386  1         0      4.402     n/a     handoff_parasitics.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -107,3 +108,8 @@ clocks at no stage and parasitics estimated from the placement or from the
 global routes, and their cell count is the synthesized one. Run 36 is the
 flow without inferred gates, run 37 the setting of record and run 38 the
 trial without gates behind the units' own gates.
+
+Run 39 is the trial layout of commit b8323d5, rebuilt from the tree stage by
+``make handoff``, with WNS and hold from ``signoff run --only slack`` and the
+hand-off views compared with it. Its overflow is the congested gcell edges of
+the first global routes.

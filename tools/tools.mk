@@ -17,6 +17,10 @@ PNR_LOG_CHECK = sh tools/pnr_log_check.sh
 # Commands of the router's own that the layout scripts call through procs of a fixed name
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
+# Simulator of the power estimate's traced workload run, which takes Verilator's options.
+# Verilator 5.046 stops with an internal error in its localize pass on the gated netlist.
+ACTIVITY_SIMULATOR = poppy verilate
+
 # Equivalence
 EQUIVALENCE_TOOL = eqcheck
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)

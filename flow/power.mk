@@ -25,7 +25,7 @@ power-estimate: $(POWER_DB)
 # Run the workload on the netlist and dump its activity
 	python3 scripts/power_activity.py --netlist $(ESTIMATE_DIR)/$(TOP).v --build $(ESTIMATE_DIR)/activity \
 	    --out $(ESTIMATE_RUN_DIR) --window $(POWER_WINDOW) --lanes $(LANES) --jobs $(JOBS) \
-	    --rtl-log $(POWER_BENCH_DIR)/test-workload.log --liberty $(TYPICAL_LIB)
+	    --rtl-log $(POWER_BENCH_DIR)/test-workload.log --liberty $(TYPICAL_LIB) --simulator "$(ACTIVITY_SIMULATOR)"
 
 # Annotate the database and write each instance's power
 	FLOW_INPUT_DB=$(POWER_DB) POWER_DIR=$(ESTIMATE_RUN_DIR) POWER_SAIF=$(ESTIMATE_RUN_DIR)/workload.saif \

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--liberty", required=True, help="Liberty whose functions give the cell models")
+    parser.add_argument("--simulator", default="verilator",
+                        help="command that takes Verilator's options and builds the traced bench")
     parser.add_argument("--rtl-log", default=None, help="log of the RTL workload run, whose FIGURE lines give the window")
     args = parser.parse_args()
 
@@ -86,7 +88,7 @@ def main():
 
     # Build the bench on the netlist. Tracing stops at the cells' ports, three levels down, and
     # takes names that begin with an underscore, as most of synthesis' names do.
-    command = ["verilator", "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-depth", "3", "--trace-underscore",
+    command = [*args.simulator.split(), "--cc", "--exe", "--build", "--timing", "--trace-saif", "--trace-depth", "3", "--trace-underscore",
                "-j", str(args.jobs), "--top-module", bench["top"], "--prefix", "Vbench",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"),

@@ -70,6 +70,19 @@ def write_if_changed(path, text):
         path.write_text(text)
 
 
+def untraced_internals(cells):
+    """Keep the wires inside each cell model out of a Verilator trace. Power reads only the
+    pins, and the internal wires were more than half of the traced signals, so leaving them
+    out shortens the build of a traced netlist."""
+    def cut(match):
+        ports = {name.strip() for name in match.group(2).split(",")}
+        body = re.sub(r"^(\s*(?:wire|reg)\s+(?:\[[^\]]*\]\s*)?([\w$]+)\s*;)$",
+                      lambda wire: wire.group(1) if wire.group(2) in ports
+                      else f"/* verilator tracing_off */{wire.group(1)} /* verilator tracing_on */", match.group(3), flags=re.M)
+        return f"module {match.group(1)}({match.group(2)});{body}endmodule"
+    return re.sub(r"^module ([\w$]+)\((.*?)\);(.*?)^endmodule", cut, cells, flags=re.S | re.M)
+
+
 def liberty_models(liberty, out):
     """Cell models built from the Liberty functions, with no delays, as sign-off simulates a
     netlist. The clock gates have no function there, so the model in tb/models stands in for
@@ -80,7 +93,7 @@ def liberty_models(liberty, out):
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0 or not models.is_file():
         raise ValueError(f"no cell models from {liberty}: {result.stderr.strip()[-500:]}")
-    cells = models.read_text()
+    cells = untraced_internals(models.read_text())
     model = GATE_MODEL.read_text()
     sizes = sorted(set(re.findall(r"^\s*cell\s*\(\s*\"?sky130_fd_sc_hd__sdlclkp_(\d+)", pathlib.Path(liberty).read_text(), re.M)))
     copies = [model.replace("sky130_fd_sc_hd__sdlclkp_4", f"sky130_fd_sc_hd__sdlclkp_{size}") for size in sizes if size != "4"]

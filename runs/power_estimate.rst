@@ -9,9 +9,11 @@ By default it reads the clock tree stage (``build/flow/tree/tree.odb``), and
 #. The router writes the stage's netlist (``flow/stage_netlist.tcl``).
 #. The RTL workload run prints the steady window (``FIGURE steady_from_ns`` and
    ``steady_to_ns``).
-#. Verilator builds the locked testbench on that netlist, with cell models made
-   from the typical Liberty's functions, the SRAM model of ``tb/models`` and the
-   project's clock gate model at every gate size. The harness
+#. The simulator builds the locked testbench on that netlist through its
+   Verilator interface (the tools guide names it), with cell models made from
+   the typical Liberty's functions, the SRAM model of ``tb/models`` and the
+   project's clock gate model at every gate size. The wires inside the cell
+   models are left out of the trace, because power reads only the pins. The harness
    ``tb/power/activity_main.cpp`` runs the workload and writes SAIF over the
    window. The run must end in BENCH PASS and print the RTL's window.
 #. The router loads the database at the typical corner (tt, 1.80 V, 25 C) with
@@ -35,6 +37,64 @@ session stop.
 ``POWER_WINDOW=whole`` counts the whole run, as sign-off does. Results go to
 ``build/power/STAGE/WINDOW/`` (``summary.txt``, ``instances.tsv``,
 ``groups.tsv``).
+
+To judge another clock tree, run ``make power-estimate POWER_WINDOW=whole
+THREADS=4`` in its own worktree. Make builds the tree stage there first if it
+is missing or out of date. On the gated tree the estimate took 2.7 minutes, of
+which the simulator's build took 7 s and the workload run 144 s. The whole
+window needs no RTL run, because the steady window is not used.
+
+Gated tree of release 1.2
+-------------------------
+
+The estimate stopped on main's RTL with clock gates (commit 829002f, 28 gates
+in the RTL and 344 inferred by synthesis) while it built the testbench::
+
+   %Error: Internal Error: tb/subband_equalizer_tb.sv:1905:13: ../V3Localize.cpp:210: AstVarRef not under function
+
+The fault is in Verilator 5.046 and needs tracing. The same build without
+``--trace-saif`` passed, which is also why sign-off's gate runs pass, since
+they do not trace. With tracing it failed with every other setting that was
+tried. The cause inside Verilator was not found. The traced bench is now built
+by the team's simulator through its Verilator interface, with the same options
+and harness, and the workload run passes on the gated netlist (BENCH PASS).
+
+A second fault was found on the way. The power split's make include set
+``POWER_DIR`` and ``POWER_TEST_DIR`` after the estimate's, so every stage's
+estimate went to ``build/power`` and its must-fail test to the checks folder.
+The estimate's folders now have names of their own (``ESTIMATE_DIR``,
+``ESTIMATE_RUN_DIR``, ``ESTIMATE_TEST_DIR``), and its must-fail test writes to
+``build/power/STAGE/test`` again.
+
+The tree stage was built from commit 829002f in a clean build folder with
+``make tree`` (about one minute at four threads, slow-corner setup WNS
+-0.332 ns before repair, clk_core skew 0.255 ns over 9,081 sinks). From
+``build/power/tree/whole/summary.txt``::
+
+   power tree whole: 181881 of 181881 pins annotated (100.00%)
+   power tree whole: total 74.6 mW (internal 20.1, switching 14.4, leakage 0.076 mW in Liberty, fixed SRAM 40.0 mW)
+   power tree whole:   clock gates            0.55 mW     372 instances
+
+The sign-off column is sign-off's power check of the layout routed from the
+same commit, with extracted parasitics over the whole run.
+
+====================================  =================  =================  =====================
+part                                  release 1.1, tree  release 1.2, tree  release 1.2, sign-off
+====================================  =================  =================  =====================
+total                                 106.7              74.6               75.59
+SRAMs, fixed 5 mW each                40.0               40.0               40.0
+SRAMs, Liberty                        22.64              6.75               6.75
+flip-flops (sequential)               20.31              8.26               8.32
+clock tree buffers, inverters, gates  11.33              7.65               7.61
+combinational                         12.46              11.93              12.91
+====================================  =================  =================  =====================
+
+All figures are in mW at the typical corner, over the whole workload run. The
+tree reads 1.0 mW (1.3%) below sign-off on the routed layout, nearly all of it
+combinational, which has no hold buffers, repair or routed wires at the tree.
+The clock group holds 1,380 instances, the 372 clock gates (0.55 mW) among
+them. The SRAM figures rest on the macro's typical-only Liberty and on the
+fixed 5 mW of the limits, so they are estimates.
 
 Validation on release 1.1's RTL
 -------------------------------
@@ -114,6 +174,14 @@ read from SAIF, and reported 0 of 210,203 pins.
 
 Not checked
 -----------
+
+On the gated tree only the whole window was run. ``make power-estimate-test
+POWER_WINDOW=whole`` saw the split fail there at 0 of 181,881 pins and the
+power session stop under a scope that the file lacks. The simulator's own build check
+covered only the first steps of the testbench, which it reports for a bench of
+this size. The run with the cell models' inner wires left out of the trace took
+144 s. One that traced them, built the same way, had not finished after
+9.5 minutes and was stopped, so the two were not compared beyond that.
 
 Glitch power is left out, because the netlist runs without delays. The stage
 netlist was not proven equal to the RTL here. Only the tree stage was run, and

@@ -2,23 +2,25 @@ name,figure,value
 subband_equalizer,bench_lanes,2
 subband_equalizer,bench_latency_samples,161
 subband_equalizer,bench_sample_cycles,64
+subband_equalizer,bench_stall_first_packet_cycles,1167
+subband_equalizer,bench_stall_next_packet_cycles,69
 subband_equalizer,bench_steady_from_ns,113177
 subband_equalizer,bench_steady_to_ns,416956
-subband_equalizer,cell_area_um2,572882
+subband_equalizer,cell_area_um2,558322
 subband_equalizer,core_area_um2,4.40156e+06
 subband_equalizer,die_area_um2,4.44886e+06
 subband_equalizer,die_aspect,1.59505
-subband_equalizer,excepted_endpoints,1528
+subband_equalizer,excepted_endpoints,1622
 subband_equalizer,exceptions,25
-subband_equalizer,hold_slack_ns,0.083808
+subband_equalizer,hold_slack_ns,0.087728
 subband_equalizer,max_delays_ns,13.333
 subband_equalizer,period_ns,13.333
-subband_equalizer,power_mw,107.161
+subband_equalizer,power_mw,75.4385
 subband_equalizer,sample_rate,128
-subband_equalizer,setup_slack_ns,1.17242
-subband_equalizer,synth_cells,48847
-subband_equalizer,timed_endpoints,50148
-subband_equalizer,wire_length_um,2.83511e+06
+subband_equalizer,setup_slack_ns,1.23436
+subband_equalizer,synth_cells,40383
+subband_equalizer,timed_endpoints,51587
+subband_equalizer,wire_length_um,2.69516e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64

@@ -118,3 +118,85 @@ def clock_source(net, instances, driven, inputs, limit=64):
         else:
             return None, gates
     return None, gates
+
+
+def loads(instances):
+    """The instances and input pins that each net feeds."""
+    fed = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and net:
+                fed.setdefault(net, []).append((name, pin))
+    return fed
+
+
+def constant(net):
+    """0 or 1 for a constant net such as 1'b0 or 1'h1, else None."""
+    match = re.fullmatch(r"1'[bh]([01])", net.strip())
+    return int(match.group(1)) if match else None
+
+
+def _block(text, start):
+    """The text from start to the brace that closes the group opened just before it."""
+    depth = 1
+    for index in range(start, len(text)):
+        char = text[index]
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start:index]
+    raise NetlistError("a Liberty group is not closed")
+
+
+def liberty_functions(path, cells):
+    """{cell: {output pin: function}} from a Liberty file, for the cells named."""
+    wanted = set(cells)
+    functions = {}
+    text = Path(path).read_text()
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+        cell = match.group(1)
+        if cell not in wanted:
+            continue
+        body = _block(text, match.end())
+        pins = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            block = _block(body, pin.end())
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', block)
+            if function and re.search(r'\bdirection\s*:\s*"?output', block):
+                pins[pin.group(1)] = function.group(1)
+        functions[cell] = pins
+    missing = wanted - set(functions)
+    if missing:
+        raise NetlistError(f"{path}: no Liberty cell for {sorted(missing)[:4]}")
+    return functions
+
+
+def function_expression(function, operands):
+    """A Liberty pin function as a SystemVerilog expression, with each input pin replaced by operands[pin]."""
+    if "'" in function:
+        raise NetlistError(f"postfix negation in the Liberty function '{function}' is not read")
+    tokens = re.findall(r"\w+|[!&|^*+()]|\S", function.replace(" ", ""))
+    # juxtaposed operands mean AND in Liberty
+    if re.search(r"(\w|\))\s+(\w|\(|!)", function.strip()):
+        raise NetlistError(f"implicit AND in the Liberty function '{function}' is not read")
+    out = []
+    for token in tokens:
+        if token in ("0", "1"):
+            out.append(f"1'b{token}")
+        elif re.fullmatch(r"\w+", token):
+            if token not in operands:
+                raise NetlistError(f"pin {token} of the function '{function}' is not connected")
+            out.append(f"({operands[token]})")
+        elif token in "!":
+            out.append("~")
+        elif token in "&*":
+            out.append(" & ")
+        elif token in "|+":
+            out.append(" | ")
+        elif token in "^()":
+            out.append(token)
+        else:
+            raise NetlistError(f"token '{token}' of the Liberty function '{function}' is not read")
+    return "".join(out)

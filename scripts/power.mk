@@ -11,7 +11,7 @@ DUTY_NETLIST ?= $(SYNTH_NETLIST)
 # Duties from the locked testbench with the activity monitors bound in. The netlist names the
 # registers and their clocks; the power report, where a layout has one, gives the energies.
 power-duty: $(DUTY_NETLIST)
-	python3 scripts/power_duty.py --netlist $(DUTY_NETLIST) --build $(POWER_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	python3 scripts/power_duty.py --netlist $(DUTY_NETLIST) --liberty $(SLOW_LIB) --build $(POWER_DIR) --jobs $(JOBS) --lanes $(LANES) \
 	    $(if $(wildcard $(POWER_REPORT)),--instances $(POWER_REPORT)) --out $(POWER_DIR)/duty.txt
 
 # Split of sign-off's power report by part and by unit. The netlist is sign-off's own export of

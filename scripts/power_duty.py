@@ -13,9 +13,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_netlist  # noqa: E402
+import rtl_declarations  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 DUT = "subband_equalizer_tb.dut"
+INFERRED = re.compile(r"clockgate\$_\d+")
 
 # Named load enables of tb/power/power_monitor.sv and the registers each one loads.
 # A register that no probe names is judged by the cycles in which it changes.
@@ -80,6 +82,7 @@ MIN_GATED_FLOPS = 8
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="flat netlist whose flop names give the registers and their clocks")
+parser.add_argument("--liberty", required=True, help="Liberty of the netlist's cells, for the functions of the gate enables")
 parser.add_argument("--instances", default=None, help="sign-off's power/instances.tsv of the layout, for the energies")
 parser.add_argument("--build", default="build/power")
 parser.add_argument("--jobs", type=int, default=2)
@@ -97,7 +100,7 @@ def fail(message):
     sys.exit(1)
 
 
-# registers from the netlist's flop names, with the clock that reaches each
+# read the netlist
 print(f"power-duty: reading {args.netlist}", flush=True)
 try:
     instances, inputs = cell_netlist.read_netlist(ROOT / args.netlist)
@@ -105,43 +108,107 @@ except cell_netlist.NetlistError as error:
     fail(str(error))
 driven = cell_netlist.drivers(instances)
 
+
+
+def rtl_clock(port, chain, where):
+    """The RTL clock of a netlist clock: the nearest instantiated gate's output, else the port."""
+    for gate in chain:
+        if gate.endswith(".u_cell"):
+            return f"{DUT}.{gate[:-len('.u_cell')]}.clock_out"
+        if not INFERRED.fullmatch(gate):
+            fail(f"{where}: clock gate {gate} is neither a clock_gate wrapper's cell nor an inferred gate")
+    return f"{DUT}.{port}"
+
+
+# clock gates: instantiated ones in a clock_gate wrapper, inferred ones named clockgate$_N
+clock_gates = {}
+for name, (cell, pins) in sorted(instances.items()):
+    if cell_netlist.cell_kind(cell) != "gate":
+        continue
+    if name.endswith(".u_cell"):
+        kind = "rtl"
+    elif INFERRED.fullmatch(name):
+        kind = "inferred"
+    else:
+        fail(f"clock gate {name} is neither a clock_gate wrapper's cell nor an inferred gate")
+    port, chain = cell_netlist.clock_source(pins.get("CLK", ""), instances, driven, inputs)
+    if port is None:
+        fail(f"clock gate {name}: no clock port found behind its CLK pin")
+    if kind == "inferred" and any(INFERRED.fullmatch(gate) for gate in chain):
+        fail(f"inferred gate {name} is clocked through another inferred gate {chain[0]}")
+    clock_gates[name] = {"kind": kind, "port": port, "chain": chain, "clock": rtl_clock(port, chain, name),
+                         "flops": [], "sram_pins": [], "gates": []}
+inferred = [name for name, gate in clock_gates.items() if gate["kind"] == "inferred"]
+print(f"power-duty: {len(clock_gates)} clock gates, {len(clock_gates) - len(inferred)} instantiated "
+      f"and {len(inferred)} inferred", flush=True)
+
+# sinks of each gate through the clock buffers
+fed = cell_netlist.loads(instances)
+for name, gate in clock_gates.items():
+    stack = [instances[name][1].get("GCLK", "")]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in fed.get(net, []):
+            cell, pins = instances[load]
+            kind = cell_netlist.cell_kind(cell)
+            if kind == "flop" and pin == "CLK":
+                gate["flops"].append(load)
+            elif kind == "macro" and pin in ("clk0", "clk1"):
+                gate["sram_pins"].append(f"{load}/{pin}")
+            elif kind == "gate" and pin == "CLK":
+                gate["gates"].append(load)
+            elif kind == "logic" and cell_netlist.base_cell(cell).startswith(cell_netlist.CLOCK_BUFFERS) and pin == "A":
+                stack.append(next(net for out, net in pins.items() if out in cell_netlist.OUTPUT_PINS))
+            else:
+                fail(f"clock gate {name}: its clock reaches {load} ({cell}) pin {pin}, which is not read")
+
+# registers from the netlist's flop names, with the clock that reaches each
 registers = collections.OrderedDict()
 flop_register = {}
 for name, (cell, pins) in sorted(instances.items()):
     if cell_netlist.cell_kind(cell) != "flop":
         continue
     key = re.sub(r"\[\d+\]$", "", name.split("$")[0])
-    port, gates = cell_netlist.clock_source(pins.get("CLK", ""), instances, driven, inputs)
+    port, chain = cell_netlist.clock_source(pins.get("CLK", ""), instances, driven, inputs)
     if port is None:
         fail(f"flop {name}: no clock port found behind its CLK pin")
-    entry = registers.setdefault(key, {"flops": 0, "clocks": collections.Counter(), "instances": []})
+    entry = registers.setdefault(key, {"flops": 0, "clocks": collections.Counter(), "instances": [],
+                                       "rtl_clocks": set(), "inferred": collections.Counter(), "ungated": 0})
     entry["flops"] += 1
-    entry["clocks"][(port, gates[0] if gates else "")] += 1
+    entry["clocks"][(port, chain[0] if chain else "")] += 1
     entry["instances"].append(name)
+    entry["rtl_clocks"].add(rtl_clock(port, chain, f"flop {name}"))
+    if chain and INFERRED.fullmatch(chain[0]):
+        entry["inferred"][chain[0]] += 1
+    else:
+        entry["ungated"] += 1
     flop_register[name] = key
 if not registers:
     fail("no flops in the netlist")
 print(f"power-duty: {len(flop_register)} flops in {len(registers)} registers", flush=True)
+for key, entry in registers.items():
+    if len(entry["rtl_clocks"]) != 1:
+        fail(f"register {key} has flops on {len(entry['rtl_clocks'])} RTL clocks: {sorted(entry['rtl_clocks'])}")
+    entry["rtl_clock"] = next(iter(entry["rtl_clocks"]))
 
-# change counters, one for each register, on the clock that reaches it
+# change counters, one for each register, on the clock that reaches it in the RTL
 lines = ["// Register change counts, written by scripts/power_duty.py from the netlist's flop names", "",
          "module register_activity;", ""]
 for index, (key, entry) in enumerate(registers.items()):
     (port, gate), _count = entry["clocks"].most_common(1)[0]
     entry["port"] = port
     entry["gate"] = gate
-    if gate:
-        if not gate.endswith(".u_cell"):
-            fail(f"clock gate {gate} is not a clock_gate wrapper's cell")
-        clock = f"{DUT}.{gate[:-len('.u_cell')]}.clock_out"
-    else:
-        clock = f"{DUT}.{port}"
+    entry["index"] = index
     value = f"{DUT}.{key}"
     lines += [f"    // {key}, {entry['flops']} flops",
               f"    var type({value}) previous_{index};",
               f"    longint edges_{index} = 0;",
               f"    longint changes_{index} = 0;",
-              f"    always @(posedge {clock}) begin",
+              f"    always @(posedge {entry['rtl_clock']}) begin",
               f"        edges_{index}++;",
               f"        if ({value} != previous_{index}) changes_{index}++;",
               f"        previous_{index} = {value};",
@@ -153,13 +220,156 @@ lines += ["    end", "", "endmodule", "", "bind subband_equalizer_tb register_ac
 generated = build / "register_activity.sv"
 generated.write_text("\n".join(lines))
 
+# Inferred gate enables: each GATE and SCE pin's cone, back to flops, ports and SRAM outputs, as
+# RTL expressions. The flops keep their RTL names and polarity, so the cone reads the RTL registers.
+design_rtl = rtl_declarations.Design([ROOT / path for path in json.loads((ROOT / "design.json").read_text())["files"]],
+                                     "subband_equalizer")
+cone_cells = {}
+leaf_values = {}
+flat_vectors = {}
+
+
+def leaf(net):
+    """The RTL expression of a cone's leaf net, or None where a logic cell drives it."""
+    value = cell_netlist.constant(net)
+    if value is not None:
+        return f"1'b{value}"
+    base = re.sub(r"\[\d+\]$", "", net)
+    if net in inputs or base in inputs:
+        return f"{DUT}.{net}"
+    if net not in driven:
+        fail(f"net {net} in a gate enable's cone has no driver")
+    name, pin = driven[net]
+    cell, _pins = instances[name]
+    kind = cell_netlist.cell_kind(cell)
+    if kind == "logic":
+        return None
+    if kind == "macro":
+        return f"{DUT}.{name}.{pin}"
+    if kind != "flop" or pin not in ("Q", "Q_N"):
+        fail(f"net {net} in a gate enable's cone comes from {name} ({cell}) pin {pin}, which is not read")
+    path = name.split("$")[0]
+    match = re.fullmatch(r"(.*?)((?:\[\d+\])*)", path)
+    register, indices = match.group(1), re.findall(r"\d+", match.group(2))
+    try:
+        packed, unpacked = design_rtl.shape(register)
+    except rtl_declarations.DeclarationError as error:
+        fail(f"flop {name} in a gate enable's cone: {error}")
+    if not indices and not unpacked:
+        value = f"{DUT}.{register}"
+    elif len(indices) == 1 and unpacked and not packed and len(unpacked) == 1:
+        value = f"{DUT}.{register}[{indices[0]}]"
+    elif len(indices) == 1 and not unpacked and all(re.search(r":\s*0\s*\]$", dim) for dim in packed):
+        flat = flat_vectors.setdefault(register, f"flat_{len(flat_vectors)}")
+        value = f"{flat}[{indices[0]}]"
+    else:
+        fail(f"flop {name} in a gate enable's cone: its register {register} {packed} {unpacked} is not read")
+    return f"~{value}" if pin == "Q_N" else value
+
+
+def wire(net):
+    return "cone_" + re.sub(r"\W", "_", net)
+
+
+def cone(net):
+    """The expression of a net, with the logic cells behind it added to cone_cells."""
+    value = leaf(net)
+    if value is not None:
+        return value
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in cone_cells or leaf(current) is not None:
+            continue
+        name, pin = driven[current]
+        cell, pins = instances[name]
+        cone_cells[current] = (name, cell, pin, pins)
+        stack += [input_net for input_pin, input_net in pins.items() if input_pin not in cell_netlist.OUTPUT_PINS]
+    return wire(net)
+
+
+for name in inferred:
+    pins = instances[name][1]
+    clock_gates[name]["enable"] = cone(pins.get("GATE", ""))
+    clock_gates[name]["test_enable"] = cone(pins.get("SCE", ""))
+try:
+    functions = cell_netlist.liberty_functions(args.liberty, {cell for _name, cell, _pin, _pins in cone_cells.values()})
+except cell_netlist.NetlistError as error:
+    fail(str(error))
+print(f"power-duty: {len(cone_cells)} cells in the enables of the inferred gates", flush=True)
+
+lines = ["// Inferred clock gate enables, written by scripts/power_duty.py from the netlist", "",
+         "module inferred_gate_activity;", ""]
+for register, flat in flat_vectors.items():
+    lines += [f"    logic [$bits({DUT}.{register})-1:0] {flat};",
+              f"    assign {flat} = {DUT}.{register};"]
+lines.append("")
+for net, (name, cell, pin, pins) in sorted(cone_cells.items()):
+    function = functions[cell].get(pin)
+    if function is None:
+        fail(f"{cell} pin {pin} has no function in {args.liberty}")
+    operands = {input_pin: (leaf(input_net) or wire(input_net)) for input_pin, input_net in pins.items()
+                if input_pin not in cell_netlist.OUTPUT_PINS}
+    try:
+        expression = cell_netlist.function_expression(function, operands)
+    except cell_netlist.NetlistError as error:
+        fail(f"{name}: {error}")
+    lines.append(f"    wire {wire(net)} = {expression};")
+lines.append("")
+
+# Count each inferred gate's open edges on its RTL clock, and check every register behind inferred
+# gates: one that changes after an edge at which all of its gates were shut means a wrong cone.
+checked = [key for key, entry in registers.items() if entry["inferred"] and not entry["ungated"]]
+by_clock = collections.defaultdict(lambda: {"gates": [], "registers": []})
+for number, name in enumerate(inferred):
+    clock_gates[name]["number"] = number
+    by_clock[clock_gates[name]["clock"]]["gates"].append(name)
+for key in checked:
+    by_clock[registers[key]["rtl_clock"]]["registers"].append(key)
+for number, name in enumerate(inferred):
+    lines += [f"    longint gate_edges_{number} = 0;", f"    longint gate_open_{number} = 0;",
+              f"    longint gate_unknown_{number} = 0;", f"    logic gate_was_open_{number} = 1'b1;"]
+for key in checked:
+    index = registers[key]["index"]
+    lines += [f"    var type({DUT}.{key}) held_{index};", f"    longint shut_changes_{index} = 0;"]
+for clock_number, (clock, members) in enumerate(sorted(by_clock.items())):
+    lines += ["", f"    int reset_window_{clock_number} = 4;", f"    always @(posedge {clock}) begin"]
+    # asynchronous resets and their synchronizers move registers without a clock edge
+    lines += [f"        if ({DUT}.rst_core_n !== 1'b1 || {DUT}.rst_fe_n !== 1'b1) reset_window_{clock_number} = 4;",
+              f"        else if (reset_window_{clock_number} > 0) reset_window_{clock_number}--;"]
+    for key in members["registers"]:
+        index = registers[key]["index"]
+        shut = " && ".join(f"!gate_was_open_{clock_gates[gate]['number']}" for gate in sorted(registers[key]["inferred"]))
+        lines += [f"        if (reset_window_{clock_number} == 0 && {DUT}.{key} !== held_{index} && {shut}) "
+                  f"shut_changes_{index}++;",
+                  f"        held_{index} = {DUT}.{key};"]
+    for name in members["gates"]:
+        number = clock_gates[name]["number"]
+        open_value = f"({clock_gates[name]['enable']}) | ({clock_gates[name]['test_enable']})"
+        lines += [f"        gate_edges_{number}++;",
+                  f"        if ({open_value} === 1'b1) gate_open_{number}++;",
+                  f"        else if ({open_value} !== 1'b0) gate_unknown_{number}++;",
+                  f"        gate_was_open_{number} = ({open_value}) !== 1'b0;"]
+    lines.append("    end")
+lines += ["", "    final begin"]
+for name in inferred:
+    number = clock_gates[name]["number"]
+    lines.append(f'        $display("POWER inferred {name} %0d %0d %0d", gate_edges_{number}, gate_open_{number}, '
+                 f'gate_unknown_{number});')
+for key in checked:
+    lines.append(f'        $display("POWER shut {key} %0d", shut_changes_{registers[key]["index"]});')
+lines += ["    end", "", "endmodule", "",
+          "bind subband_equalizer_tb inferred_gate_activity power_inferred_gate_activity ();", ""]
+generated_gates = build / "inferred_gate_activity.sv"
+generated_gates.write_text("\n".join(lines))
+
 # build the locked testbench with both monitors
 design = json.loads((ROOT / "design.json").read_text())
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 files = design["files"] + bench["files"] + ["tb/rls_start_probe.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
                                             "tb/models/sky130_fd_sc_hd__sdlclkp_4.v", "tb/power/power_monitor.sv",
-                                            str(generated)]
+                                            str(generated), str(generated_gates)]
 command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(build / "obj"), f"-GLANES={args.lanes}",
            "-DSET_DESIGN_LANES", "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
@@ -190,6 +400,8 @@ ports = {}
 gates = {}
 enables = {}
 changes = {}
+inferred_counts = {}
+shut_changes = {}
 for line in output.splitlines():
     if not line.startswith("POWER "):
         continue
@@ -209,6 +421,10 @@ for line in output.splitlines():
             enables[(unit, label)] = tuple(int(word) for word in words[-4:])
         elif words[1] == "change":
             changes[words[2]] = (int(words[3]), int(words[4]))
+        elif words[1] == "inferred":
+            inferred_counts[words[2]] = (int(words[3]), int(words[4]), int(words[5]))
+        elif words[1] == "shut":
+            shut_changes[words[2]] = int(words[3])
         else:
             raise ValueError(words[1])
     except (IndexError, ValueError):
@@ -223,10 +439,21 @@ expected_ports = {(macro, port) for macro in macros for port in ("clk0", "clk1")
 if set(ports) != expected_ports:
     fail(f"SRAM ports reported {len(ports)}, netlist has {len(expected_ports)}: "
          f"missing {sorted(expected_ports - set(ports))[:4]}")
-netlist_gates = sorted(name[:-len(".u_cell")] for name, (cell, _pins) in instances.items()
-                       if cell_netlist.cell_kind(cell) == "gate")
+netlist_gates = sorted(name[:-len(".u_cell")] for name, gate in clock_gates.items() if gate["kind"] == "rtl")
 if sorted(gates) != netlist_gates:
     fail(f"clock gates reported {sorted(gates)}, netlist has {netlist_gates}")
+if sorted(inferred_counts) != sorted(inferred):
+    fail(f"inferred gates reported {len(inferred_counts)}, netlist has {len(inferred)}")
+if sorted(shut_changes) != sorted(checked):
+    fail(f"registers behind inferred gates reported {len(shut_changes)}, netlist has {len(checked)}")
+for name, (edges, open_edges, unknown) in inferred_counts.items():
+    if unknown > 4:
+        fail(f"inferred gate {name}: its enable is unknown at {unknown} edges")
+wrong = {key: count for key, count in shut_changes.items() if count > 0}
+if wrong:
+    key = max(wrong, key=wrong.get)
+    fail(f"{len(wrong)} registers change after an edge at which every inferred gate in front of them was shut, "
+         f"worst {key} ({wrong[key]} times): an enable cone is read wrongly")
 for key in list(ENABLES) + list(UNIT_ENABLES):
     if key not in enables:
         fail(f"no count from the load enable probe {key[0]} {key[1]}")
@@ -341,10 +568,67 @@ text = [f"Duties over the {args.plusargs.replace('+', '')} run: {core_cycles} cl
 for row in port_rows:
     text.append(f"{row['macro']:34s} {row['port']:4s} {row['select_duty']:7.4f} {row['hold_duty']:7.4f} "
                 + (f"{row['clock_mw']:9.3f} {row['saving_mw']:10.3f}" if row["clock_mw"] is not None else f"{'-':>9s} {'-':>10s}"))
-text += ["", "Clock gates: cycles in which each gate passes the clock today",
-         f"{'gate':48s} {'open':>7s}"]
-for gate, (edges, open_edges) in sorted(gates.items()):
-    text.append(f"{gate:48s} {open_edges / core_cycles:7.4f}")
+
+
+def behind(name):
+    """Flops and SRAM clock pins behind a gate, through the gates that it clocks."""
+    gate = clock_gates[name]
+    flops, pins = len(gate["flops"]), len(gate["sram_pins"])
+    for child in gate["gates"]:
+        more = behind(child)
+        flops, pins = flops + more[0], pins + more[1]
+    return flops, pins
+
+
+def root_cycles(gate):
+    return fe_cycles if gate["port"] == "clk_fe" else core_cycles
+
+
+# open duty of every gate: edges passed over its root clock's cycles, and over its input clock's edges
+gate_rows = []
+for name, gate in clock_gates.items():
+    if gate["kind"] == "rtl":
+        edges, open_edges = gates[name[:-len(".u_cell")]]
+        label = name[:-len(".u_cell")]
+    else:
+        edges, open_edges, _unknown = inferred_counts[name]
+        label = name
+    flops, pins = behind(name)
+    units = collections.Counter(flop_register[flop].rpartition(".")[0] or "top" for flop in gate["flops"])
+    gate_rows.append({"gate": label, "kind": gate["kind"], "clock": gate["port"],
+                      "input": gate["chain"][0].replace(".u_cell", "") if gate["chain"] else gate["port"],
+                      "flops": len(gate["flops"]), "sram_pins": len(gate["sram_pins"]), "gates": len(gate["gates"]),
+                      "all_flops": flops, "all_pins": pins, "edges": edges, "open_edges": open_edges,
+                      "open": open_edges / root_cycles(gate), "of_input": open_edges / edges if edges else 0.0,
+                      "unit": units.most_common(1)[0][0] if units else "none"})
+
+text += ["", "Instantiated clock gates: open = edges passed / cycles of the root clock; of input = edges passed / "
+         "edges of the gate's own input clock; sinks are direct, and behind counts through the gates that it clocks",
+         f"{'gate':48s} {'clock':8s} {'flops':>6s} {'SRAM':>4s} {'gates':>5s} {'behind':>7s} {'open':>7s} {'of input':>8s}"]
+for row in sorted((row for row in gate_rows if row["kind"] == "rtl"), key=lambda row: row["gate"]):
+    text.append(f"{row['gate']:48s} {row['clock']:8s} {row['flops']:6d} {row['sram_pins']:4d} {row['gates']:5d} "
+                f"{row['all_flops']:7d} {row['open']:7.4f} {row['of_input']:8.4f}")
+text += ["", "Inferred clock gates by unit: mean and flop-weighted open duty over the root clock's cycles, "
+         "and the flop-weighted duty over the gates' input clock edges",
+         f"{'unit':36s} {'input clock':44s} {'gates':>5s} {'flops':>6s} {'mean':>7s} {'weighted':>8s} {'of input':>8s}"]
+groups = collections.defaultdict(list)
+for row in gate_rows:
+    if row["kind"] == "inferred":
+        groups[(row["unit"], row["input"])].append(row)
+inferred_total = {"gates": 0, "flops": 0, "open_flops": 0.0}
+for (unit_name, input_clock), members in sorted(groups.items()):
+    flops = sum(row["flops"] for row in members)
+    mean = sum(row["open"] for row in members) / len(members)
+    weighted = sum(row["open"] * row["flops"] for row in members) / flops if flops else 0.0
+    of_input = sum(row["of_input"] * row["flops"] for row in members) / flops if flops else 0.0
+    inferred_total["gates"] += len(members)
+    inferred_total["flops"] += flops
+    inferred_total["open_flops"] += weighted * flops
+    text.append(f"{unit_name:36s} {input_clock:44s} {len(members):5d} {flops:6d} {mean:7.4f} {weighted:8.4f} {of_input:8.4f}")
+text.append(f"{'all inferred gates':36s} {'':44s} {inferred_total['gates']:5d} {inferred_total['flops']:6d} {'':7s} "
+            f"{inferred_total['open_flops'] / max(1, inferred_total['flops']):8.4f}")
+text.append(f"{len(checked)} registers behind inferred gates alone were checked at every edge: none changed after an "
+            "edge at which its gates were shut.")
 text += ["", "Named load enables: mean duty of one entry, and cycles in which any entry loads",
          f"{'unit':28s} {'enable':24s} {'entries':>7s} {'entry':>7s} {'any':>7s}"]
 for (unit_name, label), (entries, edges, entry_loads, any_loads) in sorted(enables.items()):
@@ -376,8 +660,11 @@ with open(out.with_suffix(".csv"), "w", newline="") as handle:
         writer.writerow(["sram_port", f"{row['macro']}/{row['port']}", "", f"{row['hold_duty']:.5f}",
                          f"{row['select_duty']:.5f}", "select", "" if row["clock_mw"] is None else f"{row['clock_mw']:.4f}",
                          "" if row["saving_mw"] is None else f"{row['saving_mw']:.4f}"])
+    for row in gate_rows:
+        writer.writerow([f"{row['kind']}_gate", row["gate"], row["all_flops"], "", f"{row['open']:.5f}", "gate",
+                         "", ""])
     for row in rows:
         writer.writerow(["register", row["register"], row["flops"], f"{row['clock_duty']:.5f}", f"{row['load_duty']:.5f}",
                          row["source"], "" if row["clock_mw"] is None else f"{row['clock_mw']:.4f}", f"{row['saving_mw']:.4f}"])
 print(f"power-duty: wrote {out} and {out.with_suffix('.csv')}", flush=True)
-print("\n".join(text[:40]))
+print("\n".join(text[:60]))

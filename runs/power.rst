@@ -227,5 +227,114 @@ Note the following limits of these figures:
 Release 1.2
 -----------
 
-This section takes release 1.2's split and duties, side by side with the
-release 1.1 figures above, once its layout has run through sign-off.
+Gate duties
+~~~~~~~~~~~
+
+``make power-duty`` now reads every clock gate of the synthesized netlist.
+Each instantiated gate is counted at its ``clock_gate`` wrapper in the RTL
+run, as before. An inferred gate (``clockgate$_N``) has no RTL name, so the
+script follows its ``GATE`` and ``SCE`` pins back through the logic cells to
+flops, ports and SRAM outputs, writes that cone as RTL expressions from the
+cells' Liberty functions, and evaluates it at each edge of the gate's input
+clock. This works because synthesis keeps the RTL register names and
+polarity. A gate's open duty is the edges that it passes over the cycles of
+its root clock (``clk_core``, or ``clk_fe`` for the FIFO storage). The
+sinks are the flops and SRAM clock pins behind the gate. Where the gate
+clocks inferred gates, the flops behind them are counted too.
+
+The figures come from ``make power-duty`` at commit 13c6e7b, which reads
+the RTL of commit 8edbd1a and the netlist that synthesis makes from it at
+``LANES`` = 2. The netlist holds 372 gates and 9,714 flops. The run passed
+and lasted 31,881 ``clk_core`` and 15,940 ``clk_fe`` cycles. No layout power
+report was given, so ``build/power/duty.txt`` ranks its savings in flop
+equivalents.
+
+Every SRAM port's clock now pulses exactly in the cycles in which the port
+is selected. Each port gate's open duty equals its select duty, to four
+decimal places, on all 16 ports. The frame gates are still open in 97.97%
+of the cycles, because the workload feeds input as fast as the block takes
+it.
+
+====================================================  ===========================================  ======
+instance                                              sinks                                        open  
+====================================================  ===========================================  ======
+``u_analysis.u_clock_gate``                           249 flops, 11 inferred gates (417 flops)     0.9797
+``u_analysis.u_mem_analysis_0.u_read_gate``           SRAM clk1                                    0.4819
+``u_analysis.u_mem_analysis_0.u_write_gate``          SRAM clk0                                    0.0462
+``u_analysis.u_mem_analysis_1.u_read_gate``           SRAM clk1                                    0.4818
+``u_analysis.u_mem_analysis_1.u_write_gate``          SRAM clk0                                    0.0462
+``u_analysis_fft.u_engine.u_engine_gate``             176 flops, 48 inferred gates (944 flops)     0.3086
+``u_analysis_fft.u_frame_gate``                       44 flops                                     0.9797
+``u_analysis_fft.u_mem_fft_analysis.u_read_gate``     SRAM clk1                                    0.2409
+``u_analysis_fft.u_mem_fft_analysis.u_write_gate``    SRAM clk0                                    0.2569
+``u_coefficients.u_clock_gate``                       2,048 flops                                  0.0201
+``u_equalizer.u_frame_gate``                          299 flops, 118 inferred gates (2,082 flops)  0.9797
+``u_equalizer.u_mem_weights.u_read_gate``             SRAM clk1                                    0.2710
+``u_equalizer.u_mem_weights.u_write_gate``            SRAM clk0                                    0.1454
+``u_equalizer.u_rls.u_mem_covariance.u_read_gate``    SRAM clk1                                    0.0903
+``u_equalizer.u_rls.u_mem_covariance.u_write_gate``   SRAM clk0                                    0.0941
+``u_equalizer.u_weights_capture_gate``                32 flops                                     0.9797
+``u_input_fifo.u_write.u_storage_gate``               576 flops (``clk_fe``)                       0.1286
+``u_output.u_queue_gate``                             48 inferred gates (544 flops)                0.0602
+``u_output.u_readback_gate``                          66 inferred gates (1,056 flops)              0.0000
+``u_synthesis.u_clock_gate``                          328 flops, 2 inferred gates (360 flops)      0.9797
+``u_synthesis.u_mem_synthesis_0.u_read_gate``         SRAM clk1                                    0.4818
+``u_synthesis.u_mem_synthesis_0.u_write_gate``        SRAM clk0                                    0.4978
+``u_synthesis.u_mem_synthesis_1.u_read_gate``         SRAM clk1                                    0.4817
+``u_synthesis.u_mem_synthesis_1.u_write_gate``        SRAM clk0                                    0.4978
+``u_synthesis_fft.u_engine.u_engine_gate``            176 flops, 48 inferred gates (944 flops)     0.3086
+``u_synthesis_fft.u_frame_gate``                      43 flops                                     0.9797
+``u_synthesis_fft.u_mem_fft_synthesis.u_read_gate``   SRAM clk1                                    0.2409
+``u_synthesis_fft.u_mem_fft_synthesis.u_write_gate``  SRAM clk0                                    0.2570
+====================================================  ===========================================  ======
+
+The 344 inferred gates are grouped below by the unit of their flops and by
+the gate that clocks them. ``mean`` is the mean open duty of the group's
+gates and ``weighted`` the mean over its flops. ``of input`` is the
+flop-weighted duty over the edges of the input clock rather than over
+``clk_core`` cycles. Synthesis counts 5,159 bits behind these gates, and
+the netlist shows 5,157 flops.
+
+==================================  ==========================================  =====  =====  ======  ========  ========
+unit                                input clock                                 gates  flops  mean    weighted  of input
+==================================  ==========================================  =====  =====  ======  ========  ========
+``u_analysis``                      ``u_analysis.u_clock_gate``                 11     168    0.0443  0.0406    0.0415
+``u_analysis_fft.u_engine``         ``u_analysis_fft.u_engine.u_engine_gate``   48     768    0.0202  0.0202    0.0655
+``u_equalizer``                     ``u_equalizer.u_frame_gate``                16     228    0.2721  0.2624    0.2679
+``u_equalizer.u_rls``               ``u_equalizer.u_frame_gate``                44     662    0.0394  0.0407    0.0415
+``u_equalizer.u_rls.u_multiplier``  ``u_equalizer.u_frame_gate``                18     288    0.2484  0.2484    0.2536
+``u_equalizer.u_rls.u_queue``       ``u_equalizer.u_frame_gate``                30     480    0.0075  0.0075    0.0077
+``u_equalizer.u_rls.u_reciprocal``  ``u_equalizer.u_frame_gate``                10     125    0.0949  0.0963    0.0983
+``u_output``                        ``u_output.u_queue_gate``                   48     544    0.0038  0.0038    0.0625
+``u_output``                        ``u_output.u_readback_gate``                66     1,056  0.0000  0.0000    0.0000
+``u_stall_reader``                  ``clk_core``                                3      38     0.0000  0.0000    0.0000
+``u_synthesis``                     ``u_synthesis.u_clock_gate``                2      32     0.1225  0.1225    0.1250
+``u_synthesis_fft.u_engine``        ``u_synthesis_fft.u_engine.u_engine_gate``  48     768    0.0202  0.0202    0.0655
+total                                                                           344    5,157          0.0422
+==================================  ==========================================  =====  =====  ======  ========  ========
+
+Over all inferred gates the flops see 4.2% of the ``clk_core`` edges. The
+output readback buffer's 66 gates and the stall reader's 3 never open,
+because the workload sends no readback packet and no stall request.
+
+The script checks each cone against the simulation. 83 registers have
+every flop behind inferred gates, and for each of them it checks that the
+register never changes after an edge at which all of its gates were shut.
+None did. The enables of all 344 gates were known (0 or 1) at every edge.
+``make power-duty-test`` shows the run failing on a latch in an enable cone
+and on gate enables tied low, where 79 of the 83 registers change behind
+shut gates.
+
+Note the following limits of these figures:
+
+- The check catches a cone that is read as shut too often, but not one that
+  is read as open too often. An enable that opens more often than the
+  registers load would pass.
+- The cones are evaluated on RTL registers in the RTL run, and no gate-level
+  run was made. The ``SCE`` pins of the inferred gates are tied low in the
+  synthesized netlist, because the flow joins them to ``scan_en`` later,
+  so the figures hold for ``func`` alone.
+- 111 bits in small sets and 193 with a late or untimed enable get no
+  inferred gate, and their flops stay on the gate or clock above them.
+- The readback buffer and stall reader duties are those of the workload,
+  which exercises neither.

@@ -406,7 +406,9 @@ show them.
        ``(weight_read & hold) | stall_read``.
      - every run at both lane counts, ``make bench-test`` (the capture clock
        cut to the read select fails ``workload``, and without the step-32
-       edge fails the stall run with a wrong last packet word)
+       edge fails the stall run with a wrong last packet word), and ``make
+       bench-capture-test`` (the equalizer unit bench with reads in every
+       step pattern and stall reads)
    * - P2
      - Gates among the leaves make nets that the flow and the rule check
        classify differently. The flow called any net that reaches a register
@@ -420,8 +422,8 @@ show them.
        gate's clock pin is a trunk, and is held to met3 and met4. The rule
        check also counts mixed nets (a gate's clock pin beside register or
        SRAM clock pins) and those off met3 and met4.
-     - the rule check on the routed database (0 trunk violations, 0 mixed
-       nets) and its failing layout with a gate on a met1 leaf net
+     - the rule check on the routed database of run 48 (0 trunk
+       violations, 0 mixed nets) and its failing layout with a gate on a met1 leaf net
        (``make checks-test``)
    * - P3
      - Inferred gates have no path to ``scan_en``. The scan swap connected
@@ -444,7 +446,11 @@ show them.
      - The stream port registers and every register that follows
        ``m_axis_tready`` stay on the ungated clocks, listed by name in the
        specification (Clock gates) for synthesis to leave ungated. The RTL
-       instantiates 28 gates, on large banks and SRAM ports.
-     - sign-off timing of the port budgets in ``func`` and the project's
-       skew check at three corners, both on the release 1.2 layout, not yet
-       run
+       instantiates 28 gates, on large banks and SRAM ports, and synthesis
+       infers gates only on banks of eight flops or more. The number of
+       gates, the gated-branch skew and the insertion delay were taken from
+       trial trees before the RTL was settled.
+     - the trial trees (run record Inferred clock gates and the trial tree),
+       sign-off's port budgets in ``func`` and its clock checks (run 48), and
+       the project's skew check at three corners with the gated sinks
+       counted (0.449, 0.256 and 0.167 ns)

@@ -242,7 +242,7 @@ its root clock (``clk_core``, or ``clk_fe`` for the FIFO storage). The
 sinks are the flops and SRAM clock pins behind the gate. Where the gate
 clocks inferred gates, the flops behind them are counted too.
 
-The figures come from ``make power-duty`` at commit 13c6e7b, which reads
+The figures come from ``make power-duty`` at commit 51b0d85, which reads
 the RTL of commit 8edbd1a and the netlist that synthesis makes from it at
 ``LANES`` = 2. The netlist holds 372 gates and 9,714 flops. The run passed
 and lasted 31,881 ``clk_core`` and 15,940 ``clk_fe`` cycles. No layout power

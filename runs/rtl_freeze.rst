@@ -57,3 +57,22 @@ configuration holds the die's width and height within 0.01 um and its area
 at 4,448,860 um2 at most, inside the locked bounds (area at most 4,510,319 um2,
 aspect 1.55 to 1.65). The floorplan of record is otherwise unchanged: the
 macro rows, channels and pin sides are placed by query from the core's size.
+
+Changes after the freeze
+------------------------
+
+Release 1.1's readback change entered the sources as its ECO patch, with the
+reason given in its own run record (Readback ECO of release 1.1).
+
+Release 1.2 changes the RTL again, for power, and the reason is sign-off's
+power report of release 1.1 (run 41, 108.02 mW on the workload run). Split by
+part, 22.64 mW of it was SRAM clock pins charged on every edge, selected or
+not, 20.37 mW flops whose clock ran in 98% of the cycles, and 11.75 mW clock
+tree. The duties of the same workload showed the SRAM ports selected in 5 to
+50% of the cycles and most register banks loaded in under 10% (run record
+Power of release 1.1 and the duties behind clock gating). The change adds the
+16 SRAM port gates, the weights capture gate and three bank gates, writes the
+RLS multiplier's product load as an enable, and adds assertions on the gates.
+Function is unchanged: every testbench run passes bit for bit at both lane
+counts. The outline stays frozen, and release 1.2's layout is held to the same
+sign-off goals.

@@ -48,6 +48,15 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 37   (tree)   global route    +0.720  0.000   +0.097  1         n/a    4.402     40,185  clock_gating.rst
 38   (tree)   tree repair     +1.066  0.000   +0.101  n/a       n/a    4.402     44,911  clock_gating.rst
 39   b8323d5  slack, views    +1.219  0.000   +0.386  1         0      4.402     n/a     handoff_parasitics.rst
+40   829002f  tree power      n/a     n/a     n/a     n/a       n/a    4.402     n/a     power_estimate.rst
+41   bc79c9f  power, IR       n/a     n/a     n/a     n/a       n/a    4.402     54,352  power.rst
+42   0edca2b  FAIL record     +0.370  0.000   +0.099  0         0      4.402     n/a     power_recovery.rst
+43   (tree)   ECO             +0.143  0.000   +0.099  2         0      4.402     n/a     power_recovery.rst
+44   (tree)   ECO             +0.878  0.000   +0.102  1         0      4.402     n/a     power_recovery.rst
+45   (tree)   tree trials     n/a     n/a     n/a     n/a       n/a    4.402     n/a     power_recovery.rst
+46   (tree)   ECO             +1.085  0.000   +0.093  1         0      4.402     n/a     power_recovery.rst
+47   d2e0ac7  FAIL clocks     +1.219  0.000   +0.090  1         0      4.402     n/a     power_recovery.rst
+48   05214cc  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  power_recovery.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -101,6 +110,20 @@ recorded.
 Run 35 is release 1.1's release run from a clean checkout of commit c0c32c4.
 Its sign-off gave SIGNOFF PASS with the release bars. Its checks and views ran
 on the same build after commit 23125e1 mended the IR check's run folder.
+
+Run 40 is the power estimate at the tree stage, first on release 1.1's RTL
+(106.7 mW against sign-off's 108.0 mW) and then on the gated tree of commit
+829002f (74.6 mW against 75.59 mW routed). Run 41 rebuilt release 1.1 from
+commit bc79c9f and ran only sign-off's power and IR groups on it (108.02 mW).
+Runs 42 to 48 are the release 1.2 layouts. Run 42 is the first gated layout,
+whose whole sign-off run failed only ``record``, with sign-off's slack. Runs
+43 and 44 tried setup margins, run 45 trial trees at the tree stage, and run
+46 sink clusters of 64 routed (73.44 mW). Run 47 is the whole sign-off of
+those clusters at commit d2e0ac7, which failed ``clocks`` on the clock-pin
+slew, with sign-off's slack. Run 48 is the whole sign-off of the layout of
+record, with the slew bounded, which recorded its figures; its cell count is
+sign-off's placed count. The WNS of runs 43,
+44 and 46 are the flow's own, after the ECO stage.
 
 Runs 36 to 38 are trials of clock gates inferred by synthesis on release 1.1's
 RTL, stopped before routing. Their figures are the stage's own, with ideal

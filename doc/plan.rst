@@ -1114,8 +1114,10 @@ buffer, an inverter or a gate's clock pin is a trunk, in the flow and in the
 rule check alike (Product rules), so nets between gates and leaf buffers are
 held to met3 and met4 too. The tree's sink clusters hold up to 64 sinks
 within 200 um, because the gates drive a median of 16 and a mean of 23
-sinks: nearly every gated bank stays whole under its gate, without a buffer
-of its own.
+sinks, so that a small gated bank stays whole under its gate. The builder
+also holds the clock slew at the register pins to 0.20 ns at the slow corner,
+which splits the larger clusters again, so that the slew at the typical
+corner stays within sign-off's 150 ps.
 
 Product rules
 -------------

@@ -11,6 +11,10 @@ block for your own wires. This note gives what you need to place the block,
 feed it, time it, configure it and test it. The ports, packets and resets are
 specified in the Subband channel equalizer interface, and the floorplan and
 grid in the Subband channel equalizer specification, section Floorplan.
+The sections up to What is left to the chip were written for release 1.0 and
+give its figures. Sections Release 1.1 and Release 1.2 at the end give what
+each release changes, and where a figure is given twice, the later release's
+figure holds for it.
 
 Views
 -----
@@ -75,24 +79,27 @@ resistance for one cut of each via layer (mcon 9.3, via 4.5, via2 3.41, via3
 3.41 and via4 0.38 ohm). The timing views are then written on those
 parasitics. Each view's session prints the block's worst slack under that
 corner's ``func`` constraints, which you can hold against the sign-off report.
-On the trial layout of commit b8323d5 they read as follows (ns):
+On release 1.2's layout (run 48) they read as follows (ns):
 
 ================  =============  =============  =============  =============
 corner            view setup     sign-off       view hold      sign-off
                                  setup                         hold
 ================  =============  =============  =============  =============
-``ss_100C_1v60``  1.218          1.219          0.385          0.386
-``tt_025C_1v80``  4.751          4.750          0.185          0.164
-``ff_n40C_1v95``  5.697          5.706          0.094          0.090
+``ss_100C_1v60``  1.234          1.234          0.369          0.389
+``tt_025C_1v80``  4.791          4.804          0.183          0.183
+``ff_n40C_1v95``  5.609          5.618          0.088          0.088
 ================  =============  =============  =============  =============
 
-Setup agrees within 2 ps at the slow and typical corners, and at the slow
-corner both end on the same register of the analysis FFT. At the fast corner
-both end on a read of the covariance SRAM, which reads 9 ps lower in the view.
-That difference was not traced further. The hold differences at the typical
-and fast corners lie on the input stream's paths, which sign-off times behind
-the ``buf_4`` driver of the block's constraints and the views without it,
-because your own drivers take its place.
+On the trial layout of commit b8323d5, where the cause of the earlier gap was
+found, they agreed within 2 ps at the slow and typical corners (setup 1.218
+against 1.219 ns at the slow corner). There, at the slow corner both ended on the same register of the analysis
+FFT, and at the fast corner on a read of the covariance SRAM, which read 9 ps
+lower in the view. That difference was not traced further. The trial
+layout's hold differences at the typical and fast corners lay on the input
+stream's paths, which sign-off times behind the ``buf_4`` driver of the
+block's constraints and the views without it, because your own drivers take
+its place. On release 1.2's layout setup agrees within 13 ps at every corner,
+and the 20 ps of hold at the slow corner was not traced.
 
 Release 1.1's views took their parasitics from the router's own extraction.
 From the same rules it reads more wire capacitance than sign-off (553 pF
@@ -366,3 +373,70 @@ lengths of release 1.1 differ from those given under Test. Take them from
 release 1.1's own scan description, which lists the chains as they stand in
 the ECO layout and which the project's scan shift check runs through.
 There, ``make signoff`` builds release 1.0's views and then release 1.1's.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new full layout of release 1.1's function at the same
+outline, with the same pins, supply straps, feed points, SRAM places and
+reserved tracks. Every output sample, readback packet and stall packet, the
+latency and the throughput are those of release 1.1. What changes is the
+clocking inside the block, and with it the power, the clock arrival and the
+scan chains.
+
+Power and clock gates
+~~~~~~~~~~~~~~~~~~~~~
+
+On the testbench workload the block draws 75.4 mW at the typical corner,
+against 108.0 mW for release 1.1, and 40 mW of it is the 5 mW assumed for
+each SRAM. The static drop inside the block falls to 0.23% (4.2 mV) on each
+net with the same feed. Each SRAM port's clock pin now pulses only in the
+cycles that select the port, and 372 clock gates (``sdlclkp``) hold the
+register banks that do not load. Every gate's test pin is on ``scan_en``, so
+in ``shift`` mode every gate is open and every flop shifts. A workload that
+keeps more banks busy, such as readback requests in every block, draws more
+than this figure.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The gated branches sit one or two gate delays deeper than the free ones, and
+the tree balances them, so the arrival at the registers is later than in
+release 1.1. Balance your registers at the other end of each stream against
+these figures (project's clock check on the routed database of run 48, with
+the flow's extraction):
+
+===========================================  ==============  ==============
+figure                                       release 1.1     release 1.2
+===========================================  ==============  ==============
+``clk_core`` insertion, slow corner          3.818 to        4.036 to
+                                             4.168 ns        4.485 ns
+``clk_core`` insertion, fast corner          not measured    1.452 to
+                                                             1.619 ns
+``clk_core`` skew, slow, typical and fast    0.350, 0.181,   0.449, 0.256,
+                                             0.110 ns        0.167 ns
+setup slack, ``func``, slow corner           0.501 ns        1.234 ns
+hold slack, worst corner                     0.084 ns        0.088 ns
+standard cells, placed                       54,344          46,012
+===========================================  ==============  ==============
+
+The port budgets still count from the mean arrival at the
+block's registers, and the stream port registers and every register that
+follows ``m_axis_tready`` stay on the free clock, so the budgets of the
+Port budgets table hold unchanged.
+
+Scan
+~~~~
+
+The eight chains hold 9,714 flops: chain 0 (``clk_fe``) 649 and chains 1 to 7
+1,295 each. Take the order from release 1.2's ``subband_equalizer.scan.txt``.
+
+Timing views
+~~~~~~~~~~~~
+
+The views' parasitics are now extracted as sign-off extracts them (section
+Timing of the views against sign-off), and their slack agrees with
+sign-off's: at the slow corner the views read +1.234 ns of setup slack, as
+sign-off does, where release 1.1's read +0.304 ns against sign-off's
++0.501 ns.
+

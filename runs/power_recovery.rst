@@ -181,3 +181,32 @@ one or two gate delays deeper than the free ones, and the builder pads the
 free branches to match. Skew rose by 0.1 ns and stays 0.15 ns inside the
 0.6 ns target. The builder's slew bound, which sign-off's clock-pin slew
 limit needs, cost most of the buffers that the larger clusters had saved.
+
+Release run
+-----------
+
+Run 49 is release 1.2's release run, from a clean clone of commit 8edbd1a with
+an empty home folder::
+
+   make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.2
+
+It rebuilt the layout of run 48 exactly (the routed DEF has the same
+checksum) and gave::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS subband_equalizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks then passed on the same database::
+
+   rules: reserved tracks 0, clock trunks 0, padding 0 violations in build/flow/eco/subband_equalizer.def
+   rules: clock trunks: 0 mixed nets (a clock gate and register or SRAM clock pins), 0 of them off met3 and met4 away from pins
+   clock: clk_core skew slow 0.449, typical 0.256, fast 0.167 ns against 0.6 ns
+   scan: 8 of 8 chains of build/flow/eco/subband_equalizer.v shift in exactly their length (9714 flops, 78 s)
+   four-state: 0 unknown control outputs in 2368 clk_core cycles after reset
+   current: PASS worst ratio 0.563 on via4
+
+The hand-off views were written with a manifest that names commit 8edbd1a and
+the run ``release-1.2``, their check passed, and ``make handoff-test`` saw it
+fail on all nine broken inputs. The views' own worst setup slack at the slow
+corner read +1.234 ns, as sign-off's. The whole release run took 37 minutes.
+

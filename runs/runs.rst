@@ -57,6 +57,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 46   (tree)   ECO             +1.085  0.000   +0.093  1         0      4.402     n/a     power_recovery.rst
 47   d2e0ac7  FAIL clocks     +1.219  0.000   +0.090  1         0      4.402     n/a     power_recovery.rst
 48   05214cc  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  power_recovery.rst
+49   8edbd1a  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  power_recovery.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -124,6 +125,9 @@ slew, with sign-off's slack. Run 48 is the whole sign-off of the layout of
 record, with the slew bounded, which recorded its figures; its cell count is
 sign-off's placed count. The WNS of runs 43,
 44 and 46 are the flow's own, after the ECO stage.
+Run 49 is the release run of release 1.2, ``make signoff`` with the release
+bars from a clean checkout of commit 8edbd1a, which rebuilt run 48's layout
+exactly.
 
 Runs 36 to 38 are trials of clock gates inferred by synthesis on release 1.1's
 RTL, stopped before routing. Their figures are the stage's own, with ideal

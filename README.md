@@ -9,7 +9,7 @@ It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of record (run 31): the eight SRAMs in two
+The picture shows the routed layout of release 1.2 (run 48): the eight SRAMs in two
 mirrored rows in data-flow order, the logic in the central band, the input
 stream on the west edge and the output stream on the east edge. `make
 routed-image` draws it.
@@ -18,43 +18,44 @@ The design of record has two multiply-accumulate lanes per filter bank, the
 value that the size rule gives (runs/lane_count.rst). Four lanes stay a
 bench-verified build (`make bench LANES=4`).
 
-The sources on main are release 1.1's: the readback change that release 1.1
-carried as a patch now stands in rtl/, tb/ and design.json, and `make` builds
-a new full layout from them at the frozen outline. That layout is the work
-towards release 1.2 (clock gating for power) and is not yet signed off: the
-figures below are those of the release runs of releases 1.0 and 1.1, each
-built from its own commit.
+Main holds release 1.2: release 1.1's function, with the stall readback in
+the sources themselves, and clock gates on the SRAM ports and the register
+banks that cut the workload's power from 108.0 mW to 75.4 mW. It is a new
+full layout at the frozen outline.
 
 ## Targets and results
 
-The figures come from run 32 (runs/runs.rst), the release run of release 1.0: `make signoff` with the release bars from a clean checkout of commit 24acddb, which rebuilt the layout of record (run 31) exactly. The SRAMs have a
-typical-only timing model, so every timing figure that involves them is an
-estimate.
+The figures are those of release 1.2, from run 49 (runs/runs.rst), its
+release run: `make signoff` with the release bars from a clean checkout of
+commit 8edbd1a, which rebuilt the layout of run 48 exactly. Later commits
+change only documents, run records and the duty script. The SRAMs have a typical-only timing model, so
+every timing figure that involves them is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
+| power, testbench workload, typical corner | at most 88 mW | 75.44 mW, of which 40 mW is the fixed 5 mW per SRAM | sign-off goal |
 | throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
 | latency, identical on all four outputs | fixed | 161 samples on every output | testbench latency and tone runs |
-| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run and measured by the RLS start monitor | RTL assertion, `make bench` |
-| setup, func, slow corner with OCV | met | +1.172 ns | sign-off |
-| setup, shift, slow corner | met | +7.357 ns | sign-off |
-| hold, both modes, slow, typical and fast corners | met | +0.084 ns worst (fast corner) | sign-off |
-| clk_core skew over flops and SRAM clock pins | at most 0.6 ns | 0.324 ns slow, 0.165 typical, 0.110 fast | scripts/check_clock_tree.py |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.32% (5.79 mV), fed at both ends of every met5 strap | sign-off |
-| grid current against the kit's average limits | within limits | worst 0.74 of the limit (via4, read per via as the kit states) | scripts/check_current_density.py |
-| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database | scripts/check_rules.py |
+| readback during a stall, request to last beat | N + 144 = 1,168 cycles | 1,167 cycles; second request 69 cycles after the first packet | testbench stall runs |
+| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | RTL assertion, `make bench` |
+| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | sign-off |
+| hold, both modes, every corner | met | +0.088 ns worst (fast corner) | sign-off |
+| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | scripts/check_clock_tree.py |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% (4.16 mV), fed at both ends of every met5 strap | sign-off |
+| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, read per via as the kit states) | scripts/check_current_density.py |
+| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database; 0 mixed gate and leaf nets | scripts/check_rules.py |
 | DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | sign-off |
-| utilization, cells, taps and macros over the core | 48% after the scan swap | 47.8% after the scan swap, 48.7% routed | scripts/check_floorplan.py, sign-off |
-| outline, frozen with the RTL | aspect about 1.6 | core 2,652.82 x 1,659.20 um, die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | runs/rtl_freeze.rst, sign-off goals |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 48,847 synthesized, 53,444 placed (9.4% more) | sign-off |
-| power, testbench workload | none | 107 mW, of which 63 mW in the SRAMs | sign-off |
+| utilization, cells, taps and macros over the core | 48% after the scan swap | 48.4% routed | sign-off |
+| outline, frozen with the RTL | aspect about 1.6 | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | sign-off goals |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | sign-off |
+| scan | every chain shifts | 8 of 8 chains, 9,714 flops, every clock gate's test pin on `scan_en` | scripts/check_scan_shift.py, scan stage |
+| coverage, mutants | sign-off bars | 99.1% lines, 98.0% branches; 29 of 30 and 17 of 20 | sign-off |
 
-Sign-off: the release run (run 32, 31 minutes) gave **SIGNOFF PASS** with the
-release bars (30 checks passed, the figures within 2% of the record;
-frozen, rebuilt, levels and faults had nothing to judge), the project's own
-checks passed on the same database, and the hand-off views passed their check
-(runs/release.rst). Run 31 was the first whole sign-off of the two-lane
-layout (runs/two_lane_signoff.rst).
+Sign-off: the release run (run 49, 25 minutes for sign-off) gave **SIGNOFF
+PASS** with the release bars (30 checks passed, the figures within 2% of the
+record of run 48; frozen, rebuilt, levels and faults had nothing to judge),
+the project's own checks passed on the same database, and the hand-off views
+passed their check (runs/power_recovery.rst).
 
 ## Release 1.0
 
@@ -66,6 +67,10 @@ under Status below. To rebuild the release and its views from a clean
 checkout of that commit:
 
     make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.0
+
+Its release run gave setup +1.172 ns and hold +0.084 ns, `clk_core` skew
+0.324, 0.165 and 0.110 ns, IR drop 0.32%, 48,847 synthesized and 53,444
+placed cells, and 107 mW on the workload (runs/release.rst).
 
 Commits from release 1.1 on build other sources, so release 1.0 is rebuilt
 only from its own commit.
@@ -98,9 +103,8 @@ design and flow with the mended make rule named below, and run:
 
     make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1
 
-Run 35 was
-`make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1` from a
-clean checkout of that commit gave **SIGNOFF PASS** with the release bars (31
+Run 35, `make eco-signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.1`
+from a clean checkout of that commit, gave **SIGNOFF PASS** with the release bars (31
 checks passed). Its project checks and hand-off step then stopped on a wrong
 run-folder path in the IR check's make rule. Commit 23125e1 mended that rule
 alone, and the checks and views ran on the same build: all passed. Run 34,
@@ -126,6 +130,43 @@ figures.
 The setup slack falls from +1.172 ns because the synthesis FFT's twiddle
 product, which resynthesis builds anew, is carried into the layout so that
 equivalence closes. Its worst path ends there.
+
+## Release 1.2
+
+Release 1.2 keeps release 1.1's function bit for bit and cuts the power that
+the design controls (doc/plan.rst, Clock gates). Each of the 16 SRAM ports has
+a clock gate enabled by exactly its select, with the frame hold folded in, so
+a macro's clock pin pulses only in the cycles that access it. The output
+queue's entries and readback buffer and the input FIFO's words have gates of
+their own, and synthesis infers a gate for every other bank of eight or more
+flops that shares a load enable, 344 in all. Every gate's test pin is on
+`scan_en`. The clock tree is built through the gates, with sink clusters set
+from the gated banks' sink counts, and one trunk definition holds for the
+flow and the rule check.
+
+| part of the workload's power | release 1.1, mW | release 1.2, mW |
+|---|---|---|
+| SRAMs, fixed 5 mW each | 40.00 | 40.00 |
+| SRAM clock pins | 22.64 | 6.75 |
+| flip-flops | 20.37 | 8.38 |
+| clock tree buffers and inverters | 11.75 | 6.64 |
+| clock gates | 0.05 | 0.56 |
+| combinational logic | 13.21 | 13.11 |
+| total | 108.02 | 75.44 |
+
+The split by part and by unit, the gates' duties and the tree's figures are in
+runs/power_recovery.rst and runs/power.rst. The mean insertion delay of
+`clk_core` at the slow corner rose from 4.00 to 4.29 ns and the skew from
+0.350 to 0.449 ns; doc/integration.rst gives what changes for the chip.
+
+Release 1.2 is commit 8edbd1a, signed off by its release run, run 49. To
+rebuild the release and its views from a clean checkout of that commit:
+
+    make signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.2
+
+The RTL change after the freeze has its reason from the power report
+(runs/rtl_freeze.rst, Changes after the freeze). Open points of release 1.2
+are listed under Status.
 
 ## Status
 
@@ -159,6 +200,19 @@ Closed:
   parasitics at three corners, the rule check's report, the scan chains and a
   manifest) and the integration notes (doc/integration.rst).
 - `make signoff` from a clean checkout, end to end.
+- Release 1.1's readback change in the sources, with its stall runs in the
+  bench at both lane counts.
+- Clock gating for power (release 1.2): the power split of sign-off's report
+  by part and by unit (`make power-split`), the duties of the workload run
+  (`make power-duty`), 16 SRAM port gates and 12 more gates in the RTL,
+  inferred gates in synthesis, every gate's test pin on `scan_en` with a
+  stage that stops otherwise, one trunk definition, the tree through the
+  gates, the power estimate at the tree stage (`make power-estimate`), and
+  sign-off with the power goal of 88 mW met at 75.44 mW.
+- Hand-off views whose parasitics are extracted as sign-off extracts them,
+  so that their timing agrees with sign-off's (runs/handoff_parasitics.rst).
+- Unit benches of every unit in CI (`make unit`), and the clock gate tests of
+  doc/testplan.rst, section Clock gates.
 
 Open:
 - The cell count is 36% over the plan's first estimate of 36,000 at either
@@ -167,12 +221,18 @@ Open:
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0
   (doc/plan.rst, Reference model).
-- Release 1.1's checks and views ran on a build of c0c32c4 after the fix of
-  commit 23125e1, not in one unbroken release run. The ECO's frozen exception
-  list is written by its edit stage. Its cones are chosen by a random-word
-  comparison, and sign-off's equivalence is the proof. One stall-reader
-  mutant survives. A request waiting for the readback buffer cannot be
-  produced from the ports.
+- One stall-reader mutant survives, and a request waiting for the readback
+  buffer cannot be produced from the ports (release 1.1).
+- Release 1.2: the mean insertion delay of `clk_core` rose to 4.29 ns and
+  the skew to 0.449 ns, where the plan expected both to fall; the tree has
+  935 buffers and inverters against release 1.1's 587, because the clock-pin
+  slew limit needs them. Sign-off's equivalence rests 693 of 29,640 compare
+  points on 20,000 random cycles rather than a proof. The flow's own routed
+  timing reads about 0.28 ns below sign-off's, because the router's
+  extraction gives more wire capacitance. Two gate mutants that close a gate
+  and one that opens a gate are caught only by unit benches, and gate
+  mutants that open a gate change only power, which the bench cannot see
+  without the RTL assertions (doc/testplan.rst, Clock gates).
 - DRC and LVS treat the SRAMs as black boxes, and the SRAMs have a
   typical-only timing model, so every SRAM path's slack is an estimate.
 - Metal density is not checked, and the block has no metal fill: sign-off's
@@ -193,7 +253,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the testbench at two and at four lanes and its
-failing tests on two mutants, the sign-off checks that need only the sources
+failing tests on mutants, the unit benches, the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off run on the
 placed DEF and the floorplan check, and ends with a count of passed and
@@ -205,13 +265,20 @@ failed steps.
 | `make vectors` | regenerate tests/cases from the model |
 | `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
 | `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
+| `make bench-capture-test` | the equalizer unit bench, seen to fail when the weights capture register is clocked by the read port gate |
+| `make bench-gate-test` | clock gate enable mutants judged by the testbench alone; survivors listed in doc/testplan.rst |
+| `make bench-gate-assert-test` | the gate mutants that open a gate, judged with the RTL assertions |
+| `make unit` | the unit benches of every unit |
 | `make place` | synthesis, floorplan, grid, scan and placement under build/flow |
+| `make gate-pins-test` | the scan stage's clock gate test-pin check, seen to fail with one test pin tied low |
 | `make unit-cells` | cells and area by unit from a synthesis that keeps the units whole |
 | `make gds` | clock trees, routing, ECO, fill and GDS |
 | `make equiv-place` | prove the placed netlist equal to the RTL |
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
 | `make checks` | product rules, skew, scan shift, four-state and current-density checks |
+| `make power-split` | sign-off's power report split by part and by unit (`make power-split-test` for its failing tests) |
+| `make power-duty` | duties of every SRAM port, clock gate and register over the workload run |
 | `make power-estimate` | power of a stage database (`POWER_STAGE`, the clock tree by default) at the typical corner, with the activity of the workload run on its netlist, by group; see runs/power_estimate.rst |
 | `make power-estimate-test` | the estimate, seen to fail when the activity annotates no pin |
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |

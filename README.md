@@ -28,7 +28,7 @@ full layout at the frozen outline.
 The figures are those of release 1.2, from run 49 (runs/runs.rst), its
 release run: `make signoff` with the release bars from a clean checkout of
 commit 8edbd1a, which rebuilt the layout of run 48 exactly. Later commits
-change only documents, run records and the duty script. The SRAMs have a typical-only timing model, so
+change only documents, run records, and the duty script and its test. The SRAMs have a typical-only timing model, so
 every timing figure that involves them is an estimate.
 
 | target | limit | measured | source |
@@ -215,8 +215,9 @@ Closed:
   doc/testplan.rst, section Clock gates.
 
 Open:
-- The cell count is 36% over the plan's first estimate of 36,000 at either
-  lane count; the planned size is 50,000 (runs/first_placement.rst,
+- The cell count is over the plan's first estimate of 36,000: 40,383
+  synthesized in release 1.2 (12% over), after 48,847 in release 1.0, where
+  the planned size became 50,000 (runs/first_placement.rst,
   runs/lane_count.rst).
 - Adaptation converges slowly for subband powers below about 0.0025, because
   the covariance bound keeps P at or below its initial value of 4.0

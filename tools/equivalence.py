@@ -9,7 +9,7 @@ import subprocess
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--top", required=True)
-parser.add_argument("--lanes", required=True, help="LANES of the top, as in synthesis")
+parser.add_argument("--defines", nargs="*", default=[], help="the design file's defines, as in synthesis")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--folder", required=True)
 parser.add_argument("--liberty", required=True)
@@ -29,7 +29,8 @@ netlist = pathlib.Path(args.netlist).read_text()
 # A stitched netlist drives scan_out from the chains: take the port off the reference and
 # off a copy of the netlist, and compare in functional mode with scan_en held at 0.
 stitched = args.stitched
-reference = ["gatesyn", "ref", "--top", args.top, "-G", f"LANES={args.lanes}", "--lib", liberty[0], "--lib", liberty[1],
+defines = [flag for define in args.defines for flag in ("-D", define)]
+reference = ["gatesyn", "ref", "--top", args.top, *defines, "--lib", liberty[0], "--lib", liberty[1],
              "--threads", args.threads, "-o", str(inputs / "ref.v")]
 if stitched:
     reference += ["--remove-port", "scan_out"]
@@ -37,7 +38,7 @@ if stitched:
     netlist, found = re.subn(r"(module\s+" + args.top + r"\s*\([^;]*?),\s*scan_out\b", r"\1", netlist, count=1)
     if not found or "output [7:0] scan_out" in netlist:
         raise SystemExit("equivalence: scan_out not found in the netlist's port list")
-print(f"equivalence: reference from {len(args.sources)} sources at LANES = {args.lanes}{', scan_out removed' if stitched else ''}")
+print(f"equivalence: reference from {len(args.sources)} sources with defines {" ".join(args.defines) or "none"}{', scan_out removed' if stitched else ''}")
 subprocess.run(reference + [str(pathlib.Path(source).resolve()) for source in args.sources], check=True)
 (inputs / "net.v").write_text(netlist)
 shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)

@@ -1,7 +1,6 @@
 # Synthesis of the subband equalizer
 
 set top      $::env(SYNTH_TOP)
-set lanes    $::env(SYNTH_LANES)
 set out      $::env(SYNTH_OUT)
 set threads  $::env(THREADS)
 
@@ -34,9 +33,13 @@ if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
     set_keep_hierarchy {*}$::env(SYNTH_UNITS)
 }
 
-# Read the sources at the lane count of the build
-puts "synthesis: LANES = $lanes"
-read_rtl -top $top -parameter LANES=$lanes {*}$::env(SYNTH_SOURCES)
+# Read the sources with the design file's defines, which set the lane count, and no parameter
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+puts "synthesis: defines [expr {[llength $::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {none}}]"
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_SOURCES)
 link_design $top
 
 # Keep the clock gates that the RTL places

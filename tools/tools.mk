@@ -27,18 +27,18 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 
 # Run synthesis: $(1) sources, $(2) SDC, $(3) output folder
 define synthesize
-	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_OUT=$(3) THREADS=$(THREADS) \
+	SYNTH_TOP=$(TOP) SYNTH_DEFINES="$(DESIGN_DEFINES)" SYNTH_OUT=$(3) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIB) $(MACRO_LIB)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(MACRO_LEF) \
 	SYNTH_SOURCES="$(1)" SYNTH_SDC=$(2) \
 	$(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT) > $(3)/synthesis.log 2>&1 || { tail -20 $(3)/synthesis.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-063\|SEQ-011\|clock gates kept\|LANES =\|built like" $(3)/synthesis.log
+	grep -h "FLOW-040\|FLOW-063\|SEQ-011\|clock gates kept\|defines\|built like" $(3)/synthesis.log
 endef
 
 # Equivalence of a netlist to the RTL: $(1) netlist, $(2) job folder, $(3) --stitched once the
 # chains drive scan_out
 define prove_equal
 	rm -rf $(2) && mkdir -p $(2)/in
-	python3 tools/equivalence.py --top $(TOP) --lanes $(LANES) --netlist $(1) --folder $(2) $(3) \
+	python3 tools/equivalence.py --top $(TOP) --defines $(DESIGN_DEFINES) --netlist $(1) --folder $(2) $(3) \
 	    --liberty $(SLOW_LIB) --macro-liberty $(MACRO_LIB) --hints $(FLOW_DIR)/synth/hints --threads $(THREADS) \
 	    --sources $(RTL_SOURCES)
 	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \

@@ -4,16 +4,32 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 ROOT  := $(abspath .)
-BUILD := build
 JOBS  ?= 4
 
-# Multiply-accumulate lanes per filter bank, 2 or 4, for the testbench, lint, synthesis and
-# the equivalence reference
-LANES ?= 2
+# Block: the design of record at two lanes, or the four-lane speed grade, each with its own
+# design file, sign-off configuration and build folder
+BLOCK ?= subband_equalizer
+ifeq ($(BLOCK),subband_equalizer)
+DESIGN_FILE := design.json
+BUILD := build
+else ifeq ($(BLOCK),subband_equalizer_four_lane)
+DESIGN_FILE := designs/subband_equalizer_four_lane.json
+BUILD := build/four_lane
+else
+$(error unknown BLOCK $(BLOCK))
+endif
+SIGNOFF_CONFIG = signoff/$(BLOCK).toml
+SIGNOFF_OUT = build/signoff/$(BLOCK)
 
-RTL   = $(shell python3 scripts/design_files.py rtl)
+# The lane count is the design file's define. Synthesis stops when the netlist's differs from it
+# or from LANES, which a build may give to state what it expects.
+DESIGN_LANES := $(shell python3 scripts/design_files.py lanes $(DESIGN_FILE))
+DESIGN_DEFINES := $(shell python3 scripts/design_files.py defines $(DESIGN_FILE))
+LANES ?= $(DESIGN_LANES)
 
-export ROOT BUILD JOBS LANES
+RTL   = $(shell python3 scripts/design_files.py rtl $(DESIGN_FILE))
+
+export ROOT BUILD JOBS LANES BLOCK DESIGN_FILE DESIGN_DEFINES
 
 include tools/tools.mk
 include flow/flow.mk
@@ -22,7 +38,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -32,7 +48,7 @@ help:
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
-	@echo "make bench            build and run every testbench run at LANES (default $(LANES))"
+	@echo "make bench            build and run every testbench run of the block's design file"
 	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
 	@echo "make bench-gate-test  the testbench seen to fail on each clock gate enable mutant"
 	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
@@ -56,7 +72,7 @@ vectors:
 
 # testbench runs
 bench:
-	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(LANES) --jobs $(JOBS) --lanes $(LANES)
+	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(DESIGN_LANES) --jobs $(JOBS) --design $(DESIGN_FILE)
 
 # The RLS start monitor must fail on a copy of the RTL whose engine makes a thirteenth start in
 # each block, built without the RTL assertions as in sign-off's mutant runs
@@ -76,7 +92,7 @@ bench-test:
 	cp rtl/*.sv $(BENCH_TEST_DIR)/rtl/
 	sed -i "s/start_slot == 2'd2 \&\& start_quarter == 2'd3/start_slot == 2'd2 \&\& 1'b0/" $(BENCH_TEST_DIR)/rtl/rls_engine.sv
 	! cmp -s rtl/rls_engine.sv $(BENCH_TEST_DIR)/rtl/rls_engine.sv
-	set -o pipefail; ! python3 scripts/run_bench.py --build $(BENCH_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(BENCH_TEST_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(BENCH_TEST_DIR)/rtl --no-assertions --only workload | tee $(BENCH_TEST_DIR)/run.log
 	grep -F "where no update reads" $(BENCH_TEST_DIR)/test-workload.log
 	@echo "bench-test: the RLS start monitor fails on a thirteenth start, as it must"
@@ -84,7 +100,7 @@ bench-test:
 	cp rtl/*.sv $(FFT_TEST_DIR)/rtl/
 	sed -i "s/assign gate_enable = frame_run | ~reset_n;/assign gate_enable = frame_run | 1'b0;/" $(FFT_TEST_DIR)/rtl/analysis_fft.sv
 	! cmp -s rtl/analysis_fft.sv $(FFT_TEST_DIR)/rtl/analysis_fft.sv
-	set -o pipefail; ! python3 scripts/run_bench.py --build $(FFT_TEST_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(FFT_TEST_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(FFT_TEST_DIR)/rtl --no-assertions --only rand+reset+0 --start ones --seeds $(FFT_TEST_SEEDS) \
 	    | tee $(FFT_TEST_DIR)/run.log
 	grep -q "^0 passed, $(words $(FFT_TEST_SEEDS)) failed" $(FFT_TEST_DIR)/run.log
@@ -97,10 +113,10 @@ bench-test:
 	sed -i "s/(gate_enable | stall_read_clock)/(gate_enable | stall_read)/" $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
 	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
 	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
-	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/frame --jobs $(JOBS) --lanes $(LANES) \
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/frame --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(CAPTURE_TEST_DIR)/frame/rtl --only workload | tee $(CAPTURE_TEST_DIR)/frame/run.log
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/frame/run.log
-	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/stall --jobs $(JOBS) --lanes $(LANES) \
+	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/stall --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(CAPTURE_TEST_DIR)/stall/rtl --only stalls | tee $(CAPTURE_TEST_DIR)/stall/run.log
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/stall/run.log
 	@echo "bench-test: the workload and the stall run catch a weights capture clock cut to the read select, as they must"
@@ -113,10 +129,10 @@ GATE_TEST_DIR = $(BUILD)/bench/gate_mutants
 bench-gate-test:
 	rm -rf $(GATE_TEST_DIR) && mkdir -p $(GATE_TEST_DIR)
 	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR)/closing --kind closes \
-	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_TEST_DIR)/closing.log
+	    --jobs $(JOBS) --design $(DESIGN_FILE) | tee $(GATE_TEST_DIR)/closing.log
 	@echo "bench-gate-test: the testbench fails on every mutant that closes a gate, apart from the listed survivors"
 	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_TEST_DIR)/opening --kind opens \
-	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_TEST_DIR)/opening.log
+	    --jobs $(JOBS) --design $(DESIGN_FILE) | tee $(GATE_TEST_DIR)/opening.log
 	@echo "bench-gate-test: the mutants that open a gate are listed survivors of the testbench alone"
 
 # Each mutant that opens a gate must fail its own RTL assertion, on a macro clock edge without the
@@ -126,7 +142,7 @@ GATE_ASSERT_TEST_DIR = $(BUILD)/bench/gate_assertions
 bench-gate-assert-test:
 	rm -rf $(GATE_ASSERT_TEST_DIR) && mkdir -p $(GATE_ASSERT_TEST_DIR)
 	set -o pipefail; python3 scripts/gate_mutants.py --build $(GATE_ASSERT_TEST_DIR) --kind opens --assertions \
-	    --jobs $(JOBS) --lanes $(LANES) | tee $(GATE_ASSERT_TEST_DIR).log
+	    --jobs $(JOBS) --design $(DESIGN_FILE) | tee $(GATE_ASSERT_TEST_DIR).log
 	@echo "bench-gate-assert-test: the RTL assertions fail on every mutant that opens a gate, apart from the listed survivor"
 
 # The equalizer unit bench must fail on a copy of the RTL whose weights capture register is clocked
@@ -164,30 +180,44 @@ unit-fft:
 	$(MAKE) -C tb/unit/fft test BUILD=$(ROOT)/$(BUILD)/unit/fft JOBS=$(JOBS)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer -GLANES=$(LANES) tb/lint.vlt $(RTL) tb/models/*.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module subband_equalizer $(addprefix -D,$(DESIGN_DEFINES)) tb/lint.vlt $(RTL) tb/models/*.v
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/subband_equalizer.toml --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-function
 
 # whole sign-off on the routed layout, then the project's own checks and the hand-off views
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
 signoff: gds
-	signoff run signoff/subband_equalizer.toml -j 8 $(SIGNOFF_OPTIONS)
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
+
+# A four-lane build whose make LANES is 2 must stop in synthesis, and so must a netlist built
+# without the four-lane define
+LANES_TEST_DIR = build/four_lane/lanes_test
+
+synth-lanes-test:
+	rm -rf $(LANES_TEST_DIR) && mkdir -p $(LANES_TEST_DIR)
+	$(MUST_FAIL) $(LANES_TEST_DIR)/make_lanes.log "lanes: FAIL the netlist was built at LANES = 4, not at the design file's 4 and the build's 2" \
+	    $(MAKE) --no-print-directory synth BLOCK=subband_equalizer_four_lane LANES=2 BUILD=$(LANES_TEST_DIR)
+	test ! -e $(LANES_TEST_DIR)/flow/synth/subband_equalizer.v
+	$(MAKE) --no-print-directory synth BLOCK=subband_equalizer
+	$(MUST_FAIL) $(LANES_TEST_DIR)/no_define.log "lanes: FAIL the netlist was built at LANES = 2, not at the design file's 4" \
+	    python3 flow/netlist_lanes.py --netlist build/flow/synth/subband_equalizer.v --define 4 --expected 4
+	@echo "synth-lanes-test: synthesis stops on a lane count that differs from the design file's define, as it must"
 
 # supply feed points of the sign-off configuration, from the routed DEF
 feed-points: $(FINAL_DEF)
 	python3 scripts/feed_points.py --def $(FINAL_DEF) --out signoff/feed_points.toml
 
 early: $(PLACED_DEF)
-	signoff run signoff/subband_equalizer.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)-early
 
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --scan-def $(FLOW_DIR)/scan/scan.def --macro-lef $(MACRO_LEF)
 
 ci:
 	bash scripts/ci.sh

@@ -3,6 +3,7 @@
 TOP ?= subband_equalizer
 BUILD ?= build
 FLOW_DIR = $(BUILD)/flow
+export FLOW_DIR
 RTL_SOURCES = $(or $(RTL),$(wildcard rtl/*.sv))
 SDC_FILES = $(wildcard constraints/*.sdc)
 
@@ -45,15 +46,20 @@ views: $(MACRO_LIB)
 
 # Synthesis
 $(FLOW_DIR)/synth/inputs.sha: $(FLOW_DIR)/views/inputs.sha FORCE
-	@python3 flow/stamp.py $@ $< $(RTL_SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIB) --text $(SYNTHESIS_VERSION) LANES=$(LANES)
+	@python3 flow/stamp.py $@ $< $(RTL_SOURCES) $(SDC_FILES) $(SYNTHESIS_SCRIPT) $(SLOW_LIB) flow/netlist_lanes.py \
+	    --text $(SYNTHESIS_VERSION) DEFINES=$(DESIGN_DEFINES) LANES=$(LANES)
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth/inputs.sha | $(MACRO_LIB)
 	@echo "== synthesis"
 	rm -rf $(FLOW_DIR)/synth/stages && mkdir -p $(FLOW_DIR)/synth
 	$(call synthesize,$(RTL_SOURCES),constraints/synthesis.sdc,$(FLOW_DIR)/synth)
+	$(LANE_CHECK) --netlist $@ || { rm -f $@; exit 1; }
 	$(OUTLINE)
 
 synth: $(SYNTH_NETLIST)
+
+# The netlist's lane count must be the design file's and the one that the build expects
+LANE_CHECK = python3 flow/netlist_lanes.py --define $(DESIGN_LANES) --expected $(LANES)
 
 OUTLINE = python3 flow/outline.py --netlist $(SYNTH_NETLIST) --lib $(SLOW_LIB) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF) | tee $(FLOW_DIR)/synth/outline.txt

@@ -5,7 +5,7 @@ POWER_WINDOW ?= steady
 ESTIMATE_DIR = $(BUILD)/power/$(POWER_STAGE)
 ESTIMATE_RUN_DIR = $(ESTIMATE_DIR)/$(POWER_WINDOW)
 POWER_DB = $(FLOW_DIR)/$(POWER_STAGE)/$(POWER_STAGE).odb
-POWER_BENCH_DIR = $(BUILD)/bench/lanes$(LANES)
+POWER_BENCH_DIR = $(BUILD)/bench/lanes$(DESIGN_LANES)
 TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 .PHONY: power-estimate power-estimate-test
@@ -20,11 +20,11 @@ power-estimate: $(POWER_DB)
 
 # Mark the steady window with the RTL workload run
 	$(if $(filter steady,$(POWER_WINDOW)),python3 scripts/run_bench.py --build $(POWER_BENCH_DIR) --jobs $(JOBS) \
-	    --lanes $(LANES) --only test=workload)
+	    --design $(DESIGN_FILE) --only test=workload)
 
 # Run the workload on the netlist and dump its activity
 	python3 scripts/power_activity.py --netlist $(ESTIMATE_DIR)/$(TOP).v --build $(ESTIMATE_DIR)/activity \
-	    --out $(ESTIMATE_RUN_DIR) --window $(POWER_WINDOW) --lanes $(LANES) --jobs $(JOBS) \
+	    --out $(ESTIMATE_RUN_DIR) --window $(POWER_WINDOW) --design $(DESIGN_FILE) --jobs $(JOBS) \
 	    --rtl-log $(POWER_BENCH_DIR)/test-workload.log --liberty $(TYPICAL_LIB) --simulator "$(ACTIVITY_SIMULATOR)"
 
 # Annotate the database and write each instance's power

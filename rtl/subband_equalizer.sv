@@ -1,6 +1,11 @@
 // Subband channel equalizer
 module subband_equalizer #(
+    // The block's design file sets EQUALIZER_LANES; two lanes where it is not set
+`ifdef EQUALIZER_LANES
+    parameter int LANES = `EQUALIZER_LANES
+`else
     parameter int LANES = 2
+`endif
 ) (
     input  logic        clk_core,
     input  logic        clk_fe,

@@ -32,7 +32,7 @@ try:
     runner = (logs / "run.log").read_text()
 except OSError as error:
     fail(f"no log of the bench runner: {error}")
-build = re.search(r"^building at LANES = (\d+)(.*)$", runner, re.M)
+build = re.search(r"^building \S+ at LANES = (\d+)(.*)$", runner, re.M)
 if build is None:
     fail(f"{logs / 'run.log'} shows no build of the bench")
 if "without assertions" in build.group(2):

@@ -31,7 +31,7 @@ check-rules-placed: $(PLACED_DEF)
 # Current density in the supply grid: the sign-off IR run's segment currents against the
 # technology LEF's DCCURRENTDENSITY. Like the other check commands, it leaves out the layout
 # that it judges, which each rule names.
-IR_DIR = $(BUILD)/signoff/$(TOP)/ir
+IR_DIR = build/signoff/$(BLOCK)/ir
 CURRENT_DENSITY = $(LAYOUT_PYTHON) scripts/check_current_density.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF)
 
@@ -58,7 +58,7 @@ check-scan-routed: $(FINAL_DB)
 
 # No unknown control output after reset, in four states from the RTL
 FOUR_STATE_PLUSARGS ?=
-FOUR_STATE_FILES = { python3 scripts/design_files.py rtl | tr ' ' '\n'; ls tb/models/*.v; echo tb/four_state/four_state_tb.sv; }
+FOUR_STATE_FILES = { python3 scripts/design_files.py rtl $(DESIGN_FILE) | tr ' ' '\n'; ls tb/models/*.v; echo tb/four_state/four_state_tb.sv; }
 
 check-four-state:
 	@mkdir -p $(CHECKS_DIR)/four_state

@@ -3,12 +3,12 @@
 
 cd "$(dirname "$0")/.."
 
-# Lane count that the bench also runs, besides the value of record in the Makefile
-OTHER_LANES=${OTHER_LANES:-4}
+BLOCKS="subband_equalizer subband_equalizer_four_lane"
 
 passed=0
 failed=0
 failures=()
+started_all=$SECONDS
 
 # run one step and count it
 step() {
@@ -35,19 +35,55 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
+# The level-specific steps of one block, in its own build and sign-off folders. The four-lane
+# block's sign-off bench stands for a separate four-lane bench build.
+block_steps() {
+    local block=$1
+    local log=build/ci/$block
+    mkdir -p "$log"
+    passed=0
+    failed=0
+    failures=()
+    step $block:function signoff_step $log/function.log run signoff/$block.toml \
+        --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/$block-function
+    step $block:placement make -j 2 place BLOCK=$block
+    step $block:equivalence make equiv-place BLOCK=$block
+    step $block:early signoff_step $log/early.log run signoff/$block.toml \
+        --early "$(make -s print-placed-def BLOCK=$block)" --out build/signoff/$block-early
+    step $block:floorplan make check-floorplan BLOCK=$block
+    echo "$passed $failed ${failures[*]}" > $log/result
+    [ "$failed" -eq 0 ]
+}
+
 mkdir -p build/ci
 
 step model make model-test
 step bench make bench
-step bench-lanes-$OTHER_LANES make bench LANES=$OTHER_LANES
 step bench-test make bench-test
 step unit make -j 4 unit JOBS=2 SEEDS=5
-step function signoff_step build/ci/function.log run signoff/subband_equalizer.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
-step placement make -j 2 place
-step equivalence make equiv-place
-step early signoff_step build/ci/early.log run signoff/subband_equalizer.toml --early "$(make -s print-placed-def)"
-step floorplan make check-floorplan
+step lanes-test make synth-lanes-test
+
+# both blocks side by side, each with its own log
+pids=()
+for block in $BLOCKS; do
+    block_steps $block > build/ci/$block.log 2>&1 &
+    pids+=($!)
+done
+for pid in "${pids[@]}"; do
+    wait "$pid"
+done
+for block in $BLOCKS; do
+    cat build/ci/$block.log
+    if ! read -r block_passed block_failed block_failures < build/ci/$block/result; then
+        block_passed=0
+        block_failed=1
+        block_failures="$block:no-result"
+    fi
+    passed=$((passed + block_passed))
+    failed=$((failed + block_failed))
+    [ -n "$block_failures" ] && failures+=($block_failures)
+done
 
 echo "ci: ${failures[*]:-no failures}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(((SECONDS - started_all) / 60)) min $(((SECONDS - started_all) % 60)) s"
 [ "$failed" -eq 0 ]

@@ -93,7 +93,7 @@ def plant(rtl, name, file, text, replacement):
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/bench/gate_mutants")
 parser.add_argument("--jobs", type=int, default=3)
-parser.add_argument("--lanes", type=int, default=2)
+parser.add_argument("--design", default="design.json", help="design file of the block, from the root")
 parser.add_argument("--rtl", default="rtl", help="sources to copy, from the root")
 parser.add_argument("--kind", choices=("closes", "opens"), default="closes")
 parser.add_argument("--assertions", action="store_true",
@@ -126,7 +126,7 @@ for name, kind, file, text, replacement, description, runs, message in MUTANTS:
     # mutant runs, so that only the testbench judges
     started = time.time()
     command = [sys.executable, "scripts/run_bench.py", "--build", str(folder / "bench"), "--jobs", str(args.jobs),
-               "--lanes", str(args.lanes), "--rtl", str(rtl), "--no-probe", "--only"] + runs
+               "--design", args.design, "--rtl", str(rtl), "--no-probe", "--only"] + runs
     if not args.assertions:
         command.append("--no-assertions")
     with open(folder / "run.log", "w") as log:

@@ -1,7 +1,7 @@
 # Power split of a sign-off run, and clock and load duties over the workload run
 
 POWER_DIR = $(BUILD)/power
-POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_RUN ?= build/signoff/$(BLOCK)
 POWER_REPORT ?= $(POWER_RUN)/power/instances.tsv
 POWER_NETLIST ?= $(POWER_RUN)/layout/final.v
 DUTY_NETLIST ?= $(SYNTH_NETLIST)
@@ -11,13 +11,13 @@ DUTY_NETLIST ?= $(SYNTH_NETLIST)
 # Duties from the locked testbench with the activity monitors bound in. The netlist names the
 # registers and their clocks; the power report, where a layout has one, gives the energies.
 power-duty: $(DUTY_NETLIST)
-	python3 scripts/power_duty.py --netlist $(DUTY_NETLIST) --liberty $(SLOW_LIB) --build $(POWER_DIR) --jobs $(JOBS) --lanes $(LANES) \
+	python3 scripts/power_duty.py --netlist $(DUTY_NETLIST) --liberty $(SLOW_LIB) --build $(POWER_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    $(if $(wildcard $(POWER_REPORT)),--instances $(POWER_REPORT)) --out $(POWER_DIR)/duty.txt
 
 # The duties must fail on an enable cone that holds a latch, and on inferred gate enables tied low,
 # where the registers behind them still change in the testbench run
 DUTY_TEST_DIR = $(CHECKS_DIR)/test/duty
-POWER_DUTY = python3 scripts/power_duty.py --liberty $(SLOW_LIB) --jobs $(JOBS) --lanes $(LANES)
+POWER_DUTY = python3 scripts/power_duty.py --liberty $(SLOW_LIB) --jobs $(JOBS) --design $(DESIGN_FILE)
 
 power-duty-test: $(DUTY_NETLIST)
 	@mkdir -p $(DUTY_TEST_DIR)
@@ -31,7 +31,7 @@ power-duty-test: $(DUTY_NETLIST)
 
 # Split of sign-off's power report by part and by unit. The netlist is sign-off's own export of
 # the same layout, and the total is held to the run's power_mw.
-POWER_SPLIT = python3 scripts/power_split.py --limits signoff/subband_equalizer.limits.toml --rtl rtl/subband_equalizer.sv
+POWER_SPLIT = python3 scripts/power_split.py --limits signoff/$(BLOCK).limits.toml --rtl rtl/subband_equalizer.sv
 
 power-split:
 	$(POWER_SPLIT) --instances $(POWER_REPORT) --netlist $(POWER_NETLIST) --report $(POWER_RUN)/report.json \

@@ -44,7 +44,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the activity file, its scope and the run's log")
     parser.add_argument("--window", choices=("steady", "whole"), default="steady",
                         help="the workload's steady part, which the bench marks, or the whole run")
-    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--design", default="design.json", help="design file of the block, from the root")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--liberty", required=True, help="Liberty whose functions give the cell models")
     parser.add_argument("--simulator", default="verilator",
@@ -57,7 +57,9 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import design_files
+    design = design_files.load(args.design)
     bench = design["bench"]
     workload = [plusargs for plusargs in bench["plusargs"] if "workload" in plusargs]
     if len(workload) != 1:
@@ -92,7 +94,7 @@ def main():
                "-j", str(args.jobs), "--top-module", bench["top"], "--prefix", "Vbench",
                "-DFUNCTIONAL", "-DUNIT_DELAY=", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", bench.get("timescale", "1ns/1ps"),
-               f"-GLANES={args.lanes}", "--Mdir", str(build / "obj"), "-o", "activity",
+               *design_files.define_flags(design), "--Mdir", str(build / "obj"), "-o", "activity",
                "-f", str(build / "sim/files.f"), str(HARNESS)]
     print(f"activity: building the bench on {args.netlist}", flush=True)
     with open(build / "build.log", "w") as log:

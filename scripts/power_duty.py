@@ -86,7 +86,7 @@ parser.add_argument("--liberty", required=True, help="Liberty of the netlist's c
 parser.add_argument("--instances", default=None, help="sign-off's power/instances.tsv of the layout, for the energies")
 parser.add_argument("--build", default="build/power")
 parser.add_argument("--jobs", type=int, default=2)
-parser.add_argument("--lanes", type=int, default=2)
+parser.add_argument("--design", default="design.json", help="design file of the block, from the root")
 parser.add_argument("--plusargs", default="+test=workload")
 parser.add_argument("--out", default="build/power/duty.txt")
 args = parser.parse_args()
@@ -364,16 +364,19 @@ generated_gates = build / "inferred_gate_activity.sv"
 generated_gates.write_text("\n".join(lines))
 
 # build the locked testbench with both monitors
-design = json.loads((ROOT / "design.json").read_text())
+sys.path.insert(0, str(ROOT / "scripts"))
+import design_files  # noqa: E402
+
+design = design_files.load(args.design)
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 files = design["files"] + bench["files"] + ["tb/rls_start_probe.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
                                             "tb/models/sky130_fd_sc_hd__sdlclkp_4.v", "tb/power/power_monitor.sv",
                                             str(generated), str(generated_gates)]
 command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--top-module", bench["top"],
-           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(build / "obj"), f"-GLANES={args.lanes}",
-           "-DSET_DESIGN_LANES", "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
-print(f"power-duty: building the testbench with the monitors at LANES = {args.lanes}", flush=True)
+           "-Wno-fatal", "-Wno-lint", "-Wno-style", "--Mdir", str(build / "obj"),
+           *design_files.define_flags(design), "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
+print(f"power-duty: building the testbench with the monitors at LANES = {design_files.lanes(design)}", flush=True)
 started = time.time()
 result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 (build / "build.log").write_text(result.stdout + result.stderr)

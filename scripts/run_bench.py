@@ -13,7 +13,6 @@ ROOT = Path(__file__).resolve().parent.parent
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default="build/bench")
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--lanes", type=int, default=4, help="LANES of the testbench and the design")
 parser.add_argument("--only", nargs="*", default=None, help="runs whose plusargs contain these words")
 parser.add_argument("--design", default="design.json", help="design file that lists the sources and runs, from the root")
 parser.add_argument("--rtl", default=None, help="folder that stands in for rtl/, for a changed copy of the sources")
@@ -27,13 +26,17 @@ parser.add_argument("--must-fail", default=None, metavar="TEXT",
                     help="count a run as passed only if it fails with TEXT in its log")
 args = parser.parse_args()
 
-design = json.loads((ROOT / args.design).read_text())
+sys.path.insert(0, str(ROOT / "scripts"))
+import design_files  # noqa: E402
+
+design = design_files.load(args.design)
+lanes = design_files.lanes(design)
 bench = design["bench"]
 period = design["clocks"][0]["period_ns"]
 build = ROOT / args.build
 build.mkdir(parents=True, exist_ok=True)
 
-# build once, with the lane count set on the testbench and passed on to the design
+# build once, at the lane count of the design file's define, with no parameter override
 sources = design["files"]
 if args.rtl:
     sources = [str(Path(args.rtl) / Path(name).name) for name in sources]
@@ -43,9 +46,9 @@ files = sources + bench["files"] + probe + ["tb/models/sky130_sram_1kbyte_1rw1r_
                                             "tb/models/sky130_fd_sc_hd__sdlclkp_4.v"]
 command = ["verilator", "--binary", "--timing", "--x-initial", "unique", "--x-assign", "unique", "-j", str(args.jobs), "--top-module", bench["top"],
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "--no-assert" if args.no_assertions else "--assert", "--Mdir", str(build / "obj"),
-           f"-GLANES={args.lanes}", "-DSET_DESIGN_LANES",
+           *design_files.define_flags(design),
            "-o", "bench", "--timescale", bench.get("timescale", "1ns/1ps")] + files
-print(f"building at LANES = {args.lanes}{' from ' + args.rtl if args.rtl else ''}"
+print(f"building {design['bench']['top']} at LANES = {lanes}{' from ' + args.rtl if args.rtl else ''}"
       f"{', without assertions' if args.no_assertions else ''}:", " ".join(command[:6]), "...", flush=True)
 started = time.time()
 result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)

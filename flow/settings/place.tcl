@@ -4,7 +4,7 @@
 set place_density 0.60
 
 # Padding rules, written from the cell library and layouts by the padding rule table
-set padding_rules build/flow/global/padding.tcl
+set padding_rules $flow_dir/global/padding.tcl
 
 # Largest move of legalization, in um
 set max_displacement 200

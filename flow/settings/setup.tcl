@@ -2,7 +2,8 @@
 
 # Design
 set top subband_equalizer
-set netlist build/flow/synth/subband_equalizer.v
+set flow_dir $::env(FLOW_DIR)
+set netlist $flow_dir/synth/subband_equalizer.v
 set sdc_func constraints/func.sdc
 
 # Kit views
@@ -14,8 +15,8 @@ set site unithd
 
 # SRAM run-time views
 set macro_master sky130_sram_1kbyte_1rw1r_32x256_8
-set macro_lef build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
-set macro_lib build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+set macro_lef $flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+set macro_lib $flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # Routing layers
 set signal_layers met1-met4

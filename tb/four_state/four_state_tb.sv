@@ -1,8 +1,6 @@
 // Four-state control output testbench
 
-module four_state_tb #(
-    parameter int LANES = 2
-);
+module four_state_tb;
 
     localparam real CORE_HALF_NS = 6.6665;
     localparam real FE_HALF_NS = 13.3335;
@@ -26,14 +24,8 @@ module four_state_tb #(
     logic        m_axis_tvalid;
     logic        m_axis_tready;
 
-    // a gate netlist has its lane count built in
-`ifdef GATE_NETLIST
+    // The lane count is the design's own, from the design file's define or built into a netlist
     subband_equalizer dut (
-`else
-    subband_equalizer #(
-        .LANES (LANES)
-    ) dut (
-`endif
         .clk_core      (clk_core),
         .clk_fe        (clk_fe),
         .rst_core_n    (rst_core_n),

@@ -29,7 +29,7 @@ LANES ?= $(DESIGN_LANES)
 
 RTL   = $(shell python3 scripts/design_files.py rtl $(DESIGN_FILE))
 
-export ROOT BUILD JOBS LANES BLOCK DESIGN_FILE DESIGN_DEFINES
+export ROOT BUILD JOBS
 
 include tools/tools.mk
 include flow/flow.mk
@@ -38,7 +38,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test block-signoff record-def-check all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -59,7 +59,8 @@ help:
 	@echo "make checks           the project's checks of the layout"
 	@echo "make power-estimate   power of the tree stage (POWER_STAGE) with the workload's activity"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
-	@echo "make signoff          layout to GDS, whole sign-off, the project's checks and the hand-off views"
+	@echo "make signoff          both blocks: layout to GDS, whole sign-off, the project's checks and the hand-off views"
+	@echo "make block-signoff    the same for the block of BLOCK alone"
 	@echo "make power-split      split of the sign-off power report by part and by unit"
 	@echo "make power-duty       clock and load duties of the SRAM ports and registers over the workload run"
 
@@ -190,10 +191,24 @@ signoff-function:
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-signoff: gds
+signoff:
+	$(MAKE) block-signoff BLOCK=subband_equalizer
+	$(MAKE) record-def-check BLOCK=subband_equalizer
+	$(MAKE) block-signoff BLOCK=subband_equalizer_four_lane
+
+block-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
+
+# The design of record's routed DEF must equal release 1.2's (run 48), whose SHA-256 this is
+RECORD_DEF_SHA256 = 2eb3ebe9017ff4913e76ce1be6aef0b92120980427e622a57af5224c487b56f0
+
+record-def-check: $(FINAL_DEF)
+	@test "$(BLOCK)" = subband_equalizer || { echo "record-def-check: only the design of record has a DEF of record"; exit 1; }
+	@sum=$$(sha256sum $(FINAL_DEF) | cut -c1-64); \
+	    if [ "$$sum" = "$(RECORD_DEF_SHA256)" ]; then echo "record-def-check: $(FINAL_DEF) equals release 1.2's routed DEF"; \
+	    else echo "record-def-check: FAIL $(FINAL_DEF) differs from release 1.2's routed DEF ($$sum)"; exit 1; fi
 
 # A four-lane build whose make LANES is 2 must stop in synthesis, and so must a netlist built
 # without the four-lane define

@@ -10,10 +10,19 @@ STITCH_REPORT = $(FLOW_DIR)/stitch/chains.txt
 $(STITCH_REPORT): $(FLOW_DIR)/stitch/stitch.odb ;
 LAYOUT_PYTHON = openroad -python -exit
 
-.PHONY: checks check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
+.PHONY: checks check-rls check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
         check-four-state check-four-state-netlist check-current-density checks-test checks-test-scan checks-test-current-density
 
-checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density
+checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density check-rls
+
+# RLS update latency over every testbench run of the block, with the RTL's assertions and the
+# start monitor, which holds the starts to the lane count's offsets
+RLS_DIR = $(CHECKS_DIR)/rls
+
+check-rls:
+	rm -rf $(RLS_DIR) && mkdir -p $(RLS_DIR)
+	set -o pipefail; python3 scripts/run_bench.py --build $(RLS_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) | tee $(RLS_DIR)/run.log
+	python3 scripts/check_rls_update.py --design $(DESIGN_FILE) --logs $(RLS_DIR)
 
 # Product rules on the routed and filled layout. The placed layout has no wires to judge, so
 # its run fails and says which rules it could not judge.

@@ -43,3 +43,25 @@ subband_equalizer_eco,setup_slack_ns,0.501446
 subband_equalizer_eco,synth_cells,47839
 subband_equalizer_eco,timed_endpoints,50497
 subband_equalizer_eco,wire_length_um,2.98193e+06
+subband_equalizer_four_lane,bench_lanes,4
+subband_equalizer_four_lane,bench_latency_samples,161
+subband_equalizer_four_lane,bench_sample_cycles,32
+subband_equalizer_four_lane,bench_stall_first_packet_cycles,1135
+subband_equalizer_four_lane,bench_stall_next_packet_cycles,69
+subband_equalizer_four_lane,bench_steady_from_ns,58565
+subband_equalizer_four_lane,bench_steady_to_ns,210455
+subband_equalizer_four_lane,cell_area_um2,581828
+subband_equalizer_four_lane,core_area_um2,4.40156e+06
+subband_equalizer_four_lane,die_area_um2,4.44886e+06
+subband_equalizer_four_lane,die_aspect,1.59505
+subband_equalizer_four_lane,excepted_endpoints,1650
+subband_equalizer_four_lane,exceptions,25
+subband_equalizer_four_lane,hold_slack_ns,0.077099
+subband_equalizer_four_lane,max_delays_ns,13.333
+subband_equalizer_four_lane,period_ns,13.333
+subband_equalizer_four_lane,power_mw,91.6808
+subband_equalizer_four_lane,sample_rate,128
+subband_equalizer_four_lane,setup_slack_ns,1.33617
+subband_equalizer_four_lane,synth_cells,42177
+subband_equalizer_four_lane,timed_endpoints,52778
+subband_equalizer_four_lane,wire_length_um,2.87869e+06

@@ -191,10 +191,14 @@ signoff-function:
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-signoff:
-	$(MAKE) block-signoff BLOCK=subband_equalizer
-	$(MAKE) record-def-check BLOCK=subband_equalizer
-	$(MAKE) block-signoff BLOCK=subband_equalizer_four_lane
+# Each block in its own build folder; make -j 2 signoff runs them side by side
+SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane
+
+signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
+
+signoff-%:
+	$(MAKE) block-signoff BLOCK=$*
+	$(if $(filter subband_equalizer,$*),$(MAKE) record-def-check BLOCK=$*)
 
 block-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)

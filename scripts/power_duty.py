@@ -409,6 +409,9 @@ for line in output.splitlines():
     if not line.startswith("POWER "):
         continue
     words = line.split()
+    # A block's own testbench top puts the locked testbench one level down
+    if len(words) > 2 and ".dut." in words[2]:
+        words[2] = DUT + "." + words[2].split(".dut.", 1)[1]
     try:
         if words[1] == "cycles":
             core_cycles, fe_cycles = int(words[3]), int(words[5])

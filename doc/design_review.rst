@@ -454,3 +454,83 @@ show them.
        sign-off's port budgets in ``func`` and its clock checks (run 48), and
        the project's skew check at three corners with the gated sinks
        counted (0.449, 0.256 and 0.167 ns)
+
+Four-lane speed grade
+---------------------
+
+The four-lane speed grade of release 1.3 was reviewed by reading its plan
+against release 1.2's sources, the run records and sign-off's rules for a
+design file, its defines and its testbench. The lane selection was then tried
+on a scratch copy, which passed sign-off's design and bench checks at 32
+cycles a sample and four lanes. The other findings rest on the reading, and
+their runs show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The lane count comes from two places. Sign-off's builds take it from
+       the design file's define, while the flow took it from make's
+       ``LANES`` as a parameter override in synthesis, equivalence, the
+       four-state run, lint and the power scripts. A four-lane build with
+       make's ``LANES`` at 2 would write a two-lane netlist into the
+       four-lane folder and CI would stay green.
+     - medium
+     - Each block's lane count is its design file's define
+       ``EQUALIZER_LANES``, which the RTL top's ``LANES`` default reads (two
+       where it is not set). Every flow step and script reads the design
+       file and passes no override. Synthesis stops when the netlist's lane
+       count, read from its block cycle counter, differs from the define or
+       from make's ``LANES``.
+     - ``make synth-lanes-test`` (a four-lane build with ``LANES=2`` stops in
+       synthesis, and a two-lane netlist fails against the four-lane
+       define), sign-off's gate-level and equivalence runs of the four-lane
+       netlist (run 51). The first CI run of the two blocks side by side
+       stopped in four-lane synthesis on a ``LANES`` that ``make ci``
+       exported, which the check was written to catch.
+   * - S2
+     - Both speed grades are delivered as the same cell. The locked testbench
+       instantiates ``subband_equalizer``, so both netlists have that top,
+       and a chip library holding both sets keeps one cell of that name.
+     - medium
+     - The four-lane hand-off renames its top cell to
+       ``subband_equalizer_four_lane`` in every view, and the hand-off check
+       compares the renamed views with the signed-off ones.
+     - ``make handoff-test BLOCK=subband_equalizer_four_lane``, which fails
+       on a view that keeps the old name
+   * - S3
+     - The design of record can change without a failing check. The lane
+       define edits the RTL top and the second build folder edits the make
+       files, so the two-lane RTL and flow are never unchanged, and a
+       ``--record`` run would reset the 2% baseline.
+     - medium
+     - The two-lane block keeps its build folder, paths and synthesis call.
+       Its synthesized netlist is byte-identical to release 1.2's, and
+       ``make signoff`` holds its routed DEF to run 48's by checksum
+       (``make record-def-check``).
+     - the two-lane rebuild at commit d906531 (netlist and routed DEF equal
+       to release 1.2's), ``record-def-check`` seen to fail on a changed
+       checksum, and the release run
+   * - S4
+     - CI misses its 20-minute target with a second block, because about
+       8.4 of its 13.4 minutes are level-specific.
+     - medium
+     - The two blocks' level-specific steps run side by side, each in its
+       own build and sign-off folder, and the four-lane sign-off bench
+       replaces the separate four-lane bench build.
+     - CI's measured time (runs/four_lane.rst)
+   * - S5
+     - The four-lane power estimate was low. Doubling release 1.2's SRAM
+       clock-pin and combinational power alone gives 95.3 mW, so the
+       two-lane block's 88 mW goal would fail at four lanes.
+     - low
+     - The plan expects about 95 to 100 mW, which is not a limit of the
+       four-lane block, and its configuration has no power goal.
+     - sign-off's power report of the four-lane layout (run 51), split by
+       part and unit beside release 1.2 (runs/four_lane.rst)

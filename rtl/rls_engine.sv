@@ -634,6 +634,17 @@ module rls_engine #(
         return offset == 5'(WRITE_W0) || offset == 5'(WRITE_W1);
     endfunction
 
+    // The input queue has two read selects. The early one (slot[early]) serves
+    // u1 and u2, the late one (slot[late]) e, w0 and w1.
+    function automatic logic uses_queue_early(input logic [4:0] offset);
+        return offset inside {5'(MUL_DIAGONAL - 1), 5'(MUL_CROSS_RE - 1), 5'(MUL_CROSS_IM - 1),
+                              5'(MUL_ALPHA - 1), 5'(MUL_ENERGY - 1)};
+    endfunction
+
+    function automatic logic uses_queue_late(input logic [4:0] offset);
+        return offset inside {5'(MUL_W0 - 1), 5'(W0_SUM), 5'(MUL_W1 - 1), 5'(W1_SUM)};
+    endfunction
+
     // name the first resource that two updates a given separation apart share
     function automatic string table_conflict(input int separation);
         logic [4:0] first;
@@ -655,6 +666,12 @@ module rls_engine #(
             end
             if (uses_weight_write(first) && uses_weight_write(second)) begin
                 return "the weights write port";
+            end
+            if (uses_queue_early(first) && uses_queue_early(second)) begin
+                return $sformatf("the input queue's early read select at offsets %0d and %0d", first, second);
+            end
+            if (uses_queue_late(first) && uses_queue_late(second)) begin
+                return $sformatf("the input queue's late read select at offsets %0d and %0d", first, second);
             end
         end
         return "";
@@ -688,6 +705,116 @@ module rls_engine #(
                     else $error("rls_engine: two updates on the covariance write port");
                 assert (!(uses_weight_write(count[0]) && uses_weight_write(count[1])))
                     else $error("rls_engine: two updates on the weights write port");
+                assert (!(uses_queue_early(count[0]) && uses_queue_early(count[1])))
+                    else $error("rls_engine: two updates on the input queue's early read select at offsets %0d and %0d", count[0], count[1]);
+                assert (!(uses_queue_late(count[0]) && uses_queue_late(count[1])))
+                    else $error("rls_engine: two updates on the input queue's late read select at offsets %0d and %0d", count[0], count[1]);
+            end
+        end
+    end
+
+    // Check that each queue select follows the update that reads through it.
+    // The selects come from the offset split at LATE_FIRST, not from the
+    // offsets of the reads themselves.
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            for (int n = 0; n < 2; n++) begin
+                assert (!(active[n] && uses_queue_early(count[n]) && early != 1'(n)))
+                    else $error("rls_engine: early queue select on slot %0d while the update of slot %0d reads it at offset %0d, cycle %0d",
+                                slot[early], slot[n], count[n], cycle);
+                assert (!(active[n] && uses_queue_late(count[n]) && late != 1'(n)))
+                    else $error("rls_engine: late queue select on slot %0d while the update of slot %0d reads it at offset %0d, cycle %0d",
+                                slot[late], slot[n], count[n], cycle);
+            end
+        end
+    end
+
+    // Follow each queue entry from the equalizer's write to the update's
+    // reads, field by field (u1, u2, w0, w1, e). These signals feed only the
+    // checks, so synthesis removes them.
+    localparam int QUEUE_FIELDS = 5;
+
+    logic [QUEUE_FIELDS-1:0][2:0] queue_write;
+    logic [QUEUE_FIELDS-1:0][2:0] queue_first_read;
+    logic [QUEUE_FIELDS-1:0][2:0] queue_first_read_commit;
+    logic [QUEUE_FIELDS-1:0][2:0] queue_between_reads;
+    logic [QUEUE_FIELDS-1:0][2:0] queue_unread;
+
+    assign queue_write = {queue_write_error, queue_write_w1, queue_write_w0, queue_write_u2, queue_write_u1};
+
+    function automatic int queue_first_offset(input int field);
+        case (field)
+            0, 1:    return MUL_DIAGONAL - 1;
+            2:       return W0_SUM;
+            3:       return W1_SUM;
+            default: return MUL_W0 - 1;
+        endcase
+    endfunction
+
+    function automatic int queue_last_offset(input int field);
+        case (field)
+            0, 1:    return MUL_ENERGY - 1;
+            2:       return W0_SUM;
+            3:       return W1_SUM;
+            default: return MUL_W1 - 1;
+        endcase
+    endfunction
+
+    function automatic string queue_field_name(input int field);
+        case (field)
+            0:       return "u1";
+            1:       return "u2";
+            2:       return "w0";
+            3:       return "w1";
+            default: return "e";
+        endcase
+    endfunction
+
+    // mark the first read and the cycles up to the last
+    always_comb begin
+        queue_first_read        = '0;
+        queue_first_read_commit = '0;
+        queue_between_reads     = '0;
+        for (int n = 0; n < 2; n++) begin
+            for (int field = 0; field < QUEUE_FIELDS; field++) begin
+                if (active[n] && int'(count[n]) == queue_first_offset(field)) begin
+                    queue_first_read[field][slot[n]]        = 1'b1;
+                    queue_first_read_commit[field][slot[n]] = commit_flag[n];
+                end
+                if (active[n] && int'(count[n]) >= queue_first_offset(field) && int'(count[n]) < queue_last_offset(field)) begin
+                    queue_between_reads[field][slot[n]] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // An entry is unread from its write to its update's first read.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            queue_unread <= '0;
+        end else begin
+            queue_unread <= queue_write | (queue_unread & ~queue_first_read);
+        end
+    end
+
+    // A write takes effect at the end of its cycle, so a read in the same
+    // cycle still sees the entry before it. Check the first read only for an
+    // update that can still write back, because a held or restarted one
+    // changes nothing.
+    always_ff @(posedge clock) begin
+        if (reset_n) begin
+            for (int field = 0; field < QUEUE_FIELDS; field++) begin
+                for (int s = 0; s < 3; s++) begin
+                    assert (!(queue_first_read_commit[field][s] && !queue_unread[field][s]))
+                        else $error("rls_engine: update reads %s of slot %0d before the equalizer writes it, cycle %0d",
+                                    queue_field_name(field), s, cycle);
+                    assert (!(queue_write[field][s] && queue_unread[field][s] && !queue_first_read[field][s]))
+                        else $error("rls_engine: %s of slot %0d overwritten before its update reads it, cycle %0d",
+                                    queue_field_name(field), s, cycle);
+                    assert (!(queue_write[field][s] && queue_between_reads[field][s]))
+                        else $error("rls_engine: %s of slot %0d overwritten between the reads of its update, cycle %0d",
+                                    queue_field_name(field), s, cycle);
+                end
             end
         end
     end

@@ -440,8 +440,8 @@ last write-back (offsets 0 to 30).
 resource                 offsets
 =======================  ========================================================
 covariance read port     0 to 3 (``P11``, ``P22``, ``Re P12``, ``Im P12``)
-input queue              3 to 8 (``u1``, ``u2``), 22 and 27 (``e``), 24 (``w0``),
-                         29 (``w1``)
+input queue, early read  3 to 5, 7, 8 (``u1``, ``u2``)
+input queue, late read   22 and 27 (``e``), 24 (``w0``), 29 (``w1``)
 multiplier               4 to 6 (``pi``), 8 (``alpha``), 9 (energy), 19 (``k``),
                          21 and 22 (``k pi^H``), 23 (``w0``), 24 (growth), 28
                          (``w1``)
@@ -451,6 +451,51 @@ reciprocal unit          9 (divisor), 10 (first quotient bit), 11 to 18 (two bit
 weights write port       25 (``w0``), 30 (``w1``)
 covariance write port    27 to 30 (``P11``, ``P22``, ``Re P12``, ``Im P12``)
 =======================  ========================================================
+
+The input queue has two read selects. The early select takes the slot of the
+update whose offset lies in 0 to 20 and drives ``u1`` and ``u2``, and the late
+select takes the slot of the update at offset 21 to 30 and drives ``e``,
+``w0`` and ``w1``. Starts at least 21 cycles apart put at most one update in
+each range, so each select serves one update. The reads of each select span
+at most 8 cycles, so no two of them differ by 21 or 25. A single select for all
+five fields would be needed by two updates at 21 (offsets 3 and 24, 8 and 29)
+and at 25 (offsets 4 and 29).
+
+The equalizer writes the queue entry of slot ``s`` for the pair at position
+``p`` (0, 4, 8 or 12) in cycles ``16 p + 4 s + 5`` (``u1``, ``w0``),
+``+ 7`` (``u2``), ``+ 10`` (``w1``) and ``+ 11`` (``e``), with ``32 p`` in
+place of ``16 p`` at two lanes. Update ``i = 3 (p / 4) + s`` reads that entry.
+The equalizer's groups are 64 cycles apart at four lanes against the engine's
+63 (128 against 126 at two lanes), so the offset of a write from the update's
+read of ``P11`` moves by one cycle from group to group, and by two at two
+lanes. A write takes effect at the end of its cycle. So an entry must be
+written at an offset below its first read, and the next write of the same
+slot, for update ``i + 3`` or the first group of the next block, must not come
+before its last read. The table gives the offsets over all twelve updates of
+a block. The spare cycles are those by which the reads of the tightest update
+could move earlier (against its own write) or later (against the next write)
+and still see the same entry.
+
+=====  ==========  ============  ==========  =====  ============  ==========  =====
+field  reads       written,      next write  spare  written,      next write  spare
+                   four lanes    from                two lanes     from
+=====  ==========  ============  ==========  =====  ============  ==========  =====
+u1     3 to 5, 7,  -38 to -1     26          3      -86 to -4     42          6
+       8
+u2     3 to 5, 7,  -36 to 1      28          1      -84 to -2     44          4
+       8
+w0     24          -38 to -1     26          2      -86 to -4     42          18
+w1     29          -33 to 4      31          2      -81 to 1      47          18
+e      22, 27      -32 to 5      32          5      -80 to 2      48          19
+=====  ==========  ============  ==========  =====  ============  ==========  =====
+
+At four lanes ``u2`` of update 9 is written at offset 1 (cycle 199) and read
+at offset 3 (cycle 201), and ``w0`` and ``w1`` of update 2 are read two cycles
+before the equalizer writes the entry of update 5 over them (cycles 75 and 77,
+80 and 82). Every entry is therefore read whole before it is replaced, and
+the queue needs no more than one entry per slot at either lane count. The
+engine asserts both selects and the order of every write and read of every
+entry.
 
 A restart clears a valid bit of each of the 48 pairs in the first cycle of its
 block and drops the write-backs of the update still in flight, which happens

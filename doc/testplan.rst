@@ -184,9 +184,11 @@ the interface specification (section Output stream) requires.
   start and write-back (RLS start monitor below), and the bench script fails a
   run in which it judged no whole block.
 
-The assertions in the RTL (same-address SRAM access, RLS resource conflicts
-and the buffer region checks) are active in every run, and any of them fails
-the run.
+The assertions in the RTL (same-address SRAM access, RLS resource conflicts,
+the order of writes and reads in the RLS input queue, and the buffer region
+checks) are active in every run, and any of them fails the run. Verilator
+enables immediate assertions by default, so they also run in the sign-off
+bench, whose build does not name ``--assert``.
 
 RLS start monitor
 ~~~~~~~~~~~~~~~~~
@@ -285,8 +287,10 @@ run                covers
                    and ready lag, the ``clk_fe`` reset reaching the core
                    side, and a reset in the middle of a sample set.
 ``adaptation``     Specification, RLS update. Design review: the RLS
-                   reservation table (with the RTL's conflict assertions)
-                   and the reference change by slot.
+                   reservation table (with the RTL's conflict assertions),
+                   the input queue at start separations 21 and 25 (with the
+                   RTL's queue assertions, which every run checks at both
+                   lane counts) and the reference change by slot.
 ``tone``           Specification, Synthesis bank. Design review: the synthesis
                    bank that did not invert the analysis bank.
 ``latency``        Interface, Throughput and latency: equal latency on all

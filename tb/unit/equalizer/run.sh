@@ -217,7 +217,7 @@ check mutant_write_back_pair "late history write meets an RLS write-back" \
     ./obj_write_back_pair/equalizer_tb +case=cases/eq_short
 check mutant_write_back_pair_2 "late history write meets an RLS write-back" \
     ./obj_write_back_pair_2/equalizer_tb +case=cases/eq_short
-check mutant_first_read_2 FAIL ./obj_first_read_2/equalizer_tb +case=cases/eq_short
+check mutant_first_read_2 "update reads u2 of slot 0 before the equalizer writes it" ./obj_first_read_2/equalizer_tb +case=cases/eq_short
 capture_runs
 
 echo "$passed passed, $failed failed"

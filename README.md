@@ -7,55 +7,69 @@ filtered in every subband by two complex taps that a shared RLS engine adapts,
 and a matching synthesis bank rebuilds the four streams with one fixed latency.
 It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 
-![Routed layout](doc/images/routed.png)
+The design comes in two speed grades, two blocks built from the same sources
+into the same footprint, with the same outline, pins, SRAM placement and
+supply feed points, so the chip can take either:
 
-The picture shows the routed layout of release 1.2 (run 48): the eight SRAMs in two
-mirrored rows in data-flow order, the logic in the central band, the input
-stream on the west edge and the output stream on the east edge. `make
-routed-image` draws it.
+| block | lanes per filter bank | sample rate per channel | design file | cell in the hand-off views |
+|---|---|---|---|---|
+| design of record | 2 | 1.17 MS/s, one sample every 64 cycles | design.json | `subband_equalizer` |
+| four-lane speed grade | 4 | 2.34 MS/s, one sample every 32 cycles | designs/subband_equalizer_four_lane.json | `subband_equalizer_four_lane` |
 
-The design of record has two multiply-accumulate lanes per filter bank, the
-value that the size rule gives (runs/lane_count.rst). Four lanes stay a
-bench-verified build (`make bench LANES=4`).
+Two lanes are the value that the size rule gives (runs/lane_count.rst). The
+lane count of a block is its design file's define `EQUALIZER_LANES`, which
+the RTL top's `LANES` default reads; make's `BLOCK` selects the block, and
+each block builds in its own folder (`build/` and `build/four_lane/`).
 
-Main holds release 1.2: release 1.1's function, with the stall readback in
-the sources themselves, and clock gates on the SRAM ports and the register
-banks that cut the workload's power from 108.0 mW to 75.4 mW. It is a new
-full layout at the frozen outline.
+| design of record (release 1.2, run 48) | four-lane speed grade (run 51) |
+|---|---|
+| ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) |
+
+The pictures show the routed layouts: the eight SRAMs in two mirrored rows in
+data-flow order, the logic in the central band, the input stream on the west
+edge and the output stream on the east edge. `make routed-image` draws them.
+
+Main holds release 1.2's design of record, unchanged, and the four-lane
+speed grade beside it, signed off at run 51. Release 1.3 is to sign off both
+blocks in one release run (see Release 1.3).
 
 ## Targets and results
 
-The figures are those of release 1.2, from run 49 (runs/runs.rst), its
-release run: `make signoff` with the release bars from a clean checkout of
-commit 8edbd1a, which rebuilt the layout of run 48 exactly. Later commits
-change only documents, run records, and the duty script and its test. The SRAMs have a typical-only timing model, so
-every timing figure that involves them is an estimate.
+The design of record's figures are those of release 1.2, from its release run
+49 (`make signoff` with the release bars from a clean checkout of commit
+8edbd1a). The two-lane block built from this commit has the same synthesized
+netlist and the same routed DEF (run 52). The four-lane figures are from run
+51, `signoff run signoff/subband_equalizer_four_lane.toml --record` on the
+layout of commit d906531, and the project's checks on the same database
+(runs/four_lane.rst). The SRAMs have a typical-only timing model, so every
+timing figure that involves them is an estimate.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| power, testbench workload, typical corner | at most 88 mW | 75.44 mW, of which 40 mW is the fixed 5 mW per SRAM | sign-off goal |
-| throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
-| latency, identical on all four outputs | fixed | 161 samples on every output | testbench latency and tone runs |
-| readback during a stall, request to last beat | N + 144 = 1,168 cycles | 1,167 cycles; second request 69 cycles after the first packet | testbench stall runs |
-| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, asserted in every run | RTL assertion, `make bench` |
-| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | sign-off |
-| hold, both modes, every corner | met | +0.088 ns worst (fast corner) | sign-off |
-| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | scripts/check_clock_tree.py |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% (4.16 mV), fed at both ends of every met5 strap | sign-off |
-| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, read per via as the kit states) | scripts/check_current_density.py |
-| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0 on the routed database; 0 mixed gate and leaf nets | scripts/check_rules.py |
-| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | sign-off |
-| utilization, cells, taps and macros over the core | 48% after the scan swap | 48.4% routed | sign-off |
-| outline, frozen with the RTL | aspect about 1.6 | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | sign-off goals |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | sign-off |
-| scan | every chain shifts | 8 of 8 chains, 9,714 flops, every clock gate's test pin on `scan_en` | scripts/check_scan_shift.py, scan stage |
-| coverage, mutants | sign-off bars | 99.1% lines, 98.0% branches; 29 of 30 and 17 of 20 | sign-off |
+| target | limit | design of record | four-lane grade | source |
+|---|---|---|---|---|
+| throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | 32 x 4 = 128 (2.34 MS/s per channel); at most 32 cycles, met | testbench workload run |
+| power, testbench workload, typical corner | at most 88 mW for the design of record; none for the four-lane grade | 75.44 mW | 91.68 mW | sign-off |
+| latency, identical on all four outputs | fixed | 161 samples on every output | 161 samples on every output | testbench latency and tone runs |
+| readback during a stall, request to last beat | N + FRAME + 80 | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | testbench stall runs |
+| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, starts 42 and 50 apart | 31 cycles, starts 21 and 25 apart, two in flight | RTL assertions, `make check-rls` |
+| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | +1.336 ns func | sign-off |
+| hold, both modes, every corner | met | +0.088 ns | +0.077 ns | sign-off |
+| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | 0.354 ns slow, 0.195 typical, 0.129 fast | scripts/check_clock_tree.py |
+| insertion delay of clk_core, slow corner, mean | reported | 4.29 ns | 4.24 ns | scripts/check_clock_tree.py |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% | 0.27% | sign-off |
+| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, per via) | worst 0.68 of the limit (via4, per via) | scripts/check_current_density.py |
+| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | scripts/check_rules.py |
+| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | clean (the same) | sign-off |
+| utilization, routed | 48% after the scan swap | 48.4% | 49.0% | sign-off |
+| outline, frozen with the RTL | aspect about 1.6 | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | the same | sign-off goals |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | 42,177 synthesized, 47,897 placed | sign-off |
+| scan | every chain shifts | 8 of 8 chains, 9,714 flops | 8 of 8 chains, 9,951 flops | scripts/check_scan_shift.py |
+| coverage, mutants | sign-off bars | 99.1% lines, 98.0% branches; 29 of 30 and 17 of 20 | 99.8% lines, 98.9% branches; 29 of 30 and 17 of 20 | sign-off |
 
-Sign-off: the release run (run 49, 25 minutes for sign-off) gave **SIGNOFF
-PASS** with the release bars (30 checks passed, the figures within 2% of the
-record of run 48; frozen, rebuilt, levels and faults had nothing to judge),
-the project's own checks passed on the same database, and the hand-off views
-passed their check (runs/power_recovery.rst).
+Sign-off: release 1.2's release run (run 49) gave **SIGNOFF PASS** with the
+release bars for the design of record, with the project's checks and the
+hand-off views. Run 51 gave **SIGNOFF PASS** for the four-lane speed grade
+(29 checks passed; frozen, rebuilt, levels, faults and record had nothing to
+judge), and the project's checks passed on its routed database.
 
 ## Release 1.0
 
@@ -213,8 +227,28 @@ Closed:
   so that their timing agrees with sign-off's (runs/handoff_parasitics.rst).
 - Unit benches of every unit in CI (`make unit`), and the clock gate tests of
   doc/testplan.rst, section Clock gates.
+- The four-lane speed grade (runs/four_lane.rst): the lane count selected by
+  the design file's define with one source per block and synthesis stopping
+  on a mismatch (`make synth-lanes-test`), its own design file, testbench top
+  and sign-off configuration, its layout at the frozen outline with the flow
+  and settings of release 1.2, sign-off at run 51 (SIGNOFF PASS), the
+  project's checks on its routed database, its power split and duties, and
+  the design of record's netlist and routed DEF unchanged
+  (`make record-def-check`).
+- The RLS input queue at four lanes: two read selects whose offsets never
+  meet at starts 21 and 25 apart, in the specification's reservation table
+  and in RTL assertions seen to fail on seven mutants
+  (runs/rls_queue_four_lanes.rst).
+- CI runs the two blocks' level-specific steps side by side.
 
 Open:
+- Release 1.3, the release run of both blocks from one clean checkout, has
+  not been made; see Release 1.3.
+- The four-lane grade's hand-off views under the cell name
+  `subband_equalizer_four_lane` are built by `make handoff
+  BLOCK=subband_equalizer_four_lane`; see Release 1.3 for what has run.
+- The four-lane block's power estimate at the tree stage (`make
+  power-estimate`) has not been run; its power comes from sign-off's report.
 - The cell count is over the plan's first estimate of 36,000: 40,383
   synthesized in release 1.2 (12% over), after 48,847 in release 1.0, where
   the planned size became 50,000 (runs/first_placement.rst,
@@ -253,18 +287,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the testbench at two and at four lanes and its
-failing tests on mutants, the unit benches, the sign-off checks that need only the sources
-(lock, design, testbench, coverage and mutants), the flow through placement,
-the equivalence proof of the placed netlist, the early sign-off run on the
-placed DEF and the floorplan check, and ends with a count of passed and
-failed steps.
+It runs the model tests, the project's testbench build of the design of
+record and its failing tests on mutants, the unit benches and the lane-count
+test. Then, for both blocks side by side, each in its own build and sign-off
+folder, it runs the sign-off checks that need only the sources (lock, design,
+testbench, coverage and mutants), the flow through placement, the
+equivalence proof of the placed netlist, the early sign-off run on the
+placed DEF and the floorplan check. It ends with a count of passed and
+failed steps and the time taken.
+
+Every make target below works on the design of record; `BLOCK=subband_equalizer_four_lane`
+selects the four-lane speed grade, built under `build/four_lane`.
 
 | command | what it does |
 |---|---|
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate tests/cases from the model |
-| `make bench` | build the testbench once and run every run, at `LANES` (2 by default) |
+| `make bench` | build the testbench of the block's design file once and run every run |
+| `make synth-lanes-test` | four-lane synthesis with make's `LANES` at 2, and a two-lane netlist against the four-lane define, each seen to stop |
+| `make check-rls` | every testbench run of the block with the RTL assertions, and the longest RLS update against 36 cycles |
 | `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
 | `make bench-capture-test` | the equalizer unit bench, seen to fail when the weights capture register is clocked by the read port gate |
 | `make bench-gate-test` | clock gate enable mutants judged by the testbench alone; survivors listed in doc/testplan.rst |
@@ -277,7 +318,7 @@ failed steps.
 | `make equiv-place` | prove the placed netlist equal to the RTL |
 | `make early` | early sign-off run on the placed DEF |
 | `make check-floorplan` | hold the placed design to the floorplan and scan targets |
-| `make checks` | product rules, skew, scan shift, four-state and current-density checks |
+| `make checks` | product rules, skew, scan shift, four-state, current-density and RLS update checks |
 | `make power-split` | sign-off's power report split by part and by unit (`make power-split-test` for its failing tests) |
 | `make power-duty` | duties of every SRAM port, clock gate and register over the workload run |
 | `make power-estimate` | power of a stage database (`POWER_STAGE`, the clock tree by default) at the typical corner, with the activity of the workload run on its netlist, by group; see runs/power_estimate.rst |
@@ -285,7 +326,9 @@ failed steps.
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | layout to GDS, the whole sign-off run, the project's checks and the hand-off views; `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` for a release run |
+| `make signoff` | for both blocks: layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and the design of record's DEF against release 1.2's; `make -j 2 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make block-signoff` | the same for one block |
+| `make record-def-check` | the design of record's routed DEF against release 1.2's (run 48), by its SHA-256 |
 | `make` | the layout to GDS |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
@@ -306,7 +349,8 @@ and the step each runs are listed in tools/README.rst. Build results go to
 | constraints/ | SDC by mode |
 | flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts and settings |
 | tools/ | tool-specific make include, synthesis script and notes |
-| signoff/ | sign-off configuration and locked limits |
+| signoff/ | sign-off configurations and locked limits of both blocks |
+| designs/ | design file of the four-lane speed grade |
 | scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, integration notes, design review, test plan |
 | runs/ | run table, run records and the recorded sign-off figures |

@@ -38,7 +38,8 @@ if stitched:
     netlist, found = re.subn(r"(module\s+" + args.top + r"\s*\([^;]*?),\s*scan_out\b", r"\1", netlist, count=1)
     if not found or "output [7:0] scan_out" in netlist:
         raise SystemExit("equivalence: scan_out not found in the netlist's port list")
-print(f"equivalence: reference from {len(args.sources)} sources with defines {" ".join(args.defines) or "none"}{', scan_out removed' if stitched else ''}")
+defined = " ".join(args.defines) or "none"
+print(f"equivalence: reference from {len(args.sources)} sources with defines {defined}{', scan_out removed' if stitched else ''}")
 subprocess.run(reference + [str(pathlib.Path(source).resolve()) for source in args.sources], check=True)
 (inputs / "net.v").write_text(netlist)
 shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)

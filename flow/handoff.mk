@@ -5,6 +5,10 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func shift
 
+# Cell of the views. The design of record keeps the RTL top's name. The four-lane grade takes
+# its block's name in every view, so that a chip library can hold both grades.
+HANDOFF_CELL ?= $(BLOCK)
+
 # Label of the run that builds the views, for the manifest
 HANDOFF_RUN ?= unlabelled
 
@@ -12,26 +16,30 @@ HANDOFF_RUN ?= unlabelled
 HANDOFF_SOURCE_DB ?= $(FLOW_DIR)/eco/eco.odb
 HANDOFF_SOURCE_DEF ?= $(FINAL_DEF)
 HANDOFF_SOURCE_GDS ?= $(FINAL_GDS)
+HANDOFF_SOURCE_NETLIST ?= $(FINAL_NETLIST)
 HANDOFF_CHAINS ?= $(FLOW_DIR)/stitch/chains.txt
 HANDOFF_LAYOUT ?=
 
-# Layout of record: the ECO stage's database and DEF. The other views are written from the
-# delivered copy of the database.
-HANDOFF_DB = $(HANDOFF_DIR)/$(TOP).odb
-HANDOFF_DEF = $(HANDOFF_DIR)/$(TOP).def
+# Layout of record: the ECO stage's database and DEF. A cell renamed for hand-off gets the DEF
+# under its name and a database read back from that DEF. The other views are written from the
+# delivered database.
+HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_CELL).odb
+HANDOFF_DEF = $(HANDOFF_DIR)/$(HANDOFF_CELL).def
+HANDOFF_GDS = $(HANDOFF_DIR)/$(HANDOFF_CELL).gds
 HANDOFF_INPUTS = $(HANDOFF_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/setup.tcl \
     flow/settings/floorplan.tcl flow/settings/corners.tcl $(SDC_FILES)
 
-HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .pwr.v)
-HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP).$(mode).%.sdc))
-HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP).$(corner).lib \
-    $(HANDOFF_DIR)/$(TOP).$(corner).spef)
-HANDOFF_REPORTS = $(HANDOFF_DIR)/$(TOP).rules.txt $(HANDOFF_DIR)/$(TOP).scan.txt
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_LAYOUT_VIEWS) \
+HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v .pwr.v)
+HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_CELL).$(mode).%.sdc))
+HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).lib \
+    $(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).spef)
+HANDOFF_REPORTS = $(HANDOFF_DIR)/$(HANDOFF_CELL).rules.txt $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt
+HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_LAYOUT_VIEWS) \
     $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_REPORTS)
-HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(TOP).manifest.txt
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(HANDOFF_CELL).manifest.txt
 
-HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(TOP) \
+HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(HANDOFF_CELL) --module $(TOP) \
+    --signed-def $(HANDOFF_SOURCE_DEF) --signed-gds $(HANDOFF_SOURCE_GDS) --signed-netlist $(HANDOFF_SOURCE_NETLIST) \
     --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --timer "$(PNR)" \
     --macro-lib $(KIT_SRAM_LIB) --chains $(HANDOFF_CHAINS) $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)")
 
@@ -50,7 +58,7 @@ HANDOFF_EXTRACTOR = openroad -threads $(THREADS) -no_splash -exit
 define handoff_session
 	@echo "== handoff $(1)"
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) \
 	    HANDOFF_TASK=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
 	    $(or $(6),$(PNR)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(HANDOFF_WORK)/$(1).log \
@@ -58,6 +66,7 @@ define handoff_session
 	@grep "^handoff:" $(HANDOFF_WORK)/$(1).log
 endef
 
+ifeq ($(HANDOFF_CELL),$(TOP))
 # Routed database and DEF of the layout of record
 $(HANDOFF_DB): $(HANDOFF_SOURCE_DB)
 	@mkdir -p $(HANDOFF_DIR)
@@ -67,18 +76,43 @@ $(HANDOFF_DEF): $(HANDOFF_SOURCE_DEF)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
+# GDS of the routed layout
+$(HANDOFF_GDS): $(HANDOFF_SOURCE_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+else
+# Routed DEF under the cell's name
+$(HANDOFF_DEF): $(HANDOFF_SOURCE_DEF) flow/rename_design.py
+	@echo "== handoff rename"
+	@mkdir -p $(HANDOFF_DIR)
+	python3 flow/rename_design.py --def $< --design $(TOP) --name $(HANDOFF_CELL) --out $@ || { rm -f $@; exit 1; }
+
+# Database read back from the renamed DEF, because the database cannot rename its block
+$(HANDOFF_DB): $(HANDOFF_DEF) flow/handoff.tcl flow/settings/setup.tcl
+	$(call handoff_session,database,database,,,$@)
+
+# GDS merged from the renamed DEF, with the cell's name on its top
+$(HANDOFF_GDS): $(HANDOFF_DEF) flow/gds.py
+	@echo "== handoff gds"
+	@mkdir -p $(HANDOFF_WORK)
+	python3 flow/gds.py --def $(HANDOFF_DEF) --top $(HANDOFF_CELL) --tech $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --macros $(SRAM) --out $@ \
+	    > $(HANDOFF_WORK)/gds.log 2>&1 || { tail -20 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1; }
+	@grep "^gds:" $(HANDOFF_WORK)/gds.log
+endif
+
 # Abstract and netlists
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_INPUTS)
 	$(call handoff_session,layout,layout,,,$(HANDOFF_LAYOUT_VIEWS))
 
 # Parasitics of one corner
-$(HANDOFF_DIR)/$(TOP).%.spef: $(HANDOFF_DEF) $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_CELL).%.spef: $(HANDOFF_DEF) $(HANDOFF_INPUTS)
 	$(call handoff_session,parasitics.$*,parasitics,$*,,$@,$(HANDOFF_EXTRACTOR))
 
 # Constraints of one mode at one corner, whose port delays are numbers taken on that corner's
 # parasitics
 define handoff_constraints
-$(HANDOFF_DIR)/$(TOP).$(2).$(1).sdc: $(HANDOFF_DIR)/$(TOP).$(1).spef $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_CELL).$(2).$(1).sdc: $(HANDOFF_DIR)/$(HANDOFF_CELL).$(1).spef $(HANDOFF_INPUTS)
 	$$(call handoff_session,constraints.$(2).$(1),constraints,$(1),$(2),$$@)
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
@@ -86,16 +120,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
 
 # Timing view of one corner, under that corner's constraints. Each corner has a session of its
 # own, because with several corners loaded a view can take another corner's clock-to-output delays.
-$(HANDOFF_DIR)/$(TOP).%.lib: $(HANDOFF_DIR)/$(TOP).%.spef $(HANDOFF_DIR)/$(TOP).func.%.sdc $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(HANDOFF_CELL).%.lib: $(HANDOFF_DIR)/$(HANDOFF_CELL).%.spef $(HANDOFF_DIR)/$(HANDOFF_CELL).func.%.sdc $(HANDOFF_INPUTS)
 	$(call handoff_session,view.$*,view,$*,,$@)
 
-# GDS of the routed layout
-$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_SOURCE_GDS)
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
 # Product rule check on the delivered DEF, with the rule table that it applied
-$(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/rules_report.py flow/padding.py \
+$(HANDOFF_DIR)/$(HANDOFF_CELL).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/rules_report.py flow/padding.py \
         flow/settings/floorplan.tcl flow/settings/corners.tcl
 	@echo "== handoff rules"
 	@mkdir -p $(HANDOFF_WORK)
@@ -105,9 +134,9 @@ $(HANDOFF_DIR)/$(TOP).rules.txt: $(HANDOFF_DEF) scripts/check_rules.py scripts/r
 	    --lib $(SLOW_LIB) --out $@
 
 # Scan chains of the delivered DEF, held to the stitching report
-HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(TOP).shift.$(firstword $(HANDOFF_CORNERS)).sdc
+HANDOFF_SHIFT_SDC = $(HANDOFF_DIR)/$(HANDOFF_CELL).shift.$(firstword $(HANDOFF_CORNERS)).sdc
 
-$(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(HANDOFF_CHAINS) \
+$(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(HANDOFF_CHAINS) \
         scripts/scan_chains.py flow/settings/scan.tcl
 	@echo "== handoff scan chains"
 	$(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_CHAINS) \
@@ -119,7 +148,7 @@ $(HANDOFF_DIR)/$(TOP).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(HANDOFF_CH
 # can change while the views stay.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) FORCE
 	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)") \
-	    --out $@ $(notdir $(HANDOFF_VIEWS))
+	    $(if $(filter-out $(TOP),$(HANDOFF_CELL)),--cell $(HANDOFF_CELL) --module $(TOP)) --out $@ $(notdir $(HANDOFF_VIEWS))
 
 handoff: $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
@@ -127,17 +156,18 @@ handoff: $(HANDOFF_MANIFEST)
 # The check must fail on an abstract that lacks one port, on a folder without views, on
 # constraints that source a file, name a port that does not exist, call an unknown command or
 # carry a port delay 0.1 ns off, for a whole group or for one port of it, on a manifest whose checksum disagrees with its view, on a
-# scan chain out of its order, and on a manifest that names another layout where one is given
+# scan chain out of its order, on a manifest that names another layout where one is given, and,
+# for a renamed cell, on an abstract or a timing view that keeps the RTL top's name
 HANDOFF_TEST = $(HANDOFF_WORK)/test
-HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(TOP).func.$(firstword $(HANDOFF_CORNERS)).sdc
+HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(HANDOFF_CELL).func.$(firstword $(HANDOFF_CORNERS)).sdc
 
 handoff-test: $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_TEST)/empty
 	awk '/^  PIN scan_out\[7\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[7\]$$/ { skip = 0 }' \
-	    $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_TEST)/missing_pin.lef
+	    $(HANDOFF_DIR)/$(HANDOFF_CELL).lef > $(HANDOFF_TEST)/missing_pin.lef
 	$(MUST_FAIL) $(HANDOFF_TEST)/missing_pin.log "FAIL LEF pins: missing scan_out[7]" \
 	    $(HANDOFF_CHECK) --lef $(HANDOFF_TEST)/missing_pin.lef
-	$(MUST_FAIL) $(HANDOFF_TEST)/no_views.log "FAIL view $(TOP).lef: missing" \
+	$(MUST_FAIL) $(HANDOFF_TEST)/no_views.log "FAIL view $(HANDOFF_CELL).lef: missing" \
 	    $(HANDOFF_CHECK) --dir $(HANDOFF_TEST)/empty
 	sed '/^source constraints/d; 3a source constraints/ports.sdc' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/sources.sdc
 	$(MUST_FAIL) $(HANDOFF_TEST)/sources.log "FAIL func ss_100C_1v60 constraints alone: sources constraints/ports.sdc" \
@@ -156,14 +186,24 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $$6 = "[get_ports {s_axis_tdata[5]}]"; NF = 6; print; done = 1 }' $(HANDOFF_FUNC_SDC) > $(HANDOFF_TEST)/one_port.sdc
 	$(MUST_FAIL) $(HANDOFF_TEST)/one_port.log "FAIL func ss_100C_1v60 agreement: s_axis_tdata[5] setup" \
 	    $(HANDOFF_CHECK) --sdc func.ss_100C_1v60=$(HANDOFF_TEST)/one_port.sdc
-	awk '$$1 == "$(TOP).lef" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/manifest.txt
-	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(TOP).lef: checksum" \
+	awk '$$1 == "$(HANDOFF_CELL).lef" { $$3 = ($$3 ~ /^0/ ? "1" : "0") substr($$3, 2) } { print }' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/manifest.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/manifest.log "FAIL manifest $(HANDOFF_CELL).lef: checksum" \
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
 	awk '/^chain / { chain = ($$2 == 3); row = 0 } chain && /^  / && ++row == 2 { held = $$0; next } { print } row == 3 && held != "" { print held; held = "" }' \
 	    $(HANDOFF_CHAINS) > $(HANDOFF_TEST)/chains.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
 	    $(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_TEST)/chains.txt \
 	    --sdc $(HANDOFF_SHIFT_SDC) --out $(HANDOFF_TEST)/scan.txt
+ifneq ($(HANDOFF_CELL),$(TOP))
+	sed 's/^MACRO $(HANDOFF_CELL)$$/MACRO $(TOP)/; s/^END $(HANDOFF_CELL)$$/END $(TOP)/' \
+	    $(HANDOFF_DIR)/$(HANDOFF_CELL).lef > $(HANDOFF_TEST)/old_name.lef
+	$(MUST_FAIL) $(HANDOFF_TEST)/old_name_lef.log "FAIL LEF cell name: MACRO $(TOP), where the cell is $(HANDOFF_CELL)" \
+	    $(HANDOFF_CHECK) --lef $(HANDOFF_TEST)/old_name.lef
+	sed 's/^\(  *cell *( *"*\)$(HANDOFF_CELL)\("* *)\)/\1$(TOP)\2/' \
+	    $(HANDOFF_DIR)/$(HANDOFF_CELL).ss_100C_1v60.lib > $(HANDOFF_TEST)/old_name.lib
+	$(MUST_FAIL) $(HANDOFF_TEST)/old_name_lib.log "FAIL ss_100C_1v60 timing cell name: cell $(TOP), where the cell is $(HANDOFF_CELL)" \
+	    $(HANDOFF_CHECK) --liberty ss_100C_1v60=$(HANDOFF_TEST)/old_name.lib
+endif
 ifneq ($(HANDOFF_LAYOUT),)
 	sed 's/^# layout .*/# layout another/' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/layout_manifest.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/layout.log "FAIL manifest layout: names another" \

@@ -2,13 +2,17 @@
 """Hand-off views of the block"""
 
 import argparse
+import collections
 import hashlib
+import itertools
 import os
 import pathlib
 import re
 import shlex
 import subprocess
 import sys
+
+import klayout.db as kdb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "flow"))
@@ -18,7 +22,8 @@ KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A/libs.ref"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of the hand-off views")
-parser.add_argument("--top", default="subband_equalizer")
+parser.add_argument("--top", default="subband_equalizer", help="cell that every view names")
+parser.add_argument("--module", help="the RTL top that the cell was built from, where its name differs")
 parser.add_argument("--corners", default="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95")
 parser.add_argument("--modes", default="func shift")
 parser.add_argument("--timer", required=True, help="command that runs an OpenROAD Tcl script")
@@ -29,7 +34,12 @@ parser.add_argument("--project-sdc", default="constraints/{mode}.sdc",
 parser.add_argument("--macro-lib", default=str(KIT / "sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib"),
                     help="the SRAM's timing view, for the constraints' session")
 parser.add_argument("--chains", required=True, help="stitching report that the scan description must agree with")
+parser.add_argument("--signed-def", help="signed-off DEF, which the delivered DEF must equal but for its name")
+parser.add_argument("--signed-gds", help="signed-off GDS, which the delivered GDS must equal but for its top's name")
+parser.add_argument("--signed-netlist", help="signed-off netlist, which the delivered one must equal but for its name")
 parser.add_argument("--lef", help="abstract to check in place of the one in the folder")
+parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
+                    help="timing view of a corner to check in place of the one in the folder")
 parser.add_argument("--sdc", action="append", default=[], metavar="MODE.CORNER=FILE",
                     help="constraints of a mode and corner to check, and time, in place of the ones in the folder")
 parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
@@ -78,6 +88,8 @@ def bits(name, msb, lsb):
 
 # Views: present and not empty
 given_sdc = dict(item.split("=", 1) for item in args.sdc)
+given_liberty = dict(item.split("=", 1) for item in args.liberty)
+module = args.module or args.top
 views = {"database": folder / f"{args.top}.odb",
          "def": folder / f"{args.top}.def",
          "gds": folder / f"{args.top}.gds",
@@ -92,7 +104,7 @@ for mode in modes:
         views[f"{mode} {corner} constraints"] = pathlib.Path(given_sdc.get(f"{mode}.{corner}",
                                                                           folder / f"{args.top}.{mode}.{corner}.sdc"))
 for corner in corners:
-    views[f"{corner} timing"] = folder / f"{args.top}.{corner}.lib"
+    views[f"{corner} timing"] = pathlib.Path(given_liberty.get(corner, folder / f"{args.top}.{corner}.lib"))
     views[f"{corner} parasitics"] = folder / f"{args.top}.{corner}.spef"
 own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt"]
              + [f"{mode}.{corner}.sdc" for mode in modes for corner in corners] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
@@ -542,6 +554,139 @@ if agreement_rows:
     print(f"agreement: {len(agreement_rows)} port slacks compared, largest difference {widest * 1000:.1f} ps")
 
 
+# Cell name: every view names the delivered cell alone. Where the cell is renamed from the RTL
+# top, no view keeps the old name, so that a chip library can hold both grades.
+def named(kind, names, what):
+    ok = names == [args.top]
+    result(f"{kind} cell name", ok, f"{what} {', '.join(names) or 'none'}"
+           + ("" if ok else f", where the cell is {args.top}"))
+
+
+def module_lines(path):
+    names = []
+    with open(path) as netlist:
+        for line in netlist:
+            found = re.match(r"\s*module\s+\\?([^\s(;]+)", line)
+            if found:
+                names.append(found.group(1))
+    return names
+
+
+if present["lef"]:
+    named("LEF", re.findall(r"^MACRO\s+(\S+)", views["lef"].read_text(), re.M), "MACRO")
+for kind in ("netlist", "power netlist"):
+    if present[kind]:
+        named(kind, module_lines(views[kind]), "module")
+for corner in corners:
+    if present[f"{corner} timing"]:
+        text = views[f"{corner} timing"].read_text()
+        library = re.search(r"\blibrary\s*\(\s*\"?([^\"\)\s]+)", text)
+        named(f"{corner} timing", re.findall(r"\bcell\s*\(\s*\"?([^\"\)\s]+)\"?\s*\)", text), "cell")
+        expected = f"{args.top}_{corner}"
+        result(f"{corner} timing library name", bool(library) and library.group(1) == expected,
+               f"library {library.group(1) if library else 'not named'}"
+               + ("" if library and library.group(1) == expected else f", where {expected} is delivered"))
+for mode in modes:
+    for corner in corners:
+        kind = f"{mode} {corner} constraints"
+        if not present[kind]:
+            continue
+        text = views[kind].read_text()
+        designs = re.findall(r"^\s*current_design\s+(\S+)", text, re.M)
+        kept = module != args.top and re.search(rf"(?<![\w/.$]){re.escape(module)}(?!\w)", text)
+        faults = [f"current_design {name}" for name in designs if name != args.top] + (
+            [f"names {module} at line {text.count(chr(10), 0, kept.start()) + 1}"] if kept else [])
+        result(f"{kind} cell name", not faults, "; ".join(faults) or
+               (f"current_design {args.top}" if designs else f"names no design other than {args.top}"))
+
+
+# DEF: equal to the signed-off DEF line by line, but for the DESIGN statement
+if present["def"] and args.signed_def:
+    fault = None
+    renamed = False
+    with open(views["def"]) as ours, open(args.signed_def) as theirs:
+        for number, (line, reference) in enumerate(itertools.zip_longest(ours, theirs), start=1):
+            if line == reference:
+                continue
+            if not renamed and module != args.top and reference == f"DESIGN {module} ;\n" and line == f"DESIGN {args.top} ;\n":
+                renamed = True
+                continue
+            fault = (f"differs from {args.signed_def} at line {number}: '{(line or 'end of file').strip()[:80]}' "
+                     f"against '{(reference or 'end of file').strip()[:80]}'")
+            break
+    result("DEF against the signed-off one", fault is None, fault or f"equal to {args.signed_def}"
+           + (f" but for its name, {args.top} for {module}" if renamed else ""))
+
+
+# Netlist: the same statements as the signed-off netlist, but for the module's name. The order
+# is not compared, because a database read back from a DEF declares its wires in another order.
+def statements(path, rename=False):
+    text = pathlib.Path(path).read_text()
+    if rename and module != args.top:
+        text = re.sub(rf"^module {re.escape(module)} \(", f"module {args.top} (", text, count=1, flags=re.M)
+    return collections.Counter(" ".join(statement.split()) for statement in text.split(";"))
+
+
+if present["netlist"] and args.signed_netlist:
+    ours = statements(views["netlist"])
+    theirs = statements(args.signed_netlist, rename=True)
+    extra = ours - theirs
+    lacking = theirs - ours
+    result("netlist against the signed-off one", not extra and not lacking,
+           f"the statements of {args.signed_netlist}" + (f" but for its name, {args.top} for {module}" if module != args.top else "")
+           if not extra and not lacking else
+           f"{sum(extra.values())} statements not in {args.signed_netlist} (such as '{next(iter(extra), '')[:60]}'), "
+           f"{sum(lacking.values())} of its statements missing (such as '{next(iter(lacking), '')[:60]}')")
+
+# GDS: the top cell's name, and the same layout as the signed-off GDS
+if present["gds"]:
+    delivered = kdb.Layout()
+    delivered.read(str(views["gds"]))
+    tops = sorted(cell.name for cell in delivered.top_cells())
+    named("GDS", tops, "top cell")
+    if module != args.top and delivered.cell(module) is not None:
+        result("GDS old name", False, f"holds a cell {module}")
+    if args.signed_gds and tops == [args.top]:
+        signed = kdb.Layout()
+        signed.read(args.signed_gds)
+        signed_tops = sorted(cell.name for cell in signed.top_cells())
+        if signed_tops != [module]:
+            result("GDS against the signed-off one", False, f"{args.signed_gds} has top {' '.join(signed_tops)}, not {module}")
+        else:
+            delivered.top_cell().name = module
+            same = kdb.LayoutDiff().compare(delivered, signed, kdb.LayoutDiff.Silent)
+            result("GDS against the signed-off one", same,
+                   (f"same layout as {args.signed_gds}, {delivered.cells()} cells, top {args.top} for {module}"
+                    if module != args.top else f"same layout as {args.signed_gds}, {delivered.cells()} cells")
+                   if same else f"layout differs from {args.signed_gds}")
+
+# Database: its block's name, and the DEF that it writes equal to the delivered DEF
+DATABASE = r"""
+read_db {database}
+puts "handoff-db: block [[ord::get_db_block] getName]"
+write_def {written}
+puts "handoff-db: written"
+"""
+if present["database"]:
+    work = folder / "work" / "database"
+    work.mkdir(parents=True, exist_ok=True)
+    written = work / f"{args.top}.def"
+    print("check: reading the database", flush=True)
+    status, lines = run_session(DATABASE, work / "database.tcl", work / "database.log",
+                                database=views["database"].resolve(), written=written.resolve())
+    block = next((line.split()[2] for line in lines if line.startswith("handoff-db: block ")), None)
+    if block is None or status != 0:
+        result("database cell name", False, f"the session did not read the database, see {work / 'database.log'}")
+    else:
+        named("database", [block], "block")
+        if present["def"] and "handoff-db: written" in lines:
+            same = subprocess.call(["cmp", "-s", str(written), str(views["def"])]) == 0
+            result("database against the delivered DEF", same,
+                   f"writes the delivered DEF exactly" if same else f"writes {written}, which differs from the delivered DEF")
+        elif present["def"]:
+            result("database against the delivered DEF", False, f"wrote no DEF, see {work / 'database.log'}")
+
+
 # Manifest: every view with its size and checksum, the commit and the run
 if present["manifest"]:
     text = views["manifest"].read_text()
@@ -560,6 +705,10 @@ if present["manifest"]:
     result("manifest record", bool(commit and tree and run),
            f"commit {commit.group(1)[:12]}, tree {tree.group(1)}, run {run.group(1)}" if commit and tree and run
            else "lacks the commit, the tree's state or the run")
+    if module != args.top:
+        stated = re.search(r"^# cell (\S+), built from the RTL module (\S+)$", text, re.M)
+        result("manifest cell", bool(stated) and stated.groups() == (args.top, module),
+               f"cell {stated.group(1)} from module {stated.group(2)}" if stated else "names no cell")
     if args.layout:
         named = re.search(r"^# layout (.+)$", text, re.M)
         result("manifest layout", bool(named) and named.group(1) == args.layout,

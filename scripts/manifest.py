@@ -29,6 +29,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--dir", required=True, help="folder of the hand-off views")
 parser.add_argument("--run", required=True, help="label of the run that builds the views")
 parser.add_argument("--layout", help="which layout the views show, when the project delivers more than one")
+parser.add_argument("--cell", help="name of the cell in every view, where it differs from the RTL top")
+parser.add_argument("--module", help="the RTL top that the cell was built from")
 parser.add_argument("--out", required=True)
 parser.add_argument("views", nargs="+", help="file names of the views in the folder")
 args = parser.parse_args()
@@ -72,7 +74,8 @@ lines = [
     f"# commit {commit}",
     f"# tree {state}",
     f"# run {args.run}",
-] + ([f"# layout {args.layout}"] if args.layout else []) + [
+] + ([f"# layout {args.layout}"] if args.layout else []) + (
+    [f"# cell {args.cell}, built from the RTL module {args.module}"] if args.cell else []) + [
     f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S')} UTC",
     "# view bytes sha256 contents",
 ]

@@ -632,11 +632,11 @@ if present["netlist"] and args.signed_netlist:
     theirs = statements(args.signed_netlist, rename=True)
     extra = ours - theirs
     lacking = theirs - ours
-    result("netlist against the signed-off one", not extra and not lacking,
-           f"the statements of {args.signed_netlist}" + (f" but for its name, {args.top} for {module}" if module != args.top else "")
-           if not extra and not lacking else
-           f"{sum(extra.values())} statements not in {args.signed_netlist} (such as '{next(iter(extra), '')[:60]}'), "
-           f"{sum(lacking.values())} of its statements missing (such as '{next(iter(lacking), '')[:60]}')")
+    faults = ([f"{sum(extra.values())} statements not in {args.signed_netlist}, such as '{next(iter(extra))[:60]}'"]
+              if extra else []) + \
+             ([f"{sum(lacking.values())} of its statements missing, such as '{next(iter(lacking))[:60]}'"] if lacking else [])
+    result("netlist against the signed-off one", not faults, "; ".join(faults) or f"the statements of {args.signed_netlist}"
+           + (f" but for its name, {args.top} for {module}" if module != args.top else ""))
 
 # GDS: the top cell's name, and the same layout as the signed-off GDS
 if present["gds"]:

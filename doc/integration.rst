@@ -440,3 +440,40 @@ sign-off's: at the slow corner the views read +1.234 ns of setup slack, as
 sign-off does, where release 1.1's read +0.304 ns against sign-off's
 +0.501 ns.
 
+
+Four-lane speed grade
+---------------------
+
+The four-lane speed grade is a second block with the same function, ports,
+outline, pins, supply straps, feed points, SRAM places and reserved tracks
+as the design of record. It processes a sample set every 32 ``clk_core``
+cycles, 2.34 MS/s per channel at 75 MHz, twice the rate of the design of
+record, with the same latency of 161 sample sets. Instantiate the cell that
+matches the rate your array needs. Its hand-off views name the cell
+``subband_equalizer_four_lane`` in every view (GDS, LEF, Liberty, netlists,
+DEF and parasitics), so a library can hold both grades. Use the four-lane
+block's own views, since its timing, power and scan chains differ.
+
+========================================  ==================  ======================
+figure                                    design of record    four-lane grade
+========================================  ==================  ======================
+sample set every                          64 cycles           32 cycles
+power, testbench workload, typical        75.4 mW             91.7 mW
+static drop, worst rail                   0.23%               0.27%
+``clk_core`` insertion, slow, mean        4.29 ns             4.24 ns
+``clk_core`` insertion, slow corner       4.036 to 4.485 ns   4.082 to 4.437 ns
+``clk_core`` insertion, fast corner       1.452 to 1.619 ns   1.461 to 1.590 ns
+``clk_core`` skew, slow, typical, fast    0.449, 0.256,       0.354, 0.195,
+                                          0.167 ns            0.129 ns
+setup slack, ``func``, slow corner        1.234 ns            1.336 ns
+hold slack, worst corner                  0.088 ns            0.077 ns
+scan flops                                9,714               9,951
+========================================  ==================  ======================
+
+The four-lane figures come from its sign-off run 51 and the project's clock
+check on the same routed database. The power is the block's own on the
+testbench workload, and a heavier readback load draws more. The scan chains
+hold 649 flops on ``clk_fe`` (chain 0) and 1,328 or 1,329 on ``clk_core``
+(chains 1 to 7); take their order from the four-lane block's
+``subband_equalizer_four_lane.scan.txt``. The port budgets of the Port
+budgets table hold for both grades.

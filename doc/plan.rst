@@ -34,11 +34,33 @@ name                 value  meaning
 ===================  =====  ==============================================
 
 The table gives the values of the design of record, two lanes, which the size
-rule chose (run record Lane count by the size rule). ``LANES`` = 4 is built
-and verified as well, with ``FRAME`` = 32 and ``BLOCK`` = 256. The cycle
+rule chose (run record Lane count by the size rule). ``LANES`` = 4 is the
+four-lane speed grade, a second block from the same sources with ``FRAME`` =
+32 and ``BLOCK`` = 256 (section Speed grades). The cycle
 numbers of the section Schedule between units are given at four lanes, and
 Two lanes gives what changes at two. Every other parameter, the arithmetic and
 ``LATENCY`` do not depend on the lane count.
+
+Speed grades
+------------
+
+The design is delivered as two blocks from the same sources. Each has its
+own design file, whose define ``EQUALIZER_LANES`` gives the RTL top's
+``LANES`` default, and nothing else sets the lane count: synthesis,
+equivalence, lint, the four-state, scan and power runs read the define and
+pass no parameter of their own.
+
+=================================  ==============  ========================================
+block                              ``LANES``       design file
+=================================  ==============  ========================================
+``subband_equalizer``              2 (no define)   design.json
+``subband_equalizer_four_lane``    4               designs/subband_equalizer_four_lane.json
+=================================  ==============  ========================================
+
+Both netlists have the top module ``subband_equalizer``. The four-lane
+block's hand-off views name the cell ``subband_equalizer_four_lane``. The
+outline, pins, SRAM places and supply feed points are the same, so either
+block fits the same place in the chip.
 
 Number formats
 --------------

@@ -58,6 +58,9 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 47   d2e0ac7  FAIL clocks     +1.219  0.000   +0.090  1         0      4.402     n/a     power_recovery.rst
 48   05214cc  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  power_recovery.rst
 49   8edbd1a  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  power_recovery.rst
+50   d906531  ECO, 4 lanes    +1.080  0.000   +0.080  0         n/a    4.402     n/a     four_lane.rst
+51   d906531  SIGNOFF PASS    +1.336  0.000   +0.077  0         0      4.402     47,897  four_lane.rst
+52   d906531  GDS, 2 lanes    n/a     n/a     n/a     n/a       n/a    4.402     n/a     four_lane.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -140,3 +143,13 @@ Run 39 is the trial layout of commit b8323d5, rebuilt from the tree stage by
 ``make handoff``, with WNS and hold from ``signoff run --only slack`` and the
 hand-off views compared with it. Its overflow is the congested gcell edges of
 the first global routes.
+
+Runs 50 to 52 are the four-lane speed grade's first layout and sign-off, and
+the design of record rebuilt with the lane define. Run 50 is ``make gds
+BLOCK=subband_equalizer_four_lane``, whose WNS and hold are the flow's own
+after the ECO stage and whose overflow is the congested gcell edges of the
+first global routes. Run 51 is ``signoff run
+signoff/subband_equalizer_four_lane.toml --record`` on that layout, with
+sign-off's placed cell count. Run 52 rebuilt the two-lane block, whose
+synthesized netlist and routed DEF are byte-identical to release 1.2's, so
+its figures are those of run 48.

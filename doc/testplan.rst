@@ -499,6 +499,14 @@ together. The build takes about 20 s at either lane count.
 Coverage and mutants
 --------------------
 
+Release 1.3's release run (run 53, commit b378dbc) measured 99.0% of the
+lines (1,178 of 1,190) and 97.7% of the branches (549 of 562) for the design
+of record, and 99.7% (1,188 of 1,192) and 98.9% (554 of 560) for the
+four-lane speed grade, each with mutants 29 of 30 and 17 of 20. The RLS
+queue assertions added lines that the two-lane runs leave partly unreached,
+as the reservation-table check below. The paragraphs that follow give the
+earlier runs and the points left.
+
 With all twelve runs the sign-off coverage check reaches 99.1% of the RTL's
 lines (1,079 of 1,089) and 98.4% of its branches (496 of 504) at ``LANES`` =
 2, the lane count of record, in the sign-off run of the lock, design, bench,

@@ -135,6 +135,27 @@ read in every cycle. The SRAM clock pins double as the plan expected, while
 the combinational power rises by 44% rather than doubling, which puts the
 total below the plan's estimate.
 
+Release run (run 53)
+--------------------
+
+``make -j 2 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.3`` from
+a clean checkout of commit b378dbc built and signed off both blocks side by
+side in 52 min 18 s. Both gave SIGNOFF PASS with the release bars, 30 checks
+each, with record within 2% of runs 48 and 51. The figures repeat those runs
+(setup +1.234 and +1.336 ns, hold +0.088 and +0.077 ns, 75.44 and 91.68 mW).
+The project's checks passed on both routed databases, the hand-off views of
+both passed their check and its must-fail cases, and the design of record's
+routed DEF equals run 48's:
+
+.. code-block:: text
+
+   SIGNOFF PASS subband_equalizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS subband_equalizer_four_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   record-def-check: build/flow/eco/subband_equalizer.def equals release 1.2's routed DEF
+
+Coverage moved with the RLS queue assertions, which added lines: 99.0% and
+97.7% at two lanes, 99.7% and 98.9% at four.
+
 Duties (``make power-duty``)
 ----------------------------
 

@@ -61,6 +61,8 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 50   d906531  ECO, 4 lanes    +1.080  0.000   +0.080  0         n/a    4.402     n/a     four_lane.rst
 51   d906531  SIGNOFF PASS    +1.336  0.000   +0.077  0         0      4.402     47,897  four_lane.rst
 52   d906531  GDS, 2 lanes    n/a     n/a     n/a     n/a       n/a    4.402     n/a     four_lane.rst
+53   b378dbc  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  four_lane.rst
+53   b378dbc  PASS, 4 lanes   +1.336  0.000   +0.077  0         0      4.402     47,897  four_lane.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -153,3 +155,6 @@ signoff/subband_equalizer_four_lane.toml --record`` on that layout, with
 sign-off's placed cell count. Run 52 rebuilt the two-lane block, whose
 synthesized netlist and routed DEF are byte-identical to release 1.2's, so
 its figures are those of run 48.
+Run 53 is the release run of release 1.3, ``make -j 2 signoff`` with the
+release bars from a clean checkout of commit b378dbc, with a row for each
+block. It rebuilt run 48's routed DEF and run 51's figures.

@@ -29,19 +29,17 @@ The pictures show the routed layouts: the eight SRAMs in two mirrored rows in
 data-flow order, the logic in the central band, the input stream on the west
 edge and the output stream on the east edge. `make routed-image` draws them.
 
-Main holds release 1.2's design of record, unchanged, and the four-lane
-speed grade beside it, signed off at run 51. Release 1.3 is to sign off both
-blocks in one release run (see Release 1.3).
+Main holds release 1.3: release 1.2's design of record, unchanged down to
+its routed DEF, and the four-lane speed grade beside it, both signed off in
+one release run (run 53).
 
 ## Targets and results
 
-The design of record's figures are those of release 1.2, from its release run
-49 (`make signoff` with the release bars from a clean checkout of commit
-8edbd1a). The two-lane block built from this commit has the same synthesized
-netlist and the same routed DEF (run 52). The four-lane figures are from run
-51, `signoff run signoff/subband_equalizer_four_lane.toml --record` on the
-layout of commit d906531, and the project's checks on the same database
-(runs/four_lane.rst). The SRAMs have a typical-only timing model, so every
+The figures of both blocks are from run 53, release 1.3's release run: `make
+-j 2 signoff` with the release bars from a clean checkout of commit b378dbc.
+It rebuilt the design of record's routed DEF of release 1.2 exactly, and the
+four-lane layout of runs 50 and 51 with the same figures. Later commits
+change only documents and run records (runs/four_lane.rst). The SRAMs have a typical-only timing model, so every
 timing figure that involves them is an estimate.
 
 | target | limit | design of record | four-lane grade | source |
@@ -63,13 +61,12 @@ timing figure that involves them is an estimate.
 | outline, frozen with the RTL | aspect about 1.6 | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | the same | sign-off goals |
 | standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | 42,177 synthesized, 47,897 placed | sign-off |
 | scan | every chain shifts | 8 of 8 chains, 9,714 flops | 8 of 8 chains, 9,951 flops | scripts/check_scan_shift.py |
-| coverage, mutants | sign-off bars | 99.1% lines, 98.0% branches; 29 of 30 and 17 of 20 | 99.8% lines, 98.9% branches; 29 of 30 and 17 of 20 | sign-off |
+| coverage, mutants | sign-off bars | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | 99.7% lines, 98.9% branches; 29 of 30 and 17 of 20 | sign-off |
 
-Sign-off: release 1.2's release run (run 49) gave **SIGNOFF PASS** with the
-release bars for the design of record, with the project's checks and the
-hand-off views. Run 51 gave **SIGNOFF PASS** for the four-lane speed grade
-(29 checks passed; frozen, rebuilt, levels, faults and record had nothing to
-judge), and the project's checks passed on its routed database.
+Sign-off: the release run (run 53) gave **SIGNOFF PASS** with the release
+bars for both blocks (30 checks each, the figures within 2% of the record;
+frozen, rebuilt, levels and faults had nothing to judge), and the project's
+checks and the hand-off views with their check passed for both.
 
 ## Release 1.0
 
@@ -182,6 +179,26 @@ The RTL change after the freeze has its reason from the power report
 (runs/rtl_freeze.rst, Changes after the freeze). Open points of release 1.2
 are listed under Status.
 
+## Release 1.3
+
+Release 1.3 adds the four-lane speed grade, `subband_equalizer_four_lane`,
+beside the unchanged design of record (runs/four_lane.rst). It runs the same
+sources with `LANES` = 4, set by its design file's define, and delivers a
+sample per channel every 32 cycles, 2.34 MS/s per channel, at 91.7 mW on the
+workload. It fits the design of record's footprint: the frozen outline, the
+same macro and pin placement and the same supply feed points. Its hand-off
+views name the cell `subband_equalizer_four_lane`. The RTL gained
+assertions on the RLS input queue, which change no netlist
+(runs/rls_queue_four_lanes.rst).
+
+Release 1.3 is commit b378dbc, signed off by its release run, run 53. To
+rebuild both blocks and their views from a clean checkout of that commit:
+
+    make -j 2 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.3
+
+The run took 52 minutes with the blocks side by side. Open points are
+listed under Status.
+
 ## Status
 
 Closed:
@@ -240,13 +257,17 @@ Closed:
   and in RTL assertions seen to fail on seven mutants
   (runs/rls_queue_four_lanes.rst).
 - CI runs the two blocks' level-specific steps side by side.
+- The four-lane grade's hand-off views under the cell name
+  `subband_equalizer_four_lane`, with a check that compares them with the
+  signed-off views and fails on a view that keeps the old name.
+- Release 1.3: both blocks signed off with the release bars in one release
+  run from a clean checkout (run 53), with the project's checks and hand-off
+  views of each, and the design of record's routed DEF equal to release 1.2's.
 
 Open:
-- Release 1.3, the release run of both blocks from one clean checkout, has
-  not been made; see Release 1.3.
-- The four-lane grade's hand-off views under the cell name
-  `subband_equalizer_four_lane` are built by `make handoff
-  BLOCK=subband_equalizer_four_lane`; see Release 1.3 for what has run.
+- The four-lane grade's delivered database is read back from its renamed
+  DEF, so it holds only what a DEF carries; the hand-off check confirms that
+  it writes the signed-off DEF exactly, but for the cell name.
 - The four-lane block's power estimate at the tree stage (`make
   power-estimate`) has not been run; its power comes from sign-off's report.
 - The cell count is over the plan's first estimate of 36,000: 40,383

@@ -174,4 +174,8 @@ CI
 
 The two blocks' level-specific steps run side by side, each in its own build
 and sign-off folder. The run of commit d906531 took 14 min 23 s and failed
-only the four-lane steps, as described above.
+only the four-lane steps, as described above. ``.ci/run`` with an empty HOME
+on a clean clone of commit ede0dd3 passed 15 steps with none failed in
+15 min 20 s. The source checks took 397 s for the design of record and 321 s
+for the four-lane grade side by side, and placement, equivalence, the early
+run and the floorplan check about 2 minutes for each.

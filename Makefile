@@ -6,15 +6,27 @@ SHELL := /bin/bash
 ROOT  := $(abspath .)
 JOBS  ?= 4
 
-# Block: the design of record at two lanes, or the four-lane speed grade, each with its own
-# design file, sign-off configuration and build folder
+# Block: the design of record at two lanes, the four-lane speed grade, or the compact outline of
+# the design of record, each with its own design file, sign-off configuration and build folder.
+# The two blocks in the frozen outline share the floorplan settings in flow/settings and the feed
+# points in signoff/feed_points.toml; the compact block has its own settings folder, whose files
+# stand in for the shared ones of the same name, and its own feed points.
 BLOCK ?= subband_equalizer
 ifeq ($(BLOCK),subband_equalizer)
 DESIGN_FILE := design.json
 BUILD := build
+BLOCK_SETTINGS :=
+FEED_POINTS := signoff/feed_points.toml
 else ifeq ($(BLOCK),subband_equalizer_four_lane)
 DESIGN_FILE := designs/subband_equalizer_four_lane.json
 BUILD := build/four_lane
+BLOCK_SETTINGS :=
+FEED_POINTS := signoff/feed_points.toml
+else ifeq ($(BLOCK),subband_equalizer_compact)
+DESIGN_FILE := designs/subband_equalizer_compact.json
+BUILD := build/compact
+BLOCK_SETTINGS := flow/settings/compact
+FEED_POINTS := signoff/feed_points_compact.toml
 else
 $(error unknown BLOCK $(BLOCK))
 endif
@@ -38,7 +50,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test block-signoff record-def-check all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -191,28 +203,51 @@ signoff-function:
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-# Each block in its own build folder; make -j 2 signoff runs them side by side
-SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane
+# Each block in its own build folder; make -j 3 signoff runs them side by side. The two earlier
+# blocks' routed DEFs are then held to their DEFs of record.
+SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane subband_equalizer_compact
+RECORD_DEF_BLOCKS = subband_equalizer subband_equalizer_four_lane
 
 signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
 signoff-%:
 	$(MAKE) block-signoff BLOCK=$*
-	$(if $(filter subband_equalizer,$*),$(MAKE) record-def-check BLOCK=$*)
+	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check BLOCK=$*)
 
 block-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
 
-# The design of record's routed DEF must equal release 1.2's (run 48), whose SHA-256 this is
-RECORD_DEF_SHA256 = 2eb3ebe9017ff4913e76ce1be6aef0b92120980427e622a57af5224c487b56f0
+# DEFs of record, by SHA-256: the design of record's routed DEF must equal release 1.2's (run 48),
+# and the four-lane grade's release 1.3's (a rebuild of release 1.3's commit, b378dbc). The
+# compact block has none.
+RECORD_DEF_SHA256_subband_equalizer = 2eb3ebe9017ff4913e76ce1be6aef0b92120980427e622a57af5224c487b56f0
+RECORD_DEF_RELEASE_subband_equalizer = release 1.2
+RECORD_DEF_SHA256_subband_equalizer_four_lane = e36be48dc5468439e642660fd996b060c9fc3394245d1204dcd81b132031a48e
+RECORD_DEF_RELEASE_subband_equalizer_four_lane = release 1.3
+RECORD_DEF_SHA256 = $(RECORD_DEF_SHA256_$(BLOCK))
+RECORD_DEF_RELEASE = $(RECORD_DEF_RELEASE_$(BLOCK))
+RECORD_DEF ?= $(FINAL_DEF)
 
-record-def-check: $(FINAL_DEF)
-	@test "$(BLOCK)" = subband_equalizer || { echo "record-def-check: only the design of record has a DEF of record"; exit 1; }
-	@sum=$$(sha256sum $(FINAL_DEF) | cut -c1-64); \
-	    if [ "$$sum" = "$(RECORD_DEF_SHA256)" ]; then echo "record-def-check: $(FINAL_DEF) equals release 1.2's routed DEF"; \
-	    else echo "record-def-check: FAIL $(FINAL_DEF) differs from release 1.2's routed DEF ($$sum)"; exit 1; fi
+record-def-check: $(RECORD_DEF)
+	@test -n "$(RECORD_DEF_SHA256)" || { echo "record-def-check: FAIL $(BLOCK) has no DEF of record"; exit 1; }
+	@sum=$$(sha256sum $(RECORD_DEF) | cut -c1-64); \
+	    if [ "$$sum" = "$(RECORD_DEF_SHA256)" ]; then echo "record-def-check: $(RECORD_DEF) equals $(RECORD_DEF_RELEASE)'s routed DEF"; \
+	    else echo "record-def-check: FAIL $(RECORD_DEF) differs from $(RECORD_DEF_RELEASE)'s routed DEF ($$sum)"; exit 1; fi
+
+# The DEF check must fail on a routed DEF with one byte changed, for each block that has a DEF
+# of record, and on a block that has none
+RECORD_DEF_TEST_DIR = $(BUILD)/record_def_test
+
+record-def-test: $(FINAL_DEF)
+	rm -rf $(RECORD_DEF_TEST_DIR) && mkdir -p $(RECORD_DEF_TEST_DIR)
+	sed '0,/^DESIGN /s/^DESIGN .*/&\n# changed/' $(FINAL_DEF) > $(RECORD_DEF_TEST_DIR)/changed.def
+	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/changed.log "record-def-check: FAIL" \
+	    $(MAKE) --no-print-directory record-def-check BLOCK=$(BLOCK) RECORD_DEF=$(RECORD_DEF_TEST_DIR)/changed.def
+	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/no_record.log "record-def-check: FAIL subband_equalizer_compact has no DEF of record" \
+	    $(MAKE) --no-print-directory record-def-check BLOCK=subband_equalizer_compact RECORD_DEF=$(FINAL_DEF)
+	@echo "record-def-test: the DEF check fails on a changed DEF and on a block without a DEF of record, as it must"
 
 # A four-lane build whose make LANES is 2 must stop in synthesis, and so must a netlist built
 # without the four-lane define
@@ -228,15 +263,33 @@ synth-lanes-test:
 	    python3 flow/netlist_lanes.py --netlist build/flow/synth/subband_equalizer.v --define 4 --expected 4
 	@echo "synth-lanes-test: synthesis stops on a lane count that differs from the design file's define, as it must"
 
-# supply feed points of the sign-off configuration, from the routed DEF
+# supply feed points of the block's sign-off configuration, from the routed DEF
 feed-points: $(FINAL_DEF)
-	python3 scripts/feed_points.py --def $(FINAL_DEF) --out signoff/feed_points.toml
+	python3 scripts/feed_points.py --def $(FINAL_DEF) --out $(FEED_POINTS)
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)-early
 
+# Floorplan and scan targets of the placed design, with the block's settings
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --macro-lef $(MACRO_LEF)
+
 check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --scan-def $(FLOW_DIR)/scan/scan.def --macro-lef $(MACRO_LEF)
+	$(FLOORPLAN_CHECK) --def $(PLACED_DEF) --scan-def $(FLOW_DIR)/scan/scan.def
+
+# The same on the routed layout, without its fill cells
+check-floorplan-routed: $(FINAL_DEF)
+	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --routed
+
+# A block with settings of its own must fail the check when judged with the shared settings,
+# which hold the frozen outline
+FLOORPLAN_TEST_DIR = $(BUILD)/floorplan_test
+
+floorplan-settings-test: $(PLACED_DEF)
+	@test -n "$(BLOCK_SETTINGS)" || { echo "floorplan-settings-test: FAIL $(BLOCK) has no settings of its own"; exit 1; }
+	rm -rf $(FLOORPLAN_TEST_DIR) && mkdir -p $(FLOORPLAN_TEST_DIR)
+	$(MUST_FAIL) $(FLOORPLAN_TEST_DIR)/shared_settings.log "check: FAILED" \
+	    env FLOW_BLOCK_SETTINGS= $(FLOORPLAN_CHECK) --def $(PLACED_DEF) --scan-def $(FLOW_DIR)/scan/scan.def
+	@echo "floorplan-settings-test: the check fails on $(BLOCK) with the shared settings, as it must"
 
 ci:
 	bash scripts/ci.sh

@@ -26,6 +26,16 @@ PLACED_NETLIST = $(FLOW_DIR)/place/$(TOP).v
 GLOBAL_NETLIST = $(FLOW_DIR)/global/$(TOP).v
 STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 
+# A block with settings of its own (BLOCK_SETTINGS, a folder) runs each stage through
+# flow/block_settings.tcl, which sources the block's files in place of the shared ones of the same
+# name, and its stages' stamps hold those files too. Other blocks run the stage scripts directly,
+# with the stamps' inputs as before.
+BLOCK_SETTINGS ?=
+export FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
+BLOCK_STAMP_FILES = $(if $(BLOCK_SETTINGS),flow/block_settings.tcl $(sort $(wildcard $(BLOCK_SETTINGS)/*.tcl)))
+STAGE_RUN_WITH = $(if $(BLOCK_SETTINGS),FLOW_STAGE_SCRIPT=$(2) $(1) flow/block_settings.tcl,$(1) $(2))
+STAGE_RUN = $(call STAGE_RUN_WITH,$(PNR),$(1))
+
 .PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco eco-gate-test gate-pins-test gds \
         check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
@@ -80,13 +90,13 @@ cells outline: $(SYNTH_NETLIST)
 
 # Floorplan, from the netlist
 $(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/inputs.sha FORCE
-	@python3 flow/stamp.py $@ $< $(STAGE_SETUP) flow/floorplan.tcl flow/settings/floorplan.tcl flow/place_near.tcl --text $(PNR_VERSION)
+	@python3 flow/stamp.py $@ $< $(STAGE_SETUP) flow/floorplan.tcl flow/settings/floorplan.tcl flow/place_near.tcl $(BLOCK_STAMP_FILES) --text $(PNR_VERSION)
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha | $(SYNTH_NETLIST)
 	@echo "== floorplan"
 	@mkdir -p $(FLOW_DIR)/floorplan
 	FLOW_STAGE=floorplan FLOW_STAGE_DIR=$(FLOW_DIR)/floorplan \
-	    $(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan/floorplan.log 2>&1 \
+	    $(call STAGE_RUN,flow/floorplan.tcl) > $(FLOW_DIR)/floorplan/floorplan.log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(FLOW_DIR)/floorplan/floorplan.log \
 	    || { tail -20 $(FLOW_DIR)/floorplan/floorplan.log; rm -f $@; exit 1; }
 	@grep "^floorplan:" $(FLOW_DIR)/floorplan/floorplan.log
@@ -96,14 +106,14 @@ floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 # Later stages read the database of the stage before: name, stage before, script, settings
 define layout_stage
 $(FLOW_DIR)/$(1)/inputs.sha: $(FLOW_DIR)/$(2)/inputs.sha FORCE
-	@python3 flow/stamp.py $$@ $$< $(STAGE_SETUP) $(3) $(4) --text $(PNR_VERSION)
+	@python3 flow/stamp.py $$@ $$< $(STAGE_SETUP) $(3) $(4) $(BLOCK_STAMP_FILES) --text $(PNR_VERSION)
 
 $(FLOW_DIR)/$(1)/$(1).odb: $(FLOW_DIR)/$(1)/inputs.sha | $(FLOW_DIR)/$(2)/$(2).odb
 	@echo "== $(1)"
 	@mkdir -p $(FLOW_DIR)/$(1)
 	$(5)
 	FLOW_STAGE=$(1) FLOW_STAGE_DIR=$(FLOW_DIR)/$(1) FLOW_INPUT_DB=$(FLOW_DIR)/$(2)/$(2).odb \
-	    $(PNR) $(3) > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
+	    $(call STAGE_RUN,$(3)) > $(FLOW_DIR)/$(1)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(FLOW_DIR)/$(1)/$(1).log \
 	    || { tail -20 $(FLOW_DIR)/$(1)/$(1).log; rm -f $$@; exit 1; }
 	@grep "^$(1):" $(FLOW_DIR)/$(1)/$(1).log
@@ -216,7 +226,7 @@ eco-gate-test: $(FLOW_DIR)/global/global.odb
 	@mkdir -p $(ECO_TEST_DIR)
 	$(MUST_FAIL) $(ECO_TEST_DIR)/ports.log "ports without a buffer" \
 	    env FLOW_STAGE=eco FLOW_STAGE_DIR=$(ECO_TEST_DIR) FLOW_INPUT_DB=$(FLOW_DIR)/global/global.odb \
-	    $(PNR) flow/eco.tcl
+	    $(call STAGE_RUN,flow/eco.tcl)
 	$(call NPC_PAIR_DEF,1840,$(ECO_TEST_DIR)/abutting.def)
 	$(MUST_FAIL) $(ECO_TEST_DIR)/abutting.log "FAIL 1 neighbour pairs break the npc spacing" \
 	    $(NPC_PAIRS_CHECK) $(ECO_TEST_DIR)/abutting.def
@@ -231,4 +241,4 @@ gate-pins-test: $(FLOW_DIR)/scan/scan.odb
 	@mkdir -p $(GATE_PINS_TEST_DIR)
 	$(MUST_FAIL) $(GATE_PINS_TEST_DIR)/tied_low.log "clock gates with the test pin off scan_en" \
 	    env FLOW_STAGE=gate_pins_test FLOW_STAGE_DIR=$(GATE_PINS_TEST_DIR) FLOW_INPUT_DB=$(FLOW_DIR)/scan/scan.odb \
-	    $(PNR) tests/checks/gate_pin_tied_low.tcl
+	    $(call STAGE_RUN,tests/checks/gate_pin_tied_low.tcl)

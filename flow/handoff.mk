@@ -27,7 +27,7 @@ HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_CELL).odb
 HANDOFF_DEF = $(HANDOFF_DIR)/$(HANDOFF_CELL).def
 HANDOFF_GDS = $(HANDOFF_DIR)/$(HANDOFF_CELL).gds
 HANDOFF_INPUTS = $(HANDOFF_DB) flow/handoff.tcl flow/settings/handoff.tcl flow/settings/setup.tcl \
-    flow/settings/floorplan.tcl flow/settings/corners.tcl $(SDC_FILES)
+    flow/settings/floorplan.tcl flow/settings/corners.tcl $(SDC_FILES) $(BLOCK_STAMP_FILES)
 
 HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v .pwr.v)
 HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_CELL).$(mode).%.sdc))
@@ -60,7 +60,7 @@ define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_CELL=$(HANDOFF_CELL) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) \
 	    HANDOFF_TASK=$(2) HANDOFF_CORNER=$(3) HANDOFF_MODE=$(4) HANDOFF_MODES="$(HANDOFF_MODES)" \
-	    $(or $(6),$(PNR)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
+	    $(call STAGE_RUN_WITH,$(or $(6),$(PNR)),flow/handoff.tcl) > $(HANDOFF_WORK)/$(1).log 2>&1 \
 	    && $(PNR_LOG_CHECK) $(HANDOFF_WORK)/$(1).log \
 	    || { tail -20 $(HANDOFF_WORK)/$(1).log; rm -f $(5); exit 1; }
 	@grep "^handoff:" $(HANDOFF_WORK)/$(1).log

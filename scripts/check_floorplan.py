@@ -20,8 +20,6 @@ parser.add_argument("--def", dest="placed", default=str(ROOT / "build/flow/place
 parser.add_argument("--scan-def", default=str(ROOT / "build/flow/scan/scan.def"))
 parser.add_argument("--cell-lef", default=str(KIT / "sky130_fd_sc_hd_merged.lef"))
 parser.add_argument("--macro-lef", default=str(ROOT / "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"))
-parser.add_argument("--utilization", type=float, default=48.0)
-parser.add_argument("--tolerance", type=float, default=1.5)
 parser.add_argument("--routed", action="store_true",
                     help="the layout is routed and filled: judge utilization on it without its fill cells")
 args = parser.parse_args()
@@ -30,6 +28,19 @@ setup = settings.read("setup")
 floorplan = settings.read("floorplan")
 scan = settings.read("scan")
 failures = []
+
+# The block's targets: its floorplan settings hold the outline, and its check settings the
+# utilization target, the channels' tolerances and the central band's floor
+targets = settings.read("floorplan_check")
+try:
+    utilization = float(targets["utilization_target"])
+    tolerance = float(targets["utilization_tolerance"])
+    column_tolerance = float(targets["column_channel_tolerance"])
+    outer_tolerance = float(targets["outer_channel_tolerance"])
+    band_floor = float(targets["band_floor"])
+except KeyError as missing:
+    sys.exit(f"check: FAIL the floorplan check settings {settings.path('floorplan_check')} lack {missing}")
+print(f"check: settings {os.path.relpath(settings.path('floorplan'), ROOT)} and {os.path.relpath(settings.path('floorplan_check'), ROOT)}")
 
 
 def result(name, ok, detail):
@@ -118,18 +129,25 @@ macro_master = setup["macro_master"]
 macros = {name: component for name, component in placed["components"].items() if component[0] == macro_master}
 print(f"check: {args.placed}, {len(placed['components'])} instances, {len(macros)} SRAMs")
 
+# Outline: the die that the settings' rows, sites and margins give
+site_width, row_height = 0.46, 2.72
+want_width = int(floorplan["core_sites"]) * site_width + 2 * float(floorplan["core_margin_x"])
+want_height = int(floorplan["core_rows"]) * row_height + 2 * float(floorplan["core_margin_y"])
+result("outline", abs(die_right - die_left - want_width) < 0.01 and abs(die_top - die_bottom - want_height) < 0.01,
+       f"die {die_right - die_left:.2f} x {die_top - die_bottom:.2f} um, settings {want_width:.2f} x {want_height:.2f} um")
+
 # Utilization: cells, taps and macros over the core, after the scan swap or, on a routed
 # layout, without its fill cells
 rows = scanned["rows"]
 core_sites = int(floorplan["core_sites"])
 core_rows = int(floorplan["core_rows"])
-core_area = core_sites * 0.46 * core_rows * 2.72
+core_area = core_sites * site_width * core_rows * row_height
 if args.routed:
     used = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in placed["components"].values()
                if not re.search(r"__fill_\d+$", c[0]))
     percent = 100 * used / core_area
-    result("utilization", abs(percent - args.utilization) <= args.tolerance,
-           f"{percent:.1f}% routed, without fill cells, target {args.utilization}% +- {args.tolerance}")
+    result("utilization", abs(percent - utilization) <= tolerance,
+           f"{percent:.1f}% routed, without fill cells, target {utilization}% +- {tolerance}")
 else:
     for label, design in (("after the scan swap", scanned), ("placed", placed)):
         used = sum(masters[c[0]]["width"] * masters[c[0]]["height"] for c in design["components"].values())
@@ -137,8 +155,8 @@ else:
         if label == "placed":
             print(f"check: info utilization placed: {percent:.1f}% with repair buffers")
         else:
-            result("utilization", abs(percent - args.utilization) <= args.tolerance,
-                   f"{percent:.1f}% {label}, target {args.utilization}% +- {args.tolerance}")
+            result("utilization", abs(percent - utilization) <= tolerance,
+                   f"{percent:.1f}% {label}, target {utilization}% +- {tolerance}")
 
 # Macros: rows, order, orientation, origin grid and channels
 period = float(floorplan["macro_origin_pitch"])
@@ -163,18 +181,18 @@ for row, orient in (("north_row", floorplan["north_orient"]), ("south_row", floo
         width = masters[macro_master]["width"]
         gaps = [xs[i + 1] - xs[i] - width for i in range(3)]
         channel = float(floorplan["column_channel"])
-        result(f"{row} channels", all(abs(gap - channel) <= period for gap in gaps),
-               ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, planned {channel}")
+        result(f"{row} channels", all(abs(gap - channel) <= column_tolerance for gap in gaps),
+               ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, planned {channel} +- {column_tolerance}")
 height = masters[macro_master]["height"]
 north_y = min(c[2] for n, c in macros.items() if orient_names.get(c[3]) == floorplan["north_orient"])
 south_y = max(c[2] for n, c in macros.items() if orient_names.get(c[3]) == floorplan["south_orient"])
 core_bottom = float(floorplan["core_margin_y"])
 core_top = core_bottom + core_rows * 2.72
 outer = float(floorplan["outer_channel"])
-result("outer channels", south_y - core_bottom >= outer - 5 and core_top - north_y - height >= outer - 5,
-       f"south {south_y - core_bottom:.1f} um, north {core_top - north_y - height:.1f} um, planned {outer}")
+result("outer channels", south_y - core_bottom >= outer - outer_tolerance and core_top - north_y - height >= outer - outer_tolerance,
+       f"south {south_y - core_bottom:.1f} um, north {core_top - north_y - height:.1f} um, planned {outer}, at least {outer - outer_tolerance}")
 band = (south_y + height, north_y)
-result("central band", band[1] - band[0] > 600, f"{band[1] - band[0]:.1f} um between the macro rows")
+result("central band", band[1] - band[0] > band_floor, f"{band[1] - band[0]:.1f} um between the macro rows, floor {band_floor}")
 
 # Keep-outs: macro halos, reserved met4 tracks, padding
 halo = min(float(floorplan["macro_halo_x"]), float(floorplan["macro_halo_y"]))

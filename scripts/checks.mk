@@ -13,7 +13,7 @@ LAYOUT_PYTHON = openroad -python -exit
 .PHONY: checks check-rls check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
         check-four-state check-four-state-netlist check-current-density checks-test checks-test-scan checks-test-current-density
 
-checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density check-rls
+checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density check-rls check-floorplan-routed
 
 # RLS update latency over every testbench run of the block, with the RTL's assertions and the
 # start monitor, which holds the starts to the lane count's offsets

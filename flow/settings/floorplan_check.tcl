@@ -1,0 +1,13 @@
+# Floorplan check settings of the blocks in the frozen outline
+
+# Utilization after the scan swap, and on the routed layout without its fill cells
+set utilization_target 48.0
+set utilization_tolerance 1.5
+
+# Column channels within one macro origin step of the floorplan's width, outer channels at most
+# this much narrower than planned
+set column_channel_tolerance 2.76
+set outer_channel_tolerance 5.0
+
+# Height of the central band between the macro rows, at least
+set band_floor 600.0

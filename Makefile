@@ -50,7 +50,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -262,6 +262,27 @@ synth-lanes-test:
 	$(MUST_FAIL) $(LANES_TEST_DIR)/no_define.log "lanes: FAIL the netlist was built at LANES = 2, not at the design file's 4" \
 	    python3 flow/netlist_lanes.py --netlist build/flow/synth/subband_equalizer.v --define 4 --expected 4
 	@echo "synth-lanes-test: synthesis stops on a lane count that differs from the design file's define, as it must"
+
+# The compact block's bench, coverage and mutants stand for the design of record's only while its
+# design file holds the same sources, defines and bench
+DESIGN_SAME = python3 scripts/design_files.py same
+DESIGN_SAME_TEST_DIR = build/compact/design_same_test
+
+design-same:
+	$(DESIGN_SAME) design.json designs/subband_equalizer_compact.json
+
+# The comparison must fail on a design file with one bench run left out and on one with a define
+design-same-test:
+	rm -rf $(DESIGN_SAME_TEST_DIR) && mkdir -p $(DESIGN_SAME_TEST_DIR)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"].pop(); json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    designs/subband_equalizer_compact.json $(DESIGN_SAME_TEST_DIR)/run_dropped.json
+	$(MUST_FAIL) $(DESIGN_SAME_TEST_DIR)/run_dropped.log "DIFF bench runs" \
+	    $(DESIGN_SAME) design.json $(abspath $(DESIGN_SAME_TEST_DIR))/run_dropped.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["defines"] = ["EQUALIZER_LANES=2"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    designs/subband_equalizer_compact.json $(DESIGN_SAME_TEST_DIR)/define_added.json
+	$(MUST_FAIL) $(DESIGN_SAME_TEST_DIR)/define_added.log "DIFF defines" \
+	    $(DESIGN_SAME) design.json $(abspath $(DESIGN_SAME_TEST_DIR))/define_added.json
+	@echo "design-same-test: the comparison fails on a changed design file, as it must"
 
 # supply feed points of the block's sign-off configuration, from the routed DEF
 feed-points: $(FINAL_DEF)

@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/.."
 
-BLOCKS="subband_equalizer subband_equalizer_four_lane"
+BLOCKS="subband_equalizer subband_equalizer_four_lane subband_equalizer_compact"
 
 passed=0
 failed=0
@@ -23,6 +23,7 @@ step() {
         failed=$((failed + 1))
         failures+=("$name")
         echo "== $name FAILED in $((SECONDS - started)) s"
+        return 1
     fi
 }
 
@@ -36,7 +37,9 @@ signoff_step() {
 }
 
 # The level-specific steps of one block, in its own build and sign-off folders. The four-lane
-# block's sign-off bench stands for a separate four-lane bench build.
+# block's sign-off bench stands for a separate four-lane bench build. The compact block's bench,
+# coverage and mutants are the design of record's while its design file holds the same sources,
+# defines and bench, which a step of its own shows.
 block_steps() {
     local block=$1
     local log=build/ci/$block
@@ -44,13 +47,21 @@ block_steps() {
     passed=0
     failed=0
     failures=()
+    local groups=lock,design,bench,coverage,mutants
+    if [ "$block" = subband_equalizer_compact ]; then
+        step $block:design-same-test make design-same-test
+        step $block:design-same make design-same && groups=lock,design
+    fi
     step $block:function signoff_step $log/function.log run signoff/$block.toml \
-        --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/$block-function
+        --only $groups -j 6 --out build/signoff/$block-function
     step $block:placement make -j 2 place BLOCK=$block
     step $block:equivalence make equiv-place BLOCK=$block
     step $block:early signoff_step $log/early.log run signoff/$block.toml \
         --early "$(make -s print-placed-def BLOCK=$block)" --out build/signoff/$block-early
     step $block:floorplan make check-floorplan BLOCK=$block
+    if [ "$block" = subband_equalizer_compact ]; then
+        step $block:floorplan-settings-test make floorplan-settings-test BLOCK=$block
+    fi
     echo "$passed $failed ${failures[*]}" > $log/result
     [ "$failed" -eq 0 ]
 }
@@ -63,7 +74,7 @@ step bench-test make bench-test
 step unit make -j 4 unit JOBS=2 SEEDS=5
 step lanes-test make synth-lanes-test
 
-# both blocks side by side, each with its own log
+# the blocks side by side, each with its own log
 pids=()
 for block in $BLOCKS; do
     block_steps $block > build/ci/$block.log 2>&1 &
@@ -83,6 +94,9 @@ for block in $BLOCKS; do
     failed=$((failed + block_failed))
     [ -n "$block_failures" ] && failures+=($block_failures)
 done
+
+# the compact block's netlist is the design of record's
+step netlist-same cmp build/flow/synth/subband_equalizer.v build/compact/flow/synth/subband_equalizer.v
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed in $(((SECONDS - started_all) / 60)) min $(((SECONDS - started_all) % 60)) s"

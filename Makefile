@@ -212,7 +212,7 @@ signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
 signoff-%:
 	$(MAKE) block-signoff BLOCK=$*
-	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check BLOCK=$*)
+	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check record-def-test BLOCK=$*)
 
 block-signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)

@@ -50,7 +50,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test transpose-report all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -283,6 +283,14 @@ design-same-test:
 	$(MUST_FAIL) $(DESIGN_SAME_TEST_DIR)/define_added.log "DIFF defines" \
 	    $(DESIGN_SAME) design.json $(abspath $(DESIGN_SAME_TEST_DIR))/define_added.json
 	@echo "design-same-test: the comparison fails on a changed design file, as it must"
+
+# Where the FFT buffers' transpose multiplexers stand, and the final global routes' congested
+# gcell edges near them; the router writes no congestion report when it finds none
+GROUTE_CONGESTION = $(FLOW_DIR)/groute/congestion.rpt
+
+transpose-report: $(FLOW_DIR)/groute/groute.odb
+	python3 scripts/transpose_muxes.py --def $(FLOW_DIR)/groute/groute.def --macro-lef $(MACRO_LEF) \
+	    $(if $(wildcard $(GROUTE_CONGESTION)),--congestion $(GROUTE_CONGESTION))
 
 # supply feed points of the block's sign-off configuration, from the routed DEF
 feed-points: $(FINAL_DEF)

@@ -534,3 +534,86 @@ their runs show them.
        four-lane block, and its configuration has no power goal.
      - sign-off's power report of the four-lane layout (run 51), split by
        part and unit beside release 1.2 (runs/four_lane.rst)
+
+Compact outline
+---------------
+
+The compact outline of release 1.4 was reviewed by reading its plan against
+the requirements, the design of record's floorplan, settings, checks and run
+records, and by working its cases. The outline arithmetic, the padding, the
+column channels' track count and the IR drop held. These findings changed the
+plan or the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A die area limit of 3,340,000 um2, set before any global route, left
+       8 rows or 76 sites of room. Either widening that the first route could
+       call for (outer channels of 60 um, 3,382,741 um2, or column channels of
+       100 um, 3,375,838 um2) would then fail a limit that the layout cannot
+       mend.
+     - high
+     - The compact block's locked limits are the design of record's (no
+       larger than the frozen outline, aspect 1.55 to 1.65). Its own
+       configuration holds the job's goals: ``die_area_um2`` at most
+       3,400,000, the outline's width and height, and power at most 88 mW.
+     - the compact block's sign-off goals (run 59), and the first global
+       route's congestion map in the compact block's run record (run 54)
+   * - C2
+     - The floorplan check and the flow held the frozen outline in one
+       settings file and in the check itself: a band over 600 um, 48% +- 1.5
+       utilization, 125 um column channels and outer channels of at least
+       55 um. Judged against the old core the compact block reads about 47%
+       and passes that item, and ``make feed-points`` would rewrite the file
+       that the other two blocks include.
+     - high
+     - Each block has its own floorplan settings and feed points, chosen by
+       make's ``BLOCK``. The compact block's settings folder replaces the
+       shared files of the same name in the stages and the checks, and the
+       check's targets stand in each block's settings. The check also
+       compares the die with the settings' rows and sites. The shared files
+       and the earlier blocks' stamps are unchanged.
+     - ``make floorplan-settings-test`` (the compact block fails with the
+       shared settings on outline, channels, outer channels and band), the
+       floorplan check of the compact block placed and routed, and the DEF
+       checks of the earlier blocks
+   * - C3
+     - The DEF check held only the design of record's checksum, and the
+       four-lane grade's routed DEF of release 1.3 was in no commit, so the
+       compact block's edits to the make files, settings and CI script could
+       move that layout unseen.
+     - high
+     - Release 1.3's commit was rebuilt and its four-lane DEF's SHA-256
+       recorded. ``make record-def-check`` holds one checksum of record for
+       each earlier block, and ``make signoff`` runs it for both.
+     - ``make record-def-test`` (fails on a DEF with one line added and on a
+       block without a DEF of record), and the release run
+   * - C4
+     - The plan expected setup at least as good because wires shorten, but
+       the band is 1.23 mm2 against 2.00 mm2, and an earlier layout that
+       pushed logic from the channel mouths into the band lost 0.94 ns.
+     - low
+     - Setup is taken from the trial layouts. The channel blockages were set
+       again from the first global route, and the density and the SRAM read
+       registers' places were kept once the trials had been compared.
+     - the trial layouts (runs 54 to 57) and the compact block's routed and
+       signed-off timing (runs 58 and 59)
+   * - C5
+     - The plan said that the compact block keeps every scan chain. Chains
+       are stitched by location after global placement, so their members,
+       order and the hand-off chain file differ from the design of record's.
+     - low
+     - The compact block has eight chains of its own, balanced within 10%,
+       and its hand-off chain file is its own.
+     - scan shift through every chain of the compact block's placed and
+       routed netlists, and its hand-off chain file (run 59)
+
+The band height of 550 um in the plan is 540.9 um once the rows are moved to
+the 6.9 um top-edge grid, the figure that the specification gives.

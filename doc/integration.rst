@@ -477,3 +477,55 @@ hold 649 flops on ``clk_fe`` (chain 0) and 1,328 or 1,329 on ``clk_core``
 (chains 1 to 7); take their order from the four-lane block's
 ``subband_equalizer_four_lane.scan.txt``. The port budgets of the Port
 budgets table hold for both grades.
+
+Compact outline
+---------------
+
+The compact block is the design of record in a smaller outline, for a tile
+whose area matters more than a shared footprint. Its function, ports, clocks,
+modes, timing budgets, throughput, latency, SRAMs and netlist are the design
+of record's. Its hand-off views name the cell ``subband_equalizer_compact`` in
+every view, so a library can hold it beside the other two blocks. Take its
+own views, since its outline, pin places, supply straps, chains and timing
+differ.
+
+========================================  ==================  ======================
+figure                                    design of record    compact block
+========================================  ==================  ======================
+die                                       2,663.86 x          2,290.34 x
+                                          1,670.08 um         1,436.16 um
+die area                                  4,448,859 um2       3,289,295 um2
+core, inset from the die edges            5.52 and 5.44 um    5.52 and 5.44 um
+``s_axis_*`` and ``m_axis_*`` pins, y     463.10 to           449.30 to
+                                          1,217.90 um         990.20 um
+``clk_core`` pin group, south edge, x     1,280.47 to         1,103.83 to
+                                          1,405.13 um         1,184.33 um
+``clk_fe`` pin group, south edge, x       5.52 to 193.49 um   5.52 to 66.53 um
+met5 supply straps, each net              61                  52
+feed points, each net                     122                 104
+static drop, worst rail                   0.23%               0.20%
+worst grid current, via4                  0.56 of the limit   0.67 of the limit
+power, testbench workload, typical        75.4 mW             75.0 mW
+``clk_core`` insertion, slow corner       4.036 to 4.485 ns   4.121 to 4.594 ns
+``clk_core`` insertion, fast corner       1.452 to 1.619 ns   1.476 to 1.634 ns
+``clk_core`` skew, slow, typical, fast    0.449, 0.256,       0.472, 0.253,
+                                          0.167 ns            0.158 ns
+setup slack, ``func``, slow corner        1.234 ns            1.293 ns
+hold slack, worst corner                  0.088 ns            0.086 ns
+scan chains                               8, 9,714 flops      8, 9,714 flops
+========================================  ==================  ======================
+
+The compact figures come from its sign-off run 59 and the project's clock
+and current checks on the same routed database. Join every met5 strap at
+both ends, as sign-off assumed. The feed points lie 1 um in from each
+strap's ends, at x = 6.52 um and at x = 2,284.16 um (``VDD``) or 2,283.82 um
+(``VSS``), with the ``VSS`` straps from y = 19.04 um and the ``VDD`` straps
+from y = 32.64 um, 27.2 um apart for each net; the abstract gives each one. The reserved met4 tracks and the rules for routing over the block are
+those of the design of record, counted from the compact die's west edge.
+
+The chains hold 649 flops on ``clk_fe`` (chain 0) and 1,295 on each
+``clk_core`` chain (chains 1 to 7). They are stitched by place, so their
+members and order are the compact block's own: take them from
+``subband_equalizer_compact.scan.txt``, not from the design of record's
+chain file, and generate the block's test patterns from it. The port budgets
+of the Port budgets table hold for it unchanged.

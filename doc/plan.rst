@@ -44,23 +44,27 @@ Two lanes gives what changes at two. Every other parameter, the arithmetic and
 Speed grades
 ------------
 
-The design is delivered as two blocks from the same sources. Each has its
+The design is delivered as three blocks from the same sources. Each has its
 own design file, whose define ``EQUALIZER_LANES`` gives the RTL top's
 ``LANES`` default, and nothing else sets the lane count: synthesis,
 equivalence, lint, the four-state, scan and power runs read the define and
 pass no parameter of their own.
 
-=================================  ==============  ========================================
-block                              ``LANES``       design file
-=================================  ==============  ========================================
-``subband_equalizer``              2 (no define)   design.json
-``subband_equalizer_four_lane``    4               designs/subband_equalizer_four_lane.json
-=================================  ==============  ========================================
+=================================  ==============  ==========================================  ===============
+block                              ``LANES``       design file                                 outline
+=================================  ==============  ==========================================  ===============
+``subband_equalizer``              2 (no define)   design.json                                 frozen
+``subband_equalizer_four_lane``    4               designs/subband_equalizer_four_lane.json    frozen
+``subband_equalizer_compact``      2 (no define)   designs/subband_equalizer_compact.json      compact
+=================================  ==============  ==========================================  ===============
 
-Both netlists have the top module ``subband_equalizer``. The four-lane
-block's hand-off views name the cell ``subband_equalizer_four_lane``. The
-outline, pins, SRAM places and supply feed points are the same, so either
-block fits the same place in the chip.
+Every netlist has the top module ``subband_equalizer``, and the compact
+block's netlist is the design of record's, byte for byte. The hand-off views
+of the four-lane and compact blocks name the cell after the block. The two
+blocks in the frozen outline share its pins, SRAM places and supply feed
+points, so either fits the same place in the chip. The compact block has its
+own outline, macro and pin places, grid extent, feed points and scan chains
+(section Compact outline).
 
 Number formats
 --------------
@@ -969,6 +973,83 @@ south  ``clk_fe``, ``rst_fe_n``, ``scan_in[0]``, ``scan_out[0]``     met2   x = 
        (4 pins)
 north  none
 =====  ============================================================  =====  =================================================
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact block holds the design of record's netlist in a smaller core.
+Its outline follows from the SRAM columns and the channels between them, not
+from a utilization target, because the routed design of record uses 19% of
+the core area that its SRAMs leave free. Its settings stand in the flow's
+settings folder ``compact``, whose files replace the shared ones of the same
+name for this block only.
+
+=====================  ================================================================
+quantity               value
+=====================  ================================================================
+cells                  0.4984 mm2 after the scan swap, with the 320 SRAM pin drivers
+SRAMs                  1.5257 mm2, 8 x 479.78 x 397.50 um
+tap cells              0.0281 mm2 (0.0471 mm2 in the frozen outline, since taps
+                       follow the free core area)
+total                  2.0521 mm2
+columns                4 x 479.78 um of SRAM, three 80 um column channels and 60 um
+                       at the west and east edges: 2,279.12 um
+core in sites          4,955 sites of 0.46 um, 2,279.30 um
+core in rows           2,279.30 / 1.6 = 1,424.6 um, 524 rows of 2.72 um, 1,425.28 um
+core                   3.2486 mm2
+die                    2,290.34 x 1,436.16 um with the design of record's margins,
+                       3,289,295 um2 (aspect 1.595), 26% below the frozen outline
+utilization            63.2% after the scan swap, 65.0% routed
+=====================  ================================================================
+
+A column channel carries the write port of its two neighbouring SRAMs
+(``din0``, ``wmask0``, ``addr0``, ``csb0``, ``web0`` and ``clk0``, 47 pins a
+macro, with ``dout0`` unused) and ``addr1[7:4]`` from their outer edges, about
+half of each macro's outer-edge pins, and the side pins that face it: about
+110 signals, 55 to 75 in each row's half. An 80 um channel gives about 160
+tracks in each direction at the router's gcell capacity. The middle channel
+also carries the south pin group and the clock trunk. The outer channels carry
+the rest of the port-0 edge along the row.
+
+=================  ====================================================  =======================================
+item               derivation                                            result
+=================  ====================================================  =======================================
+columns            four macros and three 80 um channels span             x = 66.53, 624.05, 1,184.33 and
+                   2,159.12 um, centred on the core, each origin moved   1,744.61 um
+                   to the nearest x = 0.29 + 2.76 i um
+column channels    differences of the origins less 479.78 um             77.74, 80.50 and 80.50 um
+south row          40 um above the core, top edge raised to 0.8 um       y = 51.80 um, outer channel 46.36 um
+                   above a multiple of 6.9 um
+north row          40 um below the top of the core, top edge lowered     y = 990.20 um, outer channel 43.02 um
+                   to 0.8 um above a multiple of 6.9 um
+central band       1,436.16 - 2 x 397.50 - 2 x 40 - 2 x 5.44 = 550.28    540.90 um, y = 449.30 to 990.20 um
+                   um before the rows are moved
+=================  ====================================================  =======================================
+
+The west and east pins lie in the central band (y = 449.30 to 990.20 um),
+the south ``clk_core`` group in the middle column channel (x = 1,103.83 to
+1,184.33 um) and the ``clk_fe`` group west of the first column
+(x = 5.52 to 66.53 um), on the same layers as in the frozen outline. The
+grid has the same layers, widths and pitches, and its met5 straps span the
+compact die, so the feed points at their ends are the compact block's own.
+
+The placer fills each column channel of the compact block with logic unless
+it is blocked. With the design of record's 50 um channel-mouth blockage, the
+first global route found 7 gcell edges at capacity, 6 of them in the south
+half of the middle channel, where RLS multiplier logic from the smaller band
+met the south pins and the clock trunk. The compact block therefore has a
+soft placement blockage over the full length of every column channel, and its
+first global route has no congested edge. The 80 um column channels and 40 um
+outer channels stand, so the outline needs neither of the widenings that its
+die area goal of 3,400,000 um2 allows (outer channels of 60 um, 539 rows and
+3,382,741 um2, or column channels of 100 um, 5,086 sites and 3,375,838 um2).
+The placement density of 0.60 and the SRAM read registers beside their
+``dout1`` pins are those of the design of record.
+
+The floorplan check takes its targets from the block's settings: a
+utilization of 64.0% +- 1.5 (the after-swap and routed figures above), column
+channels within 2.76 um of 80 um, outer channels of at least 35 um and a
+central band of at least 530 um.
 
 Power grid
 ----------

@@ -63,6 +63,12 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 52   d906531  GDS, 2 lanes    n/a     n/a     n/a     n/a       n/a    4.402     n/a     four_lane.rst
 53   b378dbc  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  four_lane.rst
 53   b378dbc  PASS, 4 lanes   +1.336  0.000   +0.077  0         0      4.402     47,897  four_lane.rst
+54   d2aaa3b  global route    +1.036  0.000   +0.095  7         n/a    3.249     n/a     compact.rst
+55   d2aaa3b  global route    +1.172  0.000   +0.101  0         n/a    3.249     n/a     compact.rst
+56   d2aaa3b  global route    +1.241  0.000   +0.103  2         n/a    3.335     n/a     compact.rst
+57   d2aaa3b  global route    +1.183  0.000   +0.088  2         n/a    3.249     n/a     compact.rst
+58   dce17fc  ECO, compact    +1.081  0.000   +0.088  0         0      3.249     n/a     compact.rst
+59   dce17fc  SIGNOFF PASS    +1.293  0.000   +0.086  0         0      3.249     46,265    compact.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -158,3 +164,13 @@ its figures are those of run 48.
 Run 53 is the release run of release 1.3, ``make -j 2 signoff`` with the
 release bars from a clean checkout of commit b378dbc, with a row for each
 block. It rebuilt run 48's routed DEF and run 51's figures.
+
+Runs 54 to 59 are the compact block's. Runs 54 to 57 are trial layouts from
+the floorplan to the global route, with the stage's own WNS and hold after
+repair at the global route and the congested gcell edges of the first global
+routes: run 54 with the design of record's settings, run 55 with every
+column channel blocked for placement, run 56 with 100 um column channels and
+run 57 with a placement density of 0.70. Run 58 is ``make gds
+BLOCK=subband_equalizer_compact`` with run 55's settings, whose figures are
+the flow's own after the ECO stage, and run 59 is its sign-off with
+``--record``, the project's checks and the hand-off views.

@@ -21,6 +21,28 @@ subband_equalizer,setup_slack_ns,1.23436
 subband_equalizer,synth_cells,40383
 subband_equalizer,timed_endpoints,51587
 subband_equalizer,wire_length_um,2.69516e+06
+subband_equalizer_compact,bench_lanes,2
+subband_equalizer_compact,bench_latency_samples,161
+subband_equalizer_compact,bench_sample_cycles,64
+subband_equalizer_compact,bench_stall_first_packet_cycles,1167
+subband_equalizer_compact,bench_stall_next_packet_cycles,69
+subband_equalizer_compact,bench_steady_from_ns,113177
+subband_equalizer_compact,bench_steady_to_ns,416956
+subband_equalizer_compact,cell_area_um2,558132
+subband_equalizer_compact,core_area_um2,3.24864e+06
+subband_equalizer_compact,die_area_um2,3.28929e+06
+subband_equalizer_compact,die_aspect,1.59477
+subband_equalizer_compact,excepted_endpoints,1574
+subband_equalizer_compact,exceptions,25
+subband_equalizer_compact,hold_slack_ns,0.086163
+subband_equalizer_compact,max_delays_ns,13.333
+subband_equalizer_compact,period_ns,13.333
+subband_equalizer_compact,power_mw,75.0036
+subband_equalizer_compact,sample_rate,128
+subband_equalizer_compact,setup_slack_ns,1.29275
+subband_equalizer_compact,synth_cells,40383
+subband_equalizer_compact,timed_endpoints,51563
+subband_equalizer_compact,wire_length_um,2.7139e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64

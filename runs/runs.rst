@@ -68,7 +68,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 56   d2aaa3b  global route    +1.241  0.000   +0.103  2         n/a    3.335     n/a     compact.rst
 57   d2aaa3b  global route    +1.183  0.000   +0.088  2         n/a    3.249     n/a     compact.rst
 58   dce17fc  ECO, compact    +1.081  0.000   +0.088  0         0      3.249     n/a     compact.rst
-59   dce17fc  SIGNOFF PASS    +1.293  0.000   +0.086  0         0      3.249     46,265    compact.rst
+59   dce17fc  SIGNOFF PASS    +1.293  0.000   +0.086  0         0      3.249     46,265  compact.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and

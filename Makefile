@@ -214,8 +214,23 @@ signoff-%:
 	$(MAKE) block-signoff BLOCK=$*
 	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check record-def-test BLOCK=$*)
 
+# At most SIGNOFF_SLOTS whole sign-off runs at a time, each holding a lock file while it runs.
+# Three side by side need more than this machine's 47 GB: in run 60 the kernel's out-of-memory
+# killer ended one. The layouts, checks and hand-off views still run side by side.
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_LOCKS = $(addprefix build/signoff/slot,$(addsuffix .lock,$(shell seq 1 $(SIGNOFF_SLOTS))))
+SLOT_BUSY = 75
+
 block-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)
+	@mkdir -p build/signoff
+	@while :; do \
+	    for lock in $(SIGNOFF_LOCKS); do \
+	        flock -n -E $(SLOT_BUSY) $$lock sh -c 'echo "signoff: $(BLOCK) in $$0"; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)' $$lock; \
+	        status=$$?; \
+	        [ $$status -eq $(SLOT_BUSY) ] || exit $$status; \
+	    done; \
+	    sleep 20; \
+	done
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
 

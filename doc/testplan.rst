@@ -499,10 +499,14 @@ together. The build takes about 20 s at either lane count.
 Coverage and mutants
 --------------------
 
-Release 1.3's release run (run 53, commit b378dbc) measured 99.0% of the
+Release 1.4's release run (run 61, commit c26f69f) measured 99.0% of the
 lines (1,178 of 1,190) and 97.7% of the branches (549 of 562) for the design
-of record, and 99.7% (1,188 of 1,192) and 98.9% (554 of 560) for the
-four-lane speed grade, each with mutants 29 of 30 and 17 of 20. The RLS
+of record and for the compact outline, whose design file holds the same
+sources and bench, and 99.7% (1,188 of 1,192) and 98.9% (554 of 560) for the
+four-lane speed grade, each with mutants 29 of 30 and 17 of 20. In CI the
+compact block's sign-off leaves bench, coverage and mutants to the design of
+record's run, and does so only when ``make design-same`` has shown in the same
+run that the two design files hold the same sources, defines and bench. The RLS
 queue assertions added lines that the two-lane runs leave partly unreached,
 as the reservation-table check below. The paragraphs that follow give the
 earlier runs and the points left.

@@ -70,17 +70,17 @@ Three changes were tried from the floorplan, each against run 54:
   the design of record's 50 um scaled with the band's height, to pack the
   band tighter.
 
-====================================  ========  ========  ========  ========
-global route figure                   run 54    run 55    run 56    run 57
-====================================  ========  ========  ========  ========
-congested gcell edges, first routes   7         0         2         2
-congested gcell edges, final routes   2         1         3         5
-slew and load misses, first routes    16        144       248       1,121
-setup, func, slow, after repair, ns   +1.036    +1.172    +1.241    +1.183
-``clk_core`` skew, slow, ns           0.313     0.477     0.415     0.439
-``clk_core`` latency, slow, ns        3.90-4.21 3.98-4.46 3.54-3.95 3.79-4.22
-die area, um2                         3,289,295 3,289,295 3,375,838 3,289,295
-====================================  ========  ========  ========  ========
+====================================  ==========  ==========  ==========  ==========
+global route figure                   run 54      run 55      run 56      run 57
+====================================  ==========  ==========  ==========  ==========
+congested gcell edges, first routes   7           0           2           2
+congested gcell edges, final routes   2           1           3           5
+slew and load misses, first routes    16          144         248         1,121
+setup, func, slow, after repair, ns   +1.036      +1.172      +1.241      +1.183
+``clk_core`` skew, slow, ns           0.313       0.477       0.415       0.439
+``clk_core`` latency, slow, ns        3.90-4.21   3.98-4.46   3.54-3.95   3.79-4.22
+die area, um2                         3,289,295   3,289,295   3,375,838   3,289,295
+====================================  ==========  ==========  ==========  ==========
 
 The figures are the global-route stage's own. The edges counted are those at
 or over capacity, and none was more than one track over. The router rewrites
@@ -205,12 +205,14 @@ combinational logic, with repair, hold and SRAM pin buffers   13.11         12.6
 total, mW                                                     75.44         75.00
 ============================================================  ============  ============
 
-The split into internal and switching power is 20.31 and 14.62 mW of the
-compact block's 35.00 mW outside the SRAMs' fixed power; the switching part is
-the charge of wires and pins. The design of record's wire length is within
-1% of the compact block's, so the wires' share barely moves: the tree spans
-a smaller area but has more buffers, and the logic lies closer but leaves
-the channels. By unit:
+Outside the SRAMs' fixed power, the compact block draws 20.31 mW of internal
+and 14.62 mW of switching power, against release 1.2's 20.67 and 14.69 mW
+(the same split of run 61's report). The switching part charges the wires
+and pins, so the wires' share barely moves, as the wire length (2.714 m
+against 2.695 m) suggests: the logic lies in a smaller band but is kept out
+of the channels, and the clock tree spans less area with more buffers (1,082
+on both clocks against 991), whose power falls from 6.64 to 6.51 mW. By
+unit:
 
 ======================  ============  ============
 unit                    release 1.2   compact
@@ -243,3 +245,54 @@ static drop with them is 0.198% on ``VDD`` and 0.194% on ``VSS``, against
 0.23% in the frozen outline, since an edge-fed strap's drop follows its
 length. The worst grid current is 0.668 of the kit's average limit, on a
 via4 near the east edge (0.56 in the frozen outline).
+
+Release runs (runs 60 and 61)
+-----------------------------
+
+Run 60 was the first release run, ``make -j 3 signoff
+SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.4`` from a clean checkout of
+commit 3351eef. The three layouts rebuilt the DEFs of record (the design of
+record's ``2eb3ebe9...``, the four-lane grade's ``e36be48d...``) and run 58's
+compact DEF exactly. The design of record and the compact block gave SIGNOFF
+PASS with the release bars, but the kernel's out-of-memory killer ended the
+four-lane block's sign-off run:
+
+.. code-block:: text
+
+   Out of memory: Killed process 991 (python3) total-vm:14781864kB, anon-rss:9630444kB
+   make[1]: *** [Makefile:218: block-signoff] Killed
+
+Three sign-off runs side by side need more than the machine's 47 GB. Each
+block's sign-off run now waits for one of two slots (``SIGNOFF_SLOTS``), and
+the layouts, checks and hand-off views still run side by side.
+
+Run 61 is release 1.4's release run, the same command from a clean checkout
+of commit c26f69f, in 61 minutes. Its three layouts rebuilt the same three
+DEFs, and each block gave SIGNOFF PASS with the release bars (30 checks, the
+figures within 2% of the record):
+
+.. code-block:: text
+
+   SIGNOFF PASS subband_equalizer_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS subband_equalizer_four_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS subband_equalizer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   record-def-check: build/flow/eco/subband_equalizer.def equals release 1.2's routed DEF
+   record-def-check: build/four_lane/flow/eco/subband_equalizer.def equals release 1.3's routed DEF
+
+The project's checks and the hand-off views with their check passed for all
+three blocks, and ``record-def-test`` failed as it must on a changed DEF of
+each earlier block. The shift-mode setup slack at the slow corner, which
+release 1.3's table left out for the four-lane grade, is +7.225 ns for the
+design of record, +7.655 ns for the four-lane grade and +7.342 ns for the
+compact block.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 8adeaa6, with the
+three blocks' level-specific steps side by side and a sign-off run of the
+compact block on the same machine: 24 passed, 0 failed in 16 min 22 s. The
+compact block's sign-off step stopped at lock and design after ``make
+design-same`` had passed, its floorplan check with the shared settings failed
+as it must, and the two two-lane netlists compared equal.
+

@@ -69,6 +69,10 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 57   d2aaa3b  global route    +1.183  0.000   +0.088  2         n/a    3.249     n/a     compact.rst
 58   dce17fc  ECO, compact    +1.081  0.000   +0.088  0         0      3.249     n/a     compact.rst
 59   dce17fc  SIGNOFF PASS    +1.293  0.000   +0.086  0         0      3.249     46,265  compact.rst
+60   3351eef  out of memory   n/a     n/a     n/a     n/a       n/a    n/a       n/a     compact.rst
+61   c26f69f  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  compact.rst
+61   c26f69f  PASS, 4 lanes   +1.336  0.000   +0.077  0         0      4.402     47,897  compact.rst
+61   c26f69f  PASS, compact   +1.293  0.000   +0.086  0         0      3.249     46,265  compact.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -174,3 +178,9 @@ run 57 with a placement density of 0.70. Run 58 is ``make gds
 BLOCK=subband_equalizer_compact`` with run 55's settings, whose figures are
 the flow's own after the ECO stage, and run 59 is its sign-off with
 ``--record``, the project's checks and the hand-off views.
+Run 60 was the first release run of the three blocks, from a clean checkout of
+commit 3351eef, in which the out-of-memory killer ended the four-lane
+sign-off; the other two passed. Run 61 is the release run of release 1.4,
+``make -j 3 signoff`` with the release bars from a clean checkout of commit
+c26f69f, with a row for each block. It rebuilt the three routed DEFs of runs
+48, 51 and 58 and their figures.

@@ -7,66 +7,75 @@ filtered in every subband by two complex taps that a shared RLS engine adapts,
 and a matching synthesis bank rebuilds the four streams with one fixed latency.
 It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 
-The design comes in two speed grades, two blocks built from the same sources
-into the same footprint, with the same outline, pins, SRAM placement and
-supply feed points, so the chip can take either:
+The design comes in three blocks built from the same sources, for the chip
+to choose from. Two of them share the frozen outline, with the same pins,
+SRAM placement and supply feed points, so either fits the same place; the
+third holds the design of record's netlist in an outline 26% smaller:
 
-| block | lanes per filter bank | sample rate per channel | design file | cell in the hand-off views |
-|---|---|---|---|---|
-| design of record | 2 | 1.17 MS/s, one sample every 64 cycles | design.json | `subband_equalizer` |
-| four-lane speed grade | 4 | 2.34 MS/s, one sample every 32 cycles | designs/subband_equalizer_four_lane.json | `subband_equalizer_four_lane` |
+| block | lanes per filter bank | sample rate per channel | outline | design file | cell in the hand-off views |
+|---|---|---|---|---|---|
+| design of record | 2 | 1.17 MS/s, one sample every 64 cycles | frozen, 4,448,859 um2 | design.json | `subband_equalizer` |
+| four-lane speed grade | 4 | 2.34 MS/s, one sample every 32 cycles | frozen, 4,448,859 um2 | designs/subband_equalizer_four_lane.json | `subband_equalizer_four_lane` |
+| compact outline | 2 | 1.17 MS/s, one sample every 64 cycles | compact, 3,289,295 um2 | designs/subband_equalizer_compact.json | `subband_equalizer_compact` |
 
 Two lanes are the value that the size rule gives (runs/lane_count.rst). The
 lane count of a block is its design file's define `EQUALIZER_LANES`, which
-the RTL top's `LANES` default reads; make's `BLOCK` selects the block, and
-each block builds in its own folder (`build/` and `build/four_lane/`).
+the RTL top's `LANES` default reads. Make's `BLOCK` selects the block, and
+each block builds in its own folder (`build/`, `build/four_lane/` and
+`build/compact/`). The compact block's floorplan settings stand in
+flow/settings/compact and replace the shared ones of the same name for that
+block alone.
 
-| design of record (release 1.2, run 48) | four-lane speed grade (run 51) |
-|---|---|
-| ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) |
+| design of record (release 1.2, run 48) | four-lane speed grade (run 51) | compact outline (run 59) |
+|---|---|---|
+| ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) | ![Routed layout, compact outline](doc/images/routed_compact.png) |
 
-The pictures show the routed layouts: the eight SRAMs in two mirrored rows in
-data-flow order, the logic in the central band, the input stream on the west
-edge and the output stream on the east edge. `make routed-image` draws them.
+The pictures show the routed layouts, each drawn at the same scale of its
+own die: the eight SRAMs in two mirrored rows in data-flow order, the logic
+in the central band, the input stream on the west edge and the output stream
+on the east edge. `make routed-image` draws them.
 
-Main holds release 1.3: release 1.2's design of record, unchanged down to
-its routed DEF, and the four-lane speed grade beside it, both signed off in
-one release run (run 53).
+Main holds release 1.4: release 1.2's design of record and release 1.3's
+four-lane speed grade, unchanged down to their routed DEFs, and the compact
+outline beside them, all three signed off in one release run (run 61).
 
 ## Targets and results
 
-The figures of both blocks are from run 53, release 1.3's release run: `make
--j 2 signoff` with the release bars from a clean checkout of commit b378dbc.
-It rebuilt the design of record's routed DEF of release 1.2 exactly, and the
-four-lane layout of runs 50 and 51 with the same figures. Later commits
-change only documents and run records (runs/four_lane.rst). The SRAMs have a typical-only timing model, so every
+The figures of all three blocks are from run 61, release 1.4's release run:
+`make -j 3 signoff` with the release bars from a clean checkout of commit
+c26f69f. It rebuilt the design of record's routed DEF of release 1.2 and the
+four-lane grade's of release 1.3 exactly, and the compact layout of runs 58
+and 59. Later commits change only documents and run records
+(runs/compact.rst). The SRAMs have a typical-only timing model, so every
 timing figure that involves them is an estimate.
 
-| target | limit | design of record | four-lane grade | source |
-|---|---|---|---|---|
-| throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | 32 x 4 = 128 (2.34 MS/s per channel); at most 32 cycles, met | testbench workload run |
-| power, testbench workload, typical corner | at most 88 mW for the design of record; none for the four-lane grade | 75.44 mW | 91.68 mW | sign-off |
-| latency, identical on all four outputs | fixed | 161 samples on every output | 161 samples on every output | testbench latency and tone runs |
-| readback during a stall, request to last beat | N + FRAME + 80 | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | testbench stall runs |
-| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, starts 42 and 50 apart | 31 cycles, starts 21 and 25 apart, two in flight | RTL assertions, `make check-rls` |
-| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | +1.336 ns func | sign-off |
-| hold, both modes, every corner | met | +0.088 ns | +0.077 ns | sign-off |
-| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | 0.354 ns slow, 0.195 typical, 0.129 fast | scripts/check_clock_tree.py |
-| insertion delay of clk_core, slow corner, mean | reported | 4.29 ns | 4.24 ns | scripts/check_clock_tree.py |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% | 0.27% | sign-off |
-| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, per via) | worst 0.68 of the limit (via4, per via) | scripts/check_current_density.py |
-| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | scripts/check_rules.py |
-| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | clean (the same) | sign-off |
-| utilization, routed | 48% after the scan swap | 48.4% | 49.0% | sign-off |
-| outline, frozen with the RTL | aspect about 1.6 | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859 | the same | sign-off goals |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | 42,177 synthesized, 47,897 placed | sign-off |
-| scan | every chain shifts | 8 of 8 chains, 9,714 flops | 8 of 8 chains, 9,951 flops | scripts/check_scan_shift.py |
-| coverage, mutants | sign-off bars | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | 99.7% lines, 98.9% branches; 29 of 30 and 17 of 20 | sign-off |
+| target | limit | design of record | four-lane grade | compact outline | source |
+|---|---|---|---|---|---|
+| throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | 32 x 4 = 128 (2.34 MS/s per channel) | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
+| power, testbench workload, typical corner | at most 88 mW for the design of record and the compact outline; none for the four-lane grade | 75.44 mW | 91.68 mW | 75.00 mW | sign-off |
+| latency, identical on all four outputs | fixed | 161 samples on every output | 161 samples on every output | 161 samples on every output | testbench latency and tone runs |
+| readback during a stall, request to last beat | N + FRAME + 80 | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | 1,167 of 1,168 cycles; second request 69 cycles later | testbench stall runs |
+| RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, starts 42 and 50 apart | 31 cycles, starts 21 and 25 apart, two in flight | 31 cycles, starts 42 and 50 apart | RTL assertions, `make check-rls` |
+| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | +1.336 ns / +7.655 ns | +1.293 ns / +7.342 ns | sign-off |
+| hold, both modes, every corner | met | +0.088 ns | +0.077 ns | +0.086 ns | sign-off |
+| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | 0.354 ns slow, 0.195 typical, 0.129 fast | 0.472 ns slow, 0.253 typical, 0.158 fast | scripts/check_clock_tree.py |
+| insertion delay of clk_core, slow corner, mean | reported | 4.29 ns | 4.24 ns | 4.34 ns | scripts/check_clock_tree.py |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% | 0.27% | 0.20% | sign-off |
+| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, per via) | worst 0.68 of the limit (via4, per via) | worst 0.67 of the limit (via4, per via) | scripts/check_current_density.py |
+| reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | scripts/check_rules.py |
+| DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | clean (the same) | clean (the same) | sign-off |
+| utilization, routed | 48% after the scan swap in the frozen outline; 64% +- 1.5 in the compact one | 48.4% | 49.0% | 65.0% (63.2% after the scan swap) | scripts/check_floorplan.py |
+| outline | aspect 1.55 to 1.65; die area at most 3,400,000 um2 for the compact outline | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859, frozen with the RTL | the same | die 2,290.34 x 1,436.16 um (aspect 1.595), `die_area_um2` 3,289,295 | sign-off goals |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | 42,177 synthesized, 47,897 placed | 40,383 synthesized (the design of record's netlist), 46,265 placed | sign-off |
+| scan | every chain shifts, chains within 10% | 8 of 8 chains, 9,714 flops | 8 of 8 chains, 9,951 flops | 8 of 8 chains, 9,714 flops, its own order | scripts/check_scan_shift.py |
+| coverage, mutants | sign-off bars | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | 99.7% lines, 98.9% branches; 29 of 30 and 17 of 20 | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | sign-off |
 
-Sign-off: the release run (run 53) gave **SIGNOFF PASS** with the release
-bars for both blocks (30 checks each, the figures within 2% of the record;
-frozen, rebuilt, levels and faults had nothing to judge), and the project's
-checks and the hand-off views with their check passed for both.
+Sign-off: the release run (run 61) gave **SIGNOFF PASS** with the release
+bars for all three blocks, and the project's checks and the hand-off views
+with their check passed for each. Each block's sign-off ran 30 checks with the
+figures within 2% of the record (frozen, rebuilt, levels and faults had
+nothing to judge), and the design of record's and the four-lane grade's
+routed DEFs equal their DEFs of record by SHA-256.
 
 ## Release 1.0
 
@@ -199,6 +208,31 @@ rebuild both blocks and their views from a clean checkout of that commit:
 The run took 52 minutes with the blocks side by side. Open points are
 listed under Status.
 
+## Release 1.4
+
+Release 1.4 adds the compact outline, `subband_equalizer_compact`, beside the
+design of record and the four-lane speed grade, which stay as they were down
+to their routed DEFs (runs/compact.rst). It holds the design of record's
+netlist, byte for byte, in a die of 2,290.34 x 1,436.16 um, 3,289,295 um2,
+26% below the frozen outline, at 65% routed utilization. Its column channels
+are 80 um and its outer channels 40 um, as first planned; each column channel
+is blocked for placement over its full length, because the placer otherwise
+filled the middle channel, which carries the south pins and the clock trunk.
+Its pins, supply straps, feed points and scan chains are its own, and its
+hand-off views name the cell `subband_equalizer_compact`; the integration
+notes give what differs for the chip (doc/integration.rst, section Compact
+outline).
+
+Release 1.4 is commit c26f69f, signed off by its release run, run 61. To
+rebuild the three blocks and their views from a clean checkout of that
+commit:
+
+    make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.4
+
+The run took 61 minutes, with the three layouts side by side and at most two
+sign-off runs at a time, since three need more memory than the build machine's
+47 GB (run 60 lost one that way). Open points are listed under Status.
+
 ## Status
 
 Closed:
@@ -263,11 +297,46 @@ Closed:
 - Release 1.3: both blocks signed off with the release bars in one release
   run from a clean checkout (run 53), with the project's checks and hand-off
   views of each, and the design of record's routed DEF equal to release 1.2's.
+- The compact outline (runs/compact.rst): settings and feed points per
+  block, chosen by make's `BLOCK`, with the earlier blocks' files and stage
+  stamps unchanged; the floorplan check's targets in each block's settings,
+  seen to fail on the compact block with the shared ones (`make
+  floorplan-settings-test`); a DEF of record for each earlier block, release
+  1.3's taken from a rebuild of its commit, with `make record-def-test`; the
+  outline derived in the specification (section Compact outline); trial
+  layouts read at the global route (runs 54 to 57); the compact layout and its
+  sign-off with SIGNOFF PASS and its goals (runs 58 and 59); the project's
+  checks on its routed database; its power split beside release 1.2's; where
+  the FFT transpose multiplexers stand (`make transpose-report`).
+- CI runs the three blocks' level-specific steps side by side. The compact
+  block's bench, coverage and mutants stand on the design of record's run
+  while `make design-same` shows that the two design files hold the same
+  sources, defines and bench; `make design-same-test` sees that comparison
+  fail on a changed design file. A last step compares the two blocks'
+  synthesized netlists byte for byte.
+- The compact block's hand-off views under the cell name
+  `subband_equalizer_compact`, with its own chain file, and the hand-off
+  check failing on a view that keeps the old name.
+- Release 1.4: all three blocks signed off with the release bars in one
+  release run from a clean checkout (run 61), with each block's project
+  checks and hand-off views, and both earlier blocks' routed DEFs equal to
+  their DEFs of record.
 
 Open:
-- The four-lane grade's delivered database is read back from its renamed
-  DEF, so it holds only what a DEF carries; the hand-off check confirms that
-  it writes the signed-off DEF exactly, but for the cell name.
+- The compact outline's `clk_core` insertion delay is not lower than the
+  design of record's, as the plan expected over 26% less area: 4.34 ns mean
+  at the slow corner against 4.29 ns, with skew 0.472 ns against 0.449 ns
+  (limit 0.6 ns). Its tree has 1,043 buffers and inverters against 935, and
+  the trial without full-length channel blockages (run 54) had the lower
+  latency at the global route; no run separated the cause.
+- The compact layout's final global route left one gcell edge one track over
+  its capacity, in the band below the north SRAM row; detailed routing
+  finished with no marker. The router rewrites the first route's congestion
+  report during repair, so only the stage's counts of the first routes are
+  kept.
+- The four-lane and compact blocks' delivered databases are read back from
+  their renamed DEFs, so they hold only what a DEF carries; the hand-off check
+  confirms that each writes its signed-off DEF exactly, but for the cell name.
 - The four-lane block's power estimate at the tree stage (`make
   power-estimate`) has not been run; its power comes from sign-off's report.
 - The cell count is over the plan's first estimate of 36,000: 40,383
@@ -310,15 +379,21 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, the project's testbench build of the design of
 record and its failing tests on mutants, the unit benches and the lane-count
-test. Then, for both blocks side by side, each in its own build and sign-off
-folder, it runs the sign-off checks that need only the sources (lock, design,
-testbench, coverage and mutants), the flow through placement, the
-equivalence proof of the placed netlist, the early sign-off run on the
-placed DEF and the floorplan check. It ends with a count of passed and
-failed steps and the time taken.
+test. Then, for the three blocks side by side, each in its own build and
+sign-off folder, it runs the sign-off checks that need only the sources
+(lock, design, testbench, coverage and mutants), the flow through placement,
+the equivalence proof of the placed netlist, the early sign-off run on the
+placed DEF and the floorplan check. The compact block's sign-off stops at
+lock and design only when `make design-same` has passed in the same run,
+since its bench, coverage and mutants are then the design of record's; it
+also runs the floorplan check with the shared settings, which must fail. CI
+ends by comparing the two two-lane netlists and with a count of passed and
+failed steps and the time taken (runs/compact.rst gives the measured time).
 
-Every make target below works on the design of record; `BLOCK=subband_equalizer_four_lane`
-selects the four-lane speed grade, built under `build/four_lane`.
+Every make target below works on the design of record;
+`BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built
+under `build/four_lane`, and `BLOCK=subband_equalizer_compact` the compact
+outline, built under `build/compact`.
 
 | command | what it does |
 |---|---|
@@ -338,7 +413,10 @@ selects the four-lane speed grade, built under `build/four_lane`.
 | `make gds` | clock trees, routing, ECO, fill and GDS |
 | `make equiv-place` | prove the placed netlist equal to the RTL |
 | `make early` | early sign-off run on the placed DEF |
-| `make check-floorplan` | hold the placed design to the floorplan and scan targets |
+| `make check-floorplan` | hold the placed design to the floorplan and scan targets of the block's settings (`check-floorplan-routed` on the routed layout) |
+| `make floorplan-settings-test` | the compact block's placed design judged with the shared settings, seen to fail |
+| `make design-same` | the two two-lane design files' sources, defines and bench compared (`make design-same-test` for its failing cases) |
+| `make transpose-report` | where the FFT transpose multiplexers stand and the congested gcell edges near them |
 | `make checks` | product rules, skew, scan shift, four-state, current-density and RLS update checks |
 | `make power-split` | sign-off's power report split by part and by unit (`make power-split-test` for its failing tests) |
 | `make power-duty` | duties of every SRAM port, clock gate and register over the workload run |
@@ -347,9 +425,9 @@ selects the four-lane speed grade, built under `build/four_lane`.
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | for both blocks: layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and the design of record's DEF against release 1.2's; `make -j 2 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make signoff` | for the three blocks: layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and the two earlier blocks' DEFs against their DEFs of record; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
 | `make block-signoff` | the same for one block |
-| `make record-def-check` | the design of record's routed DEF against release 1.2's (run 48), by its SHA-256 |
+| `make record-def-check` | the block's routed DEF against its DEF of record by SHA-256: release 1.2's (run 48) for the design of record, release 1.3's for the four-lane grade; `make record-def-test` sees it fail on a changed DEF and on the compact block |
 | `make` | the layout to GDS |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
@@ -368,10 +446,10 @@ and the step each runs are listed in tools/README.rst. Build results go to
 | model/ | bit-exact reference model and vector generator |
 | tests/ | model tests, generated vectors, inputs of the check tests |
 | constraints/ | SDC by mode |
-| flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts and settings |
+| flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts and settings, the compact block's in flow/settings/compact |
 | tools/ | tool-specific make include, synthesis script and notes |
-| signoff/ | sign-off configurations and locked limits of both blocks |
-| designs/ | design file of the four-lane speed grade |
+| signoff/ | sign-off configurations, feed points and locked limits of the three blocks |
+| designs/ | design files of the four-lane speed grade and the compact outline |
 | scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, integration notes, design review, test plan |
 | runs/ | run table, run records and the recorded sign-off figures |

@@ -337,8 +337,13 @@ Open:
 - The four-lane and compact blocks' delivered databases are read back from
   their renamed DEFs, so they hold only what a DEF carries; the hand-off check
   confirms that each writes its signed-off DEF exactly, but for the cell name.
-- The four-lane block's power estimate at the tree stage (`make
-  power-estimate`) has not been run; its power comes from sign-off's report.
+- The power estimate at the tree stage (`make power-estimate`) has not been
+  run on the four-lane or the compact block; their power comes from
+  sign-off's report.
+- `make -j 3 signoff` runs at most two whole sign-off runs at a time
+  (`SIGNOFF_SLOTS`), because three side by side need more than the build
+  machine's 47 GB; the layouts, checks and hand-off views of the three blocks
+  run side by side.
 - The cell count is over the plan's first estimate of 36,000: 40,383
   synthesized in release 1.2 (12% over), after 48,847 in release 1.0, where
   the planned size became 50,000 (runs/first_placement.rst,

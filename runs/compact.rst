@@ -289,10 +289,11 @@ compact block.
 CI
 --
 
-``.ci/run`` with an empty ``HOME`` on a clean clone of commit 8adeaa6, with the
-three blocks' level-specific steps side by side and a sign-off run of the
-compact block on the same machine: 24 passed, 0 failed in 16 min 22 s. The
-compact block's sign-off step stopped at lock and design after ``make
-design-same`` had passed, its floorplan check with the shared settings failed
-as it must, and the two two-lane netlists compared equal.
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit a16df31, with the
+three blocks' level-specific steps side by side and nothing else running:
+24 passed, 0 failed in 15 min 55 s. The compact block's sign-off step stopped
+at lock and design after ``make design-same`` had passed, its floorplan check
+with the shared settings failed as it must, and the two two-lane netlists
+compared equal. An earlier run on commit 8adeaa6, beside a sign-off run of the
+compact block, took 16 min 22 s.
 

@@ -393,7 +393,8 @@ lock and design only when `make design-same` has passed in the same run,
 since its bench, coverage and mutants are then the design of record's; it
 also runs the floorplan check with the shared settings, which must fail. CI
 ends by comparing the two two-lane netlists and with a count of passed and
-failed steps and the time taken (runs/compact.rst gives the measured time).
+failed steps and the time taken: 24 steps in 15 min 55 s on a clean clone
+of commit a16df31 (runs/compact.rst).
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built

@@ -50,7 +50,7 @@ include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test block-signoff record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test transpose-report all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: synth-lanes-test block-signoff netlist-check netlist-test record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test transpose-report all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds
@@ -71,8 +71,9 @@ help:
 	@echo "make checks           the project's checks of the layout"
 	@echo "make power-estimate   power of the tree stage (POWER_STAGE) with the workload's activity"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
-	@echo "make signoff          both blocks: layout to GDS, whole sign-off, the project's checks and the hand-off views"
+	@echo "make signoff          the three blocks: netlist checks, layout to GDS, whole sign-off, the project's checks and the hand-off views"
 	@echo "make block-signoff    the same for the block of BLOCK alone"
+	@echo "make netlist-check    the block's synthesized netlist against its netlist of record"
 	@echo "make power-split      split of the sign-off power report by part and by unit"
 	@echo "make power-duty       clock and load duties of the SRAM ports and registers over the workload run"
 
@@ -211,6 +212,7 @@ RECORD_DEF_BLOCKS = subband_equalizer subband_equalizer_four_lane
 signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
 signoff-%:
+	$(MAKE) netlist-check netlist-test BLOCK=$*
 	$(MAKE) block-signoff BLOCK=$*
 	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check record-def-test BLOCK=$*)
 
@@ -263,6 +265,31 @@ record-def-test: $(FINAL_DEF)
 	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/no_record.log "record-def-check: FAIL subband_equalizer_compact has no DEF of record" \
 	    $(MAKE) --no-print-directory record-def-check BLOCK=subband_equalizer_compact RECORD_DEF=$(FINAL_DEF)
 	@echo "record-def-test: the DEF check fails on a changed DEF and on a block without a DEF of record, as it must"
+
+# Synthesized netlists of record, by SHA-256: spare cells are added in the layout, so each
+# block's netlist stays release 1.4's. The design of record and the compact block share one.
+NETLIST_SHA256_subband_equalizer = bff12984f98575fe6a2064915c05a331017675584203b02fff459ff52c32c6f3
+NETLIST_SHA256_subband_equalizer_compact = bff12984f98575fe6a2064915c05a331017675584203b02fff459ff52c32c6f3
+NETLIST_SHA256_subband_equalizer_four_lane = a77b7ce26cc7b220319e6162741fc0be991961617a25ff0ca1ae117a1747d0bc
+NETLIST_SHA256 = $(NETLIST_SHA256_$(BLOCK))
+NETLIST_RELEASE = release 1.4
+RECORD_NETLIST ?= $(SYNTH_NETLIST)
+
+netlist-check: $(RECORD_NETLIST)
+	@test -n "$(NETLIST_SHA256)" || { echo "netlist-check: FAIL $(BLOCK) has no netlist of record"; exit 1; }
+	@sum=$$(sha256sum $(RECORD_NETLIST) | cut -c1-64); \
+	    if [ "$$sum" = "$(NETLIST_SHA256)" ]; then echo "netlist-check: $(RECORD_NETLIST) equals $(NETLIST_RELEASE)'s synthesized netlist of $(BLOCK)"; \
+	    else echo "netlist-check: FAIL $(RECORD_NETLIST) differs from $(NETLIST_RELEASE)'s synthesized netlist of $(BLOCK) ($$sum)"; exit 1; fi
+
+# The netlist check must fail on the block's netlist with one line added
+NETLIST_TEST_DIR = $(BUILD)/netlist_test
+
+netlist-test: $(SYNTH_NETLIST)
+	rm -rf $(NETLIST_TEST_DIR) && mkdir -p $(NETLIST_TEST_DIR)
+	sed '0,/^module /s/^module .*/\/\/ changed\n&/' $(SYNTH_NETLIST) > $(NETLIST_TEST_DIR)/changed.v
+	$(MUST_FAIL) $(NETLIST_TEST_DIR)/changed.log "netlist-check: FAIL" \
+	    $(MAKE) --no-print-directory netlist-check BLOCK=$(BLOCK) RECORD_NETLIST=$(NETLIST_TEST_DIR)/changed.v
+	@echo "netlist-test: the netlist check fails on a changed netlist of $(BLOCK), as it must"
 
 # A four-lane build whose make LANES is 2 must stop in synthesis, and so must a netlist built
 # without the four-lane define

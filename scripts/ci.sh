@@ -55,6 +55,7 @@ block_steps() {
     step $block:function signoff_step $log/function.log run signoff/$block.toml \
         --only $groups -j 6 --out build/signoff/$block-function
     step $block:placement make -j 2 place BLOCK=$block
+    step $block:netlist make netlist-check netlist-test BLOCK=$block
     step $block:equivalence make equiv-place BLOCK=$block
     step $block:early signoff_step $log/early.log run signoff/$block.toml \
         --early "$(make -s print-placed-def BLOCK=$block)" --out build/signoff/$block-early

@@ -7,3 +7,10 @@ proc keep_net_layers {nets low high} {
     set_net_routing -layers $low-$high [get_nets $nets]
     puts "hooks: [llength $nets] nets kept on $low to $high"
 }
+
+# Change the loaded netlist until its registers, macros and ports get the signals of a new
+# netlist, keeping every cell that still serves; laypnr's update_netlist proves the kept nets
+# equal. New cells come unplaced. Returns the number of nets with other pins.
+proc adopt_netlist {netlist} {
+    return [update_netlist $netlist]
+}

@@ -32,12 +32,12 @@ STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 # with the stamps' inputs as before.
 BLOCK_SETTINGS ?=
 export FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
-# The floorplan check's settings are no stage's input.
-BLOCK_STAMP_FILES = $(if $(BLOCK_SETTINGS),flow/block_settings.tcl $(sort $(filter-out %/floorplan_check.tcl,$(wildcard $(BLOCK_SETTINGS)/*.tcl))))
+# The floorplan and spare checks' settings are no stage's input.
+BLOCK_STAMP_FILES = $(if $(BLOCK_SETTINGS),flow/block_settings.tcl $(sort $(filter-out %/floorplan_check.tcl %/spares_check.tcl,$(wildcard $(BLOCK_SETTINGS)/*.tcl))))
 STAGE_RUN_WITH = $(if $(BLOCK_SETTINGS),FLOW_STAGE_SCRIPT=$(2) $(1) flow/block_settings.tcl,$(1) $(2))
 STAGE_RUN = $(call STAGE_RUN_WITH,$(PNR),$(1))
 
-.PHONY: unit-cells views synth floorplan scan grid global stitch channels place tree repair groute route fill final eco eco-gate-test gate-pins-test gds \
+.PHONY: unit-cells views synth floorplan scan grid global spares stitch channels place tree repair groute route fill final eco eco-gate-test gate-pins-test gds \
         check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
@@ -127,7 +127,8 @@ PADDING = python3 flow/padding.py --lib $(SLOW_LIB) --gds $(CELL_GDS) --lef $(CE
 $(eval $(call layout_stage,scan,floorplan,flow/scan_swap.tcl,flow/settings/scan.tcl flow/gate_pins.tcl))
 $(eval $(call layout_stage,grid,scan,flow/grid.tcl,flow/settings/grid.tcl flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,global,grid,flow/global.tcl,flow/settings/place.tcl flow/place_near.tcl flow/padding.py flow/npc_pairs.py flow/liberty.py,$(PADDING)))
-$(eval $(call layout_stage,stitch,global,flow/scan_stitch.tcl,flow/settings/scan.tcl))
+$(eval $(call layout_stage,spares,global,flow/spares.tcl,flow/settings/scan.tcl flow/settings/spares.tcl))
+$(eval $(call layout_stage,stitch,spares,flow/scan_stitch.tcl,flow/settings/scan.tcl))
 $(eval $(call layout_stage,channels,stitch,flow/channels.tcl,flow/settings/channels.tcl))
 $(eval $(call layout_stage,place,channels,flow/place.tcl,flow/settings/place.tcl flow/timing_reports.tcl))
 

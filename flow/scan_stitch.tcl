@@ -120,13 +120,14 @@ dict for {number chain} $chains {
 }
 close $report
 
-# Drop the tie cells and buffers that drove the scan outputs before
+# Drop the tie cells and buffers that drove the scan outputs before, but no spare
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![string match sky130_fd_sc_hd__conb_* $master] && ![string match sky130_fd_sc_hd__buf_* $master]} continue
+        if {[$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

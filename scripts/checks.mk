@@ -11,9 +11,11 @@ $(STITCH_REPORT): $(FLOW_DIR)/stitch/stitch.odb ;
 LAYOUT_PYTHON = openroad -python -exit
 
 .PHONY: checks check-rls check-rules check-rules-placed check-clock-tree check-scan check-scan-routed \
-        check-four-state check-four-state-netlist check-current-density checks-test checks-test-scan checks-test-current-density
+        check-four-state check-four-state-netlist check-current-density check-spares check-spares-routed checks-test checks-test-scan \
+        checks-test-current-density spares-test
 
-checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density check-rls check-floorplan-routed
+checks: check-rules check-clock-tree check-scan check-scan-routed check-four-state check-current-density check-rls check-floorplan-routed \
+        check-spares-routed
 
 # RLS update latency over every testbench run of the block, with the RTL's assertions and the
 # start monitor, which holds the starts to the lane count's offsets
@@ -64,6 +66,16 @@ check-scan: $(SCAN_NETLIST)
 
 check-scan-routed: $(FINAL_DB)
 	$(SCAN_SHIFT_CHECK) --netlist $(FINAL_NETLIST) --chains $(STITCH_REPORT) --build $(CHECKS_DIR)/scan/routed
+
+# Reach of the spare cells: for each function, the largest distance from a placed logic cell to
+# the nearest unused spare, against the block's spare_reach in its spare settings
+SPARES_CHECK = python3 scripts/check_spares.py --cell-lef $(CELL_LEF) --macro-lef $(MACRO_LEF)
+
+check-spares: $(PLACED_DEF)
+	$(SPARES_CHECK) --def $(PLACED_DEF) --report $(CHECKS_DIR)/spares/place.txt
+
+check-spares-routed: $(FINAL_DEF)
+	$(SPARES_CHECK) --def $(FINAL_DEF) --report $(CHECKS_DIR)/spares/final.txt
 
 # No unknown control output after reset, in four states from the RTL
 FOUR_STATE_PLUSARGS ?=
@@ -125,3 +137,10 @@ checks-test-current-density: $(FINAL_DEF)
 	awk '/DCCURRENTDENSITY AVERAGE/ { $$3 = $$3 / 4 } { print }' $(TECH_LEF) > $(TEST_DIR)/current/quarter.tlef
 	$(MUST_FAIL) $(TEST_DIR)/current/quarter.log "limit on via4" \
 	    $(CURRENT_DENSITY) --def $(FINAL_DEF) --ir $(IR_DIR) --tech-lef $(TEST_DIR)/current/quarter.tlef
+
+# The spare check must pass on the placed layout and fail on it without the cluster on the band's
+# south edge that the check settings name
+spares-test: check-spares
+	@mkdir -p $(TEST_DIR)/spares
+	$(MUST_FAIL) $(TEST_DIR)/spares/test_cluster.log "beyond the reach" \
+	    $(SPARES_CHECK) --def $(PLACED_DEF) --remove-test-cluster

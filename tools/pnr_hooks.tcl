@@ -14,3 +14,9 @@ proc keep_net_layers {nets low high} {
 proc adopt_netlist {netlist} {
     return [update_netlist $netlist]
 }
+
+# Detailed routing that adds no cell: laypnr's router cures antenna violations at the end of a
+# route, by default also with diodes and repeaters, and -bridge_antennas holds it to metal bridges
+proc route_metal_only {args} {
+    detailed_route {*}$args -bridge_antennas
+}

@@ -45,12 +45,13 @@ export ROOT BUILD JOBS
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 include flow/handoff.mk
 include flow/power.mk
 include scripts/checks.mk
 include scripts/power.mk
 
-.PHONY: synth-lanes-test block-signoff netlist-check netlist-test record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test transpose-report all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
+.PHONY: rehearsal rehearsal-signoff rehearsal-spares synth-lanes-test block-signoff netlist-check netlist-test record-def-check record-def-test floorplan-settings-test check-floorplan-routed design-same design-same-test transpose-report all help model-test vectors bench bench-test bench-gate-test bench-gate-assert-test bench-capture-test unit unit-equalizer unit-control unit-banks unit-fft lint ci feed-points early check-floorplan signoff-function signoff print-placed-def clean
 
 # The layout to GDS
 all: gds

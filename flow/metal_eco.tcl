@@ -1,0 +1,289 @@
+# Metal-only change on the routed database of record
+
+source flow/corners.tcl
+source flow/settings/route.tcl
+source flow/settings/metal_eco.tcl
+if {[info commands route_metal_only] eq ""} {
+    error "metal eco: no hook routes without adding cells in this router"
+}
+
+set block [ord::get_db_block]
+proc um {dbu} { format %.2f [ord::dbu_to_microns $dbu] }
+
+# Note what the change must keep
+source flow/base_layers.tcl
+write_base_layers $stage_dir/base_layers.txt
+
+# Timing of the database of record, on its own extraction
+set record_dir [file dirname $::env(FLOW_INPUT_DB)]
+foreach scene $scenes {
+    lassign $scene name mode corner
+    read_spef -corner $name $record_dir/$corner.spef
+}
+read_tree_constraints
+set after_dir $stage_dir
+set stage_dir $after_dir/before
+file mkdir $stage_dir
+report_corners
+set stage_dir $after_dir
+
+# Tie nets of the clusters, by place, for constants and for the inputs of retired cells
+set ties {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(x\d+y\d+)_tie_\d+$} [$inst getName] -> cluster]} continue
+    lassign [$inst getLocation] x y
+    lappend ties [list $cluster $x $y]
+}
+proc tie_net {value cluster inst} {
+    global ties block
+    if {$cluster eq "nearest"} {
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach tie $ties {
+            set distance [expr {abs([lindex $tie 1] - $x) + abs([lindex $tie 2] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list [lindex $tie 0] $distance] }
+        }
+        set cluster [lindex $best 0]
+    }
+    set net [$block findNet spare_${cluster}_$value]
+    if {$net eq "NULL"} { error "metal eco: no tie net spare_${cluster}_$value" }
+    return $net
+}
+
+# Nets of the change: each by the routed net on its pin of record, or new. All are found
+# before any pin moves.
+proc routed_net {inst_name pin} {
+    global block
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "metal eco: no instance $inst_name in the routed database" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "metal eco: $inst_name/$pin meets no net" }
+    return [$iterm getNet]
+}
+set edits_file $::env(ECO_EDITS)
+set handle [open $edits_file]
+set edits [split [string trim [read $handle]] "\n"]
+close $handle
+set nets [dict create]
+set created_nets [dict create]
+set created 0
+foreach edit $edits {
+    set fields [split $edit]
+    if {[lindex $fields 0] ne "net"} continue
+    lassign $fields - name kind
+    switch $kind {
+        base { dict set nets $name [routed_net [lindex $fields 3] [lindex $fields 4]] }
+        port {
+            set bterm [$block findBTerm [lindex $fields 3]]
+            set net [$bterm getNet]
+            set buffer [$block findInst port_buffer_[string map {[ _ ] {}} [lindex $fields 3]]]
+            if {$buffer ne "NULL"} { set net [[$buffer findITerm X] getNet] }
+            dict set nets $name $net
+        }
+        new {
+            set net [odb::dbNet_create $block eco_[string map {[ _ ] _ \\ {}} $name]]
+            dict set nets $name $net
+            dict set created_nets [$net getName] 1
+            incr created
+        }
+        default { error "metal eco: cannot read edit '$edit'" }
+    }
+}
+
+# Move pins, with dont_touch lifted from a spare while it is wired
+set touched [dict create]
+set added_loads [dict create]
+set moved 0
+proc touch {net} {
+    global touched
+    if {$net ne "NULL"} { dict set touched [$net getName] $net }
+}
+proc move_pin {inst_name pin net} {
+    global block moved
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "metal eco: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "metal eco: $inst_name has no pin $pin" }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        set old_kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $old_kept
+    }
+    if {$net ne "NULL"} {
+        set net_kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        $iterm connect $net
+        $net setDoNotTouch $net_kept
+        touch $net
+        if {![dict exists $::created_nets [$net getName]] && ![string match spare_* [$net getName]] && [$iterm isInputSignal]} {
+            dict lappend ::added_loads [$net getName] [list $inst_name $pin]
+        }
+    }
+    $inst setDoNotTouch $kept
+    incr moved
+}
+
+global_route -start_incremental
+set retired 0
+foreach edit $edits {
+    set fields [split $edit]
+    switch [lindex $fields 0] {
+        net {}
+        connect { move_pin [lindex $fields 1] [lindex $fields 2] [dict get $nets [lindex $fields 3]] }
+        tie {
+            set inst [$block findInst [lindex $fields 1]]
+            move_pin [lindex $fields 1] [lindex $fields 2] [tie_net [lindex $fields 3] [lindex $fields 4] $inst]
+        }
+        disconnect { move_pin [lindex $fields 1] [lindex $fields 2] NULL }
+        retire {
+            # A cell that goes stays as a spare: inputs tied low, outputs open
+            set inst [$block findInst [lindex $fields 1]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] in {POWER GROUND}} continue
+                if {[$iterm isInputSignal]} {
+                    move_pin [$inst getName] [[$iterm getMTerm] getName] [tie_net low nearest $inst]
+                } elseif {[$iterm getNet] ne "NULL"} {
+                    move_pin [$inst getName] [[$iterm getMTerm] getName] NULL
+                }
+            }
+            incr retired
+        }
+        default { error "metal eco: cannot read edit '$edit'" }
+    }
+}
+puts "metal eco: $moved pins moved, $created nets created, $retired cells retired, [dict size $touched] nets touched"
+
+# Destroy the wires of every touched net and route them again, with no cell added in the
+# router's antenna cure
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+keep_net_layers [trunk_nets] $trunk_low_layer $trunk_high_layer
+route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_base_layers $stage_dir/base_layers.txt
+
+# Timing after the change, on its own extraction
+extract_corners
+read_tree_constraints
+report_corners
+
+# Nets of record that the change loaded and that lie on a path below its setup margin, in any scene
+proc loaded_failing_nets {} {
+    global scenes added_loads eco_mend_margin
+    set found [dict create]
+    foreach scene $scenes {
+        set name [lindex $scene 0]
+        foreach path_end [find_timing_paths -scenes $name -path_delay max -slack_max $eco_mend_margin \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+                if {$net ne "NULL" && [dict exists $added_loads [$net getName]]} { dict set found [$net getName] $net }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# Mend setup misses that the change caused with spare buffers: the change's loads on such a net
+# move behind the nearest unused spare buffer to its driver, so the net's own paths see a
+# single pin again
+for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
+    set failing [loaded_failing_nets]
+    puts "metal eco: mend round $round, [llength $failing] loaded nets of record on paths below the setup margin"
+    if {![llength $failing]} break
+    global_route -start_incremental
+    foreach net $failing {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        lassign [$driver getLocation] x y
+        set best ""
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_x\d+y\d+_buf_\d+$} [$inst getName]] || [[$inst findITerm X] getNet] ne "NULL"} continue
+            lassign [$inst getLocation] bx by
+            set distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+        }
+        if {$best eq "" || [lindex $best 1] > [ord::microns_to_dbu $eco_search_distance]} {
+            puts "metal eco:   no spare buffer within reach of [$net getName]"
+            continue
+        }
+        set buffer [lindex $best 0]
+        set buffered [odb::dbNet_create $block [$net getName]_eco_buffer]
+        dict set created_nets [$buffered getName] 1
+        foreach load [dict get $added_loads [$net getName]] { move_pin {*}$load $buffered }
+        move_pin [$buffer getName] A $net
+        move_pin [$buffer getName] X $buffered
+        dict unset added_loads [$net getName]
+        foreach touched_net [list $net $buffered] {
+            set wire [$touched_net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "metal eco:   [$buffer getName] takes the change's loads of [$net getName], [um [lindex $best 1]] um from its driver"
+    }
+    global_route -end_incremental
+    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_base_layers $stage_dir/base_layers.txt
+    extract_corners
+    read_tree_constraints
+    report_corners
+}
+
+# Antennas: a spare diode of the nearest cluster on each net that breaks the ratio, then route
+# that net again
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $stage_dir/antenna_$round.rpt]
+    set report [open $stage_dir/antenna_$round.rpt]
+    set broken [lsort -unique [regexp -all -inline -line {^\s*Net:?\s+(\S+)} [read $report]]]
+    close $report
+    set broken_nets {}
+    foreach {- name} $broken { lappend broken_nets $name }
+    puts "metal eco: antenna round $round, [llength $broken_nets] nets break the ratio"
+    if {![llength $broken_nets]} break
+    global_route -start_incremental
+    foreach name $broken_nets {
+        set net [$block findNet $name]
+        set best ""
+        set sink [lindex [$net getITerms] 0]
+        lassign [[$sink getInst] getLocation] x y
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_x\d+y\d+_diode_\d+$} [$inst getName]]} continue
+            if {[[$inst findITerm DIODE] getNet] ne "NULL"} continue
+            lassign [$inst getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+        }
+        if {$best eq ""} { error "metal eco: FAIL no spare diode left for $name" }
+        move_pin [[lindex $best 0] getName] DIODE $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        puts "metal eco:   [[lindex $best 0] getName] on $name, [um [lindex $best 1]] um away"
+    }
+    global_route -end_incremental
+    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_base_layers $stage_dir/base_layers.txt
+}
+
+# Timing of the patched block
+extract_corners
+read_tree_constraints
+report_corners
+
+# Outputs of the patched block
+write_verilog $stage_dir/$top.v
+foreach corner $corners {
+    file copy -force $stage_dir/$corner.spef $stage_dir/$top.$corner.spef
+}
+set touched_file [open $stage_dir/touched.txt w]
+dict for {name net} $touched { puts $touched_file $name }
+close $touched_file
+puts "metal eco: [dict size $touched] nets routed again"
+save_stage
+file copy -force $stage_dir/$stage.def $stage_dir/$top.def

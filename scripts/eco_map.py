@@ -1,0 +1,524 @@
+#!/usr/bin/env python3
+"""Spare mapping of a metal-only change"""
+
+import argparse
+import itertools
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, __import__("pathlib").Path(__file__).resolve().parent.parent.joinpath("flow").as_posix())
+import stage_settings  # noqa: E402
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--difference", required=True, help="difference.txt of the difference stage")
+parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of record")
+parser.add_argument("--lib", required=True, help="Liberty of the cells")
+parser.add_argument("--edits", required=True, help="edit list for the metal-only stage")
+parser.add_argument("--report", required=True, help="spares used by function")
+args = parser.parse_args()
+
+settings = stage_settings.read("spares")
+eco_settings = stage_settings.read("metal_eco")
+search = float(eco_settings["eco_search_distance"])
+spare_masters = {}
+for function, master, _count in re.findall(r"(\w+)\s+(\S+)\s+(\d+)", settings["spare_cells"]):
+    spare_masters[function] = master
+
+# Spare functions by pins: output, inputs and truth table over the inputs in order
+SPARE_GATES = {
+    "inv": ("Y", ("A",), lambda a: not a),
+    "buf": ("X", ("A",), lambda a: a),
+    "nand": ("Y", ("A", "B"), lambda a, b: not (a and b)),
+    "nor": ("Y", ("A", "B"), lambda a, b: not (a or b)),
+    "xor": ("X", ("A", "B"), lambda a, b: a != b),
+    "aoi": ("Y", ("A1", "A2", "B1"), lambda a1, a2, b1: not ((a1 and a2) or b1)),
+    "oai": ("Y", ("A1", "A2", "B1"), lambda a1, a2, b1: not ((a1 or a2) and b1)),
+    "mux": ("X", ("A0", "A1", "S"), lambda a0, a1, s: a1 if s else a0),
+}
+
+
+def log(text):
+    print(f"eco map: {text}", flush=True)
+
+
+# Difference: cells that come and go, their pins, kept pins that change nets, drivers
+added, removed, pins, changed, drivers, base_drivers = {}, {}, defaultdict(dict), [], {}, {}
+with open(args.difference) as text:
+    for number, line in enumerate(text, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind == "added" and len(fields) == 3:
+            added[fields[1]] = fields[2]
+        elif kind == "removed" and len(fields) == 3:
+            removed[fields[1]] = fields[2]
+        elif kind == "pin" and len(fields) == 4:
+            pins[fields[1]][fields[2]] = fields[3]
+        elif kind == "changed" and len(fields) == 5:
+            changed.append(fields[1:])
+        elif kind in ("driver", "base_driver") and len(fields) >= 3:
+            (drivers if kind == "driver" else base_drivers)[fields[1]] = fields[2:]
+        else:
+            sys.exit(f"eco map: FAIL cannot read line {number} of {args.difference}: {line.strip()}")
+log(f"{len(added)} cells come, {len(removed)} go, {len(changed)} kept pins change nets")
+
+# Functions of the cells that come, from Liberty
+functions = {}
+wanted = set(added.values())
+with open(args.lib) as text:
+    cell = None
+    pin = None
+    for line in text:
+        match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+        if match:
+            cell = match.group(1) if match.group(1) in wanted else None
+            continue
+        if cell is None:
+            continue
+        match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            continue
+        match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+        if match and pin:
+            functions.setdefault(cell, {})[pin] = match.group(1)
+
+# Places of the routed layout's cells, and its spares with what each pin meets
+places = {}
+masters = {}
+spares = defaultdict(list)
+spare_used = set()
+with open(args.def_file) as text:
+    section = None
+    for line in text:
+        if line.startswith("COMPONENTS"):
+            section = "components"
+            continue
+        if line.startswith("NETS") or line.startswith("SPECIALNETS"):
+            section = line.split()[0].lower()
+            net_name = None
+            continue
+        if line.startswith("END "):
+            section = None
+            continue
+        if section == "components":
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                name = match.group(1)
+                places[name] = (int(match.group(3)) / 1000.0, int(match.group(4)) / 1000.0)
+                masters[name] = match.group(2)
+                spare = re.match(r"spare_(x\d+y\d+)_([a-z]+)_\d+$", name)
+                if spare and spare.group(2) != "tie":
+                    spares[spare.group(2)].append(name)
+        elif section == "nets":
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net_name = match.group(1)
+            for inst, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", line):
+                if net_name and not net_name.startswith("spare_"):
+                    function = inst.split("_")[2]
+                    if pin in ("Y", "X", "DIODE") or (function in ("flop", "rflop") and pin == "D"):
+                        spare_used.add(inst)
+capacity = {function: [s for s in names if s not in spare_used] for function, names in spares.items()}
+log(f"{len(places)} cells placed, {sum(len(v) for v in capacity.values())} unused spares")
+
+
+# Nets are the patched netlist's names, with LOW and HIGH for constants
+LOW, HIGH = "<low>", "<high>"
+
+
+class Cell:
+    def __init__(self, function, inputs, output, origin):
+        self.function = function
+        self.inputs = inputs
+        self.output = output
+        self.origin = origin
+        self.spare = None
+
+
+cells = []
+serial = itertools.count()
+
+
+def emit(function, inputs, origin, output=None):
+    output = output or f"eco_map_{next(serial)}"
+    cells.append(Cell(function, dict(inputs), output, origin))
+    return output
+
+
+# Liberty function to a tree
+def parse(expression):
+    tokens = re.findall(r"[A-Za-z_]\w*|[!&|^()'*+]|[01]", expression)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def either():
+        node = exclusive()
+        while peek() in ("|", "+"):
+            take()
+            node = ("or", node, exclusive())
+        return node
+
+    def exclusive():
+        node = both()
+        while peek() == "^":
+            take()
+            node = ("xor", node, both())
+        return node
+
+    def both():
+        node = negation()
+        while peek() is not None and (peek() in ("&", "*", "(", "!") or re.match(r"\w", peek())):
+            if peek() in ("&", "*"):
+                take()
+            node = ("and", node, negation())
+        return node
+
+    def negation():
+        if peek() == "!":
+            take()
+            return ("not", negation())
+        node = atom()
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def atom():
+        token = take()
+        if token == "(":
+            node = either()
+            if take() != ")":
+                raise ValueError(expression)
+            return node
+        if token in ("0", "1"):
+            return ("const", token == "1")
+        return ("var", token)
+
+    node = either()
+    if position != len(tokens):
+        raise ValueError(expression)
+    return node
+
+
+def evaluate(node, values):
+    kind = node[0]
+    if kind == "var":
+        return values[node[1]]
+    if kind == "const":
+        return node[1]
+    if kind == "not":
+        return not evaluate(node[1], values)
+    left, right = evaluate(node[1], values), evaluate(node[2], values)
+    return {"and": left and right, "or": left or right, "xor": left != right}[kind]
+
+
+def variables(node, found):
+    if node[0] == "var" and node[1] not in found:
+        found.append(node[1])
+    for child in node[1:]:
+        if isinstance(child, tuple):
+            variables(child, found)
+    return found
+
+
+# One spare gate where the function is a spare's, or its complement with an inverter
+def match_spare(node, names, connect, origin, output):
+    combinations = list(itertools.product((False, True), repeat=len(names)))
+    want = tuple(evaluate(node, dict(zip(names, bits))) for bits in combinations)
+    for function, (_out, spare_pins, logic) in SPARE_GATES.items():
+        if len(spare_pins) != len(names):
+            continue
+        for order in itertools.permutations(range(len(names))):
+            got = tuple(bool(logic(*[bits[i] for i in order])) for bits in combinations)
+            inputs = {pin: connect[names[i]] for pin, i in zip(spare_pins, order)}
+            if got == want:
+                return emit(function, inputs, origin, output)
+            if tuple(not value for value in got) == want and function not in ("inv", "buf"):
+                return emit("inv", {"A": emit(function, inputs, origin)}, origin, output)
+    return None
+
+
+# Any other function: NAND and NOR with the polarity carried along, XOR, and inverters
+def build(node, connect, origin):
+    kind = node[0]
+    if kind == "var":
+        return connect[node[1]], False
+    if kind == "const":
+        return (HIGH if node[1] else LOW), False
+    if kind == "not":
+        net, inverted = build(node[1], connect, origin)
+        return net, not inverted
+    (left, left_inverted), (right, right_inverted) = build(node[1], connect, origin), build(node[2], connect, origin)
+    if kind == "xor":
+        return emit("xor", {"A": left, "B": right}, origin), left_inverted != right_inverted
+    if left_inverted and right_inverted:
+        return emit("nor" if kind == "and" else "nand", {"A": left, "B": right}, origin), False
+    left = emit("inv", {"A": left}, origin) if left_inverted else left
+    right = emit("inv", {"A": right}, origin) if right_inverted else right
+    return emit("nand" if kind == "and" else "nor", {"A": left, "B": right}, origin), True
+
+
+def net_of(cell_pins, pin):
+    net = cell_pins.get(pin, "-")
+    return LOW if net == "-" else net
+
+
+# Map each cell that comes; clock gates and registers after the logic
+clock_gates = {}
+registers = []
+shortages = defaultdict(int)
+for inst, master in sorted(added.items()):
+    cell_pins = pins[inst]
+    if re.search(r"__s?dlclkp_\d+$", master):
+        clock_gates[cell_pins.get("GCLK", "-")] = (inst, cell_pins)
+    elif re.search(r"__dfxtp_\d+$", master):
+        registers.append(("flop", inst, cell_pins))
+    elif re.search(r"__dfrtp_\d+$", master):
+        registers.append(("rflop", inst, cell_pins))
+    elif re.search(r"__conb_\d+$", master):
+        for pin, value in (("LO", LOW), ("HI", HIGH)):
+            if cell_pins.get(pin, "-") != "-":
+                emit("alias", {"A": value}, inst, cell_pins[pin])
+    elif master in functions:
+        for pin, expression in functions[master].items():
+            if cell_pins.get(pin, "-") == "-":
+                continue
+            node = parse(expression)
+            names = variables(node, [])
+            connect = {name: net_of(cell_pins, name) for name in names}
+            if len(names) <= 3 and match_spare(node, names, connect, inst, cell_pins[pin]):
+                continue
+            net, inverted = build(node, connect, inst)
+            emit("inv" if inverted else "alias", {"A": net}, inst, cell_pins[pin])
+    else:
+        shortages[f"cell {master} has no spare function"] += 1
+
+# A new register behind a new clock gate holds through a spare multiplexer on its free-running
+# spare flop, since a metal-only change adds no clock gate and touches no clock net
+gated_nets = set()
+for function, inst, cell_pins in registers:
+    data = net_of(cell_pins, "D")
+    output = cell_pins.get("Q", "-")
+    clock = cell_pins.get("CLK", "-")
+    if clock in clock_gates:
+        gate_inst, gate_pins = clock_gates[clock]
+        data = emit("mux", {"A0": output, "A1": data, "S": net_of(gate_pins, "GATE")}, inst)
+        gated_nets.add(clock)
+    elif clock not in base_drivers:
+        shortages[f"register {inst} on a new clock net"] += 1
+    inputs = {"D": data}
+    if function == "rflop":
+        inputs["RESET_B"] = net_of(cell_pins, "RESET_B")
+    emit(function, inputs, inst, output)
+for clock, (inst, _gate_pins) in clock_gates.items():
+    if clock not in gated_nets:
+        shortages[f"clock gate {inst} for kept registers"] += 1
+
+# Aliases and buffers onto new nets are wires: their loads take the driving net
+aliases = {}
+for cell in cells:
+    new_output = cell.output not in base_drivers
+    if cell.function == "alias" or (cell.function == "buf" and new_output):
+        aliases[cell.output] = cell.inputs["A"]
+
+
+def resolve(net):
+    for _step in range(100):
+        if net not in aliases:
+            return net
+        net = aliases[net]
+    sys.exit(f"eco map: FAIL aliases loop at {net}")
+
+
+cells = [cell for cell in cells if cell.output not in aliases]
+for cell in cells:
+    cell.inputs = {pin: resolve(net) for pin, net in cell.inputs.items()}
+changed = [(inst, pin, old, resolve(new) if new != "-" else new) for inst, pin, old, new in changed]
+kept_changes = [entry for entry in changed if entry[0] not in {i for i, _p in clock_gates.values()}]
+
+# Places of the kept pins that each net of the change meets, and of the drivers of record
+load_points = defaultdict(list)
+for inst, _pin, _old, new in kept_changes:
+    if inst in places and new not in ("-", LOW, HIGH):
+        load_points[new].append(places[inst])
+driver_points = {}
+for net, driver in base_drivers.items():
+    if driver[0] == "inst" and driver[1] in places:
+        driver_points[net] = places[driver[1]]
+readers = defaultdict(list)
+for cell in cells:
+    for net in cell.inputs.values():
+        readers[net].append(cell)
+
+
+def median(points):
+    xs = sorted(point[0] for point in points)
+    ys = sorted(point[1] for point in points)
+    return xs[len(xs) // 2], ys[len(ys) // 2]
+
+
+# Place from the loads back towards the drivers: each cell takes the nearest unused spare of its
+# function to the loads of its output once they are placed, so that a chain of new gates stands
+# together beside what it drives and only the nets of record run far. Where a loop of a register
+# and its hold multiplexer leaves no cell ready, the one with most loads placed goes first.
+position = {}
+free = {function: list(names) for function, names in capacity.items()}
+reach = defaultdict(float)
+pending = list(cells)
+while pending:
+    ready = [cell for cell in pending if all(reader.spare or reader is cell for reader in readers[cell.output])]
+    if not ready:
+        ready = [max(pending, key=lambda cell: sum(1 for reader in readers[cell.output] if reader.spare))]
+    for cell in ready:
+        pending.remove(cell)
+        points = load_points[cell.output] + [position[reader] for reader in readers[cell.output] if reader.spare]
+        if not points:
+            points = [driver_points[net] for net in cell.inputs.values() if net in driver_points]
+        if not points:
+            shortages[f"{cell.function} without a place"] += 1
+            continue
+        want = median(points)
+        kinds = ("flop", "rflop") if cell.function == "flop" else (cell.function,)
+        choices = [spare for kind in kinds for spare in free.get(kind, [])]
+        if not choices:
+            shortages[cell.function] += 1
+            continue
+        best = min(choices, key=lambda s: abs(places[s][0] - want[0]) + abs(places[s][1] - want[1]))
+        distance = abs(places[best][0] - want[0]) + abs(places[best][1] - want[1])
+        if distance > search:
+            shortages[cell.function] += 1
+            continue
+        free[best.split("_")[2]].remove(best)
+        cell.spare = best
+        reach[cell.function] = max(reach[cell.function], distance)
+        position[cell] = places[best]
+
+# Spare buffers where the change would load a gate's net of record from afar, or spread a new
+# net wide: the spare gates and most logic gates are small, and a long wire on a gate's net slows
+# the paths that it had. A buffer beside the gate takes the far loads; one amid a new net's loads
+# drives them. A register's output is read directly, as its other loads start a cycle there.
+buffer_distance = float(eco_settings["eco_buffer_distance"])
+buffer_fanout = int(eco_settings["eco_buffer_fanout"])
+
+
+def take_buffer(want):
+    choices = free.get("buf", [])
+    if not choices:
+        shortages["buf"] += 1
+        return None
+    best = min(choices, key=lambda s: abs(places[s][0] - want[0]) + abs(places[s][1] - want[1]))
+    if abs(places[best][0] - want[0]) + abs(places[best][1] - want[1]) > search:
+        shortages["buf"] += 1
+        return None
+    free["buf"].remove(best)
+    return best
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+buffered = 0
+flop_nets = {cell.output for cell in cells if cell.function in ("flop", "rflop")}
+for net in sorted({net for cell in cells for net in cell.inputs.values()}):
+    if net in (LOW, HIGH) or net not in driver_points or net in flop_nets:
+        continue
+    if re.search(r"__s?df\w+_\d+$", masters.get(base_drivers[net][1], "")):
+        continue
+    far = [cell for cell in readers[net] if cell.spare and manhattan(places[cell.spare], driver_points[net]) > buffer_distance]
+    if not far:
+        continue
+    spare = take_buffer(driver_points[net])
+    if spare is None:
+        continue
+    buffer = Cell("buf", {"A": net}, f"{net}_eco_buffer", "buffer")
+    buffer.spare = spare
+    for cell in far:
+        cell.inputs = {pin: buffer.output if source == net else source for pin, source in cell.inputs.items()}
+    cells.append(buffer)
+    buffered += 1
+for cell in list(cells):
+    if cell.function in ("flop", "rflop", "buf") or not cell.spare:
+        continue
+    loads = load_points[cell.output] + [places[reader.spare] for reader in cells
+                                        if reader.spare and cell.output in reader.inputs.values()]
+    if len(loads) < 2:
+        continue
+    spread = max(p[0] for p in loads) - min(p[0] for p in loads) + max(p[1] for p in loads) - min(p[1] for p in loads)
+    if spread <= buffer_distance and len(loads) <= buffer_fanout:
+        continue
+    spare = take_buffer(median(loads))
+    if spare is None:
+        continue
+    buffer = Cell("buf", {"A": f"{cell.output}_eco_driver"}, cell.output, "buffer")
+    buffer.spare = spare
+    cell.output = f"{cell.output}_eco_driver"
+    cells.append(buffer)
+    buffered += 1
+log(f"{buffered} spare buffers on far or wide nets")
+
+with open(args.report, "w") as report:
+    report.write(f"{'function':10} {'used':>6} {'capacity':>9} {'farthest um':>12}\n")
+    for function in sorted(set(capacity) | {cell.function for cell in cells}):
+        used = sum(1 for cell in cells if cell.function == function and cell.spare)
+        report.write(f"{function:10} {used:6d} {len(capacity.get(function, [])):9d} {reach.get(function, 0.0):12.1f}\n")
+    for what, count in sorted(shortages.items()):
+        report.write(f"short {what}: {count}\n")
+print(open(args.report).read(), end="", flush=True)
+if shortages:
+    sys.exit(f"eco map: FAIL {sum(shortages.values())} cells found no spare of their function within {search:.0f} um")
+
+
+# Edit list for the metal-only stage: routed nets by name, then pins
+def cluster(spare):
+    return spare.split("_")[1]
+
+
+new_nets = {cell.output for cell in cells}
+named = set(new_nets)
+for cell in cells:
+    named.update(net for net in cell.inputs.values() if net not in (LOW, HIGH))
+for _inst, _pin, _old, new in kept_changes:
+    if new not in ("-", LOW, HIGH):
+        named.add(new)
+flop_outputs = {cell.output: cell.spare for cell in cells if cell.function in ("flop", "rflop")}
+with open(args.edits, "w") as edits:
+    for net in sorted(named):
+        if net in flop_outputs:
+            edits.write(f"net {net} base {flop_outputs[net]} Q\n")
+        elif net in base_drivers and base_drivers[net][0] != "none":
+            edits.write(f"net {net} base {' '.join(base_drivers[net][1:])}\n" if base_drivers[net][0] == "inst"
+                        else f"net {net} port {base_drivers[net][1]}\n")
+        elif net in new_nets or net in drivers:
+            edits.write(f"net {net} new\n")
+        else:
+            sys.exit(f"eco map: FAIL net {net} has no driver of record and none that comes")
+    for cell in cells:
+        output_pin = "Q" if cell.function in ("flop", "rflop") else SPARE_GATES[cell.function][0]
+        for pin, net in cell.inputs.items():
+            if net in (LOW, HIGH):
+                edits.write(f"tie {cell.spare} {pin} {'low' if net == LOW else 'high'} {cluster(cell.spare)}\n")
+            else:
+                edits.write(f"connect {cell.spare} {pin} {net}\n")
+        if output_pin != "Q":
+            edits.write(f"connect {cell.spare} {output_pin} {cell.output}\n")
+    for inst, pin, _old, new in kept_changes:
+        if new == "-":
+            edits.write(f"disconnect {inst} {pin}\n")
+        elif new in (LOW, HIGH):
+            edits.write(f"tie {inst} {pin} {'low' if new == LOW else 'high'} nearest\n")
+        else:
+            edits.write(f"connect {inst} {pin} {new}\n")
+    for inst in sorted(removed):
+        edits.write(f"retire {inst}\n")
+log(f"{sum(1 for cell in cells if cell.spare)} spares used; edits in {args.edits}")

@@ -363,6 +363,27 @@ floorplan-settings-test: $(PLACED_DEF)
 	    env FLOW_BLOCK_SETTINGS= $(FLOORPLAN_CHECK) --def $(PLACED_DEF) --scan-def $(FLOW_DIR)/scan/scan.def
 	@echo "floorplan-settings-test: the check fails on $(BLOCK) with the shared settings, as it must"
 
+# Rehearsal of the metal-only change on the design of record's routed database: a change that
+# is not released, its sign-off with the frozen base layers, and the project's checks of the
+# patched layout
+REHEARSAL = BLOCK=subband_equalizer ECO_PATCH=eco/rehearsal/rtl.patch ECO_BUILD=build/rehearsal
+REHEARSAL_LAYOUT = FINAL_DEF=build/rehearsal/metal/subband_equalizer.def FINAL_DB=build/rehearsal/metal/metal_eco.odb \
+    FINAL_NETLIST=build/rehearsal/metal/subband_equalizer.v CHECKS_DIR=build/rehearsal/checks
+
+rehearsal:
+	$(MAKE) metal-eco metal-eco-stop-test $(REHEARSAL)
+
+rehearsal-signoff: rehearsal
+	signoff run signoff/subband_equalizer_rehearsal.toml -j 8 $(SIGNOFF_OPTIONS)
+	$(MAKE) check-rules check-clock-tree check-scan-routed check-floorplan-routed BLOCK=subband_equalizer $(REHEARSAL_LAYOUT)
+	$(MAKE) rehearsal-spares
+
+# Spares that the rehearsal used and how far the nets that they read run. The reach limits hold
+# for the base layout, so the table of the patched one is not judged.
+rehearsal-spares:
+	$(SPARES_CHECK) --def build/rehearsal/metal/subband_equalizer.def --reads --unjudged \
+	    --report build/rehearsal/checks/spares.txt
+
 ci:
 	bash scripts/ci.sh
 

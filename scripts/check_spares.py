@@ -26,6 +26,10 @@ parser.add_argument("--macro-lef", required=True, help="LEF of the SRAM, for the
 parser.add_argument("--report", help="file for the table")
 parser.add_argument("--remove-cluster", action="append", default=[], metavar="NAME",
                     help="judge the layout without the spares of this cluster, such as x05y02")
+parser.add_argument("--reads", action="store_true",
+                    help="also give, for each net that a used spare reads, how far its driver lies from the nearest used spare")
+parser.add_argument("--unjudged", action="store_true",
+                    help="print the table of a layout whose spares a change has used, without a verdict on the reach")
 parser.add_argument("--remove-test-cluster", action="store_true",
                     help="judge the layout without the cluster that the check settings name for the must-fail test")
 args = parser.parse_args()
@@ -280,6 +284,29 @@ if args.remove_test_cluster:
 if removed:
     progress(f"judged without the spares of {', '.join(sorted(removed))}")
 
+# Nets of record that used spares read, with the distance from each driver to the nearest used spare
+if args.reads:
+    component_master = {name: master for name, master, _rest in statements}
+    component_place = {name: xy for name, xy in zip(logic_names, logic_xy)}
+    used_spares = [name for name, spare in spares.items() if spare["used"] and spare["function"] != "tie"]
+    read_nets = {net for spare in used_spares for pin, net in spares[spare]["pins"].items()
+                 if net and not net.startswith("spare_") and pin not in spares[spare]["outputs"]}
+    reads = []
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets, re.M | re.S):
+        if match.group(1) not in read_nets:
+            continue
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
+            master = component_master.get(inst)
+            if master in masters and pin in masters[master][2] and inst in component_place:
+                x, y = component_place[inst]
+                nearest = min(used_spares, key=lambda s: abs(spares[s]["centre"][0] - x) + abs(spares[s]["centre"][1] - y))
+                distance = abs(spares[nearest]["centre"][0] - x) + abs(spares[nearest]["centre"][1] - y)
+                reads.append((distance, match.group(1), inst, nearest))
+    reads.sort(reverse=True)
+    progress(f"{len(used_spares)} spares used, reading {len(read_nets)} nets of record")
+    for distance, net, inst, nearest in reads[:5]:
+        print(f"spares: read {net} from {inst}, {distance:.1f} um from the nearest used spare {nearest}")
+
 # Table and verdict
 lines = table(rows)
 worst = max((row for row in rows if row["reach"] is not None), key=lambda row: row["reach"], default=None)
@@ -290,6 +317,9 @@ if worst:
     lines.append(f"largest distance of any logic cell {widest['reach_all']:.1f} um ({widest['function']}, "
                  f"{widest['cell_all']}), reach limit {reach_all} um")
 verdict = f"FAIL {'; '.join(faults)}" if faults else "PASS every function within the reach"
+if args.unjudged:
+    verdict = f"not judged: {len(faults)} reach limits of the base layout exceeded after the change"
+    faults = []
 lines.append(verdict)
 for line in lines:
     print(f"spares: {line}")

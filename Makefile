@@ -9,8 +9,10 @@ JOBS  ?= 4
 # Block: the design of record at two lanes, the four-lane speed grade, or the compact outline of
 # the design of record, each with its own design file, sign-off configuration and build folder.
 # The two blocks in the frozen outline share the floorplan settings in flow/settings and the feed
-# points in signoff/feed_points.toml; the compact block has its own settings folder, whose files
-# stand in for the shared ones of the same name, and its own feed points.
+# points in signoff/feed_points.toml. The four-lane grade has a settings folder of its own for its
+# routing settings, and the compact block one for its floorplan, channels, spares and repairs; a
+# file there stands in for the shared one of the same name. The compact block has its own feed
+# points.
 BLOCK ?= subband_equalizer
 ifeq ($(BLOCK),subband_equalizer)
 DESIGN_FILE := design.json
@@ -20,7 +22,7 @@ FEED_POINTS := signoff/feed_points.toml
 else ifeq ($(BLOCK),subband_equalizer_four_lane)
 DESIGN_FILE := designs/subband_equalizer_four_lane.json
 BUILD := build/four_lane
-BLOCK_SETTINGS :=
+BLOCK_SETTINGS := flow/settings/four_lane
 FEED_POINTS := signoff/feed_points.toml
 else ifeq ($(BLOCK),subband_equalizer_compact)
 DESIGN_FILE := designs/subband_equalizer_compact.json

@@ -41,7 +41,9 @@ report_corners
 # Repair setup and hold on the global routes
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+set setup_options {}
+if {[info exists route_keep_logic] && $route_keep_logic} { lappend setup_options -skip_pin_swap }
+repair_timing -setup -setup_margin $route_setup_margin {*}$setup_options
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

@@ -33,7 +33,8 @@ HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v .pwr.v
 HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_CELL).$(mode).%.sdc))
 HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).lib \
     $(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).spef)
-HANDOFF_REPORTS = $(HANDOFF_DIR)/$(HANDOFF_CELL).rules.txt $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt
+HANDOFF_REPORTS = $(HANDOFF_DIR)/$(HANDOFF_CELL).rules.txt $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt \
+    $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_LAYOUT_VIEWS) \
     $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_REPORTS)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(HANDOFF_CELL).manifest.txt
@@ -144,6 +145,10 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(H
 	    || { tail -20 $(HANDOFF_WORK)/scan.log; rm -f $@; exit 1; }
 	grep "^scan:" $(HANDOFF_WORK)/scan.log
 
+# Spare cells of the delivered DEF, with their places, for the chip's later metal-only changes
+$(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt: $(HANDOFF_DEF) scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --out $@ || { rm -f $@; exit 1; }
+
 # Manifest of every view. It is written at each call, because the commit and the run label
 # can change while the views stay.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) FORCE
@@ -156,7 +161,7 @@ handoff: $(HANDOFF_MANIFEST)
 # The check must fail on an abstract that lacks one port, on a folder without views, on
 # constraints that source a file, name a port that does not exist, call an unknown command or
 # carry a port delay 0.1 ns off, for a whole group or for one port of it, on a manifest whose checksum disagrees with its view, on a
-# scan chain out of its order, on a manifest that names another layout where one is given, and,
+# scan chain out of its order, on a spare list without one spare, on a manifest that names another layout where one is given, and,
 # for a renamed cell, on an abstract or a timing view that keeps the RTL top's name
 HANDOFF_TEST = $(HANDOFF_WORK)/test
 HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(HANDOFF_CELL).func.$(firstword $(HANDOFF_CORNERS)).sdc
@@ -191,6 +196,9 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
 	awk '/^chain / { chain = ($$2 == 3); row = 0 } chain && /^  / && ++row == 2 { held = $$0; next } { print } row == 3 && held != "" { print held; held = "" }' \
 	    $(HANDOFF_CHAINS) > $(HANDOFF_TEST)/chains.txt
+	sed '2d' $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt > $(HANDOFF_TEST)/spares.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/spares.log "FAIL spare list: 1 spares of the DEF missing or elsewhere" \
+	    $(HANDOFF_CHECK) --spares $(HANDOFF_TEST)/spares.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
 	    $(SCAN_CHAINS) --def $(HANDOFF_DEF) --chains $(HANDOFF_TEST)/chains.txt \
 	    --sdc $(HANDOFF_SHIFT_SDC) --out $(HANDOFF_TEST)/scan.txt

@@ -43,6 +43,7 @@ parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FI
 parser.add_argument("--sdc", action="append", default=[], metavar="MODE.CORNER=FILE",
                     help="constraints of a mode and corner to check, and time, in place of the ones in the folder")
 parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
+parser.add_argument("--spares", help="spare list to check in place of the one in the folder")
 parser.add_argument("--layout", help="layout that the manifest must name")
 args = parser.parse_args()
 
@@ -98,6 +99,7 @@ views = {"database": folder / f"{args.top}.odb",
          "power netlist": folder / f"{args.top}.pwr.v",
          "rules": folder / f"{args.top}.rules.txt",
          "scan": folder / f"{args.top}.scan.txt",
+         "spares": pathlib.Path(args.spares) if args.spares else folder / f"{args.top}.spares.txt",
          "manifest": pathlib.Path(args.manifest) if args.manifest else folder / f"{args.top}.manifest.txt"}
 for mode in modes:
     for corner in corners:
@@ -106,7 +108,7 @@ for mode in modes:
 for corner in corners:
     views[f"{corner} timing"] = pathlib.Path(given_liberty.get(corner, folder / f"{args.top}.{corner}.lib"))
     views[f"{corner} parasitics"] = folder / f"{args.top}.{corner}.spef"
-own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt"]
+own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt", "spares.txt"]
              + [f"{mode}.{corner}.sdc" for mode in modes for corner in corners] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
 present = {}
 for kind, path in views.items():
@@ -686,6 +688,28 @@ if present["database"]:
         elif present["def"]:
             result("database against the delivered DEF", False, f"wrote no DEF, see {work / 'database.log'}")
 
+
+# Spare list: every spare of the delivered DEF with its master, place and orientation
+if present["spares"] and present["def"]:
+    def_text = views["def"].read_text()
+    unit = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+    placed = {name: (master, f"{int(x) / unit:.3f}", f"{int(y) / unit:.3f}", orient) for name, master, x, y, orient
+              in re.findall(r"-\s+(spare_\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                            def_text)}
+    listed_spares = {}
+    for line in views["spares"].read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 7:
+            result("spare list", False, f"unreadable line '{line}'")
+            continue
+        listed_spares[fields[0]] = (fields[2], fields[3], fields[4], fields[5])
+    missing = [name for name in placed if listed_spares.get(name) != placed[name]]
+    extra = [name for name in listed_spares if name not in placed]
+    result("spare list", bool(placed) and not missing and not extra,
+           f"{len(placed)} spares of the DEF listed with their places" if placed and not missing and not extra else
+           f"{len(missing)} spares of the DEF missing or elsewhere, {len(extra)} listed that the DEF lacks")
 
 # Manifest: every view with its size and checksum, the commit and the run
 if present["manifest"]:

@@ -23,6 +23,7 @@ KINDS = [
     (".spef", "parasitics of one corner"),
     (".rules.txt", "product rule check on the routed DEF, with its rule table"),
     (".scan.txt", "scan chains: lengths, ports, shift clocks and flops in order"),
+    (".spares.txt", "spare cells for metal-only changes: name, function, master, place, orientation and state"),
 ]
 
 parser = argparse.ArgumentParser()

@@ -60,6 +60,7 @@ block_steps() {
     step $block:early signoff_step $log/early.log run signoff/$block.toml \
         --early "$(make -s print-placed-def BLOCK=$block)" --out build/signoff/$block-early
     step $block:floorplan make check-floorplan BLOCK=$block
+    step $block:spares make spares-test BLOCK=$block
     if [ "$block" = subband_equalizer_compact ]; then
         step $block:floorplan-settings-test make floorplan-settings-test BLOCK=$block
     fi

@@ -355,10 +355,6 @@ driver_points = {}
 for net, driver in base_drivers.items():
     if driver[0] == "inst" and driver[1] in places:
         driver_points[net] = places[driver[1]]
-readers = defaultdict(list)
-for cell in cells:
-    for net in cell.inputs.values():
-        readers[net].append(cell)
 
 
 def median(points):
@@ -367,10 +363,20 @@ def median(points):
     return xs[len(xs) // 2], ys[len(ys) // 2]
 
 
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 # Place from the loads back towards the drivers: each cell takes the nearest unused spare of its
 # function to the loads of its output once they are placed, so that a chain of new gates stands
-# together beside what it drives and only the nets of record run far. Where a loop of a register
-# and its hold multiplexer leaves no cell ready, the one with most loads placed goes first.
+# together beside what it drives. A gate that reads only nets of record, two or more, stands
+# beside their drivers instead, so that one net rather than several runs far, on repeaters
+# where it needs them. Where a loop of a register and its hold multiplexer leaves no cell
+# ready, the one with most loads placed goes first.
+readers = defaultdict(list)
+for cell in cells:
+    for net in cell.inputs.values():
+        readers[net].append(cell)
 position = {}
 free = {function: list(names) for function, names in capacity.items()}
 reach = defaultdict(float)
@@ -382,8 +388,9 @@ while pending:
     for cell in ready:
         pending.remove(cell)
         points = load_points[cell.output] + [position[reader] for reader in readers[cell.output] if reader.spare]
-        if not points:
-            points = [driver_points[net] for net in cell.inputs.values() if net in driver_points]
+        sources = [driver_points[net] for net in cell.inputs.values() if net in driver_points]
+        if not points or (len(sources) >= 2 and len(sources) == len(cell.inputs)):
+            points = sources
         if not points:
             shortages[f"{cell.function} without a place"] += 1
             continue
@@ -393,8 +400,8 @@ while pending:
         if not choices:
             shortages[cell.function] += 1
             continue
-        best = min(choices, key=lambda s: abs(places[s][0] - want[0]) + abs(places[s][1] - want[1]))
-        distance = abs(places[best][0] - want[0]) + abs(places[best][1] - want[1])
+        best = min(choices, key=lambda spare: manhattan(places[spare], want))
+        distance = manhattan(places[best], want)
         if distance > search:
             shortages[cell.function] += 1
             continue
@@ -403,69 +410,114 @@ while pending:
         reach[cell.function] = max(reach[cell.function], distance)
         position[cell] = places[best]
 
-# Spare buffers where the change would load a gate's net of record from afar, or spread a new
-# net wide: the spare gates and most logic gates are small, and a long wire on a gate's net slows
-# the paths that it had. A buffer beside the gate takes the far loads; one amid a new net's loads
-# drives them. A register's output is read directly, as its other loads start a cycle there.
-buffer_distance = float(eco_settings["eco_buffer_distance"])
-buffer_fanout = int(eco_settings["eco_buffer_fanout"])
+# Spare buffers where a net would load its driver beyond a share of its Liberty load limit, with
+# wire at a fixed capacitance per um of Manhattan length and a detour factor and each pin at a
+# fixed load. A driver of record takes the change's loads at most that far, a repeater chain
+# then carries them on, and a new net whose loads are too many or too wide gets buffers amid
+# them, split in two where one would not do.
+wire_ff = float(eco_settings["eco_wire_ff_per_um"]) * float(eco_settings["eco_wire_detour"])
+pin_ff = float(eco_settings["eco_pin_ff"])
+load_share = float(eco_settings["eco_load_share"])
+limits = {}
+with open(args.lib) as text:
+    cell = None
+    output = False
+    for line in text:
+        match = re.match(r'\s*cell\s*\(\s*"?(\w+)"?\s*\)', line)
+        if match:
+            cell, output = match.group(1), False
+            continue
+        if re.search(r'direction\s*:\s*"?output', line):
+            output = True
+        match = re.search(r"max_capacitance\s*:\s*([\d.]+)", line)
+        if match and cell and output and cell not in limits:
+            limits[cell] = float(match.group(1)) * 1000.0
 
 
-def take_buffer(want):
-    choices = free.get("buf", [])
+def budget(master):
+    return load_share * limits.get(master, 0.0)
+
+
+def load(source, sinks):
+    points = [source] + sinks
+    span = max(p[0] for p in points) - min(p[0] for p in points) + max(p[1] for p in points) - min(p[1] for p in points)
+    return span * wire_ff + len(sinks) * pin_ff
+
+
+buffer_master = spare_masters["buf"]
+buffered = 0
+
+
+def take_buffer(near, within=None):
+    choices = [spare for spare in free.get("buf", []) if within is None or manhattan(places[spare], within[0]) <= within[1]]
     if not choices:
-        shortages["buf"] += 1
         return None
-    best = min(choices, key=lambda s: abs(places[s][0] - want[0]) + abs(places[s][1] - want[1]))
-    if abs(places[best][0] - want[0]) + abs(places[best][1] - want[1]) > search:
-        shortages["buf"] += 1
-        return None
+    best = min(choices, key=lambda spare: manhattan(places[spare], near))
     free["buf"].remove(best)
     return best
 
 
-def manhattan(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+def drive(net, source, master, sinks, depth=0):
+    """Give a net's sinks (cell, pin place) buffers until its driver carries no more than its share."""
+    global buffered
+    places_of = [place for _reader, place in sinks]
+    if not sinks or load(source, places_of) <= budget(master) or depth > 12:
+        return
+    centre = median(places_of)
+    length = max(0.0, (budget(master) - pin_ff) / wire_ff)
+    if load(centre, places_of) > budget(buffer_master) and len(sinks) > 1:
+        axis = 0 if max(p[0] for p in places_of) - min(p[0] for p in places_of) >= \
+            max(p[1] for p in places_of) - min(p[1] for p in places_of) else 1
+        ordered = sorted(sinks, key=lambda sink: sink[1][axis])
+        groups = [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
+    else:
+        groups = [sinks]
+    for group in groups:
+        group_places = [place for _reader, place in group]
+        target = median(group_places)
+        distance = manhattan(source, target)
+        if distance > length:
+            share = length / distance
+            target = (source[0] + (target[0] - source[0]) * share, source[1] + (target[1] - source[1]) * share)
+        spare = take_buffer(target, (source, length)) or take_buffer(source, (source, search))
+        if spare is None:
+            shortages["buf"] += 1
+            return
+        output = f"{net}_eco_repeat{buffered}"
+        repeater = Cell("buf", {"A": net}, output, "repeater")
+        repeater.spare = spare
+        cells.append(repeater)
+        buffered += 1
+        for reader, _place in group:
+            if isinstance(reader, Cell):
+                reader.inputs = {pin: output if source_net == net else source_net for pin, source_net in reader.inputs.items()}
+            else:
+                moved_loads[output].append(reader)
+                moved_loads[net].remove(reader)
+        drive(output, places[spare], buffer_master, group, depth + 1)
 
 
-buffered = 0
-flop_nets = {cell.output for cell in cells if cell.function in ("flop", "rflop")}
-for net in sorted({net for cell in cells for net in cell.inputs.values()}):
-    if net in (LOW, HIGH) or net not in driver_points or net in flop_nets:
+# Kept pins that move onto a net are loads too, named by instance
+moved_loads = defaultdict(list)
+for inst, pin, _old, new in kept_changes:
+    if inst in places and new not in ("-", LOW, HIGH):
+        moved_loads[new].append((inst, pin))
+for net in sorted({cell.output for cell in cells} | {net for cell in cells for net in cell.inputs.values()}):
+    if net in (LOW, HIGH):
         continue
-    if re.search(r"__s?df\w+_\d+$", masters.get(base_drivers[net][1], "")):
+    writer = next((cell for cell in cells if cell.output == net and cell.spare), None)
+    if writer:
+        source, master = places[writer.spare], masters[writer.spare]
+    elif net in driver_points:
+        source, master = driver_points[net], masters.get(base_drivers[net][1], "")
+    else:
         continue
-    far = [cell for cell in readers[net] if cell.spare and manhattan(places[cell.spare], driver_points[net]) > buffer_distance]
-    if not far:
-        continue
-    spare = take_buffer(driver_points[net])
-    if spare is None:
-        continue
-    buffer = Cell("buf", {"A": net}, f"{net}_eco_buffer", "buffer")
-    buffer.spare = spare
-    for cell in far:
-        cell.inputs = {pin: buffer.output if source == net else source for pin, source in cell.inputs.items()}
-    cells.append(buffer)
-    buffered += 1
-for cell in list(cells):
-    if cell.function in ("flop", "rflop", "buf") or not cell.spare:
-        continue
-    loads = load_points[cell.output] + [places[reader.spare] for reader in cells
-                                        if reader.spare and cell.output in reader.inputs.values()]
-    if len(loads) < 2:
-        continue
-    spread = max(p[0] for p in loads) - min(p[0] for p in loads) + max(p[1] for p in loads) - min(p[1] for p in loads)
-    if spread <= buffer_distance and len(loads) <= buffer_fanout:
-        continue
-    spare = take_buffer(median(loads))
-    if spare is None:
-        continue
-    buffer = Cell("buf", {"A": f"{cell.output}_eco_driver"}, cell.output, "buffer")
-    buffer.spare = spare
-    cell.output = f"{cell.output}_eco_driver"
-    cells.append(buffer)
-    buffered += 1
-log(f"{buffered} spare buffers on far or wide nets")
+    sinks = [(cell, places[cell.spare]) for cell in cells if cell.spare and net in cell.inputs.values()]
+    sinks += [(load, places[load[0]]) for load in moved_loads.get(net, [])]
+    drive(net, source, master, sinks)
+kept_changes = [(inst, pin, old, next((net for net, loads in moved_loads.items() if (inst, pin) in loads), new))
+                for inst, pin, old, new in kept_changes]
+log(f"{buffered} spare buffers drive far or heavy loads")
 
 with open(args.report, "w") as report:
     report.write(f"{'function':10} {'used':>6} {'capacity':>9} {'farthest um':>12}\n")

@@ -207,17 +207,17 @@ signoff-function:
 # A release run adds SIGNOFF_OPTIONS=--release and names itself in HANDOFF_RUN
 SIGNOFF_OPTIONS ?=
 
-# Each block in its own build folder; make -j 3 signoff runs them side by side. The two earlier
-# blocks' routed DEFs are then held to their DEFs of record.
+# Each block in its own build folder; make -j 3 signoff runs them side by side. Each block's
+# synthesized netlist is held to its netlist of record first, and its routed DEF to its DEF of
+# record last.
 SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane subband_equalizer_compact
-RECORD_DEF_BLOCKS = subband_equalizer subband_equalizer_four_lane
 
 signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
 signoff-%:
 	$(MAKE) netlist-check netlist-test BLOCK=$*
 	$(MAKE) block-signoff BLOCK=$*
-	$(if $(filter $(RECORD_DEF_BLOCKS),$*),$(MAKE) record-def-check record-def-test BLOCK=$*)
+	$(MAKE) record-def-check record-def-test BLOCK=$*
 
 # At most SIGNOFF_SLOTS whole sign-off runs at a time, each holding a lock file while it runs.
 # Three side by side need more than this machine's 47 GB: in run 60 the kernel's out-of-memory
@@ -239,15 +239,13 @@ block-signoff: gds
 	$(MAKE) checks
 	$(MAKE) handoff handoff-test
 
-# DEFs of record, by SHA-256: the design of record's routed DEF must equal release 1.2's (run 48),
-# and the four-lane grade's release 1.3's (a rebuild of release 1.3's commit, b378dbc). The
-# compact block has none.
-RECORD_DEF_SHA256_subband_equalizer = 2eb3ebe9017ff4913e76ce1be6aef0b92120980427e622a57af5224c487b56f0
-RECORD_DEF_RELEASE_subband_equalizer = release 1.2
-RECORD_DEF_SHA256_subband_equalizer_four_lane = e36be48dc5468439e642660fd996b060c9fc3394245d1204dcd81b132031a48e
-RECORD_DEF_RELEASE_subband_equalizer_four_lane = release 1.3
-RECORD_DEF_SHA256 = $(RECORD_DEF_SHA256_$(BLOCK))
-RECORD_DEF_RELEASE = $(RECORD_DEF_RELEASE_$(BLOCK))
+# DEFs of record, by SHA-256: each block's routed DEF with its spares, as built at release 1.5's
+# commit and rebuilt by its release run
+RECORD_DEF_SHA256_subband_equalizer = da11e172aa934d4adc183065a883da6eeea1ddabe46fbd7427e3f7a3c28cdccd
+RECORD_DEF_SHA256_subband_equalizer_four_lane = 4ba6330d28f77806a817cf48f11ebf796b9b6d50c7ead366d19ea9c7f42b7b29
+RECORD_DEF_SHA256_subband_equalizer_compact = 06594a9cdc791bda7c7167f889031772e24bafc1923e909936ba9bb551050688
+RECORD_DEF_SHA256 ?= $(RECORD_DEF_SHA256_$(BLOCK))
+RECORD_DEF_RELEASE = release 1.5
 RECORD_DEF ?= $(FINAL_DEF)
 
 record-def-check: $(RECORD_DEF)
@@ -256,8 +254,8 @@ record-def-check: $(RECORD_DEF)
 	    if [ "$$sum" = "$(RECORD_DEF_SHA256)" ]; then echo "record-def-check: $(RECORD_DEF) equals $(RECORD_DEF_RELEASE)'s routed DEF"; \
 	    else echo "record-def-check: FAIL $(RECORD_DEF) differs from $(RECORD_DEF_RELEASE)'s routed DEF ($$sum)"; exit 1; fi
 
-# The DEF check must fail on a routed DEF with one byte changed, for each block that has a DEF
-# of record, and on a block that has none
+# The DEF check must fail on a routed DEF with one byte changed, and on a block without a
+# checksum of record
 RECORD_DEF_TEST_DIR = $(BUILD)/record_def_test
 
 record-def-test: $(FINAL_DEF)
@@ -265,8 +263,8 @@ record-def-test: $(FINAL_DEF)
 	sed '0,/^DESIGN /s/^DESIGN .*/&\n# changed/' $(FINAL_DEF) > $(RECORD_DEF_TEST_DIR)/changed.def
 	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/changed.log "record-def-check: FAIL" \
 	    $(MAKE) --no-print-directory record-def-check BLOCK=$(BLOCK) RECORD_DEF=$(RECORD_DEF_TEST_DIR)/changed.def
-	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/no_record.log "record-def-check: FAIL subband_equalizer_compact has no DEF of record" \
-	    $(MAKE) --no-print-directory record-def-check BLOCK=subband_equalizer_compact RECORD_DEF=$(FINAL_DEF)
+	$(MUST_FAIL) $(RECORD_DEF_TEST_DIR)/no_record.log "record-def-check: FAIL $(BLOCK) has no DEF of record" \
+	    $(MAKE) --no-print-directory record-def-check BLOCK=$(BLOCK) RECORD_DEF=$(FINAL_DEF) RECORD_DEF_SHA256=
 	@echo "record-def-test: the DEF check fails on a changed DEF and on a block without a DEF of record, as it must"
 
 # Synthesized netlists of record, by SHA-256: spare cells are added in the layout, so each

@@ -6,21 +6,21 @@ subband_equalizer,bench_stall_first_packet_cycles,1167
 subband_equalizer,bench_stall_next_packet_cycles,69
 subband_equalizer,bench_steady_from_ns,113177
 subband_equalizer,bench_steady_to_ns,416956
-subband_equalizer,cell_area_um2,558322
+subband_equalizer,cell_area_um2,576118
 subband_equalizer,core_area_um2,4.40156e+06
 subband_equalizer,die_area_um2,4.44886e+06
 subband_equalizer,die_aspect,1.59505
 subband_equalizer,excepted_endpoints,1622
 subband_equalizer,exceptions,25
-subband_equalizer,hold_slack_ns,0.087728
+subband_equalizer,hold_slack_ns,0.094753
 subband_equalizer,max_delays_ns,13.333
 subband_equalizer,period_ns,13.333
-subband_equalizer,power_mw,75.4385
+subband_equalizer,power_mw,77.2367
 subband_equalizer,sample_rate,128
-subband_equalizer,setup_slack_ns,1.23436
+subband_equalizer,setup_slack_ns,1.2278
 subband_equalizer,synth_cells,40383
-subband_equalizer,timed_endpoints,51587
-subband_equalizer,wire_length_um,2.69516e+06
+subband_equalizer,timed_endpoints,52127
+subband_equalizer,wire_length_um,2.77543e+06
 subband_equalizer_compact,bench_lanes,2
 subband_equalizer_compact,bench_latency_samples,161
 subband_equalizer_compact,bench_sample_cycles,64
@@ -28,21 +28,21 @@ subband_equalizer_compact,bench_stall_first_packet_cycles,1167
 subband_equalizer_compact,bench_stall_next_packet_cycles,69
 subband_equalizer_compact,bench_steady_from_ns,113177
 subband_equalizer_compact,bench_steady_to_ns,416956
-subband_equalizer_compact,cell_area_um2,558132
+subband_equalizer_compact,cell_area_um2,571185
 subband_equalizer_compact,core_area_um2,3.24864e+06
 subband_equalizer_compact,die_area_um2,3.28929e+06
 subband_equalizer_compact,die_aspect,1.59477
 subband_equalizer_compact,excepted_endpoints,1574
 subband_equalizer_compact,exceptions,25
-subband_equalizer_compact,hold_slack_ns,0.086163
+subband_equalizer_compact,hold_slack_ns,0.088081
 subband_equalizer_compact,max_delays_ns,13.333
 subband_equalizer_compact,period_ns,13.333
-subband_equalizer_compact,power_mw,75.0036
+subband_equalizer_compact,power_mw,76.546
 subband_equalizer_compact,sample_rate,128
-subband_equalizer_compact,setup_slack_ns,1.29275
+subband_equalizer_compact,setup_slack_ns,1.41354
 subband_equalizer_compact,synth_cells,40383
-subband_equalizer_compact,timed_endpoints,51563
-subband_equalizer_compact,wire_length_um,2.7139e+06
+subband_equalizer_compact,timed_endpoints,51923
+subband_equalizer_compact,wire_length_um,2.77975e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64
@@ -72,18 +72,40 @@ subband_equalizer_four_lane,bench_stall_first_packet_cycles,1135
 subband_equalizer_four_lane,bench_stall_next_packet_cycles,69
 subband_equalizer_four_lane,bench_steady_from_ns,58565
 subband_equalizer_four_lane,bench_steady_to_ns,210455
-subband_equalizer_four_lane,cell_area_um2,581828
+subband_equalizer_four_lane,cell_area_um2,603884
 subband_equalizer_four_lane,core_area_um2,4.40156e+06
 subband_equalizer_four_lane,die_area_um2,4.44886e+06
 subband_equalizer_four_lane,die_aspect,1.59505
-subband_equalizer_four_lane,excepted_endpoints,1650
+subband_equalizer_four_lane,excepted_endpoints,1632
 subband_equalizer_four_lane,exceptions,25
-subband_equalizer_four_lane,hold_slack_ns,0.077099
+subband_equalizer_four_lane,hold_slack_ns,0.084806
 subband_equalizer_four_lane,max_delays_ns,13.333
 subband_equalizer_four_lane,period_ns,13.333
-subband_equalizer_four_lane,power_mw,91.6808
+subband_equalizer_four_lane,power_mw,94.552
 subband_equalizer_four_lane,sample_rate,128
-subband_equalizer_four_lane,setup_slack_ns,1.33617
+subband_equalizer_four_lane,setup_slack_ns,1.37383
 subband_equalizer_four_lane,synth_cells,42177
-subband_equalizer_four_lane,timed_endpoints,52778
-subband_equalizer_four_lane,wire_length_um,2.87869e+06
+subband_equalizer_four_lane,timed_endpoints,53309
+subband_equalizer_four_lane,wire_length_um,2.96012e+06
+subband_equalizer_rehearsal,bench_lanes,2
+subband_equalizer_rehearsal,bench_latency_samples,161
+subband_equalizer_rehearsal,bench_sample_cycles,64
+subband_equalizer_rehearsal,bench_stall_first_packet_cycles,1167
+subband_equalizer_rehearsal,bench_stall_next_packet_cycles,69
+subband_equalizer_rehearsal,bench_steady_from_ns,113177
+subband_equalizer_rehearsal,bench_steady_to_ns,416956
+subband_equalizer_rehearsal,cell_area_um2,576118
+subband_equalizer_rehearsal,core_area_um2,4.40156e+06
+subband_equalizer_rehearsal,die_area_um2,4.44886e+06
+subband_equalizer_rehearsal,die_aspect,1.59505
+subband_equalizer_rehearsal,excepted_endpoints,1624
+subband_equalizer_rehearsal,exceptions,25
+subband_equalizer_rehearsal,hold_slack_ns,0.094753
+subband_equalizer_rehearsal,max_delays_ns,13.333
+subband_equalizer_rehearsal,period_ns,13.333
+subband_equalizer_rehearsal,power_mw,77.3189
+subband_equalizer_rehearsal,sample_rate,128
+subband_equalizer_rehearsal,setup_slack_ns,1.22707
+subband_equalizer_rehearsal,synth_cells,40276
+subband_equalizer_rehearsal,timed_endpoints,52147
+subband_equalizer_rehearsal,wire_length_um,2.81233e+06

@@ -383,6 +383,7 @@ rehearsal-signoff: rehearsal
 rehearsal-spares:
 	$(SPARES_CHECK) --def build/rehearsal/metal/subband_equalizer.def --reads --unjudged \
 	    --report build/rehearsal/checks/spares.txt
+	$(SPARE_PICTURE) --def build/rehearsal/metal/subband_equalizer.def --out build/rehearsal/checks/spares.png
 
 ci:
 	bash scripts/ci.sh

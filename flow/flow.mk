@@ -38,7 +38,7 @@ STAGE_RUN_WITH = $(if $(BLOCK_SETTINGS),FLOW_STAGE_SCRIPT=$(2) $(1) flow/block_s
 STAGE_RUN = $(call STAGE_RUN_WITH,$(PNR),$(1))
 
 .PHONY: unit-cells views synth floorplan scan grid global spares stitch channels place tree repair groute route fill final eco eco-gate-test gate-pins-test gds \
-        check-clock-layers layout cells outline timing layout-image routed-image equiv-synth equiv-global equiv-place flow-clean FORCE
+        check-clock-layers layout cells outline timing layout-image routed-image spare-image equiv-synth equiv-global equiv-place flow-clean FORCE
 
 # A stage is redone when the content of its inputs changes: each stamp holds a sum over its
 # inputs and the stamp of the stage before, and is rewritten only when that sum changes.
@@ -214,6 +214,14 @@ $(FLOW_DIR)/eco/routed.png: $(FLOW_DIR)/eco/eco.odb flow/image.tcl
 	convert $(FLOW_DIR)/eco/routed_full.png -resize 50% -colors 64 $@ || cp $(FLOW_DIR)/eco/routed_full.png $@
 
 routed-image: $(FLOW_DIR)/eco/routed.png
+
+# Picture of the spare clusters on the routed layout, with the spares that a change uses marked
+SPARE_PICTURE = python3 scripts/spare_picture.py --lef $(CELL_LEF) $(MACRO_LEF)
+
+$(FLOW_DIR)/eco/spares.png: $(FINAL_DEF) scripts/spare_picture.py
+	$(SPARE_PICTURE) --def $(FINAL_DEF) --out $@
+
+spare-image: $(FLOW_DIR)/eco/spares.png
 
 # The ECO stage must stop on a database that an earlier stage left unclean: the globally placed
 # one, whose ports have no buffers yet, and a row in which an and2_0 abuts an o21ai_1. The same

@@ -617,3 +617,86 @@ plan or the build.
 
 The band height of 550 um in the plan is 540.9 um once the rows are moved to
 the 6.9 um top-edge grid, the figure that the specification gives.
+
+Spare cells and metal-only ECO
+------------------------------
+
+The plan for release 1.5's spare cells and metal-only ECO stage was reviewed
+by reading it against the requirements, the project's flow, scan, floorplan
+and rule checks, sign-off's notes on ECOs and its frozen table, and release
+1.1's functional ECO. These findings changed the plan before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Scan-type spare flops off the chains fail the scan check, which counts
+       the scan flops against the chains' total on the placed and routed
+       netlists, by about 180 unchained flops in the frozen outline, and a
+       register mapped onto such a spare would be unscanned.
+     - high
+     - The spare flops take ``clk_core`` from the base ahead of the tree and
+       ``scan_en``, and the stitching takes them into the ``clk_core``
+       chains with their data input tied low. A register mapped onto one
+       keeps its clock and its chain place.
+     - scan shift through the eight chains of each block's placed and routed
+       netlists with spares, and through the rehearsal's patched netlist
+   * - M2
+     - About +0.6 points of utilization would take the compact block from
+       65.0% to 65.6%, over its floorplan check's routed ceiling of 65.5%,
+       and +0.5 the four-lane grade to its ceiling of 49.5%.
+     - high
+     - The clusters hold 176.4 um2 each: +0.36 points in the frozen outline
+       and +0.33 in the compact one, with the check's settings unchanged
+       (specification, section Spare cells). The layouts then needed their
+       repair settings set again, because repair grew with the clusters in
+       place: the four-lane grade's first layout reached 49.83%.
+     - the floorplan check, placed and routed, on each block (runs 74, 75
+       and the release run); the four-lane trials (runs 69 to 73)
+   * - M3
+     - The router places antenna diodes of its own and would do so in an
+       ECO's routing too, which sign-off's frozen base layers and placement
+       would fail on the rehearsal's long nets.
+     - high
+     - The stage's routing takes metal bridges alone for antennas, and a net
+       that still breaks the ratio gets a spare diode of the nearest
+       cluster. No repair that adds or resizes cells runs. The stage stops on
+       any change of an instance, the outline, the pins or the grid.
+     - ``make metal-eco-stop-test`` (the stop fires on the rehearsal's
+       patched database with one cell added), and sign-off's frozen table on
+       the rehearsal
+   * - M4
+     - No spare clock gate or clock buffer exists, yet synthesis infers a gate
+       for a bank of eight registers, and new flops on existing leaves broke
+       the 150 ps clock-pin slew in release 1.1.
+     - high
+     - A new register behind a new clock gate takes a spare flop, which is
+       clocked already, and its enable a spare multiplexer that holds the
+       flop's output, so no clock net changes.
+     - the rehearsal's eight stamp registers with an enable; skew, clock-pin
+       slew and the rule check on its patched database
+   * - M5
+     - Copying whole changed cones, as release 1.1 did (2,474 cells for 60
+       registers), needs more spares than a block has, and greedy mapping then
+       reaches ever further.
+     - medium
+     - The stage maps only the functional difference that the router's
+       netlist adoption finds against the netlist of record, builds the
+       patched sources with the operators of record, and stops with a count
+       when a function runs out within its search distance. Removed gates
+       stay as spares with their inputs tied.
+     - the rehearsal's run record: the spares used of each function against
+       the capacity
+
+The review also noted that setup and hold repair add and resize cells, so
+timing after a metal-only change is mended with spare buffers and delay cells
+or reported, that the router moves neighbouring wires and clock trunks, so
+the rerouted nets are counted and the rule check runs on the patched
+database, and that CI's proof of the placed netlist must pass with spares in
+it (``make equiv-place``, run in CI for each block).

@@ -529,3 +529,95 @@ members and order are the compact block's own: take them from
 ``subband_equalizer_compact.scan.txt``, not from the design of record's
 chain file, and generate the block's test patterns from it. The port budgets
 of the Port budgets table hold for it unchanged.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.5 every block holds spare cells in its base layers, so that a
+fix or a late change to a block that the chip has taped out can be made on
+new metal and via masks alone. The spares stand in clusters of 24 on a grid
+over the central band: 90 clusters in the frozen outline and 60 in the
+compact one (specification, section Spare cells). Each block's hand-off
+views carry them like every other cell, and ``BLOCK.spares.txt`` lists each
+spare with its function, cell, origin, orientation and state (``unused``,
+``used`` or ``tie``). The spare flops are on the ``clk_core`` chains, so the
+chain files already hold them, and they count in the chain lengths below.
+
+=========  ==============================  ================
+function   design of record, four-lane     compact
+=========  ==============================  ================
+inv        270                             180
+nand       270                             180
+nor        180                             120
+aoi        180                             120
+oai        180                             120
+mux        180                             120
+xor        180                             120
+buf        180                             120
+delay      90                              60
+diode      180                             120
+flop       90                              60
+rflop      90                              60
+=========  ==============================  ================
+
+A register without a reset can take either kind of flop. Every logic cell of
+the band lies within about 150 um of a spare of every function; the port
+buffers and SRAM pin drivers at the edges lie up to about 606 um (frozen) or
+569 um (compact) away.
+
+To make a change, write it as a patch to the RTL sources and run the stage on
+the block's routed database of record, in a build folder of its own:
+
+    make metal-eco BLOCK=subband_equalizer ECO_PATCH=change.patch ECO_BUILD=build/change
+
+The stage synthesizes the patched sources with the block's settings, builds
+the operators that the patch leaves alone as the netlist of record built
+them, and finds the functional difference against that netlist. Each new gate
+goes onto the nearest unused spare of its function, or onto a few spares where
+no spare has it. A new register takes a spare flop, which is clocked and on
+its chain already, and an enable that synthesis gave a clock gate becomes a
+spare multiplexer, so no clock net changes. Spare buffers carry far or heavy
+loads within each driver's load limit. The touched nets are routed again with
+every cell in place; antennas take metal bridges and the clusters' spare
+diodes, and a setup miss that the change causes takes spare buffers. The
+stage stops with a count when a function runs out within 400 um, and it stops
+if any instance, the outline, a pin or the grid changes. It writes the patched
+DEF, GDS and netlist under ``ECO_BUILD/metal/``.
+
+Sign the result off with a configuration of its own, as
+``signoff/subband_equalizer_rehearsal.toml`` does for the rehearsal: the
+patched design file, the patched synthesis as ``files.synth``, and a
+``[frozen]`` table that keeps ``base_layers``, ``placement``, ``pins``,
+``pin_order`` and ``outline`` against the routed DEF of record. Then run the
+project's checks on the patched layout (``make rehearsal-signoff`` shows the
+calls). The rehearsal of release 1.5 is recorded in the spare cells' run
+record.
+
+Release 1.5 keeps each block's netlist, outline, pins, SRAM places, feed
+points and port budgets. These figures change with the spares and the repair
+settings, from its release run (run 82) and the project's checks on the same
+routed databases:
+
+========================================  ==============  ==============  ==============
+figure                                    design of       four-lane       compact
+                                          record          grade           block
+========================================  ==============  ==============  ==============
+spares                                    2,160 in 90     2,160 in 90     1,440 in 60
+                                          clusters        clusters        clusters
+cells placed, spares included             48,315          50,695          49,105
+scan flops (chain 0 / each of 1 to 7)     649 / 1,320     649 / 1,354     649 / 1,312
+                                          or 1,321        or 1,355        or 1,313
+power, testbench workload, typical        77.24 mW        94.55 mW        76.55 mW
+setup slack, ``func``, slow corner        1.228 ns        1.374 ns        1.414 ns
+hold slack, worst corner                  0.095 ns        0.085 ns        0.088 ns
+``clk_core`` insertion, slow corner       4.055 to        4.409 to        4.308 to
+                                          4.566 ns        4.874 ns        4.652 ns
+``clk_core`` skew, slow, typical, fast    0.510, 0.252,   0.465, 0.236,   0.344, 0.167,
+                                          0.152 ns        0.149 ns        0.114 ns
+static drop, worst rail                   0.23%           0.28%           0.20%
+worst grid current, via4                  0.57 of the     0.68 of the     0.67 of the
+                                          limit           limit           limit
+========================================  ==============  ==============  ==============
+
+Take the chain files and timing views of release 1.5, since the spare flops
+lengthen the ``clk_core`` chains and the spares change the routed timing.

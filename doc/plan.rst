@@ -1051,6 +1051,148 @@ utilization of 64.0% +- 1.5 (the after-swap and routed figures above), column
 channels within 2.76 um of 80 um, outer channels of at least 35 um and a
 central band of at least 530 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Each block holds spare cells in its base layers, so that a fix or a late
+functional change can be made on new metal and via masks alone. The spares
+stand in clusters on a regular grid over the central band. A flow stage places
+them after the first global placement and before the chains are stitched, fixed
+in place, and every spare but the two flops is also kept from repair
+(dont_touch). The tree builder stops on a dont_touch flop, so the spare flops are
+only fixed.
+
+===========  =====================================  =====  ==========  ====================================
+function     cell                                   count  area, um2   pins
+===========  =====================================  =====  ==========  ====================================
+inv          ``inv_2``                              3      11.26       input tied low, output open
+nand         ``nand2_1``                            3      11.26       inputs tied low, output open
+nor          ``nor2_1``                             2      7.51        inputs tied low, output open
+aoi          ``a21oi_1`` (AND-OR-invert)            2      10.01       inputs tied low, output open
+oai          ``o21ai_1`` (OR-AND-invert)            2      10.01       inputs tied low, output open
+mux          ``mux2_1``                             2      22.52       inputs tied low, output open
+xor          ``xor2_1``                             2      17.52       inputs tied low, output open
+buf          ``buf_2``                              2      10.01       input tied low, output open
+delay        ``dlygate4sd3_1``                      1      10.01       input tied low, output open
+diode        ``diode_2``                            2      5.00        open
+tie          ``conb_1``                             1      3.75        ``LO`` and ``HI`` drive the cluster
+flop         ``sdfxtp_1``                           1      26.28       see below
+rflop        ``sdfrtp_1``                           1      31.28       see below, reset tied high
+total                                               24     176.42
+===========  =====================================  =====  ==========  ====================================
+
+The gate kinds are the design of record's most used ones of their function
+(``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``buf_2``)
+and the scan flops that the scan swap makes of ``dfxtp_1`` and ``dfrtp_1``.
+A metal-only change adds no clock gate, so a new register's enable takes a
+spare multiplexer, two in each cluster. The buffers serve setup repair, the
+delay cell hold repair and the diodes antenna repair.
+
+Every gate input is tied through the net ``spare_<cluster>_low`` of its
+cluster's tie cell, and the reset flop's reset through ``spare_<cluster>_high``.
+Both tie nets are kept from repair. Each spare has an empty site at either side
+within its cluster. The tie cell and the reset flop, which break npc.2 beside
+some cells, stand inside their rows, with a plain spare at each end. Instances
+are named ``spare_<cluster>_<function>_<n>``, the cluster as ``xCCyRR`` by its
+column and row of the grid.
+
+The spare flops take ``clk_core`` ahead of the tree, so the tree builder gives
+them leaves on an ungated branch, and ``scan_en`` on their scan enable. Their
+data input is tied low. The stitching takes them into the ``clk_core`` chains
+like every other scan flop, so the chains stay balanced and the design stays
+full scan. A register that a change maps onto a spare flop keeps the flop's
+clock and its place on its chain.
+
+Grid
+....
+
+The band is divided into equal columns and rows, and a cluster stands on the
+four rows nearest the centre of each part.
+
+======================  ==========================  ==========================
+quantity                frozen outline              compact outline
+======================  ==========================  ==========================
+central band            741.0 um, y = 463.10 to     540.9 um, y = 449.30 to
+                        1,204.10 um                 990.20 um
+grid                    18 x 5 = 90 clusters        15 x 4 = 60 clusters
+pitch                   147.4 x 148.2 um            152.0 x 135.2 um
+spares                  2,160                       1,440
+area                    15,878 um2                  10,585 um2
+utilization             +0.36 points                +0.33 points
+======================  ==========================  ==========================
+
+The column channels and the channel-mouth blockages lie outside the band, so
+they hold no spare. The clusters add 0.36 points in the frozen outline, inside
+the floorplan check's routed ceiling of 49.5% with the design of record at
+48.4% and the four-lane grade at 49.0% before spares, and 0.33 points in the
+compact outline, inside its ceiling of 65.5% with the block at 65.0%. The
+check's settings are unchanged. The spare flops add 180 sinks to ``clk_core``
+in the frozen outline and 120 in the compact one.
+
+With the clusters fixed in the band, repair grew in two blocks, so each has
+repair settings of its own (run record of the spare cells). The four-lane
+grade's repair on the global routes keeps the logic as built at a 0.5 ns
+setup margin with 35% of slew in hand, and its ECO stage aims the routed
+setup at 1.15 ns. The compact block keeps 0.6 ns after the tree and 1.0 ns on
+the global routes. The routed layouts then stand at 48.82% (design of record),
+49.45% (four-lane grade) and 65.38% (compact).
+
+ECO capacity
+............
+
+=========  ==============================  ================
+function   design of record, four-lane     compact
+=========  ==============================  ================
+inv        270                             180
+nand       270                             180
+nor        180                             120
+aoi        180                             120
+oai        180                             120
+mux        180                             120
+xor        180                             120
+buf        180                             120
+delay      90                              60
+diode      180                             120
+flop       90 (and 90 rflop)               60 (and 60 rflop)
+rflop      90                              60
+=========  ==============================  ================
+
+A register without a reset can take either flop: the reset flop's reset stays
+tied high. Every logic cell of the band lies within about 150 um, Manhattan,
+of a spare of every function. Port buffers, scan output buffers and SRAM pin
+drivers at the die's edges and in the column channels lie farther, up to about
+606 um in the frozen outline and 569 um in the compact one.
+
+The spare reach check (``make check-spares``, placed, and
+``check-spares-routed``) measures, for every function, the Manhattan distance
+from each placed logic cell's centre to the nearest unused spare's and reports
+the largest, within the central band and for any cell. It fails above
+160 um in the band or above 620 um (frozen) or 590 um (compact) for any cell,
+and it is seen to fail with a cluster on the band's south edge taken out
+(``make spares-test``). The routed layouts of release 1.5 give, in um, the
+band's largest distance and the largest for any cell:
+
+=========  ==================  ==================  ==================
+function   design of record    four-lane grade     compact
+=========  ==================  ==================  ==================
+inv        146.3 / 600.8       146.1 / 602.4       146.0 / 562.6
+nand       145.2 / 596.0       143.4 / 598.5       146.1 / 560.4
+nor        145.9 / 598.8       145.9 / 597.2       148.3 / 562.3
+aoi        145.7 / 599.2       145.9 / 599.4       141.6 / 558.3
+oai        147.0 / 603.3       146.8 / 601.7       143.9 / 560.6
+mux        148.0 / 598.7       151.0 / 597.8       142.1 / 562.6
+xor        146.6 / 606.0       146.3 / 603.7       143.0 / 560.3
+buf        140.3 / 591.6       139.9 / 591.2       135.4 / 545.5
+delay      148.6 / 603.1       148.4 / 602.2       145.5 / 558.7
+diode      147.3 / 603.5       147.3 / 601.0       151.3 / 569.3
+flop       150.3 / 602.9       150.3 / 597.4       144.8 / 554.4
+rflop      151.6 / 598.3       150.0 / 593.7       149.4 / 562.9
+=========  ==================  ==================  ==================
+
+The farthest cells of all are the scan output buffers and port buffers at the
+south edge and the SRAM pin drivers in the column channels. A change there
+reaches a spare over the channel, or takes a spare buffer for the long net.
+
 Power grid
 ----------
 

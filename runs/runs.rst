@@ -73,6 +73,27 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 61   c26f69f  SIGNOFF PASS    +1.234  0.000   +0.088  1         0      4.402     46,012  compact.rst
 61   c26f69f  PASS, 4 lanes   +1.336  0.000   +0.077  0         0      4.402     47,897  compact.rst
 61   c26f69f  PASS, compact   +1.293  0.000   +0.086  0         0      3.249     46,265  compact.rst
+62   39ba461  final           +1.103  0.000   +0.077  1         0      4.402     48,315  spares.rst
+62   39ba461  final, 4 lanes  +1.286  0.000   +0.066  1         0      4.402     n/a     spares.rst
+62   39ba461  final, compact  +0.610  0.000   +0.088  1         0      3.249     n/a     spares.rst
+63   (tree)   sign-off        +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
+64   (tree)   sign-off, cmp   +0.947  0.000   +0.083  1         0      3.249     n/a     spares.rst
+65   (tree)   global route    +1.254  0.000   +0.090  6         n/a    3.249     n/a     spares.rst
+66   (tree)   rule check      +1.239  0.000   +0.093  5         n/a    3.249     n/a     spares.rst
+67   (tree)   final, compact  +1.138  0.000   +0.087  3         0      3.249     49,105  spares.rst
+68   (tree)   sign-off, 4 ln  +1.578  0.000   +0.077  1         0      4.402     n/a     spares.rst
+69   (tree)   final, 4 lanes  +0.950  0.000   +0.087  0         0      4.402     n/a     spares.rst
+70   (tree)   final, 4 lanes  +0.184  0.000   +0.089  0         0      4.402     n/a     spares.rst
+71   (tree)   final, 4 lanes  +1.005  0.000   +0.090  1         0      4.402     n/a     spares.rst
+72   (tree)   final, 4 lanes  +1.033  0.000   +0.085  0         0      4.402     n/a     spares.rst
+73   (tree)   final, 4 lanes  +1.028  0.000   +0.087  0         0      4.402     n/a     spares.rst
+74   c275eb0  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
+75   0efb06f  PASS, 4 lanes   +1.226  0.000   +0.085  0         0      4.402     n/a     spares.rst
+76   (tree)   final, 4 lanes  +1.170  0.000   +0.091  0         0      4.402     50,695  spares.rst
+77   (tree)   rehearsal       +1.228  0.000   +0.095  1         0      4.402     n/a     spares.rst
+78   0efb06f  SIGNOFF PASS    +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
+80   c15260c  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
+81   bdea9c8  PASS, rehearsal +1.227  0.000   +0.095  1         0      4.402     48,315  spares.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -184,3 +205,24 @@ sign-off; the other two passed. Run 61 is the release run of release 1.4,
 ``make -j 3 signoff`` with the release bars from a clean checkout of commit
 c26f69f, with a row for each block. It rebuilt the three routed DEFs of runs
 48, 51 and 58 and their figures.
+
+Runs 62 to 82 are release 1.5's, with spare cells (spares.rst). Run 62 laid
+out all three blocks with the spare stage and release 1.4's settings; its
+rows give the flow's own figures after the ECO stage. Runs 63, 64 and 68 are
+their sign-offs: the design of record passed but for its record, the compact
+block lost 0.35 ns of setup, and the four-lane grade failed on slew and its
+floorplan check. Run 65 is the compact block with 50 um channel-mouth
+blockages, to the global route, for its insertion delay. Runs 66 and 67 are
+compact trials of the repair margins (run 66 stopped at the rule check),
+runs 69 to 73 four-lane trials of the routing settings, and run 76 the
+four-lane grade with the ECO stage's setup aim; their rows are the flow's own.
+Run 74 is the compact layout with run 67's settings and its sign-off with
+``--record``, run 75 the four-lane layout with run 72's settings and its
+sign-off, and run 80 the four-lane layout with run 76's ECO setting and its
+sign-off with ``--record``. Run 78 is the design of record's sign-off with
+``--record`` on run 62's layout, which the later settings left unchanged.
+Run 77 is the first rehearsal of the metal-only stage, which failed sign-off's
+electrical checks, and run 81 the rehearsal of record. From run 62 on, a
+row's overflow is the congested gcell edges of the final global routes, and
+its cells count the spares. Run 79 was not used. Run 82 is the release run of
+release 1.5.

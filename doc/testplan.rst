@@ -499,11 +499,15 @@ together. The build takes about 20 s at either lane count.
 Coverage and mutants
 --------------------
 
-Release 1.4's release run (run 61, commit c26f69f) measured 99.0% of the
-lines (1,178 of 1,190) and 97.7% of the branches (549 of 562) for the design
+Release 1.5's release run (run 82, commit 44fbf47) measured, as release
+1.4's (run 61) did, 99.0% of the lines (1,178 of 1,190) and 97.7% of the
+branches (549 of 562) for the design
 of record and for the compact outline, whose design file holds the same
 sources and bench, and 99.7% (1,188 of 1,192) and 98.9% (554 of 560) for the
-four-lane speed grade, each with mutants 29 of 30 and 17 of 20. In CI the
+four-lane speed grade, each with mutants 29 of 30 and 17 of 20. The spare
+cells change no source. The rehearsal's sign-off (run 81) measured its patched
+sources with the locked bench alone, which never sets the stamp; the stamp's
+own testbench covers it (eco/rehearsal). In CI the
 compact block's sign-off leaves bench, coverage and mutants to the design of
 record's run, and does so only when ``make design-same`` has shown in the same
 run that the two design files hold the same sources, defines and bench. The RLS

@@ -219,6 +219,8 @@ signoff-%:
 	$(MAKE) block-signoff BLOCK=$*
 	$(MAKE) record-def-check record-def-test BLOCK=$*
 
+# The hand-off check and its failing tests write the same session logs, so they run one after
+# the other: side by side under make -j, a test's session overwrote the check's in run 83.
 # At most SIGNOFF_SLOTS whole sign-off runs at a time, each holding a lock file while it runs.
 # Three side by side need more than this machine's 47 GB: in run 60 the kernel's out-of-memory
 # killer ended one. The layouts, checks and hand-off views still run side by side.
@@ -237,7 +239,8 @@ block-signoff: gds
 	    sleep 20; \
 	done
 	$(MAKE) checks
-	$(MAKE) handoff handoff-test
+	$(MAKE) handoff
+	$(MAKE) handoff-test
 
 # DEFs of record, by SHA-256: each block's routed DEF with its spares, as built at release 1.5's
 # commit and rebuilt by its release run

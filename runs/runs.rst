@@ -94,6 +94,12 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 78   0efb06f  SIGNOFF PASS    +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
 80   c15260c  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
 81   bdea9c8  PASS, rehearsal +1.227  0.000   +0.095  1         0      4.402     48,315  spares.rst
+82   44fbf47  PASS, release   +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
+82   44fbf47  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
+82   44fbf47  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
+83   44fbf47  PASS, release   +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
+83   44fbf47  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
+83   44fbf47  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -224,5 +230,7 @@ sign-off with ``--record``. Run 78 is the design of record's sign-off with
 Run 77 is the first rehearsal of the metal-only stage, which failed sign-off's
 electrical checks, and run 81 the rehearsal of record. From run 62 on, a
 row's overflow is the congested gcell edges of the final global routes, and
-its cells count the spares. Run 79 was not used. Run 82 is the release run of
-release 1.5.
+its cells count the spares. Run 79 was not used. Runs 82 and 83 are release
+1.5's release runs from a clean checkout of commit 44fbf47, with a row for
+each block; run 82 ran out of disk space during two blocks' hand-off views,
+and run 83 repeated it.

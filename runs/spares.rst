@@ -203,7 +203,7 @@ DEFs as the DEFs of record of all three blocks (``da11e172...``,
 ``4ba6330d...`` and ``06594a9c...``), in place of release 1.2's and 1.3's,
 and ``runs/signoff.csv`` took the figures of runs 74, 78, 80 and 81.
 
-Run 82 was the release run, ``make -j 3 signoff SIGNOFF_OPTIONS=--release
+Run 82 was the first release run, ``make -j 3 signoff SIGNOFF_OPTIONS=--release
 HANDOFF_RUN=release-1.5`` from a clean checkout of commit 44fbf47. Each
 block's netlist check passed (release 1.4's netlists), the three layouts were
 rebuilt, and sign-off gave SIGNOFF PASS with the release bars for all three
@@ -212,6 +212,31 @@ and the compact block's hand-off views, their check and its DEF check passed.
 Then the disk filled up: the design of record's hand-off check failed on a
 constraints session that stopped early, and the four-lane grade's hand-off
 database could not be written (``ODB-0172 ... No space left on device``).
-Old build folders were removed, and in the same build the hand-off views,
-their check and tests and the DEF checks of those two blocks were made again
-and passed.
+After old build folders were removed, the hand-off views, their check and
+tests and the DEF checks of those two blocks were made again in the same
+build, one after the other, and passed.
+
+Run 83 repeated the release run from a clean checkout of the same commit with
+the disk clear, in 61 minutes. It gave the same results: netlist checks
+passed, SIGNOFF PASS with the release bars for all three blocks (30 checks
+each, figures within 2% of the record), the project's checks on all three,
+and the compact and four-lane blocks' hand-off views with their check and
+tests and their routed DEFs equal to their DEFs of record. The design of
+record's hand-off check failed once more, on a constraints session "not read
+to the end". Its failing tests run beside it under ``make -j 3`` and write the
+same session logs, so a test's session had overwritten the check's; the same
+race may have added to run 82's failure. Made again in run 83's build one
+after the other, the design of record's views, their check and tests and its
+DEF check passed. Commit 25e29e4 runs the check and its tests in order in
+``make block-signoff``; no release run has been made with it.
+
+The figures of the README's targets table are run 82's, which run 83
+repeated: the routed DEFs are equal to the DEFs of record in both runs.
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of fe67aff, beside the end of
+run 83: 30 passed, 0 failed in 15 min 38 s. It now runs each block's netlist
+check and test and spare reach test, and proves the placed netlists with
+spares equal to the RTL.

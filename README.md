@@ -10,7 +10,9 @@ It is built on sky130hd with eight 256 x 32 SRAMs and a 75 MHz core clock.
 The design comes in three blocks built from the same sources, for the chip
 to choose from. Two of them share the frozen outline, with the same pins,
 SRAM placement and supply feed points, so either fits the same place; the
-third holds the design of record's netlist in an outline 26% smaller:
+third holds the design of record's netlist in an outline 26% smaller. Each
+holds spare cells in its base layers, so that a change to a taped-out block
+can be made on the metal masks alone:
 
 | block | lanes per filter bank | sample rate per channel | outline | design file | cell in the hand-off views |
 |---|---|---|---|---|---|
@@ -23,59 +25,76 @@ lane count of a block is its design file's define `EQUALIZER_LANES`, which
 the RTL top's `LANES` default reads. Make's `BLOCK` selects the block, and
 each block builds in its own folder (`build/`, `build/four_lane/` and
 `build/compact/`). The compact block's floorplan settings stand in
-flow/settings/compact and replace the shared ones of the same name for that
-block alone.
+flow/settings/compact, and the four-lane grade's routing settings in
+flow/settings/four_lane; a file there replaces the shared one of the same name
+for that block alone.
 
-| design of record (release 1.2, run 48) | four-lane speed grade (run 51) | compact outline (run 59) |
+| design of record | four-lane speed grade | compact outline |
 |---|---|---|
 | ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) | ![Routed layout, compact outline](doc/images/routed_compact.png) |
+| ![Spare clusters, two lanes](doc/images/spares.png) | ![Spare clusters, four lanes](doc/images/spares_four_lane.png) | ![Spare clusters, compact outline](doc/images/spares_compact.png) |
 
-The pictures show the routed layouts, each drawn at the same scale of its
-own die: the eight SRAMs in two mirrored rows in data-flow order, the logic
-in the central band, the input stream on the west edge and the output stream
-on the east edge. `make routed-image` draws them.
+The pictures show release 1.5's routed layouts, each drawn at the same scale
+of its own die: the eight SRAMs in two mirrored rows in data-flow order, the
+logic in the central band, the input stream on the west edge and the output
+stream on the east edge. The second row shows the same layouts without their
+wires, with the logic in grey and the spare clusters in yellow: 90 clusters
+in the frozen outline and 60 in the compact one. `make routed-image` and
+`make spare-image` draw them from the DEFs of record.
 
-Main holds release 1.4: release 1.2's design of record and release 1.3's
-four-lane speed grade, unchanged down to their routed DEFs, and the compact
-outline beside them, all three signed off in one release run (run 61).
+Main holds release 1.5: the three blocks of release 1.4 with spare cells in
+their base layers, the same synthesized netlists, outlines, pins, SRAM places
+and feed points, and a scripted metal-only ECO stage, rehearsed on the design
+of record. The three blocks are signed off in one release run (run 83, a
+repeat of run 82).
 
 ## Targets and results
 
-The figures of all three blocks are from run 61, release 1.4's release run:
-`make -j 3 signoff` with the release bars from a clean checkout of commit
-c26f69f. It rebuilt the design of record's routed DEF of release 1.2 and the
-four-lane grade's of release 1.3 exactly, and the compact layout of runs 58
-and 59. Later commits change only documents and run records
-(runs/compact.rst). The SRAMs have a typical-only timing model, so every
-timing figure that involves them is an estimate.
+The figures of all three blocks are from run 82, release 1.5's first release
+run: `make -j 3 signoff` with the release bars from a clean checkout of commit
+44fbf47. It rebuilt the three routed DEFs of runs 74, 78 and 80 exactly, and
+run 83, the same run repeated, rebuilt them again. Later
+commits change only documents, pictures and the picture script
+(runs/spares.rst). The SRAMs have a typical-only timing model, so every timing
+figure that involves them is an estimate.
 
 | target | limit | design of record | four-lane grade | compact outline | source |
 |---|---|---|---|---|---|
 | throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | 32 x 4 = 128 (2.34 MS/s per channel) | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
-| power, testbench workload, typical corner | at most 88 mW for the design of record and the compact outline; none for the four-lane grade | 75.44 mW | 91.68 mW | 75.00 mW | sign-off |
+| power, testbench workload, typical corner | at most 88 mW for the design of record and the compact outline; none for the four-lane grade | 77.24 mW | 94.55 mW | 76.55 mW | sign-off |
 | latency, identical on all four outputs | fixed | 161 samples on every output | 161 samples on every output | 161 samples on every output | testbench latency and tone runs |
 | readback during a stall, request to last beat | N + FRAME + 80 | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | 1,167 of 1,168 cycles; second request 69 cycles later | testbench stall runs |
 | RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, starts 42 and 50 apart | 31 cycles, starts 21 and 25 apart, two in flight | 31 cycles, starts 42 and 50 apart | RTL assertions, `make check-rls` |
-| setup, func / shift, slow corner with OCV | met | +1.234 ns / +7.225 ns | +1.336 ns / +7.655 ns | +1.293 ns / +7.342 ns | sign-off |
-| hold, both modes, every corner | met | +0.088 ns | +0.077 ns | +0.086 ns | sign-off |
-| clk_core skew over flops and SRAM clock pins, gated sinks counted | at most 0.6 ns | 0.449 ns slow, 0.256 typical, 0.167 fast | 0.354 ns slow, 0.195 typical, 0.129 fast | 0.472 ns slow, 0.253 typical, 0.158 fast | scripts/check_clock_tree.py |
-| insertion delay of clk_core, slow corner, mean | reported | 4.29 ns | 4.24 ns | 4.34 ns | scripts/check_clock_tree.py |
-| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% | 0.27% | 0.20% | sign-off |
-| grid current against the kit's average limits | within limits | worst 0.56 of the limit (via4, per via) | worst 0.68 of the limit (via4, per via) | worst 0.67 of the limit (via4, per via) | scripts/check_current_density.py |
+| setup, func / shift, slow corner with OCV | met, and within 0.1 ns of release 1.4 (+1.234, +1.336, +1.293 ns) | +1.228 ns / +6.742 ns | +1.374 ns / +5.390 ns | +1.414 ns / +6.151 ns | sign-off |
+| hold, both modes, every corner | met | +0.095 ns | +0.085 ns | +0.088 ns | sign-off |
+| clk_core skew over flops and SRAM clock pins, gated sinks and spare flops counted | at most 0.6 ns | 0.510 ns slow, 0.252 typical, 0.152 fast | 0.465 ns slow, 0.236 typical, 0.149 fast | 0.344 ns slow, 0.167 typical, 0.114 fast | scripts/check_clock_tree.py |
+| insertion delay of clk_core, slow corner, mean | reported | 4.35 ns | 4.62 ns | 4.47 ns | scripts/check_clock_tree.py |
+| static IR drop per rail, 5 mW per SRAM | at most 3% | 0.23% | 0.28% | 0.20% | sign-off |
+| grid current against the kit's average limits | within limits | worst 0.57 of the limit (via4, per via) | worst 0.68 of the limit (via4, per via) | worst 0.67 of the limit (via4, per via) | scripts/check_current_density.py |
 | reserved met4 tracks, clock trunks, padding | 0 violations | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | 0, 0 and 0; 0 mixed gate and leaf nets | scripts/check_rules.py |
 | DRC, LVS, antennas, router markers | clean | clean (SRAMs as black boxes, density not checked) | clean (the same) | clean (the same) | sign-off |
-| utilization, routed | 48% after the scan swap in the frozen outline; 64% +- 1.5 in the compact one | 48.4% | 49.0% | 65.0% (63.2% after the scan swap) | scripts/check_floorplan.py |
+| utilization, routed | 48% +- 1.5 in the frozen outline; 64% +- 1.5 in the compact one | 48.82% | 49.45% | 65.41% | scripts/check_floorplan.py |
 | outline | aspect 1.55 to 1.65; die area at most 3,400,000 um2 for the compact outline | die 2,663.86 x 1,670.08 um (aspect 1.595), `die_area_um2` 4,448,859, frozen with the RTL | the same | die 2,290.34 x 1,436.16 um (aspect 1.595), `die_area_um2` 3,289,295 | sign-off goals |
-| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized, 46,012 placed | 42,177 synthesized, 47,897 placed | 40,383 synthesized (the design of record's netlist), 46,265 placed | sign-off |
-| scan | every chain shifts, chains within 10% | 8 of 8 chains, 9,714 flops | 8 of 8 chains, 9,951 flops | 8 of 8 chains, 9,714 flops, its own order | scripts/check_scan_shift.py |
+| standard cells | planned 50,000 (first estimate 36,000), ceiling 72,000 | 40,383 synthesized (release 1.4's netlist), 48,315 placed with 2,160 spares | 42,177 synthesized (release 1.4's netlist), 50,695 placed with 2,160 spares | 40,383 synthesized (the design of record's netlist), 49,105 placed with 1,440 spares | sign-off, `make netlist-check` |
+| spare cells | a cluster about every 150 um of the band, about +0.4 points | 90 clusters, 15,878 um2, +0.36 points | 90 clusters, 15,878 um2, +0.36 points | 60 clusters, 10,585 um2, +0.33 points | doc/plan.rst, Spare cells |
+| distance from a logic cell to a spare of each function | within the band about 150 um | at most 151.6 um in the band, 606.0 um for any cell | at most 151.0 um, 603.7 um | at most 151.3 um, 569.3 um | `make check-spares-routed` |
+| scan | every chain shifts, chains within 10% | 8 of 8 chains, 9,894 flops with 180 spare flops | 8 of 8 chains, 10,131 flops | 8 of 8 chains, 9,834 flops | scripts/check_scan_shift.py |
 | coverage, mutants | sign-off bars | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | 99.7% lines, 98.9% branches; 29 of 30 and 17 of 20 | 99.0% lines, 97.7% branches; 29 of 30 and 17 of 20 | sign-off |
 
-Sign-off: the release run (run 61) gave **SIGNOFF PASS** with the release
-bars for all three blocks, and the project's checks and the hand-off views
-with their check passed for each. Each block's sign-off ran 30 checks with the
-figures within 2% of the record (frozen, rebuilt, levels and faults had
-nothing to judge), and the design of record's and the four-lane grade's
-routed DEFs equal their DEFs of record by SHA-256.
+The ECO capacity of each block, spare by function, is in doc/plan.rst, section
+Spare cells, and doc/integration.rst.
+
+Sign-off: both release runs (runs 82 and 83) gave **SIGNOFF PASS** with the
+release bars for all three blocks, 30 checks each with the figures within 2%
+of the record (frozen, rebuilt, levels and faults had nothing to judge), with
+each block's synthesized netlist equal to release 1.4's, the project's checks
+passing on all three and every routed DEF equal to its DEF of record. In
+run 82 the disk filled up during two blocks' hand-off views; in run 83 the
+design of record's hand-off check failed because its failing tests, running
+beside it, overwrote its session logs. In both builds those views, their
+check and tests and the DEF checks were made again one after the other and
+passed (runs/spares.rst). Commit 25e29e4 runs the check and its tests in
+order.
 
 ## Release 1.0
 
@@ -233,6 +252,50 @@ The run took 61 minutes, with the three layouts side by side and at most two
 sign-off runs at a time, since three need more memory than the build machine's
 47 GB (run 60 lost one that way). Open points are listed under Status.
 
+## Release 1.5
+
+Release 1.5 puts spare cells into the base layers of all three blocks
+(runs/spares.rst). Each block holds a cluster of 24 spares every 150 um or so
+across its central band: inverters, two-input NAND and NOR, AND-OR-invert and
+OR-AND-invert gates, multiplexers, XOR gates, buffers, a delay cell, antenna
+diodes, a tie cell and two scan flops, 176.4 um2 a cluster. The spare flops
+are clocked from `clk_core`'s tree on an ungated branch and stitched into the
+chains with their data input tied, and every other spare is fixed and kept
+from repair with its inputs tied low (specification, section Spare cells).
+Each block's synthesized netlist is release 1.4's, held by checksum (`make
+netlist-check`), and its outline, pins, SRAM places and feed points are
+unchanged. The hand-off views carry the spares with a list of them for the
+chip's later changes, and the integration notes say how to make such a change
+(doc/integration.rst, section Spare cells and metal-only changes).
+
+`make metal-eco` makes a change given as a patch to the sources on a block's
+routed database of record, in metal alone: it synthesizes the patched sources,
+finds the functional difference with the router's netlist adoption, maps each
+new gate and register onto the nearest unused spare of its function, turns a
+new clock gate into spare multiplexers, buffers far and heavy loads with spare
+buffers, and reroutes the touched nets, stopping on any change to an instance,
+the outline, the pins or the grid. The rehearsal (`make rehearsal-signoff`,
+run 81) wired a frame stamp that is not released (eco/rehearsal) into 124
+spares of the design of record and signed it off with SIGNOFF PASS, with
+sign-off's frozen base layers and equivalence against the resynthesized
+patched sources, and with the project's checks on the patched layout. It
+missed one aim of its plan: no net that it reads has its driver 300 um or more
+from the nearest spare it uses (157.9 um at most), because the stage puts a
+repeater within each register's load limit (Status).
+
+Release 1.5 is commit 44fbf47, signed off by its release runs, runs 82 and
+83. To rebuild the three blocks and their views from a clean checkout of that
+commit:
+
+    make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.5
+
+Run 83 took 61 minutes, with the three layouts side by side and at most two
+sign-off runs at a time. With that commit the design of record's hand-off
+check can meet its failing tests' session logs under `make -j 3`, as it did in
+run 83; make its views again with `make handoff` and then `make
+handoff-test`, or take the fix of commit 25e29e4. Open points are listed
+under Status.
+
 ## Status
 
 Closed:
@@ -321,19 +384,66 @@ Closed:
   release run from a clean checkout (run 61), with each block's project
   checks and hand-off views, and both earlier blocks' routed DEFs equal to
   their DEFs of record.
+- Spare cells (runs/spares.rst): each block's synthesized netlist held to
+  release 1.4's by checksum (`make netlist-check`, seen to fail on a changed
+  netlist by `make netlist-test`); 24-spare clusters on a grid over the band
+  of every block, placed by a flow stage after the first global placement,
+  with the spare flops on ungated leaves of `clk_core` and on the chains, the
+  specification's section Spare cells with each block's ECO capacity and
+  reach; the spare reach check, placed and routed, seen to fail with a
+  cluster taken out (`make spares-test`); all three layouts with spares signed
+  off with SIGNOFF PASS (runs 74, 78 and 80) and their project checks passed,
+  with repair settings of their own for the four-lane grade and the compact
+  block; the placed netlists with spares proved equal to the RTL.
+- The metal-only ECO stage (`make metal-eco`) with its stop on any change to
+  the base layers seen to fire on an added cell (`make metal-eco-stop-test`),
+  and its rehearsal on the design of record signed off with SIGNOFF PASS and
+  the project's checks of the patched layout (run 81).
+- Hand-off views with a list of the spares, held to the delivered DEF by the
+  hand-off check and seen to fail on a list without one spare; the
+  integration notes on spare cells and metal-only changes.
+- CI runs each block's netlist check and spare reach test with its other
+  level-specific steps.
+- Release 1.5: all three blocks signed off with the release bars in the
+  release run from a clean checkout (runs 82 and 83), with each block's
+  project checks and netlist check, release 1.5's routed DEFs recorded as the
+  DEFs of record (`make record-def-check`), and the hand-off views and their
+  check passing once made one after the other (see Open).
 
 Open:
-- The compact outline's `clk_core` insertion delay is not lower than the
-  design of record's, as the plan expected over 26% less area: 4.34 ns mean
-  at the slow corner against 4.29 ns, with skew 0.472 ns against 0.449 ns
-  (limit 0.6 ns). Its tree has 1,043 buffers and inverters against 935, and
-  the trial without full-length channel blockages (run 54) had the lower
-  latency at the global route; no run separated the cause.
-- The compact layout's final global route left one gcell edge one track over
-  its capacity, in the band below the north SRAM row; detailed routing
-  finished with no marker. The router rewrites the first route's congestion
-  report during repair, so only the stage's counts of the first routes are
-  kept.
+- In neither release run did every step pass in the run itself: run 82 ran
+  out of disk space during two blocks' hand-off views, and in run 83 the
+  design of record's hand-off check met its failing tests' session logs under
+  `make -j 3`. Those views, their check and tests and the DEF checks passed
+  when made again in the same builds. No release run has been made with the
+  fix (commit 25e29e4).
+- The rehearsal reads no net whose driver lies 300 um or more from the
+  nearest spare that it uses, as its plan asked: the farthest is 157.9 um.
+  The stamp registers take the sequencer's `eq_block` bits from 450 to
+  590 um away, but over repeaters that the stage puts within each register's
+  load limit; the first rehearsal (run 77), which read those registers
+  directly, failed sign-off's slew and load limits.
+- The metal-only stage was exercised by one change. It removed no cell, so
+  the retiring of removed gates as spares, the spare diodes for antennas and
+  the spare buffers that mend a setup miss did not act in the rehearsal of
+  record; hold misses after a change are reported, not mended with the spare
+  delay cells. Its load estimate takes a fixed wire capacitance per um.
+- The compact block's `clk_core` insertion delay stays above the design of
+  record's: 4.47 ns mean at the slow corner against 4.35 ns. Run 65 separated one suspect: with its
+  column channels open for placement the insertion delay rose by 0.08 to
+  0.29 ns and the congestion came back, so the full-length blockages are not
+  the cause; the difference already stands at the tree stage, before routing.
+- The four-lane grade's routed utilization is 49.45%, 0.05 points under its
+  floorplan check's ceiling, and the compact block's 65.38%, 0.12 under its
+  own. The first layouts with spares reached 49.83% and lost 0.35 ns of
+  compact setup, and both blocks now have repair settings of their own.
+- The compact layout's final global route leaves 3 gcell edges over capacity;
+  detailed routing finished with no marker. The router rewrites the first
+  route's congestion report during repair, so only the stage's counts of the
+  first routes are kept.
+- Cells outside the central band, chiefly port buffers, scan output buffers
+  and SRAM pin drivers, lie up to 606 um (frozen outline) or 569 um (compact)
+  from a spare; the band's cells lie within about 150 um.
 - The four-lane and compact blocks' delivered databases are read back from
   their renamed DEFs, so they hold only what a DEF carries; the hand-off check
   confirms that each writes its signed-off DEF exactly, but for the cell name.
@@ -387,14 +497,16 @@ record and its failing tests on mutants, the unit benches and the lane-count
 test. Then, for the three blocks side by side, each in its own build and
 sign-off folder, it runs the sign-off checks that need only the sources
 (lock, design, testbench, coverage and mutants), the flow through placement,
-the equivalence proof of the placed netlist, the early sign-off run on the
-placed DEF and the floorplan check. The compact block's sign-off stops at
+the netlist check against the netlist of record with its failing test, the
+equivalence proof of the placed netlist with its spares, the early sign-off
+run on the placed DEF, the floorplan check and the spare reach test. The
+compact block's sign-off stops at
 lock and design only when `make design-same` has passed in the same run,
 since its bench, coverage and mutants are then the design of record's; it
 also runs the floorplan check with the shared settings, which must fail. CI
 ends by comparing the two two-lane netlists and with a count of passed and
-failed steps and the time taken: 24 steps in 15 min 55 s on a clean clone
-of commit a16df31 (runs/compact.rst).
+failed steps and the time taken: 30 steps in 15 min 38 s on a clean clone of
+commit fe67aff, beside the end of run 83 (runs/spares.rst).
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built
@@ -423,17 +535,23 @@ outline, built under `build/compact`.
 | `make floorplan-settings-test` | the compact block's placed design judged with the shared settings, seen to fail |
 | `make design-same` | the two two-lane design files' sources, defines and bench compared (`make design-same-test` for its failing cases) |
 | `make transpose-report` | where the FFT transpose multiplexers stand and the congested gcell edges near them |
-| `make checks` | product rules, skew, scan shift, four-state, current-density and RLS update checks |
+| `make checks` | product rules, skew, scan shift, four-state, current-density, RLS update, floorplan and spare reach checks |
 | `make power-split` | sign-off's power report split by part and by unit (`make power-split-test` for its failing tests) |
 | `make power-duty` | duties of every SRAM port, clock gate and register over the workload run |
 | `make power-estimate` | power of a stage database (`POWER_STAGE`, the clock tree by default) at the typical corner, with the activity of the workload run on its netlist, by group; see runs/power_estimate.rst |
 | `make power-estimate-test` | the estimate, seen to fail when the activity annotates no pin |
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
-| `make handoff-test` | the hand-off check, seen to fail on seven broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, a moved port delay) |
+| `make handoff-test` | the hand-off check, seen to fail on broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, moved port delays, a spare list without one spare) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | for the three blocks: layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and the two earlier blocks' DEFs against their DEFs of record; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make signoff` | for the three blocks: the netlist check, layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and each routed DEF against its DEF of record; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
 | `make block-signoff` | the same for one block |
-| `make record-def-check` | the block's routed DEF against its DEF of record by SHA-256: release 1.2's (run 48) for the design of record, release 1.3's for the four-lane grade; `make record-def-test` sees it fail on a changed DEF and on the compact block |
+| `make record-def-check` | the block's routed DEF against release 1.5's DEF of record by SHA-256; `make record-def-test` sees it fail on a changed DEF and without a checksum |
+| `make netlist-check` | the block's synthesized netlist against release 1.4's by SHA-256; `make netlist-test` sees it fail on a changed netlist |
+| `make check-spares` | the spare reach check on the placed layout (`check-spares-routed` on the routed one); `make spares-test` sees it fail with a cluster taken out |
+| `make spare-image` | picture of the spare clusters of the routed layout |
+| `make metal-eco ECO_PATCH=FILE ECO_BUILD=DIR` | a change given as a patch to the RTL, made in metal alone on the block's routed database of record; `make metal-eco-stop-test` sees its stop fire on an added cell |
+| `make rehearsal` | the metal-only stage on the design of record with the rehearsal change of eco/rehearsal |
+| `make rehearsal-signoff` | the rehearsal, its sign-off and the project's checks of its patched layout, and `make rehearsal-spares`, the spares it used and the picture |
 | `make` | the layout to GDS |
 
 The project needs the `signoff` command (the sign-off of record), Verilator 5,
@@ -452,9 +570,10 @@ and the step each runs are listed in tools/README.rst. Build results go to
 | model/ | bit-exact reference model and vector generator |
 | tests/ | model tests, generated vectors, inputs of the check tests |
 | constraints/ | SDC by mode |
-| flow/ | floorplan, grid, scan, placement, clock, routing and ECO scripts and settings, the compact block's in flow/settings/compact |
+| flow/ | floorplan, grid, scan, spare, placement, clock, routing, ECO and metal-only ECO scripts and settings, the compact block's in flow/settings/compact and the four-lane grade's in flow/settings/four_lane |
+| eco/ | the rehearsal change of the metal-only stage, its testbench and sign-off design file (not released) |
 | tools/ | tool-specific make include, synthesis script and notes |
-| signoff/ | sign-off configurations, feed points and locked limits of the three blocks |
+| signoff/ | sign-off configurations, feed points and locked limits of the three blocks, and the rehearsal's configuration |
 | designs/ | design files of the four-lane speed grade and the compact outline |
 | scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, integration notes, design review, test plan |

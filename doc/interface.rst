@@ -217,6 +217,11 @@ name are ignored and should be zero.
      - Readback request
      - 1
      - Channel in ``tdata[1:0]``
+   * - 0x08
+     - Channel hold
+     - 1
+     - ``tdata[3:0]``, one hold bit per channel (bit k for channel k).
+       Release 1.6 only, see Channel hold
 
 The block does not compute delta. You must send the delta that belongs to your
 lambda, and because delta has 18 bits, lambda must be above 0.8.
@@ -231,6 +236,7 @@ lambda          16     UQ0.16   64881 (0.99)                 0x02
 delta           18     UQ0.20   10592                        0x02
 reference       2      channel  0                            0x03
 hold            1               0                            0x04
+channel_hold    4      bits     0                            0x08
 ==============  =====  =======  ===========================  ========
 
 The coefficients are zero after a core reset, so every output stays zero until
@@ -244,8 +250,8 @@ frame. A beat therefore acts on set n, the first set whose channel 3 beat
 follows it, and on every later set:
 
 * Each coefficient beat is used from frame n on by both banks.
-* Lambda, delta, reference, hold and restart take effect at the packet's last
-  beat. The core samples them at the first frame of every block, so they apply
+* Lambda, delta, reference, hold, channel hold and restart take effect at the
+  packet's last beat. The core samples them at the first frame of every block, so they apply
   to data block ceil(n / 8), the first block that starts at frame n or later,
   and to the blocks after it. A restart takes effect once, at that data
   block.
@@ -257,6 +263,66 @@ differs from the previous block's, starts every pair of the three adapted
 channels again from w0 = (1, 0), w1 = 0, x(m - 1) = 0 and P = P_INIT I for
 that data block, and drops the updates from earlier blocks. A reference packet
 that names the current reference changes nothing.
+
+Channel hold
+~~~~~~~~~~~~
+
+Release 1.6 adds a hold for each channel, so that you can calibrate one
+element of the tile while the equalizers of the other channels go on adapting.
+Inject the calibration tone into one element's front end, set that channel's
+bit with a channel hold packet (opcode 0x08) before the tone reaches the
+block, and clear the bit after the tone has ended. The channel's pair then
+adapts again from the weights it had before the hold.
+
+A channel hold packet is one beat. ``tdata[3:0]`` gives one hold bit for each
+channel, bit k for channel k, and replaces the whole setting, so a packet
+that clears every bit releases every channel. Like the hold setting, the
+setting takes effect at the packet's last beat and applies to data block
+ceil(n / 8) and on, where n is the set that the beat acts on. A beat placed
+before the channel 3 beat of set 8T therefore applies to data block T, and a
+beat placed after it applies to data block T + 1.
+
+Every pair's error is taken against the reference channel, so a tone on the
+reference disturbs every pair. A set bit of the channel that is the reference
+of a data block therefore holds every pair, as the hold setting does. For
+data block T, with reference r, hold setting h and channel hold bits c, the
+pair of adapted channel k is held as follows:
+
+=====  ==========  ==========  ===============================================
+``h``  ``c[r]``    ``c[k]``    pair of channel k in data block T
+=====  ==========  ==========  ===============================================
+0      0           0           adapts
+0      0           1           held
+0      1           0 or 1      held, as is every pair
+1      0 or 1      0 or 1      held, as is every pair
+=====  ==========  ==========  ===============================================
+
+A held pair's RLS updates from that data block are not committed, and the
+equalizer goes on with the weights it has. Its readback packets return those
+weights, unchanged from block to block while it stays held. A pair that is not
+held adapts exactly as it would without the setting.
+
+Restart and a change of reference act on held pairs as on the others:
+
+* A restart, or a reference that differs from the previous block's, starts
+  every pair of the three adapted channels again from the values given above
+  for that data block and drops the updates from earlier blocks, whatever the
+  hold bits are.
+* A pair that is held in the data block of a restart keeps ``w0`` = (1, 0) and
+  ``w1`` = 0 until the first data block in which it is not held, and adapts
+  from those weights then.
+* The bits name channels, not slots. After a change of reference, a held
+  channel stays held in whichever slot it moves to. If the new reference's own
+  bit is set, every pair is held from that data block.
+* The hold setting and the channel hold bits are independent. Releasing the
+  hold setting leaves the pairs whose bits are set held, and clearing a bit
+  while the hold setting is 1 releases nothing until the hold setting is 0.
+
+A core reset clears every bit. A channel hold packet with more than one beat
+is discarded whole, and a packet cut by a front-end reset applies nothing.
+With every bit at 0 the block behaves exactly as release 1.5. The base layers
+of release 1.5 do not decode opcode 0x08 and discard the packet as an unknown
+opcode, so send it only to a release 1.6 block (see the integration notes).
 
 Output stream
 -------------
@@ -539,7 +605,7 @@ Special cases
        and frames stop when the output queue runs out of credit.
    * - Forgetting-factor packet of other than two beats
      - Discarded whole, up to its ``tlast``. No setting changes.
-   * - One-beat opcode (0x03 to 0x06) with more beats
+   * - One-beat opcode (0x03 to 0x06, 0x08) with more beats
      - Discarded whole, up to its ``tlast``.
    * - Unknown opcode
      - Discarded whole, up to its ``tlast``.

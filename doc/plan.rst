@@ -405,8 +405,10 @@ RLS update
 ----------
 
 Subband ``k`` of every adapted channel is updated from data block ``m`` when
-``k mod 4 = m mod 4``, adaptation is not held for block ``m``, and the
-regressor energy reaches the floor. With ``u1 = x(m)``, ``u2 = x(m - 1)``
+``k mod 4 = m mod 4``, the pair is not held for block ``m``, and the
+regressor energy reaches the floor. In release 1.6 a pair is held when the
+hold setting is 1, or when the channel hold bit of its own channel or of the
+block's reference is set (interface specification, section Channel hold). With ``u1 = x(m)``, ``u2 = x(m - 1)``
 (Q1.15), ``e`` from the equalizer and ``P`` in Q4.28::
 
     E      = |u1|^2 + |u2|^2                          # Q4.30, exact
@@ -652,8 +654,8 @@ Configuration timing
 
 Control beats are decoded only between frames. A coefficient written between
 frames ``n - 1`` and ``n`` is used from frame ``n`` on, by both banks. The
-reference select, adaptation hold, forgetting factor and restart are sampled
-at the first frame of each block ``T`` and travel with data block ``T``
+reference select, adaptation hold, channel hold, forgetting factor and
+restart are sampled at the first frame of each block ``T`` and travel with data block ``T``
 through the pipeline. A change of reference, or a restart, applies to data
 block ``T`` and all later blocks: their pairs start again from ``w0 = (1, 0)``,
 ``w1 = 0``, ``x(m - 1) = 0`` and ``P = P_INIT I``, and updates from earlier
@@ -1192,6 +1194,33 @@ rflop      151.6 / 598.3       150.0 / 593.7       149.4 / 562.9
 The farthest cells of all are the scan output buffers and port buffers at the
 south edge and the SRAM pin drivers in the column channels. A change there
 reaches a spare over the channel, or takes a spare buffer for the long net.
+
+Channel hold in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is the first change made in metal alone. It adds the channel hold
+(interface specification, section Channel hold) to all three blocks, wired
+into the spares of their release 1.5 routed databases, so every base layer
+stays release 1.5's. The RTL change is a patch in ``eco/channel_hold``;
+``rtl/`` keeps the base, and ``make metal-eco`` applies the patch to a copy.
+
+================================  ==========  =============================================
+register                          bits        loads
+================================  ==========  =============================================
+``config_channel_hold``           4           last beat of an 0x08 packet (decoder)
+``current_channel_hold``          4           ``block_start`` (sequencer)
+``previous_channel_hold``         4           ``block_start``
+``eq_channel_hold``               4           ``block_start``, the block being equalized
+================================  ==========  =============================================
+
+Every register has the core reset, so the 16 bits take spare reset flops.
+The three stages load with the 138 settings flops of record, so synthesis
+of the patched sources puts them behind the same inferred clock gate. The
+stage keeps that gate and its registers as they are, and gives each added
+register a spare multiplexer whose select is the gate's enable net. The RLS
+engine's commit flag of a started pair becomes the inverse of the hold
+setting OR the reference's bit OR the bit of the pair's channel, ``(ref + 1 +
+slot) mod 4``, with the equalized block's reference.
 
 Power grid
 ----------

@@ -14,6 +14,7 @@ OPCODE_REFERENCE = 0x03
 OPCODE_HOLD = 0x04
 OPCODE_RESTART = 0x05
 OPCODE_READBACK = 0x06
+OPCODE_CHANNEL_HOLD = 0x08
 
 DEFAULT_LAMBDA = 64881
 DEFAULT_DELTA = 10592
@@ -40,6 +41,7 @@ class EqualizerCore:
         self.coefficients = [0] * 128
         self.reference = 0
         self.hold = 0
+        self.channel_hold = 0
         self.lam = DEFAULT_LAMBDA
         self.delta = DEFAULT_DELTA
         self.restart_request = False
@@ -89,6 +91,14 @@ class EqualizerCore:
         else:
             self._sample_beat(tdata, tuser & 3)
 
+    def reset_marker(self):
+        """The marker that the FIFO delivers after a front-end reset"""
+        # an open packet is closed without being applied, but its coefficient beats stay written
+        self.packet_open = False
+        self.packet_words = []
+        self.partial_set = []
+        self.expected_channel = 0
+
     def run(self, beats):
         for tdata, tuser, tlast in beats:
             self.beat(tdata, tuser, tlast)
@@ -135,7 +145,8 @@ class EqualizerCore:
                 self.lam = words[0] & 0xFFFF
                 self.delta = words[1] & 0x3FFFF
             return
-        if opcode not in (OPCODE_REFERENCE, OPCODE_HOLD, OPCODE_RESTART, OPCODE_READBACK):
+        if opcode not in (OPCODE_REFERENCE, OPCODE_HOLD, OPCODE_RESTART, OPCODE_READBACK,
+                          OPCODE_CHANNEL_HOLD):
             return
         if len(words) != 1:
             return
@@ -146,6 +157,8 @@ class EqualizerCore:
             self.hold = argument & 1
         elif opcode == OPCODE_RESTART:
             self.restart_request = True
+        elif opcode == OPCODE_CHANNEL_HOLD:
+            self.channel_hold = argument & 0xF
         elif self.stalled:
             self._answer_in_stall({"channel": argument & 3, "block": None})
         elif self.readback_config is None:
@@ -214,6 +227,7 @@ class EqualizerCore:
         self.block_settings[block] = {
             "reference": self.reference,
             "hold": self.hold,
+            "channel_hold": self.channel_hold,
             "lambda": self.lam,
             "delta": self.delta,
             "restart": self.restart_request,
@@ -243,8 +257,15 @@ class EqualizerCore:
         if settings["readback"] == reference:
             readback_weights = [(UNITY_WEIGHT, ZERO)] * 16
         updates = []
+        held_channels = []
+        bits = settings["channel_hold"]
         for slot in range(3):
             channel = (reference + 1 + slot) % 4
+
+            # the reference's bit holds every pair, as the hold setting does
+            held = settings["hold"] or (bits >> reference) & 1 or (bits >> channel) & 1
+            if held:
+                held_channels.append(channel)
             if settings["readback"] == channel:
                 readback_weights = [(pair["w0"], pair["w1"]) for pair in self.pairs[slot]]
             outputs = []
@@ -254,7 +275,7 @@ class EqualizerCore:
                 output, error = equalize(pair["w0"], pair["w1"], x_now, pair["history"],
                                          spectra[reference][k])
                 outputs.append(output)
-                if k % 4 == block % 4 and not settings["hold"]:
+                if k % 4 == block % 4 and not held:
                     step = rls_step(pair["P"], (pair["w0"], pair["w1"]), x_now,
                                     pair["history"], error, settings["lambda"],
                                     settings["delta"])
@@ -282,7 +303,8 @@ class EqualizerCore:
                                        for channel in range(4)]
         if self.keep_trace:
             self.trace.append({"block": block, "settings": settings, "restarted": restarted,
-                               "spectra": spectra, "equalized": equalized, "updates": updates})
+                               "spectra": spectra, "equalized": equalized, "updates": updates,
+                               "held": held_channels})
 
     def _release_readbacks(self, block):
         # the packet leaves during the equalization of its data block, two blocks later
@@ -424,6 +446,10 @@ def reference_packet(channel):
 
 def hold_packet(hold):
     return [((OPCODE_HOLD << 24) | (hold & 1), CONTROL, 1)]
+
+
+def channel_hold_packet(bits):
+    return [((OPCODE_CHANNEL_HOLD << 24) | (bits & 0xF), CONTROL, 1)]
 
 
 def restart_packet():

@@ -59,16 +59,16 @@ class Stimulus:
             self.beats.append((pack(value), tag, 0))
 
 
-def write_beats(path, beats):
+def write_beats(path, beats, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         for tdata, tuser, tlast in beats:
             handle.write("%08X %X %d\n" % (tdata, tuser, tlast))
 
 
-def write_info(path, info):
+def write_info(path, info, header=HEADER):
     with open(path, "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         for key, value in info.items():
             handle.write("%s = %s\n" % (key, value))
 
@@ -86,18 +86,18 @@ def run_model(beats, core=None):
     return core
 
 
-def write_case(name, stimulus, core, info, extra=None):
-    folder = output_root / name
+def write_case(name, stimulus, core, info, extra=None, root=None, header=HEADER):
+    folder = (root or output_root) / name
     folder.mkdir(parents=True, exist_ok=True)
-    write_beats(folder / "input.hex", stimulus.beats)
-    write_beats(folder / "output.hex", core.outputs)
-    write_beats(folder / "readback.hex", flatten(core.readbacks))
+    write_beats(folder / "input.hex", stimulus.beats, header)
+    write_beats(folder / "output.hex", core.outputs, header)
+    write_beats(folder / "readback.hex", flatten(core.readbacks), header)
     base = {"case": name, "sets": stimulus.sets, "latency": LATENCY,
             "readback_packets": len(core.readbacks)}
     base.update(info)
-    write_info(folder / "case.txt", base)
+    write_info(folder / "case.txt", base, header)
     for filename, beats in (extra or {}).items():
-        write_beats(folder / filename, beats)
+        write_beats(folder / filename, beats, header)
     size = sum(path.stat().st_size for path in folder.iterdir())
     print("  %-12s %5d sets  %4d readback packets  %7.1f kB" % (
         name, stimulus.sets, len(core.readbacks), size / 1000))

@@ -1214,13 +1214,16 @@ register                          bits        loads
 ================================  ==========  =============================================
 
 Every register has the core reset, so the 16 bits take spare reset flops.
-The three stages load with the 138 settings flops of record, so synthesis
-of the patched sources puts them behind the same inferred clock gate. The
-stage keeps that gate and its registers as they are, and gives each added
-register a spare multiplexer whose select is the gate's enable net. The RLS
-engine's commit flag of a started pair becomes the inverse of the hold
-setting OR the reference's bit OR the bit of the pair's channel, ``(ref + 1 +
-slot) mod 4``, with the equalized block's reference.
+The settings registers of record that load at ``block_start`` are clocked
+from ``clk_core`` without a clock gate, with the load enable as logic ahead
+of the D pin, and synthesis of the patched sources builds the 12 stage
+registers the same way. Each therefore maps onto a spare reset flop, which
+also runs on the ungated clock, with a spare multiplexer as its enable. Where
+a change adds a register to a gated bank instead, the stage keeps the gate of
+record and its registers, and the multiplexer's select is the gate's enable
+net. The RLS engine's commit flag of a started pair becomes the inverse of
+the hold setting OR the reference's bit OR the bit of the pair's channel,
+``(ref + 1 + slot) mod 4``, with the equalized block's reference.
 
 Power grid
 ----------

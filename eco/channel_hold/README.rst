@@ -1,0 +1,123 @@
+Channel hold metal revision
+===========================
+
+The change in this folder gives each of the four channels its own adaptation
+hold. It is release 1.6 of all three blocks and is made in metal alone: the
+same patch is wired into the spare cells of each block's release 1.5 routed
+database of record, so every base mask stays. The sources in rtl/ stay as they
+are, and you apply rtl.patch to a copy of them (``patch -p1`` or ``git apply``
+from the repository root).
+
+Function
+--------
+
+A one-beat control packet with opcode 0x08 writes the 4-bit setting
+``channel_hold`` from ``tdata[3:0]``, bit k for channel k. The setting takes
+effect like the hold setting and is 0 after a core reset. The pair of adapted
+channel k is held in a data block when the hold setting is 1, when the bit of
+that block's reference channel is set, or when bit k is set. A held pair's RLS
+updates are not committed, so the equalizer goes on with the weights it has.
+The interface specification, section Channel hold, gives the full rule with
+restarts and changes of reference. With every bit at 0 the block behaves
+exactly as release 1.5, so the locked testbench and vectors pass unchanged.
+
+Implementation
+--------------
+
+=====================  ===========================================================
+unit                   change
+=====================  ===========================================================
+configuration decoder  ``OPCODE_CHANNEL_HOLD`` (0x08) and ``config_channel_hold``,
+                       four registers on the core reset, written at the packet's
+                       last beat. A 0x08 packet of more than one beat is discarded
+                       like the other one-beat packets.
+sequencer              ``current_channel_hold``, ``previous_channel_hold`` and
+                       ``eq_channel_hold``, four registers each on the core reset,
+                       loaded at ``block_start`` beside the hold setting's stages
+RLS engine             inputs ``reference`` and ``channel_hold``. At each start
+                       the commit flag of the started pair is cleared when
+                       ``hold``, ``channel_hold[reference]`` or
+                       ``channel_hold[start_channel]`` is set, where
+                       ``start_channel`` is (``reference`` + 1 + ``start_slot``)
+                       mod 4.
+equalizer              ``eq_channel_hold`` and ``eq_reference`` to the RLS engine
+top level              ``config_channel_hold`` and ``eq_channel_hold``
+=====================  ===========================================================
+
+The change adds 16 registers, all with an asynchronous reset, so it maps onto
+16 spare reset flops. The registers of record that load at ``block_start``
+(the settings' stages, ``eq_block`` and the readback channel stages) are
+clocked from ``clk_core`` without a clock gate and take their load enable as
+logic ahead of the D pin. Synthesis of the patched sources builds the 12 new
+stage registers and the decoder's four in the same way and adds no clock gate,
+so each maps onto a spare reset flop with a spare multiplexer as its enable.
+The remaining gates are the opcode decode, the selection of the started pair's
+bit and the commit condition.
+
+Files
+-----
+
+========================================  ================================================
+file                                      content
+========================================  ================================================
+rtl.patch                                 the change to rtl/, for ``patch -p1`` from the
+                                          repository root
+designs/subband_equalizer.json            design file of the design of record's revision,
+                                          sources in build/channel_hold/rtl
+designs/subband_equalizer_four_lane.json  the same for the four-lane grade, sources in
+                                          build/four_lane/channel_hold/rtl
+designs/subband_equalizer_compact.json    the same for the compact outline, sources in
+                                          build/compact/channel_hold/rtl
+faults/mutate.py                          plants one mutant of the patch's lines
+========================================  ================================================
+
+Each design file keeps its block's top, defines, clocks, macros, flow entries
+and locked testbench runs, and differs from the block's own design file only
+in the folder of its sources.
+
+Applying the change
+-------------------
+
+The metal-only stage applies the patch to a copy of rtl/, synthesizes the
+copy with the block's settings and wires the difference into the block's
+routed database of record. Give each block the build folder that its design
+file names:
+
+.. code-block:: sh
+
+   make metal-eco BLOCK=subband_equalizer ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/channel_hold
+   make metal-eco BLOCK=subband_equalizer_four_lane ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/four_lane/channel_hold
+   make metal-eco BLOCK=subband_equalizer_compact ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/compact/channel_hold
+
+``make revision BLOCK=...`` runs the same with these settings, followed by the
+stage's stop test. Each run reads its block's netlist and routed database of
+record, so the base build of that block must be in place and up to date.
+
+To build only the patched sources, for example before a simulation from one of
+the design files, run ``make metal-eco-sources`` with the same settings. The
+patched sources are then in the ``rtl`` folder under ``ECO_BUILD``.
+
+Mutants
+-------
+
+Sign-off's faults of the revisions plant mutants of the patch's lines and run
+the change's own test on each. ``faults/mutate.py NAME``, run from the
+repository root, edits rtl.patch in place, replacing exactly one added line
+by one other line, so every hunk keeps its line counts and the patch still
+applies. It stops with an error if the line is not found exactly once.
+
+=============  ==============================================================
+mutant         edit
+=============  ==============================================================
+wrong_slot     ``start_channel`` = ``reference`` + ``start_slot``, which
+               takes the bit of the next slot's channel
+stage_dropped  ``eq_channel_hold`` loaded from ``current_channel_hold``, so
+               the setting acts one data block early
+opcode_bit     ``OPCODE_CHANNEL_HOLD`` = 0x09, so 0x08 packets are ignored
+reset_on_tie   no core reset on ``config_channel_hold``
+=============  ==============================================================
+
+The reset mutant removes the reset of the decoder's register rather than a
+stage's. A stage register without a reset is loaded again at the block starts
+before the first data block is equalized, so its missing reset has no effect
+at the ports that a test could see.

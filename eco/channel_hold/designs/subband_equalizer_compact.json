@@ -1,0 +1,102 @@
+{
+  "top": "subband_equalizer",
+  "files": [
+    "build/compact/channel_hold/rtl/analysis_bank.sv",
+    "build/compact/channel_hold/rtl/analysis_fft.sv",
+    "build/compact/channel_hold/rtl/clock_gate.sv",
+    "build/compact/channel_hold/rtl/coefficient_store.sv",
+    "build/compact/channel_hold/rtl/config_decoder.sv",
+    "build/compact/channel_hold/rtl/equalizer.sv",
+    "build/compact/channel_hold/rtl/fft16_engine.sv",
+    "build/compact/channel_hold/rtl/fft_butterfly.sv",
+    "build/compact/channel_hold/rtl/fft_twiddle_table.sv",
+    "build/compact/channel_hold/rtl/input_fifo.sv",
+    "build/compact/channel_hold/rtl/input_fifo_read.sv",
+    "build/compact/channel_hold/rtl/input_fifo_write.sv",
+    "build/compact/channel_hold/rtl/input_framer.sv",
+    "build/compact/channel_hold/rtl/output_queue.sv",
+    "build/compact/channel_hold/rtl/reciprocal.sv",
+    "build/compact/channel_hold/rtl/reset_synchronizer.sv",
+    "build/compact/channel_hold/rtl/rls_engine.sv",
+    "build/compact/channel_hold/rtl/rls_multiplier.sv",
+    "build/compact/channel_hold/rtl/rls_queue.sv",
+    "build/compact/channel_hold/rtl/sequencer.sv",
+    "build/compact/channel_hold/rtl/sram_256x32.sv",
+    "build/compact/channel_hold/rtl/stall_reader.sv",
+    "build/compact/channel_hold/rtl/synchronizer.sv",
+    "build/compact/channel_hold/rtl/synthesis_bank.sv",
+    "build/compact/channel_hold/rtl/synthesis_fft.sv",
+    "build/compact/channel_hold/rtl/subband_equalizer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_fe",
+      "period_ns": 26.667,
+      "target_ns": 26.667
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fe_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "subband_equalizer_tb",
+    "files": [
+      "tb/subband_equalizer_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=adaptation",
+      "+test=tone",
+      "+test=latency",
+      "+test=first_outputs +verilator+rand+reset+2",
+      "+test=first_outputs +verilator+rand+reset+0 +stalls",
+      "+test=backpressure",
+      "+test=zeros",
+      "+test=config",
+      "+test=rls_range"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/core.py",
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sample_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

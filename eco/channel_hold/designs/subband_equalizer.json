@@ -60,7 +60,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/channel_hold/cases"
     ],
     "seconds": 10,
     "plusargs": [

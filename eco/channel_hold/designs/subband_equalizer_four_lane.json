@@ -64,7 +64,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "eco/channel_hold/cases"
     ],
     "seconds": 10,
     "plusargs": [

@@ -1,5 +1,21 @@
 # Hand-off views
 
+# Metal revision. Given the build folder of a metal-only change, the views show the revision's
+# layout in a folder of their own, and the manifest names the revision, its base and its sign-off.
+# The base's views stay where they are.
+HANDOFF_REVISION_BUILD ?=
+ifneq ($(HANDOFF_REVISION_BUILD),)
+HANDOFF_REVISION ?= metal revision of the $(RECORD_DEF_RELEASE) base
+HANDOFF_DIR ?= $(HANDOFF_REVISION_BUILD)/handoff
+HANDOFF_SOURCE_DB ?= $(HANDOFF_REVISION_BUILD)/metal/metal_eco.odb
+HANDOFF_SOURCE_DEF ?= $(HANDOFF_REVISION_BUILD)/metal/$(TOP).def
+HANDOFF_SOURCE_GDS ?= $(HANDOFF_REVISION_BUILD)/metal/$(TOP).gds
+HANDOFF_SOURCE_NETLIST ?= $(HANDOFF_REVISION_BUILD)/metal/$(TOP).v
+HANDOFF_SIGNOFF ?= build/signoff/$(BLOCK)_$(notdir $(HANDOFF_REVISION_BUILD))
+HANDOFF_BASE_DEF ?= $(FINAL_DEF)
+HANDOFF_BASE_GDS ?= $(FINAL_GDS)
+endif
+
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -33,8 +49,9 @@ HANDOFF_LAYOUT_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_CELL),.lef .v .pwr.v
 HANDOFF_SDC_VIEWS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(HANDOFF_CELL).$(mode).%.sdc))
 HANDOFF_TIMING_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).lib \
     $(HANDOFF_DIR)/$(HANDOFF_CELL).$(corner).spef)
+HANDOFF_MASKS = $(HANDOFF_DIR)/$(HANDOFF_CELL).masks.txt
 HANDOFF_REPORTS = $(HANDOFF_DIR)/$(HANDOFF_CELL).rules.txt $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt \
-    $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt
+    $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt $(if $(HANDOFF_REVISION_BUILD),$(HANDOFF_MASKS))
 HANDOFF_VIEWS = $(HANDOFF_GDS) $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_LAYOUT_VIEWS) \
     $(HANDOFF_SDC_VIEWS) $(HANDOFF_TIMING_VIEWS) $(HANDOFF_REPORTS)
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(HANDOFF_CELL).manifest.txt
@@ -42,12 +59,14 @@ HANDOFF_MANIFEST = $(HANDOFF_DIR)/$(HANDOFF_CELL).manifest.txt
 HANDOFF_CHECK = python3 scripts/check_handoff.py --dir $(HANDOFF_DIR) --top $(HANDOFF_CELL) --module $(TOP) \
     --signed-def $(HANDOFF_SOURCE_DEF) --signed-gds $(HANDOFF_SOURCE_GDS) --signed-netlist $(HANDOFF_SOURCE_NETLIST) \
     --corners "$(HANDOFF_CORNERS)" --modes "$(HANDOFF_MODES)" --timer "$(PNR)" \
-    --macro-lib $(KIT_SRAM_LIB) --chains $(HANDOFF_CHAINS) $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)")
+    --macro-lib $(KIT_SRAM_LIB) --chains $(HANDOFF_CHAINS) $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)") \
+    $(if $(HANDOFF_REVISION_BUILD),--revision "$(HANDOFF_REVISION)" --base-def $(HANDOFF_BASE_DEF) \
+    --base-gds $(HANDOFF_BASE_GDS) --signoff-report $(HANDOFF_SIGNOFF)/report.json)
 
 SCAN_CHAINS = $(LAYOUT_PYTHON) scripts/scan_chains.py --tech-lef $(TECH_LEF) --cell-lef $(CELL_LEF) \
     --macro-lef $(MACRO_LEF)
 
-.PHONY: handoff handoff-test
+.PHONY: handoff handoff-test gds-masks gds-masks-test
 
 # Extraction of the parasitics views. OpenROAD extracts them from the delivered DEF, as sign-off
 # does, because the router's own extraction reads more wire capacitance than sign-off's from the
@@ -145,15 +164,39 @@ $(HANDOFF_DIR)/$(HANDOFF_CELL).scan.txt: $(HANDOFF_DEF) $(HANDOFF_SHIFT_SDC) $(H
 	    || { tail -20 $(HANDOFF_WORK)/scan.log; rm -f $@; exit 1; }
 	grep "^scan:" $(HANDOFF_WORK)/scan.log
 
-# Spare cells of the delivered DEF, with their places, for the chip's later metal-only changes
+# Spare cells of the delivered DEF, with their places, for the chip's later metal-only changes. A
+# revision's list marks the spares that its change uses and gives what is left of each function.
+# Its reach is reported and not judged, since every used spare leaves a hole in the grid.
+ifeq ($(HANDOFF_REVISION_BUILD),)
 $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt: $(HANDOFF_DEF) scripts/spare_list.py
 	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --out $@ || { rm -f $@; exit 1; }
+else
+$(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt: $(HANDOFF_DEF) $(HANDOFF_BASE_DEF) scripts/spare_list.py scripts/check_spares.py
+	@echo "== handoff spares"
+	@mkdir -p $(HANDOFF_WORK)
+	$(SPARES_CHECK) --def $(HANDOFF_DEF) --unjudged --report $(HANDOFF_WORK)/spares_reach.txt > $(HANDOFF_WORK)/spares_reach.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/spares_reach.log; exit 1; }
+	python3 scripts/spare_list.py --def $(HANDOFF_DEF) --base-def $(HANDOFF_BASE_DEF) \
+	    --reach $(HANDOFF_WORK)/spares_reach.txt --out $@ || { rm -f $@; exit 1; }
+
+# Masks of the delivered GDS that differ from the base's, with the base layers held
+$(HANDOFF_MASKS): $(HANDOFF_GDS) $(HANDOFF_BASE_GDS) scripts/gds_masks.py
+	@echo "== handoff masks"
+	@mkdir -p $(HANDOFF_WORK)
+	$(GDS_MASKS) --base $(HANDOFF_BASE_GDS) --base-top $(TOP) --revision $(HANDOFF_GDS) --top $(HANDOFF_CELL) \
+	    --base-layers-fixed --report $@.new > $(HANDOFF_WORK)/masks.log 2>&1 \
+	    || { grep "FAIL" $(HANDOFF_WORK)/masks.log; rm -f $@.new; exit 1; }
+	@grep "changed\|PASS" $(HANDOFF_WORK)/masks.log
+	mv $@.new $@
+endif
 
 # Manifest of every view. It is written at each call, because the commit and the run label
 # can change while the views stay.
 $(HANDOFF_MANIFEST): $(HANDOFF_VIEWS) FORCE
 	python3 scripts/manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" $(if $(HANDOFF_LAYOUT),--layout "$(HANDOFF_LAYOUT)") \
-	    $(if $(filter-out $(TOP),$(HANDOFF_CELL)),--cell $(HANDOFF_CELL) --module $(TOP)) --out $@ $(notdir $(HANDOFF_VIEWS))
+	    $(if $(filter-out $(TOP),$(HANDOFF_CELL)),--cell $(HANDOFF_CELL) --module $(TOP)) \
+	    $(if $(HANDOFF_REVISION_BUILD),--revision "$(HANDOFF_REVISION)" --base-def $(HANDOFF_BASE_DEF) \
+	    --signoff-report $(HANDOFF_SIGNOFF)/report.json) --out $@ $(notdir $(HANDOFF_VIEWS))
 
 handoff: $(HANDOFF_MANIFEST)
 	$(HANDOFF_CHECK)
@@ -161,8 +204,10 @@ handoff: $(HANDOFF_MANIFEST)
 # The check must fail on an abstract that lacks one port, on a folder without views, on
 # constraints that source a file, name a port that does not exist, call an unknown command or
 # carry a port delay 0.1 ns off, for a whole group or for one port of it, on a manifest whose checksum disagrees with its view, on a
-# scan chain out of its order, on a spare list without one spare, on a manifest that names another layout where one is given, and,
-# for a renamed cell, on an abstract or a timing view that keeps the RTL top's name
+# scan chain out of its order, on a spare list without one spare, on a manifest that names another layout where one is given,
+# for a renamed cell, on an abstract or a timing view that keeps the RTL top's name, and, for a metal revision, on a spare list
+# that marks a used spare unused or names no base, on a masks file of another GDS or with a base layer changed, on a manifest
+# without the revision, and on a sign-off report that did not pass
 HANDOFF_TEST = $(HANDOFF_WORK)/test
 HANDOFF_FUNC_SDC = $(HANDOFF_DIR)/$(HANDOFF_CELL).func.$(firstword $(HANDOFF_CORNERS)).sdc
 
@@ -196,7 +241,7 @@ handoff-test: $(HANDOFF_MANIFEST)
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/manifest.txt
 	awk '/^chain / { chain = ($$2 == 3); row = 0 } chain && /^  / && ++row == 2 { held = $$0; next } { print } row == 3 && held != "" { print held; held = "" }' \
 	    $(HANDOFF_CHAINS) > $(HANDOFF_TEST)/chains.txt
-	sed '2d' $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt > $(HANDOFF_TEST)/spares.txt
+	awk '!done && /^spare_/ { done = 1; next } { print }' $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt > $(HANDOFF_TEST)/spares.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/spares.log "FAIL spare list: 1 spares of the DEF missing or elsewhere" \
 	    $(HANDOFF_CHECK) --spares $(HANDOFF_TEST)/spares.txt
 	$(MUST_FAIL) $(HANDOFF_TEST)/scan.log "FAIL chain 3 differs from the stitching" \
@@ -217,3 +262,53 @@ ifneq ($(HANDOFF_LAYOUT),)
 	$(MUST_FAIL) $(HANDOFF_TEST)/layout.log "FAIL manifest layout: names another" \
 	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/layout_manifest.txt
 endif
+ifneq ($(HANDOFF_REVISION_BUILD),)
+	awk '!done && !/^#/ && $$7 == "used" { $$7 = "unused"; done = 1 } { print }' $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt \
+	    > $(HANDOFF_TEST)/unmarked.spares.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/unmarked.log "FAIL spare marks: 1 spares marked otherwise than the DEF wires them" \
+	    $(HANDOFF_CHECK) --spares $(HANDOFF_TEST)/unmarked.spares.txt
+	sed 's/^\(# revision .* sha256 \)[0-9a-f]*$$/\10000000000000000000000000000000000000000000000000000000000000000/' \
+	    $(HANDOFF_MASKS) > $(HANDOFF_TEST)/other.masks.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/other_masks.log "not the delivered GDS" \
+	    $(HANDOFF_CHECK) --masks $(HANDOFF_TEST)/other.masks.txt
+	awk '!done && $$3 == "base" && $$4 == "same" { $$4 = "changed"; done = 1 } { print }' \
+	    $(HANDOFF_MASKS) > $(HANDOFF_TEST)/base.masks.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/base_masks.log "FAIL masks: base layer" \
+	    $(HANDOFF_CHECK) --masks $(HANDOFF_TEST)/base.masks.txt
+	sed '/^# revision /d' $(HANDOFF_MANIFEST) > $(HANDOFF_TEST)/revision_manifest.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/revision.log "FAIL manifest revision: names no revision" \
+	    $(HANDOFF_CHECK) --manifest $(HANDOFF_TEST)/revision_manifest.txt
+	sed '/^# metal revision of /d' $(HANDOFF_DIR)/$(HANDOFF_CELL).spares.txt > $(HANDOFF_TEST)/baseless.spares.txt
+	$(MUST_FAIL) $(HANDOFF_TEST)/baseless.log "FAIL spare list revision: names no base" \
+	    $(HANDOFF_CHECK) --spares $(HANDOFF_TEST)/baseless.spares.txt
+	sed 's/"verdict": *"PASS"/"verdict": "FAIL"/' $(HANDOFF_SIGNOFF)/report.json > $(HANDOFF_TEST)/report.json
+	$(MUST_FAIL) $(HANDOFF_TEST)/signoff.log "FAIL sign-off report: verdict FAIL" \
+	    $(HANDOFF_CHECK) --signoff-report $(HANDOFF_TEST)/report.json
+endif
+
+# Masks that change between a base GDS and its metal revision, by default the design of record's
+# and the rehearsal's. The comparison must fail, naming a base layer, on the revision with one
+# standard cell moved by 3 um.
+GDS_MASKS = python3 scripts/gds_masks.py --tech $(PLATFORM_DIR)/sky130hd.lyt --threads $(THREADS)
+MASKS_BASE_GDS ?= $(FINAL_GDS)
+MASKS_GDS ?= build/rehearsal/metal/$(TOP).gds
+MASKS_DIR ?= $(BUILD)/masks
+
+gds-masks:
+	@mkdir -p $(MASKS_DIR)
+	$(GDS_MASKS) --base $(MASKS_BASE_GDS) --revision $(MASKS_GDS) --base-layers-fixed --report $(MASKS_DIR)/masks.txt
+
+gds-masks-test:
+	rm -rf $(MASKS_DIR)/test && mkdir -p $(MASKS_DIR)/test
+	python3 tests/checks/gds_moved_cell.py --gds $(MASKS_GDS) --out $(MASKS_DIR)/test/moved_cell.gds
+	$(MUST_FAIL) $(MASKS_DIR)/test/moved_cell.log "FAIL base layer diff.drawing 65/20 changed" \
+	    $(GDS_MASKS) --base $(MASKS_BASE_GDS) --revision $(MASKS_DIR)/test/moved_cell.gds --base-layers-fixed \
+	    --report $(MASKS_DIR)/test/moved_cell.txt
+	$(MUST_FAIL) $(MASKS_DIR)/test/missing.log "FAIL revision GDS $(MASKS_DIR)/test/missing.gds is missing" \
+	    $(GDS_MASKS) --base $(MASKS_BASE_GDS) --revision $(MASKS_DIR)/test/missing.gds --report $(MASKS_DIR)/test/missing.txt
+	echo "not a layout" > $(MASKS_DIR)/test/unreadable.gds
+	$(MUST_FAIL) $(MASKS_DIR)/test/unreadable.log "FAIL revision GDS $(MASKS_DIR)/test/unreadable.gds is unreadable" \
+	    $(GDS_MASKS) --base $(MASKS_BASE_GDS) --revision $(MASKS_DIR)/test/unreadable.gds --report $(MASKS_DIR)/test/unreadable.txt
+	$(MUST_FAIL) $(MASKS_DIR)/test/top.log "FAIL top cell another_top not found in revision GDS" \
+	    $(GDS_MASKS) --base $(MASKS_BASE_GDS) --revision $(MASKS_GDS) --top another_top --report $(MASKS_DIR)/test/top.txt
+	@echo "gds-masks-test: the comparison fails on a moved cell, a missing or unreadable GDS and an unknown top, as it must"

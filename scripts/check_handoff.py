@@ -5,6 +5,7 @@ import argparse
 import collections
 import hashlib
 import itertools
+import json
 import os
 import pathlib
 import re
@@ -45,6 +46,11 @@ parser.add_argument("--sdc", action="append", default=[], metavar="MODE.CORNER=F
 parser.add_argument("--manifest", help="manifest to check in place of the one in the folder")
 parser.add_argument("--spares", help="spare list to check in place of the one in the folder")
 parser.add_argument("--layout", help="layout that the manifest must name")
+parser.add_argument("--revision", help="metal revision that the manifest must name")
+parser.add_argument("--base-def", help="routed DEF of the revision's base, for the spares' marks and the manifest")
+parser.add_argument("--base-gds", help="GDS of the revision's base, which the masks file must compare against")
+parser.add_argument("--masks", help="masks file to check in place of the one in the folder")
+parser.add_argument("--signoff-report", help="sign-off report of the revision, which must pass on the signed-off DEF")
 args = parser.parse_args()
 
 setup = settings.read("setup")
@@ -101,6 +107,8 @@ views = {"database": folder / f"{args.top}.odb",
          "scan": folder / f"{args.top}.scan.txt",
          "spares": pathlib.Path(args.spares) if args.spares else folder / f"{args.top}.spares.txt",
          "manifest": pathlib.Path(args.manifest) if args.manifest else folder / f"{args.top}.manifest.txt"}
+if args.revision:
+    views["masks"] = pathlib.Path(args.masks) if args.masks else folder / f"{args.top}.masks.txt"
 for mode in modes:
     for corner in corners:
         views[f"{mode} {corner} constraints"] = pathlib.Path(given_sdc.get(f"{mode}.{corner}",
@@ -109,6 +117,7 @@ for corner in corners:
     views[f"{corner} timing"] = pathlib.Path(given_liberty.get(corner, folder / f"{args.top}.{corner}.lib"))
     views[f"{corner} parasitics"] = folder / f"{args.top}.{corner}.spef"
 own_names = [f"{args.top}.{end}" for end in ["odb", "def", "gds", "lef", "v", "pwr.v", "rules.txt", "scan.txt", "spares.txt"]
+             + (["masks.txt"] if args.revision else [])
              + [f"{mode}.{corner}.sdc" for mode in modes for corner in corners] + [f"{corner}.{kind}" for corner in corners for kind in ("lib", "spef")]]
 present = {}
 for kind, path in views.items():
@@ -711,6 +720,101 @@ if present["spares"] and present["def"]:
            f"{len(placed)} spares of the DEF listed with their places" if placed and not missing and not extra else
            f"{len(missing)} spares of the DEF missing or elsewhere, {len(extra)} listed that the DEF lacks")
 
+# Spare marks: each spare's state as the delivered DEF wires it. In a revision, a spare that the
+# change uses is marked used, and one that the base used already is marked used-in-base.
+def spare_states(path):
+    text = pathlib.Path(path).read_text()
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS$", text, re.M | re.S)
+    names = re.findall(r"-\s+(spare_\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED|FIRM)", text)
+    if nets is None or not names:
+        return None
+    pins = {name: {} for name in names}
+    net = None
+    for match in re.finditer(r"^\s*-\s+(\S+)|\(\s*(spare_\S+)\s+(\S+)\s*\)", nets.group(1), re.M):
+        if match.group(1):
+            net = match.group(1)
+        elif match.group(2) in pins:
+            pins[match.group(2)][match.group(3)] = net
+    states = {}
+    for name, connected in pins.items():
+        function = re.match(r"spare_(x\d+y\d+)_([a-z]+)_\d+$", name)
+        cluster, kind = function.groups() if function else ("", "")
+        if kind == "tie":
+            states[name] = "tie"
+        elif kind in ("flop", "rflop"):
+            states[name] = "unused" if connected.get("D") == f"spare_{cluster}_low" else "used"
+        elif kind == "diode":
+            states[name] = "used" if connected else "unused"
+        else:
+            states[name] = "used" if {"X", "Y", "Q", "LO", "HI"} & set(connected) else "unused"
+    return states
+
+
+if present["spares"] and present["def"]:
+    wired = spare_states(views["def"])
+    base_wired = spare_states(args.base_def) if args.base_def else {}
+    if wired is None or base_wired is None:
+        result("spare marks", False, f"no nets or spares in {views['def'] if wired is None else args.base_def}")
+    else:
+        expected = {name: ("used-in-base" if value == "used" and base_wired.get(name) == "used" else value)
+                    for name, value in wired.items()}
+        marked = {line.split()[0]: line.split()[-1] for line in views["spares"].read_text().splitlines()
+                  if line.strip() and not line.startswith("#") and len(line.split()) == 7}
+        wrong = sorted(name for name in expected if name in marked and marked[name] != expected[name])
+        used = sum(value == "used" for value in expected.values())
+        result("spare marks", not wrong,
+               f"{len(wrong)} spares marked otherwise than the DEF wires them, such as {wrong[0]} marked "
+               f"{marked[wrong[0]]}, {expected[wrong[0]]} in the DEF" if wrong else
+               f"{used} used" + (" by the change" if args.base_def else "") + f", {len(expected) - used} others, as wired")
+        if args.base_def:
+            stated = re.search(r"^# metal revision of \S+: (\d+) spares used by the change$",
+                               views["spares"].read_text(), re.M)
+            result("spare list revision", bool(stated) and int(stated.group(1)) == used,
+                   f"states {stated.group(1)} spares used by the change, {used} in the DEF" if stated
+                   else "names no base")
+
+
+# Masks: the comparison of the delivered GDS with the base's, with no base layer changed
+def file_sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for piece in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(piece)
+    return digest.hexdigest()
+
+
+if args.revision and present["masks"]:
+    text = views["masks"].read_text()
+    compared = {side: re.search(rf"^# {side} (\S+) top (\S+) sha256 ([0-9a-f]{{64}})$", text, re.M)
+                for side in ("base", "revision")}
+    faults = []
+    if not compared["revision"]:
+        faults.append("names no revision GDS")
+    elif present["gds"] and compared["revision"].group(3) != file_sha256(views["gds"]):
+        faults.append(f"compares a revision GDS of sha256 {compared['revision'].group(3)[:16]}, not the delivered GDS")
+    if not compared["base"]:
+        faults.append("names no base GDS")
+    elif args.base_gds and compared["base"].group(3) != file_sha256(args.base_gds):
+        faults.append(f"compares against {compared['base'].group(1)}, not the base GDS {args.base_gds}")
+    layers = []
+    for line in text.splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 8 or not re.fullmatch(r"\d+/\d+", fields[0]) or fields[3] not in ("same", "changed"):
+            faults.append(f"unreadable line '{line}'")
+            continue
+        layers.append(fields)
+    fixed = [f"{fields[1]} {fields[0]}" for fields in layers if fields[2] in ("base", "other") and fields[3] == "changed"]
+    if fixed:
+        faults.append(f"base layer {', '.join(fixed)} changed")
+    if not layers:
+        faults.append("no layer compared")
+    changed = [f"{fields[1]} {fields[0]}" for fields in layers if fields[3] == "changed"]
+    result("masks", not faults, "; ".join(faults[:4]) if faults else
+           f"{len(changed)} of {len(layers)} layers change against {compared['base'].group(1)}: {', '.join(changed)}")
+
+
 # Manifest: every view with its size and checksum, the commit and the run
 if present["manifest"]:
     text = views["manifest"].read_text()
@@ -737,6 +841,22 @@ if present["manifest"]:
         named = re.search(r"^# layout (.+)$", text, re.M)
         result("manifest layout", bool(named) and named.group(1) == args.layout,
                f"names {named.group(1) if named else 'no layout'}, where {args.layout} is delivered")
+    if args.revision:
+        stated = re.search(r"^# revision (.+), base DEF (\S+) sha256 ([0-9a-f]{64})$", text, re.M)
+        faults = []
+        if not stated:
+            faults.append("names no revision")
+        else:
+            if stated.group(1) != args.revision:
+                faults.append(f"names {stated.group(1)}, where {args.revision} is delivered")
+            if args.base_def and stated.group(3) != file_sha256(args.base_def):
+                faults.append(f"base DEF checksum {stated.group(3)[:16]} is not that of {args.base_def}")
+        result("manifest revision", not faults, "; ".join(faults) or
+               f"{stated.group(1)}, base DEF sha256 {stated.group(3)[:16]}")
+    if args.signoff_report:
+        stated = re.search(r"^# signed off (\S+): (\S+), verdict (\S+)", text, re.M)
+        result("manifest sign-off", bool(stated) and stated.group(1) == args.signoff_report,
+               f"names {stated.group(1)}, verdict {stated.group(3)}" if stated else "names no sign-off report")
     delivered = {name: folder / name for name in own_names}
     for name, path in sorted(delivered.items()):
         if name not in listed:
@@ -754,6 +874,26 @@ if present["manifest"]:
                f"checksum or size differs from the view ({size} bytes listed, {path.stat().st_size} found)")
     for name in sorted(set(listed) - set(delivered)):
         result(f"manifest {name}", False, "listed, but no view of the hand-off")
+
+# Sign-off of the revision: a pass on the very DEF that the views were made from
+if args.signoff_report:
+    try:
+        report = json.loads(pathlib.Path(args.signoff_report).read_text())
+    except (OSError, ValueError) as error:
+        report = None
+        result("sign-off report", False, f"cannot read {args.signoff_report}: {error}")
+    if report is not None:
+        judged = {str((ROOT / name).resolve()): checksum for name, checksum in report.get("inputs", {}).items()}
+        source = str(pathlib.Path(args.signed_def).resolve()) if args.signed_def else None
+        faults = []
+        if report.get("verdict") != "PASS":
+            faults.append(f"verdict {report.get('verdict')}")
+        if source is None or source not in judged:
+            faults.append(f"did not judge {args.signed_def}")
+        elif judged[source] != file_sha256(source):
+            faults.append(f"judged another {args.signed_def} (sha256 {judged[source][:16]})")
+        result("sign-off report", not faults, "; ".join(faults) or
+               f"{report.get('name')}, verdict PASS on {args.signed_def}")
 
 if failures:
     print(f"handoff check: FAIL, {len(failures)} checks: {', '.join(failures)}")

@@ -4,6 +4,7 @@
 import argparse
 import datetime
 import hashlib
+import json
 import pathlib
 import subprocess
 import sys
@@ -24,6 +25,7 @@ KINDS = [
     (".rules.txt", "product rule check on the routed DEF, with its rule table"),
     (".scan.txt", "scan chains: lengths, ports, shift clocks and flops in order"),
     (".spares.txt", "spare cells for metal-only changes: name, function, master, place, orientation and state"),
+    (".masks.txt", "masks that differ from the base layout's GDS, layer by layer"),
 ]
 
 parser = argparse.ArgumentParser()
@@ -32,6 +34,9 @@ parser.add_argument("--run", required=True, help="label of the run that builds t
 parser.add_argument("--layout", help="which layout the views show, when the project delivers more than one")
 parser.add_argument("--cell", help="name of the cell in every view, where it differs from the RTL top")
 parser.add_argument("--module", help="the RTL top that the cell was built from")
+parser.add_argument("--revision", help="which metal revision of which base the views show")
+parser.add_argument("--base-def", help="routed DEF of the revision's base, whose checksum the manifest records")
+parser.add_argument("--signoff-report", help="sign-off report of the revision, whose verdict the manifest records")
 parser.add_argument("--out", required=True)
 parser.add_argument("views", nargs="+", help="file names of the views in the folder")
 args = parser.parse_args()
@@ -40,6 +45,14 @@ args = parser.parse_args()
 def fail(message):
     print(f"manifest: FAIL {message}")
     sys.exit(1)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for piece in iter(lambda: stream.read(1 << 22), b""):
+            digest.update(piece)
+    return digest.hexdigest()
 
 
 def git(*words):
@@ -61,14 +74,24 @@ for name in args.views:
     path = folder / name
     if not path.is_file() or path.stat().st_size == 0:
         fail(f"view {name} is missing or empty")
-    digest = hashlib.sha256()
-    with open(path, "rb") as view:
-        for piece in iter(lambda: view.read(1 << 22), b""):
-            digest.update(piece)
     kind = next((text for end, text in KINDS if name.endswith(end)), None)
     if kind is None:
         fail(f"view {name} is of no known kind")
-    rows.append((name, path.stat().st_size, digest.hexdigest(), kind))
+    rows.append((name, path.stat().st_size, sha256(path), kind))
+
+# Base and sign-off of a metal revision
+revision = []
+if args.revision:
+    if not args.base_def or not pathlib.Path(args.base_def).is_file():
+        fail(f"the revision's base DEF {args.base_def} is missing")
+    revision.append(f"# revision {args.revision}, base DEF {args.base_def} sha256 {sha256(args.base_def)}")
+if args.signoff_report:
+    try:
+        report = json.loads(pathlib.Path(args.signoff_report).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the sign-off report: {error}")
+    revision.append(f"# signed off {args.signoff_report}: {report.get('name')}, verdict {report.get('verdict')}"
+                    f"{', release bars' if report.get('release') else ''}")
 
 lines = [
     "# Hand-off views",
@@ -76,7 +99,7 @@ lines = [
     f"# tree {state}",
     f"# run {args.run}",
 ] + ([f"# layout {args.layout}"] if args.layout else []) + (
-    [f"# cell {args.cell}, built from the RTL module {args.module}"] if args.cell else []) + [
+    [f"# cell {args.cell}, built from the RTL module {args.module}"] if args.cell else []) + revision + [
     f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M:%S')} UTC",
     "# view bytes sha256 contents",
 ]

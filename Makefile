@@ -214,31 +214,46 @@ SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane subband_equalizer
 
 signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
+# Each block's base first: its netlist and routed DEF against their checksums of record, then its
+# sign-off and the project's checks. The metal revision's stage needs only the routed database
+# of record, so it runs beside the base's sign-off. The revision's own sign-off, checks and
+# hand-off views follow.
 signoff-%:
 	$(MAKE) netlist-check netlist-test BLOCK=$*
-	$(MAKE) block-signoff BLOCK=$*
+	$(MAKE) gds BLOCK=$*
 	$(MAKE) record-def-check record-def-test BLOCK=$*
+	$(MAKE) -j 2 base-signoff revision BLOCK=$*
+	$(MAKE) revision-signoff BLOCK=$*
 
-# The hand-off check and its failing tests write the same session logs, so they run one after
-# the other: side by side under make -j, a test's session overwrote the check's in run 83.
 # At most SIGNOFF_SLOTS whole sign-off runs at a time, each holding a lock file while it runs.
 # Three side by side need more than this machine's 47 GB: in run 60 the kernel's out-of-memory
-# killer ended one. The layouts, checks and hand-off views still run side by side.
+# killer ended one. The layouts, checks and hand-off views still run side by side. The bases'
+# and the revisions' runs share the slots.
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_LOCKS = $(addprefix build/signoff/slot,$(addsuffix .lock,$(shell seq 1 $(SIGNOFF_SLOTS))))
 SLOT_BUSY = 75
 
-block-signoff: gds
+# One whole sign-off run in a free slot: $(1) its configuration, $(2) its label
+define signoff_in_slot
 	@mkdir -p build/signoff
 	@while :; do \
 	    for lock in $(SIGNOFF_LOCKS); do \
-	        flock -n -E $(SLOT_BUSY) $$lock sh -c 'echo "signoff: $(BLOCK) in $$0"; signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_OPTIONS)' $$lock; \
+	        flock -n -E $(SLOT_BUSY) $$lock sh -c 'echo "signoff: $(2) in $$0"; signoff run $(1) -j 8 $(SIGNOFF_OPTIONS)' $$lock; \
 	        status=$$?; \
 	        [ $$status -eq $(SLOT_BUSY) ] || exit $$status; \
 	    done; \
 	    sleep 20; \
 	done
+endef
+
+base-signoff: gds
+	$(call signoff_in_slot,$(SIGNOFF_CONFIG),$(BLOCK))
 	$(MAKE) checks
+
+# The base's sign-off, checks and hand-off views, as a block was signed off before its revision.
+# The hand-off check and its failing tests write the same session logs, so they run one after
+# the other: side by side under make -j, a test's session overwrote the check's in run 83.
+block-signoff: base-signoff
 	$(MAKE) handoff
 	$(MAKE) handoff-test
 
@@ -387,6 +402,70 @@ rehearsal-spares:
 	$(SPARES_CHECK) --def build/rehearsal/metal/subband_equalizer.def --reads --unjudged \
 	    --report build/rehearsal/checks/spares.txt
 	$(SPARE_PICTURE) --def build/rehearsal/metal/subband_equalizer.def --out build/rehearsal/checks/spares.png
+
+# Channel hold, the metal revision of release 1.6: the same patch on each block's routed
+# database of record, in a build folder of its own beside the base's
+REVISION_PATCH = eco/channel_hold/rtl.patch
+REVISION_BUILD = $(BUILD)/channel_hold
+REVISION_NAME = $(BLOCK)_channel_hold
+REVISION_CONFIG = signoff/$(REVISION_NAME).toml
+REVISION_OUT = build/signoff/$(REVISION_NAME)
+REVISION_METAL = $(REVISION_BUILD)/metal
+REVISION_CHECKS = $(REVISION_BUILD)/checks
+REVISION_ECO = ECO_PATCH=$(REVISION_PATCH) ECO_BUILD=$(REVISION_BUILD)
+REVISION_LAYOUT = FINAL_DEF=$(REVISION_METAL)/$(TOP).def FINAL_DB=$(REVISION_METAL)/metal_eco.odb \
+    FINAL_NETLIST=$(REVISION_METAL)/$(TOP).v CLOCK_TREE_DB=$(REVISION_METAL)/metal_eco.odb \
+    FOUR_STATE_NETLIST=$(REVISION_METAL)/$(TOP).v CHECKS_DIR=$(REVISION_CHECKS) IR_DIR=$(REVISION_OUT)/ir
+
+.PHONY: revision revision-signoff revision-checks revision-spares revision-bench-netlist revision-handoff revision-def-check base-signoff
+
+revision:
+	$(MAKE) metal-eco metal-eco-stop-test $(REVISION_ECO)
+
+revision-signoff: revision
+	$(call signoff_in_slot,$(REVISION_CONFIG),$(REVISION_NAME))
+	$(MAKE) revision-checks
+	$(MAKE) revision-handoff
+	$(if $(REVISION_DEF_SHA256),$(MAKE) revision-def-check,@echo "revision-def-check: not run, $(REVISION_NAME) has no DEF of record before release 1.6's release run")
+
+# The project's checks on the patched database and netlist
+revision-checks:
+	$(MAKE) check-rules check-clock-tree check-scan-routed check-floorplan-routed check-four-state-netlist \
+	    check-current-density $(REVISION_LAYOUT)
+	$(MAKE) revision-spares revision-bench-netlist
+
+# Spares that the change used and the reach left. The reach limits hold for the base layout, since
+# each used spare leaves a hole, so the table of the revision is not judged.
+revision-spares:
+	@mkdir -p $(REVISION_CHECKS)
+	$(SPARES_CHECK) --def $(REVISION_METAL)/$(TOP).def --reads --unjudged --report $(REVISION_CHECKS)/spares.txt
+	$(SPARE_PICTURE) --def $(REVISION_METAL)/$(TOP).def --out $(REVISION_CHECKS)/spares.png
+
+# The change's testbench on the netlist written from the patched database
+revision-bench-netlist:
+	CHANNEL_HOLD_BUILD=$(ROOT)/$(REVISION_CHECKS)/bench JOBS=$(JOBS) \
+	    bash eco/channel_hold/run_test.sh --netlist $(REVISION_METAL)/$(TOP).v --design $(DESIGN_FILE)
+
+# Hand-off views of the revision under the block's cell name, with the spares that the change
+# used and the masks that change against the base's GDS. The check and its failing tests run
+# one after the other, as the base's do.
+REVISION_HANDOFF = HANDOFF_REVISION_BUILD=$(REVISION_BUILD) HANDOFF_SIGNOFF=$(REVISION_OUT) \
+    HANDOFF_REVISION="metal revision 1 of the release 1.5 base, change channel hold"
+
+revision-handoff:
+	$(MAKE) handoff $(REVISION_HANDOFF)
+	$(MAKE) handoff-test $(REVISION_HANDOFF)
+	$(MAKE) gds-masks-test MASKS_GDS=$(REVISION_METAL)/$(TOP).gds MASKS_DIR=$(REVISION_BUILD)/masks
+
+# Revision DEFs of record, by SHA-256, once release 1.6's release run has built them
+REVISION_DEF_SHA256_subband_equalizer =
+REVISION_DEF_SHA256_subband_equalizer_four_lane =
+REVISION_DEF_SHA256_subband_equalizer_compact =
+REVISION_DEF_SHA256 ?= $(REVISION_DEF_SHA256_$(BLOCK))
+
+revision-def-check:
+	$(MAKE) --no-print-directory record-def-check RECORD_DEF=$(REVISION_METAL)/$(TOP).def \
+	    RECORD_DEF_SHA256=$(REVISION_DEF_SHA256) RECORD_DEF_RELEASE="release 1.6"
 
 ci:
 	bash scripts/ci.sh

@@ -73,6 +73,7 @@ mkdir -p build/ci
 step model make model-test
 step bench make bench
 step bench-test make bench-test
+step channel-hold bash eco/channel_hold/run_test.sh
 step unit make -j 4 unit JOBS=2 SEEDS=5
 step lanes-test make synth-lanes-test
 

@@ -100,6 +100,8 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 83   44fbf47  PASS, release   +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
 83   44fbf47  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
 83   44fbf47  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
+84   7b9e861  spares, 4 ln    n/a     n/a     n/a     n/a       n/a    4.402     n/a     spare_clock_power.rst
+85   7b9e861  final, 4 lanes  +1.150  0.000   +0.085  0         0      4.402     50,036  spare_clock_power.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -234,3 +236,9 @@ its cells count the spares. Run 79 was not used. Runs 82 and 83 are release
 1.5's release runs from a clean checkout of commit 44fbf47, with a row for
 each block; run 82 ran out of disk space during two blocks' hand-off views,
 and run 83 repeated it.
+
+Runs 84 and 85 are four-lane trials of the clock tree without spare clock
+sinks (spare_clock_power.rst). Run 84 left the spare flops out of the
+clusters and stopped in the spare stage. Run 85 tied the spare flops' clock
+pins low before the tree and went on to the ECO stage; its row gives the
+flow's own figures.

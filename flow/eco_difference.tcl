@@ -27,6 +27,18 @@ set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 set before [connections]
 
+# Note the clock gates of record with their clock, enable and gated clock nets
+set record_gates {}
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set gate_nets {}
+    foreach pin {CLK GATE GCLK} {
+        set key [list [$inst getName] $pin]
+        lappend gate_nets [expr {[dict exists $before $key] ? [dict get $before $key] : "-"}]
+    }
+    lappend record_gates [list [$inst getName] {*}$gate_nets]
+}
+
 # Drivers of record of every net: an output pin or an input port
 proc drivers {} {
     set found [dict create]
@@ -76,6 +88,11 @@ dict for {key net} $after {
     } else {
         puts $out "pin $name $pin $net"
     }
+}
+
+# Clock gates of record
+foreach gate $record_gates {
+    puts $out "gate [join $gate]"
 }
 
 # Drivers of every net that the difference names

@@ -174,7 +174,8 @@ extract_corners
 read_tree_constraints
 report_corners
 
-# Nets of record that the change loaded and that lie on a path below its setup margin, in any scene
+# Nets of record that the change loaded and that lie on a path of record below its setup margin,
+# in any scene
 proc loaded_failing_nets {} {
     global scenes added_loads eco_mend_margin
     set found [dict create]
@@ -182,22 +183,61 @@ proc loaded_failing_nets {} {
         set name [lindex $scene 0]
         foreach path_end [find_timing_paths -scenes $name -path_delay max -slack_max $eco_mend_margin \
                               -group_path_count 1000 -endpoint_path_count 1] {
-            foreach pin [[$path_end path] pins] {
-                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-                if {$net ne "NULL" && [dict exists $added_loads [$net getName]]} { dict set found [$net getName] $net }
+            set pins [[$path_end path] pins]
+            for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+                set net [sta::sta_to_db_net [get_nets -of_objects [lindex $pins $i]]]
+                if {$net eq "NULL" || ![dict exists $added_loads [$net getName]]} continue
+                # Skip a path that goes on through the change's own load, which a buffer only slows
+                if {[string match spare_* [get_full_name [lindex $pins [expr {$i + 1}]]]]} continue
+                dict set found [$net getName] $net
             }
         }
     }
     return [dict values $found]
 }
 
+# Worst setup slack over the scenes, in seconds
+proc worst_setup {} {
+    global scenes
+    set worst ""
+    foreach scene $scenes {
+        foreach path_end [find_timing_paths -scenes [lindex $scene 0] -path_delay max -group_path_count 1 \
+                              -endpoint_path_count 1] {
+            if {$worst eq "" || [$path_end slack] < $worst} { set worst [$path_end slack] }
+        }
+    }
+    return $worst
+}
+
+# Route the nets whose wires were destroyed, and time the result
+proc route_again {} {
+    global stage_dir
+    global_route -end_incremental
+    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_base_layers $stage_dir/base_layers.txt
+    extract_corners
+    read_tree_constraints
+    report_corners
+}
+
+# Destroy the wires of nets that are to be routed again
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+
 # Mend setup misses that the change caused with spare buffers: the change's loads on such a net
 # move behind the nearest unused spare buffer to its driver, so the net's own paths see a
-# single pin again
+# single pin again. A round that leaves the worst slack lower is undone, because the buffer
+# also slows the change's own paths through that net.
 for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
     set failing [loaded_failing_nets]
     puts "metal eco: mend round $round, [llength $failing] loaded nets of record on paths below the setup margin"
     if {![llength $failing]} break
+    set before [worst_setup]
+    set mends {}
     global_route -start_incremental
     foreach net $failing {
         set driver ""
@@ -218,22 +258,120 @@ for {set round 1} {$round <= $eco_mend_rounds} {incr round} {
         set buffer [lindex $best 0]
         set buffered [odb::dbNet_create $block [$net getName]_eco_buffer]
         dict set created_nets [$buffered getName] 1
-        foreach load [dict get $added_loads [$net getName]] { move_pin {*}$load $buffered }
+        set loads [dict get $added_loads [$net getName]]
+        lappend mends [list $net $buffered $buffer [[$buffer findITerm A] getNet] $loads]
+        foreach load $loads { move_pin {*}$load $buffered }
         move_pin [$buffer getName] A $net
         move_pin [$buffer getName] X $buffered
         dict unset added_loads [$net getName]
-        foreach touched_net [list $net $buffered] {
-            set wire [$touched_net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
+        destroy_wires [list $net $buffered]
         puts "metal eco:   [$buffer getName] takes the change's loads of [$net getName], [um [lindex $best 1]] um from its driver"
     }
-    global_route -end_incremental
-    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
-    check_base_layers $stage_dir/base_layers.txt
-    extract_corners
-    read_tree_constraints
-    report_corners
+    route_again
+    set after [worst_setup]
+    if {$after >= $before} continue
+
+    # Undo the round: loads back on their nets, buffers back on their ties
+    puts "metal eco: mend round $round undone, since the worst setup slack fell from\
+          [sta::format_time $before 3] to [sta::format_time $after 3] ns"
+    global_route -start_incremental
+    foreach mend $mends {
+        lassign $mend net buffered buffer tie loads
+        foreach load $loads { move_pin {*}$load $net }
+        move_pin [$buffer getName] X NULL
+        move_pin [$buffer getName] A $tie
+        dict set added_loads [$net getName] $loads
+        destroy_wires [list $net $tie]
+        dict unset touched [$buffered getName]
+        dict unset created_nets [$buffered getName]
+        odb::dbNet_destroy $buffered
+    }
+    route_again
+    break
+}
+
+# Data pins of registers whose hold slack at the fast corner lies below the margin, each with its
+# worst slack. Asynchronous pins, macro pins and ports are counted apart, since a delay cell on
+# them is no mend.
+proc hold_misses {} {
+    global scenes eco_hold_margin
+    set found [dict create]
+    set others [dict create]
+    foreach scene $scenes {
+        lassign $scene scene_name mode corner
+        if {$corner ne "fast"} continue
+        foreach path_end [find_timing_paths -scenes $scene_name -path_delay min -slack_max $eco_hold_margin \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            set slack [sta::format_time [$path_end slack] 3]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "" || $iterm eq "NULL"} {
+                dict set others [get_full_name $pin] $slack
+                continue
+            }
+            set pin_name [[$iterm getMTerm] getName]
+            if {$pin_name in {RESET_B SET_B} || [[[$iterm getInst] getMaster] isBlock]} {
+                dict set others [get_full_name $pin] $slack
+                continue
+            }
+            set key [list [[$iterm getInst] getName] $pin_name]
+            if {![dict exists $found $key] || $slack < [dict get $found $key]} { dict set found $key $slack }
+        }
+    }
+    return [list $found $others]
+}
+
+# Mend hold misses with spare delay cells: the nearest unused one to each endpoint goes in front of
+# its data pin, and the two nets are routed again
+set hold_mended 0
+set hold_left 0
+for {set round 1} {$round <= $eco_hold_rounds + 1} {incr round} {
+    lassign [hold_misses] misses others
+    set hold_left [dict size $misses]
+    puts "metal eco: hold round $round, $hold_left data pins below the hold margin of $eco_hold_margin ns at the fast corner,\
+          [dict size $others] other endpoints"
+    foreach {name slack} [lrange $others 0 19] { puts "metal eco:   $name at $slack ns is no data pin, left as it is" }
+    if {!$hold_left || $round > $eco_hold_rounds} break
+    global_route -start_incremental
+    set short 0
+    dict for {key slack} $misses {
+        lassign $key inst_name pin_name
+        set inst [$block findInst $inst_name]
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach spare [$block getInsts] {
+            if {![regexp {^spare_x\d+y\d+_delay_\d+$} [$spare getName]] || [[$spare findITerm X] getNet] ne "NULL"} continue
+            lassign [$spare getLocation] sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $spare $distance] }
+        }
+        if {$best eq "" || [lindex $best 1] > [ord::microns_to_dbu $eco_search_distance]} {
+            puts "metal eco:   no spare delay cell within $eco_search_distance um of $inst_name/$pin_name"
+            incr short
+            continue
+        }
+        set delay [lindex $best 0]
+        set net [[$inst findITerm $pin_name] getNet]
+        set delayed [odb::dbNet_create $block [$net getName]_eco_hold$hold_mended]
+        dict set created_nets [$delayed getName] 1
+        move_pin $inst_name $pin_name $delayed
+        move_pin [$delay getName] A $net
+        move_pin [$delay getName] X $delayed
+        destroy_wires [list $net $delayed]
+        incr hold_mended
+        puts "metal eco:   [$delay getName] before $inst_name/$pin_name at $slack ns, [um [lindex $best 1]] um away"
+    }
+    if {$short} {
+        error "metal eco: FAIL $short hold misses found no unused spare delay cell within $eco_search_distance um"
+    }
+    route_again
+}
+if {$hold_mended} {
+    puts "metal eco: $hold_mended hold misses mended with spare delay cells, $hold_left left below the margin"
+} elseif {$hold_left} {
+    puts "metal eco: $hold_left hold misses left below the margin"
+} else {
+    puts "metal eco: no hold miss"
 }
 
 # Antennas: a spare diode of the nearest cluster on each net that breaks the ratio, then route

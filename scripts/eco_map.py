@@ -14,6 +14,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--difference", required=True, help="difference.txt of the difference stage")
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of record")
 parser.add_argument("--lib", required=True, help="Liberty of the cells")
+parser.add_argument("--record-netlist", required=True, help="synthesized netlist of record")
 parser.add_argument("--edits", required=True, help="edit list for the metal-only stage")
 parser.add_argument("--report", required=True, help="spares used by function")
 args = parser.parse_args()
@@ -44,6 +45,7 @@ def log(text):
 
 # Difference: cells that come and go, their pins, kept pins that change nets, drivers
 added, removed, pins, changed, drivers, base_drivers = {}, {}, defaultdict(dict), [], {}, {}
+record_gates = {}
 with open(args.difference) as text:
     for number, line in enumerate(text, 1):
         fields = line.split()
@@ -58,22 +60,41 @@ with open(args.difference) as text:
             pins[fields[1]][fields[2]] = fields[3]
         elif kind == "changed" and len(fields) == 5:
             changed.append(fields[1:])
+        elif kind == "gate" and len(fields) == 5:
+            record_gates[fields[1]] = tuple(fields[2:])
         elif kind in ("driver", "base_driver") and len(fields) >= 3:
             (drivers if kind == "driver" else base_drivers)[fields[1]] = fields[2:]
         else:
             sys.exit(f"eco map: FAIL cannot read line {number} of {args.difference}: {line.strip()}")
 log(f"{len(added)} cells come, {len(removed)} go, {len(changed)} kept pins change nets")
+if not record_gates:
+    sys.exit(f"eco map: FAIL {args.difference} lists no clock gate of record")
 
-# Functions of the cells that come, from Liberty
+# Stop before any spare is taken where the change would touch a clock net of record: a kept
+# register or gate whose clock pin moves, or a gate of record that goes
+GATE = re.compile(r"__s?dlclkp_\d+$")
+clock_pins = [entry for entry in changed if entry[1] in ("CLK", "GCLK")]
+retired_gates = [inst for inst, master in removed.items() if GATE.search(master)]
+for inst, pin, old, new in clock_pins[:10]:
+    log(f"  {inst}/{pin} would move from {old} to {new}")
+for inst in retired_gates[:10]:
+    log(f"  clock gate of record {inst} would go")
+if clock_pins or retired_gates:
+    sys.exit(f"eco map: FAIL stop: the change would rewire {len(clock_pins)} clock pins of kept cells "
+             f"and retire {len(retired_gates)} clock gates of record")
+gate_changes = {(inst, pin): new for inst, pin, _old, new in changed if inst in record_gates}
+gate_by_output = {gclk: inst for inst, (_clock, _enable, gclk) in record_gates.items() if gclk != "-"}
+spare_clock = eco_settings["eco_spare_clock"]
+
+# Functions of the cells, from Liberty
 functions = {}
-wanted = set(added.values())
 with open(args.lib) as text:
     cell = None
     pin = None
     for line in text:
         match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
         if match:
-            cell = match.group(1) if match.group(1) in wanted else None
+            cell = match.group(1)
             continue
         if cell is None:
             continue
@@ -90,6 +111,10 @@ places = {}
 masters = {}
 spares = defaultdict(list)
 spare_used = set()
+layout_buffers = set()
+pin_nets = {}
+net_pins = defaultdict(list)
+listing = False
 with open(args.def_file) as text:
     section = None
     for line in text:
@@ -112,10 +137,19 @@ with open(args.def_file) as text:
                 spare = re.match(r"spare_(x\d+y\d+)_([a-z]+)_\d+$", name)
                 if spare and spare.group(2) != "tie":
                     spares[spare.group(2)].append(name)
+                if "SOURCE TIMING" in line and re.search(r"__(clk)?buf_\d+$", masters[name]) \
+                        and not name.startswith("hold"):
+                    layout_buffers.add(name)
         elif section == "nets":
             match = re.match(r"\s*-\s+(\S+)", line)
             if match:
                 net_name = match.group(1)
+                listing = True
+            if listing:
+                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0]):
+                    pin_nets[(inst, pin)] = net_name
+                    net_pins[net_name].append((inst, pin))
+                listing = "+" not in line and ";" not in line
             for inst, pin in re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", line):
                 if net_name and not net_name.startswith("spare_"):
                     function = inst.split("_")[2]
@@ -273,6 +307,169 @@ def net_of(cell_pins, pin):
     return LOW if net == "-" else net
 
 
+# Logic of record in use of the change. Synthesis of the patched sources may rebuild a function
+# that cells of record already give, and the router then retires a cell of record and brings new
+# ones (the core reset's multiplexer, for one). Each net that the new logic drives from at most
+# six other nets is compared with the nets that the logic of record builds from the same ones,
+# a few cells deep. An equal net of record is read in its place, and a cell of record that the
+# change would retire stays where the new logic gives its output the same function.
+def odb_name(word):
+    if word.startswith("\\"):
+        word = word[1:].replace("[", "\\[").replace("]", "\\]")
+    return word
+
+
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def logic_of(cell_pins, master):
+    """Each output of a combinational cell: its net, pin, function and input nets"""
+    found = []
+    for pin, expression in functions.get(master, {}).items():
+        node = parse(expression)
+        names = variables(node, [])
+        if cell_pins.get(pin, "-") == "-" or not names or any(cell_pins.get(name, "-") == "-" for name in names):
+            continue
+        found.append((cell_pins[pin], pin, node, [cell_pins[name] for name in names], names))
+    return found
+
+
+changed_cells = {inst for inst, _pin, _old, _new in changed}
+record_outputs = {}
+record_readers = defaultdict(list)
+for master, name, body in INSTANCE.findall(open(args.record_netlist).read()):
+    name = odb_name(name)
+    if name in changed_cells:
+        continue
+    cell_pins = {pin: odb_name(net.strip()) for pin, net in CONNECTION.findall(body)}
+    for net, pin, node, sources, names in logic_of(cell_pins, master):
+        record_outputs[net] = (name, pin, node, sources, names)
+        for source in sources:
+            record_readers[source].append(net)
+if not record_outputs:
+    sys.exit(f"eco map: FAIL no logic read from {args.record_netlist}")
+new_logic = {}
+for inst, master in added.items():
+    for net, pin, node, sources, names in logic_of(pins[inst], master):
+        new_logic[net] = (inst, pin, node, sources, names)
+
+
+def leaves_of(net, found, depth=0):
+    if net not in new_logic or depth > 12:
+        found.add(net)
+    else:
+        for source in new_logic[net][3]:
+            leaves_of(source, found, depth + 1)
+    return found
+
+
+def table(net, leaves, logic, cache):
+    """Truth table of a net over the leaves through the given logic, or None"""
+    if net not in cache:
+        cache[net] = None
+        if net in leaves:
+            index = leaves.index(net)
+            cache[net] = tuple(bool(bits >> index & 1) for bits in range(1 << len(leaves)))
+        elif net in logic:
+            _inst, _pin, node, sources, names = logic[net]
+            inputs = [table(source, leaves, logic, cache) for source in sources]
+            if all(value is not None for value in inputs):
+                cache[net] = tuple(evaluate(node, {name: inputs[i][bits] for i, name in enumerate(names)})
+                                   for bits in range(1 << len(leaves)))
+    return cache[net]
+
+
+reuse = {}
+kept_cells = set()
+for net in sorted(new_logic):
+    leaves = sorted(leaves_of(net, set()))
+    if len(leaves) > 6:
+        continue
+    want = table(net, leaves, new_logic, {})
+    if want is None:
+        continue
+    record_cache = {}
+    front = list(leaves)
+    seen = set()
+    match = None
+    for _depth in range(4):
+        following = []
+        for source in front:
+            for output in record_readers.get(source, []):
+                if output in seen:
+                    continue
+                seen.add(output)
+                following.append(output)
+                equal = table(output, leaves, record_outputs, record_cache) == want
+                if equal and record_outputs[output][0] in places and (match is None or output == net):
+                    match = output
+        front = following
+    if match is None or (net in base_drivers and match != net):
+        continue
+    reuse[net] = match
+    if record_outputs[match][0] in removed:
+        kept_cells.add(record_outputs[match][0])
+
+# Read the nets of record in place of the new ones, and keep the cells of record that give them
+for net, match in reuse.items():
+    base_drivers[match] = ["inst", record_outputs[match][0], record_outputs[match][1]]
+for inst in kept_cells:
+    del removed[inst]
+for inst in list(added):
+    outputs = [net for net, *_rest in logic_of(pins[inst], added[inst])]
+    if outputs and all(net in reuse for net in outputs):
+        del added[inst]
+        del pins[inst]
+for inst in pins:
+    pins[inst] = {pin: reuse.get(net, net) for pin, net in pins[inst].items()}
+changed = [(inst, pin, old, reuse.get(new, new)) for inst, pin, old, new in changed if reuse.get(new, new) != old]
+
+# Drop new logic that nothing reads any more
+dropped = 0
+while True:
+    outputs_of = {inst: {net for net, *_rest in logic_of(pins[inst], added[inst])} for inst in added}
+    read = {new for _inst, _pin, _old, new in changed}
+    for inst in added:
+        read |= {net for net in pins[inst].values() if net not in outputs_of[inst]}
+    idle = [inst for inst, outputs in outputs_of.items()
+            if outputs and not (outputs & read) and not any(net in base_drivers for net in outputs)]
+    if not idle:
+        break
+    for inst in idle:
+        del added[inst]
+        del pins[inst]
+        dropped += 1
+log(f"{len(reuse)} nets of the change read from logic of record, {len(kept_cells)} cells of record kept, "
+    f"{dropped} new cells left unread")
+
+# Inputs that are the complement of other inputs of the same cell, by an inverter of record or of
+# the change, are read as such: a register's hold of D = en & d | !en & q is then one spare
+# multiplexer, not three NAND gates with both enable polarities carried to each register
+def complement_of(net):
+    for logic in (new_logic, record_outputs):
+        if net in logic and logic[net][2] == ("not", ("var", logic[net][4][0])) and len(logic[net][3]) == 1:
+            return logic[net][3][0]
+    return None
+
+
+def substitute(node, name, replacement):
+    if node == ("var", name):
+        return replacement
+    return tuple(substitute(child, name, replacement) if isinstance(child, tuple) else child for child in node)
+
+
+def fold_complements(node, names, connect):
+    names = list(names)
+    for name in list(names):
+        source = complement_of(connect[name])
+        other = next((other for other in names if other != name and connect[other] == source), None)
+        if other is not None:
+            node = substitute(node, name, ("not", ("var", other)))
+            names.remove(name)
+    return node, names
+
+
 # Map each cell that comes; clock gates and registers after the logic
 clock_gates = {}
 registers = []
@@ -296,6 +493,7 @@ for inst, master in sorted(added.items()):
             node = parse(expression)
             names = variables(node, [])
             connect = {name: net_of(cell_pins, name) for name in names}
+            node, names = fold_complements(node, names, connect)
             if len(names) <= 3 and match_spare(node, names, connect, inst, cell_pins[pin]):
                 continue
             net, inverted = build(node, connect, inst)
@@ -303,19 +501,49 @@ for inst, master in sorted(added.items()):
     else:
         shortages[f"cell {master} has no spare function"] += 1
 
-# A new register behind a new clock gate holds through a spare multiplexer on its free-running
-# spare flop, since a metal-only change adds no clock gate and touches no clock net
+# Enables from a register's clock pin up to the root of its clock: new gates first, then the
+# gates of record, each gate's enable as it stands after the change
+def enables(clock):
+    found = []
+    for _step in range(8):
+        if clock in clock_gates:
+            _gate_inst, gate_pins = clock_gates[clock]
+            found.append(net_of(gate_pins, "GATE"))
+            clock = gate_pins.get("CLK", "-")
+        elif clock in gate_by_output:
+            gate_inst = gate_by_output[clock]
+            clock_net, enable, _gclk = record_gates[gate_inst]
+            found.append(gate_changes.get((gate_inst, "GATE"), enable))
+            record_enables[found[-1]] = gate_inst
+            clock = clock_net
+        else:
+            break
+    return found, clock
+
+
+# A new register holds through a spare multiplexer for each clock gate above it, since its spare
+# flop runs on the ungated clock and a metal-only change adds no clock gate and touches no clock
+# net. A register that joins a gate of record takes that gate's enable net, and the gate and its
+# own registers stay as they are.
 gated_nets = set()
+record_enables = {}
+placements = defaultdict(int)
 for function, inst, cell_pins in registers:
     data = net_of(cell_pins, "D")
     output = cell_pins.get("Q", "-")
     clock = cell_pins.get("CLK", "-")
+    found, root = enables(clock)
+    if root != spare_clock:
+        shortages[f"register {inst} on clock {root}, not the spare flops' {spare_clock}"] += 1
+    for enable in found:
+        data = emit("mux", {"A0": output, "A1": data, "S": enable}, inst)
     if clock in clock_gates:
-        gate_inst, gate_pins = clock_gates[clock]
-        data = emit("mux", {"A0": output, "A1": data, "S": net_of(gate_pins, "GATE")}, inst)
         gated_nets.add(clock)
-    elif clock not in base_drivers:
-        shortages[f"register {inst} on a new clock net"] += 1
+        placements["behind a new clock gate"] += 1
+    elif clock in gate_by_output:
+        placements[f"on the kept clock gate {gate_by_output[clock]}"] += 1
+    else:
+        placements[f"on {clock}"] += 1
     inputs = {"D": data}
     if function == "rflop":
         inputs["RESET_B"] = net_of(cell_pins, "RESET_B")
@@ -323,6 +551,8 @@ for function, inst, cell_pins in registers:
 for clock, (inst, _gate_pins) in clock_gates.items():
     if clock not in gated_nets:
         shortages[f"clock gate {inst} for kept registers"] += 1
+for where, count in sorted(placements.items()):
+    log(f"{count} added registers {where}")
 
 # Aliases and buffers onto new nets are wires: their loads take the driving net
 aliases = {}
@@ -345,6 +575,18 @@ for cell in cells:
     cell.inputs = {pin: resolve(net) for pin, net in cell.inputs.items()}
 changed = [(inst, pin, old, resolve(new) if new != "-" else new) for inst, pin, old, new in changed]
 kept_changes = [entry for entry in changed if entry[0] not in {i for i, _p in clock_gates.values()}]
+
+# Drop gates that nothing reads once complements are folded
+unread = 0
+while True:
+    read = {net for cell in cells for net in cell.inputs.values()} | {new for _inst, _pin, _old, new in kept_changes}
+    idle = [cell for cell in cells if cell.function not in ("flop", "rflop") and cell.output not in read
+            and cell.output not in base_drivers]
+    if not idle:
+        break
+    cells = [cell for cell in cells if cell not in idle]
+    unread += len(idle)
+log(f"{unread} gates of the mapping left unread")
 
 # Places of the kept pins that each net of the change meets, and of the drivers of record
 load_points = defaultdict(list)
@@ -446,25 +688,48 @@ def load(source, sinks):
 
 buffer_master = spare_masters["buf"]
 buffered = 0
+stand_ins = defaultdict(int)
+short_nets = set()
 
 
-def take_buffer(near, within=None):
-    choices = [spare for spare in free.get("buf", []) if within is None or manhattan(places[spare], within[0]) <= within[1]]
+def take_buffer(near, within=None, kind="buf"):
+    choices = [spare for spare in free.get(kind, []) if within is None or manhattan(places[spare], within[0]) <= within[1]]
     if not choices:
         return None
     best = min(choices, key=lambda spare: manhattan(places[spare], near))
-    free["buf"].remove(best)
+    free[kind].remove(best)
     return best
 
 
-def drive(net, source, master, sinks, depth=0):
-    """Give a net's sinks (cell, pin place) buffers until its driver carries no more than its share."""
+def take_stand_in(target, source):
+    """Where no spare buffer is left within the search distance: a spare multiplexer with its
+    select and other input tied low, or two spare inverters of one cluster, nearest the target"""
+    options = []
+    mux = take_buffer(target, (source, search), "mux")
+    if mux:
+        options.append((mux,))
+    first = take_buffer(target, (source, search), "inv")
+    second = take_buffer(places[first], (places[first], 20.0), "inv") if first else None
+    if second:
+        options.append((first, second))
+    elif first:
+        free["inv"].append(first)
+    best = min(options, key=lambda spares: (manhattan(places[spares[-1]], target), len(spares)), default=None)
+    for spares in options:
+        if spares is not best:
+            for spare in spares:
+                free[spare.split("_")[2]].append(spare)
+    return best
+
+
+def drive(net, source, master, sinks, depth=0, fixed=()):
+    """Give a net's sinks (cell, pin place) buffers until its driver carries no more than its share,
+    with the fixed places of the loads that the net keeps from the layout of record"""
     global buffered
     places_of = [place for _reader, place in sinks]
-    if not sinks or load(source, places_of) <= budget(master) or depth > 12:
+    if not sinks or load(source, places_of + list(fixed)) <= budget(master) or depth > 12:
         return
     centre = median(places_of)
-    length = max(0.0, (budget(master) - pin_ff) / wire_ff)
     if load(centre, places_of) > budget(buffer_master) and len(sinks) > 1:
         axis = 0 if max(p[0] for p in places_of) - min(p[0] for p in places_of) >= \
             max(p[1] for p in places_of) - min(p[1] for p in places_of) else 1
@@ -472,6 +737,13 @@ def drive(net, source, master, sinks, depth=0):
         groups = [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
     else:
         groups = [sinks]
+
+    # Reach of the driver towards each repeater, shared among them where the net keeps loads of
+    # record
+    length = max(0.0, (budget(master) - pin_ff) / wire_ff)
+    if fixed:
+        available = budget(master) - load(source, list(fixed)) - pin_ff * len(groups)
+        length = max(0.0, available / wire_ff / len(groups))
     for group in groups:
         group_places = [place for _reader, place in group]
         target = median(group_places)
@@ -480,21 +752,51 @@ def drive(net, source, master, sinks, depth=0):
             share = length / distance
             target = (source[0] + (target[0] - source[0]) * share, source[1] + (target[1] - source[1]) * share)
         spare = take_buffer(target, (source, length)) or take_buffer(source, (source, search))
-        if spare is None:
+        spares = (spare,) if spare else take_stand_in(target, source)
+        if spares is None:
             shortages["buf"] += 1
+            short_nets.add(net)
             return
         output = f"{net}_eco_repeat{buffered}"
-        repeater = Cell("buf", {"A": net}, output, "repeater")
-        repeater.spare = spare
-        cells.append(repeater)
         buffered += 1
+        if len(spares) == 2:
+            first = Cell("inv", {"A": net}, f"{output}_inverted", "repeater")
+            repeater = Cell("inv", {"A": first.output}, output, "repeater")
+            first.spare = spares[0]
+            cells.append(first)
+            stand_ins["inverter pairs"] += 1
+        elif spares[0].split("_")[2] == "mux":
+            repeater = Cell("mux", {"A0": net, "A1": LOW, "S": LOW}, output, "repeater")
+            stand_ins["multiplexers"] += 1
+        else:
+            repeater = Cell("buf", {"A": net}, output, "repeater")
+        repeater.spare = spares[-1]
+        cells.append(repeater)
         for reader, _place in group:
-            if isinstance(reader, Cell):
-                reader.inputs = {pin: output if source_net == net else source_net for pin, source_net in reader.inputs.items()}
-            else:
-                moved_loads[output].append(reader)
-                moved_loads[net].remove(reader)
-        drive(output, places[spare], buffer_master, group, depth + 1)
+            move_reader(reader, net, output)
+        drive(output, places[spares[-1]], masters[spares[-1]], group, depth + 1)
+
+
+def layout_loads(net, writer):
+    """Places of the pins that a net already meets in the layout of record: the scan chain on a
+    spare flop's output, or the loads of record on a net of record"""
+    if writer is not None:
+        pin = ("Q" if writer.function in ("flop", "rflop") else None)
+        driver = (writer.spare, pin) if pin else None
+    else:
+        driver = tuple(base_drivers[net][1:3]) if net in base_drivers and base_drivers[net][0] == "inst" else None
+    layout_net = pin_nets.get(driver) if driver else None
+    if layout_net is None:
+        return []
+    return [places[inst] for inst, pin in net_pins[layout_net] if (inst, pin) != driver and inst in places]
+
+
+def move_reader(reader, net, tap):
+    if isinstance(reader, Cell):
+        reader.inputs = {pin: tap if source_net == net else source_net for pin, source_net in reader.inputs.items()}
+    else:
+        moved_loads[tap].append(reader)
+        moved_loads[net].remove(reader)
 
 
 # Kept pins that move onto a net are loads too, named by instance
@@ -502,6 +804,31 @@ moved_loads = defaultdict(list)
 for inst, pin, _old, new in kept_changes:
     if inst in places and new not in ("-", LOW, HIGH):
         moved_loads[new].append((inst, pin))
+
+
+# Nets of a net of record's buffer tree in the layout, each with the buffer that drives it
+def taps_of(net):
+    driver = base_drivers.get(net)
+    root = pin_nets.get((driver[1], driver[2])) if driver and driver[0] == "inst" and len(driver) > 2 else None
+    found = []
+    front = [root] if root else []
+    seen = set(front)
+    while front:
+        following = []
+        for layout_net in front:
+            for inst, pin in net_pins.get(layout_net, []):
+                tap = pin_nets.get((inst, "X"))
+                if inst in layout_buffers and pin == "A" and tap and tap not in seen:
+                    seen.add(tap)
+                    following.append(tap)
+                    if tap not in base_drivers and tap not in drivers:
+                        found.append((tap, inst))
+        front = following
+    return found
+
+
+# A load of a net of record that the layout buffered reads the net of the buffer tree nearest it
+tapped = 0
 for net in sorted({cell.output for cell in cells} | {net for cell in cells for net in cell.inputs.values()}):
     if net in (LOW, HIGH):
         continue
@@ -514,10 +841,41 @@ for net in sorted({cell.output for cell in cells} | {net for cell in cells for n
         continue
     sinks = [(cell, places[cell.spare]) for cell in cells if cell.spare and net in cell.inputs.values()]
     sinks += [(load, places[load[0]]) for load in moved_loads.get(net, [])]
-    drive(net, source, master, sinks)
+    groups = {net: (source, master, [])}
+    taps = taps_of(net) if not writer else []
+    for tap, buffer in taps:
+        groups[tap] = (places[buffer], masters[buffer], [])
+    for reader, place in sinks:
+        nearest = min(groups, key=lambda name: manhattan(groups[name][0], place))
+        groups[nearest][2].append((reader, place))
+    for tap, buffer in taps:
+        if groups[tap][2]:
+            base_drivers[tap] = ["inst", buffer, "X"]
+            driver_points[tap] = places[buffer]
+            for reader, _place in groups[tap][2]:
+                move_reader(reader, net, tap)
+            tapped += len(groups[tap][2])
+    for name, (place, driver_master, group) in groups.items():
+        drive(name, place, driver_master, group, fixed=layout_loads(name, writer))
 kept_changes = [(inst, pin, old, next((net for net, loads in moved_loads.items() if (inst, pin) in loads), new))
                 for inst, pin, old, new in kept_changes]
-log(f"{buffered} spare buffers drive far or heavy loads")
+log(f"{tapped} loads read nets of record at a buffer of the layout nearer them than the driver")
+
+# Report the nets of the change that still load their driver beyond its share. The estimate is
+# rough on nets of many loads, so the layout's own slew and load check judges them.
+for net in sorted({cell.output for cell in cells} | {net for cell in cells for net in cell.inputs.values()}):
+    writer = next((cell for cell in cells if cell.output == net and cell.spare), None)
+    source, master = (places[writer.spare], masters[writer.spare]) if writer else \
+        (driver_points.get(net), masters.get(base_drivers.get(net, ["", ""])[1], ""))
+    if source is None or net in short_nets:
+        continue
+    sinks = [places[cell.spare] for cell in cells if cell.spare and net in cell.inputs.values()]
+    sinks += [places[load[0]] for load in moved_loads.get(net, [])]
+    if sinks and load(source, sinks) > budget(master):
+        log(f"  {net} loads its driver with about {load(source, sinks):.0f} fF, "
+            f"beyond its share of {budget(master):.0f} fF")
+log(f"{buffered} repeaters drive far or heavy loads, standing in for buffers: "
+    f"{stand_ins['multiplexers']} multiplexers, {stand_ins['inverter pairs']} pairs of inverters")
 
 with open(args.report, "w") as report:
     report.write(f"{'function':10} {'used':>6} {'capacity':>9} {'farthest um':>12}\n")
@@ -528,7 +886,8 @@ with open(args.report, "w") as report:
         report.write(f"short {what}: {count}\n")
 print(open(args.report).read(), end="", flush=True)
 if shortages:
-    sys.exit(f"eco map: FAIL {sum(shortages.values())} cells found no spare of their function within {search:.0f} um")
+    sys.exit(f"eco map: FAIL {sum(shortages.values())} short: cells with no spare of their function within "
+             f"{search:.0f} um, or nets beyond their driver's share")
 
 
 # Edit list for the metal-only stage: routed nets by name, then pins
@@ -546,7 +905,9 @@ for _inst, _pin, _old, new in kept_changes:
 flop_outputs = {cell.output: cell.spare for cell in cells if cell.function in ("flop", "rflop")}
 with open(args.edits, "w") as edits:
     for net in sorted(named):
-        if net in flop_outputs:
+        if net in record_enables:
+            edits.write(f"net {net} base {record_enables[net]} GATE\n")
+        elif net in flop_outputs:
             edits.write(f"net {net} base {flop_outputs[net]} Q\n")
         elif net in base_drivers and base_drivers[net][0] != "none":
             edits.write(f"net {net} base {' '.join(base_drivers[net][1:])}\n" if base_drivers[net][0] == "inst"

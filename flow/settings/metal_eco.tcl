@@ -12,6 +12,14 @@ set eco_antenna_rounds 3
 set eco_mend_rounds 2
 set eco_mend_margin 0.1
 
+# Rounds of spare delay cells in front of data pins whose hold slack at the fast corner lies
+# below this margin. ECO_HOLD_MARGIN in the environment stands in for it, for a test run.
+set eco_hold_rounds 2
+set eco_hold_margin 0.0
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+    set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # Load that a change may put on a driver: wire at this capacitance per um of Manhattan length
 # of its loads' box, times the detour, and this load on each pin, within this share of the
 # driver's Liberty load limit at the slow corner; beyond it the change takes spare buffers
@@ -19,3 +27,6 @@ set eco_wire_ff_per_um 0.20
 set eco_wire_detour 1.15
 set eco_pin_ff 2.5
 set eco_load_share 0.7
+
+# Clock of the spare flops, which stand ahead of every clock gate
+set eco_spare_clock clk_core

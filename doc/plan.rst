@@ -1211,9 +1211,11 @@ register                          bits        loads
 ``current_channel_hold``          4           ``block_start`` (sequencer)
 ``previous_channel_hold``         4           ``block_start``
 ``eq_channel_hold``               4           ``block_start``, the block being equalized
+``pair_hold``                     3           every cycle (RLS engine)
+``start_hold``                    1           every cycle (RLS engine)
 ================================  ==========  =============================================
 
-Every register has the core reset, so the 16 bits take spare reset flops.
+Every register has the core reset, so the 20 bits take spare reset flops.
 The settings registers of record that load at ``block_start`` are clocked
 from ``clk_core`` without a clock gate, with the load enable as logic ahead
 of the D pin, and synthesis of the patched sources builds the 12 stage
@@ -1221,9 +1223,24 @@ registers the same way. Each therefore maps onto a spare reset flop, which
 also runs on the ungated clock, with a spare multiplexer as its enable. Where
 a change adds a register to a gated bank instead, the stage keeps the gate of
 record and its registers, and the multiplexer's select is the gate's enable
-net. The RLS engine's commit flag of a started pair becomes the inverse of
-the hold setting OR the reference's bit OR the bit of the pair's channel,
-``(ref + 1 + slot) mod 4``, with the equalized block's reference.
+net.
+
+The RLS engine registers ``pair_hold``, for each slot s the equalized
+block's channel hold bit of the reference OR of channel ``(ref + 1 + s) mod
+4``, and ``start_hold``, the ``pair_hold`` bit of ``next_slot``. The starts
+take slots 0, 1 and 2 in turn from slot 0 at each block's first start, so
+``next_slot`` is the next start's slot. A start sets its pair's commit flag to
+the inverse of the hold setting OR ``start_hold``, so the new gates sit on the
+hold setting's input, which comes from registers, and no path from the start
+logic reaches them. The two registers follow the settings two cycles late,
+and the settings change only at a block start, ``FIRST_READ - 1`` cycles
+ahead of the block's first start (14 at two lanes, 8 at four). An assertion
+in the engine checks at every start that ``start_hold`` is the started pair's
+own hold. Both registers run on the engine's frame clock, behind the clock
+gate of record, so each takes a spare multiplexer on that gate's enable.
+Earlier forms of the change put gates between the start logic or the
+update's energy check and the commit flag, and missed setup by up to 1.77 ns
+once mapped onto spares (run record of the channel hold).
 
 Power grid
 ----------

@@ -34,23 +34,25 @@ configuration decoder  ``OPCODE_CHANNEL_HOLD`` (0x08) and ``config_channel_hold`
 sequencer              ``current_channel_hold``, ``previous_channel_hold`` and
                        ``eq_channel_hold``, four registers each on the core reset,
                        loaded at ``block_start`` beside the hold setting's stages
-RLS engine             inputs ``reference`` and ``channel_hold``. At each start
-                       the commit flag of the started pair is cleared when
-                       ``hold``, ``channel_hold[reference]`` or
-                       ``channel_hold[start_channel]`` is set, where
-                       ``start_channel`` is (``reference`` + 1 + ``start_slot``)
-                       mod 4.
+RLS engine             inputs ``reference`` and ``channel_hold``. A register
+                       ``pair_hold`` holds, for each slot s, the reference's
+                       bit OR the bit of channel (``reference`` + 1 + s)
+                       mod 4, and ``start_hold`` the bit of ``next_slot``. A
+                       start clears its pair's commit flag when ``hold`` or
+                       ``start_hold`` is set.
 equalizer              ``eq_channel_hold`` and ``eq_reference`` to the RLS engine
 top level              ``config_channel_hold`` and ``eq_channel_hold``
 =====================  ===========================================================
 
-The change adds 16 registers, all with an asynchronous reset, so it maps onto
-16 spare reset flops. The registers of record that load at ``block_start``
+The change adds 20 registers, all with an asynchronous reset, so it maps onto
+20 spare reset flops. The registers of record that load at ``block_start``
 (the settings' stages, ``eq_block`` and the readback channel stages) are
 clocked from ``clk_core`` without a clock gate and take their load enable as
 logic ahead of the D pin. Synthesis of the patched sources builds the 12 new
 stage registers and the decoder's four in the same way and adds no clock gate,
 so each maps onto a spare reset flop with a spare multiplexer as its enable.
+The RLS engine's four run on its frame clock behind the clock gate of record,
+which the stage keeps, so each takes a spare multiplexer on that gate's enable.
 The remaining gates are the opcode decode, the selection of the started pair's
 bit and the commit condition.
 
@@ -69,6 +71,15 @@ designs/subband_equalizer_four_lane.json  the same for the four-lane grade, sour
 designs/subband_equalizer_compact.json    the same for the compact outline, sources in
                                           build/compact/channel_hold/rtl
 faults/mutate.py                          plants one mutant of the patch's lines
+channel_hold_tb.sv                        the change's testbench, written from the
+                                          interface specification
+run_test.sh                               the change's test: the testbench on the unchanged
+                                          sources (must fail) and the patched ones (must
+                                          pass) at two and four lanes, the locked testbench
+                                          on the patched sources, or the testbench on a
+                                          patched netlist (``--netlist``)
+generate_vectors.py                       writes the cases from the reference model
+cases/                                    the change's vectors, one folder per case
 ========================================  ================================================
 
 Each design file keeps its block's top, defines, clocks, macros, flow entries

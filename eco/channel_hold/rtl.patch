@@ -66,30 +66,66 @@
      input  logic                  restart,
      input  logic [15:0]           lambda,
      input  logic [17:0]           delta,
-@@ -131,6 +133,14 @@
+@@ -131,6 +133,35 @@
      assign lookup_slot    = start_slot;
      assign lookup_subband = {start_quarter, group};
  
-+    // Hold the started pair when its own channel or the reference channel is
-+    // held. Slot s carries channel (reference + 1 + s) mod 4.
-+    logic [1:0] start_channel;
-+    logic       start_held;
++    // Hold of each slot's pair, the bit of its own channel or of the reference,
++    // and of the next start's pair. Slot s carries channel (reference + 1 + s)
++    // mod 4. The starts take slots 0, 1 and 2 in turn from slot 0 at each
++    // block's first start, so the next start's slot is next_slot. The registers
++    // keep the start logic off these gates; the settings change only at a block
++    // start, FIRST_READ - 1 cycles ahead of the block's first start.
++    logic [2:0] pair_hold_next;
++    logic [2:0] pair_hold;
++    logic [3:0] slot_hold;
++    logic       start_hold;
 +
-+    assign start_channel = reference + start_slot + 2'd1;
-+    assign start_held    = hold | channel_hold[reference] | channel_hold[start_channel];
++    always_comb begin
++        for (int s = 0; s < 3; s++) begin
++            pair_hold_next[s] = channel_hold[reference] | channel_hold[reference + 2'(s) + 2'd1];
++        end
++    end
++
++    assign slot_hold = {1'b0, pair_hold};
++
++    always_ff @(posedge clock or negedge reset_n) begin
++        if (!reset_n) begin
++            pair_hold  <= 3'd0;
++            start_hold <= 1'b0;
++        end else begin
++            pair_hold  <= pair_hold_next;
++            start_hold <= slot_hold[next_slot];
++        end
++    end
 +
      // keep two update contexts
      logic [1:0]       active;
      logic [1:0][4:0]  count;
-@@ -165,7 +175,7 @@
+@@ -165,7 +196,7 @@
              if (start) begin
                  active[start_context]      <= 1'b1;
                  count[start_context]       <= 5'd0;
 -                commit_flag[start_context] <= !hold;
-+                commit_flag[start_context] <= !start_held;
++                commit_flag[start_context] <= !(hold | start_hold);
              end
          end
      end
+@@ -839,6 +870,14 @@
+         end
+     end
+ 
++    // a start reads the hold of its own pair
++    always_ff @(posedge clock) begin
++        if (reset_n && start) begin
++            assert (start_hold == (channel_hold[reference] | channel_hold[reference + start_slot + 2'd1]))
++                else $error("rls_engine: start of slot %0d with the hold of another pair", start_slot);
++        end
++    end
++
+     // macro clocks stop in a frame hold
+     always_ff @(posedge core_clock) begin
+         assert (frame_enable || !(u_mem_covariance.write_clock_enable || u_mem_covariance.read_clock_enable))
 --- a/rtl/sequencer.sv
 +++ b/rtl/sequencer.sv
 @@ -19,6 +19,7 @@

@@ -11,12 +11,12 @@ PATCH = pathlib.Path("eco/channel_hold/rtl.patch")
 # its line counts and the patch still applies.
 MUTANTS = {
     "wrong_slot": (
-        "+    assign start_channel = reference + start_slot + 2'd1;",
-        "+    assign start_channel = reference + start_slot;",
+        "+            pair_hold_next[s] = channel_hold[reference] | channel_hold[reference + 2'(s) + 2'd1];",
+        "+            pair_hold_next[s] = channel_hold[reference] | channel_hold[reference + 2'(s)];",
     ),
     "stage_dropped": (
-        "+                eq_channel_hold <= previous_channel_hold;",
-        "+                eq_channel_hold <= current_channel_hold;",
+        "+                previous_channel_hold     <= current_channel_hold;",
+        "+                previous_channel_hold     <= config_channel_hold;",
     ),
     "opcode_bit": (
         "+    localparam logic [7:0] OPCODE_CHANNEL_HOLD = 8'h08;",

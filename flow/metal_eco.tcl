@@ -27,6 +27,17 @@ file mkdir $stage_dir
 report_corners
 set stage_dir $after_dir
 
+# Worst setup slack of record, in ns: the change's target is to lose no more than the settings'
+# loss from it, so loaded nets of record on paths below that take spare buffers too
+set base_worst ""
+foreach scene $scenes {
+    foreach path_end [find_timing_paths -scenes [lindex $scene 0] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        if {$base_worst eq "" || [$path_end slack] < $base_worst} { set base_worst [$path_end slack] }
+    }
+}
+set mend_margin [expr {max($eco_mend_margin, $base_worst * 1e9 - $eco_mend_loss)}]
+puts "metal eco: setup of record [format %.3f [expr {$base_worst * 1e9}]] ns, mend margin [format %.3f $mend_margin] ns"
+
 # Tie nets of the clusters, by place, for constants and for the inputs of retired cells
 set ties {}
 foreach inst [$block getInsts] {
@@ -177,11 +188,11 @@ report_corners
 # Nets of record that the change loaded and that lie on a path of record below its setup margin,
 # in any scene
 proc loaded_failing_nets {} {
-    global scenes added_loads eco_mend_margin
+    global scenes added_loads mend_margin
     set found [dict create]
     foreach scene $scenes {
         set name [lindex $scene 0]
-        foreach path_end [find_timing_paths -scenes $name -path_delay max -slack_max $eco_mend_margin \
+        foreach path_end [find_timing_paths -scenes $name -path_delay max -slack_max $mend_margin \
                               -group_path_count 1000 -endpoint_path_count 1] {
             set pins [[$path_end path] pins]
             for {set i 0} {$i < [llength $pins] - 1} {incr i} {
@@ -372,6 +383,98 @@ if {$hold_mended} {
     puts "metal eco: $hold_left hold misses left below the margin"
 } else {
     puts "metal eco: no hold miss"
+}
+
+# Clock trunk nets with routing off met3 and met4 more than 2 um from their pins, as the rule
+# check judges them. The router rips up neighbours of the change, clock trunks among them, and
+# can put a short trunk between two abutting tree buffers on met1 as if it were pin access.
+proc trunk_offenders {} {
+    global trunk_low_layer trunk_high_layer
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu 2.0]
+    set offenders {}
+    foreach name [trunk_nets] {
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                              [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend pins [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                                      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+                }
+            }
+        }
+        set boxes {}
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set item [odb::dbWirePathShape]
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    lassign [$shape getViaXY] x y
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {[$layer getType] ne "ROUTING"} continue
+                        lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                           [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                } else {
+                    lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+            }
+        }
+        foreach box $boxes {
+            lassign $box layer left bottom right top
+            if {$layer in [list $trunk_low_layer $trunk_high_layer]} continue
+            set near 0
+            foreach pin $pins {
+                lassign $pin pin_left pin_bottom pin_right pin_top
+                if {$left >= $pin_left && $bottom >= $pin_bottom && $right <= $pin_right && $top <= $pin_top} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend offenders $name
+                break
+            }
+        }
+    }
+    return $offenders
+}
+
+# Route such trunks again, alone, on their own layers
+for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
+    set offenders [trunk_offenders]
+    puts "metal eco: trunk round $round, [llength $offenders] clock trunk nets off their layers away from their pins"
+    if {![llength $offenders]} break
+    global_route -start_incremental
+    foreach name $offenders {
+        set net [$block findNet $name]
+        puts "metal eco:   $name routed again"
+        dict set touched $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    keep_net_layers [trunk_nets] $trunk_low_layer $trunk_high_layer
+    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    check_base_layers $stage_dir/base_layers.txt
+}
+set offenders [trunk_offenders]
+if {[llength $offenders]} {
+    error "metal eco: FAIL [llength $offenders] clock trunk nets stay off their layers: [lrange $offenders 0 9]"
 }
 
 # Antennas: a spare diode of the nearest cluster on each net that breaks the ratio, then route

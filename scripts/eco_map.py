@@ -22,6 +22,7 @@ args = parser.parse_args()
 settings = stage_settings.read("spares")
 eco_settings = stage_settings.read("metal_eco")
 search = float(eco_settings["eco_search_distance"])
+search_flop = float(eco_settings["eco_search_distance_flop"])
 spare_masters = {}
 for function, master, _count in re.findall(r"(\w+)\s+(\S+)\s+(\d+)", settings["spare_cells"]):
     spare_masters[function] = master
@@ -620,6 +621,8 @@ for cell in cells:
     for net in cell.inputs.values():
         readers[net].append(cell)
 position = {}
+writer_of = {cell.output: cell for cell in cells}
+deferred = set()
 free = {function: list(names) for function, names in capacity.items()}
 reach = defaultdict(float)
 pending = list(cells)
@@ -633,6 +636,21 @@ while pending:
         sources = [driver_points[net] for net in cell.inputs.values() if net in driver_points]
         if not points or (len(sources) >= 2 and len(sources) == len(cell.inputs)):
             points = sources
+        if not points and cell.output in base_drivers and base_drivers[cell.output][0] == "inst":
+            # A gate that takes over a net of record from a retired gate stands by that net's loads
+            driver = tuple(base_drivers[cell.output][1:3])
+            layout_net = pin_nets.get(driver)
+            if layout_net is not None:
+                points = [places[inst] for inst, pin in net_pins[layout_net] if (inst, pin) != driver and inst in places]
+        if not points:
+            # A cell taken first to open a loop of new cells, or one whose loads wait on it: beside
+            # the new cells that drive it, else once more after the others
+            points = [position[writer_of[net]] for net in cell.inputs.values()
+                      if net in writer_of and writer_of[net] in position]
+        if not points and cell not in deferred:
+            deferred.add(cell)
+            pending.append(cell)
+            continue
         if not points:
             shortages[f"{cell.function} without a place"] += 1
             continue
@@ -644,13 +662,60 @@ while pending:
             continue
         best = min(choices, key=lambda spare: manhattan(places[spare], want))
         distance = manhattan(places[best], want)
-        if distance > search:
+        if distance > (search_flop if cell.function in ("flop", "rflop") else search):
             shortages[cell.function] += 1
             continue
         free[best.split("_")[2]].remove(best)
         cell.spare = best
         reach[cell.function] = max(reach[cell.function], distance)
         position[cell] = places[best]
+
+# Placement refinement: the loads-first pass sets a gate beside its loads before the cells that
+# drive it stand anywhere, so a chain of new gates can run out and back across the band (an
+# opcode decode of the compact block crossed five cluster columns twice). Each new cell moves,
+# in a few passes, to the unused spare of its function nearest the median of all the pins that
+# it meets, its drivers' as well as its loads', where that shortens its wires.
+def neighbours(cell):
+    points = []
+    for net in cell.inputs.values():
+        writer = writer_of.get(net)
+        if writer is not None and writer.spare:
+            points.append(position[writer])
+        elif net in driver_points:
+            points.append(driver_points[net])
+    points += load_points[cell.output] + [position[reader] for reader in readers[cell.output] if reader.spare]
+    return points
+
+
+moved = 0
+for _round in range(int(eco_settings["eco_refine_rounds"])):
+    for cell in cells:
+        if not cell.spare:
+            continue
+        points = neighbours(cell)
+        if not points:
+            continue
+        want = median(points)
+        kinds = ("flop", "rflop") if cell.function == "flop" else (cell.function,)
+        choices = [spare for kind in kinds for spare in free.get(kind, [])]
+        best = min(choices, key=lambda spare: manhattan(places[spare], want), default=None)
+        if best is None:
+            continue
+        cost = sum(manhattan(places[cell.spare], point) for point in points)
+        if sum(manhattan(places[best], point) for point in points) >= cost:
+            continue
+        free[cell.spare.split("_")[2]].append(cell.spare)
+        free[best.split("_")[2]].remove(best)
+        cell.spare = best
+        position[cell] = places[best]
+        moved += 1
+reach = defaultdict(float)
+for cell in cells:
+    if cell.spare:
+        points = neighbours(cell)
+        if points:
+            reach[cell.function] = max(reach[cell.function], manhattan(places[cell.spare], median(points)))
+log(f"{moved} moves of new cells to spares nearer the pins that they meet")
 
 # Spare buffers where a net would load its driver beyond a share of its Liberty load limit, with
 # wire at a fixed capacitance per um of Manhattan length and a detour factor and each pin at a
@@ -697,6 +762,22 @@ def take_buffer(near, within=None, kind="buf"):
     if not choices:
         return None
     best = min(choices, key=lambda spare: manhattan(places[spare], near))
+    free[kind].remove(best)
+    return best
+
+
+def take_toward(target, source, kind="buf"):
+    """The unused spare within the search distance of a driver that is nearest to it among those
+    nearer the target than the driver. Taking the one nearest the driver alone let a repeater
+    chain turn back on itself where the spares ahead were taken: 13 repeaters that ran west and
+    back east carried one read of the four-lane grade's sequencer."""
+    ahead = manhattan(source, target)
+    choices = [spare for spare in free.get(kind, []) if manhattan(places[spare], source) <= search
+               and manhattan(places[spare], target) < ahead]
+    if not choices:
+        return None
+    best = min(choices, key=lambda spare: (manhattan(places[spare], source) + manhattan(places[spare], target),
+                                           manhattan(places[spare], source)))
     free[kind].remove(best)
     return best
 
@@ -751,7 +832,7 @@ def drive(net, source, master, sinks, depth=0, fixed=()):
         if distance > length:
             share = length / distance
             target = (source[0] + (target[0] - source[0]) * share, source[1] + (target[1] - source[1]) * share)
-        spare = take_buffer(target, (source, length)) or take_buffer(source, (source, search))
+        spare = take_buffer(target, (source, length)) or take_toward(target, source)
         spares = (spare,) if spare else take_stand_in(target, source)
         if spares is None:
             shortages["buf"] += 1

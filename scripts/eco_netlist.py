@@ -78,6 +78,7 @@ def record_gate(registers):
 # Pair gates, by plain names only
 PLAIN = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 renames = {}
+kept_names = set()
 paired = 0
 contained = []
 for name, (net, registers) in patched.items():
@@ -85,7 +86,12 @@ for name, (net, registers) in patched.items():
     if match is None:
         continue
     record_name, record_net = match
-    if all(PLAIN.match(word) for word in (name, net, record_name, record_net)):
+    if (name, net) == (record_name, record_net):
+        kept_names.add(name)
+        paired += 1
+        if added:
+            contained.append((record_name, len(record[record_name][1]), added))
+    elif all(PLAIN.match(word) for word in (name, net, record_name, record_net)):
         renames[name] = record_name
         renames[net] = record_net
         paired += 1
@@ -96,7 +102,7 @@ for name, (net, registers) in patched.items():
 # gate of record with other registers, which the router would otherwise pair with it by name
 unpaired = 0
 for name, (net, registers) in patched.items():
-    if name in renames or name not in record or record[name][1] == registers:
+    if name in renames or name in kept_names or name not in record or record[name][1] == registers:
         continue
     if not PLAIN.match(name):
         sys.exit(f"eco netlist: FAIL gate {name} shares its name with a gate of record of other registers")

@@ -4,6 +4,14 @@
 # pitches, since a cluster holds one or two spares of each function
 set eco_search_distance 400.0
 
+# The same for a register. A cluster holds one flop of each kind, on a grid of about 155 by
+# 147 um, so the 15 registers of a change at the band's west end need as many clusters, which
+# lie up to about 590 um away; the base layouts keep every cell within 620 um of each kind.
+set eco_search_distance_flop 620.0
+
+# Passes that move each new cell to the spare nearest the median of its drivers and loads
+set eco_refine_rounds 3
+
 # Rounds of spare diodes on nets that still break the antenna ratio after routing
 set eco_antenna_rounds 3
 
@@ -11,6 +19,10 @@ set eco_antenna_rounds 3
 # misses this setup margin
 set eco_mend_rounds 2
 set eco_mend_margin 0.1
+
+# Setup that the change may cost the paths of record, in ns, as its sign-off targets allow; a
+# loaded net of record on a path below the record's worst slack less this is mended as well
+set eco_mend_loss 0.1
 
 # Rounds of spare delay cells in front of data pins whose hold slack at the fast corner lies
 # below this margin. ECO_HOLD_MARGIN in the environment stands in for it, for a test run.
@@ -30,3 +42,6 @@ set eco_load_share 0.7
 
 # Clock of the spare flops, which stand ahead of every clock gate
 set eco_spare_clock clk_core
+
+# Rounds of routing again, alone, a clock trunk net that the router took off the trunk layers
+set eco_trunk_rounds 3

@@ -700,3 +700,76 @@ or reported, that the router moves neighbouring wires and clock trunks, so
 the rerouted nets are counted and the rule check runs on the patched
 database, and that CI's proof of the placed netlist must pass with spares in
 it (``make equiv-place``, run in CI for each block).
+
+Channel hold in metal
+---------------------
+
+The plan for release 1.6's channel hold, the first change made in metal
+alone, was reviewed by reading it against the requirements, the sequencer,
+RLS engine and configuration decoder, the metal-only stage's scripts and the
+rehearsal, and sign-off's notes on frozen tables, ECOs, extra benches and
+faults. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The plan expected the three new setting stages to join the inferred
+       clock gate of the 138 settings registers that load at
+       ``block_start``. The stage paired gates only by equal register sets,
+       so it would have retired that gate of record and left its registers
+       on an undriven clock net.
+     - high
+     - The stage pairs a patched gate with the gate of record whose
+       registers it contains, keeps it, and gives each added register a
+       spare flop with a spare multiplexer on the enable of each gate up to
+       ``clk_core``. It stops before any edit that moves a kept register's
+       clock pin or retires a gate of record. The settings registers of
+       record turned out to run on the ungated clock, so the stages needed
+       no gate; the change's four RLS engine registers do sit behind the
+       engine's frame gate of record, which the stage keeps.
+     - ``make metal-eco-gate-test`` (a register added to a bank of eight:
+       kept by containment, and the stop fires with the equal-set rule);
+       the three revisions' sign-off equivalence, scan shift and the
+       change's testbench on their patched netlists
+   * - H2
+     - With channel 0 as the reference and its element calibrated, its bit
+       would have had no effect, and every pair would have adapted to an
+       error that carries the tone.
+     - medium
+     - A set bit of the block's reference holds every pair, as the hold
+       setting does (interface specification, section Channel hold).
+     - the case ``hold_reference`` of the change's testbench, and the model
+       test of every combination of reference, hold setting and bits
+   * - H3
+     - No locked vector sends 0x08, and sign-off draws its mutants over the
+       whole design, so a mutant in the change's gates would be caught only
+       by chance.
+     - medium
+     - The change's testbench is an extra bench of each revision's
+       configuration, and four mutants of the patch's lines are sign-off
+       faults with the release bars, each with the change's test as its
+       command.
+     - the revisions' sign-off runs with ``--release``
+   * - H4
+     - The reach check measures the distance to the nearest unused spare, so
+       a used reset flop on the band's edge row leaves a cell over 160 um
+       from the next, and the check fails on a revision by construction.
+     - medium
+     - The reach limit holds for the base layouts. A revision's reach is
+       reported unjudged, with the capacity and reach left of each function,
+       in the spare list and the checks.
+     - ``make revision-spares`` on each revision, and the hand-off spare list
+   * - H5
+     - The plan asked for a packet that straddles a block boundary, but
+       opcode 0x08 is one beat.
+     - minor
+     - The beat is placed just before and just after the channel 3 beat of
+       set 8T, which selects data block T or T + 1.
+     - the cases ``boundary_before`` and ``boundary_after``

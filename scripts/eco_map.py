@@ -819,9 +819,10 @@ def drive(net, source, master, sinks, depth=0, fixed=()):
     else:
         groups = [sinks]
 
-    # Reach of the driver towards each repeater, shared among them where the net keeps loads of
-    # record
-    length = max(0.0, (budget(master) - pin_ff) / wire_ff)
+    # Reach of the driver towards each repeater, shared among them and among the loads of record
+    # that the net keeps. Unshared, two repeaters on either side of a driver put 1.37 mm of wire
+    # on one spare buffer of the four-lane grade, 269 fF against its 199 fF limit.
+    length = max(0.0, (budget(master) - pin_ff * len(groups)) / wire_ff / len(groups))
     if fixed:
         available = budget(master) - load(source, list(fixed)) - pin_ff * len(groups)
         length = max(0.0, available / wire_ff / len(groups))

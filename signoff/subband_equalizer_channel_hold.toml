@@ -96,6 +96,11 @@ figure = "setup_slack_ns"
 min = 1.128
 max = 1.328
 
+# Nets rerouted: at most twice the 193 nets that the stage routed again in run 92
+[[goal]]
+figure = "nets_rerouted"
+max = 386
+
 [[goal]]
 figure = "power_mw"
 min = 76.74

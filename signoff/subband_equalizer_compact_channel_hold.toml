@@ -97,6 +97,11 @@ figure = "setup_slack_ns"
 min = 1.314
 max = 1.514
 
+# Nets rerouted: at most twice the 195 nets that the stage routed again in run 92
+[[goal]]
+figure = "nets_rerouted"
+max = 390
+
 [[goal]]
 figure = "power_mw"
 min = 76.05

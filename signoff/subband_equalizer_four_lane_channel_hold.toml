@@ -91,6 +91,11 @@ figure = "setup_slack_ns"
 min = 1.274
 max = 1.474
 
+# Nets rerouted: at most twice the 199 nets that the stage routed again in run 92
+[[goal]]
+figure = "nets_rerouted"
+max = 398
+
 [[goal]]
 figure = "power_mw"
 min = 94.05

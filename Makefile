@@ -419,8 +419,14 @@ REVISION_LAYOUT = FINAL_DEF=$(REVISION_METAL)/$(TOP).def FINAL_DB=$(REVISION_MET
 
 .PHONY: revision revision-signoff revision-checks revision-spares revision-bench-netlist revision-handoff revision-def-check base-signoff
 
+# The stage's own failing tests run with each revision: the stop on an added cell on the patched
+# database, the stop on a retired gate of record, and, on the design of record, hold mending
+# acting on the rehearsal change
+REVISION_STAGE_TESTS = metal-eco-gate-test $(if $(filter subband_equalizer,$(BLOCK)),metal-eco-hold-test)
+
 revision:
 	$(MAKE) metal-eco metal-eco-stop-test $(REVISION_ECO)
+	$(MAKE) $(REVISION_STAGE_TESTS)
 
 revision-signoff: revision
 	$(call signoff_in_slot,$(REVISION_CONFIG),$(REVISION_NAME))

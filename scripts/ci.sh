@@ -61,6 +61,9 @@ block_steps() {
         --early "$(make -s print-placed-def BLOCK=$block)" --out build/signoff/$block-early
     step $block:floorplan make check-floorplan BLOCK=$block
     step $block:spares make spares-test BLOCK=$block
+    if [ "$block" = subband_equalizer ]; then
+        step $block:stage-gate-test make metal-eco-gate-test BLOCK=$block
+    fi
     if [ "$block" = subband_equalizer_compact ]; then
         step $block:floorplan-settings-test make floorplan-settings-test BLOCK=$block
     fi

@@ -557,6 +557,24 @@ for where, count in sorted(placements.items()):
 
 # Aliases and buffers onto new nets are wires: their loads take the driving net
 aliases = {}
+# A net of record that a retired gate drove keeps its loads of record, which no alias reaches:
+# the new gate that forms its function drives it under its own name, or a spare buffer does
+writers = {cell.output: cell for cell in cells if cell.function != "alias"}
+for cell in list(cells):
+    if cell.function != "alias" or cell.output not in base_drivers:
+        continue
+    target = cell.inputs["A"]
+    writer = writers.get(target)
+    if writer is not None and target not in base_drivers:
+        writer.output = cell.output
+        writers[cell.output] = writer
+        for reader in cells:
+            reader.inputs = {pin: cell.output if net == target else net for pin, net in reader.inputs.items()}
+        changed = [(inst, pin, old, cell.output if new == target else new) for inst, pin, old, new in changed]
+        cells.remove(cell)
+    else:
+        cell.function = "buf"
+
 for cell in cells:
     new_output = cell.output not in base_drivers
     if cell.function == "alias" or (cell.function == "buf" and new_output):

@@ -1,0 +1,93 @@
+Channel hold in metal
+=====================
+
+Release 1.6 adds the channel hold (interface specification, section Channel
+hold) to all three blocks in metal alone. The patch in ``eco/channel_hold``
+goes through ``make metal-eco`` onto each block's release 1.5 routed database
+of record, in ``build/channel_hold``, ``build/four_lane/channel_hold`` and
+``build/compact/channel_hold``. The base layers, the synthesized netlists and
+the routed DEFs of record stay release 1.5's, held by checksum.
+
+Form of the change (runs 86 to 91)
+----------------------------------
+
+The first patch selected the started pair's hold bit in the RLS engine from
+the start's slot and the reference, in the start cycle, and the stage left
+each block with a different miss. Each later form moved the new gates off a
+path of record, so that the change's own paths run from registers.
+
+=====  ===================================================  ============  ============  ============
+run    form of the change, or stage fix                     design of     four-lane     compact
+                                                            record        grade         block
+=====  ===================================================  ============  ============  ============
+86     bit selected by the start's slot in the start cycle  +1.103        stop          -0.716
+87     pair holds formed in the sequencer                   -6.369        -4.867        +1.126
+88     pair holds registered in the RLS engine, selected    +1.102        -1.768        +1.110
+       by the start's slot
+89     commit flag cleared in the cycle after the start     stop          -1.664        stop
+90     next start's hold registered from the settings       stop          -0.702        stop
+91     next start's hold registered from the pair holds     +1.101        stop          +0.603
+92     the same, with the stage fixes below                 +1.101        +1.166        +1.109
+=====  ===================================================  ============  ============  ============
+
+The figures are the flow's own worst setup slack at the slow corner after the
+stage, against +1.103, +1.170 and +1.138 ns on the databases of record. A stop
+is the stage's own stop before any edit.
+
+* Run 86: the four-lane grade stopped because one of the 16 reset registers
+  found no free reset flop within the stage's 400 um (the nearest lay 437 um
+  away). A cluster holds one flop of each kind on a grid of about 155 by
+  147 um, so 16 registers at the band's west end need clusters up to about
+  600 um away. Registers now search up to 620 um, the base layouts' reach of
+  every cell to a spare flop. The compact block missed on the start's slot
+  through about 15 spare cells into the commit flag. On the design of record,
+  a partial sign-off of this form failed its electrical check
+  (``u_sequencer.eq_reference[1]`` loaded to 124.9 fF against 115.4 fF), the
+  rule check found one clock trunk segment on met1 (a 2.3 um trunk between
+  two abutting tree buffers that the router had ripped up and put back on
+  met1), and the change's testbench failed 8 of 9 cases on its patched
+  netlist. That last failure was not diagnosed before the form was dropped;
+  the netlists of run 92 pass every case.
+* Run 87 moved the pair holds into the sequencer. The reads of the
+  reference there ran to the RLS engine's band on repeater chains of 13
+  spare buffers that turned back on themselves where the spares ahead were
+  taken.
+* Runs 88 to 90 registered the holds in the RLS engine. The start logic
+  (run 88) and the update's energy check (run 89) then still reached the
+  commit flag through the new gates. Run 90 put a register with the whole
+  selection in front of the commit flag, whose input path took 21 spare
+  cells. The stage stopped in runs 89 and 90 on the design of record and
+  the compact block where a gate of record was retired: the gate that took
+  over its net found no place, since the net's loads were not counted.
+* Run 91 is the form of record: ``pair_hold`` for each slot, ``start_hold``
+  for the next start's slot, and the commit flag cleared on the hold setting
+  OR ``start_hold``. The four-lane grade stopped on a loop of new cells whose
+  first cell had no placed load.
+
+Stage fixes (run 92)
+--------------------
+
+* A clock gate of record that keeps its own name in the patched netlist is
+  paired by containment too. The change's four RLS engine registers run on
+  the engine's frame clock behind ``u_equalizer.u_frame_gate``, which now
+  clocks 299 registers of record and 3 or 4 added ones, so they take spare
+  flops with a spare multiplexer on that gate's enable. This is the case of
+  the review's finding H1 that the real change raised.
+* A repeater chain takes, where no spare buffer lies within its driver's
+  reach, the nearest one that lies closer to the target, not the nearest to
+  the driver, and a driver's reach is shared among the repeaters that it
+  drives: two repeaters on either side of one spare buffer had put 1.37 mm of
+  wire (269 fF against 199 fF) on it.
+* A gate that takes over a retired gate's net stands by that net's loads,
+  and a cell that opens a loop of new cells stands by its new drivers.
+* Three passes move each new cell to the free spare nearest the median of
+  the pins that it meets, drivers and loads. Without them the compact block's
+  opcode decode crossed five cluster columns twice (+0.603 ns).
+* Clock trunk nets that the router takes off met3 and met4 away from their
+  pins are routed again alone, up to three rounds, and the stage stops if one
+  stays off. No trunk needed it in run 92.
+* Loaded nets of record on paths more than 0.1 ns below the record's worst
+  slack take a spare buffer for the change's loads, as the change's setup
+  target allows 0.1 ns. In the compact block ``block_start``'s buffer
+  ``net17084`` and ``_06053_`` took one each, and the slack went from +0.955
+  to +1.109 ns.

@@ -1227,20 +1227,22 @@ net.
 
 The RLS engine registers ``pair_hold``, for each slot s the equalized
 block's channel hold bit of the reference OR of channel ``(ref + 1 + s) mod
-4``, and ``start_hold``, the ``pair_hold`` bit of ``next_slot``. The starts
-take slots 0, 1 and 2 in turn from slot 0 at each block's first start, so
-``next_slot`` is the next start's slot. A start sets its pair's commit flag to
-the inverse of the hold setting OR ``start_hold``, so the new gates sit on the
-hold setting's input, which comes from registers, and no path from the start
-logic reaches them. The two registers follow the settings two cycles late,
-and the settings change only at a block start, ``FIRST_READ - 1`` cycles
-ahead of the block's first start (14 at two lanes, 8 at four). An assertion
-in the engine checks at every start that ``start_hold`` is the started pair's
-own hold. Both registers run on the engine's frame clock, behind the clock
-gate of record, so each takes a spare multiplexer on that gate's enable.
-Earlier forms of the change put gates between the start logic or the
-update's energy check and the commit flag, and missed setup by up to 1.77 ns
-once mapped onto spares (run record of the channel hold).
+4``, and ``start_hold``, the hold setting OR the ``pair_hold`` bit of
+``next_slot``. The starts take slots 0, 1 and 2 in turn from slot 0 at each
+block's first start, so ``next_slot`` is the next start's slot. A start sets
+its pair's commit flag to the inverse of ``start_hold`` where it took the
+inverse of the hold setting, so the commit logic of record stays as it is
+with one input moved from the hold setting to the new register, and no gate
+of the change lies on a path from the start logic or the update's energy
+check. The two registers follow the settings two cycles late, and the
+settings change only at a block start, ``FIRST_READ - 1`` cycles ahead of the
+block's first start (14 at two lanes, 8 at four). An assertion in the engine
+checks at every start that ``start_hold`` is the hold setting OR the started
+pair's own hold. Both registers run on the engine's frame clock, behind the
+clock gate of record, so each takes a spare multiplexer on that gate's
+enable. Earlier forms of the change put gates between the start logic or the
+energy check and the commit flag, and missed setup by up to 3.5 ns once
+mapped onto spares (run record of the channel hold).
 
 Power grid
 ----------

@@ -8,7 +8,7 @@ of record, in ``build/channel_hold``, ``build/four_lane/channel_hold`` and
 ``build/compact/channel_hold``. The base layers, the synthesized netlists and
 the routed DEFs of record stay release 1.5's, held by checksum.
 
-Form of the change (runs 86 to 91)
+Form of the change (runs 86 to 93)
 ----------------------------------
 
 The first patch selected the started pair's hold bit in the RLS engine from
@@ -27,7 +27,9 @@ run    form of the change, or stage fix                     design of     four-l
 89     commit flag cleared in the cycle after the start     stop          -1.664        stop
 90     next start's hold registered from the settings       stop          -0.702        stop
 91     next start's hold registered from the pair holds     +1.101        stop          +0.603
-92     the same, with the stage fixes below                 +1.101        +1.166        +1.109
+92     the same, with the stage fixes below                 +1.101        -3.540        +1.109
+93     the hold setting registered with it, so the commit   +1.103        +1.164        +1.137
+       logic of record only reads another net
 =====  ===================================================  ============  ============  ============
 
 The figures are the flow's own worst setup slack at the slow corner after the
@@ -59,13 +61,24 @@ is the stage's own stop before any edit.
   cells. The stage stopped in runs 89 and 90 on the design of record and
   the compact block where a gate of record was retired: the gate that took
   over its net found no place, since the net's loads were not counted.
-* Run 91 is the form of record: ``pair_hold`` for each slot, ``start_hold``
-  for the next start's slot, and the commit flag cleared on the hold setting
-  OR ``start_hold``. The four-lane grade stopped on a loop of new cells whose
+* Run 91 registered ``pair_hold`` for each slot and ``start_hold`` for the
+  next start's slot, and cleared the commit flag on the hold setting OR
+  ``start_hold``. The four-lane grade stopped on a loop of new cells whose
   first cell had no placed load.
+* Run 92 is run 91 with the stage fixes below. In the four-lane grade,
+  synthesis folded the OR into an ``o31ai`` that replaced the commit flags'
+  ``o21ai`` gates of record, and the stage left the flags' D pins on
+  undriven nets (+1.166 ns in the flow; sign-off's structure check found the
+  two undriven pins). With that fixed, the new gate stood on the energy check's
+  path, 3.54 ns short.
+* Run 93 is the form of record. ``start_hold`` takes the hold setting too,
+  and the commit flag reads it where it read the hold setting, so in every
+  block the difference moves only the two gates' hold inputs (four pins in the
+  four-lane grade), no gate of record goes, and the change's own paths run
+  from registers.
 
-Stage fixes (run 92)
---------------------
+Stage fixes (runs 92 and 93)
+----------------------------
 
 * A clock gate of record that keeps its own name in the patched netlist is
   paired by containment too. The change's four RLS engine registers run on
@@ -79,13 +92,14 @@ Stage fixes (run 92)
   drives: two repeaters on either side of one spare buffer had put 1.37 mm of
   wire (269 fF against 199 fF) on it.
 * A gate that takes over a retired gate's net stands by that net's loads,
-  and a cell that opens a loop of new cells stands by its new drivers.
+  and drives it under its own name, where an alias had left the net of record
+  undriven; a cell that opens a loop of new cells stands by its new drivers.
 * Three passes move each new cell to the free spare nearest the median of
   the pins that it meets, drivers and loads. Without them the compact block's
   opcode decode crossed five cluster columns twice (+0.603 ns).
 * Clock trunk nets that the router takes off met3 and met4 away from their
   pins are routed again alone, up to three rounds, and the stage stops if one
-  stays off. No trunk needed it in run 92.
+  stays off. No trunk needed it in runs 92 and 93.
 * Loaded nets of record on paths more than 0.1 ns below the record's worst
   slack take a spare buffer for the change's loads, as the change's setup
   target allows 0.1 ns. In the compact block ``block_start``'s buffer

@@ -96,10 +96,10 @@ figure = "setup_slack_ns"
 min = 1.128
 max = 1.328
 
-# Nets rerouted: at most twice the 193 nets that the stage routed again in run 92
+# Nets rerouted: at most twice the 206 nets that the stage routed again in run 93
 [[goal]]
 figure = "nets_rerouted"
-max = 386
+max = 412
 
 [[goal]]
 figure = "power_mw"

@@ -97,10 +97,10 @@ figure = "setup_slack_ns"
 min = 1.314
 max = 1.514
 
-# Nets rerouted: at most twice the 195 nets that the stage routed again in run 92
+# Nets rerouted: at most twice the 199 nets that the stage routed again in run 93
 [[goal]]
 figure = "nets_rerouted"
-max = 390
+max = 398
 
 [[goal]]
 figure = "power_mw"

@@ -91,10 +91,10 @@ figure = "setup_slack_ns"
 min = 1.274
 max = 1.474
 
-# Nets rerouted: at most twice the 199 nets that the stage routed again in run 92
+# Nets rerouted: at most twice the 189 nets that the stage routed again in run 93
 [[goal]]
 figure = "nets_rerouted"
-max = 398
+max = 378
 
 [[goal]]
 figure = "power_mw"

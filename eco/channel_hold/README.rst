@@ -37,9 +37,9 @@ sequencer              ``current_channel_hold``, ``previous_channel_hold`` and
 RLS engine             inputs ``reference`` and ``channel_hold``. A register
                        ``pair_hold`` holds, for each slot s, the reference's
                        bit OR the bit of channel (``reference`` + 1 + s)
-                       mod 4, and ``start_hold`` the bit of ``next_slot``. A
-                       start clears its pair's commit flag when ``hold`` or
-                       ``start_hold`` is set.
+                       mod 4, and ``start_hold`` the hold setting OR the bit
+                       of ``next_slot``. A start clears its pair's commit flag
+                       when ``start_hold`` is set, where it read ``hold``.
 equalizer              ``eq_channel_hold`` and ``eq_reference`` to the RLS engine
 top level              ``config_channel_hold`` and ``eq_channel_hold``
 =====================  ===========================================================

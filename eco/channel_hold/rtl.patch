@@ -66,16 +66,17 @@
      input  logic                  restart,
      input  logic [15:0]           lambda,
      input  logic [17:0]           delta,
-@@ -131,6 +133,35 @@
+@@ -131,6 +133,36 @@
      assign lookup_slot    = start_slot;
      assign lookup_subband = {start_quarter, group};
  
 +    // Hold of each slot's pair, the bit of its own channel or of the reference,
-+    // and of the next start's pair. Slot s carries channel (reference + 1 + s)
-+    // mod 4. The starts take slots 0, 1 and 2 in turn from slot 0 at each
-+    // block's first start, so the next start's slot is next_slot. The registers
-+    // keep the start logic off these gates; the settings change only at a block
-+    // start, FIRST_READ - 1 cycles ahead of the block's first start.
++    // and of the next start's pair with the hold setting. Slot s carries channel
++    // (reference + 1 + s) mod 4. The starts take slots 0, 1 and 2 in turn from
++    // slot 0 at each block's first start, so the next start's slot is
++    // next_slot. The commit flag then reads one register where it read the
++    // hold setting; the settings change only at a block start, FIRST_READ - 1
++    // cycles ahead of the block's first start.
 +    logic [2:0] pair_hold_next;
 +    logic [2:0] pair_hold;
 +    logic [3:0] slot_hold;
@@ -95,30 +96,30 @@
 +            start_hold <= 1'b0;
 +        end else begin
 +            pair_hold  <= pair_hold_next;
-+            start_hold <= slot_hold[next_slot];
++            start_hold <= hold | slot_hold[next_slot];
 +        end
 +    end
 +
      // keep two update contexts
      logic [1:0]       active;
      logic [1:0][4:0]  count;
-@@ -165,7 +196,7 @@
+@@ -165,7 +197,7 @@
              if (start) begin
                  active[start_context]      <= 1'b1;
                  count[start_context]       <= 5'd0;
 -                commit_flag[start_context] <= !hold;
-+                commit_flag[start_context] <= !(hold | start_hold);
++                commit_flag[start_context] <= !start_hold;
              end
          end
      end
-@@ -839,6 +870,14 @@
+@@ -839,6 +871,14 @@
          end
      end
  
 +    // a start reads the hold of its own pair
 +    always_ff @(posedge clock) begin
 +        if (reset_n && start) begin
-+            assert (start_hold == (channel_hold[reference] | channel_hold[reference + start_slot + 2'd1]))
++            assert (start_hold == (hold | channel_hold[reference] | channel_hold[reference + start_slot + 2'd1]))
 +                else $error("rls_engine: start of slot %0d with the hold of another pair", start_slot);
 +        end
 +    end

@@ -621,3 +621,70 @@ worst grid current, via4                  0.57 of the     0.68 of the     0.67 o
 
 Take the chain files and timing views of release 1.5, since the spare flops
 lengthen the ``clk_core`` chains and the spares change the routed timing.
+
+Channel hold, release 1.6
+-------------------------
+
+Release 1.6 adds the channel hold to all three blocks: a configuration packet
+with opcode 0x08 and one hold bit for each channel in ``tdata[3:0]``, so that
+you can calibrate one element of the tile while the other channels go on
+adapting (interface specification, section Channel hold). Release 1.6 is a
+metal revision of each block's release 1.5 base. Every base layer, cell
+place, pin, the outline and the supply grid are release 1.5's, so a chip
+that holds a release 1.5 block takes release 1.6 on new metal and via masks
+alone. Only the masks below change, in all three blocks:
+
+==========  ==========================================
+layer       change
+==========  ==========================================
+mcon        new contacts to the pins of the used spares
+met1        changed
+via         changed
+met2        changed
+via2        changed
+met3        changed
+via3        changed
+met4        changed
+==========  ==========================================
+
+li1, via4, met5 and every layer below li1 are release 1.5's. The
+comparison that gives this table, layer by layer against the release 1.5
+GDS, is in each block's hand-off views as ``BLOCK.masks.txt``.
+
+=========================  =================  =================
+block                      release 1.5        release 1.6
+=========================  =================  =================
+design of record           0x08 is ignored    channel hold
+four-lane speed grade      0x08 is ignored    channel hold
+compact outline            0x08 is ignored    channel hold
+=========================  =================  =================
+
+A release 1.5 block discards an 0x08 packet as an unknown opcode, so you can
+send it to a block of either release, but only release 1.6 holds a channel.
+With every bit at 0, release 1.6 behaves exactly as release 1.5. The
+manifest of each block's hand-off views names the revision and the checksum
+of the base DEF, and ``BLOCK.spares.txt`` marks the spares that the change
+uses as ``used``.
+
+The change takes 20 reset flops and 95 to 108 other spares of each block (run 93):
+
+=========  ==============================  ==============================  ==============================
+function   design of record, used / left   four-lane grade, used / left    compact block, used / left
+=========  ==============================  ==============================  ==============================
+inv        19 / 251                        19 / 251                        19 / 161
+nand       14 / 256                        18 / 252                        14 / 166
+nor        9 / 171                         10 / 170                        9 / 111
+aoi        0 / 180                         0 / 180                         0 / 120
+oai        1 / 179                         3 / 177                         1 / 119
+mux        28 / 152                        23 / 157                        26 / 94
+xor        0 / 180                         0 / 180                         0 / 120
+buf        37 / 143                        22 / 158                        34 / 86
+delay      0 / 90                          0 / 90                          0 / 60
+diode      0 / 180                         0 / 180                         0 / 120
+flop       0 / 90                          0 / 90                          0 / 60
+rflop      20 / 70                         20 / 70                         20 / 40
+=========  ==============================  ==============================  ==============================
+
+Each used spare leaves a hole in the grid, so the reach of a further change is
+shorter. ``BLOCK.spares.txt`` gives the reach left of each function, which is
+not held to the base layouts' limits.

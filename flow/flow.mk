@@ -33,7 +33,7 @@ STAGE_SETUP = flow/setup.tcl flow/settings/setup.tcl
 BLOCK_SETTINGS ?=
 export FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
 # The floorplan and spare checks' settings are no stage's input.
-BLOCK_STAMP_FILES = $(if $(BLOCK_SETTINGS),flow/block_settings.tcl $(sort $(filter-out %/floorplan_check.tcl %/spares_check.tcl,$(wildcard $(BLOCK_SETTINGS)/*.tcl))))
+BLOCK_STAMP_FILES = $(if $(BLOCK_SETTINGS),flow/block_settings.tcl $(sort $(filter-out %/floorplan_check.tcl %/spares_check.tcl %/metal_eco.tcl,$(wildcard $(BLOCK_SETTINGS)/*.tcl))))
 STAGE_RUN_WITH = $(if $(BLOCK_SETTINGS),FLOW_STAGE_SCRIPT=$(2) $(1) flow/block_settings.tcl,$(1) $(2))
 STAGE_RUN = $(call STAGE_RUN_WITH,$(PNR),$(1))
 

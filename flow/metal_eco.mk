@@ -18,6 +18,9 @@ ECO_NETLIST = $(ECO_BUILD)/metal/$(TOP).v
 ECO_GDS = $(ECO_BUILD)/metal/$(TOP).gds
 ECO_RECORD_DB = $(FLOW_DIR)/eco/eco.odb
 
+# A block's own stage settings; they touch no stage of the base, so the base's stamps leave them out
+ECO_BLOCK_SETTINGS = $(wildcard $(BLOCK_SETTINGS)/metal_eco.tcl)
+
 # A patched clock gate keeps the gate of record whose registers it contains; equal pairs only the
 # gates with the same registers, as release 1.5's stage did
 ECO_PAIRING ?= contain
@@ -73,7 +76,7 @@ $(ECO_DIFFERENCE): $(ECO_SYNTH_NETLIST) flow/eco_difference.tcl scripts/eco_netl
 	    || { tail -20 $(ECO_BUILD)/difference/difference.log; rm -f $@; exit 1; }
 	@grep "^eco difference:\|ECO-00" $(ECO_BUILD)/difference/difference.log
 
-$(ECO_EDITS): $(ECO_DIFFERENCE) $(FINAL_DEF) scripts/eco_map.py flow/settings/metal_eco.tcl
+$(ECO_EDITS): $(ECO_DIFFERENCE) $(FINAL_DEF) scripts/eco_map.py flow/settings/metal_eco.tcl $(ECO_BLOCK_SETTINGS)
 	@echo "== spare mapping"
 	@mkdir -p $(ECO_BUILD)/map
 	python3 scripts/eco_map.py --difference $(ECO_DIFFERENCE) --def $(FINAL_DEF) --lib $(SLOW_LIB) \
@@ -84,7 +87,7 @@ $(ECO_EDITS): $(ECO_DIFFERENCE) $(FINAL_DEF) scripts/eco_map.py flow/settings/me
 metal-eco-map: $(ECO_EDITS)
 
 # Wiring into the routed database of record, then the GDS
-$(ECO_DB): $(ECO_EDITS) $(ECO_RECORD_DB) flow/metal_eco.tcl flow/base_layers.tcl flow/settings/metal_eco.tcl $(CORNER_SETUP) $(PNR_HOOKS)
+$(ECO_DB): $(ECO_EDITS) $(ECO_RECORD_DB) flow/metal_eco.tcl flow/base_layers.tcl flow/settings/metal_eco.tcl $(ECO_BLOCK_SETTINGS) $(CORNER_SETUP) $(PNR_HOOKS)
 	@echo "== metal-only change"
 	@mkdir -p $(ECO_BUILD)/metal
 	FLOW_STAGE=metal_eco FLOW_STAGE_DIR=$(ECO_BUILD)/metal FLOW_INPUT_DB=$(ECO_RECORD_DB) ECO_EDITS=$(ECO_EDITS) \

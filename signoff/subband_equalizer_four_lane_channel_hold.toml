@@ -91,10 +91,10 @@ figure = "setup_slack_ns"
 min = 1.274
 max = 1.474
 
-# Nets rerouted: at most twice the 189 nets that the stage routed again in run 93
+# Nets rerouted: at most twice the 207 nets that the stage routed again in run 94
 [[goal]]
 figure = "nets_rerouted"
-max = 378
+max = 414
 
 [[goal]]
 figure = "power_mw"

@@ -595,6 +595,37 @@ for cell in cells:
 changed = [(inst, pin, old, resolve(new) if new != "-" else new) for inst, pin, old, new in changed]
 kept_changes = [entry for entry in changed if entry[0] not in {i for i, _p in clock_gates.values()}]
 
+# Repair swaps like pins of a kept gate, so the pin that reads the old net in the layout is found
+# by its net, traced back through the layout's buffers, and not by its name in the netlist of
+# record: the commit flags' gates of the design of record read the hold setting on A2, not A1.
+layout_driver = {}
+for layout_net, layout_pins in net_pins.items():
+    for inst, pin in layout_pins:
+        if pin in ("X", "Y", "Q"):
+            layout_driver[layout_net] = inst
+
+
+def layout_root(layout_net):
+    for _step in range(50):
+        inst = layout_driver.get(layout_net)
+        if inst is None or inst not in layout_buffers:
+            return layout_net
+        layout_net = pin_nets.get((inst, "A"), layout_net)
+    return layout_net
+
+
+swapped = 0
+for number, (inst, pin, old, new) in enumerate(kept_changes):
+    if old in ("-", LOW, HIGH) or (inst, pin) not in pin_nets or layout_root(pin_nets[(inst, pin)]) == old:
+        continue
+    same = [other for (name, other), net in pin_nets.items() if name == inst and other != pin and layout_root(net) == old]
+    if len(same) != 1:
+        sys.exit(f"eco map: FAIL {inst}/{pin} reads {pin_nets[(inst, pin)]} in the layout, not {old}, and no one other pin does")
+    kept_changes[number] = (inst, same[0], old, new)
+    changed = [(i, same[0] if (i, q) == (inst, pin) else q, o, n) for i, q, o, n in changed]
+    swapped += 1
+log(f"{swapped} kept pins found under another name in the layout, where repair swapped like pins")
+
 # Drop gates that nothing reads once complements are folded
 unread = 0
 while True:

@@ -385,6 +385,109 @@ if {$hold_mended} {
     puts "metal eco: no hold miss"
 }
 
+# Drivers over their Liberty slew or load limit after the change, by the stage's own report: the
+# change's loads on a net of record move behind the unused spare buffer nearest its driver, and,
+# where that is not enough or the net is new, the far half of its loads behind the one nearest
+# them. The stage's load estimate
+# reads a multi-pin net's box, about half of its routed length.
+proc overloaded_drivers {} {
+    global stage_dir block
+    set report [open $stage_dir/electrical.rpt]
+    set drivers [dict create]
+    foreach line [split [read $report] "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> inst_name pin]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} continue
+        dict set drivers [$net getName] $net
+    }
+    close $report
+    return [dict values $drivers]
+}
+
+for {set round 1} {$round <= $eco_electrical_rounds} {incr round} {
+    set overloaded [overloaded_drivers]
+    puts "metal eco: electrical round $round, [llength $overloaded] nets over a driver's slew or load limit"
+    if {![llength $overloaded]} break
+    global_route -start_incremental
+    foreach net $overloaded {
+        set name [$net getName]
+        set driver ""
+        set loads {}
+        set places [dict create]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                set load [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+                lappend loads $load
+                dict set places $load [[$iterm getInst] getLocation]
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 1} continue
+        set of_record [expr {![string match spare_* [$driver getName]] && ![dict exists $created_nets $name]}]
+        if {[dict exists $added_loads $name]} {
+            set moving [dict get $added_loads $name]
+        } elseif {$of_record && ![dict exists $touched $name]} {
+            puts "metal eco:   $name is a net of record that the change did not touch"
+            continue
+        } else {
+            set of_record 0
+            lassign [$driver getLocation] x y
+            set ranked {}
+            foreach load $loads {
+                lassign [dict get $places $load] lx ly
+                lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $load]
+            }
+            set ranked [lsort -real -decreasing -index 0 $ranked]
+            set moving {}
+            foreach entry [lrange $ranked 0 [expr {max(0, ([llength $ranked] + 1) / 2 - 1)}]] { lappend moving [lindex $entry 1] }
+        }
+        lassign [$driver getLocation] dx dy
+        set cx $dx
+        set cy $dy
+        if {!$of_record} {
+            set cx 0
+            set cy 0
+            foreach load $moving {
+                lassign [dict get $places $load] lx ly
+                set cx [expr {$cx + $lx / double([llength $moving])}]
+                set cy [expr {$cy + $ly / double([llength $moving])}]
+            }
+        }
+        set best ""
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_x\d+y\d+_buf_\d+$} [$inst getName]] || [[$inst findITerm X] getNet] ne "NULL"} continue
+            lassign [$inst getLocation] bx by
+            if {abs($bx - $dx) + abs($by - $dy) > [ord::microns_to_dbu $eco_search_distance]} continue
+            set distance [expr {abs($bx - $cx) + abs($by - $cy)}]
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+        }
+        if {$best eq ""} {
+            puts "metal eco:   no spare buffer within reach for $name"
+            continue
+        }
+        set buffer [lindex $best 0]
+        set buffered [odb::dbNet_create $block ${name}_eco_split$round]
+        dict set created_nets [$buffered getName] 1
+        foreach load $moving { move_pin {*}$load $buffered }
+        move_pin [$buffer getName] A $net
+        move_pin [$buffer getName] X $buffered
+        if {[dict exists $added_loads $name]} { dict unset added_loads $name }
+        destroy_wires [list $net $buffered]
+        puts "metal eco:   [$buffer getName] takes [llength $moving] of the [llength $loads] loads of $name"
+    }
+    route_again
+}
+set overloaded [overloaded_drivers]
+if {[llength $overloaded]} {
+    puts "metal eco: [llength $overloaded] nets stay over a driver's slew or load limit:\
+          [lmap net [lrange $overloaded 0 9] {$net getName}]"
+}
+
 # Clock trunk nets with routing off met3 and met4 more than 2 um from their pins, as the rule
 # check judges them. The router rips up neighbours of the change, clock trunks among them, and
 # can put a short trunk between two abutting tree buffers on met1 as if it were pin access.

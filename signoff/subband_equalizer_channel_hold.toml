@@ -96,10 +96,10 @@ figure = "setup_slack_ns"
 min = 1.128
 max = 1.328
 
-# Nets rerouted: at most twice the 206 nets that the stage routed again in run 93
+# Nets rerouted: at most twice the 204 nets that the stage routed again in run 96
 [[goal]]
 figure = "nets_rerouted"
-max = 412
+max = 408
 
 [[goal]]
 figure = "power_mw"

@@ -97,10 +97,10 @@ figure = "setup_slack_ns"
 min = 1.314
 max = 1.514
 
-# Nets rerouted: at most twice the 199 nets that the stage routed again in run 93
+# Nets rerouted: at most twice the 201 nets that the stage routed again in run 96
 [[goal]]
 figure = "nets_rerouted"
-max = 398
+max = 402
 
 [[goal]]
 figure = "power_mw"

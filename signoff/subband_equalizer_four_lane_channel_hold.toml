@@ -91,10 +91,10 @@ figure = "setup_slack_ns"
 min = 1.274
 max = 1.474
 
-# Nets rerouted: at most twice the 207 nets that the stage routed again in run 94
+# Nets rerouted: at most twice the 210 nets that the stage routed again in run 96
 [[goal]]
 figure = "nets_rerouted"
-max = 414
+max = 420
 
 [[goal]]
 figure = "power_mw"

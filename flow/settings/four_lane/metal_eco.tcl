@@ -48,3 +48,7 @@ set eco_spare_clock clk_core
 
 # Rounds of routing again, alone, a clock trunk net that the router took off the trunk layers
 set eco_trunk_rounds 3
+
+# Rounds of spare buffers on nets whose driver the stage's own report finds over its slew or
+# load limit after routing
+set eco_electrical_rounds 3

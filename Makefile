@@ -230,6 +230,7 @@ signoff-%:
 # killer ended one. The layouts, checks and hand-off views still run side by side. The bases'
 # and the revisions' runs share the slots.
 SIGNOFF_SLOTS ?= 2
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOCKS = $(addprefix build/signoff/slot,$(addsuffix .lock,$(shell seq 1 $(SIGNOFF_SLOTS))))
 SLOT_BUSY = 75
 
@@ -238,7 +239,7 @@ define signoff_in_slot
 	@mkdir -p build/signoff
 	@while :; do \
 	    for lock in $(SIGNOFF_LOCKS); do \
-	        flock -n -E $(SLOT_BUSY) $$lock sh -c 'echo "signoff: $(2) in $$0"; signoff run $(1) -j 8 $(SIGNOFF_OPTIONS)' $$lock; \
+	        flock -n -E $(SLOT_BUSY) $$lock sh -c 'echo "signoff: $(2) in $$0"; signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)' $$lock; \
 	        status=$$?; \
 	        [ $$status -eq $(SLOT_BUSY) ] || exit $$status; \
 	    done; \
@@ -428,7 +429,8 @@ revision:
 	$(MAKE) metal-eco metal-eco-stop-test $(REVISION_ECO)
 	$(MAKE) $(REVISION_STAGE_TESTS)
 
-revision-signoff: revision
+revision-signoff:
+	$(MAKE) metal-eco $(REVISION_ECO)
 	$(call signoff_in_slot,$(REVISION_CONFIG),$(REVISION_NAME))
 	$(MAKE) revision-checks
 	$(MAKE) revision-handoff

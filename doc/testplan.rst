@@ -852,6 +852,46 @@ mutant also survives the assertions, because a final sample never stands
 through a frame hold in the design, so the gate opens in the same cycles as
 the take.
 
+Channel hold (release 1.6)
+--------------------------
+
+The channel hold is tested by its own testbench, ``eco/channel_hold/channel_hold_tb.sv``,
+written from the interface specification (section Channel hold) and not from
+the patch. It plays nine cases that the reference model writes
+(``eco/channel_hold/generate_vectors.py``), compares every output sample beat
+and readback packet with them, and checks on its own, from the input stream
+alone, which pairs are held in which data block, that a held channel's
+readback weights stay equal from block to block, that a channel held since a
+restart reads unity weights, and that a core reset clears the bits (each case
+is also played with a core reset inside its first hold).
+
+===================  ==============================================================
+case                 what it holds
+===================  ==============================================================
+hold_one             channel 2 held while a tone is on its input, then released
+hold_reference       the reference's own bit with a tone on the reference (H2)
+hold_all             every adapted channel held, then released one at a time
+reference_change     a held channel across a change of reference
+restart_held         a restart while a channel is held
+with_hold            every combination with the hold setting
+boundary_before      the beat just before the channel 3 beat of set 8T (H5)
+boundary_after       the beat just after it (H5)
+multi_beat           multi-beat 0x08 packets, 0x07, bits above ``tdata[3:0]``
+===================  ==============================================================
+
+``eco/channel_hold/run_test.sh`` sees every case fail on the unchanged sources
+(by a compare or a check, never by a build error or a time-out) and pass on
+the patched ones, at two and four lanes, and then runs the locked testbench on
+the patched sources, 12 of 12 at each lane count. CI runs it. With
+``--netlist`` it runs the cases on a patched netlist written from a routed
+database; ``make signoff`` runs it on each revision. Each revision's sign-off
+configuration holds the testbench as an extra bench and four mutants of the
+patch's lines as faults with the release bars (the started pair's channel from
+the wrong slot, a setting stage dropped, an opcode bit wrong, and the
+decoder's register without its core reset). Each mutant was seen to fail the
+test at both lane counts before the sign-off runs. The model has 26 tests of
+its own for the setting, each of which was seen to fail on a planted fault.
+
 What is not covered
 -------------------
 
@@ -874,4 +914,11 @@ What is not covered
   every request sent during a stall.
 * That a stall read and a resumed frame overlap is seen only in a scratch
   copy of the RTL, not from the ports, and depends on the RTL's read timing.
+* The channel hold cases run at full input rate with ``m_axis_tready`` high:
+  no pacing, backpressure, front-end reset or stall is combined with a hold.
+  The front-end marker that closes an open 0x08 packet is covered by a model
+  test alone.
+* No channel hold case reads back the reference channel, and the check that
+  a span of adapting blocks changes its weights is a heuristic, not a rule of
+  the specification.
 

@@ -8,7 +8,7 @@ of record, in ``build/channel_hold``, ``build/four_lane/channel_hold`` and
 ``build/compact/channel_hold``. The base layers, the synthesized netlists and
 the routed DEFs of record stay release 1.5's, held by checksum.
 
-Form of the change (runs 86 to 93)
+Form of the change (runs 86 to 96)
 ----------------------------------
 
 The first patch selected the started pair's hold bit in the RLS engine from
@@ -30,6 +30,9 @@ run    form of the change, or stage fix                     design of     four-l
 92     the same, with the stage fixes below                 +1.101        -3.540        +1.109
 93     the hold setting registered with it, so the commit   +1.103        +1.164        +1.137
        logic of record only reads another net
+94     four-lane grade's own load share of 0.6                              +1.164
+95     a kept gate's moved pin found by its layout net      +1.103
+96     electrical mending after routing                     +1.103        +1.164        +1.137
 =====  ===================================================  ============  ============  ============
 
 The figures are the flow's own worst setup slack at the slow corner after the
@@ -71,7 +74,7 @@ is the stage's own stop before any edit.
   undriven nets (+1.166 ns in the flow; sign-off's structure check found the
   two undriven pins). With that fixed, the new gate stood on the energy check's
   path, 3.54 ns short.
-* Run 93 is the form of record. ``start_hold`` takes the hold setting too,
+* Run 93 is the form of record of the patch. ``start_hold`` takes the hold setting too,
   and the commit flag reads it where it read the hold setting, so in every
   block the difference moves only the two gates' hold inputs (four pins in the
   four-lane grade), no gate of record goes, and the change's own paths run
@@ -105,3 +108,34 @@ Stage fixes (runs 92 and 93)
   target allows 0.1 ns. In the compact block ``block_start``'s buffer
   ``net17084`` and ``_06053_`` took one each, and the slack went from +0.955
   to +1.109 ns.
+
+Sign-off findings after the flow (runs 93 to 96)
+------------------------------------------------
+
+Run 93's layouts met setup in the flow but not yet sign-off:
+
+* Design of record: equivalence failed on ``commit_flag[0]`` and
+  ``commit_flag[1]``, and the change's testbench failed 8 of its 9 cases on
+  the patched netlist. Repair had swapped the like pins A1 and A2 of the
+  commit flags' ``o21ai`` gates in the layout, so the stage moved the pin
+  that read the other input. The stage now finds a kept gate's pin by the net
+  that it reads in the layout, traced back through repair buffers (run 95).
+  Run 86's failure of the change's testbench on its netlist had the same
+  pattern and was most likely the same cause.
+* Four-lane grade: a spare buffer drove six spare multiplexers' selects on
+  894 um of wire, 203.6 fF against its 198.7 fF limit, and a spare ``o21ai``
+  50.9 fF against 47.6 fF, with slews up to 1.59 ns against 1.5 ns. The
+  stage estimates a net's wire from the box of its pins, half of this net's
+  route. A load share of 0.5 cost 3.1 ns of setup in repeaters, 0.6 (run 94)
+  left the same two nets, and estimates of 1.4 and 2.0 times the box cost
+  1.69 ns of setup or ran out of spare buffers.
+* Compact block: ``u_sequencer.eq_reference[1]`` at 120.6 fF against
+  115.4 fF.
+
+The router's own report after the stage listed the same drivers, so the stage
+now mends them after routing (run 96): the change's loads on a net of record
+move behind the unused spare buffer nearest its driver, and where that is not
+enough, or on a new net, the far half of the loads behind the spare buffer
+nearest them, for up to three rounds. The four-lane grade took three buffers
+in one round, the compact block two in two rounds, the design of record none;
+setup stayed as before.

@@ -543,13 +543,18 @@ outline, built under `build/compact`.
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, moved port delays, a spare list without one spare) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | for the three blocks: the netlist check, layout to GDS, the whole sign-off run, the project's checks and the hand-off views, and each routed DEF against its DEF of record; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
-| `make block-signoff` | the same for one block |
+| `make signoff` | for the three blocks: the netlist check, layout to GDS, the routed DEF against its DEF of record, the base's whole sign-off run and project's checks, and then the channel hold revision's stage, sign-off, checks and hand-off views; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make block-signoff` | one block's base: sign-off, the project's checks and its hand-off views |
 | `make record-def-check` | the block's routed DEF against release 1.5's DEF of record by SHA-256; `make record-def-test` sees it fail on a changed DEF and without a checksum |
 | `make netlist-check` | the block's synthesized netlist against release 1.4's by SHA-256; `make netlist-test` sees it fail on a changed netlist |
 | `make check-spares` | the spare reach check on the placed layout (`check-spares-routed` on the routed one); `make spares-test` sees it fail with a cluster taken out |
 | `make spare-image` | picture of the spare clusters of the routed layout |
 | `make metal-eco ECO_PATCH=FILE ECO_BUILD=DIR` | a change given as a patch to the RTL, made in metal alone on the block's routed database of record; `make metal-eco-stop-test` sees its stop fire on an added cell |
+| `make metal-eco-gate-test` | a register added to a gated bank: the gate of record kept by containment, and the stage's stop seen to fire with pairing by equal register sets |
+| `make metal-eco-hold-test` | the stage's hold mending seen to act with spare delay cells on the rehearsal change at a 0.095 ns margin |
+| `make revision` | the channel hold change of eco/channel_hold made in metal on the block's routed database of record, under `BUILD/channel_hold`, with the stage's failing tests |
+| `make revision-signoff` | the revision's sign-off, the project's checks on the patched database and netlist, the change's testbench on the patched netlist, and the revision's hand-off views with the masks that change |
+| `make gds-masks MASKS_GDS=FILE MASKS_DIR=DIR` | the base and revision GDS compared layer by layer; `make gds-masks-test` sees it fail on a GDS with one cell moved |
 | `make rehearsal` | the metal-only stage on the design of record with the rehearsal change of eco/rehearsal |
 | `make rehearsal-signoff` | the rehearsal, its sign-off and the project's checks of its patched layout, and `make rehearsal-spares`, the spares it used and the picture |
 | `make` | the layout to GDS |
@@ -571,9 +576,9 @@ and the step each runs are listed in tools/README.rst. Build results go to
 | tests/ | model tests, generated vectors, inputs of the check tests |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, grid, scan, spare, placement, clock, routing, ECO and metal-only ECO scripts and settings, the compact block's in flow/settings/compact and the four-lane grade's in flow/settings/four_lane |
-| eco/ | the rehearsal change of the metal-only stage, its testbench and sign-off design file (not released) |
+| eco/ | the channel hold change of release 1.6 (patch, design files, testbench, the model's cases, mutants) and the rehearsal change of release 1.5 (not released) |
 | tools/ | tool-specific make include, synthesis script and notes |
-| signoff/ | sign-off configurations, feed points and locked limits of the three blocks, and the rehearsal's configuration |
+| signoff/ | sign-off configurations, feed points and locked limits of the three blocks, of their channel hold revisions, and the rehearsal's configuration |
 | designs/ | design files of the four-lane speed grade and the compact outline |
 | scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, integration notes, design review, test plan |

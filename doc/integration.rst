@@ -666,7 +666,7 @@ manifest of each block's hand-off views names the revision and the checksum
 of the base DEF, and ``BLOCK.spares.txt`` marks the spares that the change
 uses as ``used``.
 
-The change takes 20 reset flops and 95 to 108 other spares of each block (run 93):
+The change takes 20 reset flops and 105 to 115 other spares of each block (run 96):
 
 =========  ==============================  ==============================  ==============================
 function   design of record, used / left   four-lane grade, used / left    compact block, used / left
@@ -676,9 +676,9 @@ nand       14 / 256                        18 / 252                        14 / 
 nor        9 / 171                         10 / 170                        9 / 111
 aoi        0 / 180                         0 / 180                         0 / 120
 oai        1 / 179                         3 / 177                         1 / 119
-mux        28 / 152                        23 / 157                        26 / 94
+mux        28 / 152                        26 / 154                        26 / 94
 xor        0 / 180                         0 / 180                         0 / 120
-buf        37 / 143                        22 / 158                        34 / 86
+buf        37 / 143                        39 / 141                        36 / 84
 delay      0 / 90                          0 / 90                          0 / 60
 diode      0 / 180                         0 / 180                         0 / 120
 flop       0 / 90                          0 / 90                          0 / 60

@@ -102,6 +102,23 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 83   44fbf47  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
 84   7b9e861  spares, 4 ln    n/a     n/a     n/a     n/a       n/a    4.402     n/a     spare_clock_power.rst
 85   7b9e861  final, 4 lanes  +1.150  0.000   +0.085  0         0      4.402     50,036  spare_clock_power.rst
+86   3bc1547  metal, form 1   +1.103  0.000   n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+87   3bc1547  metal, form 2   -6.369  -14.87  n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+88   81d9730  metal, form 3   +1.102  0.000   n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+89   81d9730  stage stop      n/a     n/a     n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+90   81d9730  stage stop      n/a     n/a     n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+91   81d9730  metal, form 5   +1.101  0.000   n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+92   9ae095f  metal, form 5   +1.101  0.000   n/a     n/a       n/a    4.402     48,315  channel_hold.rst
+93   84bd56a  metal, record   +1.103  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
+93   84bd56a  metal, 4 lanes  +1.164  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
+93   84bd56a  metal, compact  +1.137  0.000   +0.100  n/a       n/a    3.249     49,105  channel_hold.rst
+94   f36c7f5  metal, 4 lanes  +1.164  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
+95   1fa65fd  metal, record   +1.103  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
+96   b7811ff  metal, record   +1.103  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
+96   b7811ff  metal, 4 lanes  +1.164  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
+96   b7811ff  metal, compact  +1.137  0.000   +0.100  n/a       n/a    3.249     49,105  channel_hold.rst
+98   b7811ff  FAIL, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
+99   b7811ff  FAIL, compact   +1.397  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -242,3 +259,14 @@ sinks (spare_clock_power.rst). Run 84 left the spare flops out of the
 clusters and stopped in the spare stage. Run 85 tied the spare flops' clock
 pins low before the tree and went on to the ECO stage; its row gives the
 flow's own figures.
+
+Runs 86 to 99 are the channel hold of release 1.6, the first change made in
+metal alone (channel_hold.rst). Runs 86 to 96 are the metal-only stage on
+the three routed databases of record with successive forms of the patch and
+stage fixes; their rows give the stage's own figures on the design of record,
+and on all three blocks for runs 93 and 96. Runs 89 and 90 stopped in the
+stage's spare mapping on the design of record. Runs 97 to 99 are the three
+revisions' sign-offs with ``--record`` on run 96's layouts; the first run of
+97 was ended by the kernel's out-of-memory killer with three sign-offs side by
+side and was made again. A revision's cell count is its base's: the change
+adds no cell.

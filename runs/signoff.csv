@@ -43,6 +43,28 @@ subband_equalizer_compact,setup_slack_ns,1.41354
 subband_equalizer_compact,synth_cells,40383
 subband_equalizer_compact,timed_endpoints,51923
 subband_equalizer_compact,wire_length_um,2.77975e+06
+subband_equalizer_compact_channel_hold,bench_lanes,2
+subband_equalizer_compact_channel_hold,bench_latency_samples,161
+subband_equalizer_compact_channel_hold,bench_sample_cycles,64
+subband_equalizer_compact_channel_hold,bench_stall_first_packet_cycles,1167
+subband_equalizer_compact_channel_hold,bench_stall_next_packet_cycles,69
+subband_equalizer_compact_channel_hold,bench_steady_from_ns,113177
+subband_equalizer_compact_channel_hold,bench_steady_to_ns,416956
+subband_equalizer_compact_channel_hold,cell_area_um2,571185
+subband_equalizer_compact_channel_hold,core_area_um2,3.24864e+06
+subband_equalizer_compact_channel_hold,die_area_um2,3.28929e+06
+subband_equalizer_compact_channel_hold,die_aspect,1.59477
+subband_equalizer_compact_channel_hold,excepted_endpoints,1622
+subband_equalizer_compact_channel_hold,exceptions,25
+subband_equalizer_compact_channel_hold,hold_slack_ns,0.097253
+subband_equalizer_compact_channel_hold,max_delays_ns,13.333
+subband_equalizer_compact_channel_hold,period_ns,13.333
+subband_equalizer_compact_channel_hold,power_mw,76.5838
+subband_equalizer_compact_channel_hold,sample_rate,128
+subband_equalizer_compact_channel_hold,setup_slack_ns,1.39683
+subband_equalizer_compact_channel_hold,synth_cells,40480
+subband_equalizer_compact_channel_hold,timed_endpoints,52003
+subband_equalizer_compact_channel_hold,wire_length_um,2.80898e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64
@@ -87,6 +109,28 @@ subband_equalizer_four_lane,setup_slack_ns,1.37383
 subband_equalizer_four_lane,synth_cells,42177
 subband_equalizer_four_lane,timed_endpoints,53309
 subband_equalizer_four_lane,wire_length_um,2.96012e+06
+subband_equalizer_four_lane_channel_hold,bench_lanes,4
+subband_equalizer_four_lane_channel_hold,bench_latency_samples,161
+subband_equalizer_four_lane_channel_hold,bench_sample_cycles,32
+subband_equalizer_four_lane_channel_hold,bench_stall_first_packet_cycles,1135
+subband_equalizer_four_lane_channel_hold,bench_stall_next_packet_cycles,69
+subband_equalizer_four_lane_channel_hold,bench_steady_from_ns,58565
+subband_equalizer_four_lane_channel_hold,bench_steady_to_ns,210455
+subband_equalizer_four_lane_channel_hold,cell_area_um2,603884
+subband_equalizer_four_lane_channel_hold,core_area_um2,4.40156e+06
+subband_equalizer_four_lane_channel_hold,die_area_um2,4.44886e+06
+subband_equalizer_four_lane_channel_hold,die_aspect,1.59505
+subband_equalizer_four_lane_channel_hold,excepted_endpoints,1680
+subband_equalizer_four_lane_channel_hold,exceptions,25
+subband_equalizer_four_lane_channel_hold,hold_slack_ns,0.084806
+subband_equalizer_four_lane_channel_hold,max_delays_ns,13.333
+subband_equalizer_four_lane_channel_hold,period_ns,13.333
+subband_equalizer_four_lane_channel_hold,power_mw,94.5896
+subband_equalizer_four_lane_channel_hold,sample_rate,128
+subband_equalizer_four_lane_channel_hold,setup_slack_ns,1.37371
+subband_equalizer_four_lane_channel_hold,synth_cells,43380
+subband_equalizer_four_lane_channel_hold,timed_endpoints,53389
+subband_equalizer_four_lane_channel_hold,wire_length_um,2.98992e+06
 subband_equalizer_rehearsal,bench_lanes,2
 subband_equalizer_rehearsal,bench_latency_samples,161
 subband_equalizer_rehearsal,bench_sample_cycles,64

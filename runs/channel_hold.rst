@@ -139,3 +139,61 @@ enough, or on a new net, the far half of the loads behind the spare buffer
 nearest them, for up to three rounds. The four-lane grade took three buffers
 in one round, the compact block two in two rounds, the design of record none;
 setup stayed as before.
+
+Sign-off of the revisions (runs 97 to 99)
+-----------------------------------------
+
+Each revision's configuration held the locked limits, the frozen base layers,
+placement, pins, pin order and outline against the release 1.5 DEF of record,
+the change's goals, the change's testbench as an extra bench, and four
+mutants of the patch as faults, which run only with the release bars.
+
+======================================  ==============  ==============  ==============
+figure                                  design of       four-lane       compact
+                                        record (97)     grade (98)      block (99)
+======================================  ==============  ==============  ==============
+setup, ``func``, slow                   +1.224 ns  +1.374 ns       +1.397 ns
+release 1.5                             +1.228 ns       +1.374 ns       +1.414 ns
+hold                                    +0.095 ns   +0.085 ns       +0.097 ns
+power, workload                         77.27 mW  94.59 mW        76.58 mW
+cells added, removed, resized, moved    0, 0, 0, 0      0, 0, 0, 0      0, 0, 0, 0
+nets rerouted, sign-off                 579      702             772
+nets routed again, stage                204             210             201
+verdict                                 nets rerouted   nets rerouted   nets rerouted
+======================================  ==============  ==============  ==============
+
+Every other check passed: equivalence with the resynthesized changed sources
+and with the RTL, the bench with the extra bench, crossings, structure,
+placement, antennas, the grid and IR drop, DRC and LVS, parasitics, the
+corners, slack, clocks and electrical limits. The goal on rerouted nets was
+set before the runs at twice the stage's own count and is missed in every
+block. A comparison of the routed DEFs gives the same picture: in the design
+of record 481 nets of record changed their routing and 108 nets are new,
+while the stage destroyed and routed 204 nets again. The other nets of record
+differ in a via or a short segment at a pin, where the router chose another
+access point (``_00762_`` moved one via by 0.34 um). Ending the router's
+repair at three iterations changed nothing (488 nets), so the moves come
+with the first route of the new nets. The three items stand in
+signoff/pending after this one attempt.
+
+The project's checks on the patched databases and netlists passed (runs 97 to
+99, logs of ``make revision-checks``): rules 0, 0 and 0 in every block; skew
+at the slow, typical and fast corners 0.522, 0.263 and 0.159 ns (design of
+record), 0.473, 0.240 and 0.151 ns (four-lane) and 0.334, 0.168 and 0.120 ns
+(compact); scan shift through all eight chains (9,894, 10,131 and 9,834
+flops); the floorplan check; the four-state run on each patched netlist with
+no unknown control output; the change's testbench, 9 of 9 cases on each
+patched netlist; and grid current at 0.567, 0.684 and 0.673 of the
+limit on via4. The spare reach was reported, not judged: the band's
+farthest cell from an unused reset flop is now 433, 585 and 518 um.
+The masks that change are mcon, met1 to met4 and via to via3 in every block;
+li1, via4, met5 and every base layer are unchanged (``make gds-masks``).
+
+Which parts of the stage acted in the revisions of record (run 96): spare
+multiplexers on the frame gate's enable for the engine's four registers (H1),
+kept pins found under their swapped names (design of record), spare buffers
+for electrical limits (four-lane three, compact two), and repeaters. No gate
+was retired, no spare diode was needed, no setup miss was left to mend, and
+no hold miss occurred, so no spare delay cell was used; hold mending acted in
+its test (``make metal-eco-hold-test``: 3 misses mended on the rehearsal
+change at a 0.095 ns margin).

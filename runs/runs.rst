@@ -117,6 +117,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 96   b7811ff  metal, record   +1.103  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
 96   b7811ff  metal, 4 lanes  +1.164  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
 96   b7811ff  metal, compact  +1.137  0.000   +0.100  n/a       n/a    3.249     49,105  channel_hold.rst
+97   b7811ff  FAIL, record    +1.224  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
 98   b7811ff  FAIL, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
 99   b7811ff  FAIL, compact   +1.397  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================

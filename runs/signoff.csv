@@ -21,6 +21,28 @@ subband_equalizer,setup_slack_ns,1.2278
 subband_equalizer,synth_cells,40383
 subband_equalizer,timed_endpoints,52127
 subband_equalizer,wire_length_um,2.77543e+06
+subband_equalizer_channel_hold,bench_lanes,2
+subband_equalizer_channel_hold,bench_latency_samples,161
+subband_equalizer_channel_hold,bench_sample_cycles,64
+subband_equalizer_channel_hold,bench_stall_first_packet_cycles,1167
+subband_equalizer_channel_hold,bench_stall_next_packet_cycles,69
+subband_equalizer_channel_hold,bench_steady_from_ns,113177
+subband_equalizer_channel_hold,bench_steady_to_ns,416956
+subband_equalizer_channel_hold,cell_area_um2,576118
+subband_equalizer_channel_hold,core_area_um2,4.40156e+06
+subband_equalizer_channel_hold,die_area_um2,4.44886e+06
+subband_equalizer_channel_hold,die_aspect,1.59505
+subband_equalizer_channel_hold,excepted_endpoints,1670
+subband_equalizer_channel_hold,exceptions,25
+subband_equalizer_channel_hold,hold_slack_ns,0.094753
+subband_equalizer_channel_hold,max_delays_ns,13.333
+subband_equalizer_channel_hold,period_ns,13.333
+subband_equalizer_channel_hold,power_mw,77.2714
+subband_equalizer_channel_hold,sample_rate,128
+subband_equalizer_channel_hold,setup_slack_ns,1.22382
+subband_equalizer_channel_hold,synth_cells,40480
+subband_equalizer_channel_hold,timed_endpoints,52207
+subband_equalizer_channel_hold,wire_length_um,2.80499e+06
 subband_equalizer_compact,bench_lanes,2
 subband_equalizer_compact,bench_latency_samples,161
 subband_equalizer_compact,bench_sample_cycles,64

@@ -42,11 +42,13 @@ wires, with the logic in grey and the spare clusters in yellow: 90 clusters
 in the frozen outline and 60 in the compact one. `make routed-image` and
 `make spare-image` draw them from the DEFs of record.
 
-Main holds release 1.5: the three blocks of release 1.4 with spare cells in
-their base layers, the same synthesized netlists, outlines, pins, SRAM places
-and feed points, and a scripted metal-only ECO stage, rehearsed on the design
-of record. The three blocks are signed off in one release run (run 83, a
-repeat of run 82).
+Main holds release 1.5, the three blocks with spare cells in their base
+layers, signed off in one release run (run 83, a repeat of run 82), and the
+work of release 1.6: the channel hold, a per-channel adaptation hold wired
+into the spares of all three blocks' release 1.5 databases in metal alone
+(eco/channel_hold). The three metal revisions pass every sign-off check but
+one goal, the count of rerouted nets, which stands in signoff/pending; release
+1.6 has not been made (Release 1.6, Status).
 
 ## Targets and results
 
@@ -95,6 +97,70 @@ beside it, overwrote its session logs. In both builds those views, their
 check and tests and the DEF checks were made again one after the other and
 passed (runs/spares.rst). Commit 25e29e4 runs the check and its tests in
 order.
+
+### Channel hold revisions
+
+The figures of the three metal revisions are from their sign-off runs with
+`--record` on run 96's layouts (commit b7811ff, runs 97 to 99), made in the
+working build rather than in a release run, beside release 1.5's. The targets
+of the change are the specification's (doc/plan.rst, section Channel hold in
+metal).
+
+| target | limit | design of record | four-lane grade | compact outline | source |
+|---|---|---|---|---|---|
+| cells added, removed, resized, moved; pins, pin order, outline, base layers | none | none | none | none | sign-off, frozen |
+| setup, func, slow corner | within 0.1 ns of release 1.5 | +1.224 ns (1.5: +1.228) | +1.374 ns (1.5: +1.374) | +1.397 ns (1.5: +1.414) | sign-off |
+| hold, every corner | met | +0.095 ns | +0.085 ns | +0.097 ns | sign-off |
+| power, workload | within 0.5 mW of release 1.5; at most 88 mW for the two-lane blocks | 77.27 mW (1.5: 77.24) | 94.59 mW (1.5: 94.55) | 76.58 mW (1.5: 76.55) | sign-off |
+| nets rerouted | at most twice the stage's count | **579 against at most 408** | **702 against at most 420** | **772 against at most 402** | sign-off, frozen; in signoff/pending |
+| clk_core skew, slow, typical, fast | at most 0.6 ns | 0.522, 0.263, 0.159 ns | 0.473, 0.240, 0.151 ns | 0.334, 0.168, 0.120 ns | scripts/check_clock_tree.py |
+| reserved tracks, clock trunks, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/check_rules.py |
+| scan | 8 chains shifting through the patched netlist | 8 of 8, 9,894 flops | 8 of 8, 10,131 flops | 8 of 8, 9,834 flops | scripts/check_scan_shift.py |
+| four-state run on the patched netlist | no unknown control output | 0 in 2,368 cycles | 0 in 1,364 cycles | 0 in 2,368 cycles | tools/four_state.mk |
+| the change's testbench on the patched netlist | 9 of 9 cases | 9 of 9 | 9 of 9 | 9 of 9 | eco/channel_hold/run_test.sh |
+| spares used (reset flops) | within capacity | 128 (20 of 90) | 135 (20 of 90) | 125 (20 of 60) | scripts/eco_map.py |
+| masks that change | metal and vias only | mcon, met1 to met4, via to via3 | the same | the same | scripts/gds_masks.py |
+| grid current against the kit's average limits | within limits | 0.567 (via4) | 0.684 (via4) | 0.673 (via4) | scripts/check_current_density.py |
+
+## Release 1.6
+
+Release 1.6 is to add the channel hold to all three blocks in metal alone:
+opcode 0x08 with one hold bit per channel, so that the tile can calibrate
+one element while the other channels go on adapting (interface
+specification, section Channel hold; specification, section Channel hold in
+metal). The RTL and its test change are a patch in eco/channel_hold that make
+applies to a copy of the sources; rtl/, the scripts and settings of the
+base, the locked testbench and vectors, the synthesized netlists and the
+routed DEFs of record stay release 1.5's. The reference model gained the
+setting, and `make vectors` still writes the locked vectors byte for byte. The
+change's own testbench, written from the interface specification, fails on
+the unchanged sources and passes on the changed ones at two and four lanes,
+and passes on each revision's patched netlist; the locked testbench passes 12
+of 12 on the changed sources at both lane counts.
+
+`make revision` makes a block's revision with the metal-only stage on its
+routed database of record, and `make revision-signoff` signs it off with its
+own configuration (signoff/BLOCK_channel_hold.toml: the locked limits, a
+`[frozen]` table against the release 1.5 DEF, the change's targets, its
+testbench as an extra bench and four mutants of the patch as faults), runs
+the project's checks on the patched database and netlist and makes the
+revision's hand-off views. `make signoff` builds each base and then its
+revision. The stage gained, for this change, pairing of a patched clock gate
+with the gate of record whose registers it contains (review finding H1), hold
+mending with the clusters' delay cells, kept-pin moves found by their layout
+net where repair swapped like pins, routing clock trunks again onto their
+layers, and electrical mending after routing (runs/channel_hold.rst).
+
+Each revision passes every sign-off check, the equivalence against the
+resynthesized changed sources included, but one goal: sign-off counts 702
+and 772 rerouted nets in the four-lane and compact revisions where the stage
+routed 210 and 201 again, so the goal of at most twice the stage's count is
+missed; the router's incremental detailed routing moves the pin access of
+several hundred neighbouring nets of record. The design of record's revision
+reads 579. The three items stand in signoff/pending after one attempt.
+No release run of release 1.6 has been made, so its hand-off views, the
+revisions' DEFs of record and the fault runs with the release bars are still
+to come.
 
 ## Release 1.0
 
@@ -410,8 +476,61 @@ Closed:
   DEFs of record (`make record-def-check`), and the hand-off views and their
   check passing once made one after the other (see Open).
 
+- Release 1.6's work (runs/channel_hold.rst, runs/spare_clock_power.rst): the
+  channel hold in the specification, the interface specification and the
+  integration notes; the reference model with the setting and the change's
+  nine cases; the patch (eco/channel_hold) with its own testbench written from
+  the interface specification, its failing run on the unchanged sources, the
+  locked testbench 12 of 12 on the changed sources at two and four lanes, and
+  the four-state run on the changed RTL, all in CI; four mutants of the patch
+  as sign-off faults, each seen to fail the change's test at both lane counts;
+  the metal-only stage's pairing by containment with its stop seen to fire
+  (`make metal-eco-gate-test`), hold mending with spare delay cells seen to
+  act (`make metal-eco-hold-test`), and its kept-pin, clock-trunk and
+  electrical fixes; the three metal revisions made on the release 1.5
+  databases of record, with every sign-off check but one goal passing (the
+  equivalence against the resynthesized changed sources, frozen base layers
+  and placement, timing, power and electrical included), the project's checks
+  passing on each patched database and netlist, and the change's testbench
+  passing on each patched netlist; the masks that change, seen layer by layer
+  against the base GDS (`make gds-masks`, failing on a moved cell in `make
+  gds-masks-test`); the hand-off of a revision with its spare list and masks,
+  tried on the rehearsal; design review H1 to H5 (doc/design_review.rst).
+- Release 1.5's open points: one run at the tree stage separated the
+  four-lane grade's insertion-delay and power rise (the spare flops'
+  ungated leaves, not the grade's routing settings), and the power split by
+  part compares release 1.4 with 1.5 for each block
+  (runs/spare_clock_power.rst).
+
 Open:
-- In neither release run did every step pass in the run itself: run 82 ran
+- Release 1.6 has not been made. Each revision misses the goal on rerouted
+  nets (at most twice the stage's count): 579, 702 and 772 against at
+  most 408, 420 and 402, after one attempt; the router's incremental detailed
+  routing moves the pin access of several hundred neighbouring nets of
+  record, which the stage does not hold. The three items stand in
+  signoff/pending, so a release run with `--release` would fail the three
+  revisions' sign-off. Their hand-off views, the revisions' DEFs of record
+  and the faults' runs with the release bars wait for that run.
+- The revisions were made and signed off in the working build, not from a
+  clean checkout; the first sign-off of the design of record's revision was
+  ended by the kernel's out-of-memory killer with three sign-off runs side by
+  side, which confirms the two-slot limit.
+- The change needed 20 spare reset flops where the plan counted 16: the RLS
+  engine registers the slot holds, because every form that put new gates on
+  the start logic's or the energy check's path into the commit flag missed
+  setup by up to 3.5 ns on spares (runs/channel_hold.rst). The design of
+  record's settings registers run on the ungated clock, so the case of review
+  finding H1 arose only for the engine's four registers behind its frame gate.
+- The stage's load estimate reads a net's box, about half of a multi-pin
+  net's route; electrical mending after routing covers what the stage's own
+  report finds. The four-lane grade has its own load share of 0.6.
+- The tree-stage trial (run 85) leaves 0.23 ns of the four-lane grade's
+  insertion-delay rise and all of its skew rise unexplained, and the spare
+  stage fails on a cluster without its reset flop (run 84).
+- CI took 28 min 51 s on a clean clone of commit 04b78d4 (32 passed), run
+  beside three sign-off runs; the steps added for the change take about
+  5 minutes of it.
+- In neither release 1.5 release run did every step pass in the run itself: run 82 ran
   out of disk space during two blocks' hand-off views, and in run 83 the
   design of record's hand-off check met its failing tests' session logs under
   `make -j 3`. Those views, their check and tests and the DEF checks passed
@@ -423,11 +542,10 @@ Open:
   590 um away, but over repeaters that the stage puts within each register's
   load limit; the first rehearsal (run 77), which read those registers
   directly, failed sign-off's slew and load limits.
-- The metal-only stage was exercised by one change. It removed no cell, so
-  the retiring of removed gates as spares, the spare diodes for antennas and
-  the spare buffers that mend a setup miss did not act in the rehearsal of
-  record; hold misses after a change are reported, not mended with the spare
-  delay cells. Its load estimate takes a fixed wire capacitance per um.
+- The metal-only stage's retiring of removed gates, its spare diodes for
+  antennas and its spare buffers for a setup miss did not act in the channel
+  hold revisions of record (runs 96 to 99); spare buffers for a setup miss
+  acted in the compact block's run 92, and hold mending only in its test.
 - The compact block's `clk_core` insertion delay stays above the design of
   record's: 4.47 ns mean at the slow corner against 4.35 ns. Run 65 separated one suspect: with its
   column channels open for placement the insertion delay rose by 0.08 to

@@ -173,7 +173,11 @@ while the stage destroyed and routed 204 nets again. The other nets of record
 differ in a via or a short segment at a pin, where the router chose another
 access point (``_00762_`` moved one via by 0.34 um). Ending the router's
 repair at three iterations changed nothing (488 nets), so the moves come
-with the first route of the new nets. The three items stand in
+with the first route of the new nets. They are local: half of those 385 nets
+have a pin within 25 um of a spare that the change connects, and all within
+110 um, so the router moves the pin access of neighbours in and around the
+clusters that it wires. Holding those nets' wires as sign-off's notes on ECOs describe (special
+nets in a scratch session, spliced back into the DEF) was not tried. The three items stand in
 signoff/pending after this one attempt.
 
 The project's checks on the patched databases and netlists passed (runs 97 to

@@ -120,10 +120,10 @@ applies. It stops with an error if the line is not found exactly once.
 =============  ==============================================================
 mutant         edit
 =============  ==============================================================
-wrong_slot     ``start_channel`` = ``reference`` + ``start_slot``, which
-               takes the bit of the next slot's channel
-stage_dropped  ``eq_channel_hold`` loaded from ``current_channel_hold``, so
-               the setting acts one data block early
+wrong_slot     ``pair_hold_next`` of slot s reads the bit of channel
+               ``reference`` + s, the channel of the slot before
+stage_dropped  ``previous_channel_hold`` loaded from ``config_channel_hold``,
+               so the setting acts one data block early
 opcode_bit     ``OPCODE_CHANNEL_HOLD`` = 0x09, so 0x08 packets are ignored
 reset_on_tie   no core reset on ``config_channel_hold``
 =============  ==============================================================

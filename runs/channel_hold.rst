@@ -171,9 +171,12 @@ block. A comparison of the routed DEFs gives the same picture: in the design
 of record 481 nets of record changed their routing and 108 nets are new,
 while the stage destroyed and routed 204 nets again. The other nets of record
 differ in a via or a short segment at a pin, where the router chose another
-access point (``_00762_`` moved one via by 0.34 um). Ending the router's
-repair at three iterations changed nothing (488 nets), so the moves come
-with the first route of the new nets. They are local: half of those 385 nets
+access point (``_00762_`` moved one via by 0.34 um). Three settings of the
+detailed router on the design of record changed nothing: its repair ended at
+three iterations (488 nets), its pin access analysis left out (481), and
+routing around the routed nets (481). A database of record written again
+without a change gives its DEF of record exactly, so the moves come with the
+stage's routing of the new nets. They are local: half of those 385 nets
 have a pin within 25 um of a spare that the change connects, and all within
 110 um, so the router moves the pin access of neighbours in and around the
 clusters that it wires. Holding those nets' wires as sign-off's notes on ECOs describe (special

@@ -181,7 +181,7 @@ have a pin within 25 um of a spare that the change connects, and all within
 110 um, so the router moves the pin access of neighbours in and around the
 clusters that it wires. Holding those nets' wires as sign-off's notes on ECOs describe (special
 nets in a scratch session, spliced back into the DEF) was not tried. The three items stand in
-signoff/pending after this one attempt.
+signoff/pending.
 
 The project's checks on the patched databases and netlists passed (runs 97 to
 99, logs of ``make revision-checks``): rules 0, 0 and 0 in every block; skew

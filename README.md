@@ -157,7 +157,8 @@ and 772 rerouted nets in the four-lane and compact revisions where the stage
 routed 210 and 201 again, so the goal of at most twice the stage's count is
 missed; the router's incremental detailed routing moves the pin access of
 several hundred neighbouring nets of record. The design of record's revision
-reads 579. The three items stand in signoff/pending after one attempt.
+reads 579. The three items stand in signoff/pending; three settings of the
+detailed router left the count unchanged (runs/channel_hold.rst).
 No release run of release 1.6 has been made, so its hand-off views, the
 revisions' DEFs of record and the fault runs with the release bars are still
 to come.
@@ -505,7 +506,8 @@ Closed:
 Open:
 - Release 1.6 has not been made. Each revision misses the goal on rerouted
   nets (at most twice the stage's count): 579, 702 and 772 against at
-  most 408, 420 and 402, after one attempt; the router's incremental detailed
+  most 408, 420 and 402, with three settings of the detailed router tried
+  without effect; the router's incremental detailed
   routing moves the pin access of several hundred neighbouring nets of
   record, which the stage does not hold. The three items stand in
   signoff/pending, so a release run with `--release` would fail the three

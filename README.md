@@ -567,8 +567,11 @@ Open:
 - The four-lane and compact blocks' delivered databases are read back from
   their renamed DEFs, so they hold only what a DEF carries; the hand-off check
   confirms that each writes its signed-off DEF exactly, but for the cell name.
-- The power estimate at the tree stage (`make power-estimate`) has not been
-  run on the four-lane or the compact block; their power comes from
+- The power estimate at the tree stage (`make power-estimate`) fails on the
+  four-lane grade: the activity run's trace depth reaches only the ports
+  under the four-lane bench top, so no pin is annotated and the estimate
+  stops, as it must. Run 85 used a deeper copy outside the repository. It
+  has not been run on the compact block; both blocks' power comes from
   sign-off's report.
 - `make -j 3 signoff` runs at most two whole sign-off runs at a time
   (`SIGNOFF_SLOTS`), because three side by side need more than the build

@@ -529,8 +529,9 @@ Open:
 - The tree-stage trial (run 85) leaves 0.23 ns of the four-lane grade's
   insertion-delay rise and all of its skew rise unexplained, and the spare
   stage fails on a cluster without its reset flop (run 84).
-- CI took 28 min 51 s on a clean clone of commit 04b78d4 (32 passed), run
-  beside three sign-off runs; the steps added for the change take about
+- CI takes 19 min 42 s (32 passed, 0 failed on a clean clone of commit
+  b46976e with an empty home folder), near its 20-minute aim; the steps added
+  for the change (the change's test and the stage's gate test) take about
   5 minutes of it.
 - In neither release 1.5 release run did every step pass in the run itself: run 82 ran
   out of disk space during two blocks' hand-off views, and in run 83 the
@@ -628,8 +629,11 @@ lock and design only when `make design-same` has passed in the same run,
 since its bench, coverage and mutants are then the design of record's; it
 also runs the floorplan check with the shared settings, which must fail. CI
 ends by comparing the two two-lane netlists and with a count of passed and
-failed steps and the time taken: 30 steps in 15 min 38 s on a clean clone of
-commit fe67aff, beside the end of run 83 (runs/spares.rst).
+failed steps and the time taken: 32 steps in 19 min 42 s on a clean clone of
+commit b46976e. It also runs the channel hold's test (`eco/channel_hold/run_test.sh`:
+the change's testbench failing on the unchanged sources and passing on the
+changed ones at two and four lanes, and the locked testbench on the changed
+sources) and, on the design of record, the metal-only stage's gate test.
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built

@@ -61,6 +61,178 @@ proc tie_net {value cluster inst} {
     return $net
 }
 
+# The router moves the pin access of nets of record near the change when it routes the change's
+# nets, although neither their pins nor their loads changed. Every net that has its wire while the
+# router works is held: it becomes a special net for that route, with its wire's shapes as
+# special wires of the same extent, which the router takes as fixed shapes and does not route.
+# After the route the special wires go and the net is a signal net again, with its own wire,
+# which the router never read, unchanged. Only nets without a wire, those of the change, are
+# routed. A net of record whose met1 or lower shapes come within eco_access_margin of a pin that
+# the change wired is left free, since it may shut that pin in; the router may move it, and it
+# counts as routed again if its wire changed.
+set access_pins {}
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                lappend shapes [list via $via $x $y [[$via getBottomLayer] getName] \
+                                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            } else {
+                set layer [$shape getTechLayer]
+                lappend shapes [list rect $layer [$layer getName] \
+                                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc hold_routed_nets {} {
+    global access_pins eco_access_margin
+    set block [ord::get_db_block]
+    # Boxes around the change's pins that still wait for their wire, in buckets of 20 um
+    set bucket [ord::microns_to_dbu 20.0]
+    set margin [ord::microns_to_dbu $eco_access_margin]
+    set boxes [dict create]
+    foreach pin [lsort -unique $access_pins] {
+        lassign $pin inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} continue
+        set box [$iterm getBBox]
+        set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        for {set bx [expr {[lindex $area 0] / $bucket}]} {$bx <= [lindex $area 2] / $bucket} {incr bx} {
+            for {set by [expr {[lindex $area 1] / $bucket}]} {$by <= [lindex $area 3] / $bucket} {incr by} {
+                dict lappend boxes "$bx,$by" $area
+            }
+        }
+    }
+    set held {}
+    set free {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [wire_shapes $wire]
+        set near 0
+        foreach shape $shapes {
+            # A via whose bottom is li1 or met1 has met1 shapes
+            if {[lindex $shape 0] eq "via"} {
+                if {[lindex $shape 4] ni {li1 met1}} continue
+                lassign [lrange $shape 5 8] left bottom right top
+            } else {
+                if {[lindex $shape 2] ni {li1 met1}} continue
+                lassign [lrange $shape 3 6] left bottom right top
+            }
+            set key "[expr {$left / $bucket}],[expr {$bottom / $bucket}]"
+            if {![dict exists $boxes $key]} continue
+            foreach area [dict get $boxes $key] {
+                lassign $area al ab ar at
+                if {$left < $ar && $right > $al && $bottom < $at && $top > $ab} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} break
+        }
+        if {$near} {
+            lappend free [list $net $shapes]
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            } else {
+                # A stripe's ends are not extended, so the shape keeps its extent
+                lassign $shape - layer - left bottom right top
+                odb::dbSBox_create $swire $layer $left $bottom $right $top STRIPE
+            }
+        }
+        $net setSpecial
+        lappend held $net
+    }
+    return [list $held $free]
+}
+
+proc release_held_nets {held} {
+    foreach net $held {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        $net clearSpecial
+    }
+}
+
+# Detailed routing of the nets without a wire, every other net held but those near the change's
+# pins; a free net whose wire the router changed is routed again
+proc route_changed_nets {} {
+    global stage_dir touched
+    lassign [hold_routed_nets] held free
+    puts "metal eco: [llength $held] routed nets held while the change's nets are routed,\
+          [llength $free] left free near the change's pins"
+    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    release_held_nets $held
+    set changed 0
+    foreach entry $free {
+        lassign $entry net shapes
+        set wire [$net getWire]
+        if {$wire ne "NULL" && [wire_shapes $wire] eq $shapes} continue
+        dict set touched [$net getName] $net
+        incr changed
+    }
+    puts "metal eco: $changed of the free nets routed again by the router"
+    report_router_markers [lmap net $held {$net getName}]
+}
+
+# The router's markers, split into those on a routed net and those between held nets' shapes
+# alone. The router's last check reads each held via as a cut of its own; held wiring is the
+# wiring of record, unchanged.
+proc report_router_markers {held_names} {
+    global stage_dir
+    set held [dict create]
+    foreach name $held_names { dict set held $name 1 }
+    set routed 0
+    set held_only 0
+    set other 0
+    set report [open $stage_dir/drc.rpt]
+    set types [dict create]
+    set type ""
+    while {[gets $report line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} continue
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set on_routed 0
+        set on_held 1
+        foreach source [split [string trim $sources]] {
+            if {![regexp {^net:(.*)$} $source -> name]} {
+                set on_held 0
+            } elseif {![dict exists $held $name]} {
+                set on_routed 1
+            }
+        }
+        if {$on_routed} {
+            incr routed
+            dict incr types $type
+        } elseif {$on_held} {
+            incr held_only
+        } else {
+            incr other
+        }
+    }
+    close $report
+    puts "metal eco: $routed router markers on routed nets ([expr {$routed ? $types : "none"}]),\
+          $held_only between held nets' shapes alone, $other others"
+}
+
 # Nets of the change: each by the routed net on its pin of record, or new. All are found
 # before any pin moves.
 proc routed_net {inst_name pin} {
@@ -131,6 +303,7 @@ proc move_pin {inst_name pin net} {
         $iterm connect $net
         $net setDoNotTouch $net_kept
         touch $net
+        lappend ::access_pins [list $inst_name $pin]
         if {![dict exists $::created_nets [$net getName]] && ![string match spare_* [$net getName]] && [$iterm isInputSignal]} {
             dict lappend ::added_loads [$net getName] [list $inst_name $pin]
         }
@@ -177,7 +350,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 keep_net_layers [trunk_nets] $trunk_low_layer $trunk_high_layer
-route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+route_changed_nets
 check_base_layers $stage_dir/base_layers.txt
 
 # Timing after the change, on its own extraction
@@ -224,7 +397,7 @@ proc worst_setup {} {
 proc route_again {} {
     global stage_dir
     global_route -end_incremental
-    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    route_changed_nets
     check_base_layers $stage_dir/base_layers.txt
     extract_corners
     read_tree_constraints
@@ -572,7 +745,7 @@ for {set round 1} {$round <= $eco_trunk_rounds} {incr round} {
     }
     global_route -end_incremental
     keep_net_layers [trunk_nets] $trunk_low_layer $trunk_high_layer
-    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    route_changed_nets
     check_base_layers $stage_dir/base_layers.txt
 }
 set offenders [trunk_offenders]
@@ -611,7 +784,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
         puts "metal eco:   [[lindex $best 0] getName] on $name, [um [lindex $best 1]] um away"
     }
     global_route -end_incremental
-    route_metal_only -output_drc $stage_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    route_changed_nets
     check_base_layers $stage_dir/base_layers.txt
 }
 

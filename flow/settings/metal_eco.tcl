@@ -49,3 +49,8 @@ set eco_trunk_rounds 3
 # Rounds of spare buffers on nets whose driver the stage's own report finds over its slew or
 # load limit after routing
 set eco_electrical_rounds 3
+
+# Distance in um from a pin that the change wires within which a routed net's met1 or lower
+# shapes leave that net free to move while the change routes; every other routed net is held
+# (a met1 via pad's enclosure and spacing on both sides, about 0.3 um)
+set eco_access_margin 0.3

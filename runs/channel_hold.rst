@@ -179,9 +179,8 @@ without a change gives its DEF of record exactly, so the moves come with the
 stage's routing of the new nets. They are local: half of those 385 nets
 have a pin within 25 um of a spare that the change connects, and all within
 110 um, so the router moves the pin access of neighbours in and around the
-clusters that it wires. Holding those nets' wires as sign-off's notes on ECOs describe (special
-nets in a scratch session, spliced back into the DEF) was not tried. The three items stand in
-signoff/pending.
+clusters that it wires. The three items stood in signoff/pending until the
+stage held those nets' wires (Held routing, runs 100 to 102).
 
 The project's checks on the patched databases and netlists passed (runs 97 to
 99, logs of ``make revision-checks``): rules 0, 0 and 0 in every block; skew
@@ -204,3 +203,59 @@ was retired, no spare diode was needed, no setup miss was left to mend, and
 no hold miss occurred, so no spare delay cell was used; hold mending acted in
 its test (``make metal-eco-hold-test``: 3 misses mended on the rehearsal
 change at a 0.095 ns margin).
+
+Held routing (runs 100 to 102)
+------------------------------
+
+Since the router reads a special net's shapes as fixed and routes no special
+net, the stage now holds every net that has its wire whenever it calls the
+detailed router: the net becomes special for that route, with each shape of
+its wire (segments with their extensions, patches and vias) as a special wire
+of the same extent, and afterwards the special wires are destroyed and the
+net is a signal net again. Its own wire, which the router does not read for a
+special net, stays as it was. Only the nets without a wire, those that the
+change destroyed or created, are routed. This is the method of sign-off's
+notes on ECOs, made inside the stage's session on the database rather than
+in a scratch session from the DEF, since the router never writes a held net.
+
+Run 100 held every routed net. On the design of record the routed DEF then
+differed from the DEF of record in 203 nets: the 95 nets of record that the
+change touched and the 108 new ones, none other. On the four-lane and compact
+databases the router stopped (DRT-0073): the output pins of spare buffers and
+multiplexers that the change wires had no access point, since held met1 wires
+of neighbouring nets run over them. Those spares' pins were left unconnected
+in the base, so the router of record was free to pass over them.
+
+Run 101 therefore leaves free each net of record whose met1 or li1 shapes, or
+vias with a met1 pad, come within 0.3 um of a pin that the change wires and
+that waits for its wire (a via pad's enclosure and the met1 spacing, setting
+``eco_access_margin``). The router may move a free net, and the stage counts it
+as routed again when its wire changed. The stage ran on all three databases of
+record at four threads:
+
+==========================================  ==============  ==============  ==============
+figure                                      design of       four-lane       compact
+                                            record          grade           block
+==========================================  ==============  ==============  ==============
+nets held in the first route                47,743          50,661          49,169
+nets left free near the change's pins       126             126             163
+free nets that the router changed           28              44 + 5          78 + 2
+routes (first, then electrical rounds)      1               3               3
+nets routed again, stage                    231             255             282
+nets whose routing differs from the DEF     123 + 108 new   139 + 116 new   175 + 107 new
+of record (own comparison)
+router markers on routed nets               0               0               0
+setup, ``func``, slow, flow                 +1.101 ns       +1.167 ns       +1.130 ns
+hold, ``func``, fast, flow                  +0.086 ns       +0.091 ns       +0.100 ns
+==========================================  ==============  ==============  ==============
+
+The stage's count equals the DEF comparison in every block. The router's last
+check, after its antenna bridges, lists each via of the held nets as a cut
+short on its own net (452,341 on the design of record, where the signal nets
+of record hold 459,701 vias); those markers lie between held shapes alone, which are the wiring
+of record, and the stage reports them apart from the markers on routed nets.
+Hold mending still acts in its test on the design of record (``make
+metal-eco-hold-test``: 3 mended, each route with the nets held).
+
+The goals on rerouted nets stay where run 96 set them (408, 420 and 402):
+twice run 101's counts would allow more.

@@ -96,7 +96,9 @@ figure = "setup_slack_ns"
 min = 1.128
 max = 1.328
 
-# Nets rerouted: at most twice the 204 nets that the stage routed again in run 96
+# Nets rerouted: at most twice the 204 nets that the stage routed again in run 96. The stage
+# that holds the nets of record while it routes counted 231 in run 101; twice that would allow
+# more, so this bound stands
 [[goal]]
 figure = "nets_rerouted"
 max = 408

@@ -97,7 +97,9 @@ figure = "setup_slack_ns"
 min = 1.314
 max = 1.514
 
-# Nets rerouted: at most twice the 201 nets that the stage routed again in run 96
+# Nets rerouted: at most twice the 201 nets that the stage routed again in run 96. The stage
+# that holds the nets of record while it routes counted 282 in run 101; twice that would allow
+# more, so this bound stands
 [[goal]]
 figure = "nets_rerouted"
 max = 402

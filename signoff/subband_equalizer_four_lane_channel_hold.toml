@@ -91,7 +91,9 @@ figure = "setup_slack_ns"
 min = 1.274
 max = 1.474
 
-# Nets rerouted: at most twice the 210 nets that the stage routed again in run 96
+# Nets rerouted: at most twice the 210 nets that the stage routed again in run 96. The stage
+# that holds the nets of record while it routes counted 255 in run 101; twice that would allow
+# more, so this bound stands
 [[goal]]
 figure = "nets_rerouted"
 max = 420

@@ -259,3 +259,29 @@ metal-eco-hold-test``: 3 mended, each route with the nets held).
 
 The goals on rerouted nets stay where run 96 set them (408, 420 and 402):
 twice run 101's counts would allow more.
+
+Run 102 judged run 101's three layouts with sign-off's layout and timing
+checks alone (``--only frozen,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,power,ir,goals``,
+each in its own folder): every one of those checks passed in every block, and
+the goals that those checks measure were met. The goals on figures of the
+checks left out (the bench's sample rate and the outline) could not be judged,
+so the verdict of such a run is no sign-off.
+
+======================================  ==============  ==============  ==============
+figure (run 102)                        design of       four-lane       compact
+                                        record          grade           block
+======================================  ==============  ==============  ==============
+nets rerouted, sign-off                 231             254             282
+goal                                    at most 408     at most 420     at most 402
+setup, ``func``, slow                   +1.221 ns       +1.374 ns       +1.393 ns
+hold                                    +0.095 ns       +0.085 ns       +0.097 ns
+power, workload                         77.29 mW        94.61 mW        76.61 mW
+DRC, LVS, antennas                      clean           clean           clean
+======================================  ==============  ==============  ==============
+
+The four-lane count is one below the stage's own (255); which net the two
+counts part on was not looked up. A whole
+``make revision-signoff`` of the compact block, begun beside the release run
+to try the revision's checks and hand-off views first, was ended by the
+kernel's out-of-memory killer when the release run's two sign-offs started
+beside it; the release run lost nothing.

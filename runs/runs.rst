@@ -120,6 +120,15 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 97   b7811ff  FAIL, record    +1.224  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
 98   b7811ff  FAIL, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
 99   b7811ff  FAIL, compact   +1.397  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
+100  (tree)   metal, record   +1.101  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
+100  (tree)   stage stop      n/a     n/a     n/a     n/a       n/a    4.402     50,695  channel_hold.rst
+100  (tree)   stage stop      n/a     n/a     n/a     n/a       n/a    3.249     49,105  channel_hold.rst
+101  d7722ee  metal, record   +1.101  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
+101  d7722ee  metal, 4 lanes  +1.167  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
+101  d7722ee  metal, compact  +1.130  0.000   +0.100  n/a       n/a    3.249     49,105  channel_hold.rst
+102  02348de  checks, record  +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
+102  02348de  checks, 4 lanes +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
+102  02348de  checks, compact +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -271,3 +280,10 @@ revisions' sign-offs with ``--record`` on run 96's layouts; the first run of
 97 was ended by the kernel's out-of-memory killer with three sign-offs side by
 side and was made again. A revision's cell count is its base's: the change
 adds no cell.
+
+Runs 100 to 102 are the stage with the nets of record held while the change
+routes (channel_hold.rst): run 100 held every routed net and stopped on the
+four-lane and compact databases for want of pin access at wired spares; run
+101 is the stage of record on all three databases; run 102 is sign-off's
+layout and timing checks alone on run 101's layouts, a partial run whose rows
+give sign-off's setup and hold.

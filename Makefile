@@ -434,7 +434,7 @@ revision-signoff:
 	$(call signoff_in_slot,$(REVISION_CONFIG),$(REVISION_NAME))
 	$(MAKE) revision-checks
 	$(MAKE) revision-handoff
-	$(if $(REVISION_DEF_SHA256),$(MAKE) revision-def-check,@echo "revision-def-check: not run, $(REVISION_NAME) has no DEF of record before release 1.6's release run")
+	$(MAKE) revision-def-check
 
 # The project's checks on the patched database and netlist
 revision-checks:
@@ -465,10 +465,11 @@ revision-handoff:
 	$(MAKE) handoff-test $(REVISION_HANDOFF)
 	$(MAKE) gds-masks-test MASKS_GDS=$(REVISION_METAL)/$(TOP).gds MASKS_DIR=$(REVISION_BUILD)/masks
 
-# Revision DEFs of record, by SHA-256, once release 1.6's release run has built them
-REVISION_DEF_SHA256_subband_equalizer =
-REVISION_DEF_SHA256_subband_equalizer_four_lane =
-REVISION_DEF_SHA256_subband_equalizer_compact =
+# Revision DEFs of record, by SHA-256: each block's channel hold revision as release 1.6's release
+# run built it (run 104, commit 05e6b3b)
+REVISION_DEF_SHA256_subband_equalizer = 67f25c0dd125aa54b1eb1c39925ed8def1e26b4ea01b8187044c1079057d20fa
+REVISION_DEF_SHA256_subband_equalizer_four_lane = 85fee0446f6bcd7f60a74ba764fe02d8e831e87e3002ff82afc900dff0714124
+REVISION_DEF_SHA256_subband_equalizer_compact = 7a5ccd4c766e044b505941f7478904092e3dec6ef008a8edf4b8c7f818aebb50
 REVISION_DEF_SHA256 ?= $(REVISION_DEF_SHA256_$(BLOCK))
 
 revision-def-check:

@@ -152,12 +152,12 @@ mutants of the patch as faults, which run only with the release bars.
 figure                                  design of       four-lane       compact
                                         record (97)     grade (98)      block (99)
 ======================================  ==============  ==============  ==============
-setup, ``func``, slow                   +1.224 ns  +1.374 ns       +1.397 ns
+setup, ``func``, slow                   +1.224 ns       +1.374 ns       +1.397 ns
 release 1.5                             +1.228 ns       +1.374 ns       +1.414 ns
-hold                                    +0.095 ns   +0.085 ns       +0.097 ns
-power, workload                         77.27 mW  94.59 mW        76.58 mW
+hold                                    +0.095 ns       +0.085 ns       +0.097 ns
+power, workload                         77.27 mW        94.59 mW        76.58 mW
 cells added, removed, resized, moved    0, 0, 0, 0      0, 0, 0, 0      0, 0, 0, 0
-nets rerouted, sign-off                 579      702             772
+nets rerouted, sign-off                 579             702             772
 nets routed again, stage                204             210             201
 verdict                                 nets rerouted   nets rerouted   nets rerouted
 ======================================  ==============  ==============  ==============
@@ -281,7 +281,94 @@ DRC, LVS, antennas                      clean           clean           clean
 
 The four-lane count is one below the stage's own (255); which net the two
 counts part on was not looked up. A whole
-``make revision-signoff`` of the compact block, begun beside the release run
-to try the revision's checks and hand-off views first, was ended by the
-kernel's out-of-memory killer when the release run's two sign-offs started
-beside it; the release run lost nothing.
+``make revision-signoff`` of the compact block, begun beside the first
+release run (run 103) to try the revision's checks and hand-off views first,
+was ended by the kernel's out-of-memory killer when the release run's two
+sign-offs started beside it; the release run lost nothing.
+
+Release run (runs 103 and 104)
+------------------------------
+
+Run 103, ``make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.6``
+from a clean checkout of commit 84c5fa0, was cut off when the build machine
+was shut down, about an hour in. By then the three synthesized netlists and
+routed DEFs had equalled their checksums of record, and the design of
+record's revision DEF was byte for byte the one of run 101 (SHA-256
+67f25c0d...); no sign-off had ended. Nothing of it is used below.
+
+Run 104 is the same command from a clean checkout of commit 05e6b3b (the
+commits after 84c5fa0 change only the run record) on a new build machine,
+with an empty build folder, started at 12:12 and ended at 14:09 UTC with exit
+status 0 (117 minutes). Nothing ran beside it. Every step passed within the
+run, none was made again: each block's synthesized netlist equal to release
+1.4's and its routed DEF equal to release 1.5's DEF of record, each base's
+sign-off, project checks and hand-off views with their failing tests, then
+each revision's stage with its failing tests (the stop on an added cell, the
+gate test and, on the design of record, hold mending), its sign-off with the
+release bars, the project's checks on the patched database and netlist, the
+change's testbench on the patched netlist, and the revision's hand-off views
+with their check, failing tests and the masks' failing test. The disk in use
+rose from 13 GB to 46 GB at most; the run's build folder reached 33 GB.
+
+All six sign-off runs gave **SIGNOFF PASS** with ``--release``: the bases 30
+checks each (frozen, rebuilt, levels and faults with nothing to judge), the
+revisions 32 checks each (rebuilt and levels with nothing to judge), among
+them frozen (5 of 5 items), equivalence against the resynthesized changed
+sources, the extra bench, the four faults of the patch (4 of 4 each, with the
+change's test as command) and the goals. The bases' figures are release
+1.5's to the last digit (runs 82 and 83).
+
+======================================  ==============  ==============  ==============
+figure (run 104)                        design of       four-lane       compact
+                                        record          grade           block
+======================================  ==============  ==============  ==============
+verdict, ``--release``                  PASS, 32        PASS, 32        PASS, 32
+setup, ``func``, slow                   +1.221 ns       +1.374 ns       +1.393 ns
+release 1.5                             +1.228 ns       +1.374 ns       +1.414 ns
+setup, ``shift``, slow                  +5.403 ns       +4.573 ns       +6.144 ns
+release 1.5                             +6.742 ns       +5.390 ns       +6.151 ns
+hold, every corner                      +0.095 ns       +0.085 ns       +0.097 ns
+power, workload                         77.29 mW        94.61 mW        76.61 mW
+release 1.5                             77.24 mW        94.55 mW        76.55 mW
+nets rerouted, sign-off                 231             254             282
+goal (twice run 96's stage count)       at most 408     at most 420     at most 402
+nets routed again, stage                231             255             282
+cells added, removed, resized, moved    0, 0, 0, 0      0, 0, 0, 0      0, 0, 0, 0
+IR drop                                 0.23%           0.28%           0.20%
+DRC, LVS, antennas, router markers      clean           clean           clean
+coverage, lines and branches            98.8%, 97.2%    99.4%, 98.4%    98.8%, 97.2%
+mutants, all and control                28 of 30,       28 of 30,       28 of 30,
+                                        17 of 20        17 of 20        17 of 20
+routed DEF, SHA-256                     67f25c0d...     85fee044...     7a5ccd4c...
+======================================  ==============  ==============  ==============
+
+The design of record's revision DEF is the one of runs 101 and 103. The shift
+mode's setup slack fell by 1.34 and 0.82 ns in the design of record and the
+four-lane grade; no limit applies beyond the slack being met, and the paths
+were not read. The project's checks on the patched databases and netlists:
+
+======================================  ==============  ==============  ==============
+check (run 104)                         design of       four-lane       compact
+                                        record          grade           block
+======================================  ==============  ==============  ==============
+rules: tracks, trunks, padding          0, 0, 0         0, 0, 0         0, 0, 0
+``clk_core`` skew, slow, typical, fast  0.529, 0.261,   0.487, 0.249,   0.332, 0.170,
+                                        0.156 ns        0.156 ns        0.125 ns
+insertion delay, slow, mean             4.371 ns        4.642 ns        4.504 ns
+scan shift, patched netlist             8 of 8, 9,894   8 of 8, 10,131  8 of 8, 9,834
+four-state run, patched netlist         0 unknown in    0 unknown in    0 unknown in
+                                        2,368 cycles    1,364 cycles    2,368 cycles
+grid current, worst (via4)              0.567           0.684           0.673
+change's testbench, patched netlist     9 of 9          9 of 9          9 of 9
+spares used                             128             136             127
+band's farthest cell from an unused     433.1 um        585.0 um        518.0 um
+reset flop (unjudged)
+======================================  ==============  ==============  ==============
+
+In every block the masks that change are mcon, met1 to met4 and via to via3,
+8 of the 53 layers compared (``make gds-masks``). The spares used match run 96's but for buffers of the electrical rounds: the
+four-lane grade used 40 (run 96: 39) and the compact block 38 (36). The
+revisions' routed DEFs are now the revision DEFs of record (``make
+revision-def-check``), and each revision's hand-off views are release 1.6's:
+the manifest names the revision and its base DEF, the spare list marks the
+used spares, and ``BLOCK.masks.txt`` gives the masks that change.

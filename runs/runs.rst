@@ -93,7 +93,7 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 77   (tree)   rehearsal       +1.228  0.000   +0.095  1         0      4.402     n/a     spares.rst
 78   0efb06f  SIGNOFF PASS    +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
 80   c15260c  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
-81   bdea9c8  PASS, rehearsal +1.227  0.000   +0.095  1         0      4.402     48,315  spares.rst
+81   bdea9c8  PASS rehearsal  +1.227  0.000   +0.095  1         0      4.402     48,315  spares.rst
 82   44fbf47  PASS, release   +1.228  0.000   +0.095  1         0      4.402     48,315  spares.rst
 82   44fbf47  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  spares.rst
 82   44fbf47  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  spares.rst
@@ -126,9 +126,16 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 101  d7722ee  metal, record   +1.101  0.000   +0.086  n/a       n/a    4.402     48,315  channel_hold.rst
 101  d7722ee  metal, 4 lanes  +1.167  0.000   +0.091  n/a       n/a    4.402     50,695  channel_hold.rst
 101  d7722ee  metal, compact  +1.130  0.000   +0.100  n/a       n/a    3.249     49,105  channel_hold.rst
-102  02348de  checks, record  +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
-102  02348de  checks, 4 lanes +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
-102  02348de  checks, compact +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
+102  02348de  part, record    +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
+102  02348de  part, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
+102  02348de  part, compact   +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
+103  84c5fa0  cut off         n/a     n/a     n/a     n/a       n/a    n/a       n/a     channel_hold.rst
+104  05e6b3b  PASS, release   +1.228  0.000   +0.095  1         0      4.402     48,315  channel_hold.rst
+104  05e6b3b  PASS, 4 lanes   +1.374  0.000   +0.085  0         0      4.402     50,695  channel_hold.rst
+104  05e6b3b  PASS, compact   +1.414  0.000   +0.088  3         0      3.249     49,105  channel_hold.rst
+104  05e6b3b  PASS, record    +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
+104  05e6b3b  PASS, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
+104  05e6b3b  PASS, compact   +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -286,4 +293,11 @@ routes (channel_hold.rst): run 100 held every routed net and stopped on the
 four-lane and compact databases for want of pin access at wired spares; run
 101 is the stage of record on all three databases; run 102 is sign-off's
 layout and timing checks alone on run 101's layouts, a partial run whose rows
-give sign-off's setup and hold.
+(marked part) give sign-off's setup and hold.
+
+Run 103 was release 1.6's first release run, from a clean checkout of commit
+84c5fa0; it was cut off when the build machine was shut down, before any
+sign-off ended. Run 104 is release 1.6's release run, ``make -j 3 signoff``
+with the release bars from a clean checkout of commit 05e6b3b: its first
+three rows are the bases (release 1.5's layouts rebuilt exactly), its last
+three the channel hold revisions, all six with SIGNOFF PASS.

@@ -666,7 +666,8 @@ manifest of each block's hand-off views names the revision and the checksum
 of the base DEF, and ``BLOCK.spares.txt`` marks the spares that the change
 uses as ``used``.
 
-The change takes 20 reset flops and 105 to 115 other spares of each block (run 96):
+The change takes 20 reset flops and 107 to 116 other spares of each block, as
+delivered in release 1.6 (release run 104, from each block's spare list):
 
 =========  ==============================  ==============================  ==============================
 function   design of record, used / left   four-lane grade, used / left    compact block, used / left
@@ -678,11 +679,12 @@ aoi        0 / 180                         0 / 180                         0 / 1
 oai        1 / 179                         3 / 177                         1 / 119
 mux        28 / 152                        26 / 154                        26 / 94
 xor        0 / 180                         0 / 180                         0 / 120
-buf        37 / 143                        39 / 141                        36 / 84
+buf        37 / 143                        40 / 140                        38 / 82
 delay      0 / 90                          0 / 90                          0 / 60
 diode      0 / 180                         0 / 180                         0 / 120
 flop       0 / 90                          0 / 90                          0 / 60
 rflop      20 / 70                         20 / 70                         20 / 40
+tie        0 / 90                          0 / 90                          0 / 60
 =========  ==============================  ==============================  ==============================
 
 Each used spare leaves a hole in the grid, so the reach of a further change is

@@ -33,6 +33,7 @@ for that block alone.
 |---|---|---|
 | ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) | ![Routed layout, compact outline](doc/images/routed_compact.png) |
 | ![Spare clusters, two lanes](doc/images/spares.png) | ![Spare clusters, four lanes](doc/images/spares_four_lane.png) | ![Spare clusters, compact outline](doc/images/spares_compact.png) |
+| ![Spares used by the channel hold, two lanes](doc/images/spares_channel_hold.png) | ![Spares used by the channel hold, four lanes](doc/images/spares_channel_hold_four_lane.png) | ![Spares used by the channel hold, compact outline](doc/images/spares_channel_hold_compact.png) |
 
 The pictures show release 1.5's routed layouts, each drawn at the same scale
 of its own die: the eight SRAMs in two mirrored rows in data-flow order, the
@@ -40,24 +41,27 @@ logic in the central band, the input stream on the west edge and the output
 stream on the east edge. The second row shows the same layouts without their
 wires, with the logic in grey and the spare clusters in yellow: 90 clusters
 in the frozen outline and 60 in the compact one. `make routed-image` and
-`make spare-image` draw them from the DEFs of record.
+`make spare-image` draw them from the DEFs of record. The third row shows
+release 1.6's metal revisions in the same way, with the spares that the
+channel hold uses in cyan; `make revision-spares` draws them (run 104).
 
-Main holds release 1.5, the three blocks with spare cells in their base
-layers, signed off in one release run (run 83, a repeat of run 82), and the
-work of release 1.6: the channel hold, a per-channel adaptation hold wired
-into the spares of all three blocks' release 1.5 databases in metal alone
-(eco/channel_hold). The three metal revisions pass every sign-off check but
-one goal, the count of rerouted nets, which stands in signoff/pending; release
-1.6 has not been made (Release 1.6, Status).
+Main holds release 1.6: the channel hold, a per-channel adaptation hold
+wired into the spares of all three blocks' release 1.5 databases in metal
+alone (eco/channel_hold), signed off for all three blocks and their release
+1.5 bases in one release run from a clean checkout (run 104, commit
+05e6b3b). The three revisions' routed DEFs are the revision DEFs of record
+(Release 1.6, Status).
 
 ## Targets and results
 
-The figures of all three blocks are from run 82, release 1.5's first release
-run: `make -j 3 signoff` with the release bars from a clean checkout of commit
-44fbf47. It rebuilt the three routed DEFs of runs 74, 78 and 80 exactly, and
-run 83, the same run repeated, rebuilt them again. Later
-commits change only documents, pictures and the picture script
-(runs/spares.rst). The SRAMs have a typical-only timing model, so every timing
+The figures of all three blocks are those of their release 1.5 bases, from
+run 82, release 1.5's first release run: `make -j 3 signoff` with the release
+bars from a clean checkout of commit 44fbf47. It rebuilt the three routed
+DEFs of runs 74, 78 and 80 exactly, and run 83, the same run repeated,
+rebuilt them again. Release 1.6's release run (run 104, commit 05e6b3b)
+rebuilt the same three DEFs once more from a clean checkout, and its base
+sign-offs gave the same figures to the last digit, so the table stands for
+both releases' bases. The SRAMs have a typical-only timing model, so every timing
 figure that involves them is an estimate.
 
 | target | limit | design of record | four-lane grade | compact outline | source |
@@ -96,35 +100,41 @@ design of record's hand-off check failed because its failing tests, running
 beside it, overwrote its session logs. In both builds those views, their
 check and tests and the DEF checks were made again one after the other and
 passed (runs/spares.rst). Commit 25e29e4 runs the check and its tests in
-order.
+order, and in release 1.6's release run (run 104) the bases' views, check and
+tests passed within the run.
 
 ### Channel hold revisions
 
-The figures of the three metal revisions are from their sign-off runs with
-`--record` on run 96's layouts (commit b7811ff, runs 97 to 99), made in the
-working build rather than in a release run, beside release 1.5's. The targets
-of the change are the specification's (doc/plan.rst, section Channel hold in
-metal).
+The figures of the three metal revisions are from release 1.6's release run
+(run 104): `make -j 3 signoff` with the release bars from a clean checkout of
+commit 05e6b3b, beside release 1.5's. The targets of the change are the
+specification's (doc/plan.rst, section Channel hold in metal).
 
 | target | limit | design of record | four-lane grade | compact outline | source |
 |---|---|---|---|---|---|
 | cells added, removed, resized, moved; pins, pin order, outline, base layers | none | none | none | none | sign-off, frozen |
-| setup, func, slow corner | within 0.1 ns of release 1.5 | +1.224 ns (1.5: +1.228) | +1.374 ns (1.5: +1.374) | +1.397 ns (1.5: +1.414) | sign-off |
+| setup, func, slow corner | within 0.1 ns of release 1.5 | +1.221 ns (1.5: +1.228) | +1.374 ns (1.5: +1.374) | +1.393 ns (1.5: +1.414) | sign-off |
+| setup, shift, slow corner | met | +5.403 ns (1.5: +6.742) | +4.573 ns (1.5: +5.390) | +6.144 ns (1.5: +6.151) | sign-off |
 | hold, every corner | met | +0.095 ns | +0.085 ns | +0.097 ns | sign-off |
-| power, workload | within 0.5 mW of release 1.5; at most 88 mW for the two-lane blocks | 77.27 mW (1.5: 77.24) | 94.59 mW (1.5: 94.55) | 76.58 mW (1.5: 76.55) | sign-off |
-| nets rerouted | at most twice the stage's count | **579 against at most 408** | **702 against at most 420** | **772 against at most 402** | sign-off, frozen; in signoff/pending |
-| clk_core skew, slow, typical, fast | at most 0.6 ns | 0.522, 0.263, 0.159 ns | 0.473, 0.240, 0.151 ns | 0.334, 0.168, 0.120 ns | scripts/check_clock_tree.py |
+| power, workload | within 0.5 mW of release 1.5; at most 88 mW for the two-lane blocks | 77.29 mW (1.5: 77.24) | 94.61 mW (1.5: 94.55) | 76.61 mW (1.5: 76.55) | sign-off |
+| nets rerouted | at most twice the stage's count (run 96) | 231, at most 408 | 254, at most 420 | 282, at most 402 | sign-off, frozen |
+| nets routed again by the stage | reported | 231 | 255 | 282 | flow/metal_eco.tcl |
+| static IR drop | at most 3% | 0.23% | 0.28% | 0.20% | sign-off |
+| DRC, LVS, antennas, router markers | clean | clean | clean | clean | sign-off |
+| mutants of the patch, the change's test as command | each caught | 4 of 4 | 4 of 4 | 4 of 4 | sign-off, faults |
+| clk_core skew, slow, typical, fast | at most 0.6 ns | 0.529, 0.261, 0.156 ns | 0.487, 0.249, 0.156 ns | 0.332, 0.170, 0.125 ns | scripts/check_clock_tree.py |
 | reserved tracks, clock trunks, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/check_rules.py |
 | scan | 8 chains shifting through the patched netlist | 8 of 8, 9,894 flops | 8 of 8, 10,131 flops | 8 of 8, 9,834 flops | scripts/check_scan_shift.py |
 | four-state run on the patched netlist | no unknown control output | 0 in 2,368 cycles | 0 in 1,364 cycles | 0 in 2,368 cycles | tools/four_state.mk |
 | the change's testbench on the patched netlist | 9 of 9 cases | 9 of 9 | 9 of 9 | 9 of 9 | eco/channel_hold/run_test.sh |
-| spares used (reset flops) | within capacity | 128 (20 of 90) | 135 (20 of 90) | 125 (20 of 60) | scripts/eco_map.py |
+| spares used (reset flops) | within capacity | 128 (20 of 90) | 136 (20 of 90) | 127 (20 of 60) | scripts/eco_map.py, spare list |
 | masks that change | metal and vias only | mcon, met1 to met4, via to via3 | the same | the same | scripts/gds_masks.py |
 | grid current against the kit's average limits | within limits | 0.567 (via4) | 0.684 (via4) | 0.673 (via4) | scripts/check_current_density.py |
+| routed DEF of record, SHA-256 | rebuilt exactly | 67f25c0d... | 85fee044... | 7a5ccd4c... | `make revision-def-check` |
 
 ## Release 1.6
 
-Release 1.6 is to add the channel hold to all three blocks in metal alone:
+Release 1.6 adds the channel hold to all three blocks in metal alone:
 opcode 0x08 with one hold bit per channel, so that the tile can calibrate
 one element while the other channels go on adapting (interface
 specification, section Channel hold; specification, section Channel hold in
@@ -149,19 +159,41 @@ revision. The stage gained, for this change, pairing of a patched clock gate
 with the gate of record whose registers it contains (review finding H1), hold
 mending with the clusters' delay cells, kept-pin moves found by their layout
 net where repair swapped like pins, routing clock trunks again onto their
-layers, and electrical mending after routing (runs/channel_hold.rst).
+layers, electrical mending after routing, and the held routing below
+(runs/channel_hold.rst).
 
-Each revision passes every sign-off check, the equivalence against the
-resynthesized changed sources included, but one goal: sign-off counts 702
-and 772 rerouted nets in the four-lane and compact revisions where the stage
-routed 210 and 201 again, so the goal of at most twice the stage's count is
-missed; the router's incremental detailed routing moves the pin access of
-several hundred neighbouring nets of record. The design of record's revision
-reads 579. The three items stand in signoff/pending; three settings of the
-detailed router left the count unchanged (runs/channel_hold.rst).
-No release run of release 1.6 has been made, so its hand-off views, the
-revisions' DEFs of record and the fault runs with the release bars are still
-to come.
+The stage holds the wiring of every net of record while the router routes
+the change: each such net is a special net for that route, with its wire's
+shapes as fixed shapes, so only the nets that the change destroyed or made,
+and the few nets of record whose wires lie within 0.3 um of a pin that the
+change wires, are routed (runs/channel_hold.rst, Held routing). Before that,
+the router's incremental detailed routing moved the pin access of several
+hundred neighbouring nets and each revision missed its goal on rerouted nets
+(579, 702 and 772 against at most 408, 420 and 402, runs 97 to 99).
+
+Release 1.6 is commit 05e6b3b, signed off by its release run, run 104:
+`make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.6` from a
+clean checkout on a build machine with an empty build folder, in 117
+minutes with exit status 0. Every step passed within the run and none was
+made again: each block's synthesized netlist equal to release 1.4's, its
+routed DEF equal to release 1.5's DEF of record, its base sign-off
+(**SIGNOFF PASS**, 30 checks, figures as release 1.5's), project checks and
+hand-off views; then each block's revision: the metal-only stage with its
+failing tests, sign-off with the release bars (**SIGNOFF PASS**, 32 checks
+each, among them frozen, equivalence against the resynthesized changed
+sources, the change's testbench as an extra bench, the four mutants of the
+patch as faults, the record within 2% and the change's goals), the project's
+checks on the patched database and netlist, the change's testbench on the
+patched netlist, and the hand-off views with their check, failing tests and
+the masks that change. The disk in use rose from 13 GB to at most 46 GB (the
+run's build folder 33 GB). A first release run of commit 84c5fa0 (run 103)
+was cut off when the build machine was shut down, before any sign-off
+ended. The revisions' routed DEFs of run 104 are now the revision DEFs of
+record (`make revision-def-check`, commit 878ab38), and each revision's
+hand-off views, under the block's cell name, are release 1.6's delivery: the
+manifest names the revision and its base DEF, `BLOCK.spares.txt` marks the
+spares used, and `BLOCK.masks.txt` lists the masks that change. What stays
+open is listed under Status.
 
 ## Release 1.0
 
@@ -475,8 +507,8 @@ Closed:
   release run from a clean checkout (runs 82 and 83), with each block's
   project checks and netlist check, release 1.5's routed DEFs recorded as the
   DEFs of record (`make record-def-check`), and the hand-off views and their
-  check passing once made one after the other (see Open).
-
+  check passing once made one after the other in the same builds; with
+  commit 25e29e4 they passed within release 1.6's release run (run 104).
 - Release 1.6's work (runs/channel_hold.rst, runs/spare_clock_power.rst): the
   channel hold in the specification, the interface specification and the
   integration notes; the reference model with the setting and the change's
@@ -488,15 +520,22 @@ Closed:
   the metal-only stage's pairing by containment with its stop seen to fire
   (`make metal-eco-gate-test`), hold mending with spare delay cells seen to
   act (`make metal-eco-hold-test`), and its kept-pin, clock-trunk and
-  electrical fixes; the three metal revisions made on the release 1.5
-  databases of record, with every sign-off check but one goal passing (the
-  equivalence against the resynthesized changed sources, frozen base layers
-  and placement, timing, power and electrical included), the project's checks
-  passing on each patched database and netlist, and the change's testbench
-  passing on each patched netlist; the masks that change, seen layer by layer
-  against the base GDS (`make gds-masks`, failing on a moved cell in `make
-  gds-masks-test`); the hand-off of a revision with its spare list and masks,
-  tried on the rehearsal; design review H1 to H5 (doc/design_review.rst).
+  electrical fixes; the nets of record held while the change routes, which
+  brought the rerouted nets within the goal (231, 254 and 282 against at
+  most 408, 420 and 402); the three metal revisions made on the release 1.5
+  databases of record; the masks that change, seen layer by layer against the
+  base GDS (`make gds-masks`, failing on a moved cell in `make
+  gds-masks-test`); design review H1 to H5 (doc/design_review.rst).
+- Release 1.6: all three blocks' bases and channel hold revisions signed off
+  with the release bars in one release run from a clean checkout (run 104,
+  commit 05e6b3b), every step passing within the run: SIGNOFF PASS for all
+  six, with the revisions' goals, equivalence against the resynthesized
+  changed sources and the patch's four mutants as faults; the project's
+  checks and the change's testbench on each patched database and netlist;
+  each revision's hand-off views with its spare list and the masks that
+  change; the revisions' routed DEFs recorded as revision DEFs of record
+  (`make revision-def-check`). This also closes release 1.5's caveat: the
+  base hand-off views, their check and tests passed within the run.
 - Release 1.5's open points: one run at the tree stage separated the
   four-lane grade's insertion-delay and power rise (the spare flops'
   ungated leaves, not the grade's routing settings), and the power split by
@@ -504,19 +543,14 @@ Closed:
   (runs/spare_clock_power.rst).
 
 Open:
-- Release 1.6 has not been made. Each revision misses the goal on rerouted
-  nets (at most twice the stage's count): 579, 702 and 772 against at
-  most 408, 420 and 402, with three settings of the detailed router tried
-  without effect; the router's incremental detailed
-  routing moves the pin access of several hundred neighbouring nets of
-  record, which the stage does not hold. The three items stand in
-  signoff/pending, so a release run with `--release` would fail the three
-  revisions' sign-off. Their hand-off views, the revisions' DEFs of record
-  and the faults' runs with the release bars wait for that run.
-- The revisions were made and signed off in the working build, not from a
-  clean checkout; the first sign-off of the design of record's revision was
-  ended by the kernel's out-of-memory killer with three sign-off runs side by
-  side, which confirms the two-slot limit.
+- Release 1.6's revisions were signed off once, in run 104; the sign-off
+  record of the revisions (runs/signoff.csv) holds runs 97 to 99's figures,
+  which run 104's lie within 2% of. The four-lane revision's rerouted nets
+  read 254 in sign-off where the stage counts 255; which net the two counts
+  part on was not looked up.
+- The revisions' shift-mode setup slack fell by 1.34 ns (design of record)
+  and 0.82 ns (four-lane) against the bases; it is met with 4.57 ns or more,
+  and those paths were not read.
 - The change needed 20 spare reset flops where the plan counted 16: the RLS
   engine registers the slot holds, because every form that put new gates on
   the start logic's or the energy check's path into the commit flag missed
@@ -533,12 +567,6 @@ Open:
   b46976e with an empty home folder), near its 20-minute aim; the steps added
   for the change (the change's test and the stage's gate test) take about
   5 minutes of it.
-- In neither release 1.5 release run did every step pass in the run itself: run 82 ran
-  out of disk space during two blocks' hand-off views, and in run 83 the
-  design of record's hand-off check met its failing tests' session logs under
-  `make -j 3`. Those views, their check and tests and the DEF checks passed
-  when made again in the same builds. No release run has been made with the
-  fix (commit 25e29e4).
 - The rehearsal reads no net whose driver lies 300 um or more from the
   nearest spare that it uses, as its plan asked: the farthest is 157.9 um.
   The stamp registers take the sequencer's `eq_block` bits from 450 to
@@ -547,8 +575,8 @@ Open:
   directly, failed sign-off's slew and load limits.
 - The metal-only stage's retiring of removed gates, its spare diodes for
   antennas and its spare buffers for a setup miss did not act in the channel
-  hold revisions of record (runs 96 to 99); spare buffers for a setup miss
-  acted in the compact block's run 92, and hold mending only in its test.
+  hold revisions of record (run 104); spare buffers for a setup miss acted in
+  the compact block's run 92, and hold mending only in its test.
 - The compact block's `clk_core` insertion delay stays above the design of
   record's: 4.47 ns mean at the slow corner against 4.35 ns. Run 65 separated one suspect: with its
   column channels open for placement the insertion delay rose by 0.08 to
@@ -670,7 +698,7 @@ outline, built under `build/compact`.
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, moved port delays, a spare list without one spare) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | for the three blocks: the netlist check, layout to GDS, the routed DEF against its DEF of record, the base's whole sign-off run and project's checks, and then the channel hold revision's stage, sign-off, checks and hand-off views; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make signoff` | for the three blocks: the netlist check, layout to GDS, the routed DEF against its DEF of record, the base's whole sign-off run and project's checks, and then the channel hold revision's stage, sign-off, checks, hand-off views and DEF check; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
 | `make block-signoff` | one block's base: sign-off, the project's checks and its hand-off views |
 | `make record-def-check` | the block's routed DEF against release 1.5's DEF of record by SHA-256; `make record-def-test` sees it fail on a changed DEF and without a checksum |
 | `make netlist-check` | the block's synthesized netlist against release 1.4's by SHA-256; `make netlist-test` sees it fail on a changed netlist |
@@ -680,7 +708,8 @@ outline, built under `build/compact`.
 | `make metal-eco-gate-test` | a register added to a gated bank: the gate of record kept by containment, and the stage's stop seen to fire with pairing by equal register sets |
 | `make metal-eco-hold-test` | the stage's hold mending seen to act with spare delay cells on the rehearsal change at a 0.095 ns margin |
 | `make revision` | the channel hold change of eco/channel_hold made in metal on the block's routed database of record, under `BUILD/channel_hold`, with the stage's failing tests |
-| `make revision-signoff` | the revision's sign-off, the project's checks on the patched database and netlist, the change's testbench on the patched netlist, and the revision's hand-off views with the masks that change |
+| `make revision-signoff` | the revision's sign-off, the project's checks on the patched database and netlist, the change's testbench on the patched netlist, the revision's hand-off views with the masks that change, and its routed DEF against the revision DEF of record |
+| `make revision-def-check` | the revision's routed DEF against release 1.6's revision DEF of record by SHA-256 |
 | `make gds-masks MASKS_GDS=FILE MASKS_DIR=DIR` | the base and revision GDS compared layer by layer; `make gds-masks-test` sees it fail on a GDS with one cell moved |
 | `make rehearsal` | the metal-only stage on the design of record with the rehearsal change of eco/rehearsal |
 | `make rehearsal-signoff` | the rehearsal, its sign-off and the project's checks of its patched layout, and `make rehearsal-spares`, the spares it used and the picture |

@@ -344,8 +344,24 @@ routed DEF, SHA-256                     67f25c0d...     85fee044...     7a5ccd4c
 
 The design of record's revision DEF is the one of runs 101 and 103. The shift
 mode's setup slack fell by 1.34 and 0.82 ns in the design of record and the
-four-lane grade; no limit applies beyond the slack being met, and the paths
-were not read. The project's checks on the patched databases and netlists:
+four-lane grade; no limit applies beyond the slack being met. Sign-off's
+setup reports of the shift mode at the slow corner give the cause. In the
+design of record the worst path is one of the change: the max-delay path
+from ``rst_core_n`` through the reset synchronizer's scan multiplexer and the
+reset tree to the select of a used spare multiplexer ahead of
+``spare_x11y02_rflop_0`` (+5.403 ns). In the four-lane grade it is the base's
+worst path, from ``rst_core_n`` to the write gate of ``u_mem_analysis_1``, now
+0.82 ns slower because the port buffer of ``rst_core_n`` drives 185 fF where it
+drove 10 fF. The stage's edits show why: the patched synthesis gave the input
+FIFO's reset gate ``_59745_`` (an and2 of the two reset inputs) its inputs in
+the other order, the router's netlist difference reported the two inputs as
+moved (``changed _59745_ A rst_core_n rst_fe_n``), and the stage joined them to
+the port buffers' nets rather than to the buffered nets of record. The logic
+is the same, but the edit is needless and routes four nets of record again;
+the stage does not yet recognise swapped inputs of a symmetric gate. The
+design of record and the compact block have no such edit (their two moved
+inputs are the change's own ``start_hold``). The project's checks on the
+patched databases and netlists:
 
 ======================================  ==============  ==============  ==============
 check (run 104)                         design of       four-lane       compact

@@ -549,8 +549,19 @@ Open:
   read 254 in sign-off where the stage counts 255; which net the two counts
   part on was not looked up.
 - The revisions' shift-mode setup slack fell by 1.34 ns (design of record)
-  and 0.82 ns (four-lane) against the bases; it is met with 4.57 ns or more,
-  and those paths were not read.
+  and 0.82 ns (four-lane) against the bases, met at +5.403 and +4.573 ns. In
+  the design of record the worst shift path is new: the reset input's
+  max-delay path through the reset tree to the select of a used spare
+  multiplexer ahead of one of the change's reset flops. In the four-lane
+  revision it is the base's worst path, from the reset input to an SRAM write
+  gate, made slower by a needless edit: the patched synthesis gave the input
+  FIFO's reset gate (`_59745_`, an and2 of `rst_core_n` and `rst_fe_n`) its
+  two inputs in the other order, the router's netlist difference reported
+  that as two inputs that move, and the stage joined them to the port
+  buffers' nets instead of their buffered nets of record, adding 185 fF to
+  the `rst_core_n` port buffer. The logic is unchanged (sign-off's
+  equivalence passed), but the stage does not yet see that swapped inputs of
+  a symmetric gate need no edit; four nets of record are routed again for it.
 - The change needed 20 spare reset flops where the plan counted 16: the RLS
   engine registers the slot holds, because every form that put new gates on
   the start logic's or the energy check's path into the commit flag missed

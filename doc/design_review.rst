@@ -756,7 +756,8 @@ faults. Nothing was run for the review.
        configuration, and four mutants of the patch's lines are sign-off
        faults with the release bars, each with the change's test as its
        command.
-     - the revisions' sign-off runs with ``--release``
+     - the revisions' sign-off runs with ``--release`` in release 1.6's release
+       run (run 104): 4 of 4 faults caught in each block
    * - H4
      - The reach check measures the distance to the nearest unused spare, so
        a used reset flop on the band's edge row leaves a cell over 160 um
@@ -766,6 +767,8 @@ faults. Nothing was run for the review.
        reported unjudged, with the capacity and reach left of each function,
        in the spare list and the checks.
      - ``make revision-spares`` on each revision, and the hand-off spare list
+       (run 104: 433.1, 585.0 and 518.0 um to the nearest unused reset flop,
+       reported unjudged)
    * - H5
      - The plan asked for a packet that straddles a block boundary, but
        opcode 0x08 is one beat.

@@ -48,6 +48,11 @@ block_steps() {
     failed=0
     failures=()
     local groups=lock,design,bench,coverage,mutants
+    # the lane-count test synthesizes the design of record in its build folder, so it runs in
+    # that block's lane, before its placement
+    if [ "$block" = subband_equalizer ]; then
+        step lanes-test make synth-lanes-test
+    fi
     if [ "$block" = subband_equalizer_compact ]; then
         step $block:design-same-test make design-same-test
         step $block:design-same make design-same && groups=lock,design
@@ -71,17 +76,31 @@ block_steps() {
     [ "$failed" -eq 0 ]
 }
 
+# The steps on the sources alone: the model, the project's testbench and its failing tests, the
+# channel hold's test and the unit benches. Each builds in folders of its own under build/, apart
+# from the blocks' flow folders.
+front_steps() {
+    local log=build/ci/front
+    mkdir -p "$log"
+    passed=0
+    failed=0
+    failures=()
+    step model make model-test
+    step bench make bench
+    step bench-test make bench-test
+    step channel-hold bash eco/channel_hold/run_test.sh
+    step unit make -j 4 unit JOBS=2 SEEDS=5
+    echo "$passed $failed ${failures[*]}" > $log/result
+    [ "$failed" -eq 0 ]
+}
+
 mkdir -p build/ci
 
-step model make model-test
-step bench make bench
-step bench-test make bench-test
-step channel-hold bash eco/channel_hold/run_test.sh
-step unit make -j 4 unit JOBS=2 SEEDS=5
-step lanes-test make synth-lanes-test
-
-# the blocks side by side, each with its own log
+# the source steps and the three blocks side by side, each lane with its own log
+LANES="front $BLOCKS"
 pids=()
+front_steps > build/ci/front.log 2>&1 &
+pids+=($!)
 for block in $BLOCKS; do
     block_steps $block > build/ci/$block.log 2>&1 &
     pids+=($!)
@@ -89,7 +108,7 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid"
 done
-for block in $BLOCKS; do
+for block in $LANES; do
     cat build/ci/$block.log
     if ! read -r block_passed block_failed block_failures < build/ci/$block/result; then
         block_passed=0

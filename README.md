@@ -526,6 +526,11 @@ Closed:
   databases of record; the masks that change, seen layer by layer against the
   base GDS (`make gds-masks`, failing on a moved cell in `make
   gds-masks-test`); design review H1 to H5 (doc/design_review.rst).
+- CI with the change's RTL testbench and its failing run on the unchanged
+  sources and the stage's gate test: 32 passed, 0 failed in 12 min 30 s on a
+  clean clone of commit 0a775d5 with an empty home folder, the source steps
+  running as a lane beside the three blocks (25 min 29 s with them before the
+  blocks, on commit 878ab38 on the same machine).
 - Release 1.6: all three blocks' bases and channel hold revisions signed off
   with the release bars in one release run from a clean checkout (run 104,
   commit 05e6b3b), every step passing within the run: SIGNOFF PASS for all
@@ -574,10 +579,6 @@ Open:
 - The tree-stage trial (run 85) leaves 0.23 ns of the four-lane grade's
   insertion-delay rise and all of its skew rise unexplained, and the spare
   stage fails on a cluster without its reset flop (run 84).
-- CI takes 19 min 42 s (32 passed, 0 failed on a clean clone of commit
-  b46976e with an empty home folder), near its 20-minute aim; the steps added
-  for the change (the change's test and the stage's gate test) take about
-  5 minutes of it.
 - The rehearsal reads no net whose driver lies 300 um or more from the
   nearest spare that it uses, as its plan asked: the farthest is 157.9 um.
   The stamp registers take the sequencer's `eq_block` bits from 450 to
@@ -655,24 +656,26 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the project's testbench build of the design of
-record and its failing tests on mutants, the unit benches and the lane-count
-test. Then, for the three blocks side by side, each in its own build and
-sign-off folder, it runs the sign-off checks that need only the sources
-(lock, design, testbench, coverage and mutants), the flow through placement,
-the netlist check against the netlist of record with its failing test, the
-equivalence proof of the placed netlist with its spares, the early sign-off
-run on the placed DEF, the floorplan check and the spare reach test. The
-compact block's sign-off stops at
+It runs four lanes side by side, each with its own log and build folders.
+The source lane runs the model tests, the project's testbench build of the
+design of record and its failing tests on mutants, the channel hold's test
+(`eco/channel_hold/run_test.sh`: the change's testbench failing on the
+unchanged sources and passing on the changed ones at two and four lanes, and
+the locked testbench on the changed sources) and the unit benches. Each of
+the three blocks' lanes, in its own build and sign-off folder, runs the
+sign-off checks that need only the sources (lock, design, testbench,
+coverage and mutants), the flow through placement, the netlist check against
+the netlist of record with its failing test, the equivalence proof of the
+placed netlist with its spares, the early sign-off run on the placed DEF, the
+floorplan check and the spare reach test. The design of record's lane begins
+with the lane-count test, which synthesizes in its build folder, and ends
+with the metal-only stage's gate test. The compact block's sign-off stops at
 lock and design only when `make design-same` has passed in the same run,
 since its bench, coverage and mutants are then the design of record's; it
 also runs the floorplan check with the shared settings, which must fail. CI
 ends by comparing the two two-lane netlists and with a count of passed and
-failed steps and the time taken: 32 steps in 19 min 42 s on a clean clone of
-commit b46976e. It also runs the channel hold's test (`eco/channel_hold/run_test.sh`:
-the change's testbench failing on the unchanged sources and passing on the
-changed ones at two and four lanes, and the locked testbench on the changed
-sources) and, on the design of record, the metal-only stage's gate test.
+failed steps and the time taken: 32 passed, 0 failed in 12 min 30 s on a
+clean clone of commit 0a775d5 with an empty home folder and environment.
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built

@@ -383,7 +383,14 @@ reset flop (unjudged)
 
 In every block the masks that change are mcon, met1 to met4 and via to via3,
 8 of the 53 layers compared (``make gds-masks``). The spares used match run 96's but for buffers of the electrical rounds: the
-four-lane grade used 40 (run 96: 39) and the compact block 38 (36). The
+four-lane grade used 40 (run 96: 39) and the compact block 38 (36). Which
+parts of the stage acted in run 104, from its logs: in every block the
+pairing of the engine's four registers with the frame gate (H1), no gate
+retired, no setup mend (0 loaded nets of record below the margin), no hold
+miss at the fast corner, so no spare delay cell, and no antenna ratio
+broken, so no spare diode; electrical mending after routing took three
+rounds in the four-lane grade (3, then 1 net over a limit) and in the compact
+block (2, then 2), and one round with none in the design of record. The
 revisions' routed DEFs are now the revision DEFs of record (``make
 revision-def-check``), and each revision's hand-off views are release 1.6's:
 the manifest names the revision and its base DEF, the spare list marks the

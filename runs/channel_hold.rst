@@ -381,6 +381,28 @@ band's farthest cell from an unused     433.1 um        585.0 um        518.0 um
 reset flop (unjudged)
 ======================================  ==============  ==============  ==============
 
+Spares used by the change in run 104, of each function against the capacity
+(from each revision's spare list), and the farthest used, the Manhattan
+distance from a used spare to the median of the pins that its cell meets
+(the stage's map report). The stage's repeaters and the electrical rounds'
+buffers are not measured that way (-):
+
+========  ===================  ===================  ===================
+function  design of record     four-lane grade      compact block
+========  ===================  ===================  ===================
+inv       19 of 270, 151.4 um  19 of 270, 301.3 um  19 of 180, 151.6 um
+nand      14 of 270, 148.6 um  18 of 270, 140.6 um  14 of 180, 142.4 um
+nor       9 of 180, 150.4 um   10 of 180, 141.4 um  9 of 120, 131.5 um
+oai       1 of 180, 69.0 um    3 of 180, 13.3 um    1 of 120, 123.9 um
+mux       28 of 180, 343.9 um  26 of 180, 71.2 um   26 of 120, 255.4 um
+buf       37 of 180, -         40 of 180, -         38 of 120, -
+rflop     20 of 90, 186.4 um   20 of 90, 166.0 um   20 of 60, 159.5 um
+others    0                    0                    0
+total     128                  136                  127
+========  ===================  ===================  ===================
+
+The other functions (aoi, xor, delay, diode, flop, tie) were not used.
+
 In every block the masks that change are mcon, met1 to met4 and via to via3,
 8 of the 53 layers compared (``make gds-masks``). The spares used match run 96's but for buffers of the electrical rounds: the
 four-lane grade used 40 (run 96: 39) and the compact block 38 (36). Which

@@ -192,8 +192,17 @@ ended. The revisions' routed DEFs of run 104 are now the revision DEFs of
 record (`make revision-def-check`, commit 878ab38), and each revision's
 hand-off views, under the block's cell name, are release 1.6's delivery: the
 manifest names the revision and its base DEF, `BLOCK.spares.txt` marks the
-spares used, and `BLOCK.masks.txt` lists the masks that change. What stays
-open is listed under Status.
+spares used, and `BLOCK.masks.txt` lists the masks that change.
+
+Open in release 1.6 (Status, Open): the four-lane revision carries a
+needless edit of a reset gate whose two inputs the patched synthesis gave in
+the other order, which costs 0.82 ns of shift-mode slack and four rerouted
+nets; sign-off counts one rerouted net fewer than the stage in the four-lane
+revision, not looked up; the change took 20 spare reset flops where the plan
+counted 16; the stage's gate retiring, spare diodes and spare buffers for
+setup did not act in the revisions, and hold mending acted only in its test;
+the reach left after the change is reported, not judged (433 to 585 um from
+a band cell to the nearest unused reset flop).
 
 ## Release 1.0
 

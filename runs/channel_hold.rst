@@ -417,3 +417,10 @@ revisions' routed DEFs are now the revision DEFs of record (``make
 revision-def-check``), and each revision's hand-off views are release 1.6's:
 the manifest names the revision and its base DEF, the spare list marks the
 used spares, and ``BLOCK.masks.txt`` gives the masks that change.
+
+Run 105 signed off the three revisions once more, with ``--record`` and
+without the release bars, on run 104's build of commit 05e6b3b, each in a
+folder of its own: SIGNOFF PASS for all three (30 checks; faults and record
+not applicable), with the figures of run 104. Their figures in
+``runs/signoff.csv`` are now run 105's, in place of runs 97 to 99's; only
+power, setup slack and wire length moved, each by less than 0.3%.

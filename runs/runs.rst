@@ -136,6 +136,9 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 104  05e6b3b  PASS, record    +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
 104  05e6b3b  PASS, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
 104  05e6b3b  PASS, compact   +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
+105  05e6b3b  PASS, record    +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
+105  05e6b3b  PASS, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
+105  05e6b3b  PASS, compact   +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -300,4 +303,6 @@ Run 103 was release 1.6's first release run, from a clean checkout of commit
 sign-off ended. Run 104 is release 1.6's release run, ``make -j 3 signoff``
 with the release bars from a clean checkout of commit 05e6b3b: its first
 three rows are the bases (release 1.5's layouts rebuilt exactly), its last
-three the channel hold revisions, all six with SIGNOFF PASS.
+three the channel hold revisions, all six with SIGNOFF PASS. Run 105 is
+the three revisions' sign-off with ``--record`` on run 104's build, which
+wrote their figures to signoff.csv in place of runs 97 to 99's.

@@ -37,12 +37,12 @@ subband_equalizer_channel_hold,exceptions,25
 subband_equalizer_channel_hold,hold_slack_ns,0.094753
 subband_equalizer_channel_hold,max_delays_ns,13.333
 subband_equalizer_channel_hold,period_ns,13.333
-subband_equalizer_channel_hold,power_mw,77.2714
+subband_equalizer_channel_hold,power_mw,77.2907
 subband_equalizer_channel_hold,sample_rate,128
-subband_equalizer_channel_hold,setup_slack_ns,1.22382
+subband_equalizer_channel_hold,setup_slack_ns,1.2214
 subband_equalizer_channel_hold,synth_cells,40480
 subband_equalizer_channel_hold,timed_endpoints,52207
-subband_equalizer_channel_hold,wire_length_um,2.80499e+06
+subband_equalizer_channel_hold,wire_length_um,2.80548e+06
 subband_equalizer_compact,bench_lanes,2
 subband_equalizer_compact,bench_latency_samples,161
 subband_equalizer_compact,bench_sample_cycles,64
@@ -81,12 +81,12 @@ subband_equalizer_compact_channel_hold,exceptions,25
 subband_equalizer_compact_channel_hold,hold_slack_ns,0.097253
 subband_equalizer_compact_channel_hold,max_delays_ns,13.333
 subband_equalizer_compact_channel_hold,period_ns,13.333
-subband_equalizer_compact_channel_hold,power_mw,76.5838
+subband_equalizer_compact_channel_hold,power_mw,76.6065
 subband_equalizer_compact_channel_hold,sample_rate,128
-subband_equalizer_compact_channel_hold,setup_slack_ns,1.39683
+subband_equalizer_compact_channel_hold,setup_slack_ns,1.39295
 subband_equalizer_compact_channel_hold,synth_cells,40480
 subband_equalizer_compact_channel_hold,timed_endpoints,52003
-subband_equalizer_compact_channel_hold,wire_length_um,2.80898e+06
+subband_equalizer_compact_channel_hold,wire_length_um,2.81056e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64
@@ -147,12 +147,12 @@ subband_equalizer_four_lane_channel_hold,exceptions,25
 subband_equalizer_four_lane_channel_hold,hold_slack_ns,0.084806
 subband_equalizer_four_lane_channel_hold,max_delays_ns,13.333
 subband_equalizer_four_lane_channel_hold,period_ns,13.333
-subband_equalizer_four_lane_channel_hold,power_mw,94.5896
+subband_equalizer_four_lane_channel_hold,power_mw,94.6071
 subband_equalizer_four_lane_channel_hold,sample_rate,128
 subband_equalizer_four_lane_channel_hold,setup_slack_ns,1.37371
 subband_equalizer_four_lane_channel_hold,synth_cells,43380
 subband_equalizer_four_lane_channel_hold,timed_endpoints,53389
-subband_equalizer_four_lane_channel_hold,wire_length_um,2.98992e+06
+subband_equalizer_four_lane_channel_hold,wire_length_um,2.99014e+06
 subband_equalizer_rehearsal,bench_lanes,2
 subband_equalizer_rehearsal,bench_latency_samples,161
 subband_equalizer_rehearsal,bench_sample_cycles,64

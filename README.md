@@ -550,6 +550,8 @@ Closed:
   change; the revisions' routed DEFs recorded as revision DEFs of record
   (`make revision-def-check`). This also closes release 1.5's caveat: the
   base hand-off views, their check and tests passed within the run.
+  The revisions' sign-off record (runs/signoff.csv) holds run 105's figures,
+  a sign-off with `--record` on run 104's build.
 - Release 1.5's open points: one run at the tree stage separated the
   four-lane grade's insertion-delay and power rise (the spare flops'
   ungated leaves, not the grade's routing settings), and the power split by
@@ -557,11 +559,8 @@ Closed:
   (runs/spare_clock_power.rst).
 
 Open:
-- Release 1.6's revisions were signed off once, in run 104; the sign-off
-  record of the revisions (runs/signoff.csv) holds runs 97 to 99's figures,
-  which run 104's lie within 2% of. The four-lane revision's rerouted nets
-  read 254 in sign-off where the stage counts 255; which net the two counts
-  part on was not looked up.
+- The four-lane revision's rerouted nets read 254 in sign-off where the
+  stage counts 255; which net the two counts part on was not looked up.
 - The revisions' shift-mode setup slack fell by 1.34 ns (design of record)
   and 0.82 ns (four-lane) against the bases, met at +5.403 and +4.573 ns. In
   the design of record the worst shift path is new: the reset input's

@@ -161,8 +161,8 @@ class EqualizerCore:
             self.channel_hold = argument & 0xF
         elif self.stalled:
             self._answer_in_stall({"channel": argument & 3, "block": None})
-        elif self.readback_config is None:
-            # a request that finds another one pending is dropped at the next block start
+        elif self.readback_pending is None:
+            # a request that finds another one pending is ignored
             self.readback_config = {"channel": argument & 3, "block": None}
 
     # frames and blocks

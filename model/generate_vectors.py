@@ -648,7 +648,7 @@ def case_stall_pending():
 def case_stall_two():
     stimulus = StallStimulus(105, 320)
 
-    # two requests pending when the stall begins
+    # a second request while the first is pending, ignored, then the stall
     stimulus.run_to(170)
     stimulus.request(1)
     stimulus.run_to(178)

@@ -180,7 +180,7 @@ def test_packet_completed_at_the_boundary_is_not_answered_again():
         (0x06 << 24) | (1 << 16) | 8, stall_header(2, 0, 8)]
 
 
-def test_two_requests_in_one_stall():
+def test_request_while_pending_gets_no_stall_packet():
     core = started()
     feed(core, 0, 62)
     core.run(readback_packet(1))
@@ -192,8 +192,7 @@ def test_two_requests_in_one_stall():
     core.run(readback_packet(0))
     feed(core, 66, 40)
     assert [header(packet) for packet in core.readbacks] == [
-        stall_header(1, 1, 6), stall_header(3, 1, 6), stall_header(2, 1, 6),
-        (0x06 << 24) | 9]
+        stall_header(1, 1, 6), stall_header(2, 1, 6), (0x06 << 24) | 9]
 
 
 @pytest.mark.parametrize("lanes", [2, 4])

@@ -214,21 +214,25 @@ Resets
 Both resets are active low and asynchronous at the pins. Hold each low for
 at least 5 ns, and assert ``rst_core_n`` at power-up. After ``rst_core_n``
 rises, the block sweeps every SRAM word for 512 ``clk_core`` cycles, and
-``s_axis_tready`` rises again 515 ``clk_core`` edges and 3 ``clk_fe`` edges
-after the release at the earliest. After ``rst_fe_n`` alone it rises again
-5 ``clk_fe`` edges after the release. The interface specification, section
-Resets, gives what each reset clears.
+``s_axis_tready`` rises again 515 ``clk_core`` edges and then 3 ``clk_fe``
+edges after the release. After ``rst_fe_n`` alone it rises again 5 ``clk_fe``
+edges after the release, once the input FIFO has room for the reset marker.
+Each figure takes one edge more in each domain when the pin rises close to a
+clock edge. The interface specification, section Resets, gives what each reset
+clears.
 
 Throughput, latency and configuration
 -------------------------------------
 
 The block processes one sample set (one beat of each channel) per frame of
-64 ``clk_core`` cycles, so it sustains 1.17 MS/s per channel. A slow input or
-a stalled output stretches the time between frames without changing any
-output value. Every output sample leaves exactly 161 sample sets after its
-input on all four channels, which your phase calibration can rely on. The
-last 161 sets of a stream stay inside the block until more sets follow, so
-send 161 sets of zeros to flush them.
+64 ``clk_core`` cycles, so it sustains 1.17 MS/s per channel. That rate holds
+for sample beats alone. Control packets delay the frames behind them, so leave
+room for configuration in your input rate (interface specification, section
+Throughput and latency). A slow input or a stalled output stretches the time
+between frames without changing any output value. Every output sample leaves
+exactly 161 sample sets after its input on all four channels, which your phase
+calibration can rely on. The last 161 sets of a stream stay inside the block
+until more sets follow, so send 161 sets of zeros to flush them.
 
 Configuration (prototype coefficients, forgetting factor, reference channel,
 adaptation hold and restart) arrives as control packets on the input stream,
@@ -296,18 +300,20 @@ output, the throughput and every readback packet stay the same.
 Behaviour
 ~~~~~~~~~
 
-When you stop sending samples while a readback request is pending, the block
-counts starved ``clk_core`` cycles. After 1,024 of them it reads the weights of
-the oldest pending request's channel and sends a stall packet of 33 beats on
-the output, with the ``tuser`` and ``tlast`` of a normal packet. Bit 23 of the
-header marks it, and bits 20:18 give how many frames of the last data block
-had run. The packet leaves within a bound that the interface specification
-gives, and further requests in the same stall are answered one after the
-other without a new wait. A request is answered exactly once, by a normal
-packet or by a stall packet. A set that reaches the block within a few cycles
+When you stop sending samples while a readback request is unanswered (pending,
+or with its packet being built), the block counts starved ``clk_core`` cycles.
+After 1,024 of them it reads the weights of the oldest unanswered request's
+channel and sends a stall packet of 33 beats on the output, with the ``tuser``
+and ``tlast`` of a normal packet. Bit 23 of the header marks it, and bits
+20:18 give how many frames of the last data block had run. The packet leaves
+within a bound that the interface specification gives. A request that arrives
+while another is pending is ignored and gets no packet, also during a stall.
+A request that is not ignored is answered exactly once, by a normal packet or
+by a stall packet, and such requests in the same stall are answered one after
+the other without a new wait. A set that reaches the block within a few cycles
 of the stall starting can get either one. The interface specification,
 section Readback during an input stall, gives the rules that your software
-needs: the starved cycle, the order of pending requests, the header fields
+needs: the starved cycle, the order of unanswered requests, the header fields
 and the weights that a stall packet carries.
 
 Note these points for your software:

@@ -329,7 +329,8 @@ Output stream
 
 Output set n is four sample beats, channel 0 to 3, with ``tuser`` = {0,
 channel} and ``tlast`` = 1 on channel 3. Readback packets share the stream.
-Each leaves as 33 contiguous beats between two sample sets, never inside a set.
+Each leaves as 33 contiguous beats, with ``m_axis_tvalid`` high from the first
+to the last, between two sample sets, never inside a set.
 Apart from that rule, the order of readback packets and sample sets is free,
 so a checker must compare the sample beats and the readback packets as two
 separate sequences.
@@ -384,31 +385,37 @@ release 1.0.
 The core counts a cycle of ``clk_core`` as starved when no whole sample set
 waits and no sample beat waits at the head of the input FIFO. A control beat
 that waits does not end starvation, and neither does a part of a set that the
-core has already taken. While at least one request is pending, the core counts
-consecutive starved cycles, and it starts the count again at any cycle that is
-not starved. The input is stalled when the count reaches N = 1,024 cycles, at
-both lane counts, and the stall lasts until the first cycle that is not
-starved. At the specified input rate a set arrives every 64 cycles at two lanes,
-so N lies far above any gap that frame pacing leaves. A stopped output is
-never a stall, because frames then stop with sets waiting.
+core has already taken. The reset marker of a front-end reset is not a sample
+beat, so it does not end starvation and does not start the count again. While
+at least one request is unanswered (pending, or with the packet being built),
+the core counts consecutive starved cycles, and it starts the count again at
+any cycle that is not starved. The input is stalled when the count reaches
+N = 1,024 cycles, at both lane counts, and the stall lasts until the first
+cycle that is not starved. At the specified input rate a set arrives every 64
+cycles at two lanes, so N lies far above any gap that frame pacing leaves. A
+stopped output is never a stall, because frames then stop with sets waiting.
 
-The pending requests are served oldest first:
+The unanswered requests are served oldest first:
 
 #. the request whose packet the equalizer is building in the current block, if
    the stall falls inside that block. At a block boundary that packet is
-   already complete, and the request is no longer pending;
+   already complete, and the request is answered;
 #. a request that waits for the readback buffer;
 #. the request that is due at the next block;
 #. the request that the last block start took;
 #. a request that has been decoded and not yet taken by a block start.
 
-During a stall the core reads the weights of the oldest pending request's
+Items 2 to 5 are the stages that a pending request passes through, and only
+one request is pending at a time, so at most two requests are unanswered.
+
+During a stall the core reads the weights of the oldest unanswered request's
 channel and sends them as a stall packet as soon as the readback buffer is
 free. A stall packet replaces a packet that the equalizer had begun for the
 same request. The request is then retired, so no later block sends a packet
-for it. A request decoded while the stall lasts is answered after the packets
-before it, with no new wait of N cycles. No frame starts while the weights are
-being read, so a set that arrives during the read waits for it to end.
+for it. A request that is decoded while the stall lasts and is not ignored is
+answered after the packets before it, with no new wait of N cycles. No frame
+starts while the weights are being read, so a set that arrives during the read
+waits for it to end.
 
 A stall packet has the beats, ``tuser`` and ``tlast`` of a normal packet. Its
 header differs in two fields that are zero in a normal packet:
@@ -422,7 +429,11 @@ bits          stall packet header
 20:18         frames of the data block that had run, 1 to 7, or 0
               when all eight had run
 17:16         channel
-15:0          the data block whose equalization ran last
+15:0          the data block whose equalization ran last. Before data
+              block 0 has been equalized, it gives the blocks before
+              0 modulo 2^16: 0xFFFD with no frame run since the core
+              reset, 0xFFFE after 1 to 8 frames, 0xFFFF after 9 to
+              16, with every pair at (16384, 0) and 0
 ============  ======================================================
 
 Beats 1 to 32 give, for each subband k, w0 and w1 as the equalizer would read
@@ -437,17 +448,23 @@ falls before the first cycle of the frame that did not run. After a stall
 inside a block some subbands therefore show the update from this block and
 some the one before, and one pair can show its new ``w0`` with its old ``w1``.
 At two lanes, for example, a stall after two frames falls inside update 2,
-whose ``w0`` is written in cycle 124 and ``w1`` in cycle 129. The reference
-model computes the packet from the same schedule at either lane count.
+whose ``w0`` is written in cycle 124 and ``w1`` in cycle 129. A pair counts as
+updated from its ``w0`` write, so a restarted pair whose first update has
+written ``w0`` and not yet ``w1`` shows the new ``w0`` with the ``w1`` word
+written before the restart. At a block boundary (frames field 0), channels map
+to slots by the reference of the data block in the header, before any restart
+or change of reference that the next block brings. The reference model
+computes the packet from the same schedule at either lane count.
 
-With the output ready, no sample beat arriving and at most one whole set
-waiting ahead of the request, the stall packet's last beat leaves at most
-N + FRAME + 80 cycles of ``clk_core`` after the request's last beat on the
-input, that is 1,168 cycles at two lanes and 1,136 at four. Each further set
-that waits ahead of the request adds FRAME + 1 cycles. A second request that
-is decoded before the first stall packet's last beat gets its packet at most
-69 cycles after that beat. As in release 1.0, a request that arrives while
-another decoded request still waits for a block start is ignored.
+With the output ready and no sample beat arriving, the stall packet's last
+beat leaves at most N + FRAME + 80 cycles of ``clk_core`` after the request's
+last beat on the input when at most one set is ahead of the request, waiting
+or with its frame running, that is 1,168 cycles at two lanes and 1,136 at
+four. Each further set ahead of the request adds FRAME + 1 cycles. A second
+request that is not ignored and is decoded before the first stall packet's
+last beat gets its packet at most 69 cycles after that beat. As in release
+1.0, a request that arrives while another is pending (see Weight readback) is
+ignored and gets no packet, also during a stall.
 
 The frame credit (section Output stream) is withheld from the cycle after the
 read begins until the cycle after its last word, so the first frame after a
@@ -465,6 +482,12 @@ sustained rate is 75 MHz / 64 = 1.17 MS/s per channel. The four-lane build
 has frames of 32 cycles and 2.34 MS/s. The input accepts one
 beat per ``clk_fe`` cycle into a 16-beat FIFO and lowers ``s_axis_tready``
 before the FIFO fills.
+
+The rate holds for sample beats alone. Control beats are decoded between
+frames, so a control packet at the full input rate delays the frames behind
+it by up to 8 cycles plus one for each beat that waits in the FIFO and two
+for each beat still to come from ``clk_fe`` (250 cycles for all 128
+coefficients). Leave room for configuration in your input rate.
 
 A frame starts when all of these hold:
 
@@ -495,9 +518,10 @@ reset sets, so it does not depend on how long the pin stays low. With
 below do not apply.
 
 ======================  ===========  =================================================
-reset                   minimum low  ``s_axis_tready`` high again, at the earliest
+reset                   minimum low  ``s_axis_tready`` high again
 ======================  ===========  =================================================
-``rst_fe_n`` alone      5 ns         5 ``clk_fe`` edges after ``rst_fe_n`` rises
+``rst_fe_n`` alone      5 ns         5 ``clk_fe`` edges after ``rst_fe_n`` rises, once
+                                     the FIFO has room for the reset marker
 ``rst_core_n`` alone    5 ns         515 ``clk_core`` edges and then 3 ``clk_fe``
                                      edges after ``rst_core_n`` rises
 both                    5 ns each    the later of the two
@@ -539,10 +563,10 @@ Front-end reset
 ``rst_fe_n`` alone never reaches a ``clk_core`` register. When it falls,
 ``s_axis_tready`` falls at once, the framer is cleared, and the write side of
 the FIFO stops with its pointer held, so the pointer that the core reads never
-jumps. The beats accepted at the last two ``clk_fe`` edges before the fall can
-be lost, and every earlier beat reaches the core in order. The core goes on
-with the beats already in the FIFO and keeps its state, its settings and the
-set count. ``m_axis`` is not affected.
+jumps. The beat accepted at the last ``clk_fe`` edge before the fall, or the
+beats of the last two edges, can be lost, and every earlier beat reaches the
+core in order. The core goes on with the beats already in the FIFO and keeps
+its state, its settings and the set count. ``m_axis`` is not affected.
 
 After the release the write side puts a reset marker into the FIFO ahead of
 any new beat, waiting for room if the FIFO is full. When the core reads the

@@ -677,12 +677,12 @@ specification, section Readback during an input stall). It is an ECO on
 release 1.0's layout, so the change is kept to this unit and a few terms in
 the units around it:
 
-* The stall reader counts starved cycles while a request is pending, reads
-  w0 and w1 of the channel's 16 pairs through port 1 of the weights memory in
-  32 cycles, and writes the header and the 32 words into the readback buffer
-  with its own strobe, index and done. It substitutes (1, 0) and 0 for the
-  reference channel and for pairs whose valid bit is clear, as the equalizer
-  does.
+* The stall reader counts starved cycles while a request is unanswered
+  (pending, or with its packet being built), reads w0 and w1 of the channel's
+  16 pairs through port 1 of the weights memory in 32 cycles, and writes the
+  header and the 32 words into the readback buffer with its own strobe, index
+  and done. It substitutes (1, 0) and 0 for the reference channel and for
+  pairs whose valid bit is clear, as the equalizer does.
 * Port 1 of the weights memory and its capture register move from the
   equalizer's frame clock to a clock gate of their own, enabled by the frame
   gate's enable or by the stall read. Port 0 stays on the frame clock, and so

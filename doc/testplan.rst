@@ -407,18 +407,19 @@ and then 3 clk_fe edges``.
 After a core reset every output beat is compared with the model from the zero
 state, including the readback packet of the continuation. A ``clk_fe`` reset
 alone keeps the core state, so the output continues from the number K of sets
-that reached the core. Only the beat accepted in the last ``clk_fe`` cycle
-before the reset may be lost, so K is the number of whole sets accepted, or
-one less. The testbench records the output after the reset and accepts it only
-if it equals, beat for beat, the model's continuation for one of those two
-values, readback included. It prints the K that matched.
+that reached the core. Only the beats accepted at the last two ``clk_fe``
+edges before the reset may be lost, so K is the number of whole sets accepted,
+or one less. The testbench records the output after the reset and accepts it
+only if it equals, beat for beat, the model's continuation for one of those
+two values, readback included. It prints the K that matched.
 
 A ``clk_fe`` reset loses a whole set only when the last beat of that set has
 just been accepted. With the input paced as here, a set whose channel 3 beat
 was accepted up to 42 ns (1.6 ``clk_fe`` cycles) before the assertion was lost,
-and none accepted 55 ns or more before it. The interface specification speaks
-of the beat accepted in the last ``clk_fe`` cycle. The testbench allows at most
-one whole set to be lost, which holds under either reading.
+and none accepted 55 ns or more before it. This agrees with the interface
+specification, by which the beat of the last ``clk_fe`` edge before the fall,
+or the beats of the last two edges, can be lost. Either way at most one whole
+set is lost, which is what the testbench allows.
 
 At power-on a register whose asynchronous reset input starts low is cleared in
 simulation only at its first clock edge in reset, which comes after the
@@ -648,8 +649,8 @@ of the driver to ``clk_fe``, so every pause lies clear of the window in which
 either answer is allowed. A long pause adds a frame, because a request sent
 just after a set is decoded only when that set's frame has ended, and most
 long pauses add 160 cycles more, so that the stall packets leave before the
-input comes back. A resume pause suits only a request that was pending before
-the last set, whose stall time starts with that set's frame. The long pauses
+input comes back. A resume pause suits only a request that was unanswered
+before the last set, whose stall time starts with that set's frame. The long pauses
 of the quiet case add nothing, so that they lie just beyond the stall time.
 
 Runs
@@ -672,9 +673,11 @@ run                     case            output  checks
 ``stall_pending``       stall_pending   ready   stalls inside blocks with a request just
                                                 decoded, one taken at this block's start and
                                                 one taken at the block start before
-``stall_two``           stall_two       ready   two requests pending when the stall begins,
-                                                and a second request that arrives during the
-                                                stall read of the first
+``stall_two``           stall_two       ready   a request for channel 3 that arrives while the
+                                                one for channel 1 is pending and is ignored, a
+                                                stall that answers channel 1, and a later
+                                                stall with a second request that arrives
+                                                during the stall read of the first
 ``stall_backpressure``  stall_pending   held    the stalls of stall_pending with
                                                 ``m_axis_tready`` low from halfway through each
                                                 pause until 300 cycles after the stall time,
@@ -909,9 +912,9 @@ What is not covered
   starts.
 * The bounds on the stall packets are printed and not checked (Packet
   times).
-* No run sends a request during a stall while the request before it is still
-  waiting in the decoder, where the new one may be dropped. The model answers
-  every request sent during a stall.
+* No run sends a request during a stall while an earlier request is still
+  pending. The RTL ignores such a request, but the model answers every request
+  sent during a stall, so the two would differ there.
 * That a stall read and a resumed frame overlap is seen only in a scratch
   copy of the RTL, not from the ports, and depends on the RTL's read timing.
 * The channel hold cases run at full input rate with ``m_axis_tready`` high:

@@ -69,7 +69,7 @@ figure that involves them is an estimate.
 | throughput, cycles per sample times lanes | at most 128 | 64 x 2 = 128 (1.17 MS/s per channel) | 32 x 4 = 128 (2.34 MS/s per channel) | 64 x 2 = 128 (1.17 MS/s per channel) | testbench workload run |
 | power, testbench workload, typical corner | at most 88 mW for the design of record and the compact outline; none for the four-lane grade | 77.24 mW | 94.55 mW | 76.55 mW | sign-off |
 | latency, identical on all four outputs | fixed | 161 samples on every output | 161 samples on every output | 161 samples on every output | testbench latency and tone runs |
-| readback during a stall, request to last beat | N + FRAME + 80 | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | 1,167 of 1,168 cycles; second request 69 cycles later | testbench stall runs |
+| readback during a stall, request to last beat | N + FRAME + 80 with at most one set ahead of the request, waiting or with its frame running | 1,167 of 1,168 cycles; second request 69 cycles later | 1,135 of 1,136 cycles; second request 69 cycles later | 1,167 of 1,168 cycles; second request 69 cycles later | testbench stall runs |
 | RLS update, covariance read to write-back | at most 36 cycles | 31 cycles, starts 42 and 50 apart | 31 cycles, starts 21 and 25 apart, two in flight | 31 cycles, starts 42 and 50 apart | RTL assertions, `make check-rls` |
 | setup, func / shift, slow corner with OCV | met, and within 0.1 ns of release 1.4 (+1.234, +1.336, +1.293 ns) | +1.228 ns / +6.742 ns | +1.374 ns / +5.390 ns | +1.414 ns / +6.151 ns | sign-off |
 | hold, both modes, every corner | met | +0.095 ns | +0.085 ns | +0.088 ns | sign-off |

@@ -1,6 +1,6 @@
 # Metal-only ECO
 #
-# A change given as a patch to the RTL sources is synthesized with the block's settings, its
+# A change given as patches to the RTL sources, applied in order, is synthesized with the block's settings, its
 # functional difference to the netlist of record is found, each new gate and register is mapped
 # onto a spare of the block's routed database of record, and the touched nets are routed again
 # with every cell left in place. Each change builds in its own folder.
@@ -39,7 +39,7 @@ $(ECO_BUILD)/rtl/inputs.sha: FORCE
 $(ECO_BUILD)/rtl/patched: $(ECO_BUILD)/rtl/inputs.sha
 	rm -rf $(ECO_BUILD)/source && mkdir -p $(ECO_BUILD)/source
 	cp -r rtl $(ECO_BUILD)/source/
-	patch -d $(ECO_BUILD)/source -p1 --forward --batch < $(ECO_PATCH)
+	for patch in $(ECO_PATCH); do patch -d $(ECO_BUILD)/source -p1 --forward --batch < $$patch || exit 1; done
 	rm -rf $(ECO_RTL_DIR)/*.sv && cp $(ECO_BUILD)/source/rtl/*.sv $(ECO_RTL_DIR)/
 	touch $@
 

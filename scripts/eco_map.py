@@ -724,6 +724,20 @@ while pending:
 # opcode decode of the compact block crossed five cluster columns twice). Each new cell moves,
 # in a few passes, to the unused spare of its function nearest the median of all the pins that
 # it meets, its drivers' as well as its loads', where that shortens its wires.
+def record_loads(net):
+    """Places of the loads of record that a net keeps when a new gate takes it over from a retired one"""
+    if net not in base_drivers or base_drivers[net][0] != "inst":
+        return []
+    driver = tuple(base_drivers[net][1:3])
+    layout_net = pin_nets.get(driver)
+    if layout_net is None:
+        return []
+    return [places[inst] for inst, pin in net_pins[layout_net] if (inst, pin) != driver and inst in places]
+
+
+# A gate that takes over a net of record counts that net's loads too. Without them the four-lane
+# grade's starved term moved beside its two new drivers, 460 um from its 11 loads of record, and
+# its spare NAND missed the slew limit by 0.41 ns.
 def neighbours(cell):
     points = []
     for net in cell.inputs.values():
@@ -733,6 +747,7 @@ def neighbours(cell):
         elif net in driver_points:
             points.append(driver_points[net])
     points += load_points[cell.output] + [position[reader] for reader in readers[cell.output] if reader.spare]
+    points += record_loads(cell.output)
     return points
 
 
@@ -875,6 +890,22 @@ def drive(net, source, master, sinks, depth=0, fixed=()):
     if fixed:
         available = budget(master) - load(source, list(fixed)) - pin_ff * len(groups)
         length = max(0.0, available / wire_ff / len(groups))
+    # Split a group that lies within reach but that no free buffer within reach can drive alone.
+    # One repeater after another around such a group met no budget: 13 in a chain carried the
+    # sequencer's eq_reference to the RLS engine's spares, 7 ns beyond the clock period.
+    if len(groups) == 1 and len(sinks) > 1 and manhattan(source, centre) <= length:
+        nearest = min((spare for spare in free.get("buf", []) if manhattan(places[spare], source) <= length),
+                      key=lambda spare: manhattan(places[spare], centre), default=None)
+        if nearest is None or load(places[nearest], places_of) > budget(buffer_master):
+            axis = 0 if max(p[0] for p in places_of) - min(p[0] for p in places_of) >= \
+                max(p[1] for p in places_of) - min(p[1] for p in places_of) else 1
+            ordered = sorted(sinks, key=lambda sink: sink[1][axis])
+            groups = [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
+            length = max(0.0, (budget(master) - pin_ff * len(groups)) / wire_ff / len(groups))
+            if fixed:
+                available = budget(master) - load(source, list(fixed)) - pin_ff * len(groups)
+                length = max(0.0, available / wire_ff / len(groups))
+
     for group in groups:
         group_places = [place for _reader, place in group]
         target = median(group_places)

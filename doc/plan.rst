@@ -1244,6 +1244,26 @@ enable. Earlier forms of the change put gates between the start logic or the
 energy check and the commit flag, and missed setup by up to 3.5 ns once
 mapped onto spares (run record of the channel hold).
 
+Stall readback mend in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 mends two rules of the readback during an input stall in metal
+alone, with the channel hold: ``eco/stall_readback/rtl.patch`` applies after
+the channel hold's patch, and the metal-only stage wires both into the spares
+of each block's release 1.5 routed database of record. The release 1.5 base
+layouts therefore hold the faults, and the locked stall_two case fails on
+their sources.
+
+* The decoder takes a readback request only when it holds none and the
+  sequencer holds none (``readback_queued``), so a request that arrives while
+  another is pending is never latched.
+* The stall reader reads bit 32 of the FIFO word as well as bit 35, and
+  counts a cycle with the reset marker (``last`` without ``control``) at the
+  head as starved.
+
+The change adds no register. Its gates are the decode condition and the
+starved term.
+
 Power grid
 ----------
 

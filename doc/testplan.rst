@@ -884,8 +884,7 @@ multi_beat           multi-beat 0x08 packets, 0x07, bits above ``tdata[3:0]``
 
 ``eco/channel_hold/run_test.sh`` sees every case fail on the unchanged sources
 (by a compare or a check, never by a build error or a time-out) and pass on
-the patched ones, at two and four lanes, and then runs the locked testbench on
-the patched sources, 12 of 12 at each lane count. CI runs it. With
+the patched ones, at two and four lanes. CI runs it. With
 ``--netlist`` it runs the cases on a patched netlist written from a routed
 database; ``make signoff`` runs it on each revision. Each revision's sign-off
 configuration holds the testbench as an extra bench and four mutants of the
@@ -894,6 +893,54 @@ the wrong slot, a setting stage dropped, an opcode bit wrong, and the
 decoder's register without its core reset). Each mutant was seen to fail the
 test at both lane counts before the sign-off runs. The model has 26 tests of
 its own for the setting, each of which was seen to fail on a planted fault.
+
+Stall readback mend (release 1.7)
+---------------------------------
+
+The mend is tested by its own testbench, ``eco/stall_readback/stall_readback_tb.sv``,
+written from the interface specification (section Readback during an input
+stall) with no model vectors. Every case starts from a core reset and a
+prototype, sends sets one per frame and 8 cycles, and checks every readback
+packet's exact header, 33 beats with ``tlast`` on the last alone, a
+contiguous ``m_axis_tvalid``, ``tuser`` and its place between sample sets,
+unity weights for the reference channel, and that no further packet leaves in
+a quiet time at the end.
+
+====================  =================================================================
+case                  what it holds
+====================  =================================================================
+ignored_in_stall      a request for channel 2 while the one for channel 1 is pending,
+                      then the input stops: one stall packet, header 0x06810013,
+                      within N + FRAME + 80 cycles of the last input beat
+ignored_in_wait       a request while another is held by a block start during the
+                      wait, and a third request during the first stall packet with
+                      two unanswered: no packet for the ignored ones, the second
+                      packet at most 69 cycles after the first
+ignored_flowing       the requests of ignored_in_stall with sets going on: one normal
+                      packet, header 0x06010015
+marker_wait           a front-end reset 100, 500 or 900 cycles after the request, low
+                      for 5, 25 or 45 ns, every channel: the stall packet within
+                      N + FRAME + 80 cycles of the request
+marker_stall          six front-end resets during a lasting stall, each followed by a
+                      request: each packet within FRAME + 80 cycles of its request
+====================  =================================================================
+
+The bound of marker_stall is the testbench's own reading of "with no new wait
+of N cycles", the read and send time with a frame's margin. ``eco/stall_readback/run_test.sh``
+sees every case but ignored_flowing fail on the sources with the channel hold
+alone, on the packet count or the bound, and every case pass on the mended
+sources, at two and four lanes. ignored_flowing passes on both, since the
+release 1.6 sequencer already dropped the request while sets came. The other
+checks are seen to fail on a copy of the mended sources with the stall time,
+a header field, the weights, ``m_axis_tvalid``, ``tuser`` and a sample
+``tlast`` broken. The test then runs the locked testbench on the sources with
+both changes, 12 of 12 at each lane count. CI runs it, and with ``--netlist``
+``make signoff`` runs the cases on each revision's patched netlist. Each
+revision's sign-off configuration holds the testbench as an extra bench and
+four mutants of the patch as faults with the release bars (the decoder's
+pending term dropped, the marker term dropped, the decoder's pending input
+tied low, the control bit read for the last bit), each seen to fail the test
+at two lanes.
 
 What is not covered
 -------------------
@@ -910,11 +957,12 @@ What is not covered
 * Verilator simulates two states, so the checks for unknown values act only
   in a four-state simulator and in the sign-off gate simulation from random
   starts.
-* The bounds on the stall packets are printed and not checked (Packet
-  times).
-* No run sends a request during a stall while an earlier request is still
-  pending. The RTL ignores such a request, but the model answers every request
-  sent during a stall, so the two would differ there.
+* The locked testbench prints the bounds on the stall packets and does not
+  check them (Packet times). The mend's testbench checks them in its cases.
+* A request during a stall while an earlier request is still pending is sent
+  only by the mend's testbench (ignored_in_wait), with no model vectors. The
+  RTL ignores such a request, but the model answers every request sent during
+  a stall, so the two would differ there.
 * That a stall read and a resumed frame overlap is seen only in a scratch
   copy of the RTL, not from the ports, and depends on the RTL's read timing.
 * The channel hold cases run at full input rate with ``m_axis_tready`` high:

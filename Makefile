@@ -63,7 +63,7 @@ help:
 	@echo "make ci               the checks that CI runs"
 	@echo "make model-test       reference model tests"
 	@echo "make vectors          regenerate tests/cases from the model"
-	@echo "make bench            build and run every testbench run of the block's design file"
+	@echo "make bench            build and run every testbench run of the block's design file on the delivered sources"
 	@echo "make bench-test       the RLS start monitor, the run from zeros and the capture clock seen to fail on their mutants"
 	@echo "make bench-gate-test  the testbench seen to fail on each clock gate enable mutant"
 	@echo "make bench-capture-test  the equalizer unit bench seen to fail on a weights capture clocked by the read port gate"
@@ -74,8 +74,8 @@ help:
 	@echo "make checks           the project's checks of the layout"
 	@echo "make power-estimate   power of the tree stage (POWER_STAGE) with the workload's activity"
 	@echo "make handoff          hand-off views of the routed layout under build/handoff"
-	@echo "make signoff          the three blocks: netlist checks, layout to GDS, whole sign-off, the project's checks and the hand-off views"
-	@echo "make block-signoff    the same for the block of BLOCK alone"
+	@echo "make signoff          the three blocks: netlist checks, base layout, metal revision, its sign-off, the project's checks and the hand-off views"
+	@echo "make block-signoff    the base of BLOCK alone, release 1.5's sources: sign-off, checks and hand-off views"
 	@echo "make netlist-check    the block's synthesized netlist against its netlist of record"
 	@echo "make power-split      split of the sign-off power report by part and by unit"
 	@echo "make power-duty       clock and load duties of the SRAM ports and registers over the workload run"
@@ -87,9 +87,16 @@ model-test:
 vectors:
 	python3 model/generate_vectors.py
 
-# testbench runs
-bench:
-	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(DESIGN_LANES) --jobs $(JOBS) --design $(DESIGN_FILE)
+# Testbench runs on the delivered sources: rtl/ with the metal revision's patches, which make
+# copies into the revision's build folder
+BENCH_RTL = $(REVISION_BUILD)/rtl
+
+revision-sources:
+	$(MAKE) --no-print-directory metal-eco-sources $(REVISION_ECO)
+
+bench: revision-sources
+	python3 scripts/run_bench.py --build $(BUILD)/bench/lanes$(DESIGN_LANES) --jobs $(JOBS) --design $(DESIGN_FILE) \
+	    --rtl $(BENCH_RTL)
 
 # The RLS start monitor must fail on a copy of the RTL whose engine makes a thirteenth start in
 # each block, built without the RTL assertions as in sign-off's mutant runs
@@ -104,19 +111,19 @@ FFT_TEST_SEEDS = 1 2 3 4 5
 # to the read port's own select loses the edge after the last word of each pair and of a stall read.
 CAPTURE_TEST_DIR = $(BUILD)/bench/capture_clock
 
-bench-test:
+bench-test: revision-sources
 	rm -rf $(BENCH_TEST_DIR) && mkdir -p $(BENCH_TEST_DIR)/rtl
-	cp rtl/*.sv $(BENCH_TEST_DIR)/rtl/
+	cp $(BENCH_RTL)/*.sv $(BENCH_TEST_DIR)/rtl/
 	sed -i "s/start_slot == 2'd2 \&\& start_quarter == 2'd3/start_slot == 2'd2 \&\& 1'b0/" $(BENCH_TEST_DIR)/rtl/rls_engine.sv
-	! cmp -s rtl/rls_engine.sv $(BENCH_TEST_DIR)/rtl/rls_engine.sv
+	! cmp -s $(BENCH_RTL)/rls_engine.sv $(BENCH_TEST_DIR)/rtl/rls_engine.sv
 	set -o pipefail; ! python3 scripts/run_bench.py --build $(BENCH_TEST_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(BENCH_TEST_DIR)/rtl --no-assertions --only workload | tee $(BENCH_TEST_DIR)/run.log
 	grep -F "where no update reads" $(BENCH_TEST_DIR)/test-workload.log
 	@echo "bench-test: the RLS start monitor fails on a thirteenth start, as it must"
 	rm -rf $(FFT_TEST_DIR) && mkdir -p $(FFT_TEST_DIR)/rtl
-	cp rtl/*.sv $(FFT_TEST_DIR)/rtl/
+	cp $(BENCH_RTL)/*.sv $(FFT_TEST_DIR)/rtl/
 	sed -i "s/assign gate_enable = frame_run | ~reset_n;/assign gate_enable = frame_run | 1'b0;/" $(FFT_TEST_DIR)/rtl/analysis_fft.sv
-	! cmp -s rtl/analysis_fft.sv $(FFT_TEST_DIR)/rtl/analysis_fft.sv
+	! cmp -s $(BENCH_RTL)/analysis_fft.sv $(FFT_TEST_DIR)/rtl/analysis_fft.sv
 	set -o pipefail; ! python3 scripts/run_bench.py --build $(FFT_TEST_DIR) --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(FFT_TEST_DIR)/rtl --no-assertions --only rand+reset+0 --start ones --seeds $(FFT_TEST_SEEDS) \
 	    | tee $(FFT_TEST_DIR)/run.log
@@ -124,12 +131,12 @@ bench-test:
 	test $$(grep -l "output_after.hex beat" $(FFT_TEST_DIR)/*seed-*.log | wc -l) -eq $(words $(FFT_TEST_SEEDS))
 	@echo "bench-test: the run from zeros catches the FFT clock enable without its reset term at every seed, as it must"
 	rm -rf $(CAPTURE_TEST_DIR) && mkdir -p $(CAPTURE_TEST_DIR)/frame/rtl $(CAPTURE_TEST_DIR)/stall/rtl
-	cp rtl/*.sv $(CAPTURE_TEST_DIR)/frame/rtl/
-	cp rtl/*.sv $(CAPTURE_TEST_DIR)/stall/rtl/
+	cp $(BENCH_RTL)/*.sv $(CAPTURE_TEST_DIR)/frame/rtl/
+	cp $(BENCH_RTL)/*.sv $(CAPTURE_TEST_DIR)/stall/rtl/
 	sed -i "s/(gate_enable | stall_read_clock)/((weight_read \&\& gate_enable) || stall_read)/" $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
 	sed -i "s/(gate_enable | stall_read_clock)/(gate_enable | stall_read)/" $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
-	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
-	! cmp -s rtl/equalizer.sv $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
+	! cmp -s $(BENCH_RTL)/equalizer.sv $(CAPTURE_TEST_DIR)/frame/rtl/equalizer.sv
+	! cmp -s $(BENCH_RTL)/equalizer.sv $(CAPTURE_TEST_DIR)/stall/rtl/equalizer.sv
 	set -o pipefail; ! python3 scripts/run_bench.py --build $(CAPTURE_TEST_DIR)/frame --jobs $(JOBS) --design $(DESIGN_FILE) \
 	    --rtl $(CAPTURE_TEST_DIR)/frame/rtl --only workload | tee $(CAPTURE_TEST_DIR)/frame/run.log
 	grep -q "^0 passed, 1 failed" $(CAPTURE_TEST_DIR)/frame/run.log
@@ -214,15 +221,14 @@ SIGNOFF_BLOCKS = subband_equalizer subband_equalizer_four_lane subband_equalizer
 
 signoff: $(SIGNOFF_BLOCKS:%=signoff-%)
 
-# Each block's base first: its netlist and routed DEF against their checksums of record, then its
-# sign-off and the project's checks. The metal revision's stage needs only the routed database
-# of record, so it runs beside the base's sign-off. The revision's own sign-off, checks and
-# hand-off views follow.
+# Each block's base first: its netlist and routed DEF against their checksums of record. The base
+# holds the stall readback faults, which the locked stall_two case catches, so only its metal
+# revision is signed off: the stage, its sign-off, the project's checks and the hand-off views.
 signoff-%:
 	$(MAKE) netlist-check netlist-test BLOCK=$*
 	$(MAKE) gds BLOCK=$*
 	$(MAKE) record-def-check record-def-test BLOCK=$*
-	$(MAKE) -j 2 base-signoff revision BLOCK=$*
+	$(MAKE) revision BLOCK=$*
 	$(MAKE) revision-signoff BLOCK=$*
 
 # At most SIGNOFF_SLOTS whole sign-off runs at a time, each holding a lock file while it runs.
@@ -404,21 +410,21 @@ rehearsal-spares:
 	    --report build/rehearsal/checks/spares.txt
 	$(SPARE_PICTURE) --def build/rehearsal/metal/subband_equalizer.def --out build/rehearsal/checks/spares.png
 
-# Channel hold, the metal revision of release 1.6: the same patch on each block's routed
-# database of record, in a build folder of its own beside the base's
-REVISION_PATCH = eco/channel_hold/rtl.patch
-REVISION_BUILD = $(BUILD)/channel_hold
-REVISION_NAME = $(BLOCK)_channel_hold
+# Metal revision of release 1.7: the channel hold and the stall readback mend, the same patches on
+# each block's routed database of record, in a build folder of its own beside the base's
+REVISION_PATCH = eco/channel_hold/rtl.patch eco/stall_readback/rtl.patch
+REVISION_BUILD = $(BUILD)/revision
+REVISION_NAME = $(BLOCK)_revision
 REVISION_CONFIG = signoff/$(REVISION_NAME).toml
 REVISION_OUT = build/signoff/$(REVISION_NAME)
 REVISION_METAL = $(REVISION_BUILD)/metal
 REVISION_CHECKS = $(REVISION_BUILD)/checks
-REVISION_ECO = ECO_PATCH=$(REVISION_PATCH) ECO_BUILD=$(REVISION_BUILD)
+REVISION_ECO = ECO_PATCH="$(REVISION_PATCH)" ECO_BUILD=$(REVISION_BUILD)
 REVISION_LAYOUT = FINAL_DEF=$(REVISION_METAL)/$(TOP).def FINAL_DB=$(REVISION_METAL)/metal_eco.odb \
     FINAL_NETLIST=$(REVISION_METAL)/$(TOP).v CLOCK_TREE_DB=$(REVISION_METAL)/metal_eco.odb \
     FOUR_STATE_NETLIST=$(REVISION_METAL)/$(TOP).v CHECKS_DIR=$(REVISION_CHECKS) IR_DIR=$(REVISION_OUT)/ir
 
-.PHONY: revision revision-signoff revision-checks revision-spares revision-bench-netlist revision-handoff revision-def-check base-signoff
+.PHONY: revision-sources revision revision-signoff revision-checks revision-spares revision-bench-netlist revision-handoff revision-def-check base-signoff
 
 # The stage's own failing tests run with each revision: the stop on an added cell on the patched
 # database, the stop on a retired gate of record, and, on the design of record, hold mending
@@ -449,32 +455,34 @@ revision-spares:
 	$(SPARES_CHECK) --def $(REVISION_METAL)/$(TOP).def --reads --unjudged --report $(REVISION_CHECKS)/spares.txt
 	$(SPARE_PICTURE) --def $(REVISION_METAL)/$(TOP).def --out $(REVISION_CHECKS)/spares.png
 
-# The change's testbench on the netlist written from the patched database
+# The changes' testbenches on the netlist written from the patched database
 revision-bench-netlist:
 	CHANNEL_HOLD_BUILD=$(ROOT)/$(REVISION_CHECKS)/bench JOBS=$(JOBS) \
 	    bash eco/channel_hold/run_test.sh --netlist $(REVISION_METAL)/$(TOP).v --design $(DESIGN_FILE)
+	STALL_READBACK_BUILD=$(ROOT)/$(REVISION_CHECKS)/stall_bench JOBS=$(JOBS) \
+	    bash eco/stall_readback/run_test.sh --netlist $(REVISION_METAL)/$(TOP).v --design $(DESIGN_FILE)
 
 # Hand-off views of the revision under the block's cell name, with the spares that the change
 # used and the masks that change against the base's GDS. The check and its failing tests run
 # one after the other, as the base's do.
 REVISION_HANDOFF = HANDOFF_REVISION_BUILD=$(REVISION_BUILD) HANDOFF_SIGNOFF=$(REVISION_OUT) \
-    HANDOFF_REVISION="metal revision 1 of the release 1.5 base, change channel hold"
+    HANDOFF_REVISION="metal revision 2 of the release 1.5 base, changes channel hold and stall readback"
 
 revision-handoff:
 	$(MAKE) handoff $(REVISION_HANDOFF)
 	$(MAKE) handoff-test $(REVISION_HANDOFF)
 	$(MAKE) gds-masks-test MASKS_GDS=$(REVISION_METAL)/$(TOP).gds MASKS_DIR=$(REVISION_BUILD)/masks
 
-# Revision DEFs of record, by SHA-256: each block's channel hold revision as release 1.6's release
-# run built it (run 104, commit 05e6b3b)
-REVISION_DEF_SHA256_subband_equalizer = 67f25c0dd125aa54b1eb1c39925ed8def1e26b4ea01b8187044c1079057d20fa
-REVISION_DEF_SHA256_subband_equalizer_four_lane = 85fee0446f6bcd7f60a74ba764fe02d8e831e87e3002ff82afc900dff0714124
-REVISION_DEF_SHA256_subband_equalizer_compact = 7a5ccd4c766e044b505941f7478904092e3dec6ef008a8edf4b8c7f818aebb50
+# Revision DEFs of record, by SHA-256: each block's metal revision of release 1.7 as the stage
+# built it in run 108
+REVISION_DEF_SHA256_subband_equalizer = 0433264ae0328729aeef18c9a7b0a68bae01472869a043a55877026311b49483
+REVISION_DEF_SHA256_subband_equalizer_four_lane = 66448bd7f0be75fe540e29b7d84791276b66e380ed9620e47309f8482dd8a324
+REVISION_DEF_SHA256_subband_equalizer_compact = a3ced63787c6de54ef2cc1055b43c839369719ad17088203968e26dc3748ae84
 REVISION_DEF_SHA256 ?= $(REVISION_DEF_SHA256_$(BLOCK))
 
 revision-def-check:
 	$(MAKE) --no-print-directory record-def-check RECORD_DEF=$(REVISION_METAL)/$(TOP).def \
-	    RECORD_DEF_SHA256=$(REVISION_DEF_SHA256) RECORD_DEF_RELEASE="release 1.6"
+	    RECORD_DEF_SHA256=$(REVISION_DEF_SHA256) RECORD_DEF_RELEASE="release 1.7"
 
 ci:
 	bash scripts/ci.sh

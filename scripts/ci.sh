@@ -36,10 +36,11 @@ signoff_step() {
     [ "$status" -eq 0 ] && tail -1 "$log" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# The level-specific steps of one block, in its own build and sign-off folders. The four-lane
-# block's sign-off bench stands for a separate four-lane bench build. The compact block's bench,
-# coverage and mutants are the design of record's while its design file holds the same sources,
-# defines and bench, which a step of its own shows.
+# The level-specific steps of one block, in its own build and sign-off folders. The function
+# groups run on the metal revision's sources, rtl/ with the revision's patches, which the block
+# delivers. The four-lane block's sign-off bench stands for a separate four-lane bench build. The
+# compact block's bench, coverage and mutants are the design of record's while its design file
+# holds the same sources, defines and bench, which a step of its own shows.
 block_steps() {
     local block=$1
     local log=build/ci/$block
@@ -57,7 +58,7 @@ block_steps() {
         step $block:design-same-test make design-same-test
         step $block:design-same make design-same && groups=lock,design
     fi
-    step $block:function signoff_step $log/function.log run signoff/$block.toml \
+    step $block:function signoff_step $log/function.log run signoff/${block}_revision.toml \
         --only $groups -j 6 --out build/signoff/$block-function
     step $block:placement make -j 2 place BLOCK=$block
     step $block:netlist make netlist-check netlist-test BLOCK=$block
@@ -76,9 +77,10 @@ block_steps() {
     [ "$failed" -eq 0 ]
 }
 
-# The steps on the sources alone: the model, the project's testbench and its failing tests, the
-# channel hold's test and the unit benches. Each builds in folders of its own under build/, apart
-# from the blocks' flow folders.
+# The steps on the sources alone: the model, the project's testbench and its failing tests on the
+# delivered sources, the tests of the channel hold and of the stall readback mend (with the locked
+# testbench on the sources with both changes at two and four lanes) and the unit benches. Each
+# builds in folders of its own under build/, apart from the blocks' flow folders.
 front_steps() {
     local log=build/ci/front
     mkdir -p "$log"
@@ -89,12 +91,21 @@ front_steps() {
     step bench make bench
     step bench-test make bench-test
     step channel-hold bash eco/channel_hold/run_test.sh
+    step stall-readback bash eco/stall_readback/run_test.sh
     step unit make -j 4 unit JOBS=2 SEEDS=5
     echo "$passed $failed ${failures[*]}" > $log/result
     [ "$failed" -eq 0 ]
 }
 
 mkdir -p build/ci
+
+# Copy and patch each block's revision sources once, before the lanes that read them start
+for block in $BLOCKS; do
+    step $block:sources make revision-sources BLOCK=$block
+done
+sources_passed=$passed
+sources_failed=$failed
+sources_failures=("${failures[@]}")
 
 # the source steps and the three blocks side by side, each lane with its own log
 LANES="front $BLOCKS"
@@ -108,6 +119,9 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid"
 done
+passed=$sources_passed
+failed=$sources_failed
+failures=("${sources_failures[@]}")
 for block in $LANES; do
     cat build/ci/$block.log
     if ! read -r block_passed block_failed block_failures < build/ci/$block/result; then

@@ -1,12 +1,12 @@
-# Sign-off configuration of the channel hold, metal revision of the compact block
+# Sign-off configuration of the metal revision of the compact block
 include = ["signoff/subband_equalizer_compact.limits.toml", "signoff/feed_points_compact.toml"]
-design = "eco/channel_hold/designs/subband_equalizer_compact.json"
+design = "eco/revision/designs/subband_equalizer_compact.json"
 
 # The patched sources' synthesis, and the patched layout
 [files]
-synth = "build/compact/channel_hold/synth/subband_equalizer.v"
-def = "build/compact/channel_hold/metal/subband_equalizer.def"
-gds = "build/compact/channel_hold/metal/subband_equalizer.gds"
+synth = "build/compact/revision/synth/subband_equalizer.v"
+def = "build/compact/revision/metal/subband_equalizer.def"
+gds = "build/compact/revision/metal/subband_equalizer.gds"
 
 # Metal and vias alone may change: every cell, fill and tap of release 1.5's routed DEF stays.
 # make holds the base DEF to release 1.5's DEF of record before this run.
@@ -98,8 +98,8 @@ min = 1.314
 max = 1.514
 
 # Nets rerouted: at most twice the 201 nets that the stage routed again in run 96. The stage
-# that holds the nets of record while it routes counted 282 in run 101; twice that would allow
-# more, so this bound stands
+# that holds the nets of record while it routes counted 282 in run 101, and 324 in run 108 with
+# the stall readback mend; twice either would allow more, so this bound stands
 [[goal]]
 figure = "nets_rerouted"
 max = 402
@@ -126,11 +126,24 @@ plusargs = [
     "+case=multi_beat +reset_in_hold"
 ]
 
+# The stall readback mend's own testbench: no locked vector pulses the front-end reset during a
+# stall or sends a request while another is pending during a stall
+[[extra_bench]]
+top = "stall_readback_tb"
+files = ["eco/stall_readback/stall_readback_tb.sv"]
+plusargs = [
+    "+case=ignored_in_stall",
+    "+case=ignored_in_wait",
+    "+case=ignored_flowing",
+    "+case=marker_wait",
+    "+case=marker_stall"
+]
+
 # Mutant of the patch: the started pair's channel taken from the wrong slot
 [[fault]]
 name = "channel_hold_wrong_slot"
 build = "python3 eco/channel_hold/faults/mutate.py wrong_slot"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 2"
+command = "bash eco/channel_hold/run_test.sh --lanes 2"
 says = "runs fail on the patched sources"
 release = true
 
@@ -138,7 +151,7 @@ release = true
 [[fault]]
 name = "channel_hold_stage_dropped"
 build = "python3 eco/channel_hold/faults/mutate.py stage_dropped"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 2"
+command = "bash eco/channel_hold/run_test.sh --lanes 2"
 says = "runs fail on the patched sources"
 release = true
 
@@ -146,7 +159,7 @@ release = true
 [[fault]]
 name = "channel_hold_opcode_bit"
 build = "python3 eco/channel_hold/faults/mutate.py opcode_bit"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 2"
+command = "bash eco/channel_hold/run_test.sh --lanes 2"
 says = "runs fail on the patched sources"
 release = true
 
@@ -154,6 +167,38 @@ release = true
 [[fault]]
 name = "channel_hold_reset_on_tie"
 build = "python3 eco/channel_hold/faults/mutate.py reset_on_tie"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 2"
+command = "bash eco/channel_hold/run_test.sh --lanes 2"
 says = "runs fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the decoder's pending term dropped
+[[fault]]
+name = "stall_readback_decoder_term"
+build = "python3 eco/stall_readback/faults/mutate.py decoder_term"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 2"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the marker term dropped from the starved count
+[[fault]]
+name = "stall_readback_marker_term"
+build = "python3 eco/stall_readback/faults/mutate.py marker_term"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 2"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the decoder's pending input tied low at the top level
+[[fault]]
+name = "stall_readback_queued_tied"
+build = "python3 eco/stall_readback/faults/mutate.py queued_tied"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 2"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the stall reader's last bit taken from the control bit
+[[fault]]
+name = "stall_readback_last_bit"
+build = "python3 eco/stall_readback/faults/mutate.py last_bit"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 2"
+says = "cases fail on the patched sources"
 release = true

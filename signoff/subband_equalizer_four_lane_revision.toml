@@ -1,12 +1,12 @@
-# Sign-off configuration of the channel hold, metal revision of the four-lane speed grade
+# Sign-off configuration of the metal revision of the four-lane speed grade
 include = ["signoff/subband_equalizer_four_lane.limits.toml", "signoff/feed_points.toml"]
-design = "eco/channel_hold/designs/subband_equalizer_four_lane.json"
+design = "eco/revision/designs/subband_equalizer_four_lane.json"
 
 # The patched sources' synthesis, and the patched layout
 [files]
-synth = "build/four_lane/channel_hold/synth/subband_equalizer.v"
-def = "build/four_lane/channel_hold/metal/subband_equalizer.def"
-gds = "build/four_lane/channel_hold/metal/subband_equalizer.gds"
+synth = "build/four_lane/revision/synth/subband_equalizer.v"
+def = "build/four_lane/revision/metal/subband_equalizer.def"
+gds = "build/four_lane/revision/metal/subband_equalizer.gds"
 
 # Metal and vias alone may change: every cell, fill and tap of release 1.5's routed DEF stays.
 # make holds the base DEF to release 1.5's DEF of record before this run.
@@ -92,8 +92,8 @@ min = 1.274
 max = 1.474
 
 # Nets rerouted: at most twice the 210 nets that the stage routed again in run 96. The stage
-# that holds the nets of record while it routes counted 255 in run 101; twice that would allow
-# more, so this bound stands
+# that holds the nets of record while it routes counted 255 in run 101, and 288 in run 108 with
+# the stall readback mend; twice either would allow more, so this bound stands
 [[goal]]
 figure = "nets_rerouted"
 max = 420
@@ -120,11 +120,24 @@ plusargs = [
     "+case=multi_beat +reset_in_hold"
 ]
 
+# The stall readback mend's own testbench: no locked vector pulses the front-end reset during a
+# stall or sends a request while another is pending during a stall
+[[extra_bench]]
+top = "stall_readback_tb"
+files = ["eco/stall_readback/stall_readback_tb.sv"]
+plusargs = [
+    "+case=ignored_in_stall",
+    "+case=ignored_in_wait",
+    "+case=ignored_flowing",
+    "+case=marker_wait",
+    "+case=marker_stall"
+]
+
 # Mutant of the patch: the started pair's channel taken from the wrong slot
 [[fault]]
 name = "channel_hold_wrong_slot"
 build = "python3 eco/channel_hold/faults/mutate.py wrong_slot"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 4"
+command = "bash eco/channel_hold/run_test.sh --lanes 4"
 says = "runs fail on the patched sources"
 release = true
 
@@ -132,7 +145,7 @@ release = true
 [[fault]]
 name = "channel_hold_stage_dropped"
 build = "python3 eco/channel_hold/faults/mutate.py stage_dropped"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 4"
+command = "bash eco/channel_hold/run_test.sh --lanes 4"
 says = "runs fail on the patched sources"
 release = true
 
@@ -140,7 +153,7 @@ release = true
 [[fault]]
 name = "channel_hold_opcode_bit"
 build = "python3 eco/channel_hold/faults/mutate.py opcode_bit"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 4"
+command = "bash eco/channel_hold/run_test.sh --lanes 4"
 says = "runs fail on the patched sources"
 release = true
 
@@ -148,6 +161,38 @@ release = true
 [[fault]]
 name = "channel_hold_reset_on_tie"
 build = "python3 eco/channel_hold/faults/mutate.py reset_on_tie"
-command = "bash eco/channel_hold/run_test.sh --own-only --lanes 4"
+command = "bash eco/channel_hold/run_test.sh --lanes 4"
 says = "runs fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the decoder's pending term dropped
+[[fault]]
+name = "stall_readback_decoder_term"
+build = "python3 eco/stall_readback/faults/mutate.py decoder_term"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 4"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the marker term dropped from the starved count
+[[fault]]
+name = "stall_readback_marker_term"
+build = "python3 eco/stall_readback/faults/mutate.py marker_term"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 4"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the decoder's pending input tied low at the top level
+[[fault]]
+name = "stall_readback_queued_tied"
+build = "python3 eco/stall_readback/faults/mutate.py queued_tied"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 4"
+says = "cases fail on the patched sources"
+release = true
+
+# Mutant of the stall readback patch: the stall reader's last bit taken from the control bit
+[[fault]]
+name = "stall_readback_last_bit"
+build = "python3 eco/stall_readback/faults/mutate.py last_bit"
+command = "bash eco/stall_readback/run_test.sh --own-only --lanes 4"
+says = "cases fail on the patched sources"
 release = true

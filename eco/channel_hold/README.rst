@@ -64,49 +64,28 @@ file                                      content
 ========================================  ================================================
 rtl.patch                                 the change to rtl/, for ``patch -p1`` from the
                                           repository root
-designs/subband_equalizer.json            design file of the design of record's revision,
-                                          sources in build/channel_hold/rtl
-designs/subband_equalizer_four_lane.json  the same for the four-lane grade, sources in
-                                          build/four_lane/channel_hold/rtl
-designs/subband_equalizer_compact.json    the same for the compact outline, sources in
-                                          build/compact/channel_hold/rtl
 faults/mutate.py                          plants one mutant of the patch's lines
 channel_hold_tb.sv                        the change's testbench, written from the
                                           interface specification
 run_test.sh                               the change's test: the testbench on the unchanged
                                           sources (must fail) and the patched ones (must
-                                          pass) at two and four lanes, the locked testbench
-                                          on the patched sources, or the testbench on a
-                                          patched netlist (``--netlist``)
+                                          pass) at two and four lanes, or the testbench on
+                                          a patched netlist (``--netlist``)
 generate_vectors.py                       writes the cases from the reference model
 cases/                                    the change's vectors, one folder per case
 ========================================  ================================================
 
-Each design file keeps its block's top, defines, clocks, macros, flow entries
-and locked testbench runs, and differs from the block's own design file only
-in the folder of its sources.
-
 Applying the change
 -------------------
 
-The metal-only stage applies the patch to a copy of rtl/, synthesizes the
-copy with the block's settings and wires the difference into the block's
-routed database of record. Give each block the build folder that its design
-file names:
-
-.. code-block:: sh
-
-   make metal-eco BLOCK=subband_equalizer ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/channel_hold
-   make metal-eco BLOCK=subband_equalizer_four_lane ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/four_lane/channel_hold
-   make metal-eco BLOCK=subband_equalizer_compact ECO_PATCH=eco/channel_hold/rtl.patch ECO_BUILD=build/compact/channel_hold
-
-``make revision BLOCK=...`` runs the same with these settings, followed by the
-stage's stop test. Each run reads its block's netlist and routed database of
-record, so the base build of that block must be in place and up to date.
-
-To build only the patched sources, for example before a simulation from one of
-the design files, run ``make metal-eco-sources`` with the same settings. The
-patched sources are then in the ``rtl`` folder under ``ECO_BUILD``.
+The metal revision of release 1.7 applies this patch and then
+``eco/stall_readback/rtl.patch`` to a copy of rtl/ (``make revision``). Its
+design files, in ``eco/revision/designs``, keep each block's top, defines,
+clocks, macros, flow entries and locked testbench runs, and differ from the
+block's own design file only in the folder of their sources. The locked
+testbench runs on the sources with both patches in the stall readback mend's
+test (``eco/stall_readback/run_test.sh``), since the locked stall_two case
+fails on the channel hold alone.
 
 Mutants
 -------

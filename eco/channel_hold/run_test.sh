@@ -8,19 +8,17 @@ build=${CHANNEL_HOLD_BUILD:-$root/build/channel_hold_test}
 patch_file=${CHANNEL_HOLD_PATCH:-$here/rtl.patch}
 jobs=${JOBS:-4}
 seed=${SEED:-1}
-locked=1
 lane_counts="2 4"
 netlist=""
 netlist_design=design.json
 
 usage() {
-    echo "usage: $0 [--own-only] [--lanes 2|4] [--netlist FILE [--design FILE]]"
+    echo "usage: $0 [--lanes 2|4] [--netlist FILE [--design FILE]]"
     exit 2
 }
 
 while [ $# -gt 0 ]; do
     case $1 in
-        --own-only) locked=0 ;;
         --lanes) lane_counts=${2:-}; shift ;;
         --netlist) netlist=${2:-}; shift ;;
         --design) netlist_design=${2:-}; shift ;;
@@ -198,21 +196,6 @@ for lanes in $lane_counts; do
     [ "$failed" = 0 ] || fail "$failed runs fail on the patched sources at $lanes lanes"
     summary+=("patched sources, $lanes lanes: $(ls "$build/lanes$lanes/patched"/*.verdict | wc -l) runs pass")
 done
-
-# every run of the locked testbench on the patched sources
-if [ "$locked" = 1 ]; then
-    for lanes in $lane_counts; do
-        design=$(design_of "$lanes")
-        echo "channel hold: locked testbench on the patched sources at $lanes lanes"
-        begin=$(date +%s)
-        python3 scripts/run_bench.py --build "$build/locked_lanes$lanes" --jobs "$jobs" --design "$design" \
-            --rtl "$build/patched/rtl" | tee "$build/locked_lanes$lanes.log" | sed 's/^/channel hold:   /'
-        [ "${PIPESTATUS[0]}" = 0 ] || fail "the locked testbench fails on the patched sources at $lanes lanes"
-        summary+=("locked testbench, patched sources, $lanes lanes: $(grep -E '^[0-9]+ passed, [0-9]+ failed' "$build/locked_lanes$lanes.log" | tail -1) ($(( $(date +%s) - begin )) s)")
-    done
-else
-    summary+=("locked testbench: not run (--own-only)")
-fi
 
 for line in "${summary[@]}"; do
     echo "channel hold: $line"

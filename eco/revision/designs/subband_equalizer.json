@@ -1,32 +1,32 @@
 {
   "top": "subband_equalizer",
   "files": [
-    "build/channel_hold/rtl/analysis_bank.sv",
-    "build/channel_hold/rtl/analysis_fft.sv",
-    "build/channel_hold/rtl/clock_gate.sv",
-    "build/channel_hold/rtl/coefficient_store.sv",
-    "build/channel_hold/rtl/config_decoder.sv",
-    "build/channel_hold/rtl/equalizer.sv",
-    "build/channel_hold/rtl/fft16_engine.sv",
-    "build/channel_hold/rtl/fft_butterfly.sv",
-    "build/channel_hold/rtl/fft_twiddle_table.sv",
-    "build/channel_hold/rtl/input_fifo.sv",
-    "build/channel_hold/rtl/input_fifo_read.sv",
-    "build/channel_hold/rtl/input_fifo_write.sv",
-    "build/channel_hold/rtl/input_framer.sv",
-    "build/channel_hold/rtl/output_queue.sv",
-    "build/channel_hold/rtl/reciprocal.sv",
-    "build/channel_hold/rtl/reset_synchronizer.sv",
-    "build/channel_hold/rtl/rls_engine.sv",
-    "build/channel_hold/rtl/rls_multiplier.sv",
-    "build/channel_hold/rtl/rls_queue.sv",
-    "build/channel_hold/rtl/sequencer.sv",
-    "build/channel_hold/rtl/sram_256x32.sv",
-    "build/channel_hold/rtl/stall_reader.sv",
-    "build/channel_hold/rtl/synchronizer.sv",
-    "build/channel_hold/rtl/synthesis_bank.sv",
-    "build/channel_hold/rtl/synthesis_fft.sv",
-    "build/channel_hold/rtl/subband_equalizer.sv"
+    "build/revision/rtl/analysis_bank.sv",
+    "build/revision/rtl/analysis_fft.sv",
+    "build/revision/rtl/clock_gate.sv",
+    "build/revision/rtl/coefficient_store.sv",
+    "build/revision/rtl/config_decoder.sv",
+    "build/revision/rtl/equalizer.sv",
+    "build/revision/rtl/fft16_engine.sv",
+    "build/revision/rtl/fft_butterfly.sv",
+    "build/revision/rtl/fft_twiddle_table.sv",
+    "build/revision/rtl/input_fifo.sv",
+    "build/revision/rtl/input_fifo_read.sv",
+    "build/revision/rtl/input_fifo_write.sv",
+    "build/revision/rtl/input_framer.sv",
+    "build/revision/rtl/output_queue.sv",
+    "build/revision/rtl/reciprocal.sv",
+    "build/revision/rtl/reset_synchronizer.sv",
+    "build/revision/rtl/rls_engine.sv",
+    "build/revision/rtl/rls_multiplier.sv",
+    "build/revision/rtl/rls_queue.sv",
+    "build/revision/rtl/sequencer.sv",
+    "build/revision/rtl/sram_256x32.sv",
+    "build/revision/rtl/stall_reader.sv",
+    "build/revision/rtl/synchronizer.sv",
+    "build/revision/rtl/synthesis_bank.sv",
+    "build/revision/rtl/synthesis_fft.sv",
+    "build/revision/rtl/subband_equalizer.sv"
   ],
   "inc": [],
   "clocks": [

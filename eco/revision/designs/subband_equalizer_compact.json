@@ -1,32 +1,32 @@
 {
   "top": "subband_equalizer",
   "files": [
-    "build/compact/channel_hold/rtl/analysis_bank.sv",
-    "build/compact/channel_hold/rtl/analysis_fft.sv",
-    "build/compact/channel_hold/rtl/clock_gate.sv",
-    "build/compact/channel_hold/rtl/coefficient_store.sv",
-    "build/compact/channel_hold/rtl/config_decoder.sv",
-    "build/compact/channel_hold/rtl/equalizer.sv",
-    "build/compact/channel_hold/rtl/fft16_engine.sv",
-    "build/compact/channel_hold/rtl/fft_butterfly.sv",
-    "build/compact/channel_hold/rtl/fft_twiddle_table.sv",
-    "build/compact/channel_hold/rtl/input_fifo.sv",
-    "build/compact/channel_hold/rtl/input_fifo_read.sv",
-    "build/compact/channel_hold/rtl/input_fifo_write.sv",
-    "build/compact/channel_hold/rtl/input_framer.sv",
-    "build/compact/channel_hold/rtl/output_queue.sv",
-    "build/compact/channel_hold/rtl/reciprocal.sv",
-    "build/compact/channel_hold/rtl/reset_synchronizer.sv",
-    "build/compact/channel_hold/rtl/rls_engine.sv",
-    "build/compact/channel_hold/rtl/rls_multiplier.sv",
-    "build/compact/channel_hold/rtl/rls_queue.sv",
-    "build/compact/channel_hold/rtl/sequencer.sv",
-    "build/compact/channel_hold/rtl/sram_256x32.sv",
-    "build/compact/channel_hold/rtl/stall_reader.sv",
-    "build/compact/channel_hold/rtl/synchronizer.sv",
-    "build/compact/channel_hold/rtl/synthesis_bank.sv",
-    "build/compact/channel_hold/rtl/synthesis_fft.sv",
-    "build/compact/channel_hold/rtl/subband_equalizer.sv"
+    "build/compact/revision/rtl/analysis_bank.sv",
+    "build/compact/revision/rtl/analysis_fft.sv",
+    "build/compact/revision/rtl/clock_gate.sv",
+    "build/compact/revision/rtl/coefficient_store.sv",
+    "build/compact/revision/rtl/config_decoder.sv",
+    "build/compact/revision/rtl/equalizer.sv",
+    "build/compact/revision/rtl/fft16_engine.sv",
+    "build/compact/revision/rtl/fft_butterfly.sv",
+    "build/compact/revision/rtl/fft_twiddle_table.sv",
+    "build/compact/revision/rtl/input_fifo.sv",
+    "build/compact/revision/rtl/input_fifo_read.sv",
+    "build/compact/revision/rtl/input_fifo_write.sv",
+    "build/compact/revision/rtl/input_framer.sv",
+    "build/compact/revision/rtl/output_queue.sv",
+    "build/compact/revision/rtl/reciprocal.sv",
+    "build/compact/revision/rtl/reset_synchronizer.sv",
+    "build/compact/revision/rtl/rls_engine.sv",
+    "build/compact/revision/rtl/rls_multiplier.sv",
+    "build/compact/revision/rtl/rls_queue.sv",
+    "build/compact/revision/rtl/sequencer.sv",
+    "build/compact/revision/rtl/sram_256x32.sv",
+    "build/compact/revision/rtl/stall_reader.sv",
+    "build/compact/revision/rtl/synchronizer.sv",
+    "build/compact/revision/rtl/synthesis_bank.sv",
+    "build/compact/revision/rtl/synthesis_fft.sv",
+    "build/compact/revision/rtl/subband_equalizer.sv"
   ],
   "inc": [],
   "clocks": [

@@ -1,32 +1,32 @@
 {
   "top": "subband_equalizer",
   "files": [
-    "build/four_lane/channel_hold/rtl/analysis_bank.sv",
-    "build/four_lane/channel_hold/rtl/analysis_fft.sv",
-    "build/four_lane/channel_hold/rtl/clock_gate.sv",
-    "build/four_lane/channel_hold/rtl/coefficient_store.sv",
-    "build/four_lane/channel_hold/rtl/config_decoder.sv",
-    "build/four_lane/channel_hold/rtl/equalizer.sv",
-    "build/four_lane/channel_hold/rtl/fft16_engine.sv",
-    "build/four_lane/channel_hold/rtl/fft_butterfly.sv",
-    "build/four_lane/channel_hold/rtl/fft_twiddle_table.sv",
-    "build/four_lane/channel_hold/rtl/input_fifo.sv",
-    "build/four_lane/channel_hold/rtl/input_fifo_read.sv",
-    "build/four_lane/channel_hold/rtl/input_fifo_write.sv",
-    "build/four_lane/channel_hold/rtl/input_framer.sv",
-    "build/four_lane/channel_hold/rtl/output_queue.sv",
-    "build/four_lane/channel_hold/rtl/reciprocal.sv",
-    "build/four_lane/channel_hold/rtl/reset_synchronizer.sv",
-    "build/four_lane/channel_hold/rtl/rls_engine.sv",
-    "build/four_lane/channel_hold/rtl/rls_multiplier.sv",
-    "build/four_lane/channel_hold/rtl/rls_queue.sv",
-    "build/four_lane/channel_hold/rtl/sequencer.sv",
-    "build/four_lane/channel_hold/rtl/sram_256x32.sv",
-    "build/four_lane/channel_hold/rtl/stall_reader.sv",
-    "build/four_lane/channel_hold/rtl/synchronizer.sv",
-    "build/four_lane/channel_hold/rtl/synthesis_bank.sv",
-    "build/four_lane/channel_hold/rtl/synthesis_fft.sv",
-    "build/four_lane/channel_hold/rtl/subband_equalizer.sv"
+    "build/four_lane/revision/rtl/analysis_bank.sv",
+    "build/four_lane/revision/rtl/analysis_fft.sv",
+    "build/four_lane/revision/rtl/clock_gate.sv",
+    "build/four_lane/revision/rtl/coefficient_store.sv",
+    "build/four_lane/revision/rtl/config_decoder.sv",
+    "build/four_lane/revision/rtl/equalizer.sv",
+    "build/four_lane/revision/rtl/fft16_engine.sv",
+    "build/four_lane/revision/rtl/fft_butterfly.sv",
+    "build/four_lane/revision/rtl/fft_twiddle_table.sv",
+    "build/four_lane/revision/rtl/input_fifo.sv",
+    "build/four_lane/revision/rtl/input_fifo_read.sv",
+    "build/four_lane/revision/rtl/input_fifo_write.sv",
+    "build/four_lane/revision/rtl/input_framer.sv",
+    "build/four_lane/revision/rtl/output_queue.sv",
+    "build/four_lane/revision/rtl/reciprocal.sv",
+    "build/four_lane/revision/rtl/reset_synchronizer.sv",
+    "build/four_lane/revision/rtl/rls_engine.sv",
+    "build/four_lane/revision/rtl/rls_multiplier.sv",
+    "build/four_lane/revision/rtl/rls_queue.sv",
+    "build/four_lane/revision/rtl/sequencer.sv",
+    "build/four_lane/revision/rtl/sram_256x32.sv",
+    "build/four_lane/revision/rtl/stall_reader.sv",
+    "build/four_lane/revision/rtl/synchronizer.sv",
+    "build/four_lane/revision/rtl/synthesis_bank.sv",
+    "build/four_lane/revision/rtl/synthesis_fft.sv",
+    "build/four_lane/revision/rtl/subband_equalizer.sv"
   ],
   "defines": [
     "EQUALIZER_LANES=4"

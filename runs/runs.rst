@@ -139,6 +139,20 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 105  05e6b3b  PASS, record    +1.221  0.000   +0.095  n/a       0      4.402     48,315  channel_hold.rst
 105  05e6b3b  PASS, 4 lanes   +1.374  0.000   +0.085  n/a       0      4.402     50,695  channel_hold.rst
 105  05e6b3b  PASS, compact   +1.393  0.000   +0.097  n/a       0      3.249     49,105  channel_hold.rst
+106  (tree)   metal, record   -7.169  n/a     n/a     n/a       n/a    4.402     48,315  stall_readback.rst
+106  (tree)   metal, 4 lanes  -3.780  n/a     n/a     n/a       n/a    4.402     50,695  stall_readback.rst
+106  (tree)   metal, compact  -4.970  n/a     n/a     n/a       n/a    3.249     49,105  stall_readback.rst
+107  (tree)   metal, record   +1.102  0.000   n/a     n/a       n/a    4.402     48,315  stall_readback.rst
+107  (tree)   metal, 4 lanes  +1.163  0.000   n/a     n/a       n/a    4.402     50,695  stall_readback.rst
+107  (tree)   metal, compact  +1.131  0.000   n/a     n/a       n/a    3.249     49,105  stall_readback.rst
+108  (tree)   metal, record   +1.109  0.000   +0.090  n/a       n/a    4.402     48,315  stall_readback.rst
+108  (tree)   metal, 4 lanes  +1.168  0.000   +0.099  n/a       n/a    4.402     50,695  stall_readback.rst
+108  (tree)   metal, compact  +1.154  0.000   +0.102  n/a       n/a    3.249     49,105  stall_readback.rst
+109  (tree)   FAIL, record    +1.216  0.000   +0.095  n/a       0      4.402     48,315  stall_readback.rst
+109  (tree)   FAIL, 4 lanes   +1.373  0.000   +0.085  n/a       0      4.402     50,695  stall_readback.rst
+110  (tree)   PASS, record    +1.216  0.000   +0.095  n/a       0      4.402     48,315  stall_readback.rst
+110  (tree)   PASS, 4 lanes   +1.373  0.000   +0.085  n/a       0      4.402     50,695  stall_readback.rst
+110  (tree)   PASS, compact   +1.400  0.000   +0.097  n/a       0      3.249     49,105  stall_readback.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -306,3 +320,12 @@ three rows are the bases (release 1.5's layouts rebuilt exactly), its last
 three the channel hold revisions, all six with SIGNOFF PASS. Run 105 is
 the three revisions' sign-off with ``--record`` on run 104's build, which
 wrote their figures to signoff.csv in place of runs 97 to 99's.
+
+Runs 106 to 110 are the metal revision of release 1.7, the channel hold and
+the stall readback mend together (stall_readback.rst). Runs 106 to 108 are
+the metal-only stage on the three routed databases of record with two fixes
+of its spare mapping; their rows give the stage's own figures. Run 109 is the
+sign-off of the design of record's and the four-lane grade's revisions on
+run 108's layouts before any record of the revisions' names existed, which
+failed only ``record``. Run 110 is the three revisions' sign-off with
+``--record`` on the same layouts, which wrote their figures to signoff.csv.

@@ -87,6 +87,28 @@ subband_equalizer_compact_channel_hold,setup_slack_ns,1.39295
 subband_equalizer_compact_channel_hold,synth_cells,40480
 subband_equalizer_compact_channel_hold,timed_endpoints,52003
 subband_equalizer_compact_channel_hold,wire_length_um,2.81056e+06
+subband_equalizer_compact_revision,bench_lanes,2
+subband_equalizer_compact_revision,bench_latency_samples,161
+subband_equalizer_compact_revision,bench_sample_cycles,64
+subband_equalizer_compact_revision,bench_stall_first_packet_cycles,1167
+subband_equalizer_compact_revision,bench_stall_next_packet_cycles,69
+subband_equalizer_compact_revision,bench_steady_from_ns,113177
+subband_equalizer_compact_revision,bench_steady_to_ns,416956
+subband_equalizer_compact_revision,cell_area_um2,571185
+subband_equalizer_compact_revision,core_area_um2,3.24864e+06
+subband_equalizer_compact_revision,die_area_um2,3.28929e+06
+subband_equalizer_compact_revision,die_aspect,1.59477
+subband_equalizer_compact_revision,excepted_endpoints,1622
+subband_equalizer_compact_revision,exceptions,25
+subband_equalizer_compact_revision,hold_slack_ns,0.097253
+subband_equalizer_compact_revision,max_delays_ns,13.333
+subband_equalizer_compact_revision,period_ns,13.333
+subband_equalizer_compact_revision,power_mw,76.6124
+subband_equalizer_compact_revision,sample_rate,128
+subband_equalizer_compact_revision,setup_slack_ns,1.40043
+subband_equalizer_compact_revision,synth_cells,40542
+subband_equalizer_compact_revision,timed_endpoints,52003
+subband_equalizer_compact_revision,wire_length_um,2.81461e+06
 subband_equalizer_eco,bench_lanes,2
 subband_equalizer_eco,bench_latency_samples,161
 subband_equalizer_eco,bench_sample_cycles,64
@@ -153,6 +175,28 @@ subband_equalizer_four_lane_channel_hold,setup_slack_ns,1.37371
 subband_equalizer_four_lane_channel_hold,synth_cells,43380
 subband_equalizer_four_lane_channel_hold,timed_endpoints,53389
 subband_equalizer_four_lane_channel_hold,wire_length_um,2.99014e+06
+subband_equalizer_four_lane_revision,bench_lanes,4
+subband_equalizer_four_lane_revision,bench_latency_samples,161
+subband_equalizer_four_lane_revision,bench_sample_cycles,32
+subband_equalizer_four_lane_revision,bench_stall_first_packet_cycles,1135
+subband_equalizer_four_lane_revision,bench_stall_next_packet_cycles,69
+subband_equalizer_four_lane_revision,bench_steady_from_ns,58565
+subband_equalizer_four_lane_revision,bench_steady_to_ns,210455
+subband_equalizer_four_lane_revision,cell_area_um2,603884
+subband_equalizer_four_lane_revision,core_area_um2,4.40156e+06
+subband_equalizer_four_lane_revision,die_area_um2,4.44886e+06
+subband_equalizer_four_lane_revision,die_aspect,1.59505
+subband_equalizer_four_lane_revision,excepted_endpoints,1680
+subband_equalizer_four_lane_revision,exceptions,25
+subband_equalizer_four_lane_revision,hold_slack_ns,0.084806
+subband_equalizer_four_lane_revision,max_delays_ns,13.333
+subband_equalizer_four_lane_revision,period_ns,13.333
+subband_equalizer_four_lane_revision,power_mw,94.6117
+subband_equalizer_four_lane_revision,sample_rate,128
+subband_equalizer_four_lane_revision,setup_slack_ns,1.37345
+subband_equalizer_four_lane_revision,synth_cells,43079
+subband_equalizer_four_lane_revision,timed_endpoints,53389
+subband_equalizer_four_lane_revision,wire_length_um,2.99446e+06
 subband_equalizer_rehearsal,bench_lanes,2
 subband_equalizer_rehearsal,bench_latency_samples,161
 subband_equalizer_rehearsal,bench_sample_cycles,64
@@ -175,3 +219,25 @@ subband_equalizer_rehearsal,setup_slack_ns,1.22707
 subband_equalizer_rehearsal,synth_cells,40276
 subband_equalizer_rehearsal,timed_endpoints,52147
 subband_equalizer_rehearsal,wire_length_um,2.81233e+06
+subband_equalizer_revision,bench_lanes,2
+subband_equalizer_revision,bench_latency_samples,161
+subband_equalizer_revision,bench_sample_cycles,64
+subband_equalizer_revision,bench_stall_first_packet_cycles,1167
+subband_equalizer_revision,bench_stall_next_packet_cycles,69
+subband_equalizer_revision,bench_steady_from_ns,113177
+subband_equalizer_revision,bench_steady_to_ns,416956
+subband_equalizer_revision,cell_area_um2,576118
+subband_equalizer_revision,core_area_um2,4.40156e+06
+subband_equalizer_revision,die_area_um2,4.44886e+06
+subband_equalizer_revision,die_aspect,1.59505
+subband_equalizer_revision,excepted_endpoints,1670
+subband_equalizer_revision,exceptions,25
+subband_equalizer_revision,hold_slack_ns,0.094752
+subband_equalizer_revision,max_delays_ns,13.333
+subband_equalizer_revision,period_ns,13.333
+subband_equalizer_revision,power_mw,77.2994
+subband_equalizer_revision,sample_rate,128
+subband_equalizer_revision,setup_slack_ns,1.21641
+subband_equalizer_revision,synth_cells,40542
+subband_equalizer_revision,timed_endpoints,52207
+subband_equalizer_revision,wire_length_um,2.81123e+06

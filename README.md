@@ -33,7 +33,7 @@ for that block alone.
 |---|---|---|
 | ![Routed layout, two lanes](doc/images/routed.png) | ![Routed layout, four lanes](doc/images/routed_four_lane.png) | ![Routed layout, compact outline](doc/images/routed_compact.png) |
 | ![Spare clusters, two lanes](doc/images/spares.png) | ![Spare clusters, four lanes](doc/images/spares_four_lane.png) | ![Spare clusters, compact outline](doc/images/spares_compact.png) |
-| ![Spares used by the channel hold, two lanes](doc/images/spares_channel_hold.png) | ![Spares used by the channel hold, four lanes](doc/images/spares_channel_hold_four_lane.png) | ![Spares used by the channel hold, compact outline](doc/images/spares_channel_hold_compact.png) |
+| ![Spares used by the metal revision, two lanes](doc/images/spares_revision.png) | ![Spares used by the metal revision, four lanes](doc/images/spares_revision_four_lane.png) | ![Spares used by the metal revision, compact outline](doc/images/spares_revision_compact.png) |
 
 The pictures show release 1.5's routed layouts, each drawn at the same scale
 of its own die: the eight SRAMs in two mirrored rows in data-flow order, the
@@ -42,8 +42,9 @@ stream on the east edge. The second row shows the same layouts without their
 wires, with the logic in grey and the spare clusters in yellow: 90 clusters
 in the frozen outline and 60 in the compact one. `make routed-image` and
 `make spare-image` draw them from the DEFs of record. The third row shows
-release 1.6's metal revisions in the same way, with the spares that the
-channel hold uses in cyan; `make revision-spares` draws them (run 104).
+release 1.7's metal revisions in the same way, with the spares that the
+channel hold and the stall readback mend use in cyan; `make revision-spares`
+draws them (run 108).
 
 Main holds release 1.6: the channel hold, a per-channel adaptation hold
 wired into the spares of all three blocks' release 1.5 databases in metal

@@ -672,20 +672,47 @@ manifest of each block's hand-off views names the revision and the checksum
 of the base DEF, and ``BLOCK.spares.txt`` marks the spares that the change
 uses as ``used``.
 
-The change takes 20 reset flops and 107 to 116 other spares of each block, as
-delivered in release 1.6 (release run 104, from each block's spare list):
+Stall readback mend, release 1.7
+--------------------------------
+
+Release 1.7 mends two rules of the readback during an input stall in all
+three blocks, on the same metal and via masks as the channel hold and with
+every base layer of release 1.5 (interface specification, section Readback
+during an input stall). A readback request that arrives while another is
+pending is ignored and gets no packet, also during a stall, and a front-end
+reset no longer ends starvation or a stall. While sets keep arriving, release
+1.7 sends exactly the packets and samples of release 1.6.
+
+=========================  ==================================  ==================================
+block                      release 1.6                         release 1.7
+=========================  ==================================  ==================================
+design of record           channel hold; a second stall        channel hold and the mend
+                           packet for an ignored request
+four-lane speed grade      the same                            the same
+compact outline            the same                            the same
+=========================  ==================================  ==================================
+
+If your software relied on a stall packet for a request sent while another
+was pending, send the request again once the first packet has arrived. The
+manifest of each block's hand-off views names the revision and the checksum
+of the base DEF, and ``BLOCK.spares.txt`` marks the spares that the two
+changes use as ``used``.
+
+The two changes take 20 reset flops and 129 to 139 other spares of each
+block, as delivered in release 1.7 (release run 111, from each revision's
+routed DEF):
 
 =========  ==============================  ==============================  ==============================
 function   design of record, used / left   four-lane grade, used / left    compact block, used / left
 =========  ==============================  ==============================  ==============================
-inv        19 / 251                        19 / 251                        19 / 161
-nand       14 / 256                        18 / 252                        14 / 166
-nor        9 / 171                         10 / 170                        9 / 111
+inv        24 / 246                        26 / 244                        28 / 152
+nand       16 / 254                        20 / 250                        16 / 164
+nor        16 / 164                        16 / 164                        16 / 104
 aoi        0 / 180                         0 / 180                         0 / 120
-oai        1 / 179                         3 / 177                         1 / 119
-mux        28 / 152                        26 / 154                        26 / 94
+oai        2 / 178                         4 / 176                         2 / 118
+mux        36 / 144                        29 / 151                        27 / 93
 xor        0 / 180                         0 / 180                         0 / 120
-buf        37 / 143                        40 / 140                        38 / 82
+buf        44 / 136                        44 / 136                        40 / 80
 delay      0 / 90                          0 / 90                          0 / 60
 diode      0 / 180                         0 / 180                         0 / 120
 flop       0 / 90                          0 / 90                          0 / 60

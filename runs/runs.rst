@@ -153,6 +153,9 @@ run  commit   stage reached   WNS ns  TNS ns  hold    overflow  DRC    core mm2 
 110  (tree)   PASS, record    +1.216  0.000   +0.095  n/a       0      4.402     48,315  stall_readback.rst
 110  (tree)   PASS, 4 lanes   +1.373  0.000   +0.085  n/a       0      4.402     50,695  stall_readback.rst
 110  (tree)   PASS, compact   +1.400  0.000   +0.097  n/a       0      3.249     49,105  stall_readback.rst
+111  2a620ec  PASS, record    +1.216  0.000   +0.095  n/a       0      4.402     48,315  stall_readback.rst
+111  2a620ec  PASS, 4 lanes   +1.373  0.000   +0.085  n/a       0      4.402     50,695  stall_readback.rst
+111  2a620ec  PASS, compact   +1.400  0.000   +0.097  n/a       0      3.249     49,105  stall_readback.rst
 ===  =======  ==============  ======  ======  ======  ========  =====  ========  ======  ==========================
 
 Hold, overflow and DRC count are not applicable before the clock tree and
@@ -329,3 +332,6 @@ sign-off of the design of record's and the four-lane grade's revisions on
 run 108's layouts before any record of the revisions' names existed, which
 failed only ``record``. Run 110 is the three revisions' sign-off with
 ``--record`` on the same layouts, which wrote their figures to signoff.csv.
+Run 111 is release 1.7's release run, ``make -j 3 signoff`` with the release
+bars from a clean checkout of commit 2a620ec: the bases rebuilt exactly and
+the three revisions signed off, with SIGNOFF PASS.

@@ -120,3 +120,40 @@ Release 1.6's revisions read +1.221, +1.374 and +1.393 ns of setup and 77.29,
 1.6's needless edit of the input FIFO's reset gate (``_59745_``), whose two
 inputs the patched synthesis gives in the other order, so its shift-mode
 slack stays 0.82 ns below the base's.
+
+Release run (run 111)
+---------------------
+
+Run 111 is release 1.7's release run, ``make -j 3 signoff
+SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.7`` from a clean checkout of
+commit 2a620ec with an empty build folder: exit status 0 in 105 min 39 s,
+every step passing within the run. Each block's netlist and routed base DEF
+equalled those of record, each revision's stage rebuilt run 108's DEF
+exactly, and the sign-offs read::
+
+    SIGNOFF PASS subband_equalizer_compact_revision: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS subband_equalizer_four_lane_revision: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS subband_equalizer_revision: 32 passed; not applicable: rebuilt, levels
+
+with ``faults`` 8 of 8 and ``record`` 24 of 24 in each. The figures equal run
+110's.
+
+================================  ==================  ==================  ==================
+run 111                           design of record    four-lane grade     compact block
+================================  ==================  ==================  ==================
+setup, func / shift, slow corner  +1.216 / +5.462 ns  +1.373 / +4.568 ns  +1.400 / +6.146 ns
+hold, every corner                +0.095 ns           +0.085 ns           +0.097 ns
+power, workload                   77.30 mW            94.61 mW            76.61 mW
+nets rerouted                     274                 288                 324
+clk_core skew, slow               0.523 ns            0.487 ns            0.327 ns
+scan, four-state                  8 of 8, 0 unknown   8 of 8, 0 unknown   8 of 8, 0 unknown
+grid current, worst (via4)        0.567               0.684               0.673
+changes' testbenches on netlist   9 of 9, 5 of 5      9 of 9, 5 of 5      9 of 9, 5 of 5
+spares used (reset flops)         158 (20)            159 (20)            149 (20)
+================================  ==================  ==================  ==================
+
+The release 1.5 bases were built and held to their DEFs of record but not
+signed off, since the locked stall_two case fails on their sources. The
+design of record's worst shift-mode path is new against the base: the reset
+input's max-delay path to one of the channel hold's spare reset flops
+(``spare_x11y02_rflop_0``), 5.462 ns of slack against 6.742 ns in the base.

@@ -46,12 +46,15 @@ release 1.7's metal revisions in the same way, with the spares that the
 channel hold and the stall readback mend use in cyan; `make revision-spares`
 draws them (run 108).
 
-Main holds release 1.6: the channel hold, a per-channel adaptation hold
-wired into the spares of all three blocks' release 1.5 databases in metal
-alone (eco/channel_hold), signed off for all three blocks and their release
-1.5 bases in one release run from a clean checkout (run 104, commit
-05e6b3b). The three revisions' routed DEFs are the revision DEFs of record
-(Release 1.6, Status).
+Main holds release 1.7: release 1.6's channel hold, a per-channel adaptation
+hold, and a mend of two rules of the readback during an input stall, wired
+together into the spares of all three blocks' release 1.5 databases in metal
+alone (eco/channel_hold, eco/stall_readback) and signed off for all three
+blocks in one release run from a clean checkout (run 111, commit 2a620ec).
+The three revisions' routed DEFs are the revision DEFs of record. The
+release 1.5 bases hold the stall readback faults, which the locked stall_two
+case catches, so they are built and held to their DEFs of record as the
+revisions' start but no longer signed off alone (Release 1.7, Status).
 
 ## Targets and results
 
@@ -62,8 +65,12 @@ DEFs of runs 74, 78 and 80 exactly, and run 83, the same run repeated,
 rebuilt them again. Release 1.6's release run (run 104, commit 05e6b3b)
 rebuilt the same three DEFs once more from a clean checkout, and its base
 sign-offs gave the same figures to the last digit, so the table stands for
-both releases' bases. The SRAMs have a typical-only timing model, so every timing
-figure that involves them is an estimate.
+both releases' bases. Release 1.7's release run (run 111) rebuilt them again
+but did not sign the bases off, since the locked stall_two case fails on their
+sources; the delivered blocks are the metal revisions below. The testbench
+figures (throughput, latency, the stall readback) are the same on the
+delivered sources. The SRAMs have a typical-only timing model, so every
+timing figure that involves them is an estimate.
 
 | target | limit | design of record | four-lane grade | compact outline | source |
 |---|---|---|---|---|---|
@@ -104,12 +111,137 @@ passed (runs/spares.rst). Commit 25e29e4 runs the check and its tests in
 order, and in release 1.6's release run (run 104) the bases' views, check and
 tests passed within the run.
 
-### Channel hold revisions
+### Metal revisions of release 1.7
 
-The figures of the three metal revisions are from release 1.6's release run
-(run 104): `make -j 3 signoff` with the release bars from a clean checkout of
-commit 05e6b3b, beside release 1.5's. The targets of the change are the
-specification's (doc/plan.rst, section Channel hold in metal).
+The figures of the three metal revisions, the channel hold and the stall
+readback mend on the release 1.5 bases, are from release 1.7's release run
+(run 111): `make -j 3 signoff` with the release bars from a clean checkout of
+commit 2a620ec, beside release 1.5's. The targets of the change are release
+1.6's (doc/plan.rst, sections Channel hold in metal and Stall readback mend
+in metal).
+
+| target | limit | design of record | four-lane grade | compact outline | source |
+|---|---|---|---|---|---|
+| cells added, removed, resized, moved; pins, pin order, outline, base layers | none | none | none | none | sign-off, frozen |
+| setup, func, slow corner | within 0.1 ns of release 1.5 | +1.216 ns (1.5: +1.228) | +1.373 ns (1.5: +1.374) | +1.400 ns (1.5: +1.414) | sign-off |
+| setup, shift, slow corner | met | +5.462 ns (1.5: +6.742) | +4.568 ns (1.5: +5.390) | +6.146 ns (1.5: +6.151) | sign-off |
+| hold, every corner | met | +0.095 ns | +0.085 ns | +0.097 ns | sign-off |
+| power, workload | within 0.5 mW of release 1.5; at most 88 mW for the two-lane blocks | 77.30 mW (1.5: 77.24) | 94.61 mW (1.5: 94.55) | 76.61 mW (1.5: 76.55) | sign-off |
+| nets rerouted | at most twice the stage's count of run 96 | 274, at most 408 | 288, at most 420 | 324, at most 402 | sign-off, frozen |
+| nets routed again by the stage | reported | 274 | 288 | 324 | flow/metal_eco.tcl |
+| static IR drop | at most 3% | 0.23% | 0.28% | 0.20% | sign-off |
+| DRC, LVS, antennas, router markers | clean | clean | clean | clean | sign-off |
+| mutants of the patches, the changes' tests as commands | each caught | 8 of 8 | 8 of 8 | 8 of 8 | sign-off, faults |
+| clk_core skew, slow, typical, fast | at most 0.6 ns | 0.523, 0.256, 0.156 ns | 0.487, 0.249, 0.156 ns | 0.327, 0.170, 0.123 ns | scripts/check_clock_tree.py |
+| reserved tracks, clock trunks, padding | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | 0, 0, 0 | scripts/check_rules.py |
+| scan | 8 chains shifting through the patched netlist | 8 of 8, 9,894 flops | 8 of 8, 10,131 flops | 8 of 8, 9,834 flops | scripts/check_scan_shift.py |
+| four-state run on the patched netlist | no unknown control output | 0 in 2,368 cycles | 0 in 1,364 cycles | 0 in 2,368 cycles | tools/four_state.mk |
+| the channel hold's testbench on the patched netlist | 9 of 9 cases | 9 of 9 | 9 of 9 | 9 of 9 | eco/channel_hold/run_test.sh |
+| the stall readback mend's testbench on the patched netlist | 5 of 5 cases | 5 of 5 | 5 of 5 | 5 of 5 | eco/stall_readback/run_test.sh |
+| spares used (reset flops) | within capacity | 158 (20 of 90) | 159 (20 of 90) | 149 (20 of 60) | spare list |
+| masks that change | metal and vias only | mcon, met1 to met4, via to via3 | the same | the same | scripts/gds_masks.py |
+| grid current against the kit's average limits | within limits | 0.567 (via4) | 0.684 (via4) | 0.673 (via4) | scripts/check_current_density.py |
+| routed DEF of record, SHA-256 | rebuilt exactly | 0433264a... | 66448bd7... | a3ced637... | `make revision-def-check` |
+
+## Release 1.7
+
+Release 1.7 mends two faults of the readback during an input stall in all
+three blocks, in metal alone and together with release 1.6's channel hold
+(interface specification, section Readback during an input stall;
+specification, section Stall readback mend in metal):
+
+- A readback request that arrives while another is pending (section Weight
+  readback) is ignored and gets no packet, also during a stall. Release 1.6
+  answered such a request with a second stall packet once the stall had
+  answered the first.
+- The front-end reset marker is not a sample beat: it neither starts the
+  starved count again nor ends a stall. In release 1.6 a front-end reset
+  during the wait delayed the stall packet to up to 1,933 cycles after its
+  request, and one during a lasting stall gave the next request a full new
+  wait.
+
+While sets keep arriving, no packet, sample or latency changes. The RTL mend
+is a patch in eco/stall_readback that make applies after the channel hold's
+to a copy of the sources; rtl/ stays release 1.5's. The reference model
+ignores the request in the same way, and the locked stall_two case holds its
+corrected vectors, so the locked testbench fails its stall run on the
+sources of release 1.5 and 1.6 and passes 12 of 12 on the delivered sources
+at two and four lanes. The mend's own testbench, written from the interface
+specification, fails on the sources with the channel hold alone and passes
+on the mended ones (doc/testplan.rst, Stall readback mend).
+
+The metal-only stage's spare mapping gained two fixes for this change
+(runs/stall_readback.rst): a group of loads within reach that no free buffer
+can drive alone is split, where repeater chains of 13 to 15 spares had missed
+setup by up to 7.2 ns, and a gate that takes over a net of record counts that
+net's loads, where the four-lane grade's new starved term had stood 460 um
+from its loads.
+
+`make revision` makes each block's revision with both patches, and `make
+revision-signoff` signs it off with its own configuration
+(signoff/BLOCK_revision.toml: the locked limits, a `[frozen]` table against
+the release 1.5 DEF, release 1.6's targets of the change, both changes'
+testbenches as extra benches and four mutants of each patch as faults), runs
+the project's checks on the patched database and netlist and both changes'
+testbenches on the patched netlist, and makes the revision's hand-off views.
+`make signoff` builds each base, holds its netlist and routed DEF to those of
+record, and then makes and signs off its revision.
+
+Release 1.7 is commit 2a620ec, signed off by its release run, run 111:
+`make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.7` from a
+clean checkout, in 106 minutes with exit status 0. Every step passed within
+the run: each block's synthesized netlist equal to release 1.4's and its
+routed DEF equal to release 1.5's DEF of record; then each block's revision:
+the metal-only stage with its failing tests, sign-off with the release bars
+(**SIGNOFF PASS**, 32 checks each, among them frozen, equivalence against the
+resynthesized changed sources, both changes' testbenches as extra benches,
+the eight mutants of the two patches as faults, the record within 2% of run
+110 and the change's goals), the project's checks on the patched database and
+netlist, both changes' testbenches on the patched netlist (9 of 9 and 5 of 5),
+the hand-off views with their check, failing tests and the masks that change,
+and the routed DEF equal to the revision DEF of record of run 108. The run's
+build folder held 26 GB at its end. Each revision's hand-off views, under the
+block's cell name, are release 1.7's delivery: the manifest names the
+revision and its base DEF, `BLOCK.spares.txt` marks the spares used, and
+`BLOCK.masks.txt` lists the masks that change (mcon, met1 to met4, via to
+via3).
+
+Open in release 1.7 (Status, Open): the four-lane revision still carries
+release 1.6's needless edit of the input FIFO's reset gate; the bases are no
+longer signed off alone; the model answers a request sent during a stall
+behind a pending one, which only the mend's testbench sends.
+
+## Release 1.6
+
+Release 1.6 added the channel hold to all three blocks in metal alone:
+opcode 0x08 with one hold bit per channel, so that the tile can calibrate
+one element while the other channels go on adapting (interface
+specification, section Channel hold; specification, section Channel hold in
+metal). The RTL and its test change are a patch in eco/channel_hold that make
+applies to a copy of the sources; rtl/, the scripts and settings of the
+base, the synthesized netlists and the routed DEFs of record stay release
+1.5's. The reference model gained the setting. The change's own testbench,
+written from the interface specification, fails on the unchanged sources and
+passes on the changed ones at two and four lanes, and passes on each
+revision's patched netlist.
+
+The stage gained, for this change, pairing of a patched clock gate with the
+gate of record whose registers it contains (review finding H1), hold mending
+with the clusters' delay cells, kept-pin moves found by their layout net
+where repair swapped like pins, routing clock trunks again onto their layers,
+electrical mending after routing, and held routing: every net of record is a
+special net while the router routes the change, with its wire's shapes as
+fixed shapes, so only the nets that the change destroyed or made, and the few
+nets of record whose wires lie within 0.3 um of a pin that the change wires,
+are routed (runs/channel_hold.rst, Held routing).
+
+Release 1.6 is commit 05e6b3b, signed off by its release run, run 104:
+`make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.6` from a
+clean checkout, in 117 minutes with exit status 0, every step passing within
+the run: each block's base (**SIGNOFF PASS**, 30 checks, figures as release
+1.5's) and each block's channel hold revision (**SIGNOFF PASS**, 32 checks),
+with the project's checks and hand-off views of both. Its revision figures,
+beside release 1.5's:
 
 | target | limit | design of record | four-lane grade | compact outline | source |
 |---|---|---|---|---|---|
@@ -133,77 +265,10 @@ specification's (doc/plan.rst, section Channel hold in metal).
 | grid current against the kit's average limits | within limits | 0.567 (via4) | 0.684 (via4) | 0.673 (via4) | scripts/check_current_density.py |
 | routed DEF of record, SHA-256 | rebuilt exactly | 67f25c0d... | 85fee044... | 7a5ccd4c... | `make revision-def-check` |
 
-## Release 1.6
-
-Release 1.6 adds the channel hold to all three blocks in metal alone:
-opcode 0x08 with one hold bit per channel, so that the tile can calibrate
-one element while the other channels go on adapting (interface
-specification, section Channel hold; specification, section Channel hold in
-metal). The RTL and its test change are a patch in eco/channel_hold that make
-applies to a copy of the sources; rtl/, the scripts and settings of the
-base, the locked testbench and vectors, the synthesized netlists and the
-routed DEFs of record stay release 1.5's. The reference model gained the
-setting, and `make vectors` still writes the locked vectors byte for byte. The
-change's own testbench, written from the interface specification, fails on
-the unchanged sources and passes on the changed ones at two and four lanes,
-and passes on each revision's patched netlist; the locked testbench passes 12
-of 12 on the changed sources at both lane counts.
-
-`make revision` makes a block's revision with the metal-only stage on its
-routed database of record, and `make revision-signoff` signs it off with its
-own configuration (signoff/BLOCK_channel_hold.toml: the locked limits, a
-`[frozen]` table against the release 1.5 DEF, the change's targets, its
-testbench as an extra bench and four mutants of the patch as faults), runs
-the project's checks on the patched database and netlist and makes the
-revision's hand-off views. `make signoff` builds each base and then its
-revision. The stage gained, for this change, pairing of a patched clock gate
-with the gate of record whose registers it contains (review finding H1), hold
-mending with the clusters' delay cells, kept-pin moves found by their layout
-net where repair swapped like pins, routing clock trunks again onto their
-layers, electrical mending after routing, and the held routing below
-(runs/channel_hold.rst).
-
-The stage holds the wiring of every net of record while the router routes
-the change: each such net is a special net for that route, with its wire's
-shapes as fixed shapes, so only the nets that the change destroyed or made,
-and the few nets of record whose wires lie within 0.3 um of a pin that the
-change wires, are routed (runs/channel_hold.rst, Held routing). Before that,
-the router's incremental detailed routing moved the pin access of several
-hundred neighbouring nets and each revision missed its goal on rerouted nets
-(579, 702 and 772 against at most 408, 420 and 402, runs 97 to 99).
-
-Release 1.6 is commit 05e6b3b, signed off by its release run, run 104:
-`make -j 3 signoff SIGNOFF_OPTIONS=--release HANDOFF_RUN=release-1.6` from a
-clean checkout on a build machine with an empty build folder, in 117
-minutes with exit status 0. Every step passed within the run and none was
-made again: each block's synthesized netlist equal to release 1.4's, its
-routed DEF equal to release 1.5's DEF of record, its base sign-off
-(**SIGNOFF PASS**, 30 checks, figures as release 1.5's), project checks and
-hand-off views; then each block's revision: the metal-only stage with its
-failing tests, sign-off with the release bars (**SIGNOFF PASS**, 32 checks
-each, among them frozen, equivalence against the resynthesized changed
-sources, the change's testbench as an extra bench, the four mutants of the
-patch as faults, the record within 2% and the change's goals), the project's
-checks on the patched database and netlist, the change's testbench on the
-patched netlist, and the hand-off views with their check, failing tests and
-the masks that change. The disk in use rose from 13 GB to at most 46 GB (the
-run's build folder 33 GB). A first release run of commit 84c5fa0 (run 103)
-was cut off when the build machine was shut down, before any sign-off
-ended. The revisions' routed DEFs of run 104 are now the revision DEFs of
-record (`make revision-def-check`, commit 878ab38), and each revision's
-hand-off views, under the block's cell name, are release 1.6's delivery: the
-manifest names the revision and its base DEF, `BLOCK.spares.txt` marks the
-spares used, and `BLOCK.masks.txt` lists the masks that change.
-
-Open in release 1.6 (Status, Open): the four-lane revision carries a
-needless edit of a reset gate whose two inputs the patched synthesis gave in
-the other order, which costs 0.82 ns of shift-mode slack and four rerouted
-nets; sign-off counts one rerouted net fewer than the stage in the four-lane
-revision, not looked up; the change took 20 spare reset flops where the plan
-counted 16; the stage's gate retiring, spare diodes and spare buffers for
-setup did not act in the revisions, and hold mending acted only in its test;
-the reach left after the change is reported, not judged (433 to 585 um from
-a band cell to the nearest unused reset flop).
+To rebuild release 1.6 with its views, check out commit 05e6b3b and run the
+same command. Its revisions' configurations were
+signoff/BLOCK_channel_hold.toml. With the locked stall_two case of release
+1.7, its bases' and revisions' stall runs fail.
 
 ## Release 1.0
 
@@ -524,8 +589,9 @@ Closed:
   integration notes; the reference model with the setting and the change's
   nine cases; the patch (eco/channel_hold) with its own testbench written from
   the interface specification, its failing run on the unchanged sources, the
-  locked testbench 12 of 12 on the changed sources at two and four lanes, and
-  the four-state run on the changed RTL, all in CI; four mutants of the patch
+  locked testbench of that release 12 of 12 on the changed sources at two and
+  four lanes, and the four-state run on the changed RTL, all in CI; four
+  mutants of the patch
   as sign-off faults, each seen to fail the change's test at both lane counts;
   the metal-only stage's pairing by containment with its stop seen to fire
   (`make metal-eco-gate-test`), hold mending with spare delay cells seen to
@@ -548,11 +614,33 @@ Closed:
   changed sources and the patch's four mutants as faults; the project's
   checks and the change's testbench on each patched database and netlist;
   each revision's hand-off views with its spare list and the masks that
-  change; the revisions' routed DEFs recorded as revision DEFs of record
-  (`make revision-def-check`). This also closes release 1.5's caveat: the
+  change; the revisions' routed DEFs recorded as release 1.6's revision DEFs
+  of record (commit 878ab38). This also closes release 1.5's caveat: the
   base hand-off views, their check and tests passed within the run.
-  The revisions' sign-off record (runs/signoff.csv) holds run 105's figures,
-  a sign-off with `--record` on run 104's build.
+  Release 1.6's revisions' rows of the sign-off record (runs/signoff.csv)
+  hold run 105's figures, a sign-off with `--record` on run 104's build.
+- Release 1.7's work (runs/stall_readback.rst): the reference model and the
+  locked stall_two case with a request ignored while another is pending; the
+  stall readback mend as a patch (eco/stall_readback) on top of the channel
+  hold, with the locked testbench failing its stall run on the sources
+  before it and passing 12 of 12 on the delivered sources at two and four
+  lanes; the mend's own testbench from the interface specification, failing
+  on the sources before the mend, with its checks seen to fail on a broken
+  copy, and four mutants of the patch as sign-off faults, each seen to fail
+  its test; the interface specification's stall bound with a running frame,
+  one meaning of pending and the points that a user had to guess, with the
+  integration notes, the specification and the test plan in agreement; the
+  metal-only stage's patch lists and its two mapping fixes; the three metal
+  revisions with both changes, their DEFs rebuilt exactly by a second stage
+  run; `make bench`, its failing tests and CI's function checks on the
+  delivered sources.
+- Release 1.7: all three blocks' metal revisions with the channel hold and
+  the stall readback mend signed off with the release bars in one release run
+  from a clean checkout (run 111, commit 2a620ec), every step passing within
+  the run: SIGNOFF PASS for all three with 32 checks, the project's checks
+  and both changes' testbenches on each patched database and netlist, each
+  revision's hand-off views with its spare list and the masks that change,
+  and the revisions' routed DEFs equal to the revision DEFs of record.
 - Release 1.5's open points: one run at the tree stage separated the
   four-lane grade's insertion-delay and power rise (the spare flops'
   ungated leaves, not the grade's routing settings), and the power split by
@@ -560,22 +648,30 @@ Closed:
   (runs/spare_clock_power.rst).
 
 Open:
-- The four-lane revision's rerouted nets read 254 in sign-off where the
-  stage counts 255; which net the two counts part on was not looked up.
-- The revisions' shift-mode setup slack fell by 1.34 ns (design of record)
-  and 0.82 ns (four-lane) against the bases, met at +5.403 and +4.573 ns. In
+- The release 1.5 bases are no longer signed off alone: they hold the stall
+  readback faults, and the locked stall_two case fails on their sources.
+  Each release run builds them and holds their netlists and routed DEFs to
+  those of record before it makes and signs off the revisions.
+- The revisions' shift-mode setup slack fell by 1.28 ns (design of record)
+  and 0.82 ns (four-lane) against the bases, met at +5.462 and +4.568 ns. In
   the design of record the worst shift path is new: the reset input's
-  max-delay path through the reset tree to the select of a used spare
-  multiplexer ahead of one of the change's reset flops. In the four-lane
-  revision it is the base's worst path, from the reset input to an SRAM write
-  gate, made slower by a needless edit: the patched synthesis gave the input
-  FIFO's reset gate (`_59745_`, an and2 of `rst_core_n` and `rst_fe_n`) its
-  two inputs in the other order, the router's netlist difference reported
-  that as two inputs that move, and the stage joined them to the port
-  buffers' nets instead of their buffered nets of record, adding 185 fF to
-  the `rst_core_n` port buffer. The logic is unchanged (sign-off's
-  equivalence passed), but the stage does not yet see that swapped inputs of
-  a symmetric gate need no edit; four nets of record are routed again for it.
+  max-delay path through the reset tree to one of the channel hold's spare
+  reset flops. In the four-lane revision it is the base's worst path, from
+  the reset input to an SRAM write gate, made slower by a needless edit: the
+  patched synthesis gives the input FIFO's reset gate (`_59745_`, an and2 of
+  `rst_core_n` and `rst_fe_n`) its two inputs in the other order, the
+  router's netlist difference reports that as two inputs that move, and the
+  stage joins them to the port buffers' nets instead of their buffered nets
+  of record, adding 185 fF to the `rst_core_n` port buffer. The logic is
+  unchanged (sign-off's equivalence passed), but the stage does not yet see
+  that swapped inputs of a symmetric gate need no edit.
+- The reference model answers a request sent during a stall while an earlier
+  request is still pending, which the RTL ignores. Only the mend's testbench
+  sends one (ignored_in_wait), with its own checks; no locked vector does.
+- Three bounds of the mend's testbench are its own reading of the interface
+  specification: FRAME + 80 cycles for a request in a lasting stall ("no new
+  wait of N cycles"), N + FRAME + 80 counted from the last input beat where
+  the request came earlier, and at least N cycles before a stall packet.
 - The change needed 20 spare reset flops where the plan counted 16: the RLS
   engine registers the slot holds, because every form that put new gates on
   the start logic's or the energy check's path into the commit flag missed
@@ -594,10 +690,10 @@ Open:
   590 um away, but over repeaters that the stage puts within each register's
   load limit; the first rehearsal (run 77), which read those registers
   directly, failed sign-off's slew and load limits.
-- The metal-only stage's retiring of removed gates, its spare diodes for
-  antennas and its spare buffers for a setup miss did not act in the channel
-  hold revisions of record (run 104); spare buffers for a setup miss acted in
-  the compact block's run 92, and hold mending only in its test.
+- The metal-only stage's spare diodes for antennas and its spare buffers for
+  a setup miss did not act in the revisions of record (run 108); spare
+  buffers for a setup miss acted in the compact block's run 92, and hold
+  mending only in its test.
 - The compact block's `clk_core` insertion delay stays above the design of
   record's: 4.47 ns mean at the slow corner against 4.35 ns. Run 65 separated one suspect: with its
   column channels open for placement the insertion delay rose by 0.08 to
@@ -665,26 +761,31 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs four lanes side by side, each with its own log and build folders.
-The source lane runs the model tests, the project's testbench build of the
-design of record and its failing tests on mutants, the channel hold's test
+It first copies and patches each block's revision sources (`make
+revision-sources`), and then runs four lanes side by side, each with its own
+log and build folders. The source lane runs the model tests, the project's
+testbench build of the design of record on the delivered sources and its
+failing tests on mutants, the channel hold's test
 (`eco/channel_hold/run_test.sh`: the change's testbench failing on the
-unchanged sources and passing on the changed ones at two and four lanes, and
-the locked testbench on the changed sources) and the unit benches. Each of
-the three blocks' lanes, in its own build and sign-off folder, runs the
-sign-off checks that need only the sources (lock, design, testbench,
-coverage and mutants), the flow through placement, the netlist check against
-the netlist of record with its failing test, the equivalence proof of the
-placed netlist with its spares, the early sign-off run on the placed DEF, the
-floorplan check and the spare reach test. The design of record's lane begins
-with the lane-count test, which synthesizes in its build folder, and ends
-with the metal-only stage's gate test. The compact block's sign-off stops at
-lock and design only when `make design-same` has passed in the same run,
-since its bench, coverage and mutants are then the design of record's; it
-also runs the floorplan check with the shared settings, which must fail. CI
-ends by comparing the two two-lane netlists and with a count of passed and
-failed steps and the time taken: 32 passed, 0 failed in 12 min 30 s on a
-clean clone of commit 0a775d5 with an empty home folder and environment.
+unchanged sources and passing on the changed ones at two and four lanes), the
+stall readback mend's test (`eco/stall_readback/run_test.sh`: its testbench
+failing on the sources with the channel hold alone and passing on the mended
+ones at two and four lanes, its checks failing on a broken copy, and the
+locked testbench on the delivered sources at both lane counts) and the unit
+benches. Each of the three blocks' lanes, in its own build and sign-off
+folder, runs the sign-off checks of its revision's configuration that need
+only the sources (lock, design, testbench, coverage and mutants), the flow
+through placement, the netlist check against the netlist of record with its
+failing test, the equivalence proof of the placed netlist with its spares,
+the early sign-off run on the placed DEF, the floorplan check and the spare
+reach test. The design of record's lane begins with the lane-count test,
+which synthesizes in its build folder, and ends with the metal-only stage's
+gate test. The compact block's sign-off stops at lock and design only when
+`make design-same` has passed in the same run, since its bench, coverage and
+mutants are then the design of record's; it also runs the floorplan check
+with the shared settings, which must fail. CI ends by comparing the two
+two-lane netlists and with a count of passed and failed steps and the time
+taken: CI_FIGURES.
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built
@@ -695,7 +796,7 @@ outline, built under `build/compact`.
 |---|---|
 | `make model-test` | reference model tests |
 | `make vectors` | regenerate tests/cases from the model |
-| `make bench` | build the testbench of the block's design file once and run every run |
+| `make bench` | build the testbench of the block's design file once on the delivered sources, rtl/ with the revision's patches, and run every run |
 | `make synth-lanes-test` | four-lane synthesis with make's `LANES` at 2, and a two-lane netlist against the four-lane define, each seen to stop |
 | `make check-rls` | every testbench run of the block with the RTL assertions, and the longest RLS update against 36 cycles |
 | `make bench-test` | the RLS start monitor, seen to fail on a thirteenth RLS start, and the first_outputs run from zeros, seen to fail on the FFT clock-enable reset mutant at five seeds |
@@ -721,18 +822,19 @@ outline, built under `build/compact`.
 | `make handoff` | hand-off views of the routed layout under build/handoff, and their check |
 | `make handoff-test` | the hand-off check, seen to fail on broken inputs (a missing pin, an empty folder, a sourced file, an unknown port and command, a changed checksum, a swapped chain, moved port delays, a spare list without one spare) |
 | `make feed-points` | rewrite the sign-off supply feed points from the routed DEF |
-| `make signoff` | for the three blocks: the netlist check, layout to GDS, the routed DEF against its DEF of record, the base's whole sign-off run and project's checks, and then the channel hold revision's stage, sign-off, checks, hand-off views and DEF check; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
-| `make block-signoff` | one block's base: sign-off, the project's checks and its hand-off views |
+| `make signoff` | for the three blocks: the netlist check, the base layout to GDS and its routed DEF against the DEF of record, and then the metal revision's stage with its failing tests, sign-off, the project's checks, hand-off views and DEF check; `make -j 3 signoff` runs the blocks side by side, and `SIGNOFF_OPTIONS=--release HANDOFF_RUN=NAME` makes a release run |
+| `make block-signoff` | one block's base, from release 1.5's sources: sign-off, the project's checks and its hand-off views (its stall run fails on the locked stall_two case) |
 | `make record-def-check` | the block's routed DEF against release 1.5's DEF of record by SHA-256; `make record-def-test` sees it fail on a changed DEF and without a checksum |
 | `make netlist-check` | the block's synthesized netlist against release 1.4's by SHA-256; `make netlist-test` sees it fail on a changed netlist |
 | `make check-spares` | the spare reach check on the placed layout (`check-spares-routed` on the routed one); `make spares-test` sees it fail with a cluster taken out |
 | `make spare-image` | picture of the spare clusters of the routed layout |
-| `make metal-eco ECO_PATCH=FILE ECO_BUILD=DIR` | a change given as a patch to the RTL, made in metal alone on the block's routed database of record; `make metal-eco-stop-test` sees its stop fire on an added cell |
+| `make metal-eco ECO_PATCH="FILE ..." ECO_BUILD=DIR` | a change given as patches to the RTL, applied in order, made in metal alone on the block's routed database of record; `make metal-eco-stop-test` sees its stop fire on an added cell |
 | `make metal-eco-gate-test` | a register added to a gated bank: the gate of record kept by containment, and the stage's stop seen to fire with pairing by equal register sets |
 | `make metal-eco-hold-test` | the stage's hold mending seen to act with spare delay cells on the rehearsal change at a 0.095 ns margin |
-| `make revision` | the channel hold change of eco/channel_hold made in metal on the block's routed database of record, under `BUILD/channel_hold`, with the stage's failing tests |
-| `make revision-signoff` | the revision's sign-off, the project's checks on the patched database and netlist, the change's testbench on the patched netlist, the revision's hand-off views with the masks that change, and its routed DEF against the revision DEF of record |
-| `make revision-def-check` | the revision's routed DEF against release 1.6's revision DEF of record by SHA-256 |
+| `make revision-sources` | rtl/ with the patches of eco/channel_hold and eco/stall_readback, under `BUILD/revision/rtl` |
+| `make revision` | both changes made in metal on the block's routed database of record, under `BUILD/revision`, with the stage's failing tests |
+| `make revision-signoff` | the revision's sign-off, the project's checks on the patched database and netlist, both changes' testbenches on the patched netlist, the revision's hand-off views with the masks that change, and its routed DEF against the revision DEF of record |
+| `make revision-def-check` | the revision's routed DEF against release 1.7's revision DEF of record by SHA-256 |
 | `make gds-masks MASKS_GDS=FILE MASKS_DIR=DIR` | the base and revision GDS compared layer by layer; `make gds-masks-test` sees it fail on a GDS with one cell moved |
 | `make rehearsal` | the metal-only stage on the design of record with the rehearsal change of eco/rehearsal |
 | `make rehearsal-signoff` | the rehearsal, its sign-off and the project's checks of its patched layout, and `make rehearsal-spares`, the spares it used and the picture |
@@ -755,9 +857,9 @@ and the step each runs are listed in tools/README.rst. Build results go to
 | tests/ | model tests, generated vectors, inputs of the check tests |
 | constraints/ | SDC by mode |
 | flow/ | floorplan, grid, scan, spare, placement, clock, routing, ECO and metal-only ECO scripts and settings, the compact block's in flow/settings/compact and the four-lane grade's in flow/settings/four_lane |
-| eco/ | the channel hold change of release 1.6 (patch, design files, testbench, the model's cases, mutants) and the rehearsal change of release 1.5 (not released) |
+| eco/ | the channel hold change of release 1.6 (patch, testbench, the model's cases, mutants), the stall readback mend of release 1.7 (patch, testbench, mutants), the design files of the revision with both, and the rehearsal change of release 1.5 (not released) |
 | tools/ | tool-specific make include, synthesis script and notes |
-| signoff/ | sign-off configurations, feed points and locked limits of the three blocks, of their channel hold revisions, and the rehearsal's configuration |
+| signoff/ | sign-off configurations, feed points and locked limits of the three blocks, of their metal revisions, and the rehearsal's configuration |
 | designs/ | design files of the four-lane speed grade and the compact outline |
 | scripts/ | CI steps, testbench runner, the project's own checks |
 | doc/ | specification, interface, integration notes, design review, test plan |

@@ -634,6 +634,9 @@ Closed:
   revisions with both changes, their DEFs rebuilt exactly by a second stage
   run; `make bench`, its failing tests and CI's function checks on the
   delivered sources.
+- CI on the delivered sources with the stall readback mend's test: 36
+  passed, 0 failed in 18 min 49 s on a clean clone of commit e360e5e with an
+  empty home folder (18 min 14 s on commit e76b3f8).
 - Release 1.7: all three blocks' metal revisions with the channel hold and
   the stall readback mend signed off with the release bars in one release run
   from a clean checkout (run 111, commit 2a620ec), every step passing within
@@ -665,6 +668,9 @@ Open:
   of record, adding 185 fF to the `rst_core_n` port buffer. The logic is
   unchanged (sign-off's equivalence passed), but the stage does not yet see
   that swapped inputs of a symmetric gate need no edit.
+- The locked vectors' own notes (tests/cases/README.rst) still describe the
+  stall_two case as two requests pending at set 178; the case's vectors hold
+  the ignored request, and the locked file is not edited here.
 - The reference model answers a request sent during a stall while an earlier
   request is still pending, which the RTL ignores. Only the mend's testbench
   sends one (ignored_in_wait), with its own checks; no locked vector does.
@@ -785,7 +791,8 @@ gate test. The compact block's sign-off stops at lock and design only when
 mutants are then the design of record's; it also runs the floorplan check
 with the shared settings, which must fail. CI ends by comparing the two
 two-lane netlists and with a count of passed and failed steps and the time
-taken: CI_FIGURES.
+taken: 36 passed, 0 failed in 18 min 49 s on a clean clone of commit e360e5e
+with an empty home folder and environment.
 
 Every make target below works on the design of record;
 `BLOCK=subband_equalizer_four_lane` selects the four-lane speed grade, built
